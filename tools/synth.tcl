@@ -1,0 +1,59 @@
+set top dps_slice
+set out $::env(SYNTH_DIR)
+
+# LIBRARIES
+read_liberty $::env(LIBERTY)
+
+# DONT-USE CELLS
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQN and the layout swaps it for SDFH. Scan flops come from
+# the layout alone, and the fractional sizes stay out as in the platform.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*}
+
+# SETTINGS
+# Registers keep their names, kinds and polarity, so that sign-off's RTL check pairs them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {rst_n hresetn}
+
+# The units stay as modules only to name their cells. Logic is still optimised across their borders.
+set_keep_hierarchy -all -across
+set_thread_count $::env(THREADS)
+
+# DESIGN
+read_rtl -top $top -parameter CHANNELS=$::env(CHANNELS) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+synthesize -stages $out/stages
+report_results
+
+# NETLIST AND REPORTS
+write_netlist -flat -paths $out/$top.v
+report_cell_usage -flat > $out/cells.rpt
+
+# Area by unit, from the first level of each cell's name
+set count {}
+set area {}
+set slvt 0
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
+    if {![dict exists $count $unit]} {
+        dict set count $unit 0
+        dict set area $unit 0.0
+    }
+    dict incr count $unit
+    dict set area $unit [expr {[dict get $area $unit] + [get_property $cell area]}]
+    if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+        incr slvt
+    }
+}
+set total [llength [get_cells *]]
+set report [open $out/units.rpt w]
+puts $report [format "%-24s %8s %12s" unit cells area_um2]
+foreach unit [lsort [dict keys $count]] {
+    puts $report [format "%-24s %8d %12.1f" $unit [dict get $count $unit] [dict get $area $unit]]
+}
+puts $report [format "%-24s %8d" total $total]
+puts $report [format "SLVT cells %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+close $report

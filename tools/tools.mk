@@ -1,0 +1,62 @@
+# TOOLS
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+# The versions join every stage's hash, so a new release of a tool redoes the stages that it runs.
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version)
+
+# KIT LIBRARIES
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT comes first, so it sets the time unit (ps) and gives the flops. The macros' views are in ns and come last.
+CELL_LIBS := $(foreach vt,LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+LIBERTY := $(CELL_LIBS) $(MACRO_LIBS)
+
+# Cells without logic, left out of the netlists that are compared or simulated
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+
+# SYNTHESIS
+SYNTH = rm -rf $(SYNTH_DIR)/stages; \
+  SYNTH_DIR=$(SYNTH_DIR) LIBERTY="$(LIBERTY)" RTL_FILES="$(RTL)" SDC_FILE=$(FUNC_SDC) \
+  CHANNELS=$(CHANNELS) THREADS=$(THREADS) \
+  $(GATESYN) tools/synth.tcl $(call log_to,$(SYNTH_DIR)/synth.log)
+
+# LAYOUT
+# A stage script takes its name from the target, reads its predecessor's database under BUILD and writes its own.
+PNR_STAGE = BUILD=$(BUILD) OUTLINE=$(OUTLINE) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) \
+  $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/$(notdir $(basename $@)).tcl \
+  $(call log_to,$(basename $@).log)
+
+# A stage's netlist for the equivalence check, without the physical-only cells
+PNR_NETLIST = printf '%s\n' 'read_db $<' 'write_verilog -remove_cells {$(PHYSICAL_CELLS)} $@' \
+  | $(LAYPNR) -no_init -no_splash -exit /dev/stdin $(call log_to,$(basename $@).netlist.log)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real folder with
+# its inputs in in/. Scan outputs are rewired by the stitch, so they leave the reference and a copy of the netlist.
+EQ_BUDGET ?= 3600
+EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(LIBERTY))))
+EQ_DROP_SCAN_OUT = s/(module\s+$(TOP)\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se; \
+  s/\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;/wire $$1scan_out;/
+EQUIVALENCE = rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in; \
+  $(GATESYN) ref --top $(TOP) $(LIBERTY:%=--lib %) -G CHANNELS=$(CHANNELS) --remove-port scan_out \
+    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL) $(call log_to,$(EQ_DIR)/ref.log); \
+  perl -0777 -pe '$(EQ_DROP_SCAN_OUT)' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v; \
+  cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; \
+  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" \
+    tools/equiv.job > $(EQ_DIR)/job.yaml; \
+  (cd $$(realpath $(EQ_DIR)); $(EQCHECK) --config job.yaml $(call log_to,run.log)); \
+  grep -o 'Verdict: .*' $(EQ_DIR)/run.log > $@
+
+# SIMULATION
+# One run of the bench; the plusargs of the run follow.
+SIM = $(POPPY) sim $(SIM_FILES) --top $(BENCH_TOP) --seed 1
