@@ -8,6 +8,7 @@ module dps_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +20,19 @@ module dps_reset_sync (
     end
   end
 
-  // Scan controls the reset from the pin while test_mode is high.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan controls the reset from the pin while test_mode is high. The bypass is built from kit cells,
+  // because a synthesized mux kept a redundant term that joins the raw reset to the output with test_mode low.
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A  (test_mode),
+    .Y  (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -1,0 +1,166 @@
+TOP := dps_slice
+OUTLINE ?= base
+THREADS ?= 8
+CHANNELS ?= 8
+FLOW ?= flow
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+BUILD := build/$(OUTLINE)
+BENCH_DIR := build/bench
+FUNC_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/$(TOP)$(if $(filter shrink,$(OUTLINE)),_shrink).toml
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := place
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# DESIGN FILES
+# design.json keeps the one list of sources, which synthesis, the equivalence reference and the bench all read.
+design = $(shell echo 'package require json; set file [open design.json]; set design [json::json2dict [read $$file]]; puts $(1)' | tclsh)
+RTL := $(call design,[join [dict get $$design files]])
+MACROS := $(call design,[join [dict get $$design macros]])
+BENCH_TOP := $(call design,[dict get $$design bench top])
+BENCH_FILES := $(call design,[join [dict get $$design bench files]])
+PERIOD_NS := $(call design,[dict get [lindex [dict get $$design clocks] 0] period_ns])
+$(if $(RTL),,$(error no RTL files read from design.json, which needs tclsh with the json package of tcllib))
+
+include tools/tools.mk
+
+# CONTENT-HASHED STAGES
+# A stage runs unless its target exists and the hash of its command, the tool versions and its prerequisites'
+# contents equals the one stamped in TARGET.sha. File dates never count, so every stage target is forced and
+# the recipe decides. $(1) names the variable that holds the command, which runs with errexit in a subshell.
+log_to = > $(1) 2>&1 || { tail -n 40 $(1) >&2; exit 1; }
+
+define stamped
+$(shell mkdir -p $(@D))$(file >$@.cmd,$($(1)) $(TOOL_VERSIONS))
+@sum=$$(sha256sum $@.cmd $(filter-out FORCE,$^) | sha256sum | cut -c1-64); \
+if [ -e $@ ] && [ "$$(cat $@.sha 2>/dev/null)" = "$$sum" ]; then \
+  echo "$@: inputs unchanged"; \
+else \
+  rm -f $@.sha; \
+  echo "$@: building"; \
+  ( $($(1)) ); \
+  echo "$$sum" > $@.sha; \
+fi
+endef
+
+.PHONY: FORCE
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/units.rpt
+
+$(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl $(LIBERTY) FORCE
+	$(call stamped,SYNTH)
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before it. Scripts in flow/ that carry no stage number are shared by all.
+STAGES := 2_floorplan 3_scan_swap 4_pdn 5_gplace 6_scan_stitch 7_place
+FLOW_SHARED := $(filter-out $(wildcard $(FLOW)/[0-9]*.tcl),$(wildcard $(FLOW)/*.tcl))
+
+$(BUILD)/$(firstword $(STAGES)).odb: $(SYNTH_NETLIST)
+stage_links := $(join $(addsuffix :,$(wordlist 2,99,$(STAGES))),$(filter-out $(lastword $(STAGES)),$(STAGES)))
+$(foreach link,$(stage_links),$(eval $(BUILD)/$(firstword $(subst :, ,$(link))).odb: $(BUILD)/$(lastword $(subst :, ,$(link))).odb))
+
+$(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(FLOW)/%.tcl $(FLOW_SHARED) $(FUNC_SDC) FORCE
+	$(call stamped,PNR_STAGE)
+
+$(BUILD)/%.v: $(BUILD)/%.odb FORCE
+	$(call stamped,PNR_NETLIST)
+
+$(STAGES): %: $(BUILD)/%.odb
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/7_place.odb
+
+# CI lays out through global placement with the chains stitched, then proves that netlist and checks the stage's DEF.
+gplace: $(BUILD)/6_scan_stitch.odb
+
+# LATER STAGES
+# cts, route, eco and final join STAGES once their scripts are in flow/. gds and views then read the final database,
+# which sign-off takes as $(BUILD)/final.def and $(BUILD)/final.gds.
+cts route eco final gds views:
+	@echo "make $@: the flow has no script for this stage yet" >&2; exit 1
+
+# EQUIVALENCE
+EQ_DIR := $(BUILD)/equiv
+EQ_NETLIST := $(BUILD)/6_scan_stitch.v
+
+$(BUILD)/equiv.pass: $(EQ_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/equiv.job FORCE
+	$(call stamped,EQUIVALENCE)
+
+equiv: $(BUILD)/equiv.pass
+	@cat $<
+
+# EARLY SIGN-OFF
+early: $(BUILD)/6_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def
+
+# BENCH
+# Every run of design.json's plusargs, under the four-state simulator and under Verilator as sign-off builds it.
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL. Verilator's own closing lines, which
+# begin with a dash, are passed over.
+SIM_FILES = $(RTL) $(wildcard model/cells/*.v) $(BENCH_FILES)
+bench_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+bench:
+	@test -n "$(BENCH_FILES)" || { echo "design.json names no bench files" >&2; exit 1; }
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
+	  -o $(BENCH_TOP) $(SIM_FILES) $(call log_to,$(BENCH_DIR)/verilate.log)
+	@failed=0; runs=0; \
+	while read -r args; do \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  $(SIM) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.sim.log 2>&1 || true; \
+	  $(BENCH_DIR)/verilator/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.verilator.log 2>&1 || true; \
+	  for log in $(BENCH_DIR)/$$name.sim.log $(BENCH_DIR)/$$name.verilator.log; do \
+	    if $(call bench_passed,$$log); then echo "PASS $$log"; else echo "FAIL $$log"; failed=1; fi; \
+	  done; \
+	done < <(echo 'package require json; set file [open design.json]; puts [join [dict get [json::json2dict [read $$file]] bench plusargs] \n]' | tclsh); \
+	test $$runs -gt 0 || { echo "design.json names no bench runs" >&2; exit 1; }; \
+	exit $$failed
+
+# MODEL CHECKING
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+model:
+	@echo "make model: model/murphi/model.mk is missing" >&2; exit 1
+endif
+
+# CI
+# Each part runs even when an earlier one fails, and any failure fails the whole. Mutants join CI_SIGNOFF once the
+# bench passes, and coverage from RTL freeze on.
+CI_SIGNOFF ?= lock,design,bench
+CI_TARGETS := ci-signoff equiv early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
+
+ci:
+	@failed=0; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || failed=1; done; exit $$failed
+
+# SIGN-OFF
+# Every outline from a clean checkout to GDS and its views, then the sign-off command on each.
+OUTLINES := base shrink
+
+signoff:
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline gds views; done
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline signoff-run; done
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
+
+.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views equiv early bench model \
+  ci ci-signoff signoff signoff-run clean

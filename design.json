@@ -1,0 +1,61 @@
+{
+  "top": "dps_slice",
+  "files": [
+    "rtl/dps_pkg.sv",
+    "rtl/dps_sram_2048x39.sv",
+    "rtl/dps_sram_256x64.sv",
+    "rtl/dps_rf_128x64.sv",
+    "rtl/dps_clock_gate.sv",
+    "rtl/dps_sync.sv",
+    "rtl/dps_reset_sync.sv",
+    "rtl/dps_ahb_slave.sv",
+    "rtl/dps_regs.sv",
+    "rtl/dps_classifier.sv",
+    "rtl/dps_handoff.sv",
+    "rtl/dps_queue_mgr.sv",
+    "rtl/dps_pool.sv",
+    "rtl/dps_cutter.sv",
+    "rtl/dps_filler.sv",
+    "rtl/dps_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "dps_tb",
+    "files": [
+      "model/sram/fakeram7_2048x39.v",
+      "model/sram/fakeram_256x64.v",
+      "model/sram/fakeregfile_128x64.v",
+      "model/dps_packet_record.sv",
+      "model/dps_symbol_record.sv",
+      "model/dps_handoff_record.sv",
+      "model/dps_ref_model.sv",
+      "tb/dps_ready_gen.sv",
+      "tb/dps_mac.sv",
+      "tb/dps_framer.sv",
+      "tb/dps_ahb_master.sv",
+      "tb/dps_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dps_ref_model.sv",
+  "macros": ["fakeram7_2048x39", "fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": ["constraints/func.sdc"]
+  },
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

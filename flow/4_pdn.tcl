@@ -1,0 +1,45 @@
+set previous_stage 3_scan_swap
+source [file join [file dirname [info script]] common.tcl]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 and M9 carry no resistance in the kit's LEF, and the drop analysis stops without one.
+set_layer_rc -layer M8 -resistance $resistance_m8
+set_layer_rc -layer M9 -resistance $resistance_m9
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# MACRO GRIDS
+# Turned R90, the maps' M4 supply stripes run north-south beside the M5 straps, so the M6
+# straps reach them through via stacks.
+define_pdn_grid -name maps -macro -cells $map_master -voltage_domains CORE
+add_pdn_connect -grid maps -layers {M4 M6}
+
+define_pdn_grid -name pool -macro -cells [list $bank_master $table_master] -voltage_domains CORE
+add_pdn_connect -grid pool -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_db [file join $build 4_pdn.odb]

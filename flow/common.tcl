@@ -1,0 +1,44 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build [file normalize $::env(BUILD)]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64}
+
+# SLOW CORNER LIBERTY
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# TECHNOLOGY OR PREVIOUS STAGE
+# A stage script names its input database in previous_stage before sourcing this file.
+if {$previous_stage eq ""} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+} else {
+  read_db [file join $build $previous_stage.odb]
+}
+
+source [file join $root flow settings.tcl]
+set_thread_count $threads
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Flops of the netlist map onto the scan twin of the same strength and QN polarity.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> strength vt]} {
+    return SDFHx${strength}_ASAP7_75t_$vt
+  }
+  return ""
+}

@@ -1,0 +1,99 @@
+# OUTLINE
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+if {$outline ni {base shrink}} {
+  error "OUTLINE must be base or shrink, not $outline"
+}
+
+# RUN
+set threads 8
+
+# INPUTS
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/synth/dps_slice.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/func.sdc"}]
+
+# FLOORPLAN
+set utilization 0.44                 ;# standard cells over core area outside the macros
+set shrink_fraction 0.06             ;# strip of the base die height given to the codeword builder
+set die_margin 0.54
+set row_height 0.27
+set site_width 0.054
+set centre_gap 20.0                  ;# between the two map read ports
+set map_halo 0.54                    ;# south face of the maps, two rows
+set channel_halo 0.54                ;# pin faces of banks and tables, ten sites
+
+set map_master fakeram7_2048x39
+set bank_master fakeram_256x64
+set table_master fakeregfile_128x64
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [master_size $map_master] map_depth map_length
+lassign [master_size $bank_master] bank_width bank_height
+lassign [master_size $table_master] table_width table_height
+
+# The maps lie turned along the north edge, so their LEF height sets the core width.
+set core_width [expr {ceil((2 * $map_length + $centre_gap) / $site_width) * $site_width}]
+set channel_count 9                  ;# eight bank pairs and the table pair
+set channel_width [expr {($core_width - 16 * $bank_width - 2 * $table_width) / $channel_count}]
+set north_band [expr {ceil($map_depth / $row_height) * $row_height + $map_halo}]
+set south_band [expr {ceil($bank_height / $row_height) * $row_height}]
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_tracks_vertical 3            ;# north and south pins every third M5 track
+set pin_tracks_horizontal 2          ;# east and west pins every second M4 track
+set pins_north {desc_valid desc_ready desc_data* crd_valid crd_data*}
+set pins_south {seg_valid seg_ready seg_data*}
+set pins_east {cap_valid cap_ready cap_data* ncp_valid ncp_ready ncp_data*}
+set pins_west {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata*
+               clk rst_n scan_en test_mode scan_in* scan_out*}
+
+# TRACKS
+# Offsets count from the base die's corner, so both outlines share one track grid.
+set tracks {
+  M1 {0.036 0.009 0.036 0.009}
+  M2 {0.036 0.009 0.270 {0.045 0.081 0.117 0.153 0.189 0.225 0.270}}
+  M3 {0.036 0.009 0.036 0.009}
+  M4 {0.036 0.009 0.048 0.012}
+  M5 {0.048 0.012 0.048 0.012}
+  M6 {0.048 0.012 0.064 0.016}
+  M7 {0.064 0.016 0.064 0.016}
+  M8 {0.080 0.116 0.080 0.116}
+  M9 {0.080 0.116 0.080 0.116}
+}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set scan_chains 8
+set scan_chain_clocks {clk clk clk clk clk clk clk hclk}
+set sync_pattern {sync.*stage}       ;# flops inside dps_sync and dps_reset_sync
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_buffer_fanout 48
+set scan_row_band 2.7                ;# height of one pass of the chain's snake
+
+# POWER
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.30}   ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.20 10.8 2.0}
+set strap_m8 {1.6 1.2 21.6 3.0}
+set strap_m9 {1.6 1.2 43.2 6.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set resistance_m8 8.4e-3
+set resistance_m9 8.9e-3
+
+# PLACEMENT
+# Close to the row density of the reduced outline, so that the placer fills the three bands alike
+# and the middle band stays near 60%.
+set place_density 0.60
+
+# ROUTING
+set signal_layers M1-M7
+set clock_layers M4-M7
