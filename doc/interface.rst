@@ -195,7 +195,9 @@ is known. After a queue's segment is picked in cycle t, the queue is not
 eligible again before cycle t+4. A queue whose credit is 0 is masked, but when
 every eligible queue of the channel has credit 0, all 16 credits of the channel
 are reloaded from the weights (a weight of 0 is taken as 1) and the pick goes
-ahead in the same cycle.
+ahead in the same cycle. Every pick, under rules 1 to 3, lowers the winner's
+credit by one (not below 0) and moves the pointer past it. Pointers and credits
+carry over from one symbol to the next.
 
 In its cycle a channel is served by the first rule that applies:
 
@@ -218,6 +220,9 @@ In its cycle a channel is served by the first rule that applies:
    pipeline. The symbol ends.
 5. Otherwise the turn is skipped.
 
+Segment commands and NCP entries of one channel leave in the order of its
+picks. Between channels the order is free.
+
 A segment that opens a codeword and does not close it opens the channel's
 codeword, and the segment that closes it ends it. A segment closes its codeword
 when the codeword becomes full, or when it is its packet's last segment and its
@@ -236,11 +241,12 @@ Latency
 -------
 
 The latency of a descriptor is the number of ``clk`` edges from the edge on
-which it is taken to the first edge on which ``seg_valid`` is high with its
-first segment command. It is at most 11 when no queue of its channel holds
+which it is taken (edge 0) to the edge that first drives ``seg_valid`` high with
+its first segment command. It is at most 11 when no queue of its channel holds
 another packet, its channel has an open symbol with room for the segment and
 no codeword of another profile open, ``seg_ready`` and ``ncp_ready`` are high,
-and any other channels are busy. The design gives 9 on a quiet slice.
+no handoff release is being spliced, and any other channels are busy. The
+design gives 9 on a quiet slice.
 
 Handoff
 -------
@@ -342,7 +348,9 @@ lost. The map keeps its contents. ``desc_ready`` and ``cap_ready`` are low and
 tables are written, and the restart entry is then sent. An AHB access to a core
 register or the map during a core reset completes with an ERROR response. An
 access that was in flight when the core reset began also gets ERROR, and it may
-or may not have been performed. No access is performed twice.
+or may not have been performed. No access is performed twice. Accesses keep
+getting ERROR, and are not performed, until the end of the core reset has
+passed the synchronizer into the ``hclk`` domain and the tables are written.
 
 A fabric reset alone (``hresetn`` low, ``rst_n`` high) clears the AHB front
 end. The core keeps scheduling with its last configuration. An access in

@@ -1,4 +1,4 @@
-// Wrapper for one 256x64 modem map SRAM.
+// Wrapper for one 256x64 descriptor pool bank.
 module dps_sram_256x64 (
   input  logic        clk,
   input  logic        scan_en,

@@ -1,0 +1,617 @@
+Aktobe-DPS specification
+========================
+
+Aktobe-DPS is one downstream profile scheduler slice of a DOCSIS 3.1 CMTS MAC
+chip. It takes packet descriptors from the MAC queueing block, looks up the
+current profile of each descriptor's modem on its channel, queues the
+descriptor by channel and profile, cuts packets into LDPC codeword segments
+and decides, for every OFDM symbol of every channel, which profile's segment
+goes next. The top module is ``dps_slice``. It is built in the ASAP7 kit for
+900 MHz on ``clk`` at the slow corner (SS, 0.63 V, 100 C), with an AHB-Lite
+configuration port on the 400 MHz fabric clock ``hclk``, which is asynchronous
+to the core. The block holds about 50,000 placed cells and 20 SRAM macros and
+is closed flat as one level. Once the base outline closes, the same
+synthesized netlist is laid out again in an outline that gives up a strip of
+6% of its height along the south edge.
+
+What is seen at the ports and registers is fixed by the interface
+specification. This document says how the design meets it, and gives the
+floorplan, the clocking and the derivation of the main sizes and margins. No
+synthesis or placement has run yet, so every area, density and delay below is
+an estimate until the first synthesis. The section Measured figures keeps the
+measured values once they exist.
+
+The size is set by the parameter ``CHANNELS``, planned as 8 and accepted from
+6 to 8. Queue ``q`` is ``chan * 16 + profile``, so 8 channels fill the 128 rows
+of the head and tail tables.
+
+Units
+-----
+
+====================  =========================================================
+module                job
+====================  =========================================================
+``dps_ahb_slave``     AHB-Lite front end on ``hclk``, request and response
+                      handshake with the core
+``dps_regs``          core registers (control, weights and cost factors,
+                      status, counters)
+``dps_classifier``    modem map lookup, pending change, map write-back, AHB
+                      access to the map
+``dps_handoff``       the 16 handoff slots and their park lists
+``dps_queue_mgr``     enqueue, dequeue, free list, head and tail tables,
+                      credit returns
+``dps_pool``          the 16 pool banks, write buffer, bank output registers
+                      and read mux tree
+``dps_cutter``        per-queue packet state, segment lengths and costs, the
+                      divider for shortened segments
+``dps_filler``        per-channel remainder, the one-cycle pick, channel
+                      choice, NCP entries
+memory wrappers       ``dps_sram_2048x39``, ``dps_sram_256x64``,
+                      ``dps_rf_128x64``
+cell wrappers         ``dps_clock_gate``, ``dps_sync`` (two stages),
+                      ``dps_reset_sync``
+====================  =========================================================
+
+Every port is registered at the edge with no logic in between. On a
+valid/ready link the ready output comes from a register and the valid input is
+taken into a skid register.
+
+Pipeline and latency
+--------------------
+
+A descriptor passes six enqueue stages (E0 to E5), two cutter stages (C1, C2),
+the filler's pick (F1) and the output register (O1). The table shows a
+descriptor whose queue and channel are idle.
+
+====  =====  ==================================================================
+edge  stage  work
+====  =====  ==================================================================
+0     E0     descriptor taken into the input register, ``chan`` and ``len``
+             checked
+1     E1     map address registered into ``u_map0`` (even modems) or
+             ``u_map1`` (odd modems), tracker compares modem and channel
+2     E2     map word registered, channel's profile selected, pending change
+             checked, written-back words forwarded from the two younger stages
+3     E3     queue number known, second tracker compare and decision,
+             tail-table read address registered
+4     E4     tail row out, forwarded from every tail write issued on or after
+             its read edge
+5     E5     pool write into the queue's spare slot, tail-table write, an
+             empty queue's cutter state loaded from E4
+6     C1     cutter forms the first segment and starts its cost
+7     C2     cost written into the filler's context, channel chosen for the
+             next cycle
+8     F1     pick
+9     O1     segment command and NCP entry registered at the ports
+====  =====  ==================================================================
+
+The latency limit is the specification's 11 cycles, counted as in the
+interface specification, section Latency. We count from the edge that takes
+the descriptor (edge 0) to the edge that loads the O1 register with its first
+segment command (edge 9), which gives 9 on a quiet slice and leaves two cycles.
+Two cases use part of that margin or would exceed it:
+
+- A descriptor that takes a pending change is held one cycle in E3 (section
+  Handoff), so its latency is 10.
+- With the other seven channels busy, plain round robin can serve the
+  descriptor's channel up to seven cycles after its cost is known, which would
+  give 16. A channel whose queues were all empty and whose first packet's cost
+  has just become known is therefore chosen ahead of the round robin. The
+  chooser takes the C2 stage's valid flag, so that channel is chosen on the
+  edge that writes the cost.
+
+A handoff release holds E0 to E3 while it splices (section Handoff), and a
+descriptor in those stages is later by the length of the hold.
+
+Discarded descriptors (``chan`` at or above ``CHANNELS``, or ``len`` of 0)
+pass the pipeline as bubbles. They take no pool slot, and their credit is
+returned at E1.
+
+The decision loop
+-----------------
+
+The filler serves one channel a cycle. For every channel with an open symbol it
+keeps the remainder (20 bits), a rotating pointer over the 16 profiles, one
+weighted round-robin credit a profile (8 bits) and the profile of the open
+codeword, if any. For every queue it keeps the next segment's cost (21 bits)
+and an eligible flag. Costs, flags and credits are flops beside the filler,
+and no SRAM read lies inside the loop.
+
+The channel is chosen one cycle ahead by round robin among the channels with an
+open symbol that have an eligible queue in the next cycle or are due to end,
+with a first packet after idle ahead of the round robin. In its cycle the
+chosen channel is served by rules 1 to 5 of the interface specification,
+section Scheduling. The loop evaluates them side by side:
+
+- the channel's 16 costs are compared with and subtracted from the remainder
+  in 16 parallel units,
+- the fit mask is the eligible mask, the credit mask and the compare results
+  together, with the credit mask dropped (and all 16 credits reloaded from the
+  weights) when every eligible queue has credit 0,
+- a rotating priority pick finds the first fit at or after the pointer (rule
+  2) and the first eligible queue with credit (rule 3),
+- an open codeword narrows the candidates to its own queue (rule 1),
+- the winner's remainder, the pointer and the credits are written back.
+
+The written remainder is what the next cycle reads, so the same channel can be
+picked in two cycles running. When rule 1 fills a codeword or rule 3 opens a
+shortened one, the loop only captures the remainder. The cutter works out the
+segment's bytes (the remainder, less ``CW_OVERHEAD`` for rule 3, times 16 over
+the cost factor, rounded down) in a divider over about six cycles outside the
+loop. The channel's end entry follows that segment's NCP entry. Picks on other
+channels go on meanwhile, and the shortened command takes the first free
+output cycle.
+
+One cycle is enough for the loop (estimate, at about 28 ps a gate level for an
+LVT NAND2 at SS with 20 ps input slew and 3 fF load):
+
+=====================================================  ======  ==========
+step                                                   levels  ps
+=====================================================  ======  ==========
+channel context mux, 8 to 1, select from a flop        3       90
+16 compare-and-subtract units, 21 bits                 8       230
+eligibility, credit and rule masks                     2       50
+16-way rotating priority pick                          6       170
+write-back of remainder, pointer and credits           4       110
+wire across the filler, about 40 um                            80
+total                                                  23      730
+logic and wire in the cycle (section Timing budget)            about 920
+=====================================================  ======  ==========
+
+A queue picked in cycle ``t`` is eligible again from cycle ``t+4``. The pick is
+registered at edge ``t``. At ``t+1`` the cutter advances the queue's packet
+state, at ``t+2`` (C1) it forms the next segment, at ``t+3`` (C2) the cost
+reaches the context, and at ``t+4`` the queue can be picked. The extra cycle
+against a first packet's path is the cutter's update, which cannot follow the
+pick in the same cycle because the loop fills it. With single-segment packets,
+one decision a cycle therefore needs four channels, each with a queue that
+never runs empty. The workload run measures ``decision_rate`` at exactly that
+load.
+
+Each pick can produce a codeword's NCP entry and, at a symbol end, the end
+entry as well. The NCP output at the east end holds a four-entry queue for
+this, and the filler stops picking while the segment or NCP output cannot take
+a command.
+
+Queues
+------
+
+Each of the 128 queues is a linked list in the pool with a spare slot at its
+tail. An enqueue writes the descriptor and a newly allocated next pointer into
+the spare slot in one write, and the new slot becomes the spare. A dequeue
+reads the head slot, moves the head to its next pointer and frees the slot.
+Every enqueue is one pool write and every dequeue one pool read, with no
+read-modify-write.
+
+The tail table (``u_tail_table``) holds the enqueue side of each queue, its
+spare slot and its enqueue count. The head table (``u_head_table``) holds the
+cutter side, its head slot and its finished count, where a packet is finished
+when the filler picks its last segment. Each table does one read and one masked
+write a cycle.
+
+Following a queue's list takes two cycles, because the next pointer goes from
+the bank output register straight back to the pool address and the head table
+is not in that path. The cutter prefetches a queue's next packet while the
+current one is cut, so the queue stays eligible across packet boundaries. The
+read data then passes a two-level mux tree with a register between the levels.
+A pool read always wins its bank. A write that meets a read on its bank waits
+in a four-entry write buffer, which reads also search.
+
+After every core reset an initialization pass writes all 128 head and tail
+rows, gives queue ``q`` slot ``q`` as its spare with zero counts, and sets up
+the spares of the 16 park lists and of the free list (slots 128 to 144). The
+pass takes about 130 cycles, and ``desc_ready`` and ``cap_ready`` stay low
+until it ends.
+
+Free list and credits
+---------------------
+
+A counter hands out the never-used slots 145 to 4,095 after the initialization
+pass. Freed slots go into a short free-slot FIFO that feeds the allocator
+directly. When enqueue and dequeue rates differ, the FIFO spills to a linked
+free list in the pool in groups. One free slot stores four free slot numbers
+and the link, so each refill read gives five slots and allocation keeps one a
+cycle.
+
+The slice returns one credit for every slot that a dequeue frees and one for
+every discarded descriptor. After the initialization pass it sends the restart
+entry with 3,951 credits, the pool's 4,096 slots less the 145 spare slots of
+the queues, park lists and free list. ``desc_ready`` rises in the cycle after
+the restart entry. It also falls while no slot can be allocated, while all 16
+handoff slots are busy and the next descriptor needs one, and while a release
+is spliced.
+
+Handoff
+-------
+
+A pending change is taken by the first descriptor for that modem and channel
+that reaches the classifier after software wrote it. The classifier writes the
+new profile back into the map word and asks the tracker for a slot. It compares
+each descriptor's modem number with the two younger stages and forwards a
+written-back word to them.
+
+The change-taking descriptor is held one cycle in E3, so that it reads the old
+queue's tail row with forwarding from E4 and E5. Its slot records the modem,
+channel, old and new profile, and that row's enqueue count as the mark. If the
+old queue's finished count already equals the mark, no slot is used.
+Otherwise the descriptor and every later one for that modem and channel are
+parked in the slot's own linked list in the pool, which has its own spare slot
+like a queue. The tracker compares modem and channel at E1 and again at E3,
+against the slot table of that cycle, including a slot that opens or releases
+in it.
+
+A slot releases when the old queue's finished count reaches its mark. The
+release holds E0 to E3, lets E4 and E5 finish, and splices the park list onto
+the new queue by copying the first parked slot into the queue's spare slot.
+The park list's spare becomes the queue's spare, and the first parked slot
+becomes the park list's new spare, so the splice frees no slot and returns no
+credit. The held descriptor's E3 decision is then made again. With all 16
+slots busy, a descriptor that needs a new slot waits at the port. A second
+change for a modem and channel with an open slot waits in the map until the
+slot releases.
+
+Memories
+--------
+
+========================  ===================  ===============  ========  ================================
+instances                 macro                size (um)        um2       contents
+========================  ===================  ===============  ========  ================================
+``u_map0``, ``u_map1``    fakeram7_2048x39     20.33 x 166.60   3,387.0   modem map, even and odd modems,
+                                                                          8 x 4-bit profile and a 7-bit
+                                                                          pending change
+``u_bank[0..15]``         fakeram_256x64       16.72 x 42.00    702.2     pool, 4,096 slots of next
+                                                                          pointer 12, length 14, handle
+                                                                          32, tag 6
+``u_head_table``          fakeregfile_128x64   8.36 x 33.60     280.9     cutter side of each queue
+``u_tail_table``          fakeregfile_128x64   8.36 x 33.60     280.9     enqueue side of each queue
+========================  ===================  ===============  ========  ================================
+
+The 20 macros take 18,572 um2 (maps 6,774, pool 11,236, tables 562). Every
+macro has its signal pins on one long face in M4, with the read data at one
+end and the address and clock at the other, and its supply in M4 stripes at a
+0.768 um pitch. Read data is valid in the cycle after the read and goes
+unknown while chip enable is low, so it is registered at once. The kit's
+fakeram models OR a write into the old word and its fakeregfile model has
+other ports than its LEF, so we model each macro ourselves with the LEF's pin
+names. The SRAM Liberty views are typical only. Timing derates them by 10%,
+and every figure that rests on them is an estimate.
+
+Clocks and resets
+-----------------
+
+=========  ========  ==================  ===============  =========================
+clock      port      period              uncertainty      domain
+=========  ========  ==================  ===============  =========================
+``clk``    ``clk``   1.111 ns (900 MHz)  33 ps setup,     all logic but the AHB
+                                         8 ps hold        front end
+``hclk``   ``hclk``  2.5 ns (400 MHz)    75 ps            ``dps_ahb_slave``
+both       both      10 ns in            as above         scan chains 0 to 6 on
+                     ``scan_shift``                       ``clk``, 7 on ``hclk``
+=========  ========  ==================  ===============  =========================
+
+Each reset enters through its own ``dps_reset_sync``, which asserts at once
+and releases on the second edge of its clock. Every other flop has a
+synchronous reset, because the ASAP7 scan flops have no reset pin, so each
+clock must run while its reset is asserted. ``rst_n`` resets the core and then
+starts the initialization pass. ``hresetn`` resets the AHB front end only.
+
+Configuration registers live in the core domain. One request bundle (address,
+write flag, write data) and one response bundle (read data, error) cross, each
+held steady while a four-phase handshake passes through ``dps_sync``:
+
+#. The front end loads the request bundle and raises ``req``.
+#. The core sees ``req`` high through its synchronizer, performs the access,
+   loads the response bundle and raises ``ack``.
+#. The front end sees ``ack`` high, ends the AHB transfer with the response and
+   drops ``req``.
+#. The core sees ``req`` low and drops ``ack``. The front end starts the next
+   request only after it sees ``ack`` low.
+
+A third synchronizer carries the core's reset state to ``hclk``. While it is
+asserted the front end answers every access to a core register or the map with
+ERROR itself, without raising ``req``. It stays asserted until two or three
+``hclk`` edges after the core's own reset releases, so an access in the first
+cycle after ``rst_n`` rises gets ERROR and is not performed. An access in
+flight when the core reset begins also gets ERROR. The core clears its half of
+the handshake in reset and afterwards takes a new request only once it has
+seen ``req`` low, so no access is performed twice. A fabric reset alone clears
+``req``, the core finishes the access in flight, and its answer is dropped.
+
+A register access completes after about four wait states, and back-to-back
+accesses start about seven ``hclk`` cycles apart (estimates). The bundles are
+constrained to one ``clk`` period between the domains, and hold between the
+domains is not checked, because no bundle bit changes while the other side
+samples it.
+
+Scan and clock gates
+--------------------
+
+Flops are synthesized without scan and replaced by scan flops after the
+floorplan. The chains are stitched by location after the first global
+placement.
+
+=======  ========  ==============  =====================================
+chain    clock     flops           contents
+=======  ========  ==============  =====================================
+0 to 6   ``clk``   about 970 each  every core flop
+7        ``hclk``  about 200       the AHB front end
+=======  ========  ==============  =====================================
+
+No chain crosses a domain, so no lockup latch is needed. Synchronizer and reset
+synchronizer flops stay off the chains. ``scan_en`` drives the test enable of
+every clock gate and holds every SRAM's chip enable low, so shifting never
+writes an array. ``test_mode`` makes both resets come straight from their
+pins. A shift load takes about 970 cycles at 100 MHz, about 10 us (estimate).
+
+Clock gates are ``dps_clock_gate`` (ICGx1) on these groups:
+
+- the register file,
+- the per-channel filler and cutter state,
+- the handoff slots,
+- the pool output registers.
+
+Floorplan
+---------
+
+Main sizes
+~~~~~~~~~~
+
+=========================================  ==================================
+figure                                     value
+=========================================  ==================================
+macro area                                 18,572 um2
+standard-cell area (estimate)              5,350 um2
+utilization                                44%
+free area at 44%                           12,160 um2
+core width                                 353.21 um (6,541 sites)
+core height (estimate)                     86.94 um (161 pairs of rows)
+core area (estimate)                       30,710 um2
+die (estimate)                             354.29 x 88.02 um
+aspect ratio (estimate)                    4.0 to 1
+=========================================  ==================================
+
+The cell area counts 7,000 scan flops at 0.365 um2 (SDFHx1) as 2,550 um2 and
+the other 43,000 cells at a mean of 0.065 um2 as 2,800 um2. Synthesis maps
+flops without scan, and the swap adds about 0.073 um2 a flop (about 510 um2),
+so the measured figure is taken with every flop at its scan twin's area.
+Utilization is the standard-cell area over the core area outside the macros,
+so 44% needs a free area of 12,160 um2.
+
+The width is set by the modem maps, not by the area. The two maps lie end to
+end along the north edge, turned so that their 166.6 um length runs east to
+west, with a 20 um centre gap between them. That makes 353.2 um, the core
+width on the site grid. The die adds a margin of 0.54 um (two rows) on every
+side, which keeps the maps' outer ends, where their clock pins sit 1.9 um
+from the corner, clear of the die edge. The height is the area over that
+width, rounded to whole pairs of rows so that the rails of both outlines stay
+in step. The outline is fixed at RTL freeze from the measured area, and a
+larger area raises the height only.
+
+The south row must fit the same width. Sixteen banks and two tables take
+284.2 um, which leaves nine channels of 7.66 um. Each channel loses a 0.864 um
+halo on both pin faces, so 5.94 um of rows remain in it.
+
+Bands
+~~~~~
+
+The core has three bands, from north to south.
+
+North, 21.60 um (the map's 20.33 um rounded up to 76 rows, and a 1.08 um halo on its pin face).
+  ``u_map0`` (west, R90) and ``u_map1`` (east, MXR90) lie along the north
+  edge with their pins facing south. Their read-data ends meet at the centre
+  gap, where the descriptor pins come in and the front half of the classifier
+  sits. Their address and clock pins are at the outer ends, so the map
+  address registers sit at the two ends of the middle band.
+
+Middle, 23.22 um (estimate, the rest of the height).
+  The logic. The classifier, tracker, queue manager control, cutter and
+  filler sit at the centre. The AHB front end and register file sit at the
+  west end, and the capacity and NCP port registers with the NCP queue at the
+  east end. Weights and cost factors reach the filler and cutter through a
+  register stage.
+
+South, 42.12 um (the bank's 42.0 um rounded up to 156 rows).
+  From the west, four bank pairs, the table pair and four more bank pairs,
+  ``u_bank[0]`` to ``u_bank[15]`` in order. In each pair the west macro is
+  turned R180 and the east one mirrored MX, so their pins face the
+  channel between them and their read-data ends lie north, next to the middle band. The
+  channels hold the pool logic, with the bank output registers and the first
+  mux level at the north end and the address and write-data registers, the
+  write buffer and the hold buffers further south. The tables
+  (``u_tail_table`` west, ``u_head_table`` east, oriented like a bank pair)
+  hang from the band's north edge, which leaves an 8.4 um strip below them
+  for the segment port registers.
+
+Halos sit only on pin faces. Rows narrower than 14 um beside a macro get no
+tap cells from the stock tap insertion, so the floorplan script gives every
+such row a tap of its own. The floorplan script also fails when a macro or
+its halo falls outside its band.
+
+Band densities
+~~~~~~~~~~~~~~
+
+The density of a band is the cell area placed in it over its rows outside
+macros and halos. The reduced outline removes from the south a strip of at
+least 6% of the die height in whole pairs of rows, 5.40 um at the estimated
+size. The frozen netlist is placed again, the south band moves up with the
+edge, and the middle band loses the 5.40 um.
+
+========  ===========  ==========  ==============  ========  ============  ========
+band      height (um)  rows (um2)  cells (um2)     base      reduced rows  reduced
+                                   (estimate)      density   (um2)         density
+========  ===========  ==========  ==============  ========  ============  ========
+north     21.60        432         200             46%       432           46%
+middle    23.22        8,202       3,730           45%       6,294         59%
+south     42.12        2,440       1,420           58%       2,440         58%
+core      86.94        12,137      5,350           44%       10,230        52%
+========  ===========  ==========  ==============  ========  ============  ========
+
+The core row gives the utilization over the free area of each outline. The
+reduced middle band must stay at or below about 60%, but the rows of the
+reduced outline average 58% (5,350 um2 in 9,166 um2). The middle band is
+therefore held below 60% only when the north gap and the bank channels are
+filled to about the same density, which is why the pool logic sits in the
+channels. This is the tightest margin of the floorplan. The channel halos
+take 640 um2 of rows, and halving them would give back about 320 um2. A
+larger cell area helps, since the height grows while the north and south
+bands keep theirs, and a smaller one hurts. At 5,200 um2 the reduced middle
+band would reach about 61%. A placement of the reduced outline is run before
+RTL freeze to measure these densities.
+
+Pins
+~~~~
+
+========  ====  ================================================  ======================  =====================
+edge      pins  ports                                             layer and pitch         position
+========  ====  ================================================  ======================  =====================
+north     99    ``desc_valid``, ``desc_ready``, ``desc_data``,    M5, every third track   inside the centre gap
+                ``crd_valid``, ``crd_data``                       (0.144 um)
+south     98    ``seg_valid``, ``seg_ready``, ``seg_data``        M5, every third track   centred on the core,
+                                                                  (0.144 um)              below the table pair
+east      100   ``cap_valid``, ``cap_ready``, ``cap_data``,       M4, every second track  centred beside the
+                ``ncp_valid``, ``ncp_ready``, ``ncp_data``        (0.096 um)              reduced middle band
+west      119   ``clk``, ``rst_n``, ``hclk``, ``hresetn``, the    M4, every second track  centred beside the
+                AHB-Lite group, ``scan_en``, ``test_mode``,       (0.096 um)              reduced middle band
+                ``scan_in``, ``scan_out``
+========  ====  ================================================  ======================  =====================
+
+North and south pins skip the columns of the M5 straps. The east and west pins
+lie beside the middle band of the reduced outline, a row clear of its south
+and north bands (y 48.3 to 65.6 um in base coordinates at the estimated
+size), so in both outlines they face the logic, and none lies in the bottom
+6% of the east or west edge. Both outlines share the base outline's
+coordinates, and the reduced die starts at the top of the strip. North, east
+and west pins therefore keep the same coordinates, and south pins keep their
+x positions and order on the raised south edge. The floorplan script places
+macros and pins by query and by edge from the outline's height, so both
+outlines come from the same script, and a script compares the kept pins of the
+two.
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+The floorplan check in CI holds the placed design and the flow's settings to
+these values.
+
+=============================  ================================================
+item                           target
+=============================  ================================================
+utilization                    44% in the base outline, above it in the
+                               reduced one
+halos                          on pin faces only, 1.08 um on the maps, 0.864 um
+                               on the banks and tables
+macro orientation              maps R90 (west) and MXR90 (east), pins south,
+                               pool pairs mirrored with pins facing their
+                               channel
+pin sides                      as in the table above, no north, east or west
+                               pin in the bottom 6% of the east and west edges
+scan chains                    8, chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+signal routing                 M1 to M7
+=============================  ================================================
+
+Power grid
+----------
+
+=======  =====================  ==========  ============  ==========  ==========
+layer    use                    width (um)  spacing (um)  pitch (um)  direction
+=======  =====================  ==========  ============  ==========  ==========
+M1, M2   rails on every row     0.018                     0.54        horizontal
+M5       straps                 0.12        0.072         5.4         vertical
+M6       straps                 0.288       0.096         5.4         horizontal
+M7       mesh                   0.544       0.20          10.8        vertical
+M8       mesh                   1.6         1.2           21.6        horizontal
+M9       mesh and supply pins   1.6         1.2           43.2        vertical
+=======  =====================  ==========  ============  ==========  ==========
+
+Each pitch holds one VDD and one VSS stripe. Signals route on M1 to M7, and
+the grid takes about 6% of the M5 tracks and 12% of the M6 and M7 tracks. The
+banks and tables keep their M4 supply stripes east to west, and the M5 straps
+reach them where they cross. On the turned maps the M4 stripes run north to
+south beside the M5 straps, so they are reached from the M6 straps by via
+stacks. The block's supply pins are its M9 stripes, which is where the chip
+grid lands, and the static analysis feeds each net there.
+
+The limit is the specification's 3% per rail at SS, 18.9 mV of 0.63 V. With
+each of the 20 SRAMs at 1.5 mW (30 mW) and the logic at about 15 mW
+(estimate, until the workload gives its activity), the block draws about
+71 mA, or 2.3 uA per um2 of core. Summing the drop along each level of the
+grid between its feed points, with the kit's resistances and the vias at the
+crossings, gives about 5 mV per rail (estimate), most of it along the M8 and
+M7 stripes.
+
+Timing budget
+-------------
+
+=================================================  ===========
+item at SS                                         ps
+=================================================  ===========
+``clk`` period                                     1,111
+setup uncertainty                                  33
+derate, 5% late on a path of about 1,100 ps        about 55
+flop clock to output and setup                     about 100
+left for logic and wire                            about 920
+=================================================  ===========
+
+Hold is checked at FF with 8 ps of uncertainty on ``clk`` and 75 ps on
+``hclk``. SLVT cells may make up at most 32% of the cells, and LVT is free, so
+SLVT is kept for the decision loop, the pool's next-pointer path and the map
+address path. The long paths are fixed in the RTL:
+
+- The decision loop holds only flops, a channel mux chosen a cycle ahead, the
+  16 compare-and-subtract units and the rotating pick (section The decision
+  loop).
+- Pool reads are registered beside each bank pair and merged through the
+  registered two-level mux tree. The next pointer crosses up to about 350 um
+  of the south row from a bank output register to the address of another
+  bank in one cycle, which is the longest wire of the design.
+- Map reads, table reads and AHB paths to the centre have their own pipeline
+  registers. The map address reaches the far ends of the maps, about 160 um
+  from the centre, in one cycle.
+
+Port budgets count from the mean clock arrival at the registers. What is left
+inside the block is the period less the external delay and the setup
+uncertainty.
+
+========  =========================================  =====  ==============  ===============
+edge      ports                                      dir    external (ps)   inside (ps)
+========  =========================================  =====  ==============  ===============
+north     ``desc_valid``, ``desc_data``              in     400             678
+north     ``desc_ready``, ``crd_valid``,             out    450             628
+          ``crd_data``
+south     ``seg_ready``                              in     500             578
+south     ``seg_valid``, ``seg_data``                out    500             578
+east      ``cap_valid``, ``cap_data``,               in     550             528
+          ``ncp_ready``
+east      ``cap_ready``, ``ncp_valid``,              out    600             478
+          ``ncp_data``
+west      AHB-Lite inputs, on ``hclk``               in     1,100           1,325
+west      ``hreadyout``, ``hresp``, ``hrdata``       out    1,100           1,325
+west      scan and test pins                         both   30% of period
+========  =========================================  =====  ==============  ===============
+
+From that the port register's offset from the mean (at most 30 ps), its clock
+to output or setup and the derate come off. The tightest, the east outputs,
+keep about 360 ps for the wire from the register to the pin and the output
+buffer into 5 fF. Inputs have a minimum external delay of 0, so an input
+register whose clock arrives after the mean may need hold buffers on its pin
+wire.
+
+The ``clk`` tree is rooted at the west edge. It reaches the east end about
+355 ps later, which the budgets allow because they count from the mean. The
+tree is built so that the port registers on all four edges arrive within 30 ps
+of the mean, with clock-pin slew within 60 ps at the typical corner. The
+``hclk`` tree serves the west end only.
+
+Measured figures
+----------------
+
+Later runs fill in this table. Until then the figures above are estimates.
+
+============================================  =================  =================
+figure                                        planned            measured
+============================================  =================  =================
+standard-cell area after the scan swap (um2)  5,350 (estimate)   not yet measured
+placed cells                                  50,000 (estimate)  not yet measured
+``CHANNELS``                                  8                  not yet chosen
+base core height at 44% (um)                  86.94 (estimate)   not yet fixed
+============================================  =================  =================
