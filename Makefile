@@ -1,7 +1,7 @@
 TOP := dps_slice
 OUTLINE ?= base
 THREADS ?= 8
-CHANNELS ?= 8
+CHANNELS ?= 6
 FLOW ?= flow
 
 SYNTH_DIR := build/synth
@@ -63,7 +63,7 @@ $(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl $(LIBERTY) FORCE
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before it. Scripts in flow/ that carry no stage number are shared by all.
-STAGES := 2_floorplan 3_scan_swap 4_pdn 5_gplace 6_scan_stitch 7_place
+STAGES := 2_floorplan 3_scan_swap 4_pdn 5_gplace 6_scan_stitch 7_place 8_cts 9_groute 10_droute 11_eco 12_final
 FLOW_SHARED := $(filter-out $(wildcard $(FLOW)/[0-9]*.tcl),$(wildcard $(FLOW)/*.tcl))
 
 $(BUILD)/$(firstword $(STAGES)).odb: $(SYNTH_NETLIST)
@@ -84,9 +84,26 @@ place: $(BUILD)/7_place.odb
 gplace: $(BUILD)/6_scan_stitch.odb
 
 # LATER STAGES
-# cts, route, eco and final join STAGES once their scripts are in flow/. gds and views then read the final database,
-# which sign-off takes as $(BUILD)/final.def and $(BUILD)/final.gds.
-cts route eco final gds views:
+# The final stage writes final.odb, final.def and final.v beside its database. The merge streams final.def with the
+# cells' own layouts, and sign-off takes $(BUILD)/final.def and $(BUILD)/final.gds. The SRAMs have no layout in the kit.
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/10_droute.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/12_final.odb
+
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_MERGE = $(or $(PYTHON_EXE),python3) scripts/merge_gds.py --def $(BUILD)/final.def --top $(TOP) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) --allow-empty 'fake.*' \
+  --out $@ $(call log_to,$(BUILD)/final.gds.log)
+
+$(BUILD)/final.gds: $(BUILD)/12_final.odb scripts/merge_gds.py FORCE
+	$(call stamped,GDS_MERGE)
+
+gds: $(BUILD)/final.gds
+
+views:
 	@echo "make $@: the flow has no script for this stage yet" >&2; exit 1
 
 # EQUIVALENCE

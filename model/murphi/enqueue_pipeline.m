@@ -124,7 +124,7 @@ var
   resets: 0..1;
   idle: boolean;
 
--- HELPERS
+-- FUNCTIONS
 procedure Empty(var o: Op);
 begin
   undefine o;

@@ -142,7 +142,7 @@ var
   resets: 0..1;
   idle: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function QueueOf(c: Channel; p: Profile): Queue;
 begin
   return c * PROFILES + p;
