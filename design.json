@@ -37,6 +37,9 @@
       "model/dps_symbol_record.sv",
       "model/dps_handoff_record.sv",
       "model/dps_ref_model.sv",
+      "tb/dps_ahb_ops.sv",
+      "tb/dps_desc_queue.sv",
+      "tb/dps_cap_queue.sv",
       "tb/dps_ready_gen.sv",
       "tb/dps_mac.sv",
       "tb/dps_framer.sv",
@@ -46,7 +49,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=handoff",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=backpressure +seed=3",
+      "+test=slots_full",
+      "+test=credits +seed=5",
+      "+test=capacity +seed=7",
+      "+test=interleave +seed=11",
+      "+test=regs",
+      "+test=random +seed=17"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dps_ref_model.sv",

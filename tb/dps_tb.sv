@@ -1,0 +1,1538 @@
+typedef class dps_ahb_ops;
+`timescale 1ns/1ps
+
+module dps_tb;
+
+  localparam int  CHANNELS    = 6;        // the slice's default, the only one built
+  localparam int  GRACE       = 4;        // edges after rst_n falls before outputs are judged
+  localparam int  TABLE_EDGES = 100;      // cap_ready stays low at least this long after a core reset
+  localparam real HCLK_HALF   = 1.25;
+
+  localparam int A_CTRL      = 'h0000;
+  localparam int A_STATUS    = 'h0004;
+  localparam int A_CW_BYTES  = 'h0008;
+  localparam int A_OVERHEAD  = 'h000C;
+  localparam int A_DROPS     = 'h0010;
+  localparam int A_CAP_DROPS = 'h0014;
+  localparam int A_ENQUEUES  = 'h0018;
+  localparam int A_SEGMENTS  = 'h001C;
+  localparam int A_SCHED     = 'h0400;
+  localparam int A_MAP       = 'h8000;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn;
+  real  clk_half = 0.5555;
+
+  always #(clk_half) clk = ~clk;
+
+  initial begin
+    #0.3;
+    forever #(HCLK_HALF) hclk = ~hclk;
+  end
+
+  // PORTS
+  logic        desc_valid;
+  logic        desc_ready;
+  logic [79:0] desc_data;
+  logic        crd_valid;
+  logic [15:0] crd_data;
+  logic        seg_valid;
+  logic        seg_ready;
+  logic [95:0] seg_data;
+  logic        cap_valid;
+  logic        cap_ready;
+  logic [31:0] cap_data;
+  logic        ncp_valid;
+  logic        ncp_ready;
+  logic [63:0] ncp_data;
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  assign hready = hreadyout;
+
+  dps_slice dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .crd_valid  (crd_valid),
+    .crd_data   (crd_data),
+    .seg_valid  (seg_valid),
+    .seg_ready  (seg_ready),
+    .seg_data   (seg_data),
+    .cap_valid  (cap_valid),
+    .cap_ready  (cap_ready),
+    .cap_data   (cap_data),
+    .ncp_valid  (ncp_valid),
+    .ncp_ready  (ncp_ready),
+    .ncp_data   (ncp_data),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  dps_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  dps_mac u_mac (
+    .clk        (clk),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .crd_valid  (crd_valid),
+    .crd_data   (crd_data)
+  );
+
+  dps_framer u_framer (
+    .clk       (clk),
+    .cap_valid (cap_valid),
+    .cap_ready (cap_ready),
+    .cap_data  (cap_data)
+  );
+
+  dps_ready_gen u_seg_ready (
+    .clk   (clk),
+    .ready (seg_ready)
+  );
+
+  dps_ready_gen u_ncp_ready (
+    .clk   (clk),
+    .ready (ncp_ready)
+  );
+
+  // BENCH STATE
+  dps_ref_model model;
+  dps_ahb_ops   ops;
+  string        test_name = "";
+  int           seed = 1;
+  longint       cycle = 0;
+  longint       watchdog = 200000;
+  bit           checks_on = 0;
+  int           failures = 0;
+  longint       rst_fall = 0;
+  longint       rst_rise = 0;
+  longint       desc_count = 0;
+  longint       last_desc_edge = 0;
+  longint       seg_count = 0;
+  longint       ncp_count = 0;
+  longint       cap_count = 0;
+  bit           seg_wait = 0;
+  bit           ncp_wait = 0;
+  logic [95:0]  seg_hold = '0;
+  logic [63:0]  ncp_hold = '0;
+  bit           trace = 0;
+  bit           lat_watch[int unsigned];
+  longint       lat_taken[int unsigned];
+  longint       lat_result[int unsigned];
+
+  function automatic void fail(string msg);
+    failures++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, msg);
+    $error("%s", msg);
+  endfunction
+
+  // PORT MONITOR
+  // Values are sampled at the rising edge, before the edge's own updates. A
+  // latency counts to the edge that drove seg_valid high, one before this one.
+  function automatic void monitor_edge();
+    logic [31:0] handle;
+    if (!model.restart_seen) begin
+      if (desc_ready) fail("desc_ready high before the restart entry");
+      if (seg_valid) fail("seg_valid high before the restart entry");
+      if (ncp_valid) fail("ncp_valid high before the restart entry");
+      if (cap_ready && (!rst_n || cycle < rst_rise + TABLE_EDGES)) fail("cap_ready high during the core reset or the table pass");
+      if (!rst_n && crd_valid) fail("crd_valid high during the core reset");
+      seg_wait = 0;
+      ncp_wait = 0;
+    end
+
+    if (seg_wait) begin
+      if (!seg_valid) fail("seg_valid withdrawn before its transfer");
+      else if (seg_data !== seg_hold) fail("seg_data changed while waiting for seg_ready");
+    end
+    if (ncp_wait) begin
+      if (!ncp_valid) fail("ncp_valid withdrawn before its transfer");
+      else if (ncp_data !== ncp_hold) fail("ncp_data changed while waiting for ncp_ready");
+    end
+
+    if (desc_valid && desc_ready) begin
+      desc_count++;
+      last_desc_edge = cycle;
+      handle = desc_data[60:29];
+      if (lat_watch.exists(handle)) lat_taken[handle] = cycle;
+      model.on_desc(cycle, desc_data);
+    end
+    if (cap_valid && cap_ready) begin
+      cap_count++;
+      model.on_cap(cycle, cap_data);
+    end
+    if (seg_valid) begin
+      handle = seg_data[31:0];
+      if (seg_data[73] && lat_taken.exists(handle) && !lat_result.exists(handle)) lat_result[handle] = cycle - 1 - lat_taken[handle];
+    end
+    if (trace && seg_valid && seg_ready)
+      $display("%0d seg ch%0d p%0d sym %0d h %08h off %0d len %0d f%0d l%0d o%0d c%0d s%0d", cycle, seg_data[62:60], seg_data[66:63],
+               seg_data[93:78], seg_data[31:0], seg_data[45:32], seg_data[59:46], seg_data[73], seg_data[74], seg_data[75], seg_data[76], seg_data[77]);
+    if (trace && ncp_valid && ncp_ready)
+      $display("%0d ncp ch%0d end %0d p%0d start %0d short %0d sym %0d", cycle, ncp_data[2:0], ncp_data[3], ncp_data[7:4],
+               ncp_data[27:8], ncp_data[28], ncp_data[47:32]);
+    if (trace && desc_valid && desc_ready)
+      $display("%0d desc m%0d ch%0d len %0d h %08h", cycle, desc_data[11:0], desc_data[14:12], desc_data[28:15], desc_data[60:29]);
+    if (trace && cap_valid && cap_ready) $display("%0d cap ch%0d %0d", cycle, cap_data[2:0], cap_data[22:3]);
+    if (trace && crd_valid) $display("%0d crd %04h", cycle, crd_data);
+    if (seg_valid && seg_ready) begin
+      seg_count++;
+      model.on_seg(cycle, seg_data);
+    end
+    if (ncp_valid && ncp_ready) begin
+      ncp_count++;
+      model.on_ncp(cycle, ncp_data);
+    end
+    if (crd_valid) model.on_crd(cycle, crd_data);
+
+    seg_wait = seg_valid && !seg_ready;
+    seg_hold = seg_data;
+    ncp_wait = ncp_valid && !ncp_ready;
+    ncp_hold = ncp_data;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ops != null) ops.now = cycle;
+    if (checks_on && cycle >= rst_fall + GRACE) begin
+      monitor_edge();
+    end else begin
+      seg_wait = 0;
+      ncp_wait = 0;
+    end
+    if (cycle == watchdog) begin
+      fail($sformatf("watchdog: test %s still running", test_name));
+      $finish;
+    end
+    cycle++;
+  end
+
+  // The ready outputs come from registers: they may change only at a rising edge.
+  realtime last_clk_edge = 0;
+
+  always @(posedge clk) last_clk_edge = $realtime;
+
+  always @(desc_ready or cap_ready) begin
+    if (checks_on && rst_n && cycle >= rst_fall + GRACE + 1 && $realtime != last_clk_edge)
+      fail("desc_ready or cap_ready changed between clock edges");
+  end
+
+  // BACKGROUND CAPACITY AND TRAFFIC
+  bit feeder_on = 0;
+  int feeder_min = 1000;
+  int feeder_max = 20000;
+  int feeder_depth = 1;
+  int feeder_zero = 0;               // percent of requests with capacity 0
+  int feeder_mask = 'hFF;            // channels it serves
+
+  always @(posedge clk) begin
+    if (feeder_on) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (feeder_mask[c] && model.channel_work(c) > 0 && model.open_symbols(c) + u_framer.pending(c) < feeder_depth) begin
+          int capacity;
+          capacity = feeder_min + int'($urandom % (feeder_max - feeder_min + 1));
+          if (int'($urandom % 100) < feeder_zero) capacity = 0;
+          u_framer.q.push(c, capacity, $urandom % 4);
+        end
+      end
+    end
+  end
+
+  bit traffic_on = 0;
+  int traffic_modem[$];
+  int traffic_chan[$];
+  int traffic_min = 40;
+  int traffic_max = 1500;
+  int traffic_gap = 1;
+  int traffic_drop = 0;              // percent of discarded descriptors
+
+  always @(posedge clk) begin
+    if (traffic_on && u_mac.outstanding() < 6 && traffic_modem.size() > 0) begin
+      int i;
+      int len;
+      i = int'($urandom % traffic_modem.size());
+      len = traffic_min + int'($urandom % (traffic_max - traffic_min + 1));
+      if (int'($urandom % 100) < traffic_drop) len = 0;
+      void'(u_mac.q.push(traffic_modem[i], traffic_chan[i], len, $urandom % (traffic_gap + 1)));
+    end
+  end
+
+  // TASKS
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_restart();
+    longint start;
+    start = cycle;
+    while (!model.restart_seen) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        fail("no restart entry after the core reset");
+        return;
+      end
+    end
+    // the fabric learns through a synchronizer that the tables are written
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_sent(input int limit);
+    longint start;
+    start = cycle;
+    while (u_mac.outstanding() != 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d descriptors still waiting at the port", u_mac.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit bench_quiet();
+    return model.quiet() && u_mac.outstanding() == 0 && u_framer.outstanding() == 0;
+  endfunction
+
+  function automatic int unsigned send(input int m, input int c, input int len, input int gap);
+    return u_mac.q.push(m, c, len, gap);
+  endfunction
+
+  function automatic void capacity(input int c, input int units, input int gap);
+    u_framer.q.push(c, units, gap);
+  endfunction
+
+  // Gives capacity to every channel with work until all is delivered.
+  bit     drain_req = 0;
+  int     drain_limit = 0;
+  int     drain_units = 0;
+  int     drain_settle = 0;
+  longint drain_start = 0;
+
+  function automatic void drain_step();
+    string state;
+    if (drain_settle > 0) begin
+      drain_settle--;
+      if (drain_settle == 0) begin
+        model.settle();
+        drain_req = 0;
+      end
+      return;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.channel_work(c) > 0 && model.open_symbols(c) == 0 && u_framer.pending(c) == 0)
+        capacity(c, drain_units, 0);
+    end
+    if (bench_quiet()) begin
+      drain_settle = 30;
+    end else if (cycle - drain_start > drain_limit) begin
+      state = "";
+      for (int c = 0; c < CHANNELS; c++)
+        state = {state, $sformatf(" ch%0d:work %0d open %0d", c, model.channel_work(c), model.open_symbols(c))};
+      fail($sformatf("drain not finished after %0d edges: %0d packets, credits %0d of %0d, waiting%s",
+                     drain_limit, model.incomplete, model.credits_returned, model.descs_taken, state));
+      drain_req = 0;
+    end
+  endfunction
+
+  always @(posedge clk) if (drain_req) drain_step();
+
+  task automatic drain(input int limit, input int units);
+    feeder_on = 0;
+    traffic_on = 0;
+    u_seg_ready.set(0, 100);
+    u_ncp_ready.set(0, 100);
+    drain_limit = limit;
+    drain_units = units;
+    drain_start = cycle;
+    drain_settle = 0;
+    drain_req = 1;
+    while (drain_req) @(posedge clk);
+  endtask
+
+  // AHB ACCESSES
+  // Accesses are posted to ops without waiting and go out back to back. One
+  // process takes their answers in order, updates the model and checks reads.
+  localparam int EXPECT_OK    = 0;
+  localparam int EXPECT_ERROR = 1;
+  localparam int EXPECT_ANY   = 2;
+
+  int         ahb_seen = 0;
+
+  always @(posedge hclk) begin
+    int id;
+    bit bad;
+    while (ops != null && ahb_seen < ops.done.size() && ops.done[ahb_seen]) begin
+      id = ahb_seen;
+      bad = ops.err[id] || ops.aborted[id];
+      if (ops.hook[id]) model.ahb_end(cycle, ops.addr[id], ops.write[id] && ops.size[id] == 2, ops.wdata[id], bad);
+      if (ops.expect_resp[id] == EXPECT_OK && bad)
+        fail($sformatf("%s of %04h answered ERROR", ops.write[id] ? "write" : "read", ops.addr[id]));
+      if (ops.expect_resp[id] == EXPECT_ERROR && !ops.err[id])
+        fail($sformatf("%s of %04h with hsize %0d answered OKAY", ops.write[id] ? "write" : "read", ops.addr[id], ops.size[id]));
+      if (ops.expect_resp[id] == EXPECT_OK && !bad && !ops.write[id] && ops.verify[id]) check_read(ops.addr[id], ops.rdata[id]);
+      ahb_seen++;
+    end
+  end
+
+  task automatic ahb_sync();
+    while (ahb_seen < ops.write.size()) @(posedge hclk);
+  endtask
+
+  task automatic reg_read(input int addr, output int unsigned data);
+    int id;
+    id = ops.post(0, addr, 2, 0, EXPECT_OK, 1, 1);
+    while (ahb_seen <= id) @(posedge hclk);
+    data = ops.rdata[id];
+  endtask
+
+  function automatic void check_read(input int addr, input int unsigned data);
+    int unsigned expect_value;
+    int unsigned mask;
+    int m;
+    if (model.read_expect(addr, bench_quiet(), expect_value, mask)) begin
+      if (((data ^ expect_value) & mask) != 0)
+        fail($sformatf("read of %04h gave %08h, expected %08h (mask %08h)", addr, data, expect_value, mask));
+      return;
+    end
+    if (addr >= A_MAP && (addr & 4) != 0) begin
+      m = (addr - A_MAP) >> 3;
+      if (model.modem_known(m) && model.pend_consumed[m] && model.pend_state[m] == 0 && model.unresolved == 0
+          && !model.pend_cleared_ok(m, data))
+        fail($sformatf("MAP_PEND of modem %0d reads %08h after its change was taken", m, data));
+    end
+  endfunction
+
+  function automatic int unsigned all_profiles(input int p);
+    return {8{4'(p)}};
+  endfunction
+
+  task automatic status_busy(output int busy);
+    int unsigned data;
+    reg_read(A_STATUS, data);
+    busy = int'((data >> 16) & 31);
+  endtask
+
+  // Waits until STATUS shows every slot free, then tells the model.
+  task automatic wait_slots_free(input int limit);
+    int busy;
+    longint start;
+    start = cycle;
+    forever begin
+      status_busy(busy);
+      if (busy == 0) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d handoff slots still busy with nothing in flight", busy));
+        return;
+      end
+    end
+    if (model.incomplete == 0) model.all_slots_released();
+  endtask
+
+  task automatic core_reset_pulse(input int edges);
+    @(negedge clk);
+    rst_n = 0;
+    rst_fall = cycle;
+    model.core_reset(cycle);
+    repeat (edges) @(negedge clk);
+    rst_n = 1;
+    rst_rise = cycle;
+  endtask
+
+  // TEST: SUSTAINED WORKLOAD
+  // Five channels each keep one queue busy with single-segment packets. The
+  // backlog phase then fills the whole pool with no capacity, so every
+  // never-used slot is spent. After it drains the freed slots sit in the free
+  // list, and the burst that follows is measured on its own.
+  task automatic test_workload();
+    localparam int BUSY = 5;
+    int          profile_of[BUSY];
+    longint      c0;
+    longint      c1;
+    longint      d0;
+    longint      d1;
+    longint      s0;
+    longint      s1;
+    real         enq_steady;
+    real         dec_steady;
+    real         enq_backlog;
+    real         dec_drain;
+    real         enq_burst;
+    real         enqueue_rate;
+    real         decision_rate;
+    longint      first_take;
+    longint      last_take;
+    longint      base;
+    profile_of = '{3, 7, 0, 12, 9};
+    watchdog = 40000;
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int c = 0; c < BUSY; c++) ops.map_modem(100 + c, all_profiles(profile_of[c]));
+    ahb_sync();
+
+    // steady state, capacity once every queue holds a hundred packets
+    feeder_min = 1000000;
+    feeder_max = 1000000;
+    feeder_depth = 1;
+    for (int k = 0; k < 3400; k++) void'(send(100 + k % BUSY, k % BUSY, 64, 0));
+    while (u_mac.sent < 100 * BUSY) @(posedge clk);
+    feeder_on = 1;
+    while (u_mac.sent < 800) @(posedge clk);
+    c0 = cycle;
+    d0 = desc_count;
+    s0 = seg_count;
+    while (u_mac.sent < 2800) @(posedge clk);
+    c1 = cycle;
+    d1 = desc_count;
+    s1 = seg_count;
+    enq_steady = real'(d1 - d0) / real'(c1 - c0);
+    dec_steady = real'(s1 - s0) / real'(c1 - c0);
+    $display("workload: steady window of %0d edges: enqueue %0.4f, decisions %0.4f", c1 - c0, enq_steady, dec_steady);
+    wait_sent(5000);
+    drain(20000, 1000000);
+
+    // backlog over the whole pool
+    base = u_mac.sent;
+    for (int k = 0; k < 4400; k++) void'(send(100 + k % BUSY, k % BUSY, 64, 0));
+    while (u_mac.sent < base + 1) @(posedge clk);
+    first_take = last_desc_edge;
+    while (u_mac.credits != 0 || u_mac.sent < base + 3900) @(posedge clk);
+    wait_cycles(200);
+    last_take = last_desc_edge;
+    if (u_mac.credits != 0) fail("credits returned while no channel had capacity");
+    enq_backlog = real'(u_mac.sent - base) / real'(last_take - first_take + 1);
+    $display("workload: backlog of %0d descriptors at %0.4f per edge", u_mac.sent - base, enq_backlog);
+    if (u_mac.sent - base < 3951) fail($sformatf("only %0d descriptors taken for 3951 credits", u_mac.sent - base));
+    u_mac.q.flush();
+    wait_cycles(20);
+
+    // the drain of five full queues
+    for (int c = 0; c < BUSY; c++) capacity(c, 1048575, 0);
+    base = seg_count;
+    while (seg_count < base + 200) @(posedge clk);
+    c0 = cycle;
+    s0 = seg_count;
+    while (seg_count < base + 3200) @(posedge clk);
+    c1 = cycle;
+    s1 = seg_count;
+    dec_drain = real'(s1 - s0) / real'(c1 - c0);
+    $display("workload: backlog drain window of %0d edges: decisions %0.4f", c1 - c0, dec_drain);
+    drain(20000, 1000000);
+
+    // burst from the free list
+    base = u_mac.sent;
+    for (int k = 0; k < 1200; k++) void'(send(100 + k % BUSY, k % BUSY, 64, 0));
+    while (u_mac.sent < base + 1) @(posedge clk);
+    first_take = last_desc_edge;
+    while (u_mac.sent < base + 1200) @(posedge clk);
+    last_take = last_desc_edge;
+    enq_burst = 1200.0 / real'(last_take - first_take + 1);
+    $display("workload: burst of 1200 after the drain at %0.4f per edge", enq_burst);
+    drain(20000, 1000000);
+    if (u_mac.credits != 3951) fail($sformatf("MAC holds %0d credits after the drain, expected 3951", u_mac.credits));
+
+    enqueue_rate = (enq_steady < enq_burst) ? enq_steady : enq_burst;
+    decision_rate = (dec_steady < dec_drain) ? dec_steady : dec_drain;
+    $display("FIGURE enqueue_rate %0.4f", enqueue_rate);
+    $display("FIGURE decision_rate %0.4f", decision_rate);
+    if (enqueue_rate < 1.0) fail($sformatf("enqueue rate %0.4f below one per cycle", enqueue_rate));
+    if (decision_rate < 1.0) fail($sformatf("decision rate %0.4f below one per cycle with five busy queues", decision_rate));
+  endtask
+
+  // TEST: FIRST SEGMENT LATENCY
+  // The other channels stay saturated while single descriptors go to the idle
+  // last channel. Its capacity request is taken on the same edge as the descriptor.
+  task automatic test_latency();
+    int unsigned handle;
+    int          worst;
+    int          k;
+    int          idle;
+    int          saturated;
+    idle = CHANNELS - 1;
+    saturated = CHANNELS - 1;
+    watchdog = 30000;
+    for (int c = 0; c < CHANNELS; c++) ops.map_modem(200 + c, all_profiles((c * 3) % 16));
+    ahb_sync();
+
+    // a quiet slice first, for reference
+    @(negedge clk);
+    handle = u_mac.q.push_urgent(200 + idle, idle, 100, 1);
+    lat_watch[handle] = 1;
+    capacity(idle, 5000, 0);
+    drain(3000, 5000);
+    if (lat_result.exists(handle)) $display("latency: %0d edges on a quiet slice", lat_result[handle]);
+    else fail("no first segment for the quiet latency descriptor");
+
+    // saturate the others
+    for (int n = 0; n < 40 * saturated; n++) void'(send(200 + n % saturated, n % saturated, 100, 0));
+    while (u_mac.sent < 100) @(posedge clk);
+    for (int c = 0; c < saturated; c++) capacity(c, 1048575, 0);
+    wait_cycles(100);
+    feeder_min = 1048575;
+    feeder_max = 1048575;
+    feeder_depth = 1;
+    feeder_mask = (1 << saturated) - 1;
+    feeder_on = 1;
+
+    // single descriptors to the idle channel while the stream for the others goes on
+    worst = 0;
+    k = 0;
+    lat_result.delete();
+    lat_taken.delete();
+    lat_watch.delete();
+    for (int n = 0; n < 8; n++) begin
+      repeat (150) begin
+        @(posedge clk);
+        if (u_mac.outstanding() < 24) begin
+          void'(send(200 + k % saturated, k % saturated, 100, 0));
+          k++;
+        end
+      end
+      for (int c = 0; c < saturated; c++)
+        if (model.channel_work(c) == 0) fail($sformatf("latency: channel %0d ran empty, the load is not saturating", c));
+      @(negedge clk);
+      handle = u_mac.q.push_urgent(200 + idle, idle, 40 + 20 * n, n);
+      lat_watch[handle] = 1;
+      capacity(idle, 5000, 0);
+    end
+    wait_cycles(150);
+    foreach (lat_watch[h]) begin
+      if (!lat_result.exists(h)) begin
+        fail($sformatf("latency: descriptor %08h has no first segment", h));
+      end else begin
+        $display("latency: descriptor %08h took %0d edges", h, lat_result[h]);
+        if (lat_result[h] > worst) worst = int'(lat_result[h]);
+      end
+    end
+    $display("FIGURE first_segment_latency %0d", worst);
+    if (worst > 11) fail($sformatf("first segment latency %0d above 11", worst));
+    drain(20000, 1000000);
+  endtask
+
+  // TEST: HANDOFF ORDER
+  task automatic test_handoff();
+    int unsigned data;
+    int          busy;
+    int          old_p;
+    int          new_p;
+    longint      t0;
+    int unsigned cur_word;
+    int unsigned pend_word;
+    int unsigned first_handle;
+    int unsigned next_handle;
+    int          taker_profile;
+    longint      posted;
+    int          behind;
+    int          ahead;
+    watchdog = 60000;
+    ops.map_modem(10, all_profiles(2));
+    ops.map_modem(11, all_profiles(5));
+    ops.map_modem(12, all_profiles(0));
+    ops.map_modem(13, all_profiles(1));
+    ops.map_modem(14, all_profiles(1));
+    ops.map_modem(15, all_profiles(0));
+    ops.map_modem(16, all_profiles(4));
+    ops.map_modem(17, all_profiles(7));
+    ahb_sync();
+
+    // R2: a long old packet is already being cut when the change is taken
+    void'(send(10, 1, 9000, 0));
+    void'(send(11, 1, 300, 0));
+    for (int n = 0; n < 12; n++) capacity(1, 2000, 0);
+    while (model.pkts.size() == 0 || !model.pkts[0].started) @(posedge clk);
+    ops.change(10, 1, 5);
+    ahb_sync();
+    for (int n = 0; n < 4; n++) begin
+      void'(send(10, 1, 100 + 50 * n, 0));
+      void'(send(11, 1, 120, 0));
+    end
+    wait_sent(2000);
+    drain(20000, 2000);
+
+    // R3 and R6: the release races descriptors already on their way to park
+    old_p = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      new_p = (old_p == 0) ? 3 : 0;
+      void'(send(12, 2, 300, 0));
+      void'(send(15, 2, 200, 0));
+      wait_sent(200);
+      wait_cycles(40);
+      model.set_freeze(cycle, 2);
+      ops.change(12, 2, new_p);
+      ahb_sync();
+      for (int n = 0; n < 14; n++) void'(send(12, 2, 60 + 10 * n, 0));
+      capacity(2, 3000, trial);
+      wait_sent(500);
+      drain(6000, 3000);
+      old_p = new_p;
+    end
+
+    // R4: the map write lands while the modem's descriptors stream past
+    old_p = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      new_p = (old_p == 1) ? 4 : 1;
+      for (int n = 0; n < 6; n++) capacity(3, 30000, 0);
+      for (int n = 0; n < 60; n++) void'(send(13, 3, (n % 2 == 0) ? 2000 : 80, 0));
+      wait_cycles(trial * 3);
+      ops.change(13, 3, new_p);
+      wait_sent(2000);
+      ahb_sync();
+      drain(20000, 30000);
+      old_p = new_p;
+    end
+
+    // R6: two back-to-back descriptors at a change with the old queue held
+    void'(send(14, 4, 500, 0));
+    void'(send(16, 4, 500, 0));
+    wait_sent(200);
+    wait_cycles(40);
+    model.set_freeze(cycle, 4);
+    ops.change(14, 4, 9);
+    ahb_sync();
+    for (int n = 0; n < 3; n++) void'(send(14, 4, 100, 0));
+
+    // a second change while the slot is open stays pending
+    wait_sent(200);
+    wait_cycles(20);
+    ops.change(14, 4, 6);
+    ahb_sync();
+    void'(send(14, 4, 70, 0));
+    void'(send(14, 4, 70, 0));
+    wait_sent(200);
+    wait_cycles(20);
+    status_busy(busy);
+    if (busy != 1) fail($sformatf("STATUS shows %0d busy slots, expected 1", busy));
+    reg_read(A_MAP + 8 * 14 + 4, data);
+    if ((data & 'hF7) != ((6 << 4) | 4)) fail($sformatf("second change not pending while its slot is open: MAP_PEND %08h", data));
+    drain(20000, 5000);
+    wait_slots_free(2000);
+    void'(send(14, 4, 90, 0));
+    wait_sent(200);
+    drain(20000, 5000);
+    if (model.cur_profile(14, 4) != 6) fail("second change was not taken after the slot released");
+    ops.reg_check(A_MAP + 8 * 14);
+    ahb_sync();
+
+    // CTRL.enable stops picks but not queueing
+    for (int n = 0; n < 20; n++) void'(send(17, 5, 400, 0));
+    capacity(5, 100000, 0);
+    while (seg_count == 0 || model.channel_work(5) > 17) @(posedge clk);
+    ops.reg_write(A_CTRL, 0);
+    ahb_sync();
+    wait_cycles(40);
+    t0 = seg_count;
+    for (int n = 0; n < 5; n++) void'(send(17, 5, 100, 0));
+    wait_cycles(200);
+    if (seg_count != t0) fail($sformatf("%0d segments picked while CTRL.enable was 0", seg_count - t0));
+    ops.reg_write(A_CTRL, 1);
+    ahb_sync();
+    drain(20000, 100000);
+
+    // eight slots share one mark, and the old queue passes it while they splice
+    ops.map_modem(29, all_profiles(4));
+    for (int i = 0; i < 8; i++) ops.map_modem(30 + i, all_profiles(4));
+    ahb_sync();
+    void'(send(29, 0, 100, 0));
+    wait_sent(200);
+    wait_cycles(40);
+    model.set_freeze(cycle, 0);
+    for (int i = 0; i < 8; i++) ops.change(30 + i, 0, 7);
+    ahb_sync();
+    for (int i = 0; i < 8; i++) void'(send(30 + i, 0, 80 + 10 * i, 0));
+    void'(send(29, 0, 60, 0));
+    void'(send(29, 0, 70, 0));
+    wait_sent(300);
+    wait_cycles(30);
+    status_busy(busy);
+    if (busy != 8) fail($sformatf("STATUS shows %0d busy slots on one mark, expected 8", busy));
+    capacity(0, 20000, 0);
+    drain(5000, 20000);
+    wait_slots_free(2000);
+
+    // change back after the release, before the spliced descriptor is picked
+    ops.map_modem(20, all_profiles(2));
+    ahb_sync();
+    void'(send(20, 0, 300, 0));
+    wait_sent(200);
+    wait_cycles(40);
+    model.set_freeze(cycle, 0);
+    ops.change(20, 0, 6);
+    ahb_sync();
+    void'(send(20, 0, 120, 0));
+    wait_sent(200);
+    // capacity for exactly the old packet, so the symbol ends behind it
+    capacity(0, int'(model.cost(300, 0, 2, 1)), 0);
+    t0 = cycle;
+    do status_busy(busy);
+    while (busy != 0 && cycle - t0 < 2000);
+    if (busy != 0) fail("handoff slot still busy after its old packet was picked");
+    wait_cycles(50);
+    ops.change(20, 0, 2);
+    ahb_sync();
+    void'(send(20, 0, 140, 0));
+    wait_sent(200);
+    wait_cycles(20);
+    status_busy(busy);
+    if (busy != 1) fail($sformatf("STATUS shows %0d busy slots after the change back, expected 1", busy));
+    drain(5000, 3000);
+    wait_slots_free(2000);
+
+    // A MAP_PEND write reaches the pipeline around the descriptor that takes
+    // the change before it. Posted ahead, it may land first (no change at all)
+    // or just behind the taker, when it must stay pending.
+    ops.map_modem(22, all_profiles(3));
+    ahb_sync();
+    behind = 0;
+    ahead = 0;
+    for (int offset = -12; offset <= 1; offset++) begin
+      wait_cycles(40);
+      ops.change(22, 0, 11);
+      ahb_sync();
+      @(negedge clk);
+      if (offset < 0) begin
+        posted = cycle;
+        ops.change(22, 0, 3);
+        repeat (-offset) @(negedge clk);
+        first_handle = u_mac.q.push_urgent(22, 0, 100, offset & 63);
+      end else begin
+        first_handle = u_mac.q.push_urgent(22, 0, 100, offset & 63);
+        repeat (offset) @(negedge clk);
+        posted = cycle;
+        ops.change(22, 0, 3);
+      end
+      ahb_sync();
+      wait_sent(200);
+      capacity(0, 2000, 0);
+      drain(3000, 2000);
+      taker_profile = model.pkts[model.by_handle[first_handle]].profile;
+      if (taker_profile == 3) ahead++;
+      else if (posted <= model.pkts[model.by_handle[first_handle]].sent) behind++;
+      reg_read(A_MAP + 8 * 22, cur_word);
+      reg_read(A_MAP + 8 * 22 + 4, pend_word);
+      if ((cur_word & 15) != taker_profile)
+        fail($sformatf("MAP_CUR of modem 22 gives profile %0d after its descriptor went to %0d", cur_word & 15, taker_profile));
+      if ((pend_word & 'hF7) != 'h30)
+        fail($sformatf("MAP_PEND of modem 22 reads %08h, the write of 00000030 behind the change was lost", pend_word));
+      wait_cycles(40);
+      next_handle = send(22, 0, 90, 0);
+      wait_sent(200);
+      capacity(0, 2000, 0);
+      drain(3000, 2000);
+      if (model.pkts[model.by_handle[next_handle]].profile != 3)
+        fail($sformatf("descriptor after the pending write went to profile %0d, not 3", model.pkts[model.by_handle[next_handle]].profile));
+    end
+    $display("handoff: pending write around a change taker landed ahead %0d times, behind %0d times", ahead, behind);
+    if (ahead == 0 || behind == 0) fail("the pending write sweep did not reach both sides of the change taker");
+  endtask
+
+  // TEST: ALL HANDOFF SLOTS BUSY
+  task automatic test_slots_full();
+    int          busy;
+    longint      count_before;
+    watchdog = 30000;
+    for (int i = 0; i < 17; i++) ops.map_modem(700 + i, 0);
+    ops.map_modem(720, all_profiles(3));
+    ahb_sync();
+
+    // the old queue 0 of channel 0 holds a packet of every modem, with no capacity
+    for (int i = 0; i < 17; i++) void'(send(700 + i, 0, 200, 0));
+    wait_sent(200);
+    wait_cycles(40);
+    model.set_freeze(cycle, 0);
+    for (int i = 0; i < 17; i++) ops.change(700 + i, 0, 1 + i % 15);
+    ahb_sync();
+
+    // sixteen changes take sixteen slots
+    for (int i = 0; i < 16; i++) void'(send(700 + i, 0, 100, 0));
+    void'(send(700, 0, 90, 0));
+    void'(send(701, 0, 90, 0));
+    wait_sent(300);
+    wait_cycles(30);
+    status_busy(busy);
+    if (busy != 16) fail($sformatf("STATUS shows %0d busy slots, expected 16", busy));
+
+    // the seventeenth must wait at the port, with traffic behind it
+    void'(send(716, 0, 100, 0));
+    for (int n = 0; n < 6; n++) void'(send(720, 1, 150, 0));
+    wait_cycles(60);
+    count_before = desc_count;
+    repeat (200) begin
+      @(posedge clk);
+      if (desc_ready) begin
+        fail("desc_ready high while all 16 slots are busy and the next descriptor needs one");
+        break;
+      end
+    end
+    if (desc_count != count_before) fail("descriptor taken while all 16 slots were busy");
+    status_busy(busy);
+    if (busy != 16) fail($sformatf("STATUS shows %0d busy slots while blocked, expected 16", busy));
+
+    // release
+    capacity(0, 200000, 0);
+    wait_sent(3000);
+    drain(20000, 200000);
+    wait_slots_free(2000);
+
+    // Sixteen slots wait on one old packet, and a change of another modem waits
+    // in the pipeline for a slot. Its own old packet is picked 1, 5, 9 or 13
+    // cycles after theirs, behind other packets of its queue, so that it falls
+    // before or during the sixteen splices. It must then go on without a slot.
+    for (int ahead_count = 0; ahead_count < 4; ahead_count++) begin
+      ops.map_modem(730, all_profiles(1));
+      ops.map_modem(731, all_profiles(2));
+      for (int i = 0; i < 15; i++) ops.map_modem(732 + i, all_profiles(1));
+      ops.map_modem(747, all_profiles(2));
+      ahb_sync();
+      void'(send(730, 2, 200, 0));
+      for (int n = 0; n < ahead_count; n++) void'(send(747, 2, 60 + 20 * n, 0));
+      void'(send(731, 2, 200, 0));
+      wait_sent(200);
+      wait_cycles(40);
+      model.set_freeze(cycle, 2);
+      ops.change(730, 2, 2);
+      for (int i = 0; i < 15; i++) ops.change(732 + i, 2, 2);
+      ahb_sync();
+      void'(send(730, 2, 100, 0));
+      for (int i = 0; i < 15; i++) void'(send(732 + i, 2, 100 + 10 * i, 0));
+      wait_sent(300);
+      wait_cycles(30);
+      status_busy(busy);
+      if (busy != 16) fail($sformatf("STATUS shows %0d busy slots, expected 16", busy));
+      ops.change(731, 2, 1);
+      ahb_sync();
+      void'(send(731, 2, 150, 0));
+      for (int n = 0; n < 6; n++) void'(send(720, 1, 150, 0));
+      wait_cycles(60);
+      count_before = desc_count;
+      repeat (100) begin
+        @(posedge clk);
+        if (desc_ready) begin
+          fail("desc_ready high while a change waits for one of 16 busy slots");
+          break;
+        end
+      end
+      if (desc_count != count_before) fail("descriptor taken while a change waited for one of 16 busy slots");
+      capacity(2, 200000, 0);
+      wait_sent(3000);
+      drain(20000, 200000);
+      wait_slots_free(2000);
+    end
+  endtask
+
+  // TEST: CREDITS
+  task automatic test_credits();
+    longint      last_change;
+    int          credits_seen;
+    longint      count_before;
+    watchdog = 40000;
+    for (int c = 0; c < 8; c++) ops.map_modem(800 + c, all_profiles((5 * c + 1) % 16));
+    ahb_sync();
+
+    // discards return their credits at once, also for channels beyond CHANNELS
+    count_before = model.credits_returned;
+    for (int n = 0; n < 3; n++) void'(send(800, n, 0, 2));
+    for (int c = CHANNELS; c < 8; c++) begin
+      void'(send(800 + c, c, 100 + 700 * c, 1));
+      void'(send(800 + c, c, 1, 0));
+    end
+    wait_sent(100);
+    wait_cycles(30);
+    if (model.credits_returned - count_before != 3 + 2 * (8 - CHANNELS))
+      fail($sformatf("%0d credits back for %0d discards", model.credits_returned - count_before, 3 + 2 * (8 - CHANNELS)));
+    ops.reg_check(A_DROPS);
+    ahb_sync();
+
+    // spend every credit with no capacity anywhere
+    for (int n = 0; n < 4600; n++) begin
+      int c = int'($urandom % CHANNELS);
+      int len = 1 + int'($urandom % 300);
+      if ($urandom % 50 == 0) len = 0;
+      if ($urandom % 40 == 0) c = CHANNELS + int'($urandom % (8 - CHANNELS));
+      void'(send(800 + c, c, len, 0));
+    end
+    last_change = cycle;
+    credits_seen = u_mac.credits;
+    while (cycle - last_change < 300) begin
+      @(posedge clk);
+      if (u_mac.credits != credits_seen || desc_valid) begin
+        credits_seen = u_mac.credits;
+        last_change = cycle;
+      end
+      if (cycle > watchdog - 15000) break;
+    end
+    if (u_mac.credits != 0) fail($sformatf("MAC still holds %0d credits with no capacity", u_mac.credits));
+    if (u_mac.outstanding() == 0) fail("bench sent too few descriptors to spend every credit");
+    $display("credits: %0d descriptors taken, %0d credits back, none left", model.descs_taken, model.credits_returned);
+    u_mac.q.flush();
+
+    // capacity returns
+    drain(25000, 50000);
+    if (u_mac.credits != 3951) fail($sformatf("MAC holds %0d credits after the drain, expected 3951", u_mac.credits));
+    ops.reg_check(A_DROPS);
+    ops.reg_check(A_ENQUEUES);
+    ahb_sync();
+  endtask
+
+  // TEST: CAPACITY, FILLS AND SYMBOL ENDS
+  task automatic test_capacity();
+    int odd_caps[16];
+    odd_caps = '{997, 1531, 2719, 65, 63, 4099, 127, 3001, 811, 5003, 1999, 64, 1237, 7919, 150, 2053};
+    watchdog = 50000;
+    ops.set_factor(0, 1, 0, 23);
+    ops.set_factor(0, 2, 3, 37);
+    ops.set_factor(2, 3, 1, 100);
+    ops.set_factor(3, 4, 2, 0);
+    ops.set_factor(5, 6, 5, 19);
+    ops.map_modem(900, 32'h0058_4301);
+    ops.map_modem(901, 32'h0060_0002);
+    ops.map_modem(902, 32'h0008_0000);
+    ahb_sync();
+
+    // R8: capacities that are no multiple of any cost, two queues on channel 0
+    for (int n = 0; n < 80; n++) void'(send(900 + n % 2, 0, 30 + int'($urandom % 870), $urandom % 3));
+    foreach (odd_caps[i]) capacity(0, odd_caps[i], 0);
+    wait_sent(2000);
+    drain(20000, 4001);
+
+    // rule 1 and rule 3 fills and fills of no byte, factor 100 on channel 2
+    void'(send(900, 2, 9000, 0));
+    for (int n = 0; n < 6; n++) void'(send(900, 2, 200, 0));
+    capacity(2, 3333, 0);
+    capacity(2, 64, 0);
+    capacity(2, 70, 0);
+    capacity(2, 100, 0);
+    capacity(2, 7777, 0);
+    capacity(2, 500, 0);
+    wait_sent(500);
+    drain(20000, 2777);
+
+    // requests for an open symbol wait, with other channels' behind them, and
+    // requests beyond CHANNELS are taken and dropped
+    for (int n = 0; n < 30; n++) void'(send(900, 1, 500, 0));
+    wait_sent(500);
+    capacity(1, 10000, 0);
+    capacity(1, 10000, 0);
+    capacity(4, 0, 0);
+    for (int c = CHANNELS; c < 8; c++) capacity(c, 3000 * c, 0);
+    capacity(1, 10000, 0);
+    for (int c = CHANNELS; c < 8; c++) capacity(c, 0, 1);
+    drain(20000, 10000);
+    ops.reg_check(A_CAP_DROPS);
+    ahb_sync();
+
+    // capacity 0, with and without work
+    capacity(5, 0, 0);
+    wait_cycles(40);
+    void'(send(902, 5, 300, 0));
+    wait_sent(100);
+    capacity(5, 0, 0);
+    capacity(5, 0, 0);
+    capacity(5, 1000, 0);
+    drain(5000, 1000);
+
+    // a symbol must not end while its busy queue waits for the next cost
+    for (int n = 0; n < 60; n++) void'(send(900 + 2 * (n % 2), 4, 64, 0));
+    wait_sent(300);
+    capacity(4, 100000, 0);
+    for (int n = 0; n < 20; n++) void'(send(902, 4, 64, 0));
+    drain(10000, 100000);
+
+    // codewords of one profile are never split by another's
+    for (int n = 0; n < 80; n++) void'(send(900 + n % 2, 5, 100, 0));
+    capacity(5, 50000, 0);
+    wait_sent(500);
+    drain(10000, 50000);
+
+    // a factor of 0 is taken as 1
+    for (int n = 0; n < 10; n++) void'(send(900, 3, 50 + 37 * n, 0));
+    capacity(3, 2000, 0);
+    drain(5000, 2000);
+
+    // CW_BYTES of 0 is taken as 1
+    ops.reg_write(A_CW_BYTES, 0);
+    ahb_sync();
+    void'(send(902, 1, 3, 0));
+    capacity(1, 1000, 0);
+    drain(5000, 1000);
+    ops.reg_write(A_CW_BYTES, 1800);
+    ops.reg_check(A_CAP_DROPS);
+    ahb_sync();
+    $display("capacity: %0d fills (%0d opening a codeword), %0d closing markers", model.fills, model.rule3_fills, model.markers);
+    if (model.fills == 0 || model.rule3_fills == 0) fail("capacity run made no rule 1 or rule 3 fill");
+  endtask
+
+  // TEST: INTERLEAVED QUEUES
+  task automatic test_interleave();
+    int     pattern[4][$];
+    longint c0;
+    longint c1;
+    longint s0;
+    longint s1;
+    longint base;
+    real    rate;
+    watchdog = 30000;
+    ops.map_modem(300, all_profiles(5));
+    ops.map_modem(301, all_profiles(9));
+    ops.map_modem(302, all_profiles(0));
+    ahb_sync();
+    pattern[0] = '{300, 301, 300};
+    pattern[1] = '{300, 301, 301, 300};
+    pattern[2] = '{300, 301, 302, 300};
+    pattern[3] = '{300, 300, 301, 300};
+
+    // R1: A1, B, A2 on edges 0, 1 and 2, queues 5 and 9 of channel 0
+    for (int round = 0; round < 150; round++) begin
+      int p = int'($urandom % 4);
+      for (int i = 0; i < pattern[p].size(); i++) void'(send(pattern[p][i], 0, 40 + int'($urandom % 160), 0));
+    end
+    while (u_mac.sent <= 100) @(posedge clk);
+    capacity(0, 400000, 0);
+    wait_sent(3000);
+    drain(10000, 400000);
+
+    // R13: five busy queues on the last five channels
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int c = CHANNELS - 5; c < CHANNELS; c++) ops.map_modem(310 + c, all_profiles(3 * (c - CHANNELS + 5) + 1));
+    ahb_sync();
+    base = u_mac.sent;
+    for (int n = 0; n < 2400; n++) void'(send(310 + CHANNELS - 5 + n % 5, CHANNELS - 5 + n % 5, 64, 0));
+    while (u_mac.sent < base + 500) @(posedge clk);
+    feeder_min = 1048575;
+    feeder_max = 1048575;
+    feeder_depth = 1;
+    feeder_on = 1;
+    while (u_mac.sent < base + 800) @(posedge clk);
+    c0 = cycle;
+    s0 = seg_count;
+    while (u_mac.sent < base + 2200) @(posedge clk);
+    c1 = cycle;
+    s1 = seg_count;
+    rate = real'(s1 - s0) / real'(c1 - c0);
+    $display("interleave: %0.4f decisions per edge with five busy queues", rate);
+    if (rate < 1.0) fail($sformatf("decision rate %0.4f below one per cycle with five busy queues", rate));
+    wait_sent(3000);
+    drain(10000, 1000000);
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_regs();
+    int unsigned value;
+    int          sched_rows[8];
+    int          unlisted[7];
+    int          modems[5];
+    int          sizes[3];
+    sched_rows = '{0, 1, 17, 63, 64, 16 * CHANNELS - 17, 16 * CHANNELS - 2, 16 * CHANNELS - 1};
+    unlisted = '{'h0020, 'h0024, 'h0100, 'h03FC, 'h0600, 'h1000, 'h7FFC};
+    modems = '{0, 1, 1234, 2047, 4095};
+    sizes = '{0, 1, 3};
+    watchdog = 40000;
+
+    // reset values
+    for (int a = A_CTRL; a <= A_SEGMENTS; a += 4) ops.reg_check(a);
+    for (int n = 0; n < 16 * CHANNELS; n++) ops.reg_check(A_SCHED + 4 * n);
+
+    // writable fields
+    ops.reg_write(A_CTRL, 32'hFFFF_FFFE);
+    ops.reg_check(A_CTRL);
+    ops.reg_write(A_CTRL, 32'h0000_0001);
+    ops.reg_check(A_CTRL);
+    ops.reg_write(A_CW_BYTES, 32'hFFFF_FFFF);
+    ops.reg_check(A_CW_BYTES);
+    ops.reg_write(A_CW_BYTES, 32'h0000_0A5C);
+    ops.reg_check(A_CW_BYTES);
+    ops.reg_write(A_OVERHEAD, 32'hFFFF_F123);
+    ops.reg_check(A_OVERHEAD);
+    ops.reg_write(A_OVERHEAD, 64);
+    ops.reg_write(A_CW_BYTES, 1800);
+    foreach (sched_rows[i]) begin
+      ops.reg_write(A_SCHED + 4 * sched_rows[i], (i == 0) ? 32'hFFFF_FFFF : $urandom);
+      ops.reg_check(A_SCHED + 4 * sched_rows[i]);
+    end
+
+    // read-only and unlisted addresses ignore writes
+    for (int a = A_STATUS; a <= A_SEGMENTS; a += 4) if (a != A_CW_BYTES && a != A_OVERHEAD) ops.reg_write(a, 32'hDEAD_BEEF);
+    for (int a = A_CTRL; a <= A_SEGMENTS; a += 4) ops.reg_check(a);
+    foreach (unlisted[i]) begin
+      ops.reg_write(unlisted[i], $urandom);
+      ops.reg_check(unlisted[i]);
+    end
+
+    // only word accesses
+    foreach (sizes[i]) begin
+      void'(ops.post(1, A_CW_BYTES, sizes[i], 32'h0000_0123, EXPECT_ERROR, 0, 1));
+      void'(ops.post(0, A_CW_BYTES, sizes[i], 0, EXPECT_ERROR, 0, 1));
+      void'(ops.post(1, A_MAP + 8 * 77, sizes[i], 32'h1111_1111, EXPECT_ERROR, 0, 1));
+      ops.reg_check(A_OVERHEAD);
+    end
+    ops.reg_check(A_CW_BYTES);
+
+    // map words keep each other
+    foreach (modems[i]) begin
+      int m = modems[i];
+      value = $urandom;
+      ops.reg_write(A_MAP + 8 * m, value);
+      ops.reg_write(A_MAP + 8 * m + 4, (((value >> 12) & 15) << 4) | 3 | 32'hFFFF_FF08);
+      ops.reg_check(A_MAP + 8 * m);
+      ops.reg_check(A_MAP + 8 * m + 4);
+      ops.reg_write(A_MAP + 8 * m, value ^ 32'h0F0F_0F0F);
+      ops.reg_check(A_MAP + 8 * m + 4);
+      ops.reg_write(A_MAP + 8 * m + 4, (((value >> 20) & 15) << 4) | 5);
+      ops.reg_check(A_MAP + 8 * m);
+      ops.reg_check(A_MAP + 8 * m + 4);
+    end
+    ahb_sync();
+
+    // counters after a little traffic
+    ops.map_modem(10, all_profiles(2));
+    ahb_sync();
+    for (int n = 0; n < 5; n++) void'(send(10, 1, 100 + 40 * n, 0));
+    void'(send(10, 1, 0, 0));
+    void'(send(10, 6, 0, 0));
+    capacity(1, 5000, 0);
+    wait_sent(200);
+    drain(5000, 5000);
+    for (int a = A_CTRL; a <= A_SEGMENTS; a += 4) ops.reg_check(a);
+    ahb_sync();
+    if (model.enqueues != 5 || model.drops != 2) fail("regs traffic not counted as sent");
+  endtask
+
+  // TEST: CORE RESET ALONE
+  // An AHB write is in flight when rst_n falls. It must answer ERROR and must
+  // not be performed after the reset, so the register reads its reset value.
+  task automatic test_reset_core();
+    int unsigned data;
+    int          flight;
+    int          after;
+    realtime     reset_time;
+    realtime     answer_time;
+    int          widths[3];
+    widths = '{3, 6, 12};
+    watchdog = 40000;
+    for (int c = 0; c < 4; c++) ops.map_modem(400 + c, all_profiles(2 + c));
+    ops.reg_write(A_OVERHEAD, 80);
+    ops.set_factor(1, 3, 2, 29);
+    ahb_sync();
+    for (int c = 0; c < 4; c++) begin
+      traffic_modem.push_back(400 + c);
+      traffic_chan.push_back(c);
+    end
+    traffic_min = 40;
+    traffic_max = 2000;
+    traffic_drop = 2;
+    feeder_min = 2000;
+    feeder_max = 20000;
+
+    for (int r = 0; r < 3; r++) begin
+      traffic_on = 1;
+      feeder_on = 1;
+      wait_cycles(700);
+
+      // write in flight when the core reset starts
+      flight = ops.post(1, A_OVERHEAD, 2, 100, EXPECT_ANY, 0, 0);
+      while (u_ahb.data_op != flight && !ops.done[flight]) @(posedge hclk);
+      repeat (r + 1) @(posedge hclk);
+      reset_time = $realtime;
+      void'(u_mac.q.push_urgent(400 + r, r, 300, r));
+      core_reset_pulse(widths[r]);
+      if (!desc_valid) fail("bench offers no descriptor in the first cycle after the core reset");
+
+      // until the tables are written accesses answer ERROR and are not performed
+      after = ops.post(1, A_CW_BYTES, 2, 99, EXPECT_ANY, 0, 0);
+      ahb_sync();
+      answer_time = ops.done_time[flight];
+
+      // the fabric learns of the core reset through a synchronizer
+      if (answer_time > reset_time + 8 * HCLK_HALF && !ops.err[flight])
+        fail($sformatf("write in flight at the core reset answered OKAY %0.1f ns after it", answer_time - reset_time));
+      if (!ops.err[after] && !model.restart_seen) fail("write just after the core reset answered OKAY during the table pass");
+      wait_restart();
+      ops.reg_check(A_CW_BYTES);
+      reg_read(A_OVERHEAD, data);
+      ops.reg_check(A_CTRL);
+      ahb_sync();
+      $display("reset_core: reset %0d of %0d edges, write in flight answered %s %0.1f ns after it, CW_OVERHEAD reads %0d",
+               r, widths[r], ops.err[flight] ? "ERROR" : "OKAY", answer_time - reset_time, data);
+      wait_cycles(500);
+    end
+
+    // an access while rst_n is low answers ERROR and changes nothing
+    traffic_on = 0;
+    feeder_on = 0;
+    @(negedge clk);
+    rst_n = 0;
+    rst_fall = cycle;
+    model.core_reset(cycle);
+    wait_cycles(10);
+    void'(ops.post(1, A_CW_BYTES, 2, 77, EXPECT_ERROR, 0, 1));
+    void'(ops.post(0, A_CW_BYTES, 2, 0, EXPECT_ERROR, 0, 1));
+    ahb_sync();
+    @(negedge clk);
+    rst_n = 1;
+    rst_rise = cycle;
+    wait_restart();
+    ops.reg_check(A_CW_BYTES);
+    ahb_sync();
+    traffic_on = 1;
+    feeder_on = 1;
+    wait_cycles(600);
+    drain(20000, 20000);
+  endtask
+
+  // TEST: FABRIC RESET ALONE
+  task automatic test_reset_fabric();
+    int unsigned data;
+    int unsigned old_value;
+    int unsigned new_value;
+    longint      segs_before;
+    watchdog = 30000;
+    for (int c = 0; c < 4; c++) ops.map_modem(500 + c, all_profiles(6 + c));
+    ahb_sync();
+    for (int c = 0; c < 4; c++) begin
+      traffic_modem.push_back(500 + c);
+      traffic_chan.push_back(c);
+    end
+    traffic_min = 40;
+    traffic_max = 1500;
+    feeder_min = 2000;
+    feeder_max = 20000;
+    traffic_on = 1;
+    feeder_on = 1;
+    wait_cycles(500);
+
+    for (int r = 0; r < 3; r++) begin
+      int row = 40 + r;
+      int flight;
+      int after;
+      int read_id;
+      old_value = model.sched_reg[row];
+      new_value = 32'h0010_0000 | (3 + r);
+      flight = ops.post((r != 1), A_SCHED + 4 * row, 2, new_value, EXPECT_ANY, 0, 0);
+      while (u_ahb.data_op != flight && !ops.done[flight]) @(posedge hclk);
+      repeat (r) @(posedge hclk);
+      segs_before = seg_count;
+      @(negedge hclk);
+      u_ahb.fabric_reset(40);
+
+      // an access in the first cycle after hresetn rises
+      after = ops.post(0, A_CW_BYTES, 2, 0, EXPECT_OK, 1, 1);
+      ahb_sync();
+      if (seg_count == segs_before) fail("no segment sent during the fabric reset");
+
+      // the write in flight may or may not have landed, but nothing else
+      read_id = ops.post(0, A_SCHED + 4 * row, 2, 0, EXPECT_OK, 0, 1);
+      ahb_sync();
+      data = ops.rdata[read_id];
+      if (r != 1 && data != old_value && data != (new_value & 32'h0FFF_00FF))
+        fail($sformatf("SCHED[%0d] reads %08h after a write in flight at the fabric reset", row, data));
+      if (r == 1 && data != old_value) fail($sformatf("SCHED[%0d] changed by a read in flight", row));
+      model.adopt(A_SCHED + 4 * row, data);
+      wait_cycles(300);
+    end
+    drain(20000, 20000);
+  endtask
+
+  // TEST: BACKPRESSURE
+  task automatic test_backpressure();
+    int  stretch;
+    watchdog = 60000;
+    ops.set_factor(1, 7, 1, 40);
+    ops.set_factor(4, 2, 1, 9);
+    for (int i = 0; i < 6; i++) ops.map_modem(600 + i, 32'h3216_5472 + 32'h1111_1111 * i);
+    ahb_sync();
+    for (int i = 0; i < 6; i++) begin
+      traffic_modem.push_back(600 + i);
+      traffic_chan.push_back(i);
+    end
+    traffic_min = 100;
+    traffic_max = 5000;
+    traffic_gap = 1;
+    feeder_min = 500;
+    feeder_max = 8000;
+    feeder_depth = 2;
+    traffic_on = 1;
+    feeder_on = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      stretch = 150 + int'($urandom % 200);
+      case (phase % 4)
+        0: begin
+          u_seg_ready.set(2, 0);
+          u_ncp_ready.set(1, 60);
+        end
+        1: begin
+          u_seg_ready.set(1, 70);
+          u_ncp_ready.set(2, 0);
+        end
+        2: begin
+          u_seg_ready.set(2, 0);
+          u_ncp_ready.set(2, 0);
+        end
+        default: begin
+          u_seg_ready.set(1, 50);
+          u_ncp_ready.set(1, 40);
+        end
+      endcase
+      wait_cycles(stretch);
+      u_seg_ready.set(1, 60);
+      u_ncp_ready.set(1, 60);
+      wait_cycles(200);
+    end
+    traffic_on = 0;
+    u_seg_ready.set(3, 70);
+    u_ncp_ready.set(3, 70);
+    wait_sent(3000);
+    wait_cycles(300);
+    drain(30000, 20000);
+    $display("backpressure: %0d segments, %0d NCP entries", seg_count, ncp_count);
+  endtask
+
+  // TEST: RANDOM TRAFFIC
+  task automatic test_random();
+    int modems;
+    int changes;
+    watchdog = 60000;
+    ops.reg_write(A_CW_BYTES, 256 + int'($urandom % 1800));
+    ops.reg_write(A_OVERHEAD, 16 + int'($urandom % 112));
+    for (int n = 0; n < 20; n++) ops.set_factor($urandom % CHANNELS, $urandom % 4, $urandom % 4, 1 + $urandom % 60);
+    modems = 12;
+    for (int i = 0; i < modems; i++) begin
+      int unsigned word = 0;
+      for (int c = 0; c < CHANNELS; c++) word |= (($urandom % 4) << (4 * c));
+      ops.map_modem(1000 + i, word);
+    end
+    ahb_sync();
+    u_seg_ready.set(3, 75);
+    u_ncp_ready.set(3, 80);
+    feeder_min = 0;
+    feeder_max = 12000;
+    feeder_depth = 2;
+    feeder_zero = 5;
+    feeder_on = 1;
+    changes = 0;
+    for (int n = 0; n < 1500; n++) begin
+      int m = 1000 + int'($urandom % modems);
+      int c = int'($urandom % CHANNELS);
+      int len;
+      int pick = int'($urandom % 100);
+      if (pick < 3) len = 0;
+      else if (pick < 73) len = 1 + int'($urandom % 400);
+      else if (pick < 97) len = 400 + int'($urandom % 2600);
+      else len = 3000 + int'($urandom % 13384);
+      void'(send(m, c, len, ($urandom % 4 == 0) ? int'($urandom % 3) : 0));
+      if (n % 150 == 75) begin
+        int cm = 1000 + int'($urandom % modems);
+        int cc = int'($urandom % CHANNELS);
+        wait_sent(3000);
+        if (model.can_change(cycle, cm, cc)) begin
+          ops.change(cm, cc, $urandom % 4);
+          ahb_sync();
+          changes++;
+        end
+      end
+    end
+    wait_sent(20000);
+    wait_cycles(200);
+    drain(30000, 30000);
+    $display("random: %0d packets, %0d segments, %0d profile changes written", model.pkts.size(), seg_count, changes);
+  endtask
+
+  // RUN
+  task automatic finish_run();
+    model.finish(cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures + model.errors + u_ahb.failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d checks failed", failures + model.errors + u_ahb.failures);
+    $finish;
+  endtask
+
+  initial begin
+    real period;
+    model = new(CHANNELS);
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.111;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    clk_half = period / 2.0;
+    // both resets from the start, released one after the other
+    #0.1;
+    u_mac.q.next_handle = 32'h0100_0000 * (seed % 256);
+    ops = new(model);
+    u_ahb.ops = ops;
+    u_ahb.fabric_reset(4);
+    repeat (GRACE + 2) @(posedge clk);
+    checks_on = 1;
+    while (!hresetn) @(posedge hclk);
+    u_ahb.checks_on = 1;
+    @(negedge clk);
+    rst_n = 1;
+    rst_rise = cycle;
+    wait_restart();
+
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period);
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "handoff":      test_handoff();
+      "reset_core":   test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "backpressure": test_backpressure();
+      "slots_full":   test_slots_full();
+      "credits":      test_credits();
+      "capacity":     test_capacity();
+      "interleave":   test_interleave();
+      "regs":         test_regs();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(30000, 50000);
+    finish_run();
+  end
+
+endmodule
