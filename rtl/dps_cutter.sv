@@ -346,6 +346,7 @@ module dps_cutter #(
   logic [3:0]        deq_req_entry;
   logic [3:0]        hist_entry [DEQ_LATENCY:1];
   logic [QUEUES-1:0] deq_busy;
+  logic [QUEUES-1:0] reply_hit;     // response due next cycle
   logic [BUFFERS-1:0] resp_hit;
   logic              resp_need;
   logic [QUEUES-1:0] resp_q_hit;
@@ -376,7 +377,6 @@ module dps_cutter #(
   // QUEUE UPDATE SELECTS
   logic [QUEUES-1:0] direct_hit;
   logic [QUEUES-1:0] issue_hit;
-  logic [QUEUES-1:0] req_q_hit;
 
   // CHANNEL STATUS SIGNALS
   logic [CHANNELS-1:0] chan_arriving;
@@ -758,8 +758,10 @@ module dps_cutter #(
     end
   end
 
-  // The response to a request made DEQ_LATENCY - 1 cycles ago arrives next cycle, so its queue may ask again.
-  assign deq_busy = q_deq & ~queue_hit(hist_valid[DEQ_LATENCY-1], hist_queue[DEQ_LATENCY-1]);
+  // The outstanding flag drops in the cycle before the response, so the queue may ask again from then on,
+  // the response cycle included. The queue's entry count still covers that cycle for the other users of the flag.
+  assign reply_hit = queue_hit(hist_valid[DEQ_LATENCY-1], hist_queue[DEQ_LATENCY-1]);
+  assign deq_busy = q_deq & ~reply_hit;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_deq_cand
     assign need_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & ~q_cur[q];
@@ -773,7 +775,10 @@ module dps_cutter #(
   assign deq_issue = (|deq_candidates) & (free_count != 5'h0) & ~splice_held & ~rst;
   assign deq_choice = encode_queue(deq_onehot);
   assign alloc_onehot = deq_issue ? first_set16(free_entries) : '0;
-  assign alloc_behind = (|(deq_onehot & q_own_nz)) & ~(s2_from_next & s2_found & (|(deq_onehot & s2_hit)));
+  // A queue asks again in the cycle its last answer arrives, so an entry leaving the queue's count in
+  // this cycle, by S2 or by that answer, is not ahead of the new one.
+  assign alloc_behind = (|(deq_onehot & q_own_nz)) & ~(s2_from_next & s2_found & (|(deq_onehot & s2_hit)))
+                        & ~(resp_need & (|(deq_onehot & resp_q_hit)));
 
   // The pointer holds the last queue served and starts on the top one, so that queue 0 comes first.
   always_ff @(posedge clk) begin
@@ -906,7 +911,6 @@ module dps_cutter #(
   assign s2_hit = queue_hit(s2_valid, s2_queue);
   assign resp_q_hit = queue_hit(deq_resp_valid, deq_resp_queue);
   assign issue_hit = deq_issue ? deq_onehot : '0;
-  assign req_q_hit = queue_hit(deq_req_valid, deq_req_queue);
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic        rem_gclk;
@@ -966,7 +970,7 @@ module dps_cutter #(
         end
         if (issue_hit[q]) begin
           deq_r <= 1'b1;
-        end else if (resp_q_hit[q] & ~req_q_hit[q]) begin
+        end else if (reply_hit[q]) begin
           deq_r <= 1'b0;
         end
         own_r <= own_r + {1'b0, own_up} - {1'b0, own_down};
