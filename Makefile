@@ -80,7 +80,7 @@ $(STAGES): %: $(BUILD)/%.odb
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/7_place.odb
 
-# CI lays out through global placement with the chains stitched, then proves that netlist and checks the stage's DEF.
+# CI lays out through placement with the chains stitched, then proves that netlist and checks the stage's DEF.
 gplace: $(BUILD)/6_scan_stitch.odb
 
 # LATER STAGES
@@ -108,7 +108,7 @@ views:
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equiv
-EQ_NETLIST := $(BUILD)/6_scan_stitch.v
+EQ_NETLIST := $(BUILD)/7_place.v
 
 $(BUILD)/equiv.pass: $(EQ_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/equiv.job FORCE
 	$(call stamped,EQUIVALENCE)
@@ -117,8 +117,18 @@ equiv: $(BUILD)/equiv.pass
 	@cat $<
 
 # EARLY SIGN-OFF
-early: $(BUILD)/6_scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def
+early: $(BUILD)/7_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place.def
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(BUILD)/7_place.odb
+	python3 scripts/check_floorplan.py $(BUILD) $(OUTLINE) $(BUILD)/7_place.def
+
+# KEPT PINS OF THE REDUCED OUTLINE
+compare-pins:
+	$(MAKE) --no-print-directory OUTLINE=base place
+	$(MAKE) --no-print-directory OUTLINE=shrink place
+	python3 scripts/compare_pins.py build/base/7_place.def build/shrink/7_place.def
 
 # BENCH
 # Every run of design.json's plusargs, under the four-state simulator and under Verilator as sign-off builds it.
@@ -157,7 +167,7 @@ endif
 # Each part runs even when an earlier one fails, and any failure fails the whole. Mutants join CI_SIGNOFF once the
 # bench passes, and coverage from RTL freeze on.
 CI_SIGNOFF ?= lock,design,bench
-CI_TARGETS := ci-signoff equiv early
+CI_TARGETS := ci-signoff equiv early check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
@@ -180,4 +190,4 @@ clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
 
 .PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views equiv early bench model \
-  ci ci-signoff signoff signoff-run clean
+  ci ci-signoff signoff signoff-run clean check-floorplan compare-pins

@@ -3,17 +3,31 @@ set build [file normalize $::env(BUILD)]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64}
 
-# SLOW CORNER LIBERTY
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# LIBERTY
+# Stages up to placement read the slow corner alone. A stage that names corners before sourcing
+# this file, such as {slow SS fast FF}, gets each corner's cell views and the macros' one view in each.
+if {![info exists corners]} {
+  set corners {slow SS}
 }
-foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
+set corner_option {}
+if {[llength $corners] > 2} {
+  define_corners {*}[dict keys $corners]
+}
+set lib_dir $platform/lib/NLDM
+foreach {corner kit_corner} $corners {
+  if {[llength $corners] > 2} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 # TECHNOLOGY OR PREVIOUS STAGE
@@ -30,6 +44,7 @@ if {$previous_stage eq ""} {
 }
 
 source [file join $root flow settings.tcl]
+source [file join $root tools layout_options.tcl]
 set_thread_count $threads
 source $platform/setRC.tcl
 set block [ord::get_db_block]

@@ -97,3 +97,24 @@ set place_density 0.60
 # ROUTING
 set signal_layers M1-M7
 set clock_layers M4-M7
+set routing_adjustments {M1-M7 0.25}  ;# share of each layer's global routing capacity held back
+
+# CLOCK TREE
+set clock_ports {clk hclk}
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5              ;# 19 ohm/um, where the platform's estimate takes 51
+set clock_max_skew 30                ;# ps
+set port_register_window 30          ;# ps either side of the mean arrival, at every corner
+
+# REPAIR
+set setup_margin 0                   ;# ps
+set hold_margin 0                    ;# ps, after the tree
+# Just under 0, hold repair on routes mends only the ends that fail and pads none that pass narrowly.
+set hold_margin_routed -0.1          ;# ps
+set hold_cell HB1xp67_ASAP7_75t_L    ;# delay cell for the ends that hold repair leaves
+set hold_rounds 3
+
+# FINISH
+# Plain fillers alone, since decap cells added after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

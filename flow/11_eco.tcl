@@ -1,0 +1,134 @@
+set previous_stage 10_droute
+set corners {slow SS fast FF}
+source [file join [file dirname [info script]] common.tcl]
+source [file join $root flow reports.tcl]
+
+# CONSTRAINTS
+# The routed stage's SPEF gives the timing. Extracting here would drop the router's patches from
+# every net that the ECO leaves alone.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef [file join $build 10_droute.spef]
+
+# VIOLATIONS
+proc failing_ends {side} {
+  return [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+}
+
+set routed_violations [router_violations 11_eco.routed]
+set setup_ends [llength [failing_ends max]]
+set hold_ends [llength [failing_ends min]]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "Before the ECO: $setup_ends setup ends, $hold_ends hold ends and $limits limit violations"
+if {$setup_ends + $hold_ends + $limits == 0} {
+  puts "Nothing to repair: the routed database passes on unchanged"
+  write_db [file join $build 11_eco.odb]
+  exit 0
+}
+
+# SNAPSHOT
+# Each net's pins with their cells' masters and places, so that wires are destroyed exactly where
+# the ECO changed a pin, and each cell's master and place, so that only new or resized cells move.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin_routed
+
+# Ends that hold repair leaves get a delay cell in front of their pin, one round at a time. The pins
+# are named before the first edit, which makes the timer's path objects stale.
+set added 0
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  set pins [lmap path_end [failing_ends min] {get_full_name [$path_end pin]}]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_hold_$round -net_name eco_hold_net_$round
+    incr added
+  }
+}
+puts "Delay cells added by hand: $added"
+
+# LEGALIZE
+# Cells that kept their master and place are locked, so the legalizer moves only what the ECO changed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES
+set destroyed 0
+dict for {name entries} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entries} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+}
+puts "Wires destroyed on changed nets: $destroyed"
+global_route -end_incremental
+
+# DETAILED ROUTE
+proc route_block {} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [file join $::build 11_eco.route.drc.rpt] -verbose 1
+}
+route_block
+
+# The router's incremental pass has left markers on nets that the ECO never touched, some 18,000 on M1
+# in this block. Where the count grows that far, every signal wire is destroyed and the whole block is
+# routed again along the kept guides, which takes a few minutes here.
+set violations [router_violations 11_eco]
+if {$violations > 2 * $routed_violations + 100} {
+  puts "Router violations rose from $routed_violations to $violations: routing every net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_block
+  set violations [router_violations 11_eco]
+}
+
+write_db [file join $build 11_eco.odb]
+
+# REPORTS
+extract_for_timing 11_eco
+report_clock_arrivals 11_eco
+report_corner_slacks 11_eco "after the ECO, extracted parasitics, $violations router violations"

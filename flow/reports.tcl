@@ -1,0 +1,137 @@
+# EXTRACTION
+# Parasitics reach the timer through a SPEF file, which the next stage reads again. Extraction drops
+# the router's patches from the session, so a stage writes its database before it extracts.
+proc extract_for_timing {stage} {
+  set spef [file join $::build $stage.spef]
+  extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules] {*}$::extract_options
+  write_spef $spef
+  read_spef $spef
+}
+
+# SLACK BY CORNER
+proc report_corner_slacks {stage note} {
+  set report [open [file join $::build $stage.rpt] w]
+  puts $report "outline $::outline, constraints [file tail $::sdc_file], $note"
+  foreach corner [dict keys $::corners] {
+    set setup_paths [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set hold_paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    puts $report [format "%-4s setup WNS %7.1f ps  TNS %9.1f ps  %5d failing ends   hold WNS %7.1f ps  TNS %9.1f ps  %5d failing ends" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] [llength $setup_paths] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] [llength $hold_paths]]
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  puts $report "limit violations: slew $slew, capacitance $capacitance, fanout $fanout"
+  close $report
+
+  report_checks -path_delay max -group_path_count 5 -format end > [file join $::build $stage.setup.rpt]
+  report_checks -path_delay max -fields {slew capacitance fanout} >> [file join $::build $stage.setup.rpt]
+  report_checks -path_delay min -group_path_count 5 -format end > [file join $::build $stage.hold.rpt]
+  foreach corner [dict keys $::corners] {
+    report_checks -path_delay min -corner $corner >> [file join $::build $stage.hold.rpt]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $::build $stage.limits.rpt]
+  puts [read [set file [open [file join $::build $stage.rpt]]]][close $file]
+}
+
+# CLOCK ARRIVALS
+# Arrival at a register is taken midway between its early and late latency, at each corner.
+# Port registers are those that capture from an input or launch to an output on a timed path.
+proc port_register_names {} {
+  set names [dict create]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {rst_n hresetn}} {
+      lappend inputs $port
+    }
+  }
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path_end pin]
+    if {![$pin is_top_level_port]} {
+      dict set names [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [lindex [[$path_end path] pins] 0]
+    if {![$start is_top_level_port]} {
+      dict set names [get_full_name [$start instance]] 1
+    }
+  }
+  return $names
+}
+
+proc clock_arrivals {clock corner pins} {
+  set arrivals {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [get_full_name [$pin instance]] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+proc report_clock_arrivals {stage} {
+  set report [open [file join $::build $stage.clocks.rpt] w]
+  set port_registers [port_register_names]
+  foreach clock $::clock_ports {
+    set pins {}
+    set macro_pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set inst [$pin instance]
+      if {[get_property $inst ref_name] in $::macros} {
+        lappend macro_pins $pin
+      } elseif {![string match ICG* [get_property $inst ref_name]]} {
+        lappend pins $pin
+      }
+    }
+    foreach corner [dict keys $::corners] {
+      set arrivals [clock_arrivals $clock $corner $pins]
+      set macro_arrivals [dict values [clock_arrivals $clock $corner $macro_pins]]
+      set values [dict values $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set worst 0.0
+      set worst_name ""
+      set port_count 0
+      dict for {name arrival} $arrivals {
+        if {[dict exists $port_registers $name]} {
+          incr port_count
+          if {abs($arrival - $mean) > abs($worst)} {
+            set worst [expr {$arrival - $mean}]
+            set worst_name $name
+          }
+        }
+      }
+      set outside [expr {abs($worst) > $::port_register_window ? "  OUTSIDE THE WINDOW" : ""}]
+      puts $report [format "%-4s %-4s %6d registers  arrival %6.1f to %6.1f ps, mean %6.1f ps   %4d port registers, farthest %+6.1f ps from the mean (%s)%s" \
+        $clock $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
+        $port_count $worst $worst_name $outside]
+      if {[llength $macro_arrivals] > 0} {
+        puts $report [format "%-4s %-4s %6d SRAMs      arrival %6.1f to %6.1f ps" $clock $corner [llength $macro_arrivals] \
+          [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+      }
+    }
+  }
+  close $report
+  foreach corner [dict keys $::corners] {
+    report_clock_skew -corner $corner >> [file join $::build $stage.clocks.rpt]
+  }
+  puts [read [set file [open [file join $::build $stage.clocks.rpt]]]][close $file]
+}
+
+# ROUTER VIOLATIONS
+# The router's checker, run afresh over the whole die; its markers go to $build/STAGE.drc.rpt.
+proc router_violations {stage} {
+  set file_name [file join $::build $stage.drc.rpt]
+  drt::check_drc -output_file $file_name
+  set count 0
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
