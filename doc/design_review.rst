@@ -129,9 +129,11 @@ model``. Later work that changes the architecture is reviewed the same way.
        through the head table, a bank, its register and both mux levels in
        four to six cycles, so the slice makes 0.67 to 1.0 decisions a cycle.
      - medium
-     - The next pointer goes from the bank output register straight back to
-       the pool address (two cycles), the cutter prefetches, and the interface
-       specification states the load at which one decision a cycle holds.
+     - The next pointer goes from the pair output register straight back to
+       the queue's head, so a queue fetches a packet every four cycles, and the
+       cutter prefetches up to two packets a queue. The interface specification
+       states the load at which one decision a cycle holds: five channels, each
+       with a busy queue.
      - ``workload``, ``interleave``
    * - C1
      - A channel's only busy queue has just been picked and waits for its next

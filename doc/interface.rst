@@ -205,16 +205,17 @@ In its cycle a channel is served by the first rule that applies:
    credit is not checked. If the queue is not eligible, the turn is skipped.
    If its segment fits the remainder, it is picked. Otherwise the codeword is
    filled: the queue's next segment is cut to as many bytes as the remainder
-   pays for (possibly none), the codeword closes shortened, and the symbol
-   ends.
+   pays for (possibly none), the codeword closes shortened and takes the whole
+   remainder, and the symbol ends.
 2. Some eligible queue with credit has a segment that fits the remainder. The
    first such profile at or after the pointer is picked, its cost is taken
    from the remainder, its credit falls by one and the pointer moves past it.
 3. Some eligible queue with credit exists, and the remainder is at least
    ``CW_OVERHEAD``. The first such profile at or after the pointer opens a
    codeword shortened to fit: its segment takes as many bytes as the remainder
-   less ``CW_OVERHEAD`` pays for, and the symbol ends. If that is no byte,
-   nothing is sent for the pick but the end entry.
+   less ``CW_OVERHEAD`` pays for, the codeword takes the whole remainder, and
+   the symbol ends. If that is no byte, nothing is sent for the pick but the
+   end entry, and the remainder is left unused.
 4. The remainder is below ``CW_OVERHEAD``, or no queue of the channel holds a
    packet or awaits a cost and no descriptor for the channel is in the enqueue
    pipeline. The symbol ends.
@@ -233,9 +234,12 @@ channels with an open symbol that have an eligible queue next cycle or are due
 to end. A channel whose queues were all empty and whose first packet's cost has
 just become known is chosen ahead of the round robin.
 
-With single-segment packets, one decision per cycle holds when four channels
+With single-segment packets, one decision per cycle holds when five channels
 each hold a queue that never runs empty. The workload measures the decision
-rate at exactly that load.
+rate at exactly that load. Four channels are not enough, although a queue can
+be picked every four cycles, because a queue also fetches at most one packet
+from the pool every four cycles, and any delay in that fetch costs its channel
+a turn.
 
 Latency
 -------
@@ -297,6 +301,9 @@ address        name          type  fields
 0x8004 + 8m    MAP_PEND[m]   RW    modem m: [2:0] channel, [7:4] profile of
                                    the pending change
 =============  ============  ====  =============================================
+
+``SCHED`` rows of channels at or beyond ``CHANNELS`` are not built. They read 0
+and ignore writes.
 
 The map is SRAM and is not cleared by a reset. Software writes a modem's two
 words before the modem's first descriptor. A write of ``MAP_CUR`` keeps the

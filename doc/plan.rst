@@ -163,10 +163,14 @@ registered at edge ``t``. At ``t+1`` the cutter advances the queue's packet
 state, at ``t+2`` (C1) it forms the next segment, at ``t+3`` (C2) the cost
 reaches the context, and at ``t+4`` the queue can be picked. The extra cycle
 against a first packet's path is the cutter's update, which cannot follow the
-pick in the same cycle because the loop fills it. With single-segment packets,
-one decision a cycle therefore needs four channels, each with a queue that
-never runs empty. The workload run measures ``decision_rate`` at exactly that
-load.
+pick in the same cycle because the loop fills it. A queue also has at most
+one dequeue outstanding, and its pool fetch takes four cycles (pair address
+register, bank, pair output register, head update), so it fetches at most one
+packet every four cycles. With single-segment packets the fetch and the pick
+then run at the same rate, and any arbitration delay in the fetch costs the
+channel a turn. One decision a cycle therefore needs five channels, each with
+a queue that never runs empty. The workload run measures ``decision_rate`` at
+exactly that load.
 
 Each pick can produce a codeword's NCP entry and, at a symbol end, the end
 entry as well. The NCP output at the east end holds a four-entry queue for
