@@ -264,14 +264,21 @@ module dps_classifier #(
   logic       e2_take;
   logic [38:0] e2_taken_word;
 
+  // The channel's field is chosen by constant slices. A variable part-select write here became a shift past
+  // bit 0 in the netlist reading of the RTL, which Verilator zeroes, so the new profile was lost.
   always_comb begin
-    e2_current = e2_word[4 * e2_chan +: 4];
     e2_pend_chan = e2_word[34:32];
     e2_pend_profile = e2_word[38:35];
+    e2_current = '0;
+    e2_taken_word = e2_word;
+    for (int c = 0; c < 8; c++) begin
+      if (e2_chan == 3'(c)) begin
+        e2_current = e2_word[4 * c +: 4];
+        e2_taken_word[4 * c +: 4] = e2_pend_profile;
+      end
+    end
     e2_take = e2_pend_chan == e2_chan && e2_pend_profile != e2_current && !e2_slot_hit;
     e2_old_queue = {e2_chan, e2_current};
-    e2_taken_word = e2_word;
-    e2_taken_word[4 * e2_chan +: 4] = e2_pend_profile;
   end
 
   // E3

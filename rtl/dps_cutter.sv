@@ -77,6 +77,8 @@ module dps_cutter #(
 );
 
   localparam int QUEUES = CHANNELS * 16;
+  localparam int QUEUE_CODES = 128;  // every value of a queue number
+  localparam int CHANNEL_CODES = 8;
   localparam int BUFFERS = 16;
   localparam int DEQ_LATENCY = dps_pkg::DEQ_LATENCY;
   localparam int SEG_DEPTH = 4;
@@ -91,6 +93,19 @@ module dps_cutter #(
   localparam logic [1:0] ENTRY_CUR = 2'd3;
 
   // FUNCTIONS
+  // The entry that an index past the last one reads: the highest bits that exceed the last index are cleared,
+  // as a read multiplexer would do at no cost.
+  function automatic int fold(input int index, input int count);
+    int folded;
+    folded = index;
+    for (int b = 6; b >= 0; b--) begin
+      if (folded >= count && ((folded >> b) & 1) == 1 && (((count - 1) >> b) & 1) == 0) begin
+        folded = folded - (1 << b);
+      end
+    end
+    return folded;
+  endfunction
+
   function automatic logic [15:0] first_set16(input logic [15:0] bits);
     logic [15:0] result;
     for (int i = 0; i < 16; i++) begin
@@ -151,19 +166,21 @@ module dps_cutter #(
   endfunction
 
   // QUEUE STATE
-  logic [QUEUES-1:0] q_cur;         // a packet supplies the queue's next segment
-  logic [13:0]       q_rem [QUEUES]; // bytes of that packet not yet covered by a picked segment
-  logic [11:0]       q_pool [QUEUES]; // packets of the queue left in the pool
-  logic [QUEUES-1:0] q_deq;         // dequeue outstanding
-  logic [1:0]        q_own [QUEUES]; // buffer entries waiting or holding a next packet
-  logic [QUEUES-1:0] q_pool_nz;
-  logic [QUEUES-1:0] q_own_nz;
-  logic [11:0]       factor [QUEUES];
+  // Sized for every queue and channel number, so that no read by a signal index passes the end. Entries past the
+  // last queue or channel copy a built one (see fold).
+  logic [QUEUE_CODES-1:0] q_cur;    // a packet supplies the queue's next segment
+  logic [13:0]       q_rem [QUEUE_CODES]; // bytes of that packet not yet covered by a picked segment
+  logic [11:0]       q_pool [QUEUE_CODES]; // packets of the queue left in the pool
+  logic [QUEUE_CODES-1:0] q_deq;    // dequeue outstanding
+  logic [1:0]        q_own [QUEUE_CODES]; // buffer entries waiting or holding a next packet
+  logic [QUEUE_CODES-1:0] q_pool_nz;
+  logic [QUEUE_CODES-1:0] q_own_nz;
+  logic [11:0]       factor [QUEUE_CODES];
 
   // CHANNEL STATE
-  logic [11:0]       ch_fill [CHANNELS]; // bytes in the channel's open codeword
-  logic [CHANNELS-1:0] ch_cwo;      // a codeword is open
-  logic [3:0]        ch_cwp [CHANNELS]; // profile that holds it
+  logic [11:0]       ch_fill [CHANNEL_CODES]; // bytes in the channel's open codeword
+  logic [CHANNEL_CODES-1:0] ch_cwo; // a codeword is open
+  logic [3:0]        ch_cwp [CHANNEL_CODES]; // profile that holds it
 
   // PREFETCH BUFFER
   logic [1:0]        e_state [BUFFERS];
@@ -257,7 +274,7 @@ module dps_cutter #(
   logic              s3_close;
 
   // STAGE L1 AND L2
-  logic [CHANNELS-1:0] chan_holds;
+  logic [CHANNEL_CODES-1:0] chan_holds;
   logic              enq_empty;
   logic              direct;
   logic              splice_on_enq;
@@ -761,7 +778,7 @@ module dps_cutter #(
   // The outstanding flag drops in the cycle before the response, so the queue may ask again from then on,
   // the response cycle included. The queue's entry count still covers that cycle for the other users of the flag.
   assign reply_hit = queue_hit(hist_valid[DEQ_LATENCY-1], hist_queue[DEQ_LATENCY-1]);
-  assign deq_busy = q_deq & ~reply_hit;
+  assign deq_busy = q_deq[QUEUES-1:0] & ~reply_hit;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_deq_cand
     assign need_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & ~q_cur[q];
@@ -777,7 +794,7 @@ module dps_cutter #(
   assign alloc_onehot = deq_issue ? first_set16(free_entries) : '0;
   // A queue asks again in the cycle its last answer arrives, so an entry leaving the queue's count in
   // this cycle, by S2 or by that answer, is not ahead of the new one.
-  assign alloc_behind = (|(deq_onehot & q_own_nz)) & ~(s2_from_next & s2_found & (|(deq_onehot & s2_hit)))
+  assign alloc_behind = (|(deq_onehot & q_own_nz[QUEUES-1:0])) & ~(s2_from_next & s2_found & (|(deq_onehot & s2_hit)))
                         & ~(resp_need & (|(deq_onehot & resp_q_hit)));
 
   // The pointer holds the last queue served and starts on the top one, so that queue 0 comes first.
@@ -987,6 +1004,17 @@ module dps_cutter #(
     assign factor[q] = cfg_factor[q];
   end
 
+  for (genvar q = QUEUES; q < QUEUE_CODES; q++) begin : g_queue_fold
+    assign q_rem[q] = q_rem[fold(q, QUEUES)];
+    assign q_pool[q] = q_pool[fold(q, QUEUES)];
+    assign q_pool_nz[q] = q_pool_nz[fold(q, QUEUES)];
+    assign q_cur[q] = q_cur[fold(q, QUEUES)];
+    assign q_deq[q] = q_deq[fold(q, QUEUES)];
+    assign q_own[q] = q_own[fold(q, QUEUES)];
+    assign q_own_nz[q] = q_own_nz[fold(q, QUEUES)];
+    assign factor[q] = factor[fold(q, QUEUES)];
+  end
+
   // CODEWORD FILL PER CHANNEL
   for (genvar c = 0; c < CHANNELS; c++) begin : g_fill
     logic [11:0] fill_r;
@@ -1011,6 +1039,12 @@ module dps_cutter #(
     assign ch_cwp[c] = profile_r;
   end
 
+  for (genvar c = CHANNELS; c < CHANNEL_CODES; c++) begin : g_fill_fold
+    assign ch_fill[c] = ch_fill[fold(c, CHANNELS)];
+    assign ch_cwo[c] = ch_cwo[fold(c, CHANNELS)];
+    assign ch_cwp[c] = ch_cwp[fold(c, CHANNELS)];
+  end
+
   // CHANNEL STATUS
   for (genvar c = 0; c < CHANNELS; c++) begin : g_arriving
     logic by_enq;
@@ -1024,11 +1058,15 @@ module dps_cutter #(
     assign chan_holds[c] = |(q_cur[c*16 +: 16] | q_pool_nz[c*16 +: 16] | q_deq[c*16 +: 16] | q_own_nz[c*16 +: 16]);
   end
 
+  for (genvar c = CHANNELS; c < CHANNEL_CODES; c++) begin : g_holds_fold
+    assign chan_holds[c] = chan_holds[fold(c, CHANNELS)];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_r <= '0;
     end else begin
-      pending_r <= chan_holds | inflight_chan[CHANNELS-1:0] | chan_arriving;
+      pending_r <= chan_holds[CHANNELS-1:0] | inflight_chan[CHANNELS-1:0] | chan_arriving;
     end
   end
 

@@ -55,6 +55,8 @@ module dps_filler #(
 );
 
   localparam int QUEUES = CHANNELS * 16;
+  localparam int QUEUE_CODES = 128;  // every value of a queue number
+  localparam int CHANNEL_CODES = 8;
   localparam int NCP_DEPTH = 6;
   localparam logic [7:0] CHAN_MASK = 8'((9'h1 << CHANNELS) - 9'h1);
   localparam int NCP_BITS = 45;
@@ -109,6 +111,19 @@ module dps_filler #(
     return result;
   endfunction
 
+  // The entry that an index past the last one reads: the highest bits that exceed the last index are cleared,
+  // as a read multiplexer would do at no cost.
+  function automatic int fold(input int index, input int count);
+    int folded;
+    folded = index;
+    for (int b = 6; b >= 0; b--) begin
+      if (folded >= count && ((folded >> b) & 1) == 1 && (((count - 1) >> b) & 1) == 0) begin
+        folded = folded - (1 << b);
+      end
+    end
+    return folded;
+  endfunction
+
   function automatic logic [7:0] first_set8(input logic [7:0] bits);
     logic [7:0] result;
     for (int i = 0; i < 8; i++) begin
@@ -137,22 +152,24 @@ module dps_filler #(
   endfunction
 
   // CHANNEL STATE
-  logic [CHANNELS-1:0] ch_open;     // symbol open, until its end entry is queued
-  logic [CHANNELS-1:0] ch_ending;   // symbol closed by a sized pick, end entry not yet queued
-  logic [CHANNELS-1:0] ch_cwo;      // a codeword is open
-  logic [3:0]        ch_cwp [CHANNELS];   // profile of the open codeword
-  logic [19:0]       ch_rem [CHANNELS];
-  logic [19:0]       ch_cap [CHANNELS];
-  logic [15:0]       ch_symbol [CHANNELS];
-  logic [CHANNELS-1:0] ch_credit_ok; // credits written since reset
-  logic [15:0]       ch_upper [CHANNELS]; // profiles at or after the pointer
+  // Sized for every channel and queue number, so that no read by a signal index passes the end. Entries past the
+  // last channel or queue copy a built one (see fold).
+  logic [CHANNEL_CODES-1:0] ch_open;  // symbol open, until its end entry is queued
+  logic [CHANNEL_CODES-1:0] ch_ending; // symbol closed by a sized pick, end entry not yet queued
+  logic [CHANNEL_CODES-1:0] ch_cwo;   // a codeword is open
+  logic [3:0]        ch_cwp [CHANNEL_CODES]; // profile of the open codeword
+  logic [19:0]       ch_rem [CHANNEL_CODES];
+  logic [19:0]       ch_cap [CHANNEL_CODES];
+  logic [15:0]       ch_symbol [CHANNEL_CODES];
+  logic [CHANNEL_CODES-1:0] ch_credit_ok; // credits written since reset
+  logic [15:0]       ch_upper [CHANNEL_CODES]; // profiles at or after the pointer
 
   // QUEUE CONTEXT
-  logic [20:0]       q_cost [QUEUES];
-  logic [QUEUES-1:0] q_close;
-  logic [QUEUES-1:0] q_elig;
-  logic [7:0]        q_credit [QUEUES];
-  logic [7:0]        weight [QUEUES];
+  logic [20:0]       q_cost [QUEUE_CODES];
+  logic [QUEUE_CODES-1:0] q_close;
+  logic [QUEUE_CODES-1:0] q_elig;
+  logic [7:0]        q_credit [QUEUE_CODES];
+  logic [7:0]        weight [QUEUE_CODES];
 
   // LOOP INPUT REGISTERS
   logic              l_valid;
@@ -218,6 +235,10 @@ module dps_filler #(
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_weight
     assign weight[q] = cfg_weight[q];
+  end
+
+  for (genvar q = QUEUES; q < QUEUE_CODES; q++) begin : g_weight_fold
+    assign weight[q] = weight[fold(q, QUEUES)];
   end
 
   // LOOP
@@ -639,6 +660,18 @@ module dps_filler #(
     end
   end
 
+  for (genvar c = CHANNELS; c < CHANNEL_CODES; c++) begin : g_chan_fold
+    assign ch_open[c] = ch_open[fold(c, CHANNELS)];
+    assign ch_ending[c] = ch_ending[fold(c, CHANNELS)];
+    assign ch_cwo[c] = ch_cwo[fold(c, CHANNELS)];
+    assign ch_cwp[c] = ch_cwp[fold(c, CHANNELS)];
+    assign ch_rem[c] = ch_rem[fold(c, CHANNELS)];
+    assign ch_cap[c] = ch_cap[fold(c, CHANNELS)];
+    assign ch_symbol[c] = ch_symbol[fold(c, CHANNELS)];
+    assign ch_credit_ok[c] = ch_credit_ok[fold(c, CHANNELS)];
+    assign ch_upper[c] = ch_upper[fold(c, CHANNELS)];
+  end
+
   // QUEUE CONTEXT UPDATES
   logic [QUEUES-1:0] pick_clear;
 
@@ -680,6 +713,13 @@ module dps_filler #(
     assign q_cost[q] = cost_r;
     assign q_close[q] = close_r;
     assign q_elig[q] = elig_r;
+  end
+
+  for (genvar q = QUEUES; q < QUEUE_CODES; q++) begin : g_queue_fold
+    assign q_cost[q] = q_cost[fold(q, QUEUES)];
+    assign q_close[q] = q_close[fold(q, QUEUES)];
+    assign q_elig[q] = q_elig[fold(q, QUEUES)];
+    assign q_credit[q] = q_credit[fold(q, QUEUES)];
   end
 
   // NCP ENTRIES
