@@ -65,3 +65,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The same holds towards hclk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# RESET SYNCHRONIZERS
+# test_mode takes both resets around their synchronizers, whose flops then feed nothing that shift reads, so the
+# release of their own clear pins is not timed against the tester's reset.
+set_false_path -hold -from [get_ports {rst_n hresetn}] -to [get_pins -of_objects [get_cells {u_core_reset_sync.stage* u_fabric_reset_sync.stage*}] -filter "direction == input"]

@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] common.tcl]
 read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so that no neighbour's wire meets logic directly.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

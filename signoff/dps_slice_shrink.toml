@@ -69,6 +69,18 @@ from = ["u_regs.ack_rdata"]
 to = ["u_ahb_slave.hrdata"]
 reason = "the read data is held while the acknowledge is up and loaded by the fabric once u_ack_sync shows it"
 
+# RESERVED FIELDS
+
+[[allow]]
+what = "constant_output"
+names = ["ncp_data[29]", "ncp_data[30]", "ncp_data[31]", "ncp_data[48]", "ncp_data[49]", "ncp_data[50]", "ncp_data[51]", "ncp_data[52]", "ncp_data[53]", "ncp_data[54]", "ncp_data[55]", "ncp_data[56]", "ncp_data[57]", "ncp_data[58]", "ncp_data[59]", "ncp_data[60]", "ncp_data[61]", "ncp_data[62]", "ncp_data[63]", "seg_data[94]", "seg_data[95]", "crd_data[13]", "crd_data[14]"]
+reason = "bits that the interface specification defines as zero in NCP entries, segment commands and credit returns"
+
+[[allow]]
+what = "unread_input"
+names = ["cap_data[23]", "cap_data[24]", "cap_data[25]", "cap_data[26]", "cap_data[27]", "cap_data[28]", "cap_data[29]", "cap_data[30]", "cap_data[31]", "desc_data[67]", "desc_data[68]", "desc_data[69]", "desc_data[70]", "desc_data[71]", "desc_data[72]", "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "hburst", "hprot", "haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "fields that the interface specification ignores: reserved bits of capacity requests and descriptors; burst and protection information, the byte address and the SEQ/NONSEQ distinction, since only single word accesses are served"
+
 # REDUCED OUTLINE
 
 [frozen]
