@@ -60,3 +60,26 @@ EQUIVALENCE = rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in; \
 # SIMULATION
 # One run of the bench; the plusargs of the run follow.
 SIM = $(POPPY) sim $(SIM_FILES) --top $(BENCH_TOP) --seed 1
+
+# GATE-LEVEL SIMULATION
+# The routed netlist runs with zero-delay models written from the Liberty functions, since the kit's own models
+# cover only RVT. The clock gate and the SRAMs keep the project's models.
+GATE_DIR = build/gatesim/$(OUTLINE)
+GATE_NETLIST ?= $(BUILD)/final.v
+GATE_LIMIT_S ?= 300
+GATE_FILES = $(GATE_DIR)/cells.v model/cells/ICGx1_ASAP7_75t_L.v $(MACROS:%=model/sram/%.v) $(GATE_NETLIST)
+GATE_MODELS = mkdir -p $(GATE_DIR); \
+  python3 scripts/cell_models.py --netlist $(GATE_NETLIST) $(CELL_LIBS:%=--lib %) --skip ICGx1_ASAP7_75t_L \
+    --out $(GATE_DIR)/cells.v
+GATE_SIM = timeout $(GATE_LIMIT_S) $(POPPY) sim $(GATE_FILES) -nospecify --seed 1 --threads $(THREADS)
+
+SCAN_SIM = $(GATE_MODELS); \
+  scripts/scan_shift_sim --chains $(BUILD)/scan_chains.txt --netlist $(GATE_NETLIST) > $(GATE_DIR)/scan.args; \
+  $(GATE_SIM) tests/cases/scan_shift_tb.sv --top scan_shift_tb $$(cat $(GATE_DIR)/scan.args) \
+    > $(GATE_DIR)/scan.log 2>&1 || { tail -n 20 $(GATE_DIR)/scan.log >&2; exit 1; }; \
+  grep '^chain ' $(GATE_DIR)/scan.log; tail -n 1 $(GATE_DIR)/scan.log | grep -qx 'SCAN PASS'
+
+X_SIM = $(GATE_MODELS); \
+  $(GATE_SIM) tests/cases/reset_x_tb.sv --top reset_x_tb > $(GATE_DIR)/reset_x.log 2>&1 \
+    || { tail -n 20 $(GATE_DIR)/reset_x.log >&2; exit 1; }; \
+  grep -E '^(ready|cycle) ' $(GATE_DIR)/reset_x.log | head -n 20; tail -n 1 $(GATE_DIR)/reset_x.log | grep -qx 'RESET X PASS'
