@@ -124,6 +124,10 @@ early: $(BUILD)/7_place.odb
 check-floorplan: $(BUILD)/7_place.odb
 	python3 scripts/check_floorplan.py $(BUILD) $(OUTLINE) $(BUILD)/7_place.def
 
+# SLVT SHARE OF THE FINAL NETLIST
+check-vt: $(BUILD)/12_final.odb
+	python3 scripts/check_vt.py $(BUILD)/final.v 32
+
 # KEPT PINS OF THE REDUCED OUTLINE
 compare-pins:
 	$(MAKE) --no-print-directory OUTLINE=base place
@@ -155,6 +159,17 @@ bench:
 	test $$runs -gt 0 || { echo "design.json names no bench runs" >&2; exit 1; }; \
 	exit $$failed
 
+# GATE-LEVEL CHECKS
+# Scan shift through every chain, and control outputs known after reset from an unknown start. Both read the
+# netlist that the final stage writes beside its database (GATE_NETLIST names another).
+scan-sim: $(BUILD)/12_final.odb
+	$(SCAN_SIM)
+
+x-sim: $(BUILD)/12_final.odb
+	$(X_SIM)
+
+.PHONY: scan-sim x-sim
+
 # MODEL CHECKING
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
@@ -181,10 +196,12 @@ OUTLINES := base shrink
 
 signoff:
 	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline gds views; done
+	python3 scripts/compare_pins.py build/base/final.def build/shrink/final.def
 	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline signoff-run; done
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory check-floorplan check-vt scan-sim x-sim
 
 clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
