@@ -179,16 +179,24 @@ model:
 endif
 
 # CI
-# Each part runs even when an earlier one fails, and any failure fails the whole. Mutants join CI_SIGNOFF once the
-# bench passes, and coverage from RTL freeze on.
-CI_SIGNOFF ?= lock,design,bench
-CI_TARGETS := ci-signoff equiv early check-floorplan
+# The sign-off checks of the RTL and bench run beside the layout checks, and any failure fails the whole. Mutants and
+# coverage are in from the first landing whose bench passes.
+CI_SIGNOFF ?= lock,design,bench,coverage,mutants
+CI_LAYOUT := equiv early check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
 
+ci-layout:
+	@failed=0; for target in $(CI_LAYOUT); do $(MAKE) --no-print-directory $$target || failed=1; done; exit $$failed
+
 ci:
-	@failed=0; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || failed=1; done; exit $$failed
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1 & signoff_job=$$!; \
+	layout=0; $(MAKE) --no-print-directory ci-layout || layout=1; \
+	signoff=0; wait $$signoff_job || signoff=1; \
+	cat build/ci-signoff.log; \
+	test $$layout -eq 0 && test $$signoff -eq 0
 
 # SIGN-OFF
 # Every outline from a clean checkout to GDS and its views, then the sign-off command on each.
@@ -207,4 +215,4 @@ clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
 
 .PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views equiv early bench model \
-  ci ci-signoff signoff signoff-run clean check-floorplan compare-pins
+  ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-vt

@@ -37,7 +37,7 @@ set fabric [at_mean_arrival hclk]
 set tester_delay [expr {0.3 * $shift_period}]
 
 # CLK: CORE PORTS, CHAINS 0 TO 6 AND RESET
-set core_in [get_ports {rst_n desc_valid desc_data[*] seg_ready cap_valid cap_data[*] ncp_ready
+set core_in [get_ports {desc_valid desc_data[*] seg_ready cap_valid cap_data[*] ncp_ready
                         scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max $tester_delay $core_in
 set_input_delay {*}$core -min 0 $core_in
@@ -48,7 +48,7 @@ set_output_delay {*}$core -max $tester_delay $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # HCLK: AHB PORTS, CHAIN 7 AND RESET
-set fabric_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[7]}]
+set fabric_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[7]}]
 set_input_delay {*}$fabric -max $tester_delay $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
 
@@ -66,7 +66,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The same holds towards hclk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# RESET SYNCHRONIZERS
-# test_mode takes both resets around their synchronizers, whose flops then feed nothing that shift reads, so the
-# release of their own clear pins is not timed against the tester's reset.
-set_false_path -hold -from [get_ports {rst_n hresetn}] -to [get_pins -of_objects [get_cells {u_core_reset_sync.stage* u_fabric_reset_sync.stage*}] -filter "direction == input"]
+# RESETS IN SHIFT
+# The tester holds both resets steady through a shift, and test_mode takes them around their synchronizers, so they
+# are asynchronous to the shift clocks. Bound each to one shift period instead of timing it against a clock.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] $shift_period
+# In shift every scan flop takes its scan input, so a reset edge is never captured and no hold or removal check applies.
+set_false_path -hold -from [get_ports {rst_n hresetn}]

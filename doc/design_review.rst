@@ -180,3 +180,29 @@ model``. Later work that changes the architecture is reviewed the same way.
        codeword and even when it holds no codeword (the interface
        specification, section Capacity requests and NCP entries).
      - ``capacity``, every run's scoreboard
+   * - C6
+     - A descriptor for an idle channel reaches E0 to E3 while a handoff
+       release is being spliced. The release holds those stages, so its first
+       segment command can come later than 11 cycles.
+     - low
+     - None in the design. The latency bound is stated outside a release
+       (the interface specification, section Latency), and a release holds
+       the stages for a few cycles only.
+     - ``latency`` measures outside releases
+   * - M1
+     - A slot that releases when the old queue's finished count equals its
+       mark misses the release when the count moves past the mark while E4
+       and E5 drain or other slots splice. The slot never releases.
+     - high
+     - Each slot latches that its old queue has drained, and keeps it until
+       its splice.
+     - the enqueue pipeline model, ``handoff`` (several slots sharing one mark)
+   * - M2
+     - A change that waits for a free slot checks the same equality. During a
+       release onto its old queue both its marked packet and the first spliced
+       packet finish, so it opens a slot whose mark has passed, and
+       ``desc_ready`` stays low for good.
+     - high
+     - The waiting change keeps a latched drained flag as well.
+     - the handoff message model, ``slots_full`` (a waiting change across
+       sixteen releases)
