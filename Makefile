@@ -1,4 +1,5 @@
 TOP := dps_slice
+export FLOW_HOME ?= /opt/orfs/flow
 OUTLINE ?= base
 THREADS ?= 8
 CHANNELS ?= 6
