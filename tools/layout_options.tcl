@@ -1,5 +1,5 @@
-# Options of the router that OpenROAD's commands lack. The layout stages add them to the plain
-# commands, so a change of router touches this file alone. Settings come from flow/settings.tcl.
+# ROUTER OPTIONS
+# The layout stages add these to OpenROAD's plain commands, so a change of router touches this file alone.
 
 # The tree builder spends skew on timing unless a limit bounds it.
 set tree_options [list -max_skew $clock_max_skew]
