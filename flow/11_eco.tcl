@@ -19,7 +19,7 @@ proc failing_ends {side} {
 set routed_violations [router_violations 11_eco.routed]
 set setup_ends [llength [failing_ends max]]
 set hold_ends [llength [failing_ends min]]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "Before the ECO: $setup_ends setup ends, $hold_ends hold ends and $limits limit violations"
 if {$setup_ends + $hold_ends + $limits == 0} {
   puts "Nothing to repair: the routed database passes on unchanged"

@@ -19,10 +19,8 @@ proc report_corner_slacks {stage note} {
       $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] [llength $setup_paths] \
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] [llength $hold_paths]]
   }
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  puts $report "limit violations: slew $slew, capacitance $capacitance, fanout $fanout"
+  # Neither the libraries nor the constraints limit fanout.
+  puts $report "limit violations: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
   close $report
 
   report_checks -path_delay max -group_path_count 5 -format end > [file join $::build $stage.setup.rpt]
@@ -31,7 +29,7 @@ proc report_corner_slacks {stage note} {
   foreach corner [dict keys $::corners] {
     report_checks -path_delay min -corner $corner >> [file join $::build $stage.hold.rpt]
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $::build $stage.limits.rpt]
+  report_check_types -max_slew -max_capacitance -violators > [file join $::build $stage.limits.rpt]
   puts [read [set file [open [file join $::build $stage.rpt]]]][close $file]
 }
 
