@@ -61,7 +61,7 @@
       "+test=capacity +seed=7",
       "+test=interleave +seed=11",
       "+test=regs",
-      "+test=random +seed=17"
+      "+test=random +seed=20"
     ]
   },
   "spec": "doc/plan.rst",

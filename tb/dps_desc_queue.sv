@@ -3,9 +3,11 @@ class dps_desc_queue;
   int          gaps[$];
   logic [79:0] urgent[$];
   int unsigned next_handle;
+  bit          scramble;           // spreads handles over all 32 bits
 
   function new();
     next_handle = 0;
+    scramble = 0;
   endfunction
 
   function logic [79:0] build(int modem, int chan, int len, int tag);
@@ -14,7 +16,8 @@ class dps_desc_queue;
     d[11:0] = 12'(modem);
     d[14:12] = 3'(chan);
     d[28:15] = 14'(len);
-    d[60:29] = next_handle;
+    // an odd multiplier keeps handles unique
+    d[60:29] = scramble ? next_handle * 32'h9E37_79B1 : next_handle;
     d[66:61] = 6'(tag);
     d[79:67] = 13'($urandom);
     next_handle++;

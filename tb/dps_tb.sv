@@ -599,6 +599,7 @@ module dps_tb;
     saturated = CHANNELS - 1;
     watchdog = 30000;
     for (int c = 0; c < CHANNELS; c++) ops.map_modem(200 + c, all_profiles((c * 3) % 16));
+    for (int p = 0; p < 16; p++) ops.map_modem(220 + p, all_profiles(p));
     ahb_sync();
 
     // a quiet slice first, for reference
@@ -621,13 +622,13 @@ module dps_tb;
     feeder_mask = (1 << saturated) - 1;
     feeder_on = 1;
 
-    // single descriptors to the idle channel while the stream for the others goes on
+    // single descriptors to every queue of the idle channel while the stream for the others goes on
     worst = 0;
     k = 0;
     lat_result.delete();
     lat_taken.delete();
     lat_watch.delete();
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 16; n++) begin
       repeat (150) begin
         @(posedge clk);
         if (u_mac.outstanding() < 24) begin
@@ -638,7 +639,7 @@ module dps_tb;
       for (int c = 0; c < saturated; c++)
         if (model.channel_work(c) == 0) fail($sformatf("latency: channel %0d ran empty, the load is not saturating", c));
       @(negedge clk);
-      handle = u_mac.q.push_urgent(200 + idle, idle, 40 + 20 * n, n);
+      handle = u_mac.q.push_urgent(220 + (n * 7) % 16, idle, 40 + 20 * (n % 8), n);
       lat_watch[handle] = 1;
       capacity(idle, 5000, 0);
     end
@@ -1432,6 +1433,123 @@ module dps_tb;
     $display("backpressure: %0d segments, %0d NCP entries", seg_count, ncp_count);
   endtask
 
+  // EVERY QUEUE IN TURN
+  // Round r gives queue (c, r) of every channel weight 0 against a queue of
+  // weight 1 or 2, then moves the modem that fills it to another profile while
+  // the queue still holds its packets, so every queue is once the old queue of
+  // a handoff. Packets are at least one codeword long, so codewords fill
+  // quickly and neither queue can keep the channel for long.
+  task automatic sweep_queues();
+    localparam int PACKETS = 12;
+    int unsigned handles_a[CHANNELS][$];
+    int unsigned handles_b[CHANNELS][$];
+    int          cw;
+    int          busy_profile[CHANNELS];
+    int          exact_cost[CHANNELS];
+    longint      base;
+    cw = model.cw_bytes();
+    for (int p = 0; p < 16; p++) ops.map_modem(2300 + p, all_profiles(p));
+    ahb_sync();
+
+    for (int r = 0; r < 16; r++) begin
+      int a = (r + 5) % 16;
+      int weight_a = 1 + r % 2;
+      int modem_a = 2000 + 16 * r;
+      int modem_b = 2000 + 16 * r + 8;
+      for (int c = 0; c < CHANNELS; c++) begin
+        ops.set_factor(c, r, 0, 4 + $urandom % 40);
+        ops.set_factor(c, a, weight_a, 4 + $urandom % 40);
+        ops.reg_check(A_SCHED + 4 * (16 * c + r));
+        ops.reg_check(A_SCHED + 4 * (16 * c + a));
+      end
+      ops.map_modem(modem_a, all_profiles(a));
+      for (int c = 0; c < CHANNELS; c++) ops.map_modem(modem_b + c, all_profiles(r));
+      ahb_sync();
+
+      // both queues of every channel filled with no capacity
+      for (int c = 0; c < CHANNELS; c++) begin
+        handles_a[c].delete();
+        handles_b[c].delete();
+      end
+      for (int k = 0; k < PACKETS; k++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          handles_a[c].push_back(send(modem_a, c, cw + int'($urandom % cw), 0));
+          handles_b[c].push_back(send(modem_b + c, c, cw + int'($urandom % cw), 0));
+        end
+      end
+      wait_sent(3000);
+      wait_cycles(40);
+
+      // the change is taken while the old queue is held
+      for (int c = 0; c < CHANNELS; c++) model.set_freeze(cycle, c);
+      for (int c = 0; c < CHANNELS; c++) ops.change(modem_b + c, c, (r + 8) % 16);
+      ahb_sync();
+      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, 1 + int'($urandom % 300), 0));
+      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, cw + int'($urandom % cw), 0));
+      wait_sent(200);
+      drain(40000, 1000000);
+      wait_slots_free(2000);
+
+      // neither queue finished all its packets before the other's first
+      for (int c = 0; c < CHANNELS; c++) begin
+        longint first_end_a = -1;
+        longint first_end_b = -1;
+        longint last_end_a = 0;
+        longint last_end_b = 0;
+        foreach (handles_a[c][k]) begin
+          longint t = model.pkts[model.by_handle[handles_a[c][k]]].finished;
+          if (first_end_a < 0 || t < first_end_a) first_end_a = t;
+          if (t > last_end_a) last_end_a = t;
+        end
+        foreach (handles_b[c][k]) begin
+          longint t = model.pkts[model.by_handle[handles_b[c][k]]].finished;
+          if (first_end_b < 0 || t < first_end_b) first_end_b = t;
+          if (t > last_end_b) last_end_b = t;
+        end
+        if (first_end_b > last_end_a)
+          fail($sformatf("queue %0d (weight 0) sent nothing before queue %0d (weight %0d) was empty", 16 * c + r, 16 * c + a, weight_a));
+        if (first_end_a > last_end_b)
+          fail($sformatf("queue %0d (weight %0d) sent nothing before queue %0d (weight 0) was empty", 16 * c + a, weight_a, 16 * c + r));
+      end
+
+      // the weight 0 queue alone, with credit 0, in a symbol that exactly pays for its packet
+      wait_cycles(40);
+      for (int c = 0; c < CHANNELS; c++) begin
+        int len = 20 + int'($urandom % 200);
+        void'(send(2300 + r, c, len, 0));
+        exact_cost[c] = int'(model.cost(len, c, r, 1));
+      end
+      wait_sent(200);
+      wait_cycles(40);
+      for (int c = 0; c < CHANNELS; c++) capacity(c, exact_cost[c], 0);
+      drain(5000, 3000);
+      wait_cycles(40);
+    end
+
+    // single descriptors on open symbols, each queue in turn
+    feeder_min = 200000;
+    feeder_max = 1000000;
+    feeder_depth = 1;
+    feeder_on = 1;
+    for (int k = 0; k < 3 * 16 * CHANNELS; k++) begin
+      int q = (k * 37) % (16 * CHANNELS);
+      void'(send(2300 + q % 16, q / 16, 1 + int'($urandom % 600), ($urandom % 3 == 0) ? 0 : int'($urandom % 6)));
+    end
+    wait_sent(20000);
+    drain(30000, 30000);
+
+    // a backlog on one queue of each channel, then enqueues at full rate while they drain
+    base = u_mac.sent;
+    for (int c = 0; c < CHANNELS; c++) busy_profile[c] = int'($urandom % 16);
+    for (int k = 0; k < 2400; k++) void'(send(2300 + busy_profile[k % CHANNELS], k % CHANNELS, 1 + int'($urandom % 255), 0));
+    while (u_mac.sent < base + 600) @(posedge clk);
+    feeder_min = 1000000;
+    feeder_max = 1000000;
+    feeder_on = 1;
+    wait_sent(20000);
+    drain(30000, 1000000);
+  endtask
+
   // TEST: RANDOM TRAFFIC
   task automatic test_random();
     int modems;
@@ -1439,11 +1557,14 @@ module dps_tb;
     watchdog = 60000;
     ops.reg_write(A_CW_BYTES, 256 + int'($urandom % 1800));
     ops.reg_write(A_OVERHEAD, 16 + int'($urandom % 112));
-    for (int n = 0; n < 20; n++) ops.set_factor($urandom % CHANNELS, $urandom % 4, $urandom % 4, 1 + $urandom % 60);
-    modems = 12;
+    u_mac.q.scramble = 1;
+    ahb_sync();
+    sweep_queues();
+    for (int n = 0; n < 40; n++) ops.set_factor($urandom % CHANNELS, $urandom % 16, $urandom % 4, 1 + $urandom % 60);
+    modems = 24;
     for (int i = 0; i < modems; i++) begin
       int unsigned word = 0;
-      for (int c = 0; c < CHANNELS; c++) word |= (($urandom % 4) << (4 * c));
+      for (int c = 0; c < CHANNELS; c++) word |= (($urandom % 16) << (4 * c));
       ops.map_modem(1000 + i, word);
     end
     ahb_sync();
