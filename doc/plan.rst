@@ -609,13 +609,20 @@ of the mean, with clock-pin slew within 60 ps at the typical corner. The
 Measured figures
 ----------------
 
-Later runs fill in this table. Until then the figures above are estimates.
+The first synthesis and placement (run records r01 and r02) replace the
+estimates above as follows. The outline follows the measured area, so the core
+is taller than planned and the aspect ratio is about 2.7:1.
 
 ============================================  =================  =================
 figure                                        planned            measured
 ============================================  =================  =================
-standard-cell area after the scan swap (um2)  5,350 (estimate)   not yet measured
-placed cells                                  50,000 (estimate)  not yet measured
-``CHANNELS``                                  8                  not yet chosen
-base core height at 44% (um)                  86.94 (estimate)   not yet fixed
+standard-cell area, synthesized (um2)         5,350 (estimate)   10,769
+standard-cell area after the scan swap (um2)  5,350 (estimate)   12,497
+synthesized cells                             50,000 (estimate)  67,130
+placed cells                                  50,000 (estimate)  74,403
+flops                                         about 7,000        17,903
+``CHANNELS``                                  8                  6
+base core (um)                                353.2 x 86.9       353.2 x 130.7
+reduced core (um)                             353.2 x 81.5       353.2 x 122.6
+middle band density, reduced outline          60% at most        53.5%
 ============================================  =================  =================
