@@ -16,6 +16,7 @@ r03    4cef575   bench             \-          \-          \-                \- 
 r04    4256fca   final, base       +57.3       0           +16.1 / +2.6      57        585    13,133
 r05    4256fca   final, reduced    +87.2       0           +16.7 / +1.3      \-        574    13,052
 r06    4256fca   sign-off, base    met         0           -53 (scan, FF)    57        585    13,133
+r07    406b26f   final, base       +38.6       0           +9.4 / +2.8       \-        640    13,013
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing, DRC the
@@ -31,3 +32,4 @@ Records:
 * ``r04_first_routed.rst``: the first routed base layout.
 * ``r05_reduced_outline.rst``: the reduced outline routed and its kept pins.
 * ``r06_signoff.rst``: the first whole sign-off run.
+* ``r07_current_rtl.rst``: the current RTL laid out again, and the mutant check.

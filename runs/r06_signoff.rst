@@ -30,6 +30,19 @@ Verdict lines::
     FAIL  ir           0 of 2 items passed
             fail drop/VDD: 3.4005 % (at most 3), 21.4 mV at u_queue_mgr.u_tail_table.u_mem
 
+Worst slack by mode and corner, from the run's timing reports (ns):
+
+==========  ======  =======  =======
+mode        corner  setup    hold
+==========  ======  =======  =======
+func        SS      +0.0649  +0.0154
+func        TT      +0.2089  +0.0083
+func        FF      +0.2762  +0.0019
+scan_shift  SS      +6.0566  -0.0348
+scan_shift  TT      +6.3318  -0.0441
+scan_shift  FF      +6.4737  -0.0533
+==========  ======  =======  =======
+
 Setup passed in both modes at every corner, and hold in the functional mode.
 
 Diagnosis and what followed:
