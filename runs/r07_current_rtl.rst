@@ -37,3 +37,21 @@ Survivors still without a test that catches them:
   that keep the same picks under the bench's loads.
 
 These stay listed here until a test catches them; the bars are met.
+
+Other checks on the same layout:
+
+* The equivalence proof of the placed netlist: ``Verdict: EQUIVALENT (exit 0)``,
+  in about three minutes.
+* ``signoff --early`` on the placed DEF, with the scan-shift resets now
+  asynchronous: ``PASS  constrained  19 of 19``, ``PASS  exceptions  3 of 3``,
+  ``PASS  sdc  21 of 21``.
+* The floorplan check passes, and the SLVT share of the final netlist is 1.9%.
+* The scan shift passes on all eight chains (2,543 or 2,544 stages on clk, 89
+  on hclk), and the four-state run from an unknown start finds no unknown
+  control output after reset (the readies rise 131 clk cycles after release).
+
+CI (``.ci/run`` with an empty HOME and no other environment, in a clean clone
+of commit 0d5fbdd) took about 17 minutes: the sign-off part with mutants ran
+beside synthesis, layout through placement, the equivalence proof (169 s) and
+the early sign-off (about 12 minutes). Everything passed there except the
+mutant bar, which the bench of commit 406b26f now meets.
