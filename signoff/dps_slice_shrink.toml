@@ -73,8 +73,13 @@ reason = "the read data is held while the acknowledge is up and loaded by the fa
 
 [[allow]]
 what = "constant_output"
-names = ["ncp_data[29]", "ncp_data[30]", "ncp_data[31]", "ncp_data[48]", "ncp_data[49]", "ncp_data[50]", "ncp_data[51]", "ncp_data[52]", "ncp_data[53]", "ncp_data[54]", "ncp_data[55]", "ncp_data[56]", "ncp_data[57]", "ncp_data[58]", "ncp_data[59]", "ncp_data[60]", "ncp_data[61]", "ncp_data[62]", "ncp_data[63]", "seg_data[94]", "seg_data[95]", "crd_data[13]", "crd_data[14]"]
-reason = "bits that the interface specification defines as zero in NCP entries, segment commands and credit returns"
+names = ["ncp_data[29]", "ncp_data[30]", "ncp_data[31]", "ncp_data[48]", "ncp_data[49]", "ncp_data[50]", "ncp_data[51]", "ncp_data[52]", "ncp_data[53]", "ncp_data[54]", "ncp_data[55]", "ncp_data[56]", "ncp_data[57]", "ncp_data[58]", "ncp_data[59]", "ncp_data[60]", "ncp_data[61]", "ncp_data[62]", "ncp_data[63]", "seg_data[94]", "seg_data[95]"]
+reason = "bits that the interface specification defines as zero in NCP entries and segment commands"
+
+[[allow]]
+what = "constant_output"
+names = ["seg_data[58]", "seg_data[59]"]
+reason = "the top two bits of a segment's 14-bit length field: a segment never exceeds CW_BYTES, whose register holds 12 bits"
 
 [[allow]]
 what = "unread_input"
