@@ -17,6 +17,7 @@ r04    4256fca   final, base       +57.3       0           +16.1 / +2.6      57 
 r05    4256fca   final, reduced    +87.2       0           +16.7 / +1.3      \-        574    13,052
 r06    4256fca   sign-off, base    met         0           -53 (scan, FF)    57        585    13,133
 r07    406b26f   final, base       +38.6       0           +9.4 / +2.8       \-        640    13,013
+r08    406b26f   sign-off timing   +49.6       0           -5.2 (FF)         \-        640    13,013
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing, DRC the
@@ -33,3 +34,4 @@ Records:
 * ``r05_reduced_outline.rst``: the reduced outline routed and its kept pins.
 * ``r06_signoff.rst``: the first whole sign-off run.
 * ``r07_current_rtl.rst``: the current RTL laid out again, and the mutant check.
+* ``r08_timing_current.rst``: structure, electrical and slack on that layout.

@@ -23,8 +23,8 @@ each run's commit. Nothing is signed off yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | +57.3 ps base, +87.2 ps reduced (flow's extracted timing); sign-off setup met in both modes | r04, r05, r06 |
-| hold at SS and FF | >= 0 | func met; base +16.1 / +2.6 ps, reduced +16.7 / +1.3 ps (flow's); scan shift missed by 53 ps at FF in sign-off | r04, r05, r06 |
+| core clock at SS | 900 MHz, setup slack >= 0 | +49.6 ps (sign-off, current base layout); +87.2 ps reduced (flow's) | r08, r05 |
+| hold at SS and FF | >= 0 | -5.2 ps at FF from scan_in[0] (sign-off, current layout); SS met | r08 |
 | fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every corner | r06 |
 | port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | early sign-off: sdc and constrained pass | r02 |
 | port registers from the mean arrival | within 30 ps | +15.6 ps (clk), -1.0 ps (hclk) | r04 |
@@ -61,9 +61,10 @@ Open (each stands in `signoff/pending` with its figure):
 
 - Sign-off has not passed. The first whole run (r06) failed routing, LVS
   shorts, DRC (3 markers) and IR drop (3.40% at the tail table against 3%).
-  Its mutant miss (23 of 30) is answered by the bench of r07. Its
-  structure, port-buffer and scan-shift hold misses are fixed in the scripts
-  and constraints, and its `rtl` check read RTL newer than its netlist.
+  Its mutant miss (23 of 30) is answered by the bench of r07, and its
+  port-buffer and scan-shift reset misses are gone on the current layout
+  (r08), where hold at FF still misses by 5.2 ps after the scan-in buffer.
+  Its `rtl` check read RTL newer than its netlist.
 - The detailed router leaves 574 to 640 markers in each layout, after global
   routing left 57 gcell edges over capacity.
 - The random run fails at seed 23 (a symbol ends with a packet waiting); it is
