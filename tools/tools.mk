@@ -36,6 +36,13 @@ PNR_STAGE = BUILD=$(BUILD) OUTLINE=$(OUTLINE) NETLIST=$(SYNTH_NETLIST) SDC=$(FUN
   $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/$(notdir $(basename $@)).tcl \
   $(call log_to,$(basename $@).log)
 
+# Hand-off views of the final database: the abstract, and one timing model and SPEF a corner, each corner in a
+# session of its own. The corner is the stem of the target (ss or ff).
+PNR_ABSTRACT = BUILD=$(BUILD) OUTLINE=$(OUTLINE) \
+  $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/13_abstract.tcl $(call log_to,$(basename $@).log)
+PNR_TIMING = BUILD=$(BUILD) OUTLINE=$(OUTLINE) SDC=$(VIEW_SDC) CORNER=$* \
+  $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/13_timing.tcl $(call log_to,$(basename $@).log)
+
 # A stage's netlist for the equivalence check, without the physical-only cells
 PNR_NETLIST = printf '%s\n' 'read_db $<' 'write_verilog -remove_cells {$(PHYSICAL_CELLS)} $@' \
   | $(LAYPNR) -no_init -no_splash -exit /dev/stdin $(call log_to,$(basename $@).netlist.log)
