@@ -104,8 +104,43 @@ $(BUILD)/final.gds: $(BUILD)/12_final.odb scripts/merge_gds.py FORCE
 
 gds: $(BUILD)/final.gds
 
-views:
-	@echo "make $@: the flow has no script for this stage yet" >&2; exit 1
+# HAND-OFF VIEWS
+# The abstract and each corner's timing model and SPEF come from the final database, every corner in a session of
+# its own. The models read a copy of the functional constraints without the input drivers, because the model
+# would count the driver into every arc, the clock port's included. views/ is written afresh each time.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_MODES := func scan_shift
+VIEW_SDC := $(BUILD)/13_timing.sdc
+VIEW_SDC_FILTER = grep -v '^\s*set_driving_cell' $< > $@; if grep -n set_driving_cell $@; then exit 1; fi
+
+$(VIEW_SDC): $(FUNC_SDC) FORCE
+	$(call stamped,VIEW_SDC_FILTER)
+
+$(BUILD)/13_abstract.lef: $(BUILD)/12_final.odb $(FLOW)/13_abstract.tcl $(FLOW_SHARED) FORCE
+	$(call stamped,PNR_ABSTRACT)
+
+$(VIEW_CORNERS:%=$(BUILD)/13_timing_%.lib): $(BUILD)/13_timing_%.lib: $(BUILD)/12_final.odb $(VIEW_SDC) \
+  $(FLOW)/13_timing.tcl $(FLOW_SHARED) FORCE
+	$(call stamped,PNR_TIMING)
+
+CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --def $(BUILD)/final.def --corners '$(VIEW_CORNERS)' \
+  --modes '$(VIEW_MODES)' $(VIEWS)
+
+views: $(BUILD)/final.gds $(BUILD)/13_abstract.lef $(VIEW_CORNERS:%=$(BUILD)/13_timing_%.lib)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/13_abstract.lef $(VIEWS)/$(TOP).lef
+	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/13_timing_$$corner.lib $(VIEWS)/$(TOP)_$$corner.lib; \
+	  cp $(BUILD)/13_timing_$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; \
+	done
+	for mode in $(VIEW_MODES); do cp constraints/$$mode.sdc $(VIEWS)/$(TOP)_$$mode.sdc; done
+	$(CHECK_VIEWS)
+
+check-views:
+	$(CHECK_VIEWS)
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equiv
@@ -215,5 +250,5 @@ signoff-run:
 clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
 
-.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views equiv early bench model \
+.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench model \
   ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-vt
