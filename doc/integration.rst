@@ -33,8 +33,9 @@ the south pins at the centre of the south edge. The east and west pins sit
 between about 48 um and 66 um above the base outline's south edge, clear of
 the strip that the reduced outline gives up. Every port is registered at the
 edge. On each valid/ready link the slice's ready comes from a register and
-never depends on the valid input in the same cycle. The timing views assume a
-BUFx2 driving each input and 5 fF on each output.
+never depends on the valid input in the same cycle. The constraints assume a
+BUFx2 driving each input and 5 fF on each output. The Liberty views are
+tables over the chip's own input slews and output loads.
 
 The AHB-Lite slave decodes a 16-bit address and takes only word accesses.
 Every access crosses into the core clock domain, so it completes with wait
@@ -182,26 +183,96 @@ on a chain. During shift every SRAM is disabled and every clock gate is open.
 Hand-off views
 --------------
 
-========  ======================================  ===================  ===============
-view      contents                                per                  state
-========  ======================================  ===================  ===============
-GDS       the layout with the SRAM and cell       outline              not yet built
-          layouts merged
-LEF       abstract with pins and obstructions     outline              not yet built
-Liberty   timing model of the block               outline and corner   not yet built
-                                                  (SS, TT, FF)
-netlist   routed netlist with scan chains, clock  outline              not yet built
-          tree and buffers
-SPEF      parasitics of the routed layout         outline and corner   not yet built
-SDC       the block's constraints                 mode (``func``,      written, not
-                                                  ``scan_shift``)      yet handed off
-========  ======================================  ===================  ===============
+``make views`` writes the views of one outline into ``build/OUTLINE/views``
+(``OUTLINE=base`` or ``OUTLINE=shrink``) from its final layout and then
+checks them. ``make signoff`` builds the GDS and views of both outlines before
+it runs the sign-off command.
 
-``make gds views`` builds the views of one outline (``OUTLINE=base`` or
-``OUTLINE=shrink``) from a clean checkout, and ``make signoff`` builds both
-and runs the sign-off command on each.
-The routed views are not yet built. The flow has no clock tree, routing or
-final stage yet, so those targets stop with an error, and there is no GDS,
-LEF, Liberty, routed netlist or SPEF. The die sizes above stay estimates until
-the first synthesis. The constraints for both modes are written and go with
-the other views.
+===========================  ==================================================  ==================
+file                         contents                                            per
+===========================  ==================================================  ==================
+``dps_slice.gds``            the final layout with the cell layouts merged;      outline
+                             the SRAMs have no layout in the kit and stay
+                             empty instances
+``dps_slice.lef``            abstract with the die size, the signal pins on      outline
+                             M4 and M5, ``VDD`` and ``VSS`` on M9, and M1 to
+                             M9 obstructed over the whole die
+``dps_slice_CORNER.lib``     timing model of the block as one cell, in           outline and corner
+                             functional mode
+``dps_slice.v``              routed netlist with scan chains, clock tree and     outline
+                             buffers, without taps and fillers
+``dps_slice_CORNER.spef``    parasitics extracted from the routed layout         outline and corner
+``dps_slice_MODE.sdc``       the block's constraints for ``func`` or             mode
+                             ``scan_shift``
+===========================  ==================================================  ==================
+
+CORNER is ``ss`` or ``ff``. The flow times the block at these two corners
+only, so there is no TT view. Each timing model is written in a layout session of its
+own, with only its corner's cell libraries and the SRAMs' one view loaded.
+With both corners loaded in one session, the FF model took the SS minimum
+periods (1,072 ps for ``clk`` in place of 610 ps, 734 ps for ``hclk`` in place
+of 418 ps), while its arcs were unchanged.
+
+The models are written from a copy of the functional constraints without the
+``set_driving_cell`` lines, because the model would otherwise count the BUFx2
+into every arc, the clock port's included. The functional mode holds
+``scan_en`` and ``test_mode`` low, so those pins carry no arcs, and neither do
+the unused input bits and the constant output bits. There is no timing model
+of scan shift. The clock pins carry the insertion delay to the registers
+(``max_clock_tree_path``), so the chip's tree can balance the neighbours'
+registers against it. The model leaves out exceptions with ``-to``, which here
+are only the bounds between ``clk`` and ``hclk`` inside the block.
+
+The kit gives one set of extraction rules, so both SPEF files hold the same
+parasitics (only the numbering of internal nodes differs), and each goes with
+the timing model of its corner. Both SDC files source the sign-off
+installation's port budget helper (``sdc.tcl``), which the chip's timing
+session needs too.
+
+The check of ``make views`` (``scripts/check_views.py``, also run alone by
+``make check-views``) fails unless every view is there, non-empty and whole
+(``END LIBRARY``, closed braces, an ``*END`` for every net, ``ENDLIB``,
+``endmodule``) and names ``dps_slice`` (LEF macro, Liberty cell, SPEF design,
+GDS structure, netlist module). It also compares the LEF's pins shape by shape
+with the final DEF's and the Liberty pins with the LEF's, and it requires the
+FF model's latest clock-to-output and minimum periods to be at most 95% of the
+SS model's. It was seen to fail on a LEF cut in half
+(``tests/cases/truncate_view.py``), on a LEF with one pin moved by 48 nm
+(``tests/cases/move_lef_pin.py``), on a cut GDS, Liberty, SPEF and netlist, and
+on the two models written in one session with both corners loaded
+(``tests/cases/two_corner_models.tcl``).
+
+The base outline's views were built from a final layout whose reports equal
+those of run r07 (setup +38.6 ps at SS, 640 router markers). Sign-off has not
+judged them, and the layout still has the router markers and shorts of the
+pending list. Extraction warns that 68 nets touch the metal of another net.
+The reduced outline's views are not yet built.
+
+==========================  ============  ============================
+file                        size          time (4 threads, two builds)
+==========================  ============  ============================
+``dps_slice.gds``           163 MB        copy of the merged GDS
+``dps_slice.lef``           65 kB         3 to 4 s
+``dps_slice_ss.lib``        940 kB        23 s with its SPEF
+``dps_slice_ff.lib``        934 kB        21 to 30 s with its SPEF
+``dps_slice_ss.spef``       131 MB
+``dps_slice_ff.spef``       131 MB
+``dps_slice.v``             14 MB         copy
+==========================  ============  ============================
+
+The copies and the check take another 30 s, most of it reading the GDS.
+
+=========================================  ==========  ==========
+figure of the base models                  SS          FF
+=========================================  ==========  ==========
+``clk`` insertion, latest                  322 ps      211 ps
+``hclk`` insertion, latest                 120 ps      71 ps
+clock to ``cap_ready``                     385 ps      233 ps
+latest clock-to-output (``scan_out[6]``)   667 ps      395 ps
+``clk`` minimum period                     1,072 ps    610 ps
+``hclk`` minimum period                    734 ps      418 ps
+=========================================  ==========  ==========
+
+The clock-to-output figures are at the tables' first slew and load. The
+``hclk`` minimum period is that of the block's paths only and lies well below
+the 2.5 ns period.

@@ -71,7 +71,9 @@ Open (each stands in `signoff/pending` with its figure):
   not yet known whether the design or the model is wrong.
 - The outline is 2.7:1 rather than the requirement's 4:1, because the design
   is 1.3 times the planned cell count and the width is set by the map macros.
-- LEF, Liberty by corner, SPEF and SDC views have no make target yet.
+- The hand-off views are built for the base outline only (`make views`, see
+  the integration notes, section Hand-off views); the reduced outline's are
+  not yet built.
 - The RTL is not yet frozen.
 
 Where sign-off itself could not serve the design, a row would start with
@@ -92,6 +94,7 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make model` | the Murphi models of the handoff (outside CI) |
-| `make signoff` | both outlines to GDS and the whole sign-off |
+| `make views` | the hand-off views of one outline in `build/OUTLINE/views` (GDS, abstract LEF, Liberty and SPEF at SS and FF, routed netlist, SDC by mode) and their check |
+| `make signoff` | both outlines to GDS and their views, and the whole sign-off |
 
 A stage is redone when the content of its inputs changes, not their dates.
