@@ -16,12 +16,21 @@ proc failing_ends {side} {
   return [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
 }
 
+# Sign-off times each corner in a session of its own, where a port's delays count from a register
+# picked for that corner alone. Port paths there read up to 8 ps worse at FF than in this session,
+# so ends fed from an input port keep a margin of their own.
+proc port_ends {} {
+  return [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::port_hold_margin]
+}
+
 set routed_violations [router_violations 11_eco.routed]
 set setup_ends [llength [failing_ends max]]
 set hold_ends [llength [failing_ends min]]
+set port_hold_ends [llength [port_ends]]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "Before the ECO: $setup_ends setup ends, $hold_ends hold ends and $limits limit violations"
-if {$setup_ends + $hold_ends + $limits == 0} {
+puts "Before the ECO: $setup_ends setup ends, $hold_ends hold ends, $port_hold_ends port ends within the margin and $limits limit violations"
+if {$setup_ends + $hold_ends + $port_hold_ends + $limits == 0} {
   puts "Nothing to repair: the routed database passes on unchanged"
   write_db [file join $build 11_eco.odb]
   exit 0
@@ -61,7 +70,7 @@ repair_timing -hold -hold_margin $hold_margin_routed
 # are named before the first edit, which makes the timer's path objects stale.
 set added 0
 for {set round 1} {$round <= $hold_rounds} {incr round} {
-  set pins [lmap path_end [failing_ends min] {get_full_name [$path_end pin]}]
+  set pins [lsort -unique [lmap path_end [concat [failing_ends min] [port_ends]] {get_full_name [$path_end pin]}]]
   if {[llength $pins] == 0} {
     break
   }

@@ -166,6 +166,47 @@ foreach pair $pairs {
   }
 }
 
+# TABLE PIN COLUMNS
+# The tables' M4 obstruction stops short of their pin face, so a via from an M5 column inside a pin
+# meets the supply stripes that end there. Each table moves toward the table channel by less than
+# one M5 pitch until no column crosses its pins, and the macros between it and its end of the row
+# move with it, because macros in the row abut.
+proc column_error {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  lassign [dict get $::tracks M5] pitch offset
+  set pitch [expr {round($pitch * $::dbu)}]
+  set offset [expr {round($offset * $::dbu)}]
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  return [list [expr {(($centre - $offset) % $pitch + $pitch) % $pitch}] $pitch]
+}
+
+proc shift_macros {insts dx} {
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set row_macros [concat {*}$pairs]
+set tail_index [lsearch $row_macros $tail_table]
+set head_index [lsearch $row_macros $head_table]
+lassign [column_error $tail_table] error pitch
+set half [expr {$pitch / 2}]
+if {abs($error - $half) >= $half / 2} {
+  shift_macros [lrange $row_macros 0 $tail_index] [expr {($half - $error + $pitch) % $pitch}]
+}
+lassign [column_error $head_table] error pitch
+if {abs($error - $half) >= $half / 2} {
+  shift_macros [lrange $row_macros $head_index end] [expr {-(($error - $half + $pitch) % $pitch)}]
+}
+
 # HALOS
 # Halos lie on pin faces only, stored on the instance and cut out of the rows.
 set map_halo_dbu [expr {round($map_halo * $dbu)}]
