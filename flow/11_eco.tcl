@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin_routed
+repair_timing -hold -hold_margin $hold_margin_eco
 
 # Ends that hold repair leaves get a delay cell in front of their pin, one round at a time. The pins
 # are named before the first edit, which makes the timer's path objects stale.

@@ -112,6 +112,8 @@ set setup_margin 0                   ;# ps
 set hold_margin 0                    ;# ps, after the tree
 # Just under 0, hold repair on routes mends only the ends that fail and pads none that pass narrowly.
 set hold_margin_routed -0.1          ;# ps
+# The ECO routes every net again when its incremental pass fails, which moves hold by a few ps.
+set hold_margin_eco 3                ;# ps
 set hold_cell HB1xp67_ASAP7_75t_L    ;# delay cell for the ends that hold repair leaves
 set port_hold_margin 12              ;# ps, at ends fed from input ports
 set hold_rounds 3
