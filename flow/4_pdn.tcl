@@ -32,8 +32,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name maps -macro -cells $map_master -voltage_domains CORE
 add_pdn_connect -grid maps -layers {M4 M6}
 
+# The banks and tables draw most of the block's current through their M4 stripes, so M5 straps
+# lie over them five times as dense as in the core grid.
 define_pdn_grid -name pool -macro -cells [list $bank_master $table_master] -voltage_domains CORE
+lassign $strap_m5_macro width spacing pitch offset
+add_pdn_stripe -grid pool -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid pool -layers {M4 M5}
+add_pdn_connect -grid pool -layers {M5 M6}
 
 pdngen
 

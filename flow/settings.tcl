@@ -82,8 +82,9 @@ set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.30}   ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.20 10.8 2.0}
-set strap_m8 {1.6 1.2 21.6 3.0}
-set strap_m9 {1.6 1.2 43.2 6.0}
+set strap_m8 {1.6 1.2 10.8 3.0}
+set strap_m9 {1.6 1.2 21.6 6.0}
+set strap_m5_macro {0.12 0.072 1.08 0.30}  ;# over the banks and tables, which draw most of the current
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set resistance_m8 8.4e-3
