@@ -195,9 +195,13 @@ is known. After a queue's segment is picked in cycle t, the queue is not
 eligible again before cycle t+4. A queue whose credit is 0 is masked, but when
 every eligible queue of the channel has credit 0, all 16 credits of the channel
 are reloaded from the weights (a weight of 0 is taken as 1) and the pick goes
-ahead in the same cycle. Every pick, under rules 1 to 3, lowers the winner's
-credit by one (not below 0) and moves the pointer past it. Pointers and credits
-carry over from one symbol to the next.
+ahead in the same cycle. A pick under rule 2 or 3 opens a codeword, lowers the
+winner's credit by one (not below 0) and moves the pointer past it. A rule 1
+pick continues a codeword that its queue has already paid for and changes
+neither the credit nor the pointer. Weights therefore count codewords, the unit
+of symbol capacity, and a profile's share does not depend on how its packets
+split into segments. Pointers and credits carry over from one symbol to the
+next.
 
 In its cycle a channel is served by the first rule that applies:
 
