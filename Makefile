@@ -129,7 +129,8 @@ CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --def $(BUILD)/final.d
 
 views: $(BUILD)/final.gds $(BUILD)/13_abstract.lef $(VIEW_CORNERS:%=$(BUILD)/13_timing_%.lib)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	$(or $(PYTHON_EXE),python3) scripts/gds_origin.py --gds $(BUILD)/final.gds --def $(BUILD)/final.def --top $(TOP) \
+	  --out $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/13_abstract.lef $(VIEWS)/$(TOP).lef
 	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
 	for corner in $(VIEW_CORNERS); do \
