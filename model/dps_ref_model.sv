@@ -9,6 +9,8 @@ class dps_ref_model;
   localparam int RESTART_CREDITS = 3951;
   localparam int RELEASE_MARGIN  = 40;   // edges from an old packet's last segment to a safe release
   localparam int SETTLE          = 40;   // edges after CTRL.enable rises before rule 4 is judged
+  localparam int ELIGIBLE_AFTER  = 10;   // port edges from a segment to a pick that surely sees its queue's next cost
+  localparam int WEIGHT_SETTLE   = 20;   // edges after a SCHED write before reloads use its weight
 
   localparam int A_CTRL      = 'h0000;
   localparam int A_STATUS    = 'h0004;
@@ -103,10 +105,31 @@ class dps_ref_model;
   int          markers;
   int          rule3_fills;
 
+  // WEIGHTED ROUND ROBIN
+  // The pointer and credits of a channel follow from its picks alone. The
+  // order of the picks is judged against queues that surely held their next
+  // cost: mid-packet, with their last segment ELIGIBLE_AFTER edges back and
+  // no segment command waiting since.
+  bit          wrr_known[CHAN_CODES];
+  int          wrr_ptr[CHAN_CODES];
+  int          wrr_credit[CHAN_CODES][16];
+  int          wrr_reloads[CHAN_CODES];
+  bit          wrr_rule1_strict;      // rule 1 picks lower the credit (listed miss wrr_rule1_credit)
+  longint      sched_busy_until[CHAN_CODES];
+  int          sched_window[CHAN_CODES];
+  longint      seg_stall;             // last edge a segment command waited for seg_ready
+  longint      q_last_seg[128];
+  int          q_last_sym[128];       // symbol of the queue's last finished packet
+  int          wrr_checks;
+  int          wrr_winners;           // hidden rule 3 winners worked out
+
   function new(int count);
     errors = 0;
     now = 0;
     channels = count;
+    wrr_rule1_strict = 0;
+    wrr_checks = 0;
+    wrr_winners = 0;
     core_reset(0);
   endfunction
 
@@ -157,6 +180,8 @@ class dps_ref_model;
       q_inprog[q] = -1;
       q_count[q] = 0;
       q_done_at[q] = -1000000;
+      q_last_seg[q] = -1000000;
+      q_last_sym[q] = -1;
     end
     for (int c = 0; c < CHAN_CODES; c++) begin
       chan_list[c].delete();
@@ -179,7 +204,14 @@ class dps_ref_model;
       no_short[c].delete();
       freeze[c] = 0;
       last_end[c] = 0;
+      wrr_known[c] = 1;
+      wrr_ptr[c] = 0;
+      wrr_reloads[c] = 0;
+      foreach (wrr_credit[c][p]) wrr_credit[c][p] = 0;
+      sched_busy_until[c] = -1000000;
+      sched_window[c] = 0;
     end
+    seg_stall = -1000000;
     incomplete = 0;
     unresolved = 0;
 
@@ -196,6 +228,134 @@ class dps_ref_model;
   function void forget_modem(int m);
     cur_written[m] = 0;
     pend_written[m] = 0;
+  endfunction
+
+  // WEIGHTED ROUND ROBIN
+  function int weight(int c, int p);
+    int w;
+    w = int'(sched_reg[c * 16 + p] & 'hFF);
+    return (w == 0) ? 1 : w;
+  endfunction
+
+  // Mid-packet, so the cutter works out the next cost without a pool read.
+  function bit surely_eligible(int c, int p, longint t);
+    int q;
+    q = c * 16 + p;
+    if (q_inprog[q] < 0) return 0;
+    if (t - q_last_seg[q] < ELIGIBLE_AFTER) return 0;
+    return seg_stall < q_last_seg[q];
+  endfunction
+
+  // The segment after a full codeword opens the next one.
+  function longint next_cost(int c, int p);
+    dps_packet_record pk;
+    int rest;
+    pk = pkts[q_inprog[c * 16 + p]];
+    rest = pk.len - pk.done;
+    return cost((rest < cw_bytes()) ? rest : cw_bytes(), c, p, 1);
+  endfunction
+
+  function bit may_hold(int c, int p, int sym);
+    int q;
+    q = c * 16 + p;
+    return q_count[q] > 0 || q_last_sym[q] > sym || unresolved > 0;
+  endfunction
+
+  function string credit_text(int c);
+    string text;
+    text = "";
+    for (int p = 0; p < 16; p++) text = {text, $sformatf(" %0d", wrr_credit[c][p])};
+    return text;
+  endfunction
+
+  // Lowers the winner's credit and moves the pointer, after a reload when the winner had none.
+  function void wrr_take(int c, int w);
+    if (wrr_credit[c][w] == 0) begin
+      if (sched_window[c] != 0 || now < sched_busy_until[c]) begin
+        wrr_known[c] = 0;
+        return;
+      end
+      for (int p = 0; p < 16; p++) wrr_credit[c][p] = weight(c, p);
+      wrr_reloads[c]++;
+    end
+    wrr_credit[c][w]--;
+    wrr_ptr[c] = (w + 1) % 16;
+  endfunction
+
+  // Rules 2 and 3: the first candidate from the pointer, with the credit mask
+  // dropped only when no eligible queue has credit.
+  function void wrr_open(int c, int w, bit shortened, longint rem, longint t);
+    bit reload;
+    int p;
+    if (!wrr_known[c]) return;
+    reload = wrr_credit[c][w] == 0;
+    for (p = 0; p < 16; p++) begin
+      if (p == w || !surely_eligible(c, p, t)) continue;
+      if (reload && wrr_credit[c][p] > 0) begin
+        fail($sformatf("channel %0d: profile %0d picked with credit 0 while profile %0d held credit %0d (credits%s)",
+                       c, w, p, wrr_credit[c][p], credit_text(c)));
+        break;
+      end
+      if (shortened && (reload || wrr_credit[c][p] > 0) && next_cost(c, p) <= rem) begin
+        fail($sformatf("channel %0d: profile %0d opened a shortened codeword while profile %0d costs %0d of %0d left",
+                       c, w, p, next_cost(c, p), rem));
+        break;
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      p = (wrr_ptr[c] + k) % 16;
+      if (p == w) break;
+      if (!surely_eligible(c, p, t)) continue;
+      if (!reload && wrr_credit[c][p] == 0) continue;
+      if (!shortened && next_cost(c, p) > rem) continue;
+      fail($sformatf("channel %0d: profile %0d picked while profile %0d comes first from pointer %0d (credits%s)",
+                     c, w, p, wrr_ptr[c], credit_text(c)));
+      break;
+    end
+    wrr_checks++;
+    wrr_take(c, w);
+  endfunction
+
+  function void wrr_continue(int c, int w);
+    if (!wrr_known[c]) return;
+    if (!wrr_rule1_strict) begin
+      wrr_known[c] = 0;
+      return;
+    end
+    if (wrr_credit[c][w] > 0) wrr_credit[c][w]--;
+    wrr_ptr[c] = (w + 1) % 16;
+  endfunction
+
+  // The queues that a rule 3 pick at the end of symbol s may have taken, in
+  // order from the pointer. Any queue that may hold a packet is one when the
+  // pointer and credits are not known.
+  function void hidden_winners(int c, dps_symbol_record s, ref int winners[$]);
+    bit reload_possible;
+    bit seen[16];
+    int p;
+    winners.delete();
+    foreach (seen[i]) seen[i] = 0;
+    if (!wrr_known[c]) begin
+      for (p = 0; p < 16; p++) if (may_hold(c, p, s.number)) winners.push_back(p);
+      return;
+    end
+    reload_possible = 1;
+    for (p = 0; p < 16; p++) if (surely_eligible(c, p, s.last_pick) && wrr_credit[c][p] > 0) reload_possible = 0;
+    for (int k = 0; k < 16; k++) begin
+      p = (wrr_ptr[c] + k) % 16;
+      if (wrr_credit[c][p] == 0) continue;
+      if (may_hold(c, p, s.number)) begin
+        winners.push_back(p);
+        seen[p] = 1;
+      end
+      if (surely_eligible(c, p, s.last_pick)) break;
+    end
+    if (!reload_possible) return;
+    for (int k = 0; k < 16; k++) begin
+      p = (wrr_ptr[c] + k) % 16;
+      if (may_hold(c, p, s.number) && !seen[p]) winners.push_back(p);
+      if (surely_eligible(c, p, s.last_pick)) break;
+    end
   endfunction
 
   // CONFIGURATION VALUES IN USE
@@ -453,6 +613,7 @@ class dps_ref_model;
     s.number = caps_taken[c];
     s.capacity = int'(d[22:3]);
     s.opened = t;
+    s.last_pick = t;
     s.paused = enable_low || (t < enable_settle);
     syms[c].push_back(s);
     caps_taken[c]++;
@@ -535,6 +696,8 @@ class dps_ref_model;
       fail($sformatf("channel %0d: segment for closed symbol %0d", c, sym));
       return;
     end
+    // an earlier symbol's end is not yet seen, so its last pick is not known
+    if (sym_base[c] < sym) wrr_known[c] = 0;
     if (s.fill) fail($sformatf("channel %0d symbol %0d: segment after the fill that ended it", c, sym));
     s.segments++;
     rem = longint'(s.capacity) - s.used;
@@ -556,6 +719,8 @@ class dps_ref_model;
       markers++;
       if (open || !close || !shrt) fail($sformatf("channel %0d: zero-length segment that is not a closing marker", c));
       if (16 * rem >= f) fail($sformatf("channel %0d: closing marker while %0d units pay for a byte", c, rem));
+      wrr_continue(c, prof);
+      s.last_pick = t;
       s.fill = 1;
       s.used = s.capacity;
       cw_open[c] = 0;
@@ -614,6 +779,12 @@ class dps_ref_model;
     if (cst > rem) fail($sformatf("channel %0d symbol %0d: segment costs %0d with %0d left", c, sym, cst, rem));
     if (!close && unresolved == 0 && q_count[q] < 2)
       fail($sformatf("channel %0d: codeword left open while queue %0d held no further packet", c, q));
+
+    // PICK ORDER
+    if (open) wrr_open(c, prof, fill, rem, t);
+    else wrr_continue(c, prof);
+    s.last_pick = t;
+    q_last_seg[q] = t;
 
     // NCP PAIRING
     if (open) begin
@@ -714,6 +885,7 @@ class dps_ref_model;
     q_inprog[q] = -1;
     q_count[q]--;
     q_done_at[q] = t;
+    q_last_sym[q] = sym;
     if (mc_list[key].size() > 0 && mc_list[key][0] == p.id) void'(mc_list[key].pop_front());
     if (!p.parked && q_nonparked[q].size() > 0 && q_nonparked[q][0] == p.id) void'(q_nonparked[q].pop_front());
     for (int i = 0; i < q_all[q].size(); i++) begin
@@ -791,6 +963,9 @@ class dps_ref_model;
 
   function void finalize(int c, dps_symbol_record s);
     longint rem;
+    dps_packet_record waiting;
+    int winners[$];
+    int zero[$];
     if (s.end_start != s.used)
       fail($sformatf("channel %0d symbol %0d: end entry start %0d, segments used %0d", c, s.number, s.end_start, s.used));
     if (s.used > s.capacity)
@@ -806,18 +981,32 @@ class dps_ref_model;
       if (head.complete && head.last_symbol <= s.number) void'(chan_list[c].pop_front());
       else break;
     end
+    waiting = null;
     for (int i = 0; i < chan_list[c].size(); i++) begin
       dps_packet_record p = pkts[chan_list[c][i]];
-      int prof;
       if (p.sent > s.opened) break;
       if (p.parked) continue;
       if (p.complete && p.last_symbol <= s.number) continue;
-      prof = (p.profile >= 0) ? p.profile : p.only_profile();
-      // rule 3 may find that the remainder less the overhead pays for no byte
-      if (16 * (rem - overhead()) < factor(c, prof)) continue;
-      fail($sformatf("channel %0d symbol %0d ended with %0d of %0d units left while packet %08h (taken on edge %0d) waited",
-                     c, s.number, rem, s.capacity, p.handle, p.sent));
+      waiting = p;
       break;
+    end
+
+    // otherwise rule 3 picked a queue whose factor makes the remainder less the overhead pay for no byte
+    hidden_winners(c, s, winners);
+    zero.delete();
+    foreach (winners[i]) if (16 * (rem - overhead()) < factor(c, winners[i])) zero.push_back(winners[i]);
+    if (waiting != null && zero.size() == 0) begin
+      string listed = "";
+      foreach (winners[i]) listed = {listed, $sformatf(" %0d", winners[i])};
+      fail($sformatf("channel %0d symbol %0d ended with %0d of %0d units left while packet %08h (taken on edge %0d) waited; rule 3 could pick profiles%s",
+                     c, s.number, rem, s.capacity, waiting.handle, waiting.sent, listed));
+    end
+    if (!wrr_known[c] || winners.size() == 0) return;
+    if (waiting != null && zero.size() == 1) begin
+      wrr_winners++;
+      wrr_take(c, zero[0]);
+    end else begin
+      wrr_known[c] = 0;
     end
   endfunction
 
@@ -904,6 +1093,8 @@ class dps_ref_model;
           end
         end
       end
+    end else if (addr >= A_SCHED && addr < A_SCHED + 4 * 128) begin
+      sched_window[((addr - A_SCHED) >> 2) / 16]++;
     end else if (addr == A_CTRL && (data & 1) == 0) begin
       enable_low = 1;
       for (int c = 0; c < channels; c++) for (int i = 0; i < syms[c].size(); i++) syms[c][i].paused = 1;
@@ -957,6 +1148,10 @@ class dps_ref_model;
       end
       return;
     end
+    if (addr >= A_SCHED && addr < A_SCHED + 4 * 128) begin
+      if (sched_window[((addr - A_SCHED) >> 2) / 16] > 0) sched_window[((addr - A_SCHED) >> 2) / 16]--;
+      sched_busy_until[((addr - A_SCHED) >> 2) / 16] = t + WEIGHT_SETTLE;
+    end
     if (err) return;
     case (addr)
       A_CTRL: begin
@@ -976,7 +1171,9 @@ class dps_ref_model;
   endfunction
 
   // Sets a register to what was read after a write of unknown outcome.
+  // A weight that landed at an unknown edge leaves the channel's credits unknown.
   function void adopt(int addr, int unsigned data);
+    if (addr >= A_SCHED && addr < A_SCHED + 4 * 128) wrr_known[((addr - A_SCHED) >> 2) / 16] = 0;
     ahb_end(now, addr, 1, data, 0);
   endfunction
 

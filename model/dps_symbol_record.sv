@@ -2,6 +2,7 @@ class dps_symbol_record;
   int     number;
   int     capacity;
   longint opened;                 // edge on which its request was taken
+  longint last_pick;              // edge of its last segment command, else of its request
   int     used;                   // cost of its segments so far
   int     segments;
   int     opens_seg;
@@ -16,6 +17,7 @@ class dps_symbol_record;
     number = 0;
     capacity = 0;
     opened = 0;
+    last_pick = 0;
     used = 0;
     segments = 0;
     opens_seg = 0;

@@ -236,6 +236,7 @@ module dps_tb;
     end
     if (crd_valid) model.on_crd(cycle, crd_data);
 
+    if (seg_valid && !seg_ready) model.seg_stall = cycle;
     seg_wait = seg_valid && !seg_ready;
     seg_hold = seg_data;
     ncp_wait = ncp_valid && !ncp_ready;
@@ -1024,6 +1025,7 @@ module dps_tb;
   // TEST: CAPACITY, FILLS AND SYMBOL ENDS
   task automatic test_capacity();
     int odd_caps[16];
+    int base_winners;
     odd_caps = '{997, 1531, 2719, 65, 63, 4099, 127, 3001, 811, 5003, 1999, 64, 1237, 7919, 150, 2053};
     watchdog = 50000;
     ops.set_factor(0, 1, 0, 23);
@@ -1053,6 +1055,26 @@ module dps_tb;
     capacity(2, 500, 0);
     wait_sent(500);
     drain(20000, 2777);
+
+    // Rule 3 at the pointer may reach a queue whose factor makes the remainder
+    // pay for no byte, and the symbol then ends while a cheaper queue waits.
+    // Symbols of 70 units leave 6 over the overhead: nothing for profile 2 at
+    // factor 200, 24 bytes for profile 9 at factor 4.
+    ops.set_factor(4, 2, 1, 200);
+    ops.set_factor(4, 9, 1, 4);
+    ops.map_modem(903, all_profiles(2));
+    ops.map_modem(904, all_profiles(9));
+    ahb_sync();
+    void'(send(903, 4, 300, 0));
+    void'(send(904, 4, 300, 0));
+    wait_sent(100);
+    wait_cycles(20);
+    base_winners = model.wrr_winners;
+    for (int n = 0; n < 8; n++) capacity(4, 70, 0);
+    drain(5000, 4001);
+    if (model.wrr_winners - base_winners < 2)
+      fail($sformatf("capacity: %0d symbols of 70 units ended on a rule 3 pick that sent no byte, expected at least 2",
+                     model.wrr_winners - base_winners));
 
     // requests for an open symbol wait, with other channels' behind them, and
     // requests beyond CHANNELS are taken and dropped
@@ -1606,6 +1628,7 @@ module dps_tb;
   // RUN
   task automatic finish_run();
     model.finish(cycle);
+    $display("model: %0d pick order checks, %0d rule 3 picks that sent no byte", model.wrr_checks, model.wrr_winners);
     $display("FIGURE cycles %0d", cycle);
     if (failures + model.errors + u_ahb.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d checks failed", failures + model.errors + u_ahb.failures);

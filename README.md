@@ -67,8 +67,6 @@ Open (each stands in `signoff/pending` with its figure):
   Its `rtl` check read RTL newer than its netlist.
 - The detailed router leaves 574 to 640 markers in each layout, after global
   routing left 57 gcell edges over capacity.
-- The random run fails at seed 23 (a symbol ends with a packet waiting); it is
-  not yet known whether the design or the model is wrong.
 - The outline is 2.7:1 rather than the requirement's 4:1, because the design
   is 1.3 times the planned cell count and the width is set by the map macros.
 - LEF, Liberty by corner, SPEF and SDC views have no make target yet.
