@@ -255,10 +255,12 @@ class dps_ref_model;
     return cost((rest < cw_bytes()) ? rest : cw_bytes(), c, p, 1);
   endfunction
 
-  function bit may_hold(int c, int p, int sym);
+  // A packet of the queue taken before the symbol's end entry may have been in the filler.
+  function bit may_hold(int c, int p, dps_symbol_record s);
     int q;
     q = c * 16 + p;
-    return q_count[q] > 0 || q_last_sym[q] > sym || unresolved > 0;
+    if (unresolved > 0 || q_last_sym[q] > s.number) return 1;
+    return q_all[q].size() > 0 && pkts[q_all[q][0]].sent < s.end_at;
   endfunction
 
   function string credit_text(int c);
@@ -336,7 +338,7 @@ class dps_ref_model;
     winners.delete();
     foreach (seen[i]) seen[i] = 0;
     if (!wrr_known[c]) begin
-      for (p = 0; p < 16; p++) if (may_hold(c, p, s.number)) winners.push_back(p);
+      for (p = 0; p < 16; p++) if (may_hold(c, p, s)) winners.push_back(p);
       return;
     end
     reload_possible = 1;
@@ -344,7 +346,7 @@ class dps_ref_model;
     for (int k = 0; k < 16; k++) begin
       p = (wrr_ptr[c] + k) % 16;
       if (wrr_credit[c][p] == 0) continue;
-      if (may_hold(c, p, s.number)) begin
+      if (may_hold(c, p, s)) begin
         winners.push_back(p);
         seen[p] = 1;
       end
@@ -353,7 +355,7 @@ class dps_ref_model;
     if (!reload_possible) return;
     for (int k = 0; k < 16; k++) begin
       p = (wrr_ptr[c] + k) % 16;
-      if (may_hold(c, p, s.number) && !seen[p]) winners.push_back(p);
+      if (may_hold(c, p, s) && !seen[p]) winners.push_back(p);
       if (surely_eligible(c, p, s.last_pick)) break;
     end
   endfunction
@@ -940,6 +942,7 @@ class dps_ref_model;
       if (prof != 0) fail($sformatf("channel %0d: end entry with profile %0d", c, prof));
       s.end_seen = 1;
       s.end_start = start;
+      s.end_at = t;
       ncp_sym[c]++;
       last_end[c] = t;
       try_finalize(c);

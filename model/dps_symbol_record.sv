@@ -9,6 +9,7 @@ class dps_symbol_record;
   int     opens_ncp;
   bit     fill;                   // ended by a rule 1 or rule 3 fill
   bit     end_seen;
+  longint end_at;                 // edge of its end entry
   int     end_start;
   bit     seg_done;               // no more segments can arrive
   bit     paused;                 // picks were disabled while it was open
@@ -24,6 +25,7 @@ class dps_symbol_record;
     opens_ncp = 0;
     fill = 0;
     end_seen = 0;
+    end_at = 0;
     end_start = 0;
     seg_done = 0;
     paused = 0;

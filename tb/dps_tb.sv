@@ -1459,17 +1459,20 @@ module dps_tb;
   // Round r gives queue (c, r) of every channel weight 0 against a queue of
   // weight 1 or 2, then moves the modem that fills it to another profile while
   // the queue still holds its packets, so every queue is once the old queue of
-  // a handoff. Packets are at least one codeword long, so codewords fill
-  // quickly and neither queue can keep the channel for long.
+  // a handoff. Packets are two to four whole codewords, so every pick opens
+  // and fills a codeword, the model can follow each channel's pointer and
+  // credits, and a queue skipped for a turn is mid-packet with a known cost.
   task automatic sweep_queues();
-    localparam int PACKETS = 12;
+    localparam int PACKETS = 8;
     int unsigned handles_a[CHANNELS][$];
     int unsigned handles_b[CHANNELS][$];
     int          cw;
     int          busy_profile[CHANNELS];
     int          exact_cost[CHANNELS];
     longint      base;
+    int          base_checks;
     cw = model.cw_bytes();
+    base_checks = model.wrr_checks;
     for (int p = 0; p < 16; p++) ops.map_modem(2300 + p, all_profiles(p));
     ahb_sync();
 
@@ -1495,8 +1498,8 @@ module dps_tb;
       end
       for (int k = 0; k < PACKETS; k++) begin
         for (int c = 0; c < CHANNELS; c++) begin
-          handles_a[c].push_back(send(modem_a, c, cw + int'($urandom % cw), 0));
-          handles_b[c].push_back(send(modem_b + c, c, cw + int'($urandom % cw), 0));
+          handles_a[c].push_back(send(modem_a, c, cw * (2 + int'($urandom % 3)), 0));
+          handles_b[c].push_back(send(modem_b + c, c, cw * (2 + int'($urandom % 3)), 0));
         end
       end
       wait_sent(3000);
@@ -1506,8 +1509,8 @@ module dps_tb;
       for (int c = 0; c < CHANNELS; c++) model.set_freeze(cycle, c);
       for (int c = 0; c < CHANNELS; c++) ops.change(modem_b + c, c, (r + 8) % 16);
       ahb_sync();
-      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, 1 + int'($urandom % 300), 0));
-      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, cw + int'($urandom % cw), 0));
+      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, cw, 0));
+      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, cw * (1 + int'($urandom % 3)), 0));
       wait_sent(200);
       drain(40000, 1000000);
       wait_slots_free(2000);
@@ -1547,6 +1550,13 @@ module dps_tb;
       drain(5000, 3000);
       wait_cycles(40);
     end
+
+    // the model followed every channel's pointer and credits through the rounds
+    for (int c = 0; c < CHANNELS; c++)
+      if (!model.wrr_known[c]) fail($sformatf("sweep: channel %0d pick order no longer followed after the rounds", c));
+    $display("sweep: %0d pick order checks in the rounds, %0d credit reloads on channel 0", model.wrr_checks - base_checks, model.wrr_reloads[0]);
+    if (model.wrr_checks - base_checks < 16 * CHANNELS * PACKETS)
+      fail($sformatf("sweep: only %0d pick order checks in the rounds", model.wrr_checks - base_checks));
 
     // single descriptors on open symbols, each queue in turn
     feeder_min = 200000;
