@@ -160,6 +160,23 @@ bench:
 	test $$runs -gt 0 || { echo "design.json names no bench runs" >&2; exit 1; }; \
 	exit $$failed
 
+# Listed misses of the bench: runs that fail on the current RTL and stand in signoff/pending, one plusargs entry a
+# line. They stay out of design.json, because sign-off's bench and mutant checks need a bench that passes.
+BENCH_MISSES := tests/cases/bench_misses.txt
+
+bench-misses:
+	@rm -rf $(BENCH_DIR)/misses && mkdir -p $(BENCH_DIR)/misses
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/misses/verilator \
+	  -o $(BENCH_TOP) $(SIM_FILES) $(call log_to,$(BENCH_DIR)/misses/verilate.log)
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(BENCH_DIR)/misses/$$name.verilator.log; \
+	  $(BENCH_DIR)/misses/verilator/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  if $(call bench_passed,$$log); then echo "PASS $$log"; else echo "FAIL $$log"; grep -m 1 'BENCH FAIL' $$log; failed=1; fi; \
+	done < $(BENCH_MISSES); \
+	exit $$failed
+
 # GATE-LEVEL CHECKS
 # Scan shift through every chain, and control outputs known after reset from an unknown start. Both read the
 # netlist that the final stage writes beside its database (GATE_NETLIST names another).
@@ -215,5 +232,5 @@ signoff-run:
 clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
 
-.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views equiv early bench model \
+.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views equiv early bench bench-misses model \
   ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-vt

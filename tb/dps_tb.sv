@@ -1635,6 +1635,39 @@ module dps_tb;
     $display("random: %0d packets, %0d segments, %0d profile changes written", model.pkts.size(), seg_count, changes);
   endtask
 
+  // TEST: CREDITS OF RULE 1 PICKS
+  // Packets of one and a half codewords leave a codeword open for the next
+  // packet of the queue, so every second packet starts with a rule 1 pick.
+  // Such a pick lowers its queue's credit like any other, and the model
+  // judges the order of the opening picks that follow by those credits.
+  task automatic test_rule1_credit();
+    int cw;
+    watchdog = 20000;
+    model.wrr_rule1_strict = 1;
+    ops.reg_write(A_CW_BYTES, 256);
+    ahb_sync();
+    cw = model.cw_bytes();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ops.set_factor(c, 1, 2, 16);
+      ops.set_factor(c, 6, 1, 16);
+      ops.map_modem(2500 + 2 * c, all_profiles(1));
+      ops.map_modem(2501 + 2 * c, all_profiles(6));
+    end
+    ahb_sync();
+    for (int k = 0; k < 16; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(2500 + 2 * c, c, cw + cw / 2, 0));
+        void'(send(2501 + 2 * c, c, cw + cw / 2, 0));
+      end
+    end
+    wait_sent(2000);
+    wait_cycles(40);
+    for (int c = 0; c < CHANNELS; c++) capacity(c, 1000000, 0);
+    drain(10000, 1000000);
+    $display("rule1_credit: %0d pick order checks", model.wrr_checks);
+    if (model.wrr_checks < 100) fail($sformatf("rule1_credit: only %0d pick order checks", model.wrr_checks));
+  endtask
+
   // RUN
   task automatic finish_run();
     model.finish(cycle);
@@ -1652,6 +1685,7 @@ module dps_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    model.wrr_rule1_strict = $test$plusargs("rule1_strict");
     void'($urandom(seed));
     clk_half = period / 2.0;
     // both resets from the start, released one after the other
@@ -1683,6 +1717,7 @@ module dps_tb;
       "interleave":   test_interleave();
       "regs":         test_regs();
       "random":       test_random();
+      "rule1_credit": test_rule1_credit();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain(30000, 50000);

@@ -67,6 +67,10 @@ Open (each stands in `signoff/pending` with its figure):
   Its `rtl` check read RTL newer than its netlist.
 - The detailed router leaves 574 to 640 markers in each layout, after global
   routing left 57 gcell edges over capacity.
+- A rule 1 pick (a segment into the channel's open codeword) leaves its
+  queue's credit unchanged in the filler, where the interface specification
+  lowers it. The bench case `+test=rule1_credit` shows it and is run by
+  `make bench-misses`, outside the twelve runs.
 - The outline is 2.7:1 rather than the requirement's 4:1, because the design
   is 1.3 times the planned cell count and the width is set by the map macros.
 - LEF, Liberty by corner, SPEF and SDC views have no make target yet.
@@ -89,6 +93,7 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make ci` | the test command: sign-off's lock, design and bench checks, synthesis and layout through placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF and the floorplan check |
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
+| `make bench-misses` | the bench's listed misses in Verilator, each expected to fail until its fix |
 | `make model` | the Murphi models of the handoff (outside CI) |
 | `make signoff` | both outlines to GDS and the whole sign-off |
 
