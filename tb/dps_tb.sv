@@ -591,6 +591,8 @@ module dps_tb;
   // The other channels stay saturated while single descriptors go to the idle
   // last channel. Its capacity request is taken on the same edge as the descriptor.
   task automatic test_latency();
+    localparam int QUIET_LATENCY = 9;
+    int unsigned quiet_handle[16 * CHANNELS];
     int unsigned handle;
     int          worst;
     int          k;
@@ -611,6 +613,27 @@ module dps_tb;
     drain(3000, 5000);
     if (lat_result.exists(handle)) $display("latency: %0d edges on a quiet slice", lat_result[handle]);
     else fail("no first segment for the quiet latency descriptor");
+
+    // every queue once on a quiet slice, a channel at a time
+    lat_result.delete();
+    lat_taken.delete();
+    lat_watch.delete();
+    for (int p = 0; p < 16; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        @(negedge clk);
+        quiet_handle[c * 16 + p] = u_mac.q.push_urgent(220 + p, c, 40 + 7 * c + 3 * p, p);
+        lat_watch[quiet_handle[c * 16 + p]] = 1;
+        capacity(c, 5000, 0);
+        wait_cycles(12);
+      end
+      drain(3000, 5000);
+    end
+    for (int q = 0; q < 16 * CHANNELS; q++) begin
+      if (!lat_result.exists(quiet_handle[q]))
+        fail($sformatf("latency: no first segment for queue %0d on a quiet slice", q));
+      else if (lat_result[quiet_handle[q]] != QUIET_LATENCY)
+        fail($sformatf("latency: queue %0d took %0d edges on a quiet slice, expected %0d", q, lat_result[quiet_handle[q]], QUIET_LATENCY));
+    end
 
     // saturate the others
     for (int n = 0; n < 40 * saturated; n++) void'(send(200 + n % saturated, n % saturated, 100, 0));
