@@ -30,7 +30,7 @@ each run's commit. Nothing is signed off yet.
 | port registers from the mean arrival | within 30 ps | +15.6 ps (clk), -1.0 ps (hclk) | r04 |
 | enqueue rate | 1 per cycle | 1.0000 | r03 |
 | decision rate | 1 per cycle | 1.0000 (five busy channels) | r03 |
-| first segment latency | <= 11 cycles | 9 | r03 |
+| first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice for every queue | r09 |
 | utilization, base | 44% | 44.1% before placement, 47.6% final | r02, r04 |
 | utilization, reduced | about 53% | 50.8% before placement, 52.8% final | r02, r05 |
 | middle band, reduced | <= about 60% | 53.5% | r05 |
@@ -50,8 +50,9 @@ Closed:
   cells (r01).
 - The self-checking bench: twelve runs pass in Verilator and in the
   four-state simulator, with one enqueue and one decision per cycle and a
-  first-segment latency of 9. Coverage passes, and 27 of 30 mutants are
-  caught (r03, r07).
+  first-segment latency of 10 with the other channels busy. Coverage passes,
+  and 28 of 30 mutants are caught (r03, r09). The reference model follows
+  each channel's weighted round robin and judges the order of its picks.
 - Constraints for `func` and `scan_shift`, the flow from synthesis to GDS for
   both outlines, the equivalence proof of the placed netlist, the early
   sign-off, and own checks for the floorplan and scan targets, kept pins, the
