@@ -80,6 +80,31 @@ the repository, ``+test=rule1_credit`` passes with 288 order checks, and the
 twelve runs pass with ``+rule1_strict`` (2,156 order checks in the workload
 run and 5,041 in the random run).
 
+Decision rate with more busy queues
+-----------------------------------
+
+A probe while looking at mutant 20 gave the workload's load (five channels,
+64-byte packets, ``CW_BYTES`` 256) with more busy queues a channel:
+
+=======================  ==================
+busy queues a channel    decisions per edge
+=======================  ==================
+1                        1.0000
+2                        0.6167
+3                        0.4289
+4                        0.1428
+=======================  ==================
+
+The interface specification states one decision per cycle when five
+channels each hold a queue that never runs empty, and each channel here
+does. While a queue's codeword is open, rule 1 serves only that queue, and
+its next packet then waits 13 to 16 edges for its pool fetch, since the
+prefetch entries are held by the channel's other queue. ``+test=rate_queues``
+(two busy queues a channel, 0.6235) is a listed miss beside
+``+test=rule1_credit``. The workload measures one busy queue a channel, the
+load that the specification names, so this may also be read as a load the
+specification does not cover. We list it until that is settled.
+
 Mutants
 -------
 

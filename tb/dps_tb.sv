@@ -1691,6 +1691,42 @@ module dps_tb;
     if (model.wrr_checks < 100) fail($sformatf("rule1_credit: only %0d pick order checks", model.wrr_checks));
   endtask
 
+  // TEST: DECISION RATE WITH TWO BUSY QUEUES A CHANNEL
+  // The workload's load with a second busy queue on each of its five
+  // channels. Each channel still holds a queue that never runs empty.
+  task automatic test_rate_queues();
+    localparam int BUSY = 5;
+    longint c0;
+    longint c1;
+    longint s0;
+    longint s1;
+    real    rate;
+    watchdog = 30000;
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int c = 0; c < BUSY; c++) begin
+      ops.map_modem(100 + c, all_profiles(3 + c));
+      ops.map_modem(110 + c, all_profiles(9 + c));
+    end
+    ahb_sync();
+    for (int k = 0; k < 3400; k++) void'(send(((k / BUSY) % 2 == 0 ? 100 : 110) + k % BUSY, k % BUSY, 64, 0));
+    while (u_mac.sent < 100 * BUSY) @(posedge clk);
+    feeder_min = 1000000;
+    feeder_max = 1000000;
+    feeder_depth = 1;
+    feeder_on = 1;
+    while (u_mac.sent < 800) @(posedge clk);
+    c0 = cycle;
+    s0 = seg_count;
+    while (u_mac.sent < 2800) @(posedge clk);
+    c1 = cycle;
+    s1 = seg_count;
+    rate = real'(s1 - s0) / real'(c1 - c0);
+    $display("rate_queues: %0.4f decisions per edge with two busy queues on each of five channels", rate);
+    if (rate < 1.0) fail($sformatf("decision rate %0.4f below one per cycle with five busy channels", rate));
+    wait_sent(5000);
+    drain(20000, 1000000);
+  endtask
+
   // RUN
   task automatic finish_run();
     model.finish(cycle);
@@ -1741,6 +1777,7 @@ module dps_tb;
       "regs":         test_regs();
       "random":       test_random();
       "rule1_credit": test_rule1_credit();
+      "rate_queues":  test_rate_queues();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain(30000, 50000);

@@ -72,6 +72,9 @@ Open (each stands in `signoff/pending` with its figure):
   queue's credit unchanged in the filler, where the interface specification
   lowers it. The bench case `+test=rule1_credit` shows it and is run by
   `make bench-misses`, outside the twelve runs.
+- With a second busy queue on each of the five busy channels the slice makes
+  0.62 decisions per edge instead of one (`+test=rate_queues`, also run by
+  `make bench-misses`).
 - The outline is 2.7:1 rather than the requirement's 4:1, because the design
   is 1.3 times the planned cell count and the width is set by the map macros.
 - LEF, Liberty by corner, SPEF and SDC views have no make target yet.
