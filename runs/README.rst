@@ -18,7 +18,7 @@ r05    4256fca   final, reduced    +87.2       0           +16.7 / +1.3      \- 
 r06    4256fca   sign-off, base    met         0           -53 (scan, FF)    57        585    13,133
 r07    406b26f   final, base       +38.6       0           +9.4 / +2.8       \-        640    13,013
 r08    406b26f   sign-off timing   +49.6       0           -5.2 (FF)         \-        640    13,013
-r09    a2be952   bench, mutants    \-          \-          \-                \-        \-     \-
+r09    96631ad   bench, mutants    \-          \-          \-                \-        \-     \-
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing, DRC the

@@ -119,7 +119,8 @@ The bench gained three checks:
   specification.
 
 ``signoff run signoff/dps_slice.toml --only mutants`` before (``mutants_0``,
-commit e2b8c85) and after (``mutants_1``, commit a2be952):
+commit e2b8c85) and after (``mutants_1`` on commit a2be952, and the same
+again as ``mutants_2`` on commit 96631ad):
 
 ========  ============  ============
 draw      before        after
@@ -168,12 +169,12 @@ Bench
 -----
 
 ``signoff run signoff/dps_slice.toml --only lock,design,bench,coverage``
-(``so_1``, commit a2be952)::
+(``so_2``, commit 96631ad)::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 17 s
-    PASS  bench        16 of 16 items passed, 85 s
-    PASS  coverage     3 of 3 items passed, 100 s
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  bench        16 of 16 items passed, 89 s
+    PASS  coverage     3 of 3 items passed, 104 s
     figures: bench_enqueue_rate=1 bench_decision_rate=1 bench_cycles=15054 bench_first_segment_latency=10
 
 ``make bench`` passes all twelve runs in the four-state simulator and in
