@@ -1,7 +1,7 @@
 r09: the bench follows the weighted round robin
 ===============================================
 
-The random run at seed 23 failed, and three mutants of r07 survived the
+The random run at seed 23 failed, and six mutants of r07 survived the
 bench. Both came down to how much of the filler's pick order the reference
 model knew. The model now keeps each channel's pointer and credits from its
 picks and judges the order of every opening pick. The RTL was not changed.
@@ -21,8 +21,8 @@ the decision of the cycle before edge 35379, on channel 3 of symbol 57:
 * no eligible queue's segment fits (fit mask 0000), eligible queues with
   credit b966, pointer 5 after the pick of profile 4,
 * rule 3 therefore picks profile 5, whose factor of 36 makes the 2 units
-  over the overhead pay for no byte (``do_short``, ``size_zero``), and the
-  end entry carries start 511.
+  over the overhead pay for no byte (``do_short``), no segment command
+  follows, and the end entry carries start 511.
 
 That is the interface specification's rule 3, including the case where the
 pick sends nothing but the end entry. The model's symbol-end check excused
