@@ -236,6 +236,7 @@ module dps_tb;
     end
     if (crd_valid) model.on_crd(cycle, crd_data);
 
+    if (seg_valid && !seg_ready) model.seg_stall = cycle;
     seg_wait = seg_valid && !seg_ready;
     seg_hold = seg_data;
     ncp_wait = ncp_valid && !ncp_ready;
@@ -590,6 +591,8 @@ module dps_tb;
   // The other channels stay saturated while single descriptors go to the idle
   // last channel. Its capacity request is taken on the same edge as the descriptor.
   task automatic test_latency();
+    localparam int QUIET_LATENCY = 9;
+    int unsigned quiet_handle[16 * CHANNELS];
     int unsigned handle;
     int          worst;
     int          k;
@@ -610,6 +613,27 @@ module dps_tb;
     drain(3000, 5000);
     if (lat_result.exists(handle)) $display("latency: %0d edges on a quiet slice", lat_result[handle]);
     else fail("no first segment for the quiet latency descriptor");
+
+    // every queue once on a quiet slice, a channel at a time
+    lat_result.delete();
+    lat_taken.delete();
+    lat_watch.delete();
+    for (int p = 0; p < 16; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        @(negedge clk);
+        quiet_handle[c * 16 + p] = u_mac.q.push_urgent(220 + p, c, 40 + 7 * c + 3 * p, p);
+        lat_watch[quiet_handle[c * 16 + p]] = 1;
+        capacity(c, 5000, 0);
+        wait_cycles(12);
+      end
+      drain(3000, 5000);
+    end
+    for (int q = 0; q < 16 * CHANNELS; q++) begin
+      if (!lat_result.exists(quiet_handle[q]))
+        fail($sformatf("latency: no first segment for queue %0d on a quiet slice", q));
+      else if (lat_result[quiet_handle[q]] != QUIET_LATENCY)
+        fail($sformatf("latency: queue %0d took %0d edges on a quiet slice, expected %0d", q, lat_result[quiet_handle[q]], QUIET_LATENCY));
+    end
 
     // saturate the others
     for (int n = 0; n < 40 * saturated; n++) void'(send(200 + n % saturated, n % saturated, 100, 0));
@@ -1024,6 +1048,7 @@ module dps_tb;
   // TEST: CAPACITY, FILLS AND SYMBOL ENDS
   task automatic test_capacity();
     int odd_caps[16];
+    int base_winners;
     odd_caps = '{997, 1531, 2719, 65, 63, 4099, 127, 3001, 811, 5003, 1999, 64, 1237, 7919, 150, 2053};
     watchdog = 50000;
     ops.set_factor(0, 1, 0, 23);
@@ -1053,6 +1078,26 @@ module dps_tb;
     capacity(2, 500, 0);
     wait_sent(500);
     drain(20000, 2777);
+
+    // Rule 3 at the pointer may reach a queue whose factor makes the remainder
+    // pay for no byte, and the symbol then ends while a cheaper queue waits.
+    // Symbols of 70 units leave 6 over the overhead: nothing for profile 2 at
+    // factor 200, 24 bytes for profile 9 at factor 4.
+    ops.set_factor(4, 2, 1, 200);
+    ops.set_factor(4, 9, 1, 4);
+    ops.map_modem(903, all_profiles(2));
+    ops.map_modem(904, all_profiles(9));
+    ahb_sync();
+    void'(send(903, 4, 300, 0));
+    void'(send(904, 4, 300, 0));
+    wait_sent(100);
+    wait_cycles(20);
+    base_winners = model.wrr_winners;
+    for (int n = 0; n < 8; n++) capacity(4, 70, 0);
+    drain(5000, 4001);
+    if (model.wrr_winners - base_winners < 2)
+      fail($sformatf("capacity: %0d symbols of 70 units ended on a rule 3 pick that sent no byte, expected at least 2",
+                     model.wrr_winners - base_winners));
 
     // requests for an open symbol wait, with other channels' behind them, and
     // requests beyond CHANNELS are taken and dropped
@@ -1437,17 +1482,20 @@ module dps_tb;
   // Round r gives queue (c, r) of every channel weight 0 against a queue of
   // weight 1 or 2, then moves the modem that fills it to another profile while
   // the queue still holds its packets, so every queue is once the old queue of
-  // a handoff. Packets are at least one codeword long, so codewords fill
-  // quickly and neither queue can keep the channel for long.
+  // a handoff. Packets are two to four whole codewords, so every pick opens
+  // and fills a codeword, the model can follow each channel's pointer and
+  // credits, and a queue skipped for a turn is mid-packet with a known cost.
   task automatic sweep_queues();
-    localparam int PACKETS = 12;
+    localparam int PACKETS = 8;
     int unsigned handles_a[CHANNELS][$];
     int unsigned handles_b[CHANNELS][$];
     int          cw;
     int          busy_profile[CHANNELS];
     int          exact_cost[CHANNELS];
     longint      base;
+    int          base_checks;
     cw = model.cw_bytes();
+    base_checks = model.wrr_checks;
     for (int p = 0; p < 16; p++) ops.map_modem(2300 + p, all_profiles(p));
     ahb_sync();
 
@@ -1473,8 +1521,8 @@ module dps_tb;
       end
       for (int k = 0; k < PACKETS; k++) begin
         for (int c = 0; c < CHANNELS; c++) begin
-          handles_a[c].push_back(send(modem_a, c, cw + int'($urandom % cw), 0));
-          handles_b[c].push_back(send(modem_b + c, c, cw + int'($urandom % cw), 0));
+          handles_a[c].push_back(send(modem_a, c, cw * (2 + int'($urandom % 3)), 0));
+          handles_b[c].push_back(send(modem_b + c, c, cw * (2 + int'($urandom % 3)), 0));
         end
       end
       wait_sent(3000);
@@ -1484,8 +1532,8 @@ module dps_tb;
       for (int c = 0; c < CHANNELS; c++) model.set_freeze(cycle, c);
       for (int c = 0; c < CHANNELS; c++) ops.change(modem_b + c, c, (r + 8) % 16);
       ahb_sync();
-      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, 1 + int'($urandom % 300), 0));
-      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, cw + int'($urandom % cw), 0));
+      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, cw, 0));
+      for (int c = 0; c < CHANNELS; c++) void'(send(modem_b + c, c, cw * (1 + int'($urandom % 3)), 0));
       wait_sent(200);
       drain(40000, 1000000);
       wait_slots_free(2000);
@@ -1525,6 +1573,13 @@ module dps_tb;
       drain(5000, 3000);
       wait_cycles(40);
     end
+
+    // the model followed every channel's pointer and credits through the rounds
+    for (int c = 0; c < CHANNELS; c++)
+      if (!model.wrr_known[c]) fail($sformatf("sweep: channel %0d pick order no longer followed after the rounds", c));
+    $display("sweep: %0d pick order checks in the rounds, %0d credit reloads on channel 0", model.wrr_checks - base_checks, model.wrr_reloads[0]);
+    if (model.wrr_checks - base_checks < 16 * CHANNELS * PACKETS)
+      fail($sformatf("sweep: only %0d pick order checks in the rounds", model.wrr_checks - base_checks));
 
     // single descriptors on open symbols, each queue in turn
     feeder_min = 200000;
@@ -1603,9 +1658,79 @@ module dps_tb;
     $display("random: %0d packets, %0d segments, %0d profile changes written", model.pkts.size(), seg_count, changes);
   endtask
 
+  // TEST: CREDITS OF RULE 1 PICKS
+  // Packets of one and a half codewords leave a codeword open for the next
+  // packet of the queue, so every second packet starts with a rule 1 pick.
+  // Such a pick lowers its queue's credit like any other, and the model
+  // judges the order of the opening picks that follow by those credits.
+  task automatic test_rule1_credit();
+    int cw;
+    watchdog = 20000;
+    model.wrr_rule1_strict = 1;
+    ops.reg_write(A_CW_BYTES, 256);
+    ahb_sync();
+    cw = model.cw_bytes();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ops.set_factor(c, 1, 2, 16);
+      ops.set_factor(c, 6, 1, 16);
+      ops.map_modem(2500 + 2 * c, all_profiles(1));
+      ops.map_modem(2501 + 2 * c, all_profiles(6));
+    end
+    ahb_sync();
+    for (int k = 0; k < 16; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(2500 + 2 * c, c, cw + cw / 2, 0));
+        void'(send(2501 + 2 * c, c, cw + cw / 2, 0));
+      end
+    end
+    wait_sent(2000);
+    wait_cycles(40);
+    for (int c = 0; c < CHANNELS; c++) capacity(c, 1000000, 0);
+    drain(10000, 1000000);
+    $display("rule1_credit: %0d pick order checks", model.wrr_checks);
+    if (model.wrr_checks < 100) fail($sformatf("rule1_credit: only %0d pick order checks", model.wrr_checks));
+  endtask
+
+  // TEST: DECISION RATE WITH TWO BUSY QUEUES A CHANNEL
+  // The workload's load with a second busy queue on each of its five
+  // channels. Each channel still holds a queue that never runs empty.
+  task automatic test_rate_queues();
+    localparam int BUSY = 5;
+    longint c0;
+    longint c1;
+    longint s0;
+    longint s1;
+    real    rate;
+    watchdog = 30000;
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int c = 0; c < BUSY; c++) begin
+      ops.map_modem(100 + c, all_profiles(3 + c));
+      ops.map_modem(110 + c, all_profiles(9 + c));
+    end
+    ahb_sync();
+    for (int k = 0; k < 3400; k++) void'(send(((k / BUSY) % 2 == 0 ? 100 : 110) + k % BUSY, k % BUSY, 64, 0));
+    while (u_mac.sent < 100 * BUSY) @(posedge clk);
+    feeder_min = 1000000;
+    feeder_max = 1000000;
+    feeder_depth = 1;
+    feeder_on = 1;
+    while (u_mac.sent < 800) @(posedge clk);
+    c0 = cycle;
+    s0 = seg_count;
+    while (u_mac.sent < 2800) @(posedge clk);
+    c1 = cycle;
+    s1 = seg_count;
+    rate = real'(s1 - s0) / real'(c1 - c0);
+    $display("rate_queues: %0.4f decisions per edge with two busy queues on each of five channels", rate);
+    if (rate < 1.0) fail($sformatf("decision rate %0.4f below one per cycle with five busy channels", rate));
+    wait_sent(5000);
+    drain(20000, 1000000);
+  endtask
+
   // RUN
   task automatic finish_run();
     model.finish(cycle);
+    $display("model: %0d pick order checks, %0d rule 3 picks that sent no byte", model.wrr_checks, model.wrr_winners);
     $display("FIGURE cycles %0d", cycle);
     if (failures + model.errors + u_ahb.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d checks failed", failures + model.errors + u_ahb.failures);
@@ -1619,6 +1744,7 @@ module dps_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    model.wrr_rule1_strict = $test$plusargs("rule1_strict");
     void'($urandom(seed));
     clk_half = period / 2.0;
     // both resets from the start, released one after the other
@@ -1650,6 +1776,8 @@ module dps_tb;
       "interleave":   test_interleave();
       "regs":         test_regs();
       "random":       test_random();
+      "rule1_credit": test_rule1_credit();
+      "rate_queues":  test_rate_queues();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain(30000, 50000);

@@ -30,7 +30,7 @@ each run's commit. Nothing is signed off yet.
 | port registers from the mean arrival | within 30 ps | +15.6 ps (clk), -1.0 ps (hclk) | r04 |
 | enqueue rate | 1 per cycle | 1.0000 | r03 |
 | decision rate | 1 per cycle | 1.0000 (five busy channels) | r03 |
-| first segment latency | <= 11 cycles | 9 | r03 |
+| first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice for every queue | r09 |
 | utilization, base | 44% | 44.1% before placement, 47.6% final | r02, r04 |
 | utilization, reduced | about 53% | 50.8% before placement, 52.8% final | r02, r05 |
 | middle band, reduced | <= about 60% | 53.5% | r05 |
@@ -50,8 +50,9 @@ Closed:
   cells (r01).
 - The self-checking bench: twelve runs pass in Verilator and in the
   four-state simulator, with one enqueue and one decision per cycle and a
-  first-segment latency of 9. Coverage passes, and 27 of 30 mutants are
-  caught (r03, r07).
+  first-segment latency of 10 with the other channels busy. Coverage passes,
+  and 28 of 30 mutants are caught (r03, r09). The reference model follows
+  each channel's weighted round robin and judges the order of its picks.
 - Constraints for `func` and `scan_shift`, the flow from synthesis to GDS for
   both outlines, the equivalence proof of the placed netlist, the early
   sign-off, and own checks for the floorplan and scan targets, kept pins, the
@@ -67,8 +68,13 @@ Open (each stands in `signoff/pending` with its figure):
   Its `rtl` check read RTL newer than its netlist.
 - The detailed router leaves 574 to 640 markers in each layout, after global
   routing left 57 gcell edges over capacity.
-- The random run fails at seed 23 (a symbol ends with a packet waiting); it is
-  not yet known whether the design or the model is wrong.
+- A rule 1 pick (a segment into the channel's open codeword) leaves its
+  queue's credit unchanged in the filler, where the interface specification
+  lowers it. The bench case `+test=rule1_credit` shows it and is run by
+  `make bench-misses`, outside the twelve runs.
+- With a second busy queue on each of the five busy channels the slice makes
+  0.62 decisions per edge instead of one (`+test=rate_queues`, also run by
+  `make bench-misses`).
 - The outline is 2.7:1 rather than the requirement's 4:1, because the design
   is 1.3 times the planned cell count and the width is set by the map macros.
 - The hand-off views are built for the base outline only (`make views`, see
@@ -93,6 +99,7 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make ci` | the test command: sign-off's lock, design and bench checks, synthesis and layout through placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF and the floorplan check |
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
+| `make bench-misses` | the bench's listed misses in Verilator, each expected to fail until its fix |
 | `make model` | the Murphi models of the handoff (outside CI) |
 | `make views` | the hand-off views of one outline in `build/OUTLINE/views` (GDS, abstract LEF, Liberty and SPEF at SS and FF, routed netlist, SDC by mode) and their check |
 | `make signoff` | both outlines to GDS and their views, and the whole sign-off |
