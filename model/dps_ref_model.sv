@@ -114,7 +114,6 @@ class dps_ref_model;
   int          wrr_ptr[CHAN_CODES];
   int          wrr_credit[CHAN_CODES][16];
   int          wrr_reloads[CHAN_CODES];
-  bit          wrr_rule1_strict;      // rule 1 picks lower the credit (listed miss wrr_rule1_credit)
   longint      sched_busy_until[CHAN_CODES];
   int          sched_window[CHAN_CODES];
   longint      seg_stall;             // last edge a segment command waited for seg_ready
@@ -127,7 +126,6 @@ class dps_ref_model;
     errors = 0;
     now = 0;
     channels = count;
-    wrr_rule1_strict = 0;
     wrr_checks = 0;
     wrr_winners = 0;
     core_reset(0);
@@ -316,16 +314,6 @@ class dps_ref_model;
     end
     wrr_checks++;
     wrr_take(c, w);
-  endfunction
-
-  function void wrr_continue(int c, int w);
-    if (!wrr_known[c]) return;
-    if (!wrr_rule1_strict) begin
-      wrr_known[c] = 0;
-      return;
-    end
-    if (wrr_credit[c][w] > 0) wrr_credit[c][w]--;
-    wrr_ptr[c] = (w + 1) % 16;
   endfunction
 
   // The queues that a rule 3 pick at the end of symbol s may have taken, in
@@ -721,7 +709,6 @@ class dps_ref_model;
       markers++;
       if (open || !close || !shrt) fail($sformatf("channel %0d: zero-length segment that is not a closing marker", c));
       if (16 * rem >= f) fail($sformatf("channel %0d: closing marker while %0d units pay for a byte", c, rem));
-      wrr_continue(c, prof);
       s.last_pick = t;
       s.fill = 1;
       s.used = s.capacity;
@@ -783,8 +770,9 @@ class dps_ref_model;
       fail($sformatf("channel %0d: codeword left open while queue %0d held no further packet", c, q));
 
     // PICK ORDER
+    // A rule 1 pick continues a codeword that its queue has paid for, and
+    // leaves the credit and the pointer as they are.
     if (open) wrr_open(c, prof, fill, rem, t);
-    else wrr_continue(c, prof);
     s.last_pick = t;
     q_last_seg[q] = t;
 

@@ -57,28 +57,16 @@ another. ``+test=rule1_credit`` shows it in 1,263 edges::
 
     BENCH FAIL: cycle 1263: channel 0: profile 1 picked while profile 6 comes first from pointer 2 (credits 1 0 1 1 1 1 0 1 1 1 1 1 1 1 1 1)
 
-The case is a listed miss in ``tests/cases/bench_misses.txt`` and
-``signoff/pending``, and ``make bench-misses`` runs it. It is kept out of the
-twelve runs, which must pass for the mutant check. Until the fix, the model
-stops following a channel's credits at its first rule 1 pick in those runs.
-``+rule1_strict`` applies the specified rule in any run.
-
-We propose this change to the RTL owner, in the ``g_credit`` loop of
-``rtl/dps_filler.sv`` (lines 322 to 325):
-
-.. code-block:: systemverilog
-
-    assign base = (credit_any | l_cwo) ? l_credit[p] : weight_now[p];
-    assign flip = base ^ (base - 8'h1);
-    assign credit_next[p] = base ^ (flip & {8{win[p] & (|base)}});
-    assign credit_write[p] = (credit_event & (~credit_any | win[p])) | ((do_cont | do_fill) & win[p]);
-
-A rule 1 pick then lowers the winner's credit and stops at 0, and it
-reloads nothing, since its credit is not checked. The pointer already stands
-past the codeword's queue. With this change in a copy of the filler outside
-the repository, ``+test=rule1_credit`` passes with 288 order checks, and the
-twelve runs pass with ``+rule1_strict`` (2,156 order checks in the workload
-run and 5,041 in the random run).
+A change of the filler was tried on a copy outside the repository and
+passed, but the specification was settled the other way. A rule 1 pick
+continues a codeword that its queue has already paid for, and its credit is
+not checked, so weights count codewords, the unit of symbol capacity, and a
+profile's share does not depend on how its packets split into segments. The
+interface specification (section Scheduling) now says that a rule 1 pick
+changes neither the credit nor the pointer, which is what the filler does.
+The model follows each channel's credits through rule 1 picks by that rule
+in every run, and ``+test=rule1_credit`` now passes with 288 order checks,
+as do the random runs at seeds 20 and 23 (5,016 and 4,964 order checks).
 
 Decision rate with more busy queues
 -----------------------------------
@@ -100,8 +88,8 @@ channels each hold a queue that never runs empty, and each channel here
 does. While a queue's codeword is open, rule 1 serves only that queue, and
 its next packet then waits 13 to 16 edges for its pool fetch, since the
 prefetch entries are held by the channel's other queue. ``+test=rate_queues``
-(two busy queues a channel, 0.6235) is a listed miss beside
-``+test=rule1_credit``. The workload measures one busy queue a channel, the
+(two busy queues a channel, 0.6235) is a listed miss, run by
+``make bench-misses``. The workload measures one busy queue a channel, the
 load that the specification names, so this may also be read as a load the
 specification does not cover. We list it until that is settled.
 

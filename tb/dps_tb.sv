@@ -1661,12 +1661,12 @@ module dps_tb;
   // TEST: CREDITS OF RULE 1 PICKS
   // Packets of one and a half codewords leave a codeword open for the next
   // packet of the queue, so every second packet starts with a rule 1 pick.
-  // Such a pick lowers its queue's credit like any other, and the model
-  // judges the order of the opening picks that follow by those credits.
+  // Such a pick leaves its queue's credit and the pointer as they are, and
+  // the model judges the order of the opening picks that follow by those
+  // credits.
   task automatic test_rule1_credit();
     int cw;
     watchdog = 20000;
-    model.wrr_rule1_strict = 1;
     ops.reg_write(A_CW_BYTES, 256);
     ahb_sync();
     cw = model.cw_bytes();
@@ -1744,7 +1744,6 @@ module dps_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
-    model.wrr_rule1_strict = $test$plusargs("rule1_strict");
     void'($urandom(seed));
     clk_half = period / 2.0;
     // both resets from the start, released one after the other
