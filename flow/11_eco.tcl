@@ -17,7 +17,7 @@ proc failing_ends {side} {
 }
 
 # Sign-off times each corner in a session of its own, where a port's delays count from a register
-# picked for that corner alone. Port paths there read up to 8 ps worse at FF than in this session,
+# picked for that corner alone. Port paths there read up to 12 ps worse at FF than in this session,
 # so ends fed from an input port keep a margin of their own.
 proc port_ends {} {
   return [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \

@@ -116,7 +116,7 @@ set hold_margin_routed -0.1          ;# ps
 # The ECO routes every net again when its incremental pass fails, which moves hold by a few ps.
 set hold_margin_eco 3                ;# ps
 set hold_cell HB1xp67_ASAP7_75t_L    ;# delay cell for the ends that hold repair leaves
-set port_hold_margin 12              ;# ps, at ends fed from input ports
+set port_hold_margin 20              ;# ps, at ends fed from input ports
 set hold_rounds 3
 
 # FINISH
