@@ -10,8 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZE
+# Routability-driven placement spreads the dense units, so some weak drivers are left on long wires.
+# Setup is repaired here already, ahead of the tree, against the placed wires.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
