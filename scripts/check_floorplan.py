@@ -313,16 +313,21 @@ def main():
         return None
 
     def source(net):
+        # The port behind a net through clock gates, buffers and inverter pairs; an odd count of inverters is none.
+        inverted = False
         for _ in range(64):
             found = driver(net)
             if found is None or found[0] == "PIN":
-                return found[1] if found else None
+                return found[1] if found and not inverted else None
             inst = found[0]
             master = design["components"][inst]["master"]
             if master.startswith("ICG"):
                 net = net_of.get((inst, "CLK"))
             elif re.match(r"(BUF|HB)", master):
                 net = net_of.get((inst, "A"))
+            elif master.startswith("INV"):
+                net = net_of.get((inst, "A"))
+                inverted = not inverted
             else:
                 return None
         return None
@@ -333,7 +338,7 @@ def main():
     flops = {name for name, item in design["components"].items() if item["master"].startswith("SDFH")}
     seen = set()
     def reached(net, end):
-        # SI pins and the scan_out port behind net, through any buffers that repair put in
+        # SI pins and the scan_out port behind net, through any buffers and inverter pairs that repair put in
         found, at_end, pending = [], False, [net]
         while pending:
             net = pending.pop()
@@ -342,7 +347,7 @@ def main():
                     at_end = at_end or pin == end
                 elif pin == "SI" and inst in flops:
                     found.append(inst)
-                elif pin == "A" and re.match(r"(BUF|HB)", design["components"][inst]["master"]):
+                elif pin == "A" and re.match(r"(BUF|HB|INV)", design["components"][inst]["master"]):
                     pending.append(net_of.get((inst, "Y")))
         return found, at_end
 
