@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed before design work by readers who had no
 part in it and had only the requirements and the plan. Rows R1 to R13 are
-their findings. Rows C1 to C5 come from a second reading of the plan. Every fix
-below is now in the interface specification and the specification. Testbench
+their findings. Rows C1 to C5 come from a second reading of the plan, and row
+L1 from the layout. Every fix below is now in the interface specification and
+the specification. Testbench
 runs are named by their ``+test`` argument, and the two Murphi models (the
 handoff message model and the enqueue pipeline model) run under ``make
 model``. Later work that changes the architecture is reviewed the same way.
@@ -206,3 +207,14 @@ model``. Later work that changes the architecture is reviewed the same way.
      - The waiting change keeps a latched drained flag as well.
      - the handoff message model, ``slots_full`` (a waiting change across
        sixteen releases)
+   * - L1
+     - The maps turned R90 have their signal pins on the south face, each a
+       24 nm M4 square inside the macro's M4 obstruction. M4 takes only
+       horizontal shapes of at least 0.002 um2 on its tracks, so every shape
+       that reaches a pin overlaps the obstruction beside it.
+     - high
+     - None within the kit's map view: the router's checker reports about
+       400 markers at the two pin faces. A view whose obstruction leaves the
+       pins open would cure it; maps that are not turned do not fit the
+       outline.
+     - routing in sign-off, run record r10

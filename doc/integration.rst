@@ -144,40 +144,43 @@ long enough to fill the output, the slice stops picking on every channel.
 Two outlines
 ------------
 
-===========  ===============================  ===========
-outline      die (um, estimate)               utilization
-===========  ===============================  ===========
-base         354.29 x 88.02                   44%
-reduced      354.29 x 82.62                   52%
-===========  ===============================  ===========
+===========  ==============================  ===========================  =====================
+outline      die (um)                        core (um)                    utilization, placed
+===========  ==============================  ===========================  =====================
+base         354.294 x 131.760 from y 0      353.214 x 130.680            45.2%
+reduced      354.294 x 123.660 from y 8.100  353.214 x 122.580            50.6%
+===========  ==============================  ===========================  =====================
 
-The reduced outline gives up a strip of at least 6% of the base die height
-along the whole south edge, in whole pairs of rows (5.40 um at the estimated
-size). The die sizes are fixed at RTL freeze from the measured cell area. Both
-outlines are laid out from the same synthesized netlist and share the base
-outline's coordinates, so the reduced die starts at the top of the strip. North,
-east and west pins keep their exact coordinates, and no such pin lies in the
-bottom 6% of the east and west edges. South pins keep their order and x
-positions and move up with the edge. The M9 supply pins keep their x
-positions. The hand-off includes a scripted comparison of the reduced
-outline's kept pins against the base, which is not yet written.
+The reduced outline gives up a strip of 8.10 um, 6% of the base die height
+rounded up to whole pairs of rows, along the whole south edge. The die sizes
+were fixed at RTL freeze from the measured cell area (utilization 44% before
+placement, counted without taps; repair and the clock tree bring it to about
+48% and 53% in the final layouts). Both outlines are laid out from the same
+synthesized netlist and share the base outline's coordinates in the layout
+database, so the reduced die starts at the top of the strip. Their LEF and GDS
+views are moved to start at 0 0, so the chip places the reduced block 8.10 um
+higher than the base to keep its pins. North, east and west pins keep their
+exact coordinates, and no such pin lies in the bottom 6% of the east and west
+edges. South pins keep their order and x positions and move up with the edge.
+The M9 supply pins keep their x positions. ``make compare-pins`` compares the
+reduced outline's kept pins with the base.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are M9 stripes, a pair every 43.2 um across the block, and
-the chip grid connects to them. Static IR drop is held within the
+``VDD`` and ``VSS`` are M9 stripes 1.6 um wide, a pair every 21.6 um across the
+block, and the chip grid connects to them. Static IR drop is held within the
 specification's 3% per rail at SS, measured from those pins with each SRAM at
 1.5 mW. The chip grid's own drop down to the pins adds to it, so it must fit
-in the chip's share of the supply tolerance. The block draws about 45 mW at
-SS (estimate, 30 mW of it in the 20 SRAMs).
+in the chip's share of the supply tolerance. The 20 SRAMs draw most of the
+block's power, and most of it lies in the south band.
 
 Test
 ----
 
 ``scan_en`` high shifts eight chains, ``scan_in[i]`` to ``scan_out[i]``, with
-both clocks at 100 MHz. Chains 0 to 6 hold ``clk`` flops, about 970 each, and
-chain 7 holds about 200 ``hclk`` flops (estimates). Synchronizer flops are not
+both clocks at 100 MHz. Chains 0 to 6 hold 2,543 or 2,544 ``clk`` flops each,
+and chain 7 holds the 89 ``hclk`` flops. Synchronizer flops are not
 on a chain. During shift every SRAM is disabled and every clock gate is open.
 
 Hand-off views
@@ -242,16 +245,17 @@ SS model's. It was seen to fail on a LEF cut in half
 on the two models written in one session with both corners loaded
 (``tests/cases/two_corner_models.tcl``).
 
-The base outline's views were built from a final layout whose reports equal
-those of run r07 (setup +38.6 ps at SS, 640 router markers). Sign-off has not
-judged them, and the layout still has the router markers and shorts of the
-pending list. Extraction warns that 68 nets touch the metal of another net.
-The reduced outline's views are not yet built.
+The views of both outlines come from the layouts of run r15 (commit
+da96c32), and both pass their check. Those layouts still carry the router
+markers at the maps' pin faces, one short each and the DRC markers of the
+pending list.
+The reduced outline's LEF and GDS are moved down by 8.10 um to start at 0 0,
+as the section Two outlines says.
 
 ==========================  ============  ============================
-file                        size          time (4 threads, two builds)
+file                        size          time (layout of r07, 4 threads)
 ==========================  ============  ============================
-``dps_slice.gds``           163 MB        copy of the merged GDS
+``dps_slice.gds``           165 MB        16 s, moved to 0 0
 ``dps_slice.lef``           65 kB         3 to 4 s
 ``dps_slice_ss.lib``        940 kB        23 s with its SPEF
 ``dps_slice_ff.lib``        934 kB        21 to 30 s with its SPEF
@@ -263,7 +267,7 @@ file                        size          time (4 threads, two builds)
 The copies and the check take another 30 s, most of it reading the GDS.
 
 =========================================  ==========  ==========
-figure of the base models                  SS          FF
+base models, layout of r07                 SS          FF
 =========================================  ==========  ==========
 ``clk`` insertion, latest                  322 ps      211 ps
 ``hclk`` insertion, latest                 120 ps      71 ps
@@ -276,3 +280,7 @@ latest clock-to-output (``scan_out[6]``)   667 ps      395 ps
 The clock-to-output figures are at the tables' first slew and load. The
 ``hclk`` minimum period is that of the block's paths only and lies well below
 the 2.5 ns period.
+
+On the layouts of run r15 the models give ``clk`` minimum periods of
+1,052.2 ps at SS and 625.7 ps at FF for the base outline, and 1,067.5 ps and
+619.3 ps for the reduced one.

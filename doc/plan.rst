@@ -610,19 +610,24 @@ Measured figures
 ----------------
 
 The first synthesis and placement (run records r01 and r02) replace the
-estimates above as follows. The outline follows the measured area, so the core
-is taller than planned and the aspect ratio is about 2.7:1.
+estimates above, and the frozen RTL gives the figures of the last column
+(synthesis and layouts of run r15, commit da96c32). The outline follows the
+measured area, so the core is taller than planned and the aspect ratio is
+about 2.7:1.
 
-============================================  =================  =================
-figure                                        planned            measured
-============================================  =================  =================
-standard-cell area, synthesized (um2)         5,350 (estimate)   10,769
-standard-cell area after the scan swap (um2)  5,350 (estimate)   12,497
-synthesized cells                             50,000 (estimate)  67,130
-placed cells                                  50,000 (estimate)  74,403
-flops                                         about 7,000        17,903
-``CHANNELS``                                  8                  6
-base core (um)                                353.2 x 86.9       353.2 x 130.7
-reduced core (um)                             353.2 x 81.5       353.2 x 122.6
-middle band density, reduced outline          60% at most        53.5%
-============================================  =================  =================
+============================================  =================  ==========  ===========
+figure                                        planned            r01, r02    frozen RTL
+============================================  =================  ==========  ===========
+standard-cell area, synthesized (um2)         5,350 (estimate)   10,769      10,490
+standard-cell area after the scan swap (um2)  5,350 (estimate)   12,497      12,100
+synthesized cells                             50,000 (estimate)  67,130      67,604
+placed cells, base                            50,000 (estimate)  74,403      74,039
+final cells, base                             \-                 \-          80,135
+flops                                         about 7,000        17,903      17,903
+``CHANNELS``                                  8                  6           6
+base core (um)                                353.2 x 86.9       353.2 x     353.2 x
+                                                                 130.7       130.7
+reduced core (um)                             353.2 x 81.5       353.2 x     353.2 x
+                                                                 122.6       122.6
+middle band density, reduced outline          60% at most        53.5%       53.5%
+============================================  =================  ==========  ===========

@@ -12,17 +12,17 @@ The ECO stage now gives every end fed from an input port a hold margin of
 and repairs the other ends to 3 ps, since its fallback (routing every net
 again) moves hold by a few ps.
 
-==============================  ===========  ===========
-figure                          r10          r11
-==============================  ===========  ===========
-port ends within 12 ps (FF)     59           59
-delay cells added by hand       69           1
-setup WNS, SS, final            +76.4 ps     +75.7 ps
-hold WNS, SS / FF, final        +14.8 / -1.6 +21.7 / +8.2
-router markers, final           444          435
-cells                           77,873       80,223
-utilization, final              47.4%        47.9%
-==============================  ===========  ===========
+==============================  =============  =============
+figure                          r10            r11
+==============================  =============  =============
+port ends within 12 ps (FF)     59             59
+delay cells added by hand       69             1
+setup WNS, SS, final            +76.4 ps       +75.7 ps
+hold WNS, SS / FF, final        +14.8 / -1.6   +21.7 / +8.2
+router markers, final           444            435
+cells                           77,873         80,223
+utilization, final              47.4%          47.9%
+==============================  =============  =============
 
 Repair to 3 ps already lifted all but one port end past 12 ps, and this time
 the incremental detailed route held, so no net was routed again. The 3 ps
