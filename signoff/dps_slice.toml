@@ -1,5 +1,7 @@
 include = "signoff/dps_slice.limits.toml"
 design = "design.json"
+# The constraint audit of the slow corner took over an hour at this size while two runs shared the machine.
+patience = 3
 
 [files]
 synth = "build/synth/dps_slice.v"
