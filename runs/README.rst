@@ -19,10 +19,25 @@ r06    4256fca   sign-off, base    met         0           -53 (scan, FF)    57 
 r07    406b26f   final, base       +38.6       0           +9.4 / +2.8       \-        640    13,013
 r08    406b26f   sign-off timing   +49.6       0           -5.2 (FF)         \-        640    13,013
 r09    96631ad   bench, mutants    \-          \-          \-                \-        \-     \-
+r10    9a27686   final, base       +76.4       0           +14.8 / -1.6      0 (65)    444    13,064
+r11    ee932f3   final, base       +75.7       0           +21.7 / +8.2      0 (65)    435    13,200
+r12    9eb9802   final, base       +65.7       0           +18.0 / +8.2      0 (67)    425    13,191
+r12    9eb9802   final, reduced    +39.9       0           +20.8 / +7.6      0 (78)    432    13,196
+r12    7b1728e   sign-off, base    +86.2       0           +13.3 / +0.2      \-        425    13,191
+r13    246f849   final, base       +41.8       0           +24.0 / +8.0      0 (75)    420    13,158
+r13    246f849   final, reduced    +88.8       0           +22.0 / +7.5      0 (164)   424    13,190
+r14    20b2205   final, base       +41.8       0           +24.0 / +8.0      0 (75)    421    13,162
+r14    20b2205   final, reduced    +88.8       0           +22.0 / +8.1      0 (164)   424    13,197
+r15    da96c32   final, base       +58.8       0           +20.2 / +7.1      0 (56)    429    13,206
+r15    da96c32   final, reduced    +43.5       0           +24.8 / +8.3      0 (126)   425    13,165
+r15    e9b10e3   sign-off, base    +65.0       0           +19.9 / +4.6      0 (56)    429    13,206
+r15    e9b10e3   sign-off, red.    +59.5       0           +23.7 / +7.9      0 (126)   425    13,165
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
-Overflow counts gcell edges over capacity after global routing, DRC the
-markers left by the detailed router. The placed pictures ``base_placed.png``
+Overflow counts gcell edges over capacity after global routing; from r10 on
+it counts edges over their real capacity, with the edges that reach into the
+25% held back for detailed routing in brackets. DRC counts the markers left
+by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` is its final picture, likewise scaled.
 
@@ -38,3 +53,14 @@ Records:
 * ``r08_timing_current.rst``: structure, electrical and slack on that layout.
 * ``r09_bench_order.rst``: seed 23, the credits of rule 1 picks, and the mutants
   that the pick order check catches.
+* ``r10_table_pins.rst``: the tail table's pins, the pool row moved as one, and
+  why the map pin faces keep their markers.
+* ``r11_eco_margins.rst``: hold margins in the ECO for port paths and the
+  full reroute.
+* ``r12_power_grid.rst``: the denser grid over the pool, and the whole sign-off
+  of that layout.
+* ``r13_routability.rst``: placement aimed at 90% of routing capacity, both
+  outlines.
+* ``r14_port_margin.rst``: a 20 ps hold margin on port paths.
+* ``r15_final_layouts.rst``: setup repair at placement, both outlines, and
+  their whole sign-off.

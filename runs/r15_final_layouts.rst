@@ -37,3 +37,62 @@ outlines (2,543 or 2,544 stages on ``clk`` and 89 on ``hclk``), the four-state
 run from an unknown start finds every control output known after reset (the
 readies rise 131 cycles after release), and the kept pins of the reduced
 outline match the base (318 pins kept, 98 south pins moved up 8.10 um).
+
+Sign-off
+--------
+
+``signoff run signoff/dps_slice.toml`` in full on the base layout, with six
+cores, and on the reduced layout the layout checks alone (``--only
+lock,size,structure,frozen,placement,grid,equiv,lvs,macros,electrical,
+parasitics,slack,corners,clocks,power,ir,routing,drc``), since a whole run of
+the reduced outline beside the base one ran out of memory and was stopped
+by the kernel. Lines of the base run::
+
+    PASS  equiv        6 of 6 items passed, 1632 s
+    OPEN  lvs          6 of 7 items passed, 1812 s
+            fail shorts: 1 shorts: u_cutter._02832_ to u_queue_mgr._00866_
+    PASS  slack        42 of 42 items passed, 2755 s
+    PASS  rtl          7 of 7 items passed, 2818 s
+    PASS  ir           2 of 2 items passed, 3899 s
+            note: static, with ideal supplies: VDD over its 16 pin shapes on M9; VSS over its 17 pin shapes on M9
+    PASS  gatesim      24 of 24 items passed, 4473 s
+    OPEN  routing      3 of 15 items passed, 5142 s
+            fail rules/Short/M4: 370 ... clknet_macro_18 and inst:u_classifier.u_map1.u_mem at 351.834 110.892 um
+            fail rules/Metal_Spacing/M4: 151 ... VDD and clknet_macro_18 at 351.900 110.916 um
+            fail rules/Corner_Spacing/M1: 20 ... _00007_ at 11.296 83.597 um
+            fail rules/Short/M6: 1 ... u_cutter._02832_ and u_queue_mgr._00866_ at 173.292 41.680 um
+    OPEN  drc          3 of 5 items passed, 5650 s
+            fail rule/V0.M1.AUX.3: 1 ... at (41.80, 80.59) in dps_slice
+            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (173.36, 23.10) in dps_slice
+            note: the deck ran on 101 of the die's 504 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 5954 s
+
+Lock, size, design, structure, placement, bench, coverage, crossings, grid,
+macros, electrical, parasitics, corners and power passed too. The reduced
+outline's run passed size, structure, placement, grid, equiv, electrical,
+parasitics, slack and corners, found its one short in LVS, and failed its
+frozen item::
+
+    FAIL  frozen       0 of 1 items passed, 183 s
+            fail logic: 17903 changes: scan_out[0] (its cell or an input differs), ... and 17898 more
+
+The reduced outline swaps in the scan flops and stitches its chains anew
+from the frozen synthesized netlist, and the logic item allows only sizes,
+buffers, inverter pairs, cloned gates and swaps of like pins, so every scan
+twin counts. The row stands in the pending list (added after the run's
+configuration was taken, so the run reports it as FAIL rather than OPEN).
+
+Worst slack from the timing reports:
+
+================  ==================  ==================
+mode, corner      base setup / hold   reduced setup / hold
+================  ==================  ==================
+func, SS          +65.0 / +19.9 ps    +59.5 / +23.7 ps
+func, FF          +282.0 / +4.6 ps    +286.6 / +7.9 ps
+func, TT          +211.5 / +10.1 ps   +219.4 / +13.9 ps
+scan_shift, SS    +6,496.7 / +19.9    +6,438.5 / +23.7
+scan_shift, FF    +6,700.0 / +4.6     +6,668.6 / +7.9
+scan_shift, TT    +6,626.5 / +10.1    +6,586.4 / +13.9
+================  ==================  ==================
+
+IR drop on the base layout: 7.6 mV (1.21%) on VDD and 8.4 mV (1.34%) on VSS.

@@ -19,68 +19,88 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/README.rst` gives
-each run's commit. Nothing is signed off yet.
+each run's commit. The layouts of run r15 come from commit da96c32 and were
+signed off with the configuration of commit e9b10e3. The block is not signed
+off: sign-off ends with routing, LVS and DRC open on both outlines, the
+constraint checks of the base run unfinished and the reduced outline's
+frozen-logic item failed (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | +49.6 ps (sign-off, current base layout); +87.2 ps reduced (flow's) | r08, r05 |
-| hold at SS and FF | >= 0 | -5.2 ps at FF from scan_in[0] (sign-off, current layout); SS met | r08 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every corner | r06 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | early sign-off: sdc and constrained pass | r02 |
-| port registers from the mean arrival | within 30 ps | +15.6 ps (clk), -1.0 ps (hclk) | r04 |
-| enqueue rate | 1 per cycle | 1.0000 | r03 |
-| decision rate | 1 per cycle | 1.0000 (five busy channels) | r03 |
+| core clock at SS | 900 MHz, setup slack >= 0 | +65.0 ps base (sign-off); +43.5 ps reduced (flow's final) | r15 |
+| hold at SS and FF | >= 0 | base, sign-off, both modes: +19.9 ps SS, +4.6 ps FF, +10.1 ps TT; reduced (flow's): +24.8 ps SS, +8.3 ps FF | r15 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (sign-off, base) | r15 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained and exceptions pass in the early sign-off of the placed layout (CI); on the final layout the audit did not finish (listed) | r15 |
+| port registers from the mean arrival | within 30 ps | +11.8 ps (clk), +2.8 ps (hclk) at SS, the flow's report of the base layout; sign-off's clocks check did not finish (listed) | r15 |
+| enqueue rate | 1 per cycle | 1.0000 | r09 |
+| decision rate | 1 per cycle | 1.0000 with one busy queue on each of five channels; 0.62 with two (listed miss) | r09 |
 | first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice for every queue | r09 |
-| utilization, base | 44% | 44.1% before placement, 47.6% final | r02, r04 |
-| utilization, reduced | about 53% | 50.8% before placement, 52.8% final | r02, r05 |
-| middle band, reduced | <= about 60% | 53.5% | r05 |
-| SLVT share | <= 32% of cells | 2.3% base, 7.4% reduced | r04, r05 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | 3.40% on each rail (missed) | r06 |
-| signal routing | M1 to M7 | M1 to M7 | r04 |
-| placed cells | about 50,000 (ceiling 100,000) | 67,130 synthesized, 78,555 placed | r01, r04 |
-| outline | about 4:1 | 353.2 x 130.7 um core, 2.7:1 | r02 |
+| utilization, base | 44% | 43.9% before placement, 47.9% final | r15 |
+| utilization, reduced | about 53% | 50.6% placed, 53.2% final | r15 |
+| middle band, reduced | <= about 60% | 53.5% | r15 |
+| SLVT share | <= 32% of cells | 4.8% base, 2.4% reduced | r15 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | 1.21% on VDD, 1.34% on VSS (sign-off, base) | r15 |
+| signal routing | M1 to M7 | M1 to M7 | r15 |
+| placed cells | about 50,000 (ceiling 100,000) | 67,604 synthesized, 74,039 placed, 80,135 final | r15 |
+| outline | about 4:1 | 353.2 x 130.7 um core, 2.7:1 (listed miss) | r02 |
 
 ## Status
 
+The RTL is frozen. A later change needs a reason from a report, a review or
+a failing test.
+
 Closed:
 
-- The specification, its review (R1 to R13 and the later cases), the Murphi
-  models of the handoff and a reference model in the bench.
+- The specification, its review (R1 to R13, C1 to C6, M1, M2 and L1), the
+  Murphi models of the handoff and a reference model in the bench.
 - The RTL of every unit at CHANNELS = 6, the size nearest the planned 50,000
   cells (r01).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator, with one enqueue and one decision per cycle and a
-  first-segment latency of 10 with the other channels busy. Coverage passes,
-  and 28 of 30 mutants are caught (r03, r09). The reference model follows
-  each channel's weighted round robin and judges the order of its picks.
-- Constraints for `func` and `scan_shift`, the flow from synthesis to GDS for
-  both outlines, the equivalence proof of the placed netlist, the early
-  sign-off, and own checks for the floorplan and scan targets, kept pins, the
-  SLVT share, a scan shift through every chain and unknowns after reset.
+  four-state simulator. Coverage passes, and the mutant check passes with 28
+  of 30 caught and 17 of 20 in the control draw (r09).
+- Constraints for `func` and `scan_shift`, the flow from synthesis through
+  the ECO to GDS for both outlines, the hand-off views of both outlines and
+  their check, the equivalence proof, the early sign-off, and own checks for
+  the floorplan and scan targets, kept pins, the SLVT share, a scan shift
+  through every chain and unknowns after reset.
+- Sign-off of the base layout of r15 passed lock, size, design, structure,
+  placement, bench, coverage, crossings, equiv, grid, rtl, macros,
+  electrical, parasitics, slack, corners, power, IR drop, gatesim and
+  mutants. On the reduced outline, a run of the layout checks passed size,
+  structure, placement, grid, equiv, electrical, parasitics, slack and
+  corners, and found its one short in LVS.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Sign-off has not passed. The first whole run (r06) failed routing, LVS
-  shorts, DRC (3 markers) and IR drop (3.40% at the tail table against 3%).
-  Its mutant miss (23 of 30) is answered by the bench of r07, and its
-  port-buffer and scan-shift reset misses are gone on the current layout
-  (r08), where hold at FF still misses by 5.2 ps after the scan-in buffer.
-  Its `rtl` check read RTL newer than its netlist.
-- The detailed router leaves 574 to 640 markers in each layout, after global
-  routing left 57 gcell edges over capacity.
-- A rule 1 pick (a segment into the channel's open codeword) leaves its
-  queue's credit unchanged in the filler, where the interface specification
-  lowers it. The bench case `+test=rule1_credit` shows it and is run by
-  `make bench-misses`, outside the twelve runs.
+- The base run could not finish clocks, sdc, constrained and exceptions,
+  whose constraint audit of func at SS ran past its 60 minutes while a second
+  run and CI shared the machine, and record needs `runs/signoff.csv` from a
+  whole run with `--record`. These stand in the pending list until a whole
+  run with the patience now set passes them.
+- Routing: 429 router markers on the base layout and 425 on the reduced one.
+  397 of them lie at the maps' pin faces, where no legal M4 shape can reach a
+  pin of a map turned R90 inside its obstruction (design review row L1, run
+  record r10); the other 32 and 28 are mostly M1 corner spacing and via
+  spacing at the tail table's pins, and one M6 short in each outline, which
+  LVS also finds.
+- DRC: V0.M1.AUX.3 at (41.80, 80.59) um and V4 spacing at the tail table's
+  east face, (173.36, 23.10) um, on the sampled windows of the base layout.
+- The reduced outline's frozen-logic item counts all 17,903 registers as
+  changed, because the reduced outline swaps and stitches its scan flops anew
+  from the frozen synthesized netlist. A start netlist with the base's scan
+  chains would serve.
 - With a second busy queue on each of the five busy channels the slice makes
-  0.62 decisions per edge instead of one (`+test=rate_queues`, also run by
-  `make bench-misses`).
+  0.62 decisions per edge instead of one (`+test=rate_queues`, run by
+  `make bench-misses`). The interface specification states one decision a
+  cycle for one busy queue a channel, which the workload measures; the
+  heavier load is listed until the specification settles it.
 - The outline is 2.7:1 rather than the requirement's 4:1, because the design
   is 1.3 times the planned cell count and the width is set by the map macros.
-- The hand-off views are built for the base outline only (`make views`, see
-  the integration notes, section Hand-off views); the reduced outline's are
-  not yet built.
-- The RTL is not yet frozen.
+- Mutant survivors without a test that catches them: 6 (a bit of the pool's
+  second buffered write bus, never reached by two ready buffered writes at
+  once), 20 (a cutter prefetch entry never freed, which shifts pick orders
+  but keeps the stated decision rate), and 92, 101 and 108 of the control
+  draw, which we take to be equivalent but have not proved (r09).
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
