@@ -66,6 +66,18 @@ by the kernel. Lines of the base run::
             fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (173.36, 23.10) in dps_slice
             note: the deck ran on 101 of the die's 504 windows; --seed draws others
     PASS  mutants      2 of 2 items passed, 5954 s
+    ERROR sdc          0 of 1 items passed, 6695 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dps_slice: run once with --record, and commit it
+    figures: ... synth_cells=67584 die_area_um2=46682 core_area_um2=46158 cell_area_um2=13206 wire_length_um=7.8331e+05 power_mw=102 period_ns=1.111 setup_slack_ns=0.064959 hold_slack_ns=0.004555
+    SIGNOFF FAIL dps_slice (not signed off): 21 passed; failed: clocks, sdc, constrained, exceptions, record; open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Clocks, constrained and exceptions ended with the same error as sdc: all
+four read the constraint audit of func at SS, a single-threaded session that
+had not finished after 60 minutes while the reduced outline's run and CI
+shared the machine. The configuration now sets patience to 3, and those
+checks and record stand in the pending list until a whole run passes them.
 
 Lock, size, design, structure, placement, bench, coverage, crossings, grid,
 macros, electrical, parasitics, corners and power passed too. The reduced
