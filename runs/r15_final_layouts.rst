@@ -88,6 +88,16 @@ frozen item::
     FAIL  frozen       0 of 1 items passed, 183 s
             fail logic: 17903 changes: scan_out[0] (its cell or an input differs), ... and 17898 more
 
+It then passed power, macros and IR drop (9.4 mV, 1.50%, on VDD and
+10.2 mV, 1.62%, on VSS) and found the same classes as the base in routing
+(370 shorts and 151 spacing markers at the map faces, 25 M1 corner spacing
+markers, its one M6 short)::
+
+    OPEN  routing      3 of 11 items passed, 4024 s
+            fail rules/Short/M6: 1 ... net11194 and net5952 at 131.036 71.888 um
+
+Its clocks and DRC items had not reported when this record was written.
+
 The reduced outline swaps in the scan flops and stitches its chains anew
 from the frozen synthesized netlist, and the logic item allows only sizes,
 buffers, inverter pairs, cloned gates and swaps of like pins, so every scan

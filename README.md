@@ -39,7 +39,7 @@ frozen-logic item failed (see Status).
 | utilization, reduced | about 53% | 50.6% placed, 53.2% final | r15 |
 | middle band, reduced | <= about 60% | 53.5% | r15 |
 | SLVT share | <= 32% of cells | 4.8% base, 2.4% reduced | r15 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | 1.21% on VDD, 1.34% on VSS (sign-off, base) | r15 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | 1.21% on VDD, 1.34% on VSS base; 1.50% and 1.62% reduced (sign-off) | r15 |
 | signal routing | M1 to M7 | M1 to M7 | r15 |
 | placed cells | about 50,000 (ceiling 100,000) | 67,604 synthesized, 74,039 placed, 80,135 final | r15 |
 | outline | about 4:1 | 353.2 x 130.7 um core, 2.7:1 (listed miss) | r02 |
@@ -67,8 +67,10 @@ Closed:
   placement, bench, coverage, crossings, equiv, grid, rtl, macros,
   electrical, parasitics, slack, corners, power, IR drop, gatesim and
   mutants. On the reduced outline, a run of the layout checks passed size,
-  structure, placement, grid, equiv, electrical, parasitics, slack and
-  corners, and found its one short in LVS.
+  structure, placement, grid, equiv, electrical, parasitics, slack, corners,
+  power, macros and IR drop (1.50% on VDD, 1.62% on VSS), and found its one
+  short in LVS and routing; its clocks and DRC items had not reported when
+  these figures were written.
 
 Open (each stands in `signoff/pending` with its figure):
 
