@@ -25,7 +25,7 @@ SLVT share, final               4.8%           2.4%
 
 Both shorts are on M6 between two signal nets and come from the ECO's
 incremental route after its hold cells: the routed stage before it had
-none. The router's own mending (``finish_route``) did not remove them, and a
+none. The router's own mending of a routed layout did not remove them, and a
 new route of the two nets in a later session kept them and added some 12,000
 markers on nets that were not touched.
 
