@@ -96,7 +96,17 @@ markers, its one M6 short)::
     OPEN  routing      3 of 11 items passed, 4024 s
             fail rules/Short/M6: 1 ... net11194 and net5952 at 131.036 71.888 um
 
-Its clocks and DRC items had not reported when this record was written.
+Its clocks check passed (16 of 16 items, its constraint audit finished) and
+DRC found three markers on its sampled windows::
+
+    OPEN  drc          3 of 5 items passed, 5473 s
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...' at (56.92, 60.62), (176.77, 68.72)
+            fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (171.02, 41.26) in dps_slice
+    SIGNOFF FAIL dps_slice_shrink (not signed off): 14 passed; failed: frozen; open: routing, drc, lvs
+
+The V6 marker lies at the via of net5952, one of the two nets of the M6
+short. A run of the base outline's clocks, sdc, constrained and exceptions
+alone, with patience 3, had not finished when this record was written.
 
 The reduced outline swaps in the scan flops and stitches its chains anew
 from the frozen synthesized netlist, and the logic item allows only sizes,

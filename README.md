@@ -68,9 +68,8 @@ Closed:
   electrical, parasitics, slack, corners, power, IR drop, gatesim and
   mutants. On the reduced outline, a run of the layout checks passed size,
   structure, placement, grid, equiv, electrical, parasitics, slack, corners,
-  power, macros and IR drop (1.50% on VDD, 1.62% on VSS), and found its one
-  short in LVS and routing; its clocks and DRC items had not reported when
-  these figures were written.
+  power, macros, IR drop (1.50% on VDD, 1.62% on VSS) and clocks (16 of 16),
+  and found its one short in LVS and routing and three DRC markers.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -85,8 +84,10 @@ Open (each stands in `signoff/pending` with its figure):
   record r10); the other 32 and 28 are mostly M1 corner spacing and via
   spacing at the tail table's pins, and one M6 short in each outline, which
   LVS also finds.
-- DRC: V0.M1.AUX.3 at (41.80, 80.59) um and V4 spacing at the tail table's
-  east face, (173.36, 23.10) um, on the sampled windows of the base layout.
+- DRC, on sampled windows: V0.M1.AUX.3 at (41.80, 80.59) um and V4 spacing
+  at the tail table's east face, (173.36, 23.10) um, on the base layout;
+  V0.M1.AUX.3 twice and V6 spacing at (171.02, 41.26) um, at a signal via
+  beside the grid, on the reduced one.
 - The reduced outline's frozen-logic item counts all 17,903 registers as
   changed, because the reduced outline swaps and stitches its scan flops anew
   from the frozen synthesized netlist. A start netlist with the base's scan
