@@ -100,3 +100,7 @@ min = 1.0
 [[goal]]                       # first segment command within 11 cycles on an idle channel
 figure = "bench_max_first_segment_latency"
 max = 11
+
+[[goal]]                       # outline fixed at RTL freeze: 44% of the frozen netlist's cell area, die 354.294 x 131.760 um; any shape, the reduced outline inside it
+figure = "die_area_um2"
+max = 46682
