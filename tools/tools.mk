@@ -32,9 +32,13 @@ SYNTH = rm -rf $(SYNTH_DIR)/stages; \
 
 # LAYOUT
 # A stage script takes its name from the target, reads its predecessor's database under BUILD and writes its own.
-PNR_STAGE = BUILD=$(BUILD) OUTLINE=$(OUTLINE) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) \
-  $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/$(notdir $(basename $@)).tcl \
+PNR_STAGE = BUILD=$(BUILD) OUTLINE=$(OUTLINE) NETLIST=$(START_NETLIST) SDC=$(FUNC_SDC) \
+  $(if $(BASE_DIE_HEIGHT),BASE_DIE_HEIGHT=$(BASE_DIE_HEIGHT) )$(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/$(notdir $(basename $@)).tcl \
   $(call log_to,$(basename $@).log)
+
+# A stage that the start netlist has done already goes on from its predecessor's database unchanged, with a DEF.
+PNR_KEPT = printf '%s\n' 'read_db $(filter %.odb,$^)' 'write_db $@' 'write_def $(basename $@).def' \
+  | $(LAYPNR) -no_init -no_splash -exit /dev/stdin $(call log_to,$(basename $@).log)
 
 # Hand-off views of the final database: the abstract, and one timing model and SPEF a corner, each corner in a
 # session of its own. The corner is the stem of the target (ss or ff).
