@@ -67,12 +67,45 @@ $(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl $(LIBERTY) FORCE
 STAGES := 2_floorplan 3_scan_swap 4_pdn 5_gplace 6_scan_stitch 7_place 8_cts 9_groute 10_droute 11_eco 12_final
 FLOW_SHARED := $(filter-out $(wildcard $(FLOW)/[0-9]*.tcl),$(wildcard $(FLOW)/*.tcl))
 
-$(BUILD)/$(firstword $(STAGES)).odb: $(SYNTH_NETLIST)
+# START NETLIST
+# The reduced outline starts from the base's stitched netlist, so it keeps the base's scan flops and chain order
+# and its logic stays frozen against the base. Its swap and stitch stages pass the database on unchanged, and the
+# stitch stage takes over the base's chain order, which the floorplan check and the scan shift then test.
+ifeq ($(OUTLINE),shrink)
+START_NETLIST := build/base/6_scan_stitch.v
+START_CHAINS := build/base/scan_chains.txt
+START_DEF := build/base/6_scan_stitch.def
+BASE_DIE_HEIGHT = $(shell awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { printf "%.3f", ($$8 - $$4) / units; exit }' \
+  $(START_DEF))
+KEPT_STAGES := 3_scan_swap 6_scan_stitch
+else
+START_NETLIST := $(SYNTH_NETLIST)
+endif
+LAID_STAGES := $(filter-out $(KEPT_STAGES),$(STAGES))
+
+$(BUILD)/$(firstword $(STAGES)).odb: $(START_NETLIST)
 stage_links := $(join $(addsuffix :,$(wordlist 2,99,$(STAGES))),$(filter-out $(lastword $(STAGES)),$(STAGES)))
 $(foreach link,$(stage_links),$(eval $(BUILD)/$(firstword $(subst :, ,$(link))).odb: $(BUILD)/$(lastword $(subst :, ,$(link))).odb))
 
-$(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(FLOW)/%.tcl $(FLOW_SHARED) $(FUNC_SDC) FORCE
+$(LAID_STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(FLOW)/%.tcl $(FLOW_SHARED) $(FUNC_SDC) FORCE
 	$(call stamped,PNR_STAGE)
+
+ifeq ($(OUTLINE),shrink)
+KEPT_STITCH = $(PNR_KEPT); cp $(START_CHAINS) $(BUILD)/scan_chains.txt
+
+$(BUILD)/3_scan_swap.odb: FORCE
+	$(call stamped,PNR_KEPT)
+
+$(BUILD)/6_scan_stitch.odb: $(START_CHAINS) FORCE
+	$(call stamped,KEPT_STITCH)
+
+$(START_NETLIST): FORCE
+	$(MAKE) --no-print-directory OUTLINE=base $@
+
+$(START_CHAINS) $(START_DEF): $(START_NETLIST) ;
+
+$(BUILD)/2_floorplan.odb: $(START_DEF)
+endif
 
 $(BUILD)/%.v: $(BUILD)/%.odb FORCE
 	$(call stamped,PNR_NETLIST)

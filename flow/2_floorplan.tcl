@@ -29,6 +29,12 @@ puts [format "Standard-cell area %.1f um2 with scan flops, macro area %.1f um2" 
 # rails of both outlines in step.
 set row_pair [expr {2 * $row_height}]
 set core_height [expr {round(($macro_area + $cell_area / $utilization) / $core_width / $row_pair) * $row_pair}]
+
+# A start netlist from the base layout carries its placement's sizing and the scan enable tree, so its area
+# would give another height. The reduced outline then takes the base die's height instead.
+if {[info exists ::env(BASE_DIE_HEIGHT)]} {
+  set core_height [expr {$::env(BASE_DIE_HEIGHT) - 2 * $die_margin}]
+}
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 set shrink [expr {ceil($shrink_fraction * $die_height / $row_pair - 1e-9) * $row_pair}]

@@ -38,7 +38,7 @@ model = ["model/sram/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+reason = "the base layout swaps in the scan flops after its floorplan and stitches them by location after its first global placement, and the reduced outline starts from that stitched netlist"
 
 # CROSSINGS
 
@@ -91,5 +91,6 @@ reason = "fields that the interface specification ignores: reserved bits of capa
 # REDUCED OUTLINE
 
 [frozen]
-start = "build/synth/dps_slice.v"
+start = "build/base/6_scan_stitch.v"
 keep = ["logic"]
+reason = "the reduced outline is laid out from the base's netlist after its scan stitch, so both outlines carry the same scan flops in the same chain order"
