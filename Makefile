@@ -199,10 +199,45 @@ check-vt: $(BUILD)/12_final.odb
 	python3 scripts/check_vt.py $(BUILD)/final.v 32
 
 # KEPT PINS OF THE REDUCED OUTLINE
+# The final DEFs of both outlines, against each other and against the bottom strip.
 compare-pins:
-	$(MAKE) --no-print-directory OUTLINE=base place
-	$(MAKE) --no-print-directory OUTLINE=shrink place
-	python3 scripts/compare_pins.py build/base/7_place.def build/shrink/7_place.def
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline final; done
+	python3 scripts/compare_pins.py build/base/final.def build/shrink/final.def
+
+# CASES OF THE OWN CHECKS
+# Every case must fail its check with the message that the case is made for, and a pass or any other failure
+# fails the target. The cases need the final layouts and views, so they stay out of CI. $(1) names the case,
+# $(2) is the check and $(3) and $(4) are patterns that its output must hold.
+CASES_DIR := build/cases/$(OUTLINE)
+case_fails = if ( $(2) ) > $(CASES_DIR)/$(1).log 2>&1; then \
+    echo "FAIL case $(1): the check passed"; failed=1; \
+  elif grep -Eq -- "$(3)" $(CASES_DIR)/$(1).log $(if $(4),&& grep -Eq -- "$(4)" $(CASES_DIR)/$(1).log); then \
+    echo "PASS case $(1): $$(grep -Em 1 -- "$(3)" $(CASES_DIR)/$(1).log)"; \
+  else \
+    echo "FAIL case $(1): not the failure expected"; tail -n 5 $(CASES_DIR)/$(1).log; failed=1; \
+  fi
+scan_case = $(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(CASES_DIR)/$(1).v GATE_DIR=$(CASES_DIR)/$(1)
+MOVED_PIN_SAYS := ^FAIL 1 north, east or west pins moved: \['hwdata\[3\]'\]
+STRIP_PIN_SAYS := ^FAIL 1 east or west pins of the base outline in the bottom strip .*'cap_valid'
+MOVED_LEF_PIN_SAYS := ^FAIL $(TOP).lef: pins differ from the DEF: 0 missing \[\], 0 extra \[\], 1 with other shapes \['hwdata\[3\]'\]
+
+check-cases: views
+	for outline in $(filter-out $(OUTLINE),$(OUTLINES)); do $(MAKE) --no-print-directory OUTLINE=$$outline final; done
+	rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)/views
+	python3 tests/cases/move_def_pin.py build/shrink/final.def $(CASES_DIR)/moved_pin.def 'hwdata[3]'
+	python3 tests/cases/pin_in_strip.py build/base/final.def $(CASES_DIR)/pin_in_strip.def
+	for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $(CASES_DIR)/views/; done
+	rm $(CASES_DIR)/views/$(TOP).lef
+	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(TOP).lef $(CASES_DIR)/views/$(TOP).lef 'hwdata[3]'
+	python3 tests/cases/break_scan_chain.py $(BUILD)/final.v $(BUILD)/scan_chains.txt cut $(CASES_DIR)/scan_cut.v
+	python3 tests/cases/break_scan_chain.py $(BUILD)/final.v $(BUILD)/scan_chains.txt swap $(CASES_DIR)/scan_swap.v
+	@failed=0; \
+	$(call case_fails,moved_pin,python3 scripts/compare_pins.py build/base/final.def $(CASES_DIR)/moved_pin.def,$(MOVED_PIN_SAYS)); \
+	$(call case_fails,pin_in_strip,python3 scripts/compare_pins.py $(CASES_DIR)/pin_in_strip.def build/shrink/final.def,$(STRIP_PIN_SAYS)); \
+	$(call case_fails,moved_lef_pin,$(subst $(VIEWS),$(CASES_DIR)/views,$(CHECK_VIEWS)),$(MOVED_LEF_PIN_SAYS)); \
+	$(call case_fails,scan_cut,$(call scan_case,scan_cut),^chain 2: FAIL); \
+	$(call case_fails,scan_swap,$(call scan_case,scan_swap),^chain 3: FAIL,^chain 5: FAIL); \
+	exit $$failed
 
 # BENCH
 # Every run of design.json's plusargs, under the four-state simulator and under Verilator as sign-off builds it.
@@ -299,7 +334,7 @@ signoff-run:
 	$(MAKE) --no-print-directory check-floorplan check-vt scan-sim x-sim
 
 clean:
-	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff build/cases
 
 .PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses model \
-  ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-vt
+  ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-cases check-vt

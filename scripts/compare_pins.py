@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 
+import os
 import re
 import sys
 
 USAGE = "usage: compare_pins.py BASE_DEF SHRINK_DEF"
+SETTINGS = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "settings.tcl")
 PIN = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+(.*?);", re.M | re.S)
 LAYER = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PLACE = re.compile(r"\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
@@ -36,6 +38,20 @@ def edge(die, pin):
     _, x, y, _, _ = pin
     distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distance, key=distance.get)
+
+
+def bottom(pin):
+    _, _, y, orient, box = pin
+    if orient not in ("N", "S", "FN", "FS"):
+        sys.exit(f"pin orientation {orient} not read")
+    return y + min(box[1], box[3])
+
+
+def shrink_fraction():
+    match = re.search(r"^set shrink_fraction\s+([0-9.]+)", open(SETTINGS).read(), re.M)
+    if not match:
+        sys.exit(f"{SETTINGS}: no shrink_fraction")
+    return float(match.group(1))
 
 
 def main():
@@ -71,12 +87,21 @@ def main():
     if order_base != order_shrink:
         failures.append("south pin order differs")
 
+    # NO EAST OR WEST PIN IN THE BOTTOM STRIP
+    # The strip is what the reduced outline gives up, and at least the specified share of the base die height.
+    strip_top = base_die[1] + max(shift, shrink_fraction() * (base_die[3] - base_die[1]))
+    for label, die, pins in (("base", base_die, base), ("reduced", shrink_die, shrink)):
+        low = [name for name in pins if edge(die, pins[name]) in ("east", "west") and bottom(pins[name]) < strip_top]
+        if low:
+            failures.append(f"{len(low)} east or west pins of the {label} outline in the bottom strip "
+                            f"below {strip_top / units:.3f} um: {low[:6]}")
+
     # OUTLINE
     if shift <= 0 or shrink_die[3] != base_die[3] or shrink_die[0] != base_die[0] or shrink_die[2] != base_die[2]:
         failures.append(f"reduced die {shrink_die} is not the base die {base_die} cut from the south")
 
     print(f"{len(kept)} north, east and west pins compared, {len(south)} south pins, "
-          f"south edge moved up {shift / units:.3f} um")
+          f"south edge moved up {shift / units:.3f} um, east and west pins above {strip_top / units:.3f} um")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
