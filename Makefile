@@ -321,17 +321,29 @@ ci:
 	test $$layout -eq 0 && test $$signoff -eq 0
 
 # SIGN-OFF
-# Every outline from a clean checkout to GDS and its views, then the sign-off command on each.
+# Every outline from a clean checkout to GDS and its views, then the whole sign-off of each, one run at a time
+# and recorded in runs/signoff.csv, and then the own checks. A failed verdict or check stops none of the others,
+# and the target fails at the end if any failed. SIGNOFF OPEN exits 0, so it counts as no failure.
 OUTLINES := base shrink
+OWN_CHECKS ?= check-floorplan check-vt scan-sim x-sim check-cases
 
 signoff:
 	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline gds views; done
-	python3 scripts/compare_pins.py build/base/final.def build/shrink/final.def
-	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline signoff-run; done
+	@failed=""; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-run || failed="$$failed $$outline:signoff"; \
+	done; \
+	$(MAKE) --no-print-directory compare-pins || failed="$$failed compare-pins"; \
+	for outline in $(OUTLINES); do \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline $$check || failed="$$failed $$outline:$$check"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: both sign-off runs without a failure, every own check passed"
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory check-floorplan check-vt scan-sim x-sim
+	signoff run $(SIGNOFF_CONFIG) --record
 
 clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff build/cases
