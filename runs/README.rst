@@ -32,6 +32,7 @@ r15    da96c32   final, base       +58.8       0           +20.2 / +7.1      0 (
 r15    da96c32   final, reduced    +43.5       0           +24.8 / +8.3      0 (126)   425    13,165
 r15    e9b10e3   sign-off, base    +65.0       0           +19.9 / +4.6      0 (56)    429    13,206
 r15    e9b10e3   sign-off, red.    +59.5       0           +23.7 / +7.9      0 (126)   425    13,165
+r18    a980aa9   final, reduced    +75.7       0           +24.9 / +8.0      \-        424    13,254
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -64,3 +65,5 @@ Records:
 * ``r14_port_margin.rst``: a 20 ps hold margin on port paths.
 * ``r15_final_layouts.rst``: setup repair at placement, both outlines, and
   their whole sign-off.
+* ``r18_reduced_frozen.rst``: the reduced outline from the base's stitched
+  netlist, its frozen item and scan shift, and the kept-pin cases.
