@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin_eco
 
 # Ends that hold repair leaves get a delay cell in front of their pin, one round at a time. The pins

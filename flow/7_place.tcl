@@ -14,7 +14,7 @@ buffer_ports -inputs -outputs
 # Setup is repaired here already, ahead of the tree, against the placed wires.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 detailed_placement
 check_placement
 

@@ -121,7 +121,7 @@ report_clock_arrivals 8_cts.tree
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
