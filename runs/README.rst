@@ -33,6 +33,7 @@ r15    da96c32   final, reduced    +43.5       0           +24.8 / +8.3      0 (
 r15    e9b10e3   sign-off, base    +65.0       0           +19.9 / +4.6      0 (56)    429    13,206
 r15    e9b10e3   sign-off, red.    +59.5       0           +23.7 / +7.9      0 (126)   425    13,165
 r18    a980aa9   final, reduced    +75.7       0           +24.9 / +8.0      \-        424    13,254
+r21    ba8163c   sign-off, audit   \-          \-          \-                \-        429    13,206
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -67,3 +68,6 @@ Records:
   their whole sign-off.
 * ``r18_reduced_frozen.rst``: the reduced outline from the base's stitched
   netlist, its frozen item and scan shift, and the kept-pin cases.
+
+* ``r21_constraint_audit.rst``: clocks, sdc, constrained and exceptions of
+  the base layout of r15, run alone.
