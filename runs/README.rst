@@ -68,6 +68,5 @@ Records:
   their whole sign-off.
 * ``r18_reduced_frozen.rst``: the reduced outline from the base's stitched
   netlist, its frozen item and scan shift, and the kept-pin cases.
-
 * ``r21_constraint_audit.rst``: clocks, sdc, constrained and exceptions of
   the base layout of r15, run alone.
