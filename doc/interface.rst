@@ -238,12 +238,19 @@ channels with an open symbol that have an eligible queue next cycle or are due
 to end. A channel whose queues were all empty and whose first packet's cost has
 just become known is chosen ahead of the round robin.
 
-With single-segment packets, one decision per cycle holds when five channels
-each hold a queue that never runs empty. The workload measures the decision
-rate at exactly that load. Four channels are not enough, although a queue can
-be picked every four cycles, because a queue also fetches at most one packet
-from the pool every four cycles, and any delay in that fetch costs its channel
-a turn.
+The slice makes one decision per cycle whenever at least five channels have an
+open symbol and backlog. This holds however the backlog is spread over the
+profiles of those channels, from one busy queue a channel to all sixteen, and
+for single-segment packets as well as packets of mixed sizes. Rule 1 holds at
+every load, so a codeword is never split to keep the rate.
+
+Fewer channels can give less. While a codeword is open, rule 1 makes its queue
+the only candidate of its channel, and that queue is not eligible again before
+t+4. A channel whose codewords hold several segments of one queue therefore
+makes at most one decision every four cycles, and four such channels would
+need every pick exactly four cycles after the last, which a queue that fetches
+at most one packet from the pool every four cycles cannot follow with
+single-segment packets.
 
 Latency
 -------
