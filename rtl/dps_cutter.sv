@@ -47,6 +47,8 @@ module dps_cutter #(
   input  logic [15:0]        pick_symbol,
   input  logic               spec_valid,
   input  logic [6:0]         spec_queue,
+  input  logic [127:0]       hot,
+  input  logic [127:0]       opener,
 
   // COSTS AND STATUS TO THE FILLER
   output logic               next_cost_valid,
@@ -63,6 +65,7 @@ module dps_cutter #(
   output logic [6:0]         load_soon_queue,
   output logic               load_soon_first,
   output logic [7:0]         chan_pending,
+  output logic [127:0]       backlog,
   output logic               cut_ready,
   output logic               size_valid,
   output logic               size_zero,
@@ -79,7 +82,8 @@ module dps_cutter #(
   localparam int QUEUES = CHANNELS * 16;
   localparam int QUEUE_CODES = 128;  // every value of a queue number
   localparam int CHANNEL_CODES = 8;
-  localparam int BUFFERS = 16;
+  localparam int BUFFERS = 32;
+  localparam int ENTRY_BITS = $clog2(BUFFERS);
   localparam int DEQ_LATENCY = dps_pkg::DEQ_LATENCY;
   localparam int SEG_DEPTH = 4;
   localparam int SEG_BITS = 92;
@@ -120,6 +124,25 @@ module dps_cutter #(
     for (int i = 0; i < 16; i++) begin
       if (onehot[i]) begin
         index = index | 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [BUFFERS-1:0] first_set_entry(input logic [BUFFERS-1:0] bits);
+    logic [BUFFERS-1:0] result;
+    for (int i = 0; i < BUFFERS; i++) begin
+      result[i] = bits[i] & ~(|(bits & ((BUFFERS'(1) << i) - BUFFERS'(1))));
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode_entry(input logic [BUFFERS-1:0] onehot);
+    logic [ENTRY_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < BUFFERS; i++) begin
+      if (onehot[i]) begin
+        index = index | ENTRY_BITS'(i);
       end
     end
     return index;
@@ -174,6 +197,7 @@ module dps_cutter #(
   logic [QUEUE_CODES-1:0] q_deq;    // dequeue outstanding
   logic [1:0]        q_own [QUEUE_CODES]; // buffer entries waiting or holding a next packet
   logic [QUEUE_CODES-1:0] q_pool_nz;
+  logic [1:0]        q_want [QUEUE_CODES]; // next packets that the next two picks use
   logic [QUEUE_CODES-1:0] q_own_nz;
   logic [11:0]       factor [QUEUE_CODES];
 
@@ -260,6 +284,8 @@ module dps_cutter #(
   logic [1:0]        s2_own;
   logic [11:0]       s2_bytes;
   logic              s2_next_close;
+  logic              s2_ends;
+  logic [1:0]        s2_want;
   logic              s2_next_open;
   logic              s2_clears;
   logic              s2_cont;
@@ -290,6 +316,9 @@ module dps_cutter #(
   logic              l1_further;
   logic              l1_spliced;
   logic [14:0]       l1_cmp;
+  logic              l1_close;
+  logic              l1_ends;
+  logic [1:0]        l1_want;
   logic              l2_valid;
   logic [6:0]        l2_queue;
   logic [11:0]       l2_bytes;
@@ -349,6 +378,11 @@ module dps_cutter #(
   logic [QUEUES-1:0] need_fetch;
   logic [QUEUES-1:0] may_prefetch;
   logic [QUEUES-1:0] deq_candidates;
+  logic              room_hot;
+  logic [QUEUES-1:0] hot_first;
+  logic [QUEUES-1:0] hot_second;
+  logic [QUEUES-1:0] urgent_fetch;
+  logic [QUEUES-1:0] s1_use;
   logic [QUEUES-1:0] deq_upper;
   logic [QUEUES-1:0] deq_onehot;
   logic [6:0]        deq_pointer;
@@ -356,12 +390,12 @@ module dps_cutter #(
   logic              deq_issue;
   logic [BUFFERS-1:0] free_entries;
   logic [BUFFERS-1:0] alloc_onehot;
-  logic [4:0]        free_count;
+  logic [ENTRY_BITS:0] free_count;
   logic              alloc_behind;
   logic [DEQ_LATENCY-1:1] hist_valid;
   logic [6:0]        hist_queue [DEQ_LATENCY-1:1];
-  logic [3:0]        deq_req_entry;
-  logic [3:0]        hist_entry [DEQ_LATENCY:1];
+  logic [ENTRY_BITS-1:0] deq_req_entry;
+  logic [ENTRY_BITS-1:0] hist_entry [DEQ_LATENCY:1];
   logic [QUEUES-1:0] deq_busy;
   logic [QUEUES-1:0] reply_hit;     // response due next cycle
   logic [BUFFERS-1:0] resp_hit;
@@ -374,6 +408,9 @@ module dps_cutter #(
   logic              promote;
   logic [6:0]        promote_queue;
   logic [51:0]       promote_data;
+  logic              dw_valid;      // direct take written this cycle
+  logic [6:0]        dw_queue;
+  logic [51:0]       dw_data;
 
   // POOL COUNTS
   logic              splice_held;
@@ -555,6 +592,8 @@ module dps_cutter #(
   assign s2_cmp = {1'b0, s2_src} - {3'h0, s2_room};
   assign s2_bytes = s2_cmp[14] ? s2_src[11:0] : s2_room;
   assign s2_next_close = ~s2_cmp[14] | ~s2_further;
+  assign s2_ends = s2_cmp[14] | (s2_cmp == 15'h0);
+  assign s2_want = {s2_ends & ~s2_next_close, s2_ends};
   assign s2_next_open = (s2_load & ~s2_cont) | (~s2_load & s2_close);
   assign s2_clears = s2_valid & s2_from_next & ~s2_found;
 
@@ -601,6 +640,9 @@ module dps_cutter #(
   assign l1_spliced = splice_held & (splice_held_queue == l1_queue);
   assign l1_further = l1_load & (q_pool_nz[l1_queue] | q_deq[l1_queue] | q_own_nz[l1_queue] | l1_spliced);
   assign l1_cmp = {1'b0, l1_src} - {3'h0, l1_room};
+  assign l1_close = ~l1_cmp[14] | ~l1_further;
+  assign l1_ends = l1_cmp[14] | (l1_cmp == 15'h0);
+  assign l1_want = {l1_ends & ~l1_close, l1_ends};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -617,7 +659,7 @@ module dps_cutter #(
     l2_bytes <= l1_cmp[14] ? l1_src[11:0] : l1_room;
     l2_factor <= factor[l1_queue];
     l2_open <= ~l1_cont;
-    l2_close <= ~l1_cmp[14] | ~l1_further;
+    l2_close <= l1_close;
   end
 
   // A direct take goes through L1 with its enqueue, so L2 holds its queue.
@@ -697,7 +739,7 @@ module dps_cutter #(
   // LOAD REQUESTS
   // A packet that reached an empty queue from the pool, or the rest of a sized packet, gets its first
   // cost through stage L1 when no enqueue arrives, or through stage S1 when no pick uses it.
-  assign load_pick = first_set16(e_load);
+  assign load_pick = first_set_entry(e_load);
   assign ld_fill = ~ld_valid | (l1_load & ~l1_re) | (s1_load & ~s1_re);
 
   always_comb begin
@@ -752,7 +794,7 @@ module dps_cutter #(
   always_comb begin
     free_count = '0;
     for (int e = 0; e < BUFFERS; e++) begin
-      free_count = free_count + {4'h0, free_entries[e]};
+      free_count = free_count + (ENTRY_BITS + 1)'(free_entries[e]);
     end
   end
 
@@ -782,16 +824,32 @@ module dps_cutter #(
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_deq_cand
     assign need_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & ~q_cur[q];
-    assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1];
+    logic [1:0] own_left;
+    assign own_left = q_own[q] - {1'b0, s1_use[q]};
+    assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
+                             & ((q_want[q][1] | (q_want[q][0] & opener[q])) | (q_want[q][0] & (own_left == 2'h0)));
+    assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & q_want[q][0] & (own_left == 2'h0);
     assign deq_upper[q] = (3'(q / 16) > deq_pointer[6:4]) | ((3'(q / 16) == deq_pointer[6:4]) & (4'(q % 16) > deq_pointer[3:0]));
   end
 
-  // Two entries stay free for queues with no packet at all.
-  assign deq_candidates = (|need_fetch) ? need_fetch : ((free_count >= 5'd3) ? may_prefetch : '0);
+  // A whole pick of a packet's last segment takes a next packet in S2. That packet is counted as gone
+  // from S1, so that the fetch that replaces it can go a cycle after the pick. A queue never holds more than two entries,
+  // because the order flag of an entry tells only whether another entry of its queue comes first.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_use
+    assign s1_use[q] = pick_valid & (pick_kind == KIND_WHOLE) & (pick_queue == 7'(q)) & q_want[q][0];
+  end
+
+  // Only hot queues prefetch, and only the packets that their next two picks can use. A hot queue with
+  // no packet in hand comes first, then any queue with no packet, then a second packet for a hot queue.
+  // Prefetches leave two entries free for queues with no packet.
+  assign room_hot = free_count >= (ENTRY_BITS + 1)'(3);
+  assign hot_first = hot[QUEUES-1:0] & (need_fetch | (room_hot ? urgent_fetch : '0));
+  assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch) : '0;
+  assign deq_candidates = (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
   assign deq_onehot = (|(deq_candidates & deq_upper)) ? first_set_queue(deq_candidates & deq_upper) : first_set_queue(deq_candidates);
-  assign deq_issue = (|deq_candidates) & (free_count != 5'h0) & ~splice_held & ~rst;
+  assign deq_issue = (|deq_candidates) & (free_count != '0) & ~splice_held & ~rst;
   assign deq_choice = encode_queue(deq_onehot);
-  assign alloc_onehot = deq_issue ? first_set16(free_entries) : '0;
+  assign alloc_onehot = deq_issue ? first_set_entry(free_entries) : '0;
   // A queue asks again in the cycle its last answer arrives, so an entry leaving the queue's count in
   // this cycle, by S2 or by that answer, is not ahead of the new one.
   assign alloc_behind = (|(deq_onehot & q_own_nz[QUEUES-1:0])) & ~(s2_from_next & s2_found & (|(deq_onehot & s2_hit)))
@@ -812,12 +870,12 @@ module dps_cutter #(
 
   always_ff @(posedge clk) begin
     deq_req_queue <= deq_choice;
-    deq_req_entry <= encode16(alloc_onehot);
+    deq_req_entry <= encode_entry(alloc_onehot);
   end
 
   // DEQUEUE RESPONSES
   for (genvar e = 0; e < BUFFERS; e++) begin : g_resp_hit
-    assign resp_hit[e] = deq_resp_valid & (hist_entry[DEQ_LATENCY] == 4'(e));
+    assign resp_hit[e] = deq_resp_valid & (hist_entry[DEQ_LATENCY] == ENTRY_BITS'(e));
   end
 
   assign resp_need = ~q_cur[deq_resp_queue] | (s2_clears & (s2_queue == deq_resp_queue));
@@ -827,8 +885,9 @@ module dps_cutter #(
     assign promote_cand[e] = (e_state[e] == ENTRY_CUR) & ~e_promoted[e] & ~(s2_valid & s2_from_next & s2_cur_hit[e]);
   end
 
-  // The write port's data follows enq_valid, which is early; promotions wait while enqueues arrive.
-  assign promote_onehot = enq_valid ? '0 : first_set16(promote_cand);
+  // A direct take is written a cycle after its enqueue from registers, so the port's select is early and
+  // promotions wait only for direct takes. Its first pick reads the row one edge later at the soonest.
+  assign promote_onehot = dw_valid ? '0 : first_set_entry(promote_cand);
   assign promote = |promote_onehot;
 
   always_comb begin
@@ -840,9 +899,24 @@ module dps_cutter #(
     end
   end
 
-  assign rf_wr_en = direct | promote;
-  assign rf_wr_addr = enq_valid ? enq_queue : promote_queue;
-  assign rf_wr_data = {12'h0, enq_valid ? {enq_len, enq_tag, enq_handle} : promote_data};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dw_valid <= 1'b0;
+    end else begin
+      dw_valid <= direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct) begin
+      dw_queue <= enq_queue;
+      dw_data <= {enq_len, enq_tag, enq_handle};
+    end
+  end
+
+  assign rf_wr_en = dw_valid | promote;
+  assign rf_wr_addr = dw_valid ? dw_queue : promote_queue;
+  assign rf_wr_data = {12'h0, dw_valid ? dw_data : promote_data};
 
   // BUFFER ENTRY UPDATES
   for (genvar e = 0; e < BUFFERS; e++) begin : g_entry
@@ -934,6 +1008,7 @@ module dps_cutter #(
     logic        pool_gclk;
     logic        rem_write;
     logic [13:0] rem_r;
+    logic [1:0]  want_r;
     logic [11:0] pool_r;
     logic        cur_r;
     logic        deq_r;
@@ -952,6 +1027,15 @@ module dps_cutter #(
 
     always_ff @(posedge rem_gclk) begin
       rem_r <= l1_hit[q] ? l1_src : s2_src;
+    end
+
+    // The flags steer prefetches of a queue that holds a packet before its first cost, so they reset.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        want_r <= '0;
+      end else if (rem_write) begin
+        want_r <= l1_hit[q] ? l1_want : s2_want;
+      end
     end
 
     dps_clock_gate u_pool_gate (
@@ -995,6 +1079,7 @@ module dps_cutter #(
     end
 
     assign q_rem[q] = rem_r;
+    assign q_want[q] = want_r;
     assign q_pool[q] = pool_r;
     assign q_pool_nz[q] = pool_r != 12'h0;
     assign q_cur[q] = cur_r;
@@ -1006,6 +1091,7 @@ module dps_cutter #(
 
   for (genvar q = QUEUES; q < QUEUE_CODES; q++) begin : g_queue_fold
     assign q_rem[q] = q_rem[fold(q, QUEUES)];
+    assign q_want[q] = q_want[fold(q, QUEUES)];
     assign q_pool[q] = q_pool[fold(q, QUEUES)];
     assign q_pool_nz[q] = q_pool_nz[fold(q, QUEUES)];
     assign q_cur[q] = q_cur[fold(q, QUEUES)];
@@ -1071,6 +1157,7 @@ module dps_cutter #(
   end
 
   assign chan_pending = 8'(pending_r);
+  assign backlog = 128'(q_cur[QUEUES-1:0] | q_pool_nz[QUEUES-1:0]);
 
   // SEGMENT COMMAND QUEUE
   always_comb begin

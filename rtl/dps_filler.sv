@@ -35,6 +35,7 @@ module dps_filler #(
   input  logic [6:0]         load_soon_queue,
   input  logic               load_soon_first,
   input  logic [7:0]         chan_pending,
+  input  logic [127:0]       backlog,
   input  logic               cut_ready,
   input  logic               size_valid,
   input  logic               size_zero,
@@ -49,6 +50,8 @@ module dps_filler #(
   output logic [15:0]        pick_symbol,
   output logic               spec_valid,
   output logic [6:0]         spec_queue,
+  output logic [127:0]       hot,
+  output logic [127:0]       opener,
 
   // COUNTERS
   output logic               cnt_cap_drop
@@ -670,6 +673,47 @@ module dps_filler #(
     assign ch_symbol[c] = ch_symbol[fold(c, CHANNELS)];
     assign ch_credit_ok[c] = ch_credit_ok[fold(c, CHANNELS)];
     assign ch_upper[c] = ch_upper[fold(c, CHANNELS)];
+  end
+
+  // QUEUES PICKED SOON
+  // Each channel's open codeword and the two profiles that would open the next ones are marked hot, so
+  // the cutter fetches their next packets first. The opener is found as rule 2 finds it, from the queues with
+  // a packet instead of the eligible ones, which keeps the guess right while a cost is being worked out.
+  logic [CHANNELS-1:0][1:0][15:0] hot_next; // openers, open codeword
+  logic [CHANNELS-1:0][1:0][15:0] hot_r;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_hot
+    logic [15:0] held;
+    logic [15:0] live;
+    logic [15:0] mask;
+    logic [15:0] first;
+    logic [15:0] second;
+    for (genvar p = 0; p < 16; p++) begin : g_live
+      assign live[p] = ch_credit_ok[c] & (|q_credit[c*16+p]);
+    end
+    assign held = backlog[c*16 +: 16];
+    assign mask = (|(held & live)) ? (held & live) : held;
+    assign first = rotate_first(mask, ch_upper[c]);
+    assign second = rotate_first(mask & ~first, ch_upper[c]);
+    assign hot_next[c] = {first | second, (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hot_r <= '0;
+    end else begin
+      hot_r <= hot_next;
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_hot_out
+    assign hot[c*16 +: 16] = hot_r[c][0] | hot_r[c][1];
+    assign opener[c*16 +: 16] = hot_r[c][1];
+  end
+
+  if (CHANNELS < 8) begin : g_hot_pad
+    assign hot[127:CHANNELS*16] = '0;
+    assign opener[127:CHANNELS*16] = '0;
   end
 
   // QUEUE CONTEXT UPDATES

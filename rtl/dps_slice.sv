@@ -198,6 +198,9 @@ module dps_slice #(
   logic [6:0]  load_soon_queue;
   logic        load_soon_first;
   logic [7:0]  chan_pending;
+  logic [127:0] backlog;
+  logic [127:0] hot;
+  logic [127:0] opener;
   logic        cut_ready;
   logic        size_valid;
   logic        size_zero;
@@ -462,6 +465,8 @@ module dps_slice #(
     .pick_symbol     (pick_symbol),
     .spec_valid      (spec_valid),
     .spec_queue      (spec_queue),
+    .hot             (hot),
+    .opener          (opener),
     .next_cost_valid (next_cost_valid),
     .next_cost_queue (next_cost_queue),
     .next_cost_value (next_cost_value),
@@ -476,6 +481,7 @@ module dps_slice #(
     .load_soon_queue (load_soon_queue),
     .load_soon_first (load_soon_first),
     .chan_pending    (chan_pending),
+    .backlog         (backlog),
     .cut_ready       (cut_ready),
     .size_valid      (size_valid),
     .size_zero       (size_zero),
@@ -516,6 +522,7 @@ module dps_slice #(
     .load_soon_queue (load_soon_queue),
     .load_soon_first (load_soon_first),
     .chan_pending    (chan_pending),
+    .backlog         (backlog),
     .cut_ready       (cut_ready),
     .size_valid      (size_valid),
     .size_zero       (size_zero),
@@ -528,6 +535,8 @@ module dps_slice #(
     .pick_symbol     (pick_symbol),
     .spec_valid      (spec_valid),
     .spec_queue      (spec_queue),
+    .hot             (hot),
+    .opener          (opener),
     .cnt_cap_drop    (cnt_cap_drop)
   );
 
