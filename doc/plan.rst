@@ -166,11 +166,11 @@ against a first packet's path is the cutter's update, which cannot follow the
 pick in the same cycle because the loop fills it. A queue also has at most
 one dequeue outstanding, and its pool fetch takes four cycles (pair address
 register, bank, pair output register, head update), so it fetches at most one
-packet every four cycles. With single-segment packets the fetch and the pick
-then run at the same rate, and any arbitration delay in the fetch costs the
-channel a turn. One decision a cycle therefore needs five channels, each with
-a queue that never runs empty. The workload run measures ``decision_rate`` at
-exactly that load.
+packet every four cycles. With five busy channels a channel is served every
+five cycles, and under rule 1 its open codeword's queue is picked on each of
+those turns. One decision a cycle at every spread of the backlog therefore
+rests on the cutter holding the next packet of every queue that its channel
+will turn to, before the turn (section Queues).
 
 Each pick can produce a codeword's NCP entry and, at a symbol end, the end
 entry as well. The NCP output at the east end holds a four-entry queue for
@@ -195,9 +195,43 @@ write a cycle.
 
 Following a queue's list takes two cycles, because the next pointer goes from
 the bank output register straight back to the pool address and the head table
-is not in that path. The cutter prefetches a queue's next packet while the
-current one is cut, so the queue stays eligible across packet boundaries. The
-read data then passes a two-level mux tree with a register between the levels.
+is not in that path. The read data then passes a two-level mux tree with a
+register between the levels. The head table holds each queue's current packet, and
+a 32-entry prefetch buffer in the cutter holds next packets until they become
+current. A direct take is written into the head table a cycle after its
+enqueue, from registers, so that promotions from the buffer wait only for
+direct takes and never for ordinary enqueues.
+
+Only hot queues prefetch. The filler marks as hot, for each channel, the queue
+of the open codeword and the two profiles that rule 2 would pick next, found
+from the queues that hold a packet with the channel's credits and pointer. For
+each queue the cutter keeps two flags from the last cost it worked out: the
+next segment ends its packet, and it does so without closing its codeword. A
+hot queue fetches the packets that its next two picks use, and a pick that
+uses a next packet counts it as gone from S1, so its replacement is asked for
+a cycle after the pick. A fetch takes six cycles from the request to the
+buffer, and the open queue of a busy channel is picked every five, so two
+packets in hand or in flight keep it eligible with a few cycles to spare for
+arbitration. Requests go in this order: a hot queue with no packet in hand,
+any queue with no packet, then a second packet for a hot queue. Prefetches
+leave two entries free for queues with no packet, which keeps a channel whose
+open codeword waits for its queue's packet from blocking the others.
+
+The buffer holds at most two entries a queue, because each entry's order
+flag says only whether another entry of its queue comes first. In the steady
+state a busy channel holds two entries for its open queue and one or two for
+each opener, so six busy channels need 24 to 36, with two more kept free for
+queues with no packet, and each entry whose packet has just become current
+stays until its promotion a cycle or two later. We take 32 entries. A
+probe with 24 fell to 0.79 decisions per edge with four busy queues on each
+of five channels, where 32 holds one per cycle.
+
+With sixteen busy queues a channel the buffer fills with next packets of
+queues that have left the hot set, whose codewords closed before their last
+fetch was used, and their channels wait for loads that have no free stage
+while enqueues and picks take one each cycle. The rate then stays below one
+(0.58 with single-segment packets, 0.84 with mixed sizes, in the same probe).
+
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search.
 
