@@ -309,12 +309,19 @@ module dps_cutter #(
   logic              l1_re;
   logic              l1_valid;
   logic [6:0]        l1_queue;
-  logic [2:0]        l1_chan;
   logic [13:0]       l1_src;
   logic              l1_cont;
   logic [11:0]       l1_room;
   logic              l1_further;
-  logic              l1_spliced;
+  logic [6:0]        ld_queue_any;
+  logic [2:0]        ld_chan_any;
+  logic [13:0]       ld_src_any;
+  logic              ld_cont;
+  logic [11:0]       ld_room;
+  logic              ld_spliced;
+  logic              ld_further;
+  logic [14:0]       ld_cmp;
+  logic [14:0]       dt_cmp;
   logic [14:0]       l1_cmp;
   logic              l1_close;
   logic              l1_ends;
@@ -379,6 +386,7 @@ module dps_cutter #(
   logic [QUEUES-1:0] may_prefetch;
   logic [QUEUES-1:0] deq_candidates;
   logic              room_hot;
+  logic              room_spare;
   logic [QUEUES-1:0] hot_first;
   logic [QUEUES-1:0] hot_second;
   logic [QUEUES-1:0] urgent_fetch;
@@ -627,19 +635,29 @@ module dps_cutter #(
   assign direct = enq_valid & enq_empty;
   assign enq_pool = enq_valid & ~enq_empty;
 
-  assign l1_load = ~enq_valid & (re_valid | ld_valid);
+  // A load takes L1 in every cycle without a direct take. Both candidates are worked out side by side and
+  // the direct take selects late, because it comes from a lookup of the enqueued queue.
+  assign ld_queue_any = re_valid ? re_queue : ld_queue;
+  assign ld_chan_any = ld_queue_any[6:4];
+  assign ld_src_any = re_valid ? re_len : ld_len;
+  assign ld_cont = ch_cwo[ld_chan_any] & (ch_cwp[ld_chan_any] == ld_queue_any[3:0]);
+  assign ld_room = ld_cont ? (cfg_cw_bytes - ch_fill[ld_chan_any]) : cfg_cw_bytes;
+  assign ld_spliced = splice_held & (splice_held_queue == ld_queue_any);
+  assign ld_further = q_pool_nz[ld_queue_any] | q_deq[ld_queue_any] | q_own_nz[ld_queue_any] | ld_spliced;
+  assign ld_cmp = {1'b0, ld_src_any} - {3'h0, ld_room};
+  assign dt_cmp = {1'b0, enq_len} - {3'h0, cfg_cw_bytes};
+
+  assign l1_load = ~direct & (re_valid | ld_valid);
   assign l1_re = l1_load & re_valid;
   assign l1_valid = direct | l1_load;
-  assign l1_queue = enq_valid ? enq_queue : (re_valid ? re_queue : ld_queue);
-  assign l1_chan = l1_queue[6:4];
-  assign l1_src = enq_valid ? enq_len : (re_valid ? re_len : ld_len);
+  assign l1_queue = direct ? enq_queue : ld_queue_any;
+  assign l1_src = direct ? enq_len : ld_src_any;
 
   // A direct take finds its queue empty, so its segment opens a codeword and closes it.
-  assign l1_cont = l1_load & ch_cwo[l1_chan] & (ch_cwp[l1_chan] == l1_queue[3:0]);
-  assign l1_room = l1_cont ? (cfg_cw_bytes - ch_fill[l1_chan]) : cfg_cw_bytes;
-  assign l1_spliced = splice_held & (splice_held_queue == l1_queue);
-  assign l1_further = l1_load & (q_pool_nz[l1_queue] | q_deq[l1_queue] | q_own_nz[l1_queue] | l1_spliced);
-  assign l1_cmp = {1'b0, l1_src} - {3'h0, l1_room};
+  assign l1_cont = ~direct & ld_cont;
+  assign l1_room = direct ? cfg_cw_bytes : ld_room;
+  assign l1_further = ~direct & ld_further;
+  assign l1_cmp = direct ? dt_cmp : ld_cmp;
   assign l1_close = ~l1_cmp[14] | ~l1_further;
   assign l1_ends = l1_cmp[14] | (l1_cmp == 15'h0);
   assign l1_want = {l1_ends & ~l1_close, l1_ends};
@@ -671,7 +689,7 @@ module dps_cutter #(
   assign load_cost_close = l2_close;
   assign load_soon_valid = l1_valid;
   assign load_soon_queue = l1_queue;
-  assign load_soon_first = direct & ~chan_holds[l1_chan];
+  assign load_soon_first = direct & ~chan_holds[enq_queue[6:4]];
 
   // SIZING OF FILL AND SHORTENED PICKS
   // The bytes that avail pays for are floor(avail * 16 / factor), two quotient bits a cycle.
@@ -824,11 +842,15 @@ module dps_cutter #(
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_deq_cand
     assign need_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & ~q_cur[q];
-    logic [1:0] own_left;
-    assign own_left = q_own[q] - {1'b0, s1_use[q]};
-    assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
-                             & ((q_want[q][1] | (q_want[q][0] & opener[q])) | (q_want[q][0] & (own_left == 2'h0)));
-    assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & q_want[q][0] & (own_left == 2'h0);
+    logic       used_more;
+    logic       idle_more;
+    // A pick that uses the next packet already covers its own segment, so only a following pick in the
+    // same codeword asks for a replacement. The flags still describe the picked segment in that cycle.
+    assign used_more = s1_use[q] & (q_want[q][1] | (q_want[q][0] & room_spare)) & (q_own[q] == 2'h1);
+    assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])));
+    assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
+    assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
+                             & (used_more | (~s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
     assign deq_upper[q] = (3'(q / 16) > deq_pointer[6:4]) | ((3'(q / 16) == deq_pointer[6:4]) & (4'(q % 16) > deq_pointer[3:0]));
   end
 
@@ -843,6 +865,7 @@ module dps_cutter #(
   // no packet in hand comes first, then any queue with no packet, then a second packet for a hot queue.
   // Prefetches leave two entries free for queues with no packet.
   assign room_hot = free_count >= (ENTRY_BITS + 1)'(3);
+  assign room_spare = free_count >= (ENTRY_BITS + 1)'(8);
   assign hot_first = hot[QUEUES-1:0] & (need_fetch | (room_hot ? urgent_fetch : '0));
   assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch) : '0;
   assign deq_candidates = (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
