@@ -82,7 +82,7 @@ module dps_cutter #(
   localparam int QUEUES = CHANNELS * 16;
   localparam int QUEUE_CODES = 128;  // every value of a queue number
   localparam int CHANNEL_CODES = 8;
-  localparam int BUFFERS = 32;
+  localparam int BUFFERS = 24;
   localparam int ENTRY_BITS = $clog2(BUFFERS);
   localparam int DEQ_LATENCY = dps_pkg::DEQ_LATENCY;
   localparam int SEG_DEPTH = 4;
@@ -199,6 +199,7 @@ module dps_cutter #(
   logic [QUEUE_CODES-1:0] q_pool_nz;
   logic [1:0]        q_want [QUEUE_CODES]; // next packets that the next two picks use
   logic [QUEUE_CODES-1:0] q_own_nz;
+  logic [QUEUE_CODES-1:0] q_long;   // the first next packet is known to need more than one codeword's bytes
   logic [11:0]       factor [QUEUE_CODES];
 
   // CHANNEL STATE
@@ -212,6 +213,7 @@ module dps_cutter #(
   logic [BUFFERS-1:0] e_behind;     // another entry of the queue comes first
   logic [BUFFERS-1:0] e_load;       // holds a queue's packet whose first cost is still to be worked out
   logic [BUFFERS-1:0] e_promoted;   // copied into the head table, released next cycle
+  logic [BUFFERS-1:0] e_long;       // the packet needs more than one codeword's bytes
   logic [13:0]       e_len [BUFFERS];
   logic [31:0]       e_handle [BUFFERS];
   logic [5:0]        e_tag [BUFFERS];
@@ -386,10 +388,10 @@ module dps_cutter #(
   logic [QUEUES-1:0] may_prefetch;
   logic [QUEUES-1:0] deq_candidates;
   logic              room_hot;
-  logic              room_spare;
   logic [QUEUES-1:0] hot_first;
   logic [QUEUES-1:0] hot_second;
   logic [QUEUES-1:0] urgent_fetch;
+  logic [QUEUES-1:0] replace_now;
   logic [QUEUES-1:0] s1_use;
   logic [QUEUES-1:0] deq_upper;
   logic [QUEUES-1:0] deq_onehot;
@@ -408,6 +410,9 @@ module dps_cutter #(
   logic [QUEUES-1:0] reply_hit;     // response due next cycle
   logic [BUFFERS-1:0] resp_hit;
   logic              resp_need;
+  logic              resp_long;
+  logic              resp_behind;
+  logic              after_long;
   logic [QUEUES-1:0] resp_q_hit;
 
   // HEAD TABLE WRITES
@@ -844,10 +849,12 @@ module dps_cutter #(
     assign need_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & ~q_cur[q];
     logic       used_more;
     logic       idle_more;
-    // A pick that uses the next packet already covers its own segment, so only a following pick in the
-    // same codeword asks for a replacement. The flags still describe the picked segment in that cycle.
-    assign used_more = s1_use[q] & (q_want[q][1] | (q_want[q][0] & room_spare)) & (q_own[q] == 2'h1);
+    // A pick that uses the next packet already covers its own segment, so it asks for a replacement only
+    // for a following pick in its codeword, and not when the packet taken is known to outlast that pick. The
+    // flags still describe the picked segment in that cycle.
+    assign used_more = s1_use[q] & q_want[q][1] & ~q_long[q] & (q_own[q] == 2'h1);
     assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])));
+    assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & used_more;
     assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
     assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
                              & (used_more | (~s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
@@ -861,14 +868,14 @@ module dps_cutter #(
     assign s1_use[q] = pick_valid & (pick_kind == KIND_WHOLE) & (pick_queue == 7'(q)) & q_want[q][0];
   end
 
-  // Only hot queues prefetch, and only the packets that their next two picks can use. A hot queue with
-  // no packet in hand comes first, then any queue with no packet, then a second packet for a hot queue.
-  // Prefetches leave two entries free for queues with no packet.
+  // Only hot queues prefetch, and only the packets that their next two picks can use. The replacement for
+  // a pick that continues its codeword comes first, because its next turn is five cycles away, then a hot
+  // queue with no packet in hand, any queue with no packet, and a second packet for a hot queue. Prefetches
+  // other than replacements leave two entries free for queues with no packet.
   assign room_hot = free_count >= (ENTRY_BITS + 1)'(3);
-  assign room_spare = free_count >= (ENTRY_BITS + 1)'(8);
   assign hot_first = hot[QUEUES-1:0] & (need_fetch | (room_hot ? urgent_fetch : '0));
   assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch) : '0;
-  assign deq_candidates = (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
+  assign deq_candidates = (|(hot[QUEUES-1:0] & replace_now)) ? (hot[QUEUES-1:0] & replace_now) : (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
   assign deq_onehot = (|(deq_candidates & deq_upper)) ? first_set_queue(deq_candidates & deq_upper) : first_set_queue(deq_candidates);
   assign deq_issue = (|deq_candidates) & (free_count != '0) & ~splice_held & ~rst;
   assign deq_choice = encode_queue(deq_onehot);
@@ -902,6 +909,16 @@ module dps_cutter #(
   end
 
   assign resp_need = ~q_cur[deq_resp_queue] | (s2_clears & (s2_queue == deq_resp_queue));
+  assign resp_long = deq_resp_len > {2'h0, cfg_cw_bytes};
+  assign resp_behind = |(resp_hit & e_behind);
+
+  // The entry left behind when S2 takes a queue's first next packet, or the packet arriving for it.
+  always_comb begin
+    after_long = deq_resp_valid & ~resp_need & resp_long & (deq_resp_queue == s2_queue);
+    for (int e = 0; e < BUFFERS; e++) begin
+      after_long = after_long | (s2_own_hit[e] & ~s2_next_hit[e] & (e_state[e] == ENTRY_NEXT) & e_long[e]);
+    end
+  end
 
   // HEAD TABLE WRITES
   for (genvar e = 0; e < BUFFERS; e++) begin : g_promote
@@ -981,6 +998,7 @@ module dps_cutter #(
         e_behind[e] <= 1'b0;
       end
       if (resp_hit[e]) begin
+        e_long[e] <= resp_long;
         e_len[e] <= deq_resp_len;
         e_handle[e] <= deq_resp_handle;
         e_tag[e] <= deq_resp_tag;
@@ -1078,6 +1096,18 @@ module dps_cutter #(
       end
     end
 
+    logic long_r;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        long_r <= 1'b0;
+      end else if (s2_hit[q] & s2_from_next & s2_found) begin
+        long_r <= after_long;
+      end else if (resp_q_hit[q] & ~resp_need & ~resp_behind) begin
+        long_r <= resp_long;
+      end
+    end
+    assign q_long[q] = long_r;
+
     assign own_up = issue_hit[q];
     assign own_down = (resp_q_hit[q] & resp_need) | (s2_hit[q] & s2_from_next & s2_found);
 
@@ -1121,6 +1151,7 @@ module dps_cutter #(
     assign q_deq[q] = q_deq[fold(q, QUEUES)];
     assign q_own[q] = q_own[fold(q, QUEUES)];
     assign q_own_nz[q] = q_own_nz[fold(q, QUEUES)];
+    assign q_long[q] = q_long[fold(q, QUEUES)];
     assign factor[q] = factor[fold(q, QUEUES)];
   end
 

@@ -677,12 +677,11 @@ module dps_filler #(
 
   // QUEUES PICKED SOON
   // Each channel's open codeword and the two profiles that would open the next ones are marked hot, so
-  // the cutter fetches their next packets first. The opener is found as rule 2 finds it, from the queues with
-  // a packet instead of the eligible ones, which keeps the guess right while a cost is being worked out.
-  logic [CHANNELS-1:0][1:0][15:0] hot_next; // openers, open codeword
+  // the cutter fetches their next packets first. The openers are found as rule 2 finds them, from the queues
+  // with a packet instead of the eligible ones, which keeps the guess right while a cost is being worked out.
+  // Only the first opener is flagged as one, because the second has a whole codeword to fetch in.
+  logic [CHANNELS-1:0][1:0][15:0] hot_next; // first opener, second opener and open codeword
   logic [CHANNELS-1:0][1:0][15:0] hot_r;
-  logic [CHANNELS-1:0][15:0] lead_next;
-  logic [CHANNELS-1:0][15:0] lead_r;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_hot
     logic [15:0] held;
@@ -697,23 +696,20 @@ module dps_filler #(
     assign mask = (|(held & live)) ? (held & live) : held;
     assign first = rotate_first(mask, ch_upper[c]);
     assign second = rotate_first(mask & ~first, ch_upper[c]);
-    assign hot_next[c] = {first | second, (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0)};
-    assign lead_next[c] = first;
+    assign hot_next[c] = {first, second | (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0)};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hot_r <= '0;
-      lead_r <= '0;
     end else begin
       hot_r <= hot_next;
-      lead_r <= lead_next;
     end
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_hot_out
     assign hot[c*16 +: 16] = hot_r[c][0] | hot_r[c][1];
-    assign opener[c*16 +: 16] = lead_r[c];
+    assign opener[c*16 +: 16] = hot_r[c][1];
   end
 
   if (CHANNELS < 8) begin : g_hot_pad
