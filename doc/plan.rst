@@ -197,40 +197,71 @@ Following a queue's list takes two cycles, because the next pointer goes from
 the bank output register straight back to the pool address and the head table
 is not in that path. The read data then passes a two-level mux tree with a
 register between the levels. The head table holds each queue's current packet, and
-a 32-entry prefetch buffer in the cutter holds next packets until they become
+a 24-entry prefetch buffer in the cutter holds next packets until they become
 current. A direct take is written into the head table a cycle after its
 enqueue, from registers, so that promotions from the buffer wait only for
 direct takes and never for ordinary enqueues.
 
+A packet that reaches a queue with no current packet gets its first cost in
+stage L1 in every cycle without a direct take, and in S1 when two such packets
+wait or a direct take holds L1. Both candidates of L1 are worked out side by
+side and the direct take selects between them last, because it comes from a
+lookup of the enqueued queue. An enqueue into a busy queue therefore leaves L1
+to the loads, and a load does not cost a pick while enqueues arrive every
+cycle.
+
 Only hot queues prefetch. The filler marks as hot, for each channel, the queue
 of the open codeword and the two profiles that rule 2 would pick next, found
-from the queues that hold a packet with the channel's credits and pointer. For
-each queue the cutter keeps two flags from the last cost it worked out: the
-next segment ends its packet, and it does so without closing its codeword. A
-hot queue fetches the packets that its next two picks use, and a pick that
-uses a next packet counts it as gone from S1, so its replacement is asked for
-a cycle after the pick. A fetch takes six cycles from the request to the
-buffer, and the open queue of a busy channel is picked every five, so two
-packets in hand or in flight keep it eligible with a few cycles to spare for
-arbitration. Requests go in this order: a hot queue with no packet in hand,
-any queue with no packet, then a second packet for a hot queue. Prefetches
-leave two entries free for queues with no packet, which keeps a channel whose
-open codeword waits for its queue's packet from blocking the others.
+from the queues that hold a packet with the channel's credits and pointer, and
+flags the first of the two as the opener. For each queue the cutter keeps two
+flags from the last cost it worked out (the next segment ends its packet, and
+it does so without closing its codeword) and a third from the buffer (its
+first next packet is longer than a codeword). A fetch takes six cycles from
+the request to the buffer, and the open queue of a busy channel is picked
+every five. The cutter asks for packets as follows:
+
+- A hot queue whose next segment ends its packet fetches one next packet.
+- A hot queue whose next segment ends its packet and leaves the codeword
+  open, and the opener whenever its next segment ends its packet, fetch a
+  second one, so that the pick after it also finds its packet.
+- A pick that uses a next packet counts it as gone from S1. It asks for a
+  replacement a cycle after the pick only when its segment leaves the
+  codeword open and the packet taken is not known to be long, because the
+  flags still describe the picked segment until its S2 has run. A
+  replacement for the segment that closes a codeword would sit in the buffer
+  until the queue opens again.
+
+Requests go in this order: a replacement asked for by a pick, a hot queue with
+no packet in hand, any queue with no packet, then a second packet for a hot
+queue. Prefetches other than replacements leave two entries free for queues
+with no packet, which keeps a channel whose open codeword waits for its
+queue's packet from blocking the others.
 
 The buffer holds at most two entries a queue, because each entry's order
 flag says only whether another entry of its queue comes first. In the steady
-state a busy channel holds two entries for its open queue and one or two for
-each opener, so six busy channels need 24 to 36, with two more kept free for
-queues with no packet, and each entry whose packet has just become current
-stays until its promotion a cycle or two later. We take 32 entries. A
-probe with 24 fell to 0.79 decisions per edge with four busy queues on each
-of five channels, where 32 holds one per cycle.
+state a busy channel holds one or two entries for its open queue, one or two
+for its opener and one for the second profile to open, so five busy channels
+need 15 to 25, and each entry whose packet has just become current stays until
+its promotion a cycle or two later. We take 24 entries. With 32 and the same rules the mixed load
+of sixteen busy queues gains (0.98 decisions per edge instead of 0.90), but
+the cells grow by about 420 um2, which we do not spend on the frozen die.
 
-With sixteen busy queues a channel the buffer fills with next packets of
-queues that have left the hot set, whose codewords closed before their last
-fetch was used, and their channels wait for loads that have no free stage
-while enqueues and picks take one each cycle. The rate then stays below one
-(0.58 with single-segment packets, 0.84 with mixed sizes, in the same probe).
+The rate was measured in simulation of the RTL of commit 7ccce8d, with the
+bench's two-queue rate load (``rate_queues``) run at 1, 2, 3, 4 and 16 busy
+queues on each of five channels and enqueues running, over 2,000 edges:
+
+=================  ============  =====================
+busy queues        64-byte       mixed, 64 to 1,518 B
+=================  ============  =====================
+1, 2, 3 and 4      1.0000        1.0000
+16                 1.0000        0.9035
+=================  ============  =====================
+
+With sixteen busy queues and mixed sizes the buffer still fills with next
+packets of queues that have left the hot set, and the rate stays below one
+(0.90 to 0.93 over other windows and seeds). Over a sample of 400 edges about
+19 of the 24 entries held such packets, most of them behind a current packet
+longer than a codeword.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search.
@@ -665,3 +696,12 @@ reduced core (um)                             353.2 x 81.5       353.2 x     353
                                                                  122.6       122.6
 middle band density, reduced outline          60% at most        53.5%       53.5%
 ============================================  =================  ==========  ===========
+
+The cutter's prefetch for several busy queues a channel (section Queues)
+changes the RTL after the frozen figures. Synthesis of commit 7ccce8d gives
+77,564 cells, 18,984 of them flops, and 11,641 um2 of standard cells, against
+67,604 cells and 10,490 um2 frozen. The cutter grows from 22,656 to 29,434
+cells and the filler from 17,130 to 19,569. Synthesis estimates that the clock
+is met with 7 ps to spare, on the path from the enqueue's queue number through
+the direct-take lookup and the S1 load choice to the sizer. That RTL has not
+been placed.
