@@ -325,7 +325,7 @@ def main():
                 net = net_of.get((inst, "CLK"))
             elif re.match(r"(BUF|HB)", master):
                 net = net_of.get((inst, "A"))
-            elif master.startswith("INV"):
+            elif re.match(r"(CK)?INV", master):
                 net = net_of.get((inst, "A"))
                 inverted = not inverted
             else:
@@ -347,7 +347,7 @@ def main():
                     at_end = at_end or pin == end
                 elif pin == "SI" and inst in flops:
                     found.append(inst)
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", design["components"][inst]["master"]):
+                elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", design["components"][inst]["master"]):
                     pending.append(net_of.get((inst, "Y")))
         return found, at_end
 
