@@ -25,17 +25,44 @@ foreach inst [$block getInsts] {
 puts [format "Standard-cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
-# The height follows from the area and the width from the maps. Whole row pairs keep the
-# rails of both outlines in step.
+# The core height solves (aspect * h + 2 * margin) * (h + 2 * margin) = goal and is rounded to whole row pairs, which
+# keeps the rails of both outlines in step. The width is then the widest on the site grid that the goal allows.
 set row_pair [expr {2 * $row_height}]
-set core_height [expr {round(($macro_area + $cell_area / $utilization) / $core_width / $row_pair) * $row_pair}]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
+set margins [expr {2 * $die_margin}]
+set ideal_height [expr {(-$margins * ($core_aspect + 1) + sqrt(pow($margins * ($core_aspect + 1), 2) \
+  - 4 * $core_aspect * ($margins * $margins - $die_area_goal))) / (2 * $core_aspect)}]
+set core_height [expr {round($ideal_height / $row_pair) * $row_pair}]
+set die_height [expr {$core_height + $margins}]
+set core_width [expr {floor(($die_area_goal / $die_height - $margins) / $site_width + 1e-9) * $site_width}]
+set die_width [expr {$core_width + $margins}]
+set aspect [expr {$core_width / $core_height}]
+set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+puts [format "Base core %.3f x %.3f um, aspect %.3f, die %.3f x %.3f um = %.1f um2 of %.1f allowed, utilization %.1f%%" \
+  $core_width $core_height $aspect $die_width $die_height [expr {$die_width * $die_height}] $die_area_goal \
+  [expr {100 * $utilization}]]
+lassign $core_aspect_range aspect_low aspect_high
+if {$die_width * $die_height > $die_area_goal + 1e-6 || $aspect < $aspect_low || $aspect > $aspect_high} {
+  puts stderr "Error: the base die exceeds the area goal of $die_area_goal um2 or its core aspect $aspect leaves $core_aspect_range"
+  exit 1
+}
+set centre_gap [expr {$core_width - 2 * $map_length}]
+set pool_corner [expr {round(($core_width - $pool_row_width) / 2 / $site_width) * $site_width}]
+if {$centre_gap < $centre_gap_min || $pool_corner < 0} {
+  puts stderr "Error: the core is $core_width um wide, too narrow for the centre gap ($centre_gap um) or the pool row ($pool_row_width um)"
+  exit 1
+}
+if {$utilization > $utilization_limit} {
+  puts stderr [format "Error: utilization %.1f%% exceeds %.0f%%, which the reduced middle band cannot take" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+  exit 1
+}
+
 set shrink [expr {ceil($shrink_fraction * $die_height / $row_pair - 1e-9) * $row_pair}]
 set die_bottom [expr {$outline eq "shrink" ? $shrink : 0.0}]
 set middle_band [expr {$core_height - $shrink - $north_band - $south_band}]
-puts [format "Outline %s: die %.3f x %.3f um from y %.3f, shrink strip %.3f um, middle band %.2f um in the reduced outline" \
-  $outline $die_width [expr {$die_height - $die_bottom}] $die_bottom $shrink $middle_band]
+puts [format "Outline %s: die %.3f x %.3f um from y %.3f, shrink strip %.3f um, middle band %.2f um in the reduced outline, centre gap %.3f um, pool row %.3f um from x %.3f um" \
+  $outline $die_width [expr {$die_height - $die_bottom}] $die_bottom $shrink $middle_band $centre_gap $pool_row_width \
+  [expr {$die_margin + $pool_corner}]]
 if {$middle_band < 10.0} {
   puts stderr "Error: the middle band of the reduced outline is only $middle_band um"
   exit 1
@@ -139,7 +166,7 @@ lappend pairs [list $tail_table $head_table]
 for {set index 8} {$index < 16} {incr index 2} {
   lappend pairs [list $bank($index) $bank([expr {$index + 1}])]
 }
-set x $core_left
+set x [expr {$core_left + $pool_corner}]
 foreach pair $pairs {
   lassign $pair west east
   set width [expr {double([[$west getMaster] getWidth]) / $dbu}]
@@ -167,11 +194,12 @@ foreach pair $pairs {
 }
 
 # TABLE PIN COLUMNS
-# The tables' M4 obstruction stops short of their pin face, so a via from an M5 column inside a pin
-# meets the supply stripes that end there. Each table moves toward the table channel by less than
-# one M5 pitch until no column crosses its pins, and the macros between it and its end of the row
-# move with it, because macros in the row abut.
-proc column_error {inst} {
+# The tables' M4 obstruction stops short of their pin face, so a via from an M5 column inside a pin, or just
+# beyond its inner edge, puts its M4 pad on the supply stripes that end there. Each table moves toward the table
+# channel by less than one M5 pitch until the first column beyond the inner edge of its pins is at least
+# table_column_clearance away, and the macros between it and its end of the row move with it, because macros in
+# the row abut.
+proc inner_gap {inst inner} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
       set pin [$iterm getBBox]
@@ -181,8 +209,12 @@ proc column_error {inst} {
   lassign [dict get $::tracks M5] pitch offset
   set pitch [expr {round($pitch * $::dbu)}]
   set offset [expr {round($offset * $::dbu)}]
-  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  return [list [expr {(($centre - $offset) % $pitch + $pitch) % $pitch}] $pitch]
+  if {$inner eq "west"} {
+    set gap [expr {(([$pin xMin] - $offset) % $pitch + $pitch) % $pitch}]
+  } else {
+    set gap [expr {(($offset - [$pin xMax]) % $pitch + $pitch) % $pitch}]
+  }
+  return [list $gap $pitch [expr {$pitch - [$pin dx]}]]
 }
 
 proc shift_macros {insts dx} {
@@ -195,16 +227,21 @@ proc shift_macros {insts dx} {
 }
 
 set row_macros [concat {*}$pairs]
-set tail_index [lsearch $row_macros $tail_table]
-set head_index [lsearch $row_macros $head_table]
-lassign [column_error $tail_table] error pitch
-set half [expr {$pitch / 2}]
-if {abs($error - $half) >= $half / 2} {
-  shift_macros [lrange $row_macros 0 $tail_index] [expr {($half - $error + $pitch) % $pitch}]
-}
-lassign [column_error $head_table] error pitch
-if {abs($error - $half) >= $half / 2} {
-  shift_macros [lrange $row_macros $head_index end] [expr {-(($error - $half + $pitch) % $pitch)}]
+set clearance [expr {round($table_column_clearance * $dbu)}]
+foreach table [list $tail_table $head_table] inner {west east} {
+  lassign [inner_gap $table $inner] gap pitch free
+  if {$gap >= $clearance && $gap <= $free} {
+    continue
+  }
+  set shift [expr {(($clearance - $gap) % $pitch + $pitch) % $pitch}]
+  set index [lsearch $row_macros $table]
+  if {$inner eq "west"} {
+    shift_macros [lrange $row_macros 0 $index] $shift
+  } else {
+    shift_macros [lrange $row_macros $index end] [expr {-$shift}]
+  }
+  puts [format "%s moved %d nm toward the table channel, %d nm from its pins to the inner M5 column" \
+    [$table getName] $shift [lindex [inner_gap $table $inner] 0]]
 }
 
 # HALOS

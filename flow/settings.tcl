@@ -12,14 +12,25 @@ set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/func.sdc"}]
 
 # FLOORPLAN
-set utilization 0.44                 ;# standard cells over core area outside the macros
+# The die is fixed by the specification's area goal and the core's aspect ratio, and the cell area only sets the
+# utilization. The goal is read from the locked limits, so that it stands in one place.
+set limits_file [open [file join $root signoff dps_slice.limits.toml]]
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits_file] -> die_area_goal]} {
+  error "no die_area_um2 goal in signoff/dps_slice.limits.toml"
+}
+close $limits_file
+set core_aspect 4.0                  ;# width over height of the base core
+set core_aspect_range {3.8 4.2}
+set utilization_limit 0.48           ;# base outline before placement, which keeps the reduced middle band under 60%
+set middle_band_limit 0.60           ;# placed cells over the middle band's rows, both outlines
 set shrink_fraction 0.06             ;# strip of the base die height given to the codeword builder
 set die_margin 0.54
 set row_height 0.27
 set site_width 0.054
-set centre_gap 20.0                  ;# between the two map read ports
+set centre_gap_min 20.0              ;# between the two map read ports, room for the north pins
 set map_halo 0.54                    ;# south face of the maps, two rows
 set channel_halo 0.54                ;# pin faces of banks and tables, ten sites
+set table_column_clearance 0.017     ;# from the tables' pins to the M5 column inside them, as the clean head table of r15 had
 
 set map_master fakeram7_2048x39
 set bank_master fakeram_256x64
@@ -33,10 +44,12 @@ lassign [master_size $map_master] map_depth map_length
 lassign [master_size $bank_master] bank_width bank_height
 lassign [master_size $table_master] table_width table_height
 
-# The maps lie turned along the north edge, so their LEF height sets the core width.
-set core_width [expr {ceil((2 * $map_length + $centre_gap) / $site_width) * $site_width}]
+# The maps lie turned at the two ends of the north edge, and the centre gap between their read ports takes the rest
+# of the width. The pool row is centred below them and kept as long as in the outline of 2.7:1, because the write bus
+# from the buffer to the far pairs did not close over the whole core width. The corners beside it hold logic.
 set channel_count 9                  ;# eight bank pairs and the table pair
-set channel_width [expr {($core_width - 16 * $bank_width - 2 * $table_width) / $channel_count}]
+set channel_width 7.664
+set pool_row_width [expr {16 * $bank_width + 2 * $table_width + $channel_count * $channel_width}]
 set north_band [expr {ceil($map_depth / $row_height) * $row_height + $map_halo}]
 set south_band [expr {ceil($bank_height / $row_height) * $row_height}]
 
@@ -80,7 +93,9 @@ set scan_row_band 2.7                ;# height of one pass of the chain's snake
 # POWER
 set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.30}   ;# width spacing pitch offset
-set strap_m6 {0.288 0.096 5.4 0.513}
+# Each M6 pair keeps 1.5 um from the maps' pin face in both outlines. A pair on the face puts the via stacks into
+# the maps' M4 stripes beside the pins.
+set strap_m6 {0.288 0.096 5.4 2.241}
 set strap_m7 {0.544 0.20 10.8 2.0}
 set strap_m8 {1.6 1.2 10.8 3.0}
 set strap_m9 {1.6 1.2 21.6 6.0}

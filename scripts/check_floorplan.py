@@ -4,6 +4,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 USAGE = "usage: check_floorplan.py BUILD_DIR base|shrink [PLACED_DEF]"
@@ -191,22 +192,37 @@ def main():
             cells += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     utilization = cells / (core_area - macros)
-    target = float(config["utilization"])
+    limit = float(config["utilization_limit"])
     if outline == "base":
-        check.expect(abs(utilization - target) <= 0.005, "utilization",
-                     f"{100 * utilization:.2f}% against {100 * target:.0f}%")
+        check.expect(utilization <= limit, "utilization", f"{100 * utilization:.2f}%, at most {100 * limit:.0f}%")
     else:
-        check.expect(utilization > target, "utilization", f"{100 * utilization:.2f}% in the reduced outline")
+        base_area = (core[2] - core[0]) * (core[3] - round(float(config["die_margin"]) * dbu)) / dbu / dbu
+        base = cells / (base_area - macros)
+        check.expect(base < utilization, "utilization",
+                     f"{100 * utilization:.2f}% in the reduced outline, {100 * base:.2f}% in the base")
 
     # OUTLINE
-    # Both outlines keep the base die's frame, which starts at y = 0, so the reduced die starts
-    # at the top of the strip that it gives up.
+    # Both outlines keep the base die's frame, which starts at y = 0, so the reduced die starts at the top of the
+    # strip that it gives up. The aspect ratio is the base core's, and the area goal holds for both dies.
     die = design["die"]
     strip = float(config["shrink_fraction"]) * die[3]
     if outline == "shrink":
         check.expect(die[1] >= strip - 1, "outline", f"die starts {die[1] / dbu:.3f} um up, strip needs {strip / dbu:.3f} um")
     else:
         check.expect(die[1] == 0, "outline", f"base die starts at y = {die[1] / dbu:.3f} um")
+    with open(os.path.join(ROOT, "signoff", "dps_slice.limits.toml"), "rb") as handle:
+        goals = [goal for goal in tomllib.load(handle).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        print("FAIL inputs: no single die_area_um2 goal with a max in signoff/dps_slice.limits.toml")
+        return 2
+    goal = float(goals[0]["max"])
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    check.expect(die_area <= goal, "die area", f"{die_area:.1f} um2, goal at most {goal:.0f} um2")
+    margins = 2 * round(float(config["die_margin"]) * dbu)
+    aspect = (die[2] - die[0] - margins) / (die[3] - margins)
+    low, high = (float(value) for value in config["core_aspect_range"].split())
+    check.expect(low <= aspect <= high, "aspect", f"base core {(die[2] - die[0] - margins) / dbu:.3f} x "
+                 f"{(die[3] - margins) / dbu:.3f} um, {aspect:.3f}:1, range {low}:1 to {high}:1")
 
     # MACROS, HALOS AND BANDS
     row_height = float(config["row_height"])
@@ -269,6 +285,28 @@ def main():
         if any(x < box[2] and right > box[0] and y < box[3] and top > box[1] for box in keep_outs):
             intruders.append(name)
     check.expect(not intruders, "keep-outs", f"{len(intruders)} rows or cells inside a macro or halo")
+
+    # MIDDLE BAND
+    # Cells by the band of their centre, over the band's rows less its taps, as the placement report counts them.
+    middle = (core[1] + south_band, core[3] - north_band)
+    row_area = sum((row[2] - row[0]) * round(row_height * dbu) for row in design["rows"]
+                   if middle[0] <= row[1] + round(row_height * dbu) / 2 < middle[1])
+    middle_cells = 0
+    for name, item in design["components"].items():
+        master = lef[item["master"]]
+        if master["block"] or item["place"] is None:
+            continue
+        width, height = (round(value * dbu) for value in master["size"])
+        if not middle[0] <= item["place"][1] + height / 2 < middle[1]:
+            continue
+        if item["master"] == config["tap_master"]:
+            row_area -= width * height
+        else:
+            middle_cells += width * height
+    density = middle_cells / row_area
+    middle_limit = float(config["middle_band_limit"])
+    check.expect(density <= middle_limit, "middle band",
+                 f"{100 * density:.1f}% of its rows, at most {100 * middle_limit:.0f}%")
 
     # PINS
     edges = {}
