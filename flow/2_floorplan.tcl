@@ -196,9 +196,8 @@ foreach pair $pairs {
 # TABLE PIN COLUMNS
 # The tables' M4 obstruction stops short of their pin face, so a via from an M5 column inside a pin, or just
 # beyond its inner edge, puts its M4 pad on the supply stripes that end there. Each table moves toward the table
-# channel by less than one M5 pitch until the first column beyond the inner edge of its pins is at least
-# table_column_clearance away, and the macros between it and its end of the row move with it, because macros in
-# the row abut.
+# channel by less than one M5 pitch until the first column beyond the inner edge of its pins is at least its
+# clearance away, and the macros between it and its end of the row move with it, because macros in the row abut.
 proc inner_gap {inst inner} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
@@ -227,8 +226,8 @@ proc shift_macros {insts dx} {
 }
 
 set row_macros [concat {*}$pairs]
-set clearance [expr {round($table_column_clearance * $dbu)}]
-foreach table [list $tail_table $head_table] inner {west east} {
+foreach table [list $tail_table $head_table] inner {west east} side {tail head} {
+  set clearance [expr {round([dict get $table_column_clearance $side] * $dbu)}]
   lassign [inner_gap $table $inner] gap pitch free
   if {$gap >= $clearance && $gap <= $free} {
     continue

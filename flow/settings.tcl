@@ -30,7 +30,9 @@ set site_width 0.054
 set centre_gap_min 20.0              ;# between the two map read ports, room for the north pins
 set map_halo 0.54                    ;# south face of the maps, two rows
 set channel_halo 0.54                ;# pin faces of banks and tables, ten sites
-set table_column_clearance 0.017     ;# from the tables' pins to the M5 column inside them, as the clean head table of r15 had
+# From each table's pins to the first M5 column on the macro's side. Each is the figure at which that table was seen
+# with the fewest router markers (r16).
+set table_column_clearance {tail 0.012 head 0.017}
 
 set map_master fakeram7_2048x39
 set bank_master fakeram_256x64
