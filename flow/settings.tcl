@@ -21,7 +21,7 @@ if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits_file] -> 
 close $limits_file
 set core_aspect 4.0                  ;# width over height of the base core
 set core_aspect_range {3.8 4.2}
-set utilization_limit 0.48           ;# base outline before placement, which keeps the reduced middle band under 60%
+set utilization_limit 0.47           ;# base outline before placement, which keeps the reduced middle band under 60%
 set middle_band_limit 0.60           ;# placed cells over the middle band's rows, both outlines
 set shrink_fraction 0.06             ;# strip of the base die height given to the codeword builder
 set die_margin 0.54
