@@ -103,10 +103,10 @@ model``. Later work that changes the architecture is reviewed the same way.
        end with the 20 um centre gap, before any halo. The north band was also
        0.03 um shorter than the macro.
      - high
-     - The maps and the centre gap set the core width (353.2 um), a die
-       margin keeps their ends clear, and the area sets the height. The north
-       band is the macro height in whole rows and a halo (the specification,
-       section Floorplan).
+     - The die is fixed by the area goal at an aspect of 4:1, with the maps
+       at the two ends of the north edge and a centre gap between them, and a
+       die margin keeps their ends clear. The north band is the macro height
+       in whole rows and a halo (the specification, section Floorplan).
      - the floorplan script's band check, the floorplan check in CI
    * - R11
      - The reduced outline leaves a middle band about 20 um tall. With little

@@ -147,23 +147,24 @@ Two outlines
 ===========  ==============================  ===========================  =====================
 outline      die (um)                        core (um)                    utilization, placed
 ===========  ==============================  ===========================  =====================
-base         354.294 x 131.760 from y 0      353.214 x 130.680            45.2%
-reduced      354.294 x 123.660 from y 8.100  353.214 x 122.580            50.6%
+base         430.056 x 108.540 from y 0      428.976 x 107.460            45.7%
+reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            51.3%
 ===========  ==============================  ===========================  =====================
 
-The reduced outline gives up a strip of 8.10 um, 6% of the base die height
-rounded up to whole pairs of rows, along the whole south edge. The die sizes
-were fixed at RTL freeze from the measured cell area (utilization 44% before
-placement, counted without taps; repair and the clock tree bring it to about
-48% and 53% in the final layouts). Both outlines are laid out from the same
-synthesized netlist and share the base outline's coordinates in the layout
-database, so the reduced die starts at the top of the strip. Their LEF and GDS
-views are moved to start at 0 0, so the chip places the reduced block 8.10 um
-higher than the base to keep its pins. North, east and west pins keep their
-exact coordinates, and no such pin lies in the bottom 6% of the east and west
-edges. South pins keep their order and x positions and move up with the edge.
-The M9 supply pins keep their x positions. ``make compare-pins`` compares the
-reduced outline's kept pins with the base.
+The reduced outline gives up a strip of 7.02 um, 6% of the base die height
+rounded up to whole pairs of rows, along the whole south edge. The base die is
+fixed by the specification's die area goal (at most 46,682 um2) at an aspect
+of 4:1, and the frozen netlist fills 44% of it before placement, counted
+without taps. Repair and the clock tree bring that to about 48% in the final
+base layout. Both outlines are laid out from the same synthesized netlist and
+share the base outline's coordinates in the layout database, so the reduced
+die starts at the top of the strip. Their LEF and GDS views are moved to start
+at 0 0, so the chip places the reduced block 7.02 um higher than the base to
+keep its pins. North, east and west pins keep their exact coordinates, and no
+such pin lies in the bottom 6% of the east and west edges. South pins keep
+their order and x positions and move up with the edge. The M9 supply pins keep
+their x positions. ``make compare-pins`` compares the reduced outline's kept
+pins with the base.
 
 Power
 -----
@@ -249,8 +250,9 @@ The views of both outlines come from the layouts of run r15 (commit
 da96c32), and both pass their check. Those layouts still carry the router
 markers at the maps' pin faces, one short each and the DRC markers of the
 pending list.
-The reduced outline's LEF and GDS are moved down by 8.10 um to start at 0 0,
-as the section Two outlines says.
+The reduced outline's LEF and GDS are moved down by the height of its strip
+to start at 0 0, as the section Two outlines says (8.10 um in the layouts of
+r15, 7.02 um in the outline of 4:1).
 
 ==========================  ============  ============================
 file                        size          time (layout of r07, 4 threads)

@@ -16,10 +16,10 @@ synthesized netlist is laid out again in an outline that gives up a strip of
 
 What is seen at the ports and registers is fixed by the interface
 specification. This document says how the design meets it, and gives the
-floorplan, the clocking and the derivation of the main sizes and margins. No
-synthesis or placement has run yet, so every area, density and delay below is
-an estimate until the first synthesis. The section Measured figures keeps the
-measured values once they exist.
+floorplan, the clocking and the derivation of the main sizes and margins. The
+floorplan is derived from the measured areas of the frozen netlist. Elsewhere,
+a figure marked as an estimate dates from before the first synthesis, and the
+section Measured figures keeps the measured values.
 
 The size is set by the parameter ``CHANNELS``, planned as 8 and accepted from
 6 to 8. Queue ``q`` is ``chan * 16 + profile``, so 8 channels fill the 128 rows
@@ -360,107 +360,135 @@ Floorplan
 Main sizes
 ~~~~~~~~~~
 
+The outline is fixed by the specification's die area goal of at most
+46,682 um2 and a core aspect ratio of 4:1, of which 3.8 to 4.2 is accepted.
+The cell area sets only the utilization. The floorplan script fails when the
+die exceeds the goal, when the aspect leaves that range and when the
+utilization passes its limit. The figures below are measured on the frozen
+netlist at the floorplan (run r16).
+
 =========================================  ==================================
 figure                                     value
 =========================================  ==================================
+die area goal                              at most 46,682 um2
+core height                                107.46 um (199 pairs of rows)
+core width                                 428.976 um (7,944 sites)
+core aspect ratio                          3.99 to 1
+die                                        430.056 x 108.540 um, 46,678 um2
 macro area                                 18,572 um2
-standard-cell area (estimate)              5,350 um2
-utilization                                44%
-free area at 44%                           12,160 um2
-core width                                 353.21 um (6,541 sites)
-core height (estimate)                     86.94 um (161 pairs of rows)
-core area (estimate)                       30,710 um2
-die (estimate)                             354.29 x 88.02 um
-aspect ratio (estimate)                    4.0 to 1
+free area                                  27,526 um2
+standard-cell area with scan flops         12,100 um2
+utilization before placement               44.0%
+utilization limit                          47%
 =========================================  ==================================
 
-The cell area counts 7,000 scan flops at 0.365 um2 (SDFHx1) as 2,550 um2 and
-the other 43,000 cells at a mean of 0.065 um2 as 2,800 um2. Synthesis maps
-flops without scan, and the swap adds about 0.073 um2 a flop (about 510 um2),
-so the measured figure is taken with every flop at its scan twin's area.
-Utilization is the standard-cell area over the core area outside the macros,
-so 44% needs a free area of 12,160 um2.
+The die adds a margin of 0.54 um (two rows) on every side, which keeps the
+maps' outer ends, where their clock pins sit 1.9 um from the corner, clear of
+the die edge. The core height h solves (4h + 1.08)(h + 1.08) = 46,682, which
+gives 107.36 um. It is rounded to whole pairs of rows so that the rails of
+both outlines stay in step, and the width is then the widest on the site grid
+that keeps the die within the goal.
 
-The width is set by the modem maps, not by the area. The two maps lie end to
-end along the north edge, turned so that their 166.6 um length runs east to
-west, with a 20 um centre gap between them. That makes 353.2 um, the core
-width on the site grid. The die adds a margin of 0.54 um (two rows) on every
-side, which keeps the maps' outer ends, where their clock pins sit 1.9 um
-from the corner, clear of the die edge. The height is the area over that
-width, rounded to whole pairs of rows so that the rails of both outlines stay
-in step. The outline is fixed at RTL freeze from the measured area, and a
-larger area raises the height only.
+The cell area counts every flop at its scan twin's area, because the swap
+comes after the floorplan. Utilization is the standard-cell area over the
+core area outside the macros. The limit of 47% comes from the reduced
+outline's middle band, whose density grows with the cell area. At 44.0%
+before placement it holds 55.4% after placement, so it reaches 60% at
+about 47.7%, and the limit is 47%. That leaves about 7% of cell area for
+later changes of the RTL.
 
-The south row must fit the same width. Sixteen banks and two tables take
-284.2 um, which leaves nine channels of 7.66 um. Each channel loses a 0.864 um
-halo on both pin faces, so 5.94 um of rows remain in it.
+The width is no longer set by the maps. The two maps lie turned at the two
+ends of the north edge, and the centre gap between their read ports takes the
+rest of the width, 95.78 um. The pool row below keeps the length that it had
+in the outline of 2.7:1. Sixteen banks and two tables take 284.24 um and nine
+channels of 7.664 um take the rest, 353.22 um in all. Each channel loses a
+0.54 um halo on both pin faces, so 6.58 um of rows remain in it. The row is
+centred, which leaves a corner 37.9 um wide at each end of the south band.
+
+The pool row could also span the whole width with channels of 16.08 um. Its
+write bus from the write buffer, which the placer put about 40 um east of the
+centre, to the pair registers in the west half then crosses about 175 um of
+banks, where M2 and M4 are blocked. In run r16 that layout placed with +74 ps
+of setup slack but read -123 ps at global route before repair and -5.9 ps
+after, on exactly those paths, while the centred row of 353.2 um read -4.8 ps
+and +34.1 ps. The length of the row is therefore kept, and the extra width
+goes to the centre gap, where the descriptor pins, the classifier and the
+queue manager's centre logic are, and to the two corners of the south band.
 
 Bands
 ~~~~~
 
 The core has three bands, from north to south.
 
-North, 21.60 um (the map's 20.33 um rounded up to 76 rows, and a 1.08 um halo on its pin face).
-  ``u_map0`` (west, R90) and ``u_map1`` (east, MXR90) lie along the north
-  edge with their pins facing south. Their read-data ends meet at the centre
-  gap, where the descriptor pins come in and the front half of the classifier
-  sits. Their address and clock pins are at the outer ends, so the map
-  address registers sit at the two ends of the middle band.
+North, 21.06 um (the map's 20.33 um rounded up to 76 rows, and a 0.54 um halo on its pin face).
+  ``u_map0`` (west, R90) and ``u_map1`` (east, MXR90) lie at the two ends of
+  the north edge with their pins facing south. Their read-data ends face the
+  centre gap, where the descriptor pins come in and the front half of the
+  classifier sits. Their address and clock pins are at the outer ends, so the
+  map address registers sit at the two ends of the middle band.
 
-Middle, 23.22 um (estimate, the rest of the height).
-  The logic. The classifier, tracker, queue manager control, cutter and
-  filler sit at the centre. The AHB front end and register file sit at the
-  west end, and the capacity and NCP port registers with the NCP queue at the
-  east end. Weights and cost factors reach the filler and cutter through a
+Middle, 44.28 um (the rest of the height, 37.26 um in the reduced outline).
+  The logic. The cutter lies west of the centre, the filler east of it, and
+  the classifier, tracker and queue manager control at the centre. The AHB
+  front end, the handoff slots and the register file sit towards the west
+  end, and the capacity and NCP port registers with the NCP queue at the east
+  end. Weights and cost factors reach the filler and cutter through a
   register stage.
 
 South, 42.12 um (the bank's 42.0 um rounded up to 156 rows).
   From the west, four bank pairs, the table pair and four more bank pairs,
-  ``u_bank[0]`` to ``u_bank[15]`` in order. In each pair the west macro is
-  turned R180 and the east one mirrored MX, so their pins face the
-  channel between them and their read-data ends lie north, next to the middle band. The
-  channels hold the pool logic, with the bank output registers and the first
-  mux level at the north end and the address and write-data registers, the
-  write buffer and the hold buffers further south. The tables
-  (``u_tail_table`` west, ``u_head_table`` east, oriented like a bank pair)
-  hang from the band's north edge, which leaves an 8.4 um strip below them
-  for the segment port registers.
+  ``u_bank[0]`` to ``u_bank[15]`` in order, centred on the core. In each pair
+  the west macro is turned R180 and the east one mirrored MX, so their pins
+  face the channel between them and their read-data ends lie north, next to
+  the middle band. The channels hold the pool logic, with the bank output
+  registers and the first mux level at the north end and the address and
+  write-data registers, the write buffer and the hold buffers further south.
+  The tables (``u_tail_table`` west, ``u_head_table`` east, oriented like a
+  bank pair) hang from the band's north edge, which leaves an 8.4 um strip
+  below them for the segment port registers. The two corners beside the row
+  take logic from the ends of the middle band.
 
-Halos sit only on pin faces. Rows narrower than 14 um beside a macro get no
-tap cells from the stock tap insertion, so the floorplan script gives every
-such row a tap of its own. The floorplan script also fails when a macro or
-its halo falls outside its band.
+Halos sit only on pin faces, 0.54 um deep on the maps, banks and tables. Rows
+narrower than 14 um beside a macro get no tap cells from the stock tap
+insertion, so the floorplan script gives every such row a tap of its own. The
+floorplan script also fails when a macro or its halo falls outside its band.
+
+Each table is moved toward the table channel, with the macros between it and
+its end of the row, until the first M5 column beyond the inner edge of its
+pins lies far enough away, 12 nm for the tail table and 17 nm for the head
+table. A via from a nearer column puts its M4 pad on the ends of the table's
+own supply stripes, which stop 24 nm inside the macro's edge. Each figure is
+the one at which that table was seen with the fewest router markers in run
+r16. The head table took 32 markers at 12 nm and 3 at 17 nm, and the tail
+table took 13 markers and an M5 short at 17 nm and 2 at 12 nm.
 
 Band densities
 ~~~~~~~~~~~~~~
 
-The density of a band is the cell area placed in it over its rows outside
-macros and halos. The reduced outline removes from the south a strip of at
-least 6% of the die height in whole pairs of rows, 5.40 um at the estimated
-size. The frozen netlist is placed again, the south band moves up with the
-edge, and the middle band loses the 5.40 um.
+The density of a band is the cell area placed in it, counted by the band of
+each cell's centre, over its rows outside macros and halos, less the taps.
+The reduced outline removes from the south a strip of at least 6% of the die
+height in whole pairs of rows, 7.02 um (13 pairs). The frozen netlist is
+placed again, the south band moves up with the edge, and the middle band
+loses the 7.02 um. The table gives the placed figures of run r16.
 
-========  ===========  ==========  ==============  ========  ============  ========
-band      height (um)  rows (um2)  cells (um2)     base      reduced rows  reduced
-                                   (estimate)      density   (um2)         density
-========  ===========  ==========  ==============  ========  ============  ========
-north     21.60        432         200             46%       432           46%
-middle    23.22        8,202       3,730           45%       6,294         59%
-south     42.12        2,440       1,420           58%       2,440         58%
-core      86.94        12,137      5,350           44%       10,230        52%
-========  ===========  ==========  ==============  ========  ============  ========
+========  ==============  ==========  ===========  ========  ==========  ===========  ========
+band      height (um)     base rows   base cells   base      reduced     reduced      reduced
+                          (um2)       (um2)        density   rows (um2)  cells (um2)  density
+========  ==============  ==========  ===========  ========  ==========  ===========  ========
+north     21.06           2,007       828          41.2%     2,007       1,043        51.9%
+middle    44.28, 37.26    18,944      9,900        52.3%     15,941      8,826        55.4%
+south     42.12           5,649       1,839        32.6%     5,654       2,709        47.9%
+core      107.46, 100.44  27,526      12,567       45.7%     24,515      12,577       51.3%
+========  ==============  ==========  ===========  ========  ==========  ===========  ========
 
 The core row gives the utilization over the free area of each outline. The
-reduced middle band must stay at or below about 60%, but the rows of the
-reduced outline average 58% (5,350 um2 in 9,166 um2). The middle band is
-therefore held below 60% only when the north gap and the bank channels are
-filled to about the same density, which is why the pool logic sits in the
-channels. This is the tightest margin of the floorplan. The channel halos
-take 640 um2 of rows, and halving them would give back about 320 um2. A
-larger cell area helps, since the height grows while the north and south
-bands keep theirs, and a smaller one hurts. At 5,200 um2 the reduced middle
-band would reach about 61%. A placement of the reduced outline is run before
-RTL freeze to measure these densities.
+reduced middle band must stay at or below about 60%. The placer aims at a
+density of 0.60 everywhere, so in the base it leaves the bottom of the south
+corners and of the channels nearly empty, and the south band holds only 33%.
+In the reduced outline the rows average 51.3%, and the placer fills the
+corners and channels further, which holds the middle band at 55.4%. A larger
+cell area raises the three bands about alike.
 
 Pins
 ~~~~
@@ -468,8 +496,8 @@ Pins
 ========  ====  ================================================  ======================  =====================
 edge      pins  ports                                             layer and pitch         position
 ========  ====  ================================================  ======================  =====================
-north     99    ``desc_valid``, ``desc_ready``, ``desc_data``,    M5, every third track   inside the centre gap
-                ``crd_valid``, ``crd_data``                       (0.144 um)
+north     99    ``desc_valid``, ``desc_ready``, ``desc_data``,    M5, every third track   centred in the centre
+                ``crd_valid``, ``crd_data``                       (0.144 um)              gap
 south     98    ``seg_valid``, ``seg_ready``, ``seg_data``        M5, every third track   centred on the core,
                                                                   (0.144 um)              below the table pair
 east      100   ``cap_valid``, ``cap_ready``, ``cap_data``,       M4, every second track  centred beside the
@@ -481,15 +509,14 @@ west      119   ``clk``, ``rst_n``, ``hclk``, ``hresetn``, the    M4, every seco
 
 North and south pins skip the columns of the M5 straps. The east and west pins
 lie beside the middle band of the reduced outline, a row clear of its south
-and north bands (y 48.3 to 65.6 um in base coordinates at the estimated
-size), so in both outlines they face the logic, and none lies in the bottom
-6% of the east or west edge. Both outlines share the base outline's
-coordinates, and the reduced die starts at the top of the strip. North, east
-and west pins therefore keep the same coordinates, and south pins keep their
-x positions and order on the raised south edge. The floorplan script places
-macros and pins by query and by edge from the outline's height, so both
-outlines come from the same script, and a script compares the kept pins of the
-two.
+and north bands (y 49.95 to 86.67 um in base coordinates), so in both outlines
+they face the logic, and none lies in the bottom 6% of the east or west edge.
+Both outlines share the base outline's coordinates, and the reduced die starts
+at the top of the strip. North, east and west pins therefore keep the same
+coordinates, and south pins keep their x positions and order on the raised
+south edge. The floorplan script places macros and pins by query and by edge
+from the outline's height, so both outlines come from the same script, and a
+script compares the kept pins of the two.
 
 Floorplan targets
 ~~~~~~~~~~~~~~~~~
@@ -500,10 +527,15 @@ these values.
 =============================  ================================================
 item                           target
 =============================  ================================================
-utilization                    44% in the base outline, above it in the
-                               reduced one
-halos                          on pin faces only, 1.08 um on the maps, 0.864 um
-                               on the banks and tables
+die                            at most 46,682 um2 in both outlines, the
+                               specification's goal
+aspect ratio                   3.8 to 4.2 for the base core
+utilization                    at most 47% in the base outline before
+                               placement, above the base in the reduced one
+middle band                    at most 60% of its rows after placement, in
+                               both outlines
+halos                          on pin faces only, 0.54 um on the maps, banks
+                               and tables
 macro orientation              maps R90 (west) and MXR90 (east), pins south,
                                pool pairs mirrored with pins facing their
                                channel
@@ -516,32 +548,44 @@ signal routing                 M1 to M7
 Power grid
 ----------
 
-=======  =====================  ==========  ============  ==========  ==========
-layer    use                    width (um)  spacing (um)  pitch (um)  direction
-=======  =====================  ==========  ============  ==========  ==========
-M1, M2   rails on every row     0.018                     0.54        horizontal
-M5       straps                 0.12        0.072         5.4         vertical
-M6       straps                 0.288       0.096         5.4         horizontal
-M7       mesh                   0.544       0.20          10.8        vertical
-M8       mesh                   1.6         1.2           21.6        horizontal
-M9       mesh and supply pins   1.6         1.2           43.2        vertical
-=======  =====================  ==========  ============  ==========  ==========
+=======  =========================  ==========  ============  ==========  ==========
+layer    use                        width (um)  spacing (um)  pitch (um)  direction
+=======  =========================  ==========  ============  ==========  ==========
+M1, M2   rails on every row         0.018                     0.54        horizontal
+M5       straps                     0.12        0.072         5.4         vertical
+M5       straps over banks, tables  0.12        0.072         1.08        vertical
+M6       straps                     0.288       0.096         5.4         horizontal
+M7       mesh                       0.544       0.20          10.8        vertical
+M8       mesh                       1.6         1.2           10.8        horizontal
+M9       mesh and supply pins       1.6         1.2           21.6        vertical
+=======  =========================  ==========  ============  ==========  ==========
 
 Each pitch holds one VDD and one VSS stripe. Signals route on M1 to M7, and
-the grid takes about 6% of the M5 tracks and 12% of the M6 and M7 tracks. The
-banks and tables keep their M4 supply stripes east to west, and the M5 straps
-reach them where they cross. On the turned maps the M4 stripes run north to
-south beside the M5 straps, so they are reached from the M6 straps by via
-stacks. The block's supply pins are its M9 stripes, which is where the chip
-grid lands, and the static analysis feeds each net there.
+the grid takes about 6% of the M5 tracks and 12% of the M6 and M7 tracks
+outside the pool row. The banks and tables keep their M4 supply stripes east
+to west, and the dense M5 straps over them reach those stripes where they
+cross. On the turned maps the M4 stripes run north to south beside the M5
+straps, so they are reached from the M6 straps by via stacks. The block's
+supply pins are its M9 stripes, which is where the chip grid lands, and the
+static analysis feeds each net there.
 
-The limit is the specification's 3% per rail at SS, 18.9 mV of 0.63 V. With
-each of the 20 SRAMs at 1.5 mW (30 mW) and the logic at about 15 mW
-(estimate, until the workload gives its activity), the block draws about
-71 mA, or 2.3 uA per um2 of core. Summing the drop along each level of the
-grid between its feed points, with the kit's resistances and the vias at the
-crossings, gives about 5 mV per rail (estimate), most of it along the M8 and
-M7 stripes.
+The M6 straps start 2.241 um above the bottom edge of the core, so that no
+pair lies within 1.5 um of the maps' pin face in either outline. At the
+earlier offset of 0.513 um a pair lay on the face of the 4:1 base, and its via
+stacks into the maps' M4 stripes took 136 router markers on M5 beside the
+pins (run r16).
+
+The limit is the specification's 3% per rail at SS, 18.9 mV of 0.63 V. The
+drop is set by the pool row, whose 16 banks and two tables draw most of the
+current (run record r12), and the outline of 4:1 keeps the row's length, its
+macro grid and every pitch of the grid. The die is 430 um wide, so 20 pairs of
+M9 stripes cross it, the outer ones about 5 um and 9 um inside the west and
+east edges of the core, and the lower die only shortens the stripes. We
+therefore keep the pitches. Sign-off's static analysis of the base layout of
+run r16 reads 10.7 mV (1.70%) on VDD, at a clock buffer in the table channel,
+and 7.5 mV (1.18%) on VSS, at the head table. VDD is worse than in r15 (1.21%)
+because the table channel now lies midway between two VDD stripes of M9 (x =
+203.7 and 225.3 um), where r15 had one 5 um from it.
 
 Timing budget
 -------------
@@ -569,7 +613,7 @@ address path. The long paths are fixed in the RTL:
   of the south row from a bank output register to the address of another
   bank in one cycle, which is the longest wire of the design.
 - Map reads, table reads and AHB paths to the centre have their own pipeline
-  registers. The map address reaches the far ends of the maps, about 160 um
+  registers. The map address reaches the far ends of the maps, about 210 um
   from the centre, in one cycle.
 
 Port budgets count from the mean clock arrival at the registers. What is left
@@ -610,24 +654,24 @@ Measured figures
 ----------------
 
 The first synthesis and placement (run records r01 and r02) replace the
-estimates above, and the frozen RTL gives the figures of the last column
-(synthesis and layouts of run r15, commit da96c32). The outline follows the
-measured area, so the core is taller than planned and the aspect ratio is
-about 2.7:1.
+estimates above, and the frozen RTL gives the figures of the last two columns.
+The layouts of run r15 (commit da96c32) follow the measured area at the width
+of the maps, 2.7:1. Those of run r16 (commit a2dc36e) are fixed by the die area
+goal at 4:1.
 
-============================================  =================  ==========  ===========
-figure                                        planned            r01, r02    frozen RTL
-============================================  =================  ==========  ===========
-standard-cell area, synthesized (um2)         5,350 (estimate)   10,769      10,490
-standard-cell area after the scan swap (um2)  5,350 (estimate)   12,497      12,100
-synthesized cells                             50,000 (estimate)  67,130      67,604
-placed cells, base                            50,000 (estimate)  74,403      74,039
-final cells, base                             \-                 \-          80,135
-flops                                         about 7,000        17,903      17,903
-``CHANNELS``                                  8                  6           6
-base core (um)                                353.2 x 86.9       353.2 x     353.2 x
-                                                                 130.7       130.7
-reduced core (um)                             353.2 x 81.5       353.2 x     353.2 x
-                                                                 122.6       122.6
-middle band density, reduced outline          60% at most        53.5%       53.5%
-============================================  =================  ==========  ===========
+============================================  =================  ==========  ===========  ===========
+figure                                        planned            r01, r02    r15 (2.7:1)  r16 (4:1)
+============================================  =================  ==========  ===========  ===========
+standard-cell area, synthesized (um2)         5,350 (estimate)   10,769      10,490       10,490
+standard-cell area after the scan swap (um2)  5,350 (estimate)   12,497      12,100       12,100
+synthesized cells                             50,000 (estimate)  67,130      67,604       67,604
+placed cells, base                            50,000 (estimate)  74,403      74,039       74,737
+final cells, base                             \-                 \-          80,135       80,991
+flops                                         about 7,000        17,903      17,903       17,903
+``CHANNELS``                                  8                  6           6            6
+base core (um)                                353.2 x 86.9       353.2 x     353.2 x      429.0 x
+                                                                 130.7       130.7        107.5
+reduced core (um)                             353.2 x 81.5       353.2 x     353.2 x      429.0 x
+                                                                 122.6       122.6        100.4
+middle band density, reduced outline          60% at most        53.5%       53.5%        55.4%
+============================================  =================  ==========  ===========  ===========

@@ -32,6 +32,9 @@ r15    da96c32   final, base       +58.8       0           +20.2 / +7.1      0 (
 r15    da96c32   final, reduced    +43.5       0           +24.8 / +8.3      0 (126)   425    13,165
 r15    e9b10e3   sign-off, base    +65.0       0           +19.9 / +4.6      0 (56)    429    13,206
 r15    e9b10e3   sign-off, red.    +59.5       0           +23.7 / +7.9      0 (126)   425    13,165
+r16    a2dc36e   final, base       +66.0       0           +25.8 / +8.4      0 (56)    435    13,273
+r16    a2dc36e   global route,     +49.4       0           +9.5 / +1.5       0 (70)    \-     12,577
+                 reduced
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -39,7 +42,8 @@ it counts edges over their real capacity, with the edges that reach into the
 25% held back for detailed routing in brackets. DRC counts the markers left
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
-pixels, and ``base_routed.png`` is its final picture, likewise scaled.
+pixels, and ``base_routed.png`` is its final picture, likewise scaled. The base
+pictures come from run r16, the reduced outline's from r15.
 
 Records:
 
@@ -64,3 +68,6 @@ Records:
 * ``r14_port_margin.rst``: a 20 ps hold margin on port paths.
 * ``r15_final_layouts.rst``: setup repair at placement, both outlines, and
   their whole sign-off.
+* ``r16_floorplan_4to1.rst``: the outline at 4:1 from the die area goal, the
+  trials of the map and pool row arrangement, and the grid and table fixes at
+  the macros' pin faces.

@@ -20,8 +20,10 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 Figures come from the runs named in the last column; `runs/README.rst` gives
 each run's commit. The layouts of run r15 come from commit da96c32 and were
-signed off with the configuration of commit e9b10e3. The block is not signed
-off: sign-off ends with routing, LVS and DRC open on both outlines, the
+signed off with the configuration of commit e9b10e3. Run r16 (commit a2dc36e)
+lays the block out again in the outline of 4:1; its base reached GDS and its
+reduced outline global routing, and neither is signed off. The block is not
+signed off: sign-off ends with routing, LVS and DRC open on both outlines, the
 constraint checks of the base run unfinished and the reduced outline's
 frozen-logic item failed (see Status).
 
@@ -42,7 +44,7 @@ frozen-logic item failed (see Status).
 | static IR drop | <= 3% per rail, 1.5 mW a macro | 1.21% on VDD, 1.34% on VSS base; 1.50% and 1.62% reduced (sign-off) | r15 |
 | signal routing | M1 to M7 | M1 to M7 | r15 |
 | placed cells | about 50,000 (ceiling 100,000) | 67,604 synthesized, 74,039 placed, 80,135 final | r15 |
-| outline | about 4:1 | 353.2 x 130.7 um core, 2.7:1 (listed miss) | r02 |
+| outline | about 4:1, die at most 46,682 um2 | 428.98 x 107.46 um core, 3.99:1, die 46,678 um2 | r16 |
 
 ## Status
 
@@ -97,8 +99,6 @@ Open (each stands in `signoff/pending` with its figure):
   `make bench-misses`). The interface specification states one decision a
   cycle for one busy queue a channel, which the workload measures; the
   heavier load is listed until the specification settles it.
-- The outline is 2.7:1 rather than the requirement's 4:1, because the design
-  is 1.3 times the planned cell count and the width is set by the map macros.
 - Mutant survivors without a test that catches them: 6 (a bit of the pool's
   second buffered write bus, never reached by two ready buffered writes at
   once), 20 (a cutter prefetch entry never freed, which shifts pick orders
