@@ -163,7 +163,10 @@ e with the scan input of its 101st stage cut still fails it.
 Not run
 -------
 
-The reduced outline was not routed, and neither outline had its hand-off views
-written, its scan shift simulated or its placed netlist proved equivalent. No
-whole sign-off ran; only size and IR drop, on the base layout of d61430b,
-which a2dc36e reproduced. The trials a to c are not commits of their own.
+The base's placed netlist is proved equal to the RTL (``make equiv``,
+EQUIVALENT), and the early sign-off of its placed DEF (``make early``) passed
+lock, placement, sdc, constrained and exceptions. The reduced outline was not
+routed, and neither outline had its hand-off views written or its scan shift
+simulated, and the reduced outline's netlist was not proved. No whole
+sign-off ran; size and IR drop ran on the base layout of d61430b, which
+a2dc36e reproduced. The trials a to c are not commits of their own.
