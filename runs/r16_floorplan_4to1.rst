@@ -140,7 +140,11 @@ The utilization limit
 At 44.0% before placement the reduced middle band holds 55.4%. Taking the
 band density in proportion to the cell area, it reaches 60% at 47.7%, so the
 floorplan script now stops above 47%. That leaves about 7% of cell area for
-later changes of the RTL.
+later changes of the RTL. The cutter's prefetch (synthesis of commit 7ccce8d,
+11,641 um2 and 18,984 flops against 10,490 um2 and 17,903) takes more: with
+its scan twins it comes to about 13,350 um2, 48.5%, and would put the reduced
+middle band near 61% by the same proportion. That RTL has not been laid out
+in this outline, and the floorplan script would stop on it.
 
 The floorplan check on a bad outline
 ------------------------------------
