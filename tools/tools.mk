@@ -33,7 +33,7 @@ SYNTH = rm -rf $(SYNTH_DIR)/stages; \
 # LAYOUT
 # A stage script takes its name from the target, reads its predecessor's database under BUILD and writes its own.
 PNR_STAGE = BUILD=$(BUILD) OUTLINE=$(OUTLINE) NETLIST=$(START_NETLIST) SDC=$(FUNC_SDC) \
-  $(if $(BASE_DIE_HEIGHT),BASE_DIE_HEIGHT=$(BASE_DIE_HEIGHT) )$(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/$(notdir $(basename $@)).tcl \
+  $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/$(notdir $(basename $@)).tcl \
   $(call log_to,$(basename $@).log)
 
 # A stage that the start netlist has done already goes on from its predecessor's database unchanged, with a DEF.
