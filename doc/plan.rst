@@ -724,33 +724,6 @@ The layouts of run r15 (commit da96c32) follow the measured area at the width
 of the maps, 2.7:1. Those of run r16 (commit a2dc36e) are fixed by the die area
 goal at 4:1.
 
-<<<<<<< HEAD
-============================================  =================  ==========  ===========
-figure                                        planned            r01, r02    frozen RTL
-============================================  =================  ==========  ===========
-standard-cell area, synthesized (um2)         5,350 (estimate)   10,769      10,490
-standard-cell area after the scan swap (um2)  5,350 (estimate)   12,497      12,100
-synthesized cells                             50,000 (estimate)  67,130      67,604
-placed cells, base                            50,000 (estimate)  74,403      74,039
-final cells, base                             \-                 \-          80,135
-flops                                         about 7,000        17,903      17,903
-``CHANNELS``                                  8                  6           6
-base core (um)                                353.2 x 86.9       353.2 x     353.2 x
-                                                                 130.7       130.7
-reduced core (um)                             353.2 x 81.5       353.2 x     353.2 x
-                                                                 122.6       122.6
-middle band density, reduced outline          60% at most        53.5%       53.5%
-============================================  =================  ==========  ===========
-
-The cutter's prefetch for several busy queues a channel (section Queues)
-changes the RTL after the frozen figures. Synthesis of commit 7ccce8d gives
-77,564 cells, 18,984 of them flops, and 11,641 um2 of standard cells, against
-67,604 cells and 10,490 um2 frozen. The cutter grows from 22,656 to 29,434
-cells and the filler from 17,130 to 19,569. Synthesis estimates that the clock
-is met with 7 ps to spare, on the path from the enqueue's queue number through
-the direct-take lookup and the S1 load choice to the sizer. That RTL has not
-been placed.
-=======
 ============================================  =================  ==========  ===========  ===========
 figure                                        planned            r01, r02    r15 (2.7:1)  r16 (4:1)
 ============================================  =================  ==========  ===========  ===========
@@ -767,4 +740,12 @@ reduced core (um)                             353.2 x 81.5       353.2 x     353
                                                                  122.6       122.6        100.4
 middle band density, reduced outline          60% at most        53.5%       53.5%        55.4%
 ============================================  =================  ==========  ===========  ===========
->>>>>>> fp-4to1
+
+The cutter's prefetch for several busy queues a channel (section Queues)
+changes the RTL after the frozen figures. Synthesis of commit 7ccce8d gives
+77,564 cells, 18,984 of them flops, and 11,641 um2 of standard cells, against
+67,604 cells and 10,490 um2 frozen. The cutter grows from 22,656 to 29,434
+cells and the filler from 17,130 to 19,569. Synthesis estimates that the clock
+is met with 7 ps to spare, on the path from the enqueue's queue number through
+the direct-take lookup and the S1 load choice to the sizer. Its layouts at 4:1
+are in run record r22.
