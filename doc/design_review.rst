@@ -4,8 +4,11 @@ Design review
 The architecture plan was reviewed before design work by readers who had no
 part in it and had only the requirements and the plan. Rows R1 to R13 are
 their findings. Rows C1 to C5 come from a second reading of the plan, and row
-L1 from the layout. Every fix below is now in the interface specification and
-the specification. Testbench
+L1 from the layout. Rows P1 to P3 come from a review of the cutter's hot-queue
+prefetch, which was read against the requirements and the changed
+specification and tried in directed testbench runs. Every fix of the rows before
+them is in the interface specification and the specification, and the fixes
+of P1 to P3 are still open. Testbench
 runs are named by their ``+test`` argument, and the two Murphi models (the
 handoff message model and the enqueue pipeline model) run under ``make
 model``. Later work that changes the architecture is reviewed the same way.
@@ -218,3 +221,47 @@ model``. Later work that changes the architecture is reviewed the same way.
        pins open would cure it; maps that are not turned do not fit the
        outline.
      - routing in sign-off, run record r10
+   * - P1
+     - Five channels, each with sixteen busy queues of packets from 64 to
+       1,518 bytes and ``CW_BYTES`` of 256. The slice makes 0.8955 decisions
+       per edge from the 800th to the 2,800th descriptor taken (the
+       specification gives 0.9035), while the interface specification, section
+       Scheduling, promises one a cycle for any spread over profiles and
+       packet sizes. In about 6,000 edges of the run no buffer entry is free,
+       and in about 4,400 a queue with no packet cannot fetch one.
+     - high
+     - Open. The cutter must keep the rate at this load, for example by
+       marking no hot queue on a channel without an open symbol or by giving
+       back the entries of queues that left the hot set. The paragraph stands
+       until then, because it states the requirement's throughput.
+     - to be added: ``rate_queues`` with sixteen busy queues a channel and
+       mixed sizes, held to one decision per edge
+   * - P2
+     - The rate table of the specification, section Queues, names
+       ``rate_queues`` at 1, 2, 3, 4 and 16 busy queues with 64-byte and mixed
+       packets. That run has exactly two busy queues of 64-byte packets and
+       takes no argument for either, so nine of the ten figures cannot be
+       made again from the testbench.
+     - low
+     - Open. The rate load takes the number of busy queues and the size range
+       as arguments, and the table names those runs.
+     - to be added: the arguments of P1's case, run at each row of the table
+   * - P3
+     - Two busy queues on each of five channels with ``CW_BYTES`` of 1,000.
+       Software writes 300 while channel 4 holds 424 bytes of queue 69 in an
+       open codeword. The next rule 1 pick computes a room of 300 less 424,
+       which wraps in 12 bits to 3,972, and cuts the whole 1,046-byte rest of
+       the packet into the codeword, although its cost paid for 576 bytes.
+       The interface specification does not say when ``CW_BYTES`` may be
+       written. The fault is older than the prefetch. The prefetch's own
+       flags judged against the old value (the long flag and the two flags
+       of the last cost) only choose which packet is fetched, and are
+       harmless.
+     - medium
+     - Open. Either the interface specification, section Registers, allows
+       writes of ``CW_BYTES`` only while no descriptor is queued and no symbol
+       is open, or the cutter takes a new value only when no codeword is open
+       and no cost worked out with the old one is held.
+     - to be added: a ``CW_BYTES`` write while codewords are open on five
+       busy channels, with the model taking the value at the edge at which
+       the core performs the write
