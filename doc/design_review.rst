@@ -8,7 +8,7 @@ L1 from the layout. Rows P1 to P3 come from a review of the cutter's hot-queue
 prefetch, which was read against the requirements and the changed
 specification and tried in directed testbench runs. Every fix of the rows before
 them is in the interface specification and the specification, and the fixes
-of P1 to P3 are still open. Testbench
+of P1 and P2 are still open. Testbench
 runs are named by their ``+test`` argument, and the two Murphi models (the
 handoff message model and the enqueue pipeline model) run under ``make
 model``. Later work that changes the architecture is reviewed the same way.
@@ -258,10 +258,11 @@ model``. Later work that changes the architecture is reviewed the same way.
        of the last cost) only choose which packet is fetched, and are
        harmless.
      - medium
-     - Open. Either the interface specification, section Registers, allows
-       writes of ``CW_BYTES`` only while no descriptor is queued and no symbol
-       is open, or the cutter takes a new value only when no codeword is open
-       and no cost worked out with the old one is held.
-     - to be added: a ``CW_BYTES`` write while codewords are open on five
-       busy channels, with the model taking the value at the edge at which
-       the core performs the write
+     - Fixed in the interface specification, section Registers: software
+       changes ``CW_BYTES`` and ``CW_OVERHEAD`` only while no descriptor is
+       queued and no symbol is open. The slice does not guard a write at
+       another time.
+     - to be added: a bench assertion that fails on a write of either
+       register while a descriptor is queued or a symbol is open (the
+       ``capacity`` run writes ``CW_BYTES`` after traffic and has not been
+       checked against the rule)

@@ -316,6 +316,12 @@ address        name          type  fields
 ``SCHED`` rows of channels at or beyond ``CHANNELS`` are not built. They read 0
 and ignore writes.
 
+Software changes ``CW_BYTES`` and ``CW_OVERHEAD`` only while no descriptor is
+queued and no symbol is open, for example after a core reset and before the
+first descriptor. Costs and segment lengths worked out before a change are not
+worked out again, so a change in traffic can cut a codeword past what its cost
+paid for.
+
 The map is SRAM and is not cleared by a reset. Software writes a modem's two
 words before the modem's first descriptor. A write of ``MAP_CUR`` keeps the
 pending change and a write of ``MAP_PEND`` keeps the current profiles.
