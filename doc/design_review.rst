@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed before design work by readers who had no
 part in it and had only the requirements and the plan. Rows R1 to R13 are
-their findings. Rows C1 to C5 come from a second reading of the plan, and row
-L1 from the layout. Rows P1 to P3 come from a review of the cutter's hot-queue
+their findings. Rows C1 to C6 come from a second reading of the plan, rows M1
+and M2 are faults of the handoff's slot release, and row L1 comes from the
+layout. Rows P1 to P3 come from a review of the cutter's hot-queue
 prefetch, which was read against the requirements and the changed
 specification and tried in directed testbench runs. Every fix of the rows before
 them is in the interface specification and the specification, and the fixes
