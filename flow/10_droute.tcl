@@ -9,9 +9,7 @@ read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc [file join $build 10_droute.route.drc.rpt] -verbose 1
+route_block 10_droute
 
 write_db [file join $build 10_droute.odb]
 

@@ -113,12 +113,7 @@ puts "Wires destroyed on changed nets: $destroyed"
 global_route -end_incremental
 
 # DETAILED ROUTE
-proc route_block {} {
-  lassign [split $::signal_layers -] bottom_layer top_layer
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc [file join $::build 11_eco.route.drc.rpt] -verbose 1
-}
-route_block
+route_block 11_eco
 
 # The router's incremental pass has left markers on nets that the ECO never touched, some 18,000 on M1
 # in this block. Where the count grows that far, every signal wire is destroyed and the whole block is
@@ -131,7 +126,7 @@ if {$violations > 2 * $routed_violations + 100} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  route_block
+  route_block 11_eco
   set violations [router_violations 11_eco]
 }
 

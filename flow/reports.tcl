@@ -133,3 +133,12 @@ proc router_violations {stage} {
   close $file
   return $count
 }
+
+# DETAILED ROUTE
+proc route_block {stage args} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -via_in_pin_bottom_layer $::via_in_pin_layer -via_in_pin_top_layer $::via_in_pin_layer \
+    -output_drc [file join $::build $stage.route.drc.rpt] -verbose 1 {*}$args
+}
+
