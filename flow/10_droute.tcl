@@ -8,6 +8,59 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PIN FACES BETWEEN M5 TRACKS
+# Where no M5 track crosses a macro's M4 pins, as at the tail table and bank 7, every pin of the face
+# took its via on the one track just outside it, and nets left it by one-pitch jogs that put two of
+# their own V4 or V5 cuts 24 nm apart. That track is blocked along the face, so the pins are reached
+# along M4 and their vias spread over the tracks beyond, as at the head table.
+set tech [[ord::get_db] getTech]
+set m4 [$tech findLayer M4]
+set m5 [$tech findLayer M5]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+set m5_half [expr {[$m5 getWidth] / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $map_master} {
+    continue
+  }
+  set transform [$inst getTransform]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m4} {
+          set box [odb::Rect]
+          $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          $transform apply $box
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  lassign [lindex $pins 0] pin_left - pin_right -
+  set crossing [lsearch -inline -integer -bisect $m5_tracks [expr {$pin_right + $m5_half - 1}]]
+  if {$crossing ne "" && $crossing + $m5_half > $pin_left} {
+    continue
+  }
+  set macro [$inst getBBox]
+  if {$pin_right >= [$macro xMax]} {
+    set track [lindex $m5_tracks [expr {[lsearch -integer -bisect $m5_tracks [expr {$pin_right + $m5_half - 1}]] + 1}]]
+  } else {
+    set track [lindex $m5_tracks [lsearch -integer -bisect $m5_tracks [expr {$pin_left - $m5_half}]]]
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+  set top [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+  set margin [expr {2 * [$m5 getPitch]}]
+  odb::dbObstruction_create $block $m5 [expr {$track - $m5_half}] [expr {$bottom - $margin}] \
+    [expr {$track + $m5_half}] [expr {$top + $margin}]
+  puts [format "M5 track at %.3f um blocked beside the pins of %s" [expr {double($track) / $dbu}] [$inst getName]]
+}
+
 # DETAILED ROUTE
 route_block 10_droute
 
