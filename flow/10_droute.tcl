@@ -63,11 +63,11 @@ foreach inst [$block getInsts] {
 
 # DETAILED ROUTE
 route_block 10_droute
+set violations [mend_routes 10_droute $mend_rounds]
 
 write_db [file join $build 10_droute.odb]
 
 # REPORTS
-set violations [router_violations 10_droute]
 extract_for_timing 10_droute
 report_clock_arrivals 10_droute
 report_corner_slacks 10_droute "clock tree propagated, extracted parasitics, $violations router violations"

@@ -24,7 +24,7 @@ proc port_ends {} {
     -endpoint_path_count 1 -slack_max $::port_hold_margin]
 }
 
-set routed_violations [router_violations 11_eco.routed]
+router_violations 11_eco.routed
 set setup_ends [llength [failing_ends max]]
 set hold_ends [llength [failing_ends min]]
 set port_hold_ends [llength [port_ends]]
@@ -115,20 +115,9 @@ global_route -end_incremental
 # DETAILED ROUTE
 route_block 11_eco
 
-# The router's incremental pass has left markers on nets that the ECO never touched, some 18,000 on M1
-# in this block. Where the count grows that far, every signal wire is destroyed and the whole block is
-# routed again along the kept guides, which takes a few minutes here.
-set violations [router_violations 11_eco]
-if {$violations > 2 * $routed_violations + 100} {
-  puts "Router violations rose from $routed_violations to $violations: routing every net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_block 11_eco
-  set violations [router_violations 11_eco]
-}
+# The incremental route can lay a new wire across one that it kept (an M6 short in r15) and leave it
+# there, so the nets around every marker or open away from the maps are routed again.
+set violations [mend_routes 11_eco $mend_rounds]
 
 write_db [file join $build 11_eco.odb]
 

@@ -142,3 +142,140 @@ proc route_block {stage args} {
     -output_drc [file join $::build $stage.route.drc.rpt] -verbose 1 {*}$args
 }
 
+# MENDING
+# Boxes of the router's markers on signal nets, less those on M4 at a pin of a map: the maps' pins
+# have no legal access (design review row L1), so those markers stay whatever is routed. Opens come
+# from the router's own report of the route, since its checker counts them without a place.
+proc map_pin_boxes {margin} {
+  set boxes {}
+  set grow [expr {round($margin * $::dbu)}]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::map_master} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set box [odb::Rect]
+          $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          $transform apply $box
+          lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                              [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$x0 <= $ox1 && $x1 >= $ox0 && $y0 <= $oy1 && $y1 >= $oy0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc marker_boxes {file_name types} {
+  set map_pins [map_pin_boxes 0.2]
+  set boxes {}
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set signal 0
+      continue
+    }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          set net [$::block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            set signal 1
+          }
+        }
+      }
+      continue
+    }
+    set number {\s*([-0-9.]+)\s*}
+    if {![regexp "bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)" $line -> x0 y0 x1 y1 layer]} {
+      continue
+    }
+    if {!$signal || ($types ne "" && $type ni $types)} {
+      continue
+    }
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}]
+    if {$layer eq "M4" && [overlaps $box $map_pins]} {
+      continue
+    }
+    lappend boxes $box
+  }
+  close $file
+  return $boxes
+}
+
+# Every signal net with wire within reach of a marker or an open loses its wires and is routed again.
+# A route of fewer than about 2% of the nets on a routed block leaves some 5,000 M1 markers on pins
+# of nets that it never touched (0.5% did, 2.3% and 3.4% did not), so the reach grows from 5 um until
+# 3% of the nets are taken.
+proc mend_routes {stage rounds} {
+  set violations [router_violations $stage]
+  set signal_nets {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      lappend signal_nets $net
+    }
+  }
+  set least [expr {int(0.03 * [llength $signal_nets])}]
+  set shape_iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set boxes [concat [marker_boxes [file join $::build $stage.drc.rpt] {}] \
+                      [marker_boxes [file join $::build $stage.route.drc.rpt] {Open}]]
+    set faults [wiring_faults]
+    if {[llength $boxes] == 0} {
+      if {$faults > 0} {
+        puts "Mending of $stage stops: $faults faults of wiring that the route's report does not place"
+      }
+      break
+    }
+    for {set reach 5.0} {1} {set reach [expr {2 * $reach}]} {
+      set grow [expr {round($reach * $::dbu)}]
+      set reached {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend reached [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+      }
+      set nets {}
+      foreach net $signal_nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+          continue
+        }
+        $shape_iterator begin $wire
+        while {[$shape_iterator next $shape]} {
+          if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $reached]} {
+            lappend nets $net
+            break
+          }
+        }
+      }
+      if {[llength $nets] >= $least || $reach > 400} {
+        break
+      }
+    }
+    puts "Mending round $round of $stage: $violations router violations, [llength $boxes] places away from the maps, $faults faults of wiring; [llength $nets] nets within $reach um routed again"
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    route_block $stage
+    set violations [router_violations $stage]
+  }
+  return $violations
+}

@@ -102,6 +102,7 @@ set routing_adjustments {M1-M7 0.25}  ;# share of each layer's global routing ca
 # Access vias on M1 stay inside the cells' pins. A via pad beside a pin finger makes a convex corner
 # too near the next finger (M1 corner spacing), and M1 drawn over a finger breaks the kit's V0 width rule.
 set via_in_pin_layer M1
+set mend_rounds 4                    ;# local routes again while markers or opens are left away from the maps
 
 # CLOCK TREE
 set clock_ports {clk hclk}
