@@ -42,6 +42,52 @@ add_pdn_connect -grid pool -layers {M5 M6}
 
 pdngen
 
+# RAIL ENDS AT MACRO CORNERS
+# Rows start on the site grid, so a rail can end 24 nm short of the corner of a macro that sits off
+# it, where the M2 line end keeps 31 nm clear ahead and 12.5 nm aside (LEF58_EOLKEEPOUT, corner only).
+# Such rail ends are cut back to 32 nm.
+set keepout [expr {round(0.032 * $dbu)}]
+set rail_layer [[[ord::get_db] getTech] findLayer M2]
+set cut_ends 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $rail_layer} {
+          continue
+        }
+        set near_corner [expr {
+          ([$box yMin] < [$macro yMin] + $keepout && [$box yMax] > [$macro yMin] - $keepout) ||
+          ([$box yMin] < [$macro yMax] + $keepout && [$box yMax] > [$macro yMax] - $keepout)}]
+        if {!$near_corner} {
+          continue
+        }
+        set x_min [$box xMin]
+        set x_max [$box xMax]
+        if {$x_min >= [$macro xMax] && $x_min < [$macro xMax] + $keepout} {
+          set x_min [expr {[$macro xMax] + $keepout}]
+        }
+        if {$x_max <= [$macro xMin] && $x_max > [$macro xMin] - $keepout} {
+          set x_max [expr {[$macro xMin] - $keepout}]
+        }
+        if {$x_min != [$box xMin] || $x_max != [$box xMax]} {
+          set y_min [$box yMin]
+          set y_max [$box yMax]
+          set shape [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $rail_layer $x_min $y_min $x_max $y_max $shape
+          incr cut_ends
+        }
+      }
+    }
+  }
+}
+puts "Rail ends cut back at macro corners: $cut_ends"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
