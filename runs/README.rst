@@ -32,6 +32,8 @@ r15    da96c32   final, base       +58.8       0           +20.2 / +7.1      0 (
 r15    da96c32   final, reduced    +43.5       0           +24.8 / +8.3      0 (126)   425    13,165
 r15    e9b10e3   sign-off, base    +65.0       0           +19.9 / +4.6      0 (56)    429    13,206
 r15    e9b10e3   sign-off, red.    +59.5       0           +23.7 / +7.9      0 (126)   425    13,165
+r17    1bda9f8   final, base       +59.3       0           +25.5 / +8.1      0 (56)    397    13,182
+r17    1bda9f8   final, reduced    +44.8       0           +26.0 / +8.1      0 (126)   397    13,168
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -64,3 +66,5 @@ Records:
 * ``r14_port_margin.rst``: a 20 ps hold margin on port paths.
 * ``r15_final_layouts.rst``: setup repair at placement, both outlines, and
   their whole sign-off.
+* ``r17_routing_classes.rst``: the router's, DRC's and LVS's findings away
+  from the map pin faces, by class, and their fixes in both outlines.

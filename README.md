@@ -20,9 +20,12 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 Figures come from the runs named in the last column; `runs/README.rst` gives
 each run's commit. The layouts of run r15 come from commit da96c32 and were
-signed off with the configuration of commit e9b10e3. The block is not signed
-off: sign-off ends with routing, LVS and DRC open on both outlines, the
-constraint checks of the base run unfinished and the reduced outline's
+signed off with the configuration of commit e9b10e3. Run r17 laid both
+outlines out again with commit 1bda9f8, which clears every router marker away
+from the maps' pin faces. On its layouts LVS and DRC pass, and routing keeps
+only the markers at those faces; no other check has been run on them yet. The
+block is not signed off: routing is open on both outlines, the constraint
+checks of the base run of r15 are unfinished and the reduced outline's
 frozen-logic item failed (see Status).
 
 | target | specification | measured | run |
@@ -70,6 +73,8 @@ Closed:
   structure, placement, grid, equiv, electrical, parasitics, slack, corners,
   power, macros, IR drop (1.50% on VDD, 1.62% on VSS) and clocks (16 of 16),
   and found its one short in LVS and routing and three DRC markers.
+- On both outlines of r17, LVS and DRC on sampled windows pass, and no
+  router marker or open is left away from the maps' pin faces.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -78,16 +83,10 @@ Open (each stands in `signoff/pending` with its figure):
   run and CI shared the machine, and record needs `runs/signoff.csv` from a
   whole run with `--record`. These stand in the pending list until a whole
   run with the patience now set passes them.
-- Routing: 429 router markers on the base layout and 425 on the reduced one.
-  397 of them lie at the maps' pin faces, where no legal M4 shape can reach a
-  pin of a map turned R90 inside its obstruction (design review row L1, run
-  record r10); the other 32 and 28 are mostly M1 corner spacing and via
-  spacing at the tail table's pins, and one M6 short in each outline, which
-  LVS also finds.
-- DRC, on sampled windows: V0.M1.AUX.3 at (41.80, 80.59) um and V4 spacing
-  at the tail table's east face, (173.36, 23.10) um, on the base layout;
-  V0.M1.AUX.3 twice and V6 spacing at (171.02, 41.26) um, at a signal via
-  beside the grid, on the reduced one.
+- Routing: 397 router markers on each outline of r17, all on M4 at the maps'
+  pin faces, where no legal M4 shape can reach a pin of a map turned R90
+  inside its obstruction (design review row L1, run records r10 and r17).
+  No marker lies elsewhere and no net is open.
 - The reduced outline's frozen-logic item counts all 17,903 registers as
   changed, because the reduced outline swaps and stitches its scan flops anew
   from the frozen synthesized netlist. A start netlist with the base's scan
