@@ -35,6 +35,8 @@ r15    e9b10e3   sign-off, red.    +59.5       0           +23.7 / +7.9      0 (
 r16    a2dc36e   final, base       +66.0       0           +25.8 / +8.4      0 (56)    435    13,273
 r16    a2dc36e   global route,     +49.4       0           +9.5 / +1.5       0 (70)    \-     12,577
                  reduced
+r17    1bda9f8   final, base       +59.3       0           +25.5 / +8.1      0 (56)    397    13,182
+r17    1bda9f8   final, reduced    +44.8       0           +26.0 / +8.1      0 (126)   397    13,168
 r18    a980aa9   final, reduced    +75.7       0           +24.9 / +8.0      \-        424    13,254
 r21    ba8163c   sign-off, audit   \-          \-          \-                \-        429    13,206
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
@@ -73,6 +75,8 @@ Records:
 * ``r16_floorplan_4to1.rst``: the outline at 4:1 from the die area goal, the
   trials of the map and pool row arrangement, and the grid and table fixes at
   the macros' pin faces.
+* ``r17_routing_classes.rst``: the router's, DRC's and LVS's findings away
+  from the map pin faces, by class, and their fixes in both outlines.
 * ``r18_reduced_frozen.rst``: the reduced outline from the base's stitched
   netlist, its frozen item and scan shift, and the kept-pin cases.
 * ``r21_constraint_audit.rst``: clocks, sdc, constrained and exceptions of
