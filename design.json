@@ -50,7 +50,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +queues=1 +sizes=64",
       "+test=latency",
       "+test=handoff",
       "+test=reset_core",

@@ -177,6 +177,69 @@ module dps_tb;
     $error("%s", msg);
   endfunction
 
+  // RATE LOADS
+  // Queue (c, p) of a rate load is filled by modem 100 + p. The feed sends the
+  // next descriptor to the busy queue with the least backlog, while that
+  // backlog is below rate_target packets (0 sets no limit).
+  localparam int RATE_CHANNELS = 5;
+  localparam int RATE_64       = 0;
+  localparam int RATE_MIXED    = 1;
+
+  bit rate_feed = 0;
+  int rate_size = RATE_64;
+  int rate_target = 0;
+  int rate_busy[$];
+  int rate_pushed[128];
+  int rate_done[128];
+  int rate_turn = 0;
+
+  function automatic int rate_profile(int c, int i);
+    return (3 + c + 7 * i) % 16;
+  endfunction
+
+  function automatic string rate_size_name(int size);
+    return (size == RATE_64) ? "64-byte" : "mixed";
+  endfunction
+
+  function automatic int rate_length();
+    if (rate_size == RATE_64) return 64;
+    return 64 + int'($urandom % (1518 - 64 + 1));
+  endfunction
+
+  always @(posedge clk) begin
+    if (rate_feed && u_mac.outstanding() < 4 && rate_busy.size() > 0) begin
+      int best;
+      int least;
+      best = -1;
+      least = 0;
+      for (int k = 0; k < rate_busy.size(); k++) begin
+        int q;
+        q = rate_busy[(rate_turn + k) % rate_busy.size()];
+        if (best < 0 || rate_pushed[q] - rate_done[q] < least) begin
+          best = q;
+          least = rate_pushed[q] - rate_done[q];
+        end
+      end
+      if (rate_target == 0 || least < rate_target) begin
+        void'(u_mac.q.push(100 + best % 16, best / 16, rate_length(), 0));
+        rate_pushed[best]++;
+        rate_turn++;
+      end
+    end
+  end
+
+  function automatic void parse_list(input string text, ref int values[$]);
+    int start;
+    start = 0;
+    values.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        values.push_back(text.substr(start, i - 1).atoi());
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // PORT MONITOR
   // Values are sampled at the rising edge, before the edge's own updates. A
   // latency counts to the edge that drove seg_valid high, one before this one.
@@ -228,6 +291,7 @@ module dps_tb;
     if (trace && crd_valid) $display("%0d crd %04h", cycle, crd_data);
     if (seg_valid && seg_ready) begin
       seg_count++;
+      if (seg_data[74]) rate_done[16 * seg_data[62:60] + seg_data[66:63]]++;
       model.on_seg(cycle, seg_data);
     end
     if (ncp_valid && ncp_ready) begin
@@ -399,6 +463,82 @@ module dps_tb;
     while (drain_req) @(posedge clk);
   endtask
 
+  // One rate load on five channels: a backlog of at least eight packets a
+  // busy queue with no capacity, then capacity and one descriptor offered per
+  // cycle. In the measured window every busy queue must hold a packet and
+  // every busy channel an open symbol. The load then drains, or with +reset
+  // a core reset ends it.
+  task automatic rate_load(input int queues, input int size, input int window, input bit reset_after,
+                           output real decisions, output real enqueues);
+    longint c0;
+    longint s0;
+    longint d0;
+    longint base;
+    int     fill;
+    int     starved;
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int p = 0; p < 16; p++) ops.map_modem(100 + p, all_profiles(p));
+    ahb_sync();
+    rate_busy.delete();
+    for (int c = 0; c < RATE_CHANNELS; c++)
+      for (int i = 0; i < queues; i++) rate_busy.push_back(16 * c + rate_profile(c, i));
+    foreach (rate_pushed[q]) begin
+      rate_pushed[q] = 0;
+      rate_done[q] = 0;
+    end
+    fill = 400 / (RATE_CHANNELS * queues);
+    if (fill < 8) fill = 8;
+
+    // backlog
+    rate_size = size;
+    rate_target = fill;
+    rate_feed = 1;
+    foreach (rate_busy[i]) while (rate_pushed[rate_busy[i]] < fill) @(posedge clk);
+    wait_sent(5000);
+
+    // capacity on the busy channels
+    rate_target = 0;
+    feeder_min = 1000000;
+    feeder_max = 1000000;
+    feeder_depth = 1;
+    feeder_mask = (1 << RATE_CHANNELS) - 1;
+    feeder_on = 1;
+    base = seg_count;
+    while (seg_count < base + 400) @(posedge clk);
+
+    // measured window
+    c0 = cycle;
+    s0 = seg_count;
+    d0 = desc_count;
+    starved = 0;
+    repeat (window) begin
+      bit short_load;
+      @(posedge clk);
+      short_load = 0;
+      foreach (rate_busy[i]) if (model.q_count[rate_busy[i]] == 0) short_load = 1;
+      for (int c = 0; c < RATE_CHANNELS; c++) if (model.open_symbols(c) == 0) short_load = 1;
+      if (short_load) starved++;
+    end
+    decisions = real'(seg_count - s0) / real'(cycle - c0);
+    enqueues = real'(desc_count - d0) / real'(cycle - c0);
+    $display("rate: %0d busy queue%s on each of five channels, %s packets: %0.4f decisions and %0.4f enqueues per edge over %0d edges",
+             queues, (queues == 1) ? "" : "s", rate_size_name(size), decisions, enqueues, cycle - c0);
+    if (starved > 0)
+      fail($sformatf("rate: on %0d of %0d edges a busy queue held no packet or a busy channel had no open symbol",
+                     starved, cycle - c0));
+    rate_feed = 0;
+    if (reset_after) begin
+      u_mac.q.flush();
+      feeder_on = 0;
+      u_framer.q.flush();
+      core_reset_pulse(4);
+      wait_restart();
+    end else begin
+      drain(100000, 1000000);
+    end
+    feeder_mask = 'hFF;
+  endtask
+
   // AHB ACCESSES
   // Accesses are posted to ops without waiting and go out back to back. One
   // process takes their answers in order, updates the model and checks reads.
@@ -489,17 +629,18 @@ module dps_tb;
   endtask
 
   // TEST: SUSTAINED WORKLOAD
-  // Five channels each keep one queue busy with single-segment packets. The
-  // backlog phase then fills the whole pool with no capacity, so every
-  // never-used slot is spent. After it drains the freed slots sit in the free
-  // list, and the burst that follows is measured on its own.
+  // Five channels each keep all 16 queues busy (+queues= sets fewer). The
+  // steady phase offers one 64-byte descriptor per cycle. The backlog phase
+  // then fills the whole pool with no capacity, so every never-used slot is
+  // spent. After it drains the freed slots sit in the free list, and the burst
+  // that follows is measured on its own. Mixed packets of 64 to 1,518 bytes
+  // come last (left out with +sizes=64), and a core reset ends them.
   task automatic test_workload();
-    localparam int BUSY = 5;
-    int          profile_of[BUSY];
+    int          queues;
+    string       size_list;
+    bit          mixed;
     longint      c0;
     longint      c1;
-    longint      d0;
-    longint      d1;
     longint      s0;
     longint      s1;
     real         enq_steady;
@@ -507,41 +648,27 @@ module dps_tb;
     real         enq_backlog;
     real         dec_drain;
     real         enq_burst;
+    real         dec_mixed;
+    real         enq_mixed;
     real         enqueue_rate;
     real         decision_rate;
     longint      first_take;
     longint      last_take;
     longint      base;
-    profile_of = '{3, 7, 0, 12, 9};
-    watchdog = 40000;
-    ops.reg_write(A_CW_BYTES, 256);
-    for (int c = 0; c < BUSY; c++) ops.map_modem(100 + c, all_profiles(profile_of[c]));
-    ahb_sync();
+    int          busy;
+    watchdog = 80000;
+    if (!$value$plusargs("queues=%d", queues)) queues = 16;
+    if (!$value$plusargs("sizes=%s", size_list)) size_list = "both";
+    mixed = size_list != "64";
+    if (queues < 1 || queues > 16) fail($sformatf("workload: %0d busy queues a channel is outside 1 to 16", queues));
 
-    // steady state, capacity once every queue holds a hundred packets
-    feeder_min = 1000000;
-    feeder_max = 1000000;
-    feeder_depth = 1;
-    for (int k = 0; k < 3400; k++) void'(send(100 + k % BUSY, k % BUSY, 64, 0));
-    while (u_mac.sent < 100 * BUSY) @(posedge clk);
-    feeder_on = 1;
-    while (u_mac.sent < 800) @(posedge clk);
-    c0 = cycle;
-    d0 = desc_count;
-    s0 = seg_count;
-    while (u_mac.sent < 2800) @(posedge clk);
-    c1 = cycle;
-    d1 = desc_count;
-    s1 = seg_count;
-    enq_steady = real'(d1 - d0) / real'(c1 - c0);
-    dec_steady = real'(s1 - s0) / real'(c1 - c0);
-    $display("workload: steady window of %0d edges: enqueue %0.4f, decisions %0.4f", c1 - c0, enq_steady, dec_steady);
-    wait_sent(5000);
-    drain(20000, 1000000);
+    // steady state
+    rate_load(queues, RATE_64, 2000, 0, dec_steady, enq_steady);
+    busy = rate_busy.size();
 
     // backlog over the whole pool
     base = u_mac.sent;
-    for (int k = 0; k < 4400; k++) void'(send(100 + k % BUSY, k % BUSY, 64, 0));
+    for (int k = 0; k < 4400; k++) void'(send(100 + rate_busy[k % busy] % 16, rate_busy[k % busy] / 16, 64, 0));
     while (u_mac.sent < base + 1) @(posedge clk);
     first_take = last_desc_edge;
     while (u_mac.credits != 0 || u_mac.sent < base + 3900) @(posedge clk);
@@ -554,8 +681,8 @@ module dps_tb;
     u_mac.q.flush();
     wait_cycles(20);
 
-    // the drain of five full queues
-    for (int c = 0; c < BUSY; c++) capacity(c, 1048575, 0);
+    // the drain of full queues
+    for (int c = 0; c < RATE_CHANNELS; c++) capacity(c, 1048575, 0);
     base = seg_count;
     while (seg_count < base + 200) @(posedge clk);
     c0 = cycle;
@@ -565,11 +692,11 @@ module dps_tb;
     s1 = seg_count;
     dec_drain = real'(s1 - s0) / real'(c1 - c0);
     $display("workload: backlog drain window of %0d edges: decisions %0.4f", c1 - c0, dec_drain);
-    drain(20000, 1000000);
+    drain(40000, 1000000);
 
     // burst from the free list
     base = u_mac.sent;
-    for (int k = 0; k < 1200; k++) void'(send(100 + k % BUSY, k % BUSY, 64, 0));
+    for (int k = 0; k < 1200; k++) void'(send(100 + rate_busy[k % busy] % 16, rate_busy[k % busy] / 16, 64, 0));
     while (u_mac.sent < base + 1) @(posedge clk);
     first_take = last_desc_edge;
     while (u_mac.sent < base + 1200) @(posedge clk);
@@ -579,12 +706,19 @@ module dps_tb;
     drain(20000, 1000000);
     if (u_mac.credits != 3951) fail($sformatf("MAC holds %0d credits after the drain, expected 3951", u_mac.credits));
 
+    // mixed sizes
+    if (mixed) rate_load(queues, RATE_MIXED, 2000, 1, dec_mixed, enq_mixed);
+
     enqueue_rate = (enq_steady < enq_burst) ? enq_steady : enq_burst;
-    decision_rate = (dec_steady < dec_drain) ? dec_steady : dec_drain;
+    decision_rate = dec_steady;
+    if (dec_drain < decision_rate) decision_rate = dec_drain;
+    if (mixed && dec_mixed < decision_rate) decision_rate = dec_mixed;
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate);
     $display("FIGURE decision_rate %0.4f", decision_rate);
     if (enqueue_rate < 1.0) fail($sformatf("enqueue rate %0.4f below one per cycle", enqueue_rate));
-    if (decision_rate < 1.0) fail($sformatf("decision rate %0.4f below one per cycle with five busy queues", decision_rate));
+    if (decision_rate < 1.0)
+      fail($sformatf("decision rate %0.4f below one per cycle with %0d busy queue%s on each of five channels", decision_rate, queues,
+                     (queues == 1) ? "" : "s"));
   endtask
 
   // TEST: FIRST SEGMENT LATENCY
@@ -1691,40 +1825,36 @@ module dps_tb;
     if (model.wrr_checks < 100) fail($sformatf("rule1_credit: only %0d pick order checks", model.wrr_checks));
   endtask
 
-  // TEST: DECISION RATE WITH TWO BUSY QUEUES A CHANNEL
-  // The workload's load with a second busy queue on each of its five
-  // channels. Each channel still holds a queue that never runs empty.
+  // TEST: DECISION RATE OVER BUSY QUEUES
+  // Five channels each keep +queues= busy queues (1 to 16, a list runs each
+  // in turn) with 64-byte or mixed packets (+sizes=64, mixed or both), over
+  // +window= edges. The requirement is one decision per cycle at every such
+  // load.
   task automatic test_rate_queues();
-    localparam int BUSY = 5;
-    longint c0;
-    longint c1;
-    longint s0;
-    longint s1;
-    real    rate;
-    watchdog = 30000;
-    ops.reg_write(A_CW_BYTES, 256);
-    for (int c = 0; c < BUSY; c++) begin
-      ops.map_modem(100 + c, all_profiles(3 + c));
-      ops.map_modem(110 + c, all_profiles(9 + c));
+    string queue_list;
+    string size_list;
+    int    window;
+    int    counts[$];
+    int    sizes[$];
+    real   decisions;
+    real   enqueues;
+    watchdog = 400000;
+    if (!$value$plusargs("queues=%s", queue_list)) queue_list = "2";
+    if (!$value$plusargs("sizes=%s", size_list)) size_list = "64";
+    if (!$value$plusargs("window=%d", window)) window = 2000;
+    parse_list(queue_list, counts);
+    if (size_list == "64" || size_list == "both") sizes.push_back(RATE_64);
+    if (size_list == "mixed" || size_list == "both") sizes.push_back(RATE_MIXED);
+    if (sizes.size() == 0) fail($sformatf("rate_queues: unknown sizes %s", size_list));
+    foreach (counts[i]) begin
+      if (counts[i] < 1 || counts[i] > 16) fail($sformatf("rate_queues: %0d busy queues a channel is outside 1 to 16", counts[i]));
+      foreach (sizes[k]) begin
+        rate_load(counts[i], sizes[k], window, $test$plusargs("reset"), decisions, enqueues);
+        if (decisions < 1.0)
+          fail($sformatf("decision rate %0.4f below one per cycle with %0d busy queue%s on each of five channels, %s packets",
+                         decisions, counts[i], (counts[i] == 1) ? "" : "s", rate_size_name(sizes[k])));
+      end
     end
-    ahb_sync();
-    for (int k = 0; k < 3400; k++) void'(send(((k / BUSY) % 2 == 0 ? 100 : 110) + k % BUSY, k % BUSY, 64, 0));
-    while (u_mac.sent < 100 * BUSY) @(posedge clk);
-    feeder_min = 1000000;
-    feeder_max = 1000000;
-    feeder_depth = 1;
-    feeder_on = 1;
-    while (u_mac.sent < 800) @(posedge clk);
-    c0 = cycle;
-    s0 = seg_count;
-    while (u_mac.sent < 2800) @(posedge clk);
-    c1 = cycle;
-    s1 = seg_count;
-    rate = real'(s1 - s0) / real'(c1 - c0);
-    $display("rate_queues: %0.4f decisions per edge with two busy queues on each of five channels", rate);
-    if (rate < 1.0) fail($sformatf("decision rate %0.4f below one per cycle with five busy channels", rate));
-    wait_sent(5000);
-    drain(20000, 1000000);
   endtask
 
   // RUN
