@@ -197,6 +197,11 @@ module dps_tb;
     return (3 + c + 7 * i) % 16;
   endfunction
 
+  function automatic string busy_text(int queues);
+    if (queues == 1) return "1 busy queue";
+    return $sformatf("%0d busy queues", queues);
+  endfunction
+
   function automatic string rate_size_name(int size);
     return (size == RATE_64) ? "64-byte" : "mixed";
   endfunction
@@ -521,8 +526,8 @@ module dps_tb;
     end
     decisions = real'(seg_count - s0) / real'(cycle - c0);
     enqueues = real'(desc_count - d0) / real'(cycle - c0);
-    $display("rate: %0d busy queue%s on each of five channels, %s packets: %0.4f decisions and %0.4f enqueues per edge over %0d edges",
-             queues, (queues == 1) ? "" : "s", rate_size_name(size), decisions, enqueues, cycle - c0);
+    $display("rate: %s on each of five channels, %s packets: %0.4f decisions and %0.4f enqueues per edge over %0d edges",
+             busy_text(queues), rate_size_name(size), decisions, enqueues, cycle - c0);
     if (starved > 0)
       fail($sformatf("rate: on %0d of %0d edges a busy queue held no packet or a busy channel had no open symbol",
                      starved, cycle - c0));
@@ -717,8 +722,7 @@ module dps_tb;
     $display("FIGURE decision_rate %0.4f", decision_rate);
     if (enqueue_rate < 1.0) fail($sformatf("enqueue rate %0.4f below one per cycle", enqueue_rate));
     if (decision_rate < 1.0)
-      fail($sformatf("decision rate %0.4f below one per cycle with %0d busy queue%s on each of five channels", decision_rate, queues,
-                     (queues == 1) ? "" : "s"));
+      fail($sformatf("decision rate %0.4f below one per cycle with %s on each of five channels", decision_rate, busy_text(queues)));
   endtask
 
   // TEST: FIRST SEGMENT LATENCY
@@ -1851,8 +1855,8 @@ module dps_tb;
       foreach (sizes[k]) begin
         rate_load(counts[i], sizes[k], window, $test$plusargs("reset"), decisions, enqueues);
         if (decisions < 1.0)
-          fail($sformatf("decision rate %0.4f below one per cycle with %0d busy queue%s on each of five channels, %s packets",
-                         decisions, counts[i], (counts[i] == 1) ? "" : "s", rate_size_name(sizes[k])));
+          fail($sformatf("decision rate %0.4f below one per cycle with %s on each of five channels, %s packets",
+                         decisions, busy_text(counts[i]), rate_size_name(sizes[k])));
       end
     end
   endtask
