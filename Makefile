@@ -213,6 +213,12 @@ bench-misses:
 	done < $(BENCH_MISSES); \
 	exit $$failed
 
+# MUTANT PROOFS
+# Filler mutants of sign-off's draw that change no output, proved by induction, with two mutants of the same logic
+# that must fail the same proofs (outside CI).
+mutant-proofs:
+	python3 tests/mutants/filler_proofs.py --work build/mutant_proofs
+
 # GATE-LEVEL CHECKS
 # Scan shift through every chain, and control outputs known after reset from an unknown start. Both read the
 # netlist that the final stage writes beside its database (GATE_NETLIST names another).
@@ -268,5 +274,5 @@ signoff-run:
 clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff
 
-.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses model \
+.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses mutant-proofs model \
   ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-vt

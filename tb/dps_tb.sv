@@ -192,6 +192,8 @@ module dps_tb;
   int rate_pushed[128];
   int rate_done[128];
   int rate_turn = 0;
+  int rate_parked = 0;               // queues of the last channel holding packets
+  int rate_parked_packets = 8;       // packets in each of them
 
   function automatic int rate_profile(int c, int i);
     return (3 + c + 7 * i) % 16;
@@ -494,12 +496,15 @@ module dps_tb;
     fill = 400 / (RATE_CHANNELS * queues);
     if (fill < 8) fill = 8;
 
-    // backlog
+    // backlog, and packets parked on the last channel, which gets no capacity
     rate_size = size;
     rate_target = fill;
     rate_feed = 1;
     foreach (rate_busy[i]) while (rate_pushed[rate_busy[i]] < fill) @(posedge clk);
+    rate_feed = 0;
+    for (int k = 0; k < rate_parked_packets * rate_parked; k++) void'(send(100 + (k % rate_parked) * 3 % 16, CHANNELS - 1, 64, 0));
     wait_sent(5000);
+    rate_feed = 1;
 
     // capacity on the busy channels
     rate_target = 0;
@@ -1846,6 +1851,8 @@ module dps_tb;
     if (!$value$plusargs("queues=%s", queue_list)) queue_list = "2";
     if (!$value$plusargs("sizes=%s", size_list)) size_list = "64";
     if (!$value$plusargs("window=%d", window)) window = 2000;
+    if (!$value$plusargs("parked=%d", rate_parked)) rate_parked = 0;
+    if (!$value$plusargs("parked_packets=%d", rate_parked_packets)) rate_parked_packets = 8;
     parse_list(queue_list, counts);
     if (size_list == "64" || size_list == "both") sizes.push_back(RATE_64);
     if (size_list == "mixed" || size_list == "both") sizes.push_back(RATE_MIXED);
