@@ -196,7 +196,9 @@ module dps_tb;
   int rate_parked_packets = 8;       // packets in each of them
 
   function automatic int rate_profile(int c, int i);
-    return (3 + c + 7 * i) % 16;
+    int first[RATE_CHANNELS];
+    first = '{3, 7, 0, 12, 9};
+    return (first[c] + 7 * i) % 16;
   endfunction
 
   function automatic string busy_text(int queues);
@@ -640,7 +642,8 @@ module dps_tb;
 
   // TEST: SUSTAINED WORKLOAD
   // Five channels each keep all 16 queues busy (+queues= sets fewer). The
-  // steady phase offers one 64-byte descriptor per cycle. The backlog phase
+  // steady phase offers one 64-byte descriptor per cycle from a stream that
+  // visits the busy queues in turn. The backlog phase
   // then fills the whole pool with no capacity, so every never-used slot is
   // spent. After it drains the freed slots sit in the free list, and the burst
   // that follows is measured on its own. Mixed packets of 64 to 1,518 bytes
@@ -650,6 +653,7 @@ module dps_tb;
     string       size_list;
     bit          mixed;
     longint      c0;
+    longint      d0;
     longint      c1;
     longint      s0;
     longint      s1;
@@ -672,9 +676,32 @@ module dps_tb;
     mixed = size_list != "64";
     if (queues < 1 || queues > 16) fail($sformatf("workload: %0d busy queues a channel is outside 1 to 16", queues));
 
-    // steady state
-    rate_load(queues, RATE_64, 2000, 0, dec_steady, enq_steady);
+    // steady state, capacity once 500 descriptors are taken
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int p = 0; p < 16; p++) ops.map_modem(100 + p, all_profiles(p));
+    ahb_sync();
+    rate_busy.delete();
+    for (int c = 0; c < RATE_CHANNELS; c++)
+      for (int i = 0; i < queues; i++) rate_busy.push_back(16 * c + rate_profile(c, i));
     busy = rate_busy.size();
+    for (int k = 0; k < 3400; k++) void'(send(100 + rate_busy[k % busy] % 16, rate_busy[k % busy] / 16, 64, 0));
+    while (u_mac.sent < 500) @(posedge clk);
+    feeder_min = 1000000;
+    feeder_max = 1000000;
+    feeder_depth = 1;
+    feeder_on = 1;
+    while (u_mac.sent < 800) @(posedge clk);
+    c0 = cycle;
+    d0 = desc_count;
+    s0 = seg_count;
+    while (u_mac.sent < 2800) @(posedge clk);
+    c1 = cycle;
+    enq_steady = real'(desc_count - d0) / real'(c1 - c0);
+    dec_steady = real'(seg_count - s0) / real'(c1 - c0);
+    $display("workload: steady window of %0d edges with %s on each of five channels: enqueue %0.4f, decisions %0.4f",
+             c1 - c0, busy_text(queues), enq_steady, dec_steady);
+    wait_sent(20000);
+    drain(40000, 1000000);
 
     // backlog over the whole pool
     base = u_mac.sent;
