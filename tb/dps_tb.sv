@@ -152,7 +152,8 @@ module dps_tb;
   string        test_name = "";
   int           seed = 1;
   longint       cycle = 0;
-  longint       watchdog = 200000;
+  longint       watchdog = 200000;       // edges from test_start
+  longint       test_start = 0;
   bit           checks_on = 0;
   int           failures = 0;
   longint       rst_fall = 0;
@@ -236,6 +237,18 @@ module dps_tb;
       end
     end
   end
+
+  function automatic void parse_names(input string text, ref string names[$]);
+    int start;
+    start = 0;
+    names.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   function automatic void parse_list(input string text, ref int values[$]);
     int start;
@@ -324,7 +337,7 @@ module dps_tb;
       seg_wait = 0;
       ncp_wait = 0;
     end
-    if (cycle == watchdog) begin
+    if (cycle - test_start == watchdog) begin
       fail($sformatf("watchdog: test %s still running", test_name));
       $finish;
     end
@@ -533,8 +546,8 @@ module dps_tb;
     end
     decisions = real'(seg_count - s0) / real'(cycle - c0);
     enqueues = real'(desc_count - d0) / real'(cycle - c0);
-    $display("rate: %s on each of five channels, %s packets: %0.4f decisions and %0.4f enqueues per edge over %0d edges",
-             busy_text(queues), rate_size_name(size), decisions, enqueues, cycle - c0);
+    $display("rate: %s on each of five channels, %s packets, %0d parked: %0.4f decisions and %0.4f enqueues per edge over %0d edges",
+             busy_text(queues), rate_size_name(size), rate_parked, decisions, enqueues, cycle - c0);
     if (starved > 0)
       fail($sformatf("rate: on %0d of %0d edges a busy queue held no packet or a busy channel had no open symbol",
                      starved, cycle - c0));
@@ -1200,7 +1213,7 @@ module dps_tb;
         credits_seen = u_mac.credits;
         last_change = cycle;
       end
-      if (cycle > watchdog - 15000) break;
+      if (cycle - test_start > watchdog - 15000) break;
     end
     if (u_mac.credits != 0) fail($sformatf("MAC still holds %0d credits with no capacity", u_mac.credits));
     if (u_mac.outstanding() == 0) fail("bench sent too few descriptors to spend every credit");
@@ -1864,35 +1877,73 @@ module dps_tb;
   // TEST: DECISION RATE OVER BUSY QUEUES
   // Five channels each keep +queues= busy queues (1 to 16, a list runs each
   // in turn) with 64-byte or mixed packets (+sizes=64, mixed or both), over
-  // +window= edges. The requirement is one decision per cycle at every such
-  // load.
+  // +window= edges, with +parked= queues of the last channel holding packets
+  // but no capacity. +loads= lists loads instead: each is a number of busy
+  // queues, followed by m for mixed packets and by p for one parked queue.
+  // The requirement is one decision per cycle at every such load.
   task automatic test_rate_queues();
     string queue_list;
     string size_list;
+    string load_list;
+    string items[$];
     int    window;
+    int    parked;
     int    counts[$];
     int    sizes[$];
+    int    load_queues[$];
+    int    load_sizes[$];
+    int    load_parked[$];
     real   decisions;
     real   enqueues;
     watchdog = 400000;
     if (!$value$plusargs("queues=%s", queue_list)) queue_list = "2";
     if (!$value$plusargs("sizes=%s", size_list)) size_list = "64";
     if (!$value$plusargs("window=%d", window)) window = 2000;
-    if (!$value$plusargs("parked=%d", rate_parked)) rate_parked = 0;
+    if (!$value$plusargs("parked=%d", parked)) parked = 0;
     if (!$value$plusargs("parked_packets=%d", rate_parked_packets)) rate_parked_packets = 8;
-    parse_list(queue_list, counts);
-    if (size_list == "64" || size_list == "both") sizes.push_back(RATE_64);
-    if (size_list == "mixed" || size_list == "both") sizes.push_back(RATE_MIXED);
-    if (sizes.size() == 0) fail($sformatf("rate_queues: unknown sizes %s", size_list));
-    foreach (counts[i]) begin
-      if (counts[i] < 1 || counts[i] > 16) fail($sformatf("rate_queues: %0d busy queues a channel is outside 1 to 16", counts[i]));
-      foreach (sizes[k]) begin
-        rate_load(counts[i], sizes[k], window, $test$plusargs("reset"), decisions, enqueues);
-        if (decisions < 1.0)
-          fail($sformatf("decision rate %0.4f below one per cycle with %s on each of five channels, %s packets",
-                         decisions, busy_text(counts[i]), rate_size_name(sizes[k])));
+    if ($value$plusargs("loads=%s", load_list)) begin
+      parse_names(load_list, items);
+      foreach (items[i]) begin
+        string item;
+        item = items[i];
+        load_parked.push_back(0);
+        load_sizes.push_back(RATE_64);
+        if (item.len() > 0 && item[item.len() - 1] == "p") begin
+          load_parked[i] = 1;
+          item = item.substr(0, item.len() - 2);
+        end
+        if (item.len() > 0 && item[item.len() - 1] == "m") begin
+          load_sizes[i] = RATE_MIXED;
+          item = item.substr(0, item.len() - 2);
+        end
+        load_queues.push_back(item.atoi());
+      end
+    end else begin
+      parse_list(queue_list, counts);
+      if (size_list == "64" || size_list == "both") sizes.push_back(RATE_64);
+      if (size_list == "mixed" || size_list == "both") sizes.push_back(RATE_MIXED);
+      if (sizes.size() == 0) fail($sformatf("rate_queues: unknown sizes %s", size_list));
+      foreach (counts[i]) begin
+        foreach (sizes[k]) begin
+          load_queues.push_back(counts[i]);
+          load_sizes.push_back(sizes[k]);
+          load_parked.push_back(parked);
+        end
       end
     end
+    foreach (load_queues[i]) begin
+      if (load_queues[i] < 1 || load_queues[i] > 16) begin
+        fail($sformatf("rate_queues: %0d busy queues a channel is outside 1 to 16", load_queues[i]));
+        continue;
+      end
+      rate_parked = load_parked[i];
+      rate_load(load_queues[i], load_sizes[i], window, $test$plusargs("reset"), decisions, enqueues);
+      if (decisions < 1.0)
+        fail($sformatf("decision rate %0.4f below one per cycle with %s on each of five channels, %s packets%s",
+                       decisions, busy_text(load_queues[i]), rate_size_name(load_sizes[i]),
+                       (rate_parked > 0) ? $sformatf(", %0d parked", rate_parked) : ""));
+    end
+    rate_parked = 0;
   endtask
 
   // RUN
@@ -1906,7 +1957,8 @@ module dps_tb;
   endtask
 
   initial begin
-    real period;
+    real   period;
+    string tests[$];
     model = new(CHANNELS);
     if (!$value$plusargs("period_ns=%f", period)) period = 1.111;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1930,23 +1982,33 @@ module dps_tb;
     wait_restart();
 
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period);
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "handoff":      test_handoff();
-      "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "backpressure": test_backpressure();
-      "slots_full":   test_slots_full();
-      "credits":      test_credits();
-      "capacity":     test_capacity();
-      "interleave":   test_interleave();
-      "regs":         test_regs();
-      "random":       test_random();
-      "rule1_credit": test_rule1_credit();
-      "rate_queues":  test_rate_queues();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    parse_names(test_name, tests);
+    foreach (tests[i]) begin
+      // tests of one run are parted by a drain and a core reset
+      if (i > 0) begin
+        drain(30000, 50000);
+        core_reset_pulse(4);
+        wait_restart();
+      end
+      test_start = cycle;
+      case (tests[i])
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "handoff":      test_handoff();
+        "reset_core":   test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "backpressure": test_backpressure();
+        "slots_full":   test_slots_full();
+        "credits":      test_credits();
+        "capacity":     test_capacity();
+        "interleave":   test_interleave();
+        "regs":         test_regs();
+        "random":       test_random();
+        "rule1_credit": test_rule1_credit();
+        "rate_queues":  test_rate_queues();
+        default:        fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     drain(30000, 50000);
     finish_run();
   end
