@@ -1879,8 +1879,10 @@ module dps_tb;
   // in turn) with 64-byte or mixed packets (+sizes=64, mixed or both), over
   // +window= edges, with +parked= queues of the last channel holding packets
   // but no capacity. +loads= lists loads instead: each is a number of busy
-  // queues, followed by m for mixed packets and by p for one parked queue.
-  // The requirement is one decision per cycle at every such load.
+  // queues, followed by m for mixed packets, p for one parked queue and r
+  // for seg_ready on half the edges. The requirement is one decision per
+  // cycle at every such load. With +ready=P (or r) seg_ready is high on P
+  // percent of the edges, and the rate is shown but not judged.
   task automatic test_rate_queues();
     string queue_list;
     string size_list;
@@ -1888,11 +1890,13 @@ module dps_tb;
     string items[$];
     int    window;
     int    parked;
+    int    ready;
     int    counts[$];
     int    sizes[$];
     int    load_queues[$];
     int    load_sizes[$];
     int    load_parked[$];
+    int    load_ready[$];
     real   decisions;
     real   enqueues;
     watchdog = 400000;
@@ -1901,6 +1905,7 @@ module dps_tb;
     if (!$value$plusargs("window=%d", window)) window = 2000;
     if (!$value$plusargs("parked=%d", parked)) parked = 0;
     if (!$value$plusargs("parked_packets=%d", rate_parked_packets)) rate_parked_packets = 8;
+    if (!$value$plusargs("ready=%d", ready)) ready = 100;
     if ($value$plusargs("loads=%s", load_list)) begin
       parse_names(load_list, items);
       foreach (items[i]) begin
@@ -1908,6 +1913,11 @@ module dps_tb;
         item = items[i];
         load_parked.push_back(0);
         load_sizes.push_back(RATE_64);
+        load_ready.push_back(ready);
+        if (item.len() > 0 && item[item.len() - 1] == "r") begin
+          load_ready[i] = 50;
+          item = item.substr(0, item.len() - 2);
+        end
         if (item.len() > 0 && item[item.len() - 1] == "p") begin
           load_parked[i] = 1;
           item = item.substr(0, item.len() - 2);
@@ -1928,6 +1938,7 @@ module dps_tb;
           load_queues.push_back(counts[i]);
           load_sizes.push_back(sizes[k]);
           load_parked.push_back(parked);
+          load_ready.push_back(ready);
         end
       end
     end
@@ -1937,8 +1948,11 @@ module dps_tb;
         continue;
       end
       rate_parked = load_parked[i];
+      if (load_ready[i] < 100) u_seg_ready.set(1, load_ready[i]);
+      else u_seg_ready.set(0, 100);
       rate_load(load_queues[i], load_sizes[i], window, $test$plusargs("reset"), decisions, enqueues);
-      if (decisions < 1.0)
+      if (load_ready[i] < 100) $display("rate: seg_ready high on %0d%% of the edges, so the rate is not judged", load_ready[i]);
+      if (decisions < 1.0 && load_ready[i] == 100)
         fail($sformatf("decision rate %0.4f below one per cycle with %s on each of five channels, %s packets%s",
                        decisions, busy_text(load_queues[i]), rate_size_name(load_sizes[i]),
                        (rate_parked > 0) ? $sformatf(", %0d parked", rate_parked) : ""));
