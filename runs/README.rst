@@ -32,6 +32,8 @@ r15    da96c32   final, base       +58.8       0           +20.2 / +7.1      0 (
 r15    da96c32   final, reduced    +43.5       0           +24.8 / +8.3      0 (126)   425    13,165
 r15    e9b10e3   sign-off, base    +65.0       0           +19.9 / +4.6      0 (56)    429    13,206
 r15    e9b10e3   sign-off, red.    +59.5       0           +23.7 / +7.9      0 (126)   425    13,165
+r19    31f501c   bench             \-          \-          \-                \-        \-     \-
+r20    93f5fd7   bench, mutants    \-          \-          \-                \-        \-     \-
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -64,3 +66,7 @@ Records:
 * ``r14_port_margin.rst``: a 20 ps hold margin on port paths.
 * ``r15_final_layouts.rst``: setup repair at placement, both outlines, and
   their whole sign-off.
+* ``r19_decision_rate.rst``: the decision rate at 1 to 16 busy queues a
+  channel, 64-byte and mixed, before and after the cutter's prefetch change.
+* ``r20_mutants.rst``: mutant survivors before and after that change, the
+  tests that catch two of them and the proofs of the control draw's three.

@@ -32,8 +32,8 @@ frozen-logic item failed (see Status).
 | fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (sign-off, base) | r15 |
 | port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained and exceptions pass in the early sign-off of the placed layout (CI); on the final layout the audit did not finish (listed) | r15 |
 | port registers from the mean arrival | within 30 ps | +11.8 ps (clk), +2.8 ps (hclk) at SS, the flow's report of the base layout; sign-off's clocks check did not finish (listed) | r15 |
-| enqueue rate | 1 per cycle | 1.0000 | r09 |
-| decision rate | 1 per cycle | 1.0000 with one busy queue on each of five channels; 0.62 with two (listed miss) | r09 |
+| enqueue rate | 1 per cycle | 1.0000 with one busy queue on each of five channels; 0.9885 in the burst after the drain with 16 (listed miss) | r19 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels and 64-byte packets, and with 1 to 4 and mixed packets; 0.8960 with 16 and mixed packets (listed miss) | r19 |
 | first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice for every queue | r09 |
 | utilization, base | 44% | 43.9% before placement, 47.9% final | r15 |
 | utilization, reduced | about 53% | 50.6% placed, 53.2% final | r15 |
@@ -56,8 +56,11 @@ Closed:
 - The RTL of every unit at CHANNELS = 6, the size nearest the planned 50,000
   cells (r01).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator. Coverage passes, and the mutant check passes with 28
-  of 30 caught and 17 of 20 in the control draw (r09).
+  four-state simulator, one of them the rate loads from 2 to 16 busy queues a
+  channel. Coverage passes, and the mutant check passes with 26 of 30
+  caught and 17 of 20 in the control draw (r20). The three filler mutants
+  of the control draw that survive are proved to change no output
+  (`make mutant-proofs`).
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
   the ECO to GDS for both outlines, the hand-off views of both outlines and
   their check, the equivalence proof, the early sign-off, and own checks for
@@ -92,18 +95,21 @@ Open (each stands in `signoff/pending` with its figure):
   changed, because the reduced outline swaps and stitches its scan flops anew
   from the frozen synthesized netlist. A start netlist with the base's scan
   chains would serve.
-- With a second busy queue on each of the five busy channels the slice makes
-  0.62 decisions per edge instead of one (`+test=rate_queues`, run by
-  `make bench-misses`). The interface specification states one decision a
-  cycle for one busy queue a channel, which the workload measures; the
-  heavier load is listed until the specification settles it.
+- The decision rate falls below one with mixed packets beyond four busy
+  queues a channel: 0.8960 with 16 (`+test=rate_queues +queues=16
+  +sizes=mixed`), and 0.9995 with four while a queue of the sixth channel
+  holds packets without capacity. The workload at 16 busy queues a channel
+  takes its burst after the drain at 0.9885 descriptors per edge. All three
+  are run by `make bench-misses`, and sign-off's workload stays at one busy
+  queue a channel until they pass (r19).
 - The outline is 2.7:1 rather than the requirement's 4:1, because the design
   is 1.3 times the planned cell count and the width is set by the map macros.
-- Mutant survivors without a test that catches them: 6 (a bit of the pool's
-  second buffered write bus, never reached by two ready buffered writes at
-  once), 20 (a cutter prefetch entry never freed, which shifts pick orders
-  but keeps the stated decision rate), and 92, 101 and 108 of the control
-  draw, which we take to be equivalent but have not proved (r09).
+- Mutant survivors without a test that catches them (r20): 3 (a load
+  request's claim on stage S1, which on this RTL waits only behind direct
+  takes), 6 (a bit of the pool's second buffered write bus, never reached by
+  two ready buffered writes at once), 20 (a cutter prefetch entry never freed,
+  which no load that meets the rate misses) and 21 (which replacement fetches
+  are asked for). The all-modules draw passes with 26 of 30, its bar.
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -123,6 +129,7 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make bench-misses` | the bench's listed misses in Verilator, each expected to fail until its fix |
+| `make mutant-proofs` | the proofs that three filler mutants of sign-off's draw change no output, and their two controls |
 | `make model` | the Murphi models of the handoff (outside CI) |
 | `make views` | the hand-off views of one outline in `build/OUTLINE/views` (GDS, abstract LEF, Liberty and SPEF at SS and FF, routed netlist, SDC by mode) and their check |
 | `make signoff` | both outlines to GDS and their views, and the whole sign-off |
