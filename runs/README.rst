@@ -38,6 +38,8 @@ r16    a2dc36e   global route,     +49.4       0           +9.5 / +1.5       0 (
 r17    1bda9f8   final, base       +59.3       0           +25.5 / +8.1      0 (56)    397    13,182
 r17    1bda9f8   final, reduced    +44.8       0           +26.0 / +8.1      0 (126)   397    13,168
 r18    a980aa9   final, reduced    +75.7       0           +24.9 / +8.0      \-        424    13,254
+r19    31f501c   bench             \-          \-          \-                \-        \-     \-
+r20    93f5fd7   bench, mutants    \-          \-          \-                \-        \-     \-
 r21    ba8163c   sign-off, audit   \-          \-          \-                \-        429    13,206
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
@@ -79,5 +81,9 @@ Records:
   from the map pin faces, by class, and their fixes in both outlines.
 * ``r18_reduced_frozen.rst``: the reduced outline from the base's stitched
   netlist, its frozen item and scan shift, and the kept-pin cases.
+* ``r19_decision_rate.rst``: the decision rate at 1 to 16 busy queues a
+  channel, 64-byte and mixed, before and after the cutter's prefetch change.
+* ``r20_mutants.rst``: mutant survivors before and after that change, the
+  tests that catch two of them and the proofs of the control draw's three.
 * ``r21_constraint_audit.rst``: clocks, sdc, constrained and exceptions of
   the base layout of r15, run alone.
