@@ -44,14 +44,20 @@ foreach inst [$block getInsts] {
   }
   lassign [lindex $pins 0] pin_left - pin_right -
   set crossing [lsearch -inline -integer -bisect $m5_tracks [expr {$pin_right + $m5_half - 1}]]
-  if {$crossing ne "" && $crossing + $m5_half > $pin_left} {
+  if {$crossing ne "" && min($crossing + $m5_half, $pin_right) - max($crossing - $m5_half, $pin_left) >= $m5_half} {
     continue
   }
+
+  # A track that overlaps the pins by less than half its width counts as outside the face: at the
+  # head table of the outline at 4:1 one overlapped them by 5 nm, and its vias left cut spacing
+  # markers all along the face.
   set macro [$inst getBBox]
+  set centre [expr {($pin_left + $pin_right) / 2}]
+  set below [lsearch -integer -bisect $m5_tracks $centre]
   if {$pin_right >= [$macro xMax]} {
-    set track [lindex $m5_tracks [expr {[lsearch -integer -bisect $m5_tracks [expr {$pin_right + $m5_half - 1}]] + 1}]]
+    set track [lindex $m5_tracks [expr {$below + 1}]]
   } else {
-    set track [lindex $m5_tracks [lsearch -integer -bisect $m5_tracks [expr {$pin_left - $m5_half}]]]
+    set track [lindex $m5_tracks $below]
   }
   set bottom [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
   set top [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
