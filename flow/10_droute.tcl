@@ -44,13 +44,13 @@ foreach inst [$block getInsts] {
   }
   lassign [lindex $pins 0] pin_left - pin_right -
   set crossing [lsearch -inline -integer -bisect $m5_tracks [expr {$pin_right + $m5_half - 1}]]
-  if {$crossing ne "" && min($crossing + $m5_half, $pin_right) - max($crossing - $m5_half, $pin_left) >= $m5_half} {
+  # At a table, a track that overlaps the pins by less than half its width counts as outside the
+  # face: at the head table of the outline at 4:1 one overlapped them by 5 nm, and its vias left cut
+  # spacing markers all along the face. At the banks such tracks carry the grid's M5 straps.
+  set least_overlap [expr {[[$inst getMaster] getName] eq $table_master ? $m5_half : 1}]
+  if {$crossing ne "" && min($crossing + $m5_half, $pin_right) - max($crossing - $m5_half, $pin_left) >= $least_overlap} {
     continue
   }
-
-  # A track that overlaps the pins by less than half its width counts as outside the face: at the
-  # head table of the outline at 4:1 one overlapped them by 5 nm, and its vias left cut spacing
-  # markers all along the face.
   set macro [$inst getBBox]
   set centre [expr {($pin_left + $pin_right) / 2}]
   set below [lsearch -integer -bisect $m5_tracks $centre]
