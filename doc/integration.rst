@@ -30,8 +30,8 @@ west      AHB fabric, clocks, resets,      ``clk``, ``rst_n``, ``hclk``, ``hrese
 North and south pins are on M5, east and west pins on M4. The north pins sit
 over the gap between the two modem map macros at the centre of the edge, and
 the south pins at the centre of the south edge. The east and west pins sit
-between about 48 um and 66 um above the base outline's south edge, clear of
-the strip that the reduced outline gives up. Every port is registered at the
+between 62.6 um and 74.0 um above the base outline's south edge, beside the
+middle band and clear of the strip that the reduced outline gives up. Every port is registered at the
 edge. On each valid/ready link the slice's ready comes from a register and
 never depends on the valid input in the same cycle. The constraints assume a
 BUFx2 driving each input and 5 fF on each output. The Liberty views are
@@ -147,17 +147,19 @@ Two outlines
 ===========  ==============================  ===========================  =====================
 outline      die (um)                        core (um)                    utilization, placed
 ===========  ==============================  ===========================  =====================
-base         430.056 x 108.540 from y 0      428.976 x 107.460            45.7%
-reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            51.3%
+base         430.056 x 108.540 from y 0      428.976 x 107.460            50.6%
+reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            57.2%
 ===========  ==============================  ===========================  =====================
 
 The reduced outline gives up a strip of 7.02 um, 6% of the base die height
 rounded up to whole pairs of rows, along the whole south edge. The base die is
 fixed by the specification's die area goal (at most 46,682 um2) at an aspect
-of 4:1, and the frozen netlist fills 44% of it before placement, counted
-without taps. Repair and the clock tree bring that to about 48% in the final
-base layout. Both outlines are laid out from the same synthesized netlist and
-share the base outline's coordinates in the layout database, so the reduced
+of 4:1. The netlist of the RTL frozen with the cutter's prefetch fills 48.4%
+of it before placement, counted without taps, where the specification asks
+for 44% at the outline's freeze. The die could not grow with the RTL, because
+its area is fixed. The reduced outline is laid out from the base's netlist
+after its scan stitch, so both outlines hold the same logic, scan flops and
+chains. Both outlines share the base outline's coordinates in the layout database, so the reduced
 die starts at the top of the strip. Their LEF and GDS views are moved to start
 at 0 0, so the chip places the reduced block 7.02 um higher than the base to
 keep its pins. North, east and west pins keep their exact coordinates, and no
@@ -180,8 +182,8 @@ Test
 ----
 
 ``scan_en`` high shifts eight chains, ``scan_in[i]`` to ``scan_out[i]``, with
-both clocks at 100 MHz. Chains 0 to 6 hold 2,543 or 2,544 ``clk`` flops each,
-and chain 7 holds the 89 ``hclk`` flops. Synchronizer flops are not
+both clocks at 100 MHz. Chains 0 to 6 hold 2,697 or 2,698 ``clk`` flops each,
+and chain 7 holds the 89 ``hclk`` flops, in the same order in both outlines. Synchronizer flops are not
 on a chain. During shift every SRAM is disabled and every clock gate is open.
 
 Hand-off views

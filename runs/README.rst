@@ -41,6 +41,8 @@ r18    a980aa9   final, reduced    +75.7       0           +24.9 / +8.0      \- 
 r19    31f501c   bench             \-          \-          \-                \-        \-     \-
 r20    93f5fd7   bench, mutants    \-          \-          \-                \-        \-     \-
 r21    ba8163c   sign-off, audit   \-          \-          \-                \-        429    13,206
+r22    725a80b   final, base       +58.3       0           +22.8 / +7.9      0 (149)   400    14,684
+r22    725a80b   final, reduced    +5.8        0           +23.0 / +7.5      0 (1277)  397    14,745
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -87,3 +89,5 @@ Records:
   tests that catch two of them and the proofs of the control draw's three.
 * ``r21_constraint_audit.rst``: clocks, sdc, constrained and exceptions of
   the base layout of r15, run alone.
+* ``r22_closure_layouts.rst``: the prefetch RTL laid out at 4:1 in both
+  outlines, the head table's pin face, and the reduced outline's frozen item.
