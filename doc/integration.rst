@@ -174,8 +174,11 @@ Power
 ``VDD`` and ``VSS`` are M9 stripes 1.6 um wide, a pair every 21.6 um across the
 block, and the chip grid connects to them. Static IR drop is held within the
 specification's 3% per rail at SS, measured from those pins with each SRAM at
-1.5 mW. The chip grid's own drop down to the pins adds to it, so it must fit
-in the chip's share of the supply tolerance. The 20 SRAMs draw most of the
+1.5 mW. Sign-off of the base layout of run r22 reads 1.25% on ``VDD`` and
+1.23% on ``VSS``, so the block uses about 42% of that limit (an estimate,
+since the SRAMs' power rests on their stated figure). The chip grid's own drop
+down to the pins adds to it, so it must fit in the chip's share of the supply
+tolerance. The 20 SRAMs draw most of the
 block's power, and most of it lies in the south band.
 
 Test
@@ -248,13 +251,12 @@ SS model's. It was seen to fail on a LEF cut in half
 on the two models written in one session with both corners loaded
 (``tests/cases/two_corner_models.tcl``).
 
-The views of both outlines come from the layouts of run r15 (commit
-da96c32), and both pass their check. Those layouts still carry the router
-markers at the maps' pin faces, one short each and the DRC markers of the
-pending list.
-The reduced outline's LEF and GDS are moved down by the height of its strip
-to start at 0 0, as the section Two outlines says (8.10 um in the layouts of
-r15, 7.02 um in the outline of 4:1).
+The views of both outlines come from the layouts of run r22 (commit
+725a80b), and both pass their check. Those layouts still carry the router
+markers at the maps' pin faces, and the base carries the three other markers
+and the DRC marker of the section Known limits. The reduced outline's LEF and
+GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
+the section Two outlines says.
 
 ==========================  ============  ============================
 file                        size          time (layout of r07, 4 threads)
@@ -285,6 +287,47 @@ The clock-to-output figures are at the tables' first slew and load. The
 ``hclk`` minimum period is that of the block's paths only and lies well below
 the 2.5 ns period.
 
-On the layouts of run r15 the models give ``clk`` minimum periods of
-1,052.2 ps at SS and 625.7 ps at FF for the base outline, and 1,067.5 ps and
-619.3 ps for the reduced one.
+On the layouts of run r22 the models give these figures:
+
+=========================================  ================  ================
+model (ps)                                 base              reduced
+=========================================  ================  ================
+``clk`` minimum period, SS / FF            1,052.7 / 713.0   1,105.2 / 752.4
+``hclk`` minimum period, SS / FF           661.6 / 389.4     703.4 / 397.9
+latest clock-to-output, SS / FF            805.4 / 475.4     920.3 / 567.5
+=========================================  ================  ================
+
+The reduced outline's ``clk`` minimum period at SS, 1,105.2 ps, lies 6 ps
+inside the 1,111 ps period, since its repair keeps the frozen logic and only
+sizes and buffers (its setup slack at SS is +5.8 ps in the flow's final
+report).
+
+Known limits
+------------
+
+Each limit below stands in the project's pending list with its figure.
+
+- The modem maps are turned R90 and MXR90 to lie along the north edge, and
+  the kit's map abstract then leaves no legal M4 access to their pins inside
+  its obstruction. The router leaves 397 markers on M4 at the two maps' pin
+  faces on each outline, while every map net is connected. The chip's own
+  checks will find them at those faces.
+- The base layout also holds a V5 cut spacing marker at the east map's face
+  (395.41, 87.63 um), which the DRC deck reports as V5.S.1-2-3, and two metal
+  spacing markers between a wire and the top edge of bank 11 (M3) and bank 12
+  (M1) at y = 42.56 um.
+- Utilization is 48.4% of the base core outside the macros before placement,
+  not the 44% planned, because the cutter's prefetch added 11% of cell area
+  after the die area was fixed.
+- The decision rate falls below one per cycle with mixed packet sizes and
+  more than four busy queues a channel (0.896 at sixteen), and with four and a
+  parked queue on the sixth channel (0.9995). The enqueue rate in the burst
+  after a drain at sixteen busy queues a channel is 0.9885.
+- Software must change ``CW_BYTES`` and ``CW_OVERHEAD`` only while no
+  descriptor is queued and no symbol is open (interface specification,
+  section Registers).
+- The reduced outline's whole sign-off has not been run on the layouts of
+  r22.
+- The SRAM macros have typical timing views only, and have no layout in the
+  kit, so every figure that rests on them (paths through them, power, IR
+  drop) is an estimate.
