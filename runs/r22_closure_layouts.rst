@@ -79,6 +79,13 @@ first row above them. The routed stage left one such marker at bank 12, which
 its mending rounds repeated unchanged (the same 4,240 nets each round), and
 the ECO's rounds moved it to banks 11 and 12. There is no short and no open.
 
+A probe of the ECO stage, outside the flow, doubled the mending reach after
+every round that did not lower the count, over six rounds. It routed 7,651,
+26,814, 49,251 and 75,032 nets again and was left with 2, 3, 3 and 6 places
+away from the maps, so these markers do not come from too small a reach. They
+lie where the geometry is tight (the sliver between the banks and the first
+row, and a V5 beside the east map's face), and were not mended this run.
+
 The SLVT share rose from 2.6% (r16) to 19.9%, since the prefetch's fetch
 choice lies on the cutter's longest paths (synthesis estimated 7 ps of slack
 at SS).
