@@ -43,6 +43,7 @@ r20    93f5fd7   bench, mutants    \-          \-          \-                \- 
 r21    ba8163c   sign-off, audit   \-          \-          \-                \-        429    13,206
 r22    725a80b   final, base       +58.3       0           +22.8 / +7.9      0 (149)   400    14,684
 r22    725a80b   final, reduced    +5.8        0           +23.0 / +7.5      0 (1277)  397    14,745
+r23    725a80b   sign-off, base    +69.3       0           +21.6 / +7.5      0 (149)   400    14,684
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -91,3 +92,5 @@ Records:
   the base layout of r15, run alone.
 * ``r22_closure_layouts.rst``: the prefetch RTL laid out at 4:1 in both
   outlines, the head table's pin face, and the reduced outline's frozen item.
+* ``r23_base_signoff.rst``: the whole sign-off of the base layout of r22,
+  which had not ended at landing.

@@ -18,95 +18,113 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/README.rst` gives
-each run's commit. The layouts of run r15 come from commit da96c32 and were
-signed off with the configuration of commit e9b10e3. Run r17 laid both
-outlines out again with commit 1bda9f8, which clears every router marker away
-from the maps' pin faces. On its layouts LVS and DRC pass, and routing keeps
-only the markers at those faces; no other check has been run on them yet. The
-block is not signed off: routing is open on both outlines, the constraint
-checks of the base run of r15 are unfinished and the reduced outline's
-frozen-logic item failed (see Status).
+Figures come from the runs named in the last column, and `runs/README.rst`
+gives each run's commit. The layouts of run r22 come from commit 725a80b: the
+RTL frozen again with the cutter's prefetch, the outline of 4:1, the routing
+fixes and the reduced outline laid out from the base's stitched netlist. The
+whole sign-off of the base layout of r22 is run r23, made with the
+configuration of commit 725a80b. The reduced outline of r22 has not had its
+whole sign-off run. The whole sign-off of the base (r23) had not ended at landing: its
+constraint audit was still running, so it gave no verdict and wrote no row
+to `runs/signoff.csv`. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | +65.0 ps base (sign-off); +43.5 ps reduced (flow's final) | r15 |
-| hold at SS and FF | >= 0 | base, sign-off, both modes: +19.9 ps SS, +4.6 ps FF, +10.1 ps TT; reduced (flow's): +24.8 ps SS, +8.3 ps FF | r15 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (sign-off, base) | r15 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained and exceptions pass in the early sign-off of the placed layout (CI); on the final layout the audit did not finish (listed) | r15 |
-| port registers from the mean arrival | within 30 ps | +11.8 ps (clk), +2.8 ps (hclk) at SS, the flow's report of the base layout; sign-off's clocks check did not finish (listed) | r15 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off (slack check of r23): +69.3 ps func, +6,436.8 ps scan_shift; reduced, the flow's final: +5.8 ps | r23, r22 |
+| hold at SS and FF | >= 0 | base, sign-off, both modes: +21.6 ps SS, +7.5 ps FF, +11.9 ps TT; reduced, the flow's final: +23.0 ps SS, +7.5 ps FF | r23, r22 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (slack check of r23, base) | r23 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained and exceptions pass on the base of r15 (r21) and in the early sign-off of the placed base of r22 (CI); on the base of r22 the audit had not ended at landing | r23 |
+| port registers from the mean arrival | within 30 ps | +17.6 ps (clk), -1.2 ps (hclk) at SS, the flow's report of the base of r22; sign-off's clocks check passed on r15 (13.5 ps, r21) and had not ended on r22 | r23 |
 | enqueue rate | 1 per cycle | 1.0000 with one busy queue on each of five channels; 0.9885 in the burst after the drain with 16 (listed miss) | r19 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels and 64-byte packets, and with 1 to 4 and mixed packets; 0.8960 with 16 and mixed packets (listed miss) | r19 |
-| first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice for every queue | r09 |
-| utilization, base | 44% | 43.9% before placement, 47.9% final | r15 |
-| utilization, reduced | about 53% | 50.6% placed, 53.2% final | r15 |
-| middle band, reduced | <= about 60% | 53.5% | r15 |
-| SLVT share | <= 32% of cells | 4.8% base, 2.4% reduced | r15 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | 1.21% on VDD, 1.34% on VSS base; 1.50% and 1.62% reduced (sign-off) | r15 |
-| signal routing | M1 to M7 | M1 to M7 | r15 |
-| placed cells | about 50,000 (ceiling 100,000) | 67,604 synthesized, 74,039 placed, 80,135 final | r15 |
-| outline | about 4:1, die at most 46,682 um2 | 428.98 x 107.46 um core, 3.99:1, die 46,678 um2 | r16 |
+| first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice | r19 |
+| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um | r22 |
+| utilization, base | 44% | 48.4% before placement, 50.6% placed, 53.3% final (listed) | r22 |
+| utilization, reduced | about 53% | 57.2% placed, 60.1% final | r22 |
+| middle band, reduced | <= about 60% | 57.6% placed | r22 |
+| SLVT share | <= 32% of cells | 19.9% base, 20.4% reduced | r22 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | 1.25% on VDD, 1.23% on VSS, base (sign-off) | r23 |
+| signal routing | M1 to M7 | M1 to M7 | r22 |
+| placed cells | about 50,000 (ceiling 100,000) | 77,564 synthesized; 94,234 final base, 95,676 reduced | r22 |
 
 ## Status
 
-The RTL is frozen. A later change needs a reason from a report, a review or
-a failing test.
+The RTL is frozen again at commit 7ccce8d. The cutter's hot-queue prefetch
+was added after the first freeze, because the bench showed 0.62 decisions
+per edge with two busy queues a channel where the requirement asks for one
+per cycle at every queue load (run records r19 and r22). A later change needs
+a reason from a report, a review or a failing test.
 
 Closed:
 
-- The specification, its review (R1 to R13, C1 to C6, M1, M2 and L1), the
-  Murphi models of the handoff and a reference model in the bench.
-- The RTL of every unit at CHANNELS = 6, the size nearest the planned 50,000
-  cells (r01).
+- The specification, its reviews (R1 to R13, C1 to C6, M1, M2, L1, and P1 to
+  P3 of the prefetch change), the Murphi models of the handoff (`make model`)
+  and a reference model in the bench.
+- The RTL of every unit at CHANNELS = 6, with the cutter's prefetch: one
+  decision per cycle on five busy channels with 1 to 16 busy queues a channel
+  and 64-byte packets, and with 1 to 4 and mixed packets (r19).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator, one of them the rate loads from 2 to 16 busy queues a
-  channel. Coverage passes, and the mutant check passes with 26 of 30
-  caught and 17 of 20 in the control draw (r20). The three filler mutants
-  of the control draw that survive are proved to change no output
-  (`make mutant-proofs`).
+  four-state simulator, one of them the rate loads. Coverage passes, and the
+  mutant check passes with 26 of 30 caught in the draw of all modules and 17
+  of 20 in the control draw (r20). The control draw's three survivors are
+  proved to change no output (`make mutant-proofs`).
+- The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
+  within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
-  the ECO to GDS for both outlines, the hand-off views of both outlines and
-  their check, the equivalence proof, the early sign-off, and own checks for
-  the floorplan and scan targets, kept pins, the SLVT share, a scan shift
-  through every chain and unknowns after reset.
-- Sign-off of the base layout of r15 passed lock, size, design, structure,
-  placement, bench, coverage, crossings, equiv, grid, rtl, macros,
-  electrical, parasitics, slack, corners, power, IR drop, gatesim and
-  mutants. On the reduced outline, a run of the layout checks passed size,
-  structure, placement, grid, equiv, electrical, parasitics, slack, corners,
-  power, macros, IR drop (1.50% on VDD, 1.62% on VSS) and clocks (16 of 16),
-  and found its one short in LVS and routing and three DRC markers.
-- On both outlines of r17, LVS and DRC on sampled windows pass, and no
-  router marker or open is left away from the maps' pin faces.
+  the ECO to GDS and the hand-off views for both outlines, the equivalence
+  proof, the early sign-off, and own checks for the floorplan and scan
+  targets, kept pins, the SLVT share, a scan shift through every chain and
+  unknowns after reset, each seen to fail on its case in tests/cases
+  (`make check-cases`).
+- Routing, DRC and LVS by class (r17, r22): no short, no open and no DRC
+  marker on the sampled windows of either outline; on the reduced outline
+  every router marker lies at the maps' pin faces.
+- The reduced outline starts from the base's stitched netlist. Its frozen
+  logic item passes (run of `--only frozen` on the layout of r22), its kept
+  pins match the base (`make compare-pins`: 318 pins kept, 98 south pins
+  moved up 7.020 um) and `make OUTLINE=shrink scan-sim` shifts all eight
+  chains of its netlist (r22).
+- The whole sign-off of the base layout of r22 (r23) passed lock, size,
+  placement, structure, design, bench, coverage, mutants, grid, crossings,
+  equiv, gatesim, lvs, macros, rtl, power, IR drop, electrical, parasitics,
+  slack and corners before landing.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The base run could not finish clocks, sdc, constrained and exceptions,
-  whose constraint audit of func at SS ran past its 60 minutes while a second
-  run and CI shared the machine, and record needs `runs/signoff.csv` from a
-  whole run with `--record`. These stand in the pending list until a whole
-  run with the patience now set passes them.
-- Routing: 397 router markers on each outline of r17, all on M4 at the maps'
-  pin faces, where no legal M4 shape can reach a pin of a map turned R90
-  inside its obstruction (design review row L1, run records r10 and r17).
-  No marker lies elsewhere and no net is open.
-- The reduced outline's frozen-logic item counts all 17,903 registers as
-  changed, because the reduced outline swaps and stitches its scan flops anew
-  from the frozen synthesized netlist. A start netlist with the base's scan
-  chains would serve.
+- Routing: the 397 router markers at the maps' pin faces on each outline,
+  where no legal M4 shape can reach a pin of a map turned R90 inside its
+  obstruction (design review row L1, run records r10 and r17). The base also
+  keeps three markers away from them: V5 cut spacing at the east map's face
+  and two metal spacing markers between a wire and a bank's top edge, in the
+  0.12 um between the banks and the first row above them (r22).
+- DRC: one V5.S.1-2-3 marker on the sampled windows of the base, at (395.41,
+  87.63) um beside the east map's pin face, where the router also leaves its
+  V5 cut spacing marker (r23).
+- The base's whole run (r23) had not finished clocks, sdc, constrained,
+  exceptions, goals and record at landing, and `runs/signoff.csv` has no row
+  for either outline yet. The constraint audit of the larger netlist ran
+  over 75 minutes alone.
 - The decision rate falls below one with mixed packets beyond four busy
   queues a channel: 0.8960 with 16 (`+test=rate_queues +queues=16
   +sizes=mixed`), and 0.9995 with four while a queue of the sixth channel
   holds packets without capacity. The workload at 16 busy queues a channel
   takes its burst after the drain at 0.9885 descriptors per edge. All three
   are run by `make bench-misses`, and sign-off's workload stays at one busy
-  queue a channel until they pass (r19).
+  queue a channel until they pass (r19, review row P1).
+- Utilization: the base netlist fills 48.4% of the core outside the macros
+  before placement, against the 44% fixed at the outline's freeze, because
+  the prefetch added 11% of cell area to a die whose area was already fixed
+  (r22).
+- The reduced outline has had no whole sign-off run on the layouts of r22.
 - Mutant survivors without a test that catches them (r20): 3 (a load
   request's claim on stage S1, which on this RTL waits only behind direct
   takes), 6 (a bit of the pool's second buffered write bus, never reached by
   two ready buffered writes at once), 20 (a cutter prefetch entry never freed,
   which no load that meets the rate misses) and 21 (which replacement fetches
-  are asked for). The all-modules draw passes with 26 of 30, its bar.
+  are asked for). The draw of all modules passes with 26 of 30, its bar.
+- Review row P3 (a write of `CW_BYTES` or `CW_OVERHEAD` during traffic) is
+  settled by a rule in the interface specification, and no bench assertion
+  holds software to it yet.
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -129,6 +147,8 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make mutant-proofs` | the proofs that three filler mutants of sign-off's draw change no output, and their two controls |
 | `make model` | the Murphi models of the handoff (outside CI) |
 | `make views` | the hand-off views of one outline in `build/OUTLINE/views` (GDS, abstract LEF, Liberty and SPEF at SS and FF, routed netlist, SDC by mode) and their check |
-| `make signoff` | both outlines to GDS and their views, and the whole sign-off |
+| `make compare-pins` | the reduced outline's kept pins against the base, on both final DEFs |
+| `make check-cases` | every own check on its failing case in `tests/cases`, each expected to fail with its message |
+| `make signoff` | both outlines to GDS and their views, the whole sign-off of each with `--record`, then every own check; it fails at the end if any of them failed |
 
 A stage is redone when the content of its inputs changes, not their dates.
