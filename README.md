@@ -76,9 +76,10 @@ Closed:
   targets, kept pins, the SLVT share, a scan shift through every chain and
   unknowns after reset, each seen to fail on its case in tests/cases
   (`make check-cases`).
-- Routing, DRC and LVS by class (r17, r22): no short, no open and no DRC
-  marker on the sampled windows of either outline; on the reduced outline
-  every router marker lies at the maps' pin faces.
+- Routing, DRC and LVS by class (r17, r22): no short and no open on either
+  outline, LVS passes on the base (r23), and on the reduced outline every
+  router marker lies at the maps' pin faces. The two tables' pin faces route
+  clean.
 - The reduced outline starts from the base's stitched netlist. Its frozen
   logic item passes (run of `--only frozen` on the layout of r22), its kept
   pins match the base (`make compare-pins`: 318 pins kept, 98 south pins
