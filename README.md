@@ -74,8 +74,12 @@ Closed:
   the ECO to GDS and the hand-off views for both outlines, the equivalence
   proof, the early sign-off, and own checks for the floorplan and scan
   targets, kept pins, the SLVT share, a scan shift through every chain and
-  unknowns after reset, each seen to fail on its case in tests/cases
-  (`make check-cases`).
+  unknowns after reset. `make check-cases` runs the kept-pin, view and scan
+  shift checks on their failing cases in `tests/cases`. The cases of the
+  floorplan check (`stretch_outline.py`), the SLVT share, a cut view, the
+  two-corner models and unknowns after reset were seen to fail when they
+  were written (run records r16, r09 to r15), and make does not run them
+  yet.
 - Routing, DRC and LVS by class (r17, r22): no short and no open on either
   outline, LVS passes on the base (r23), and on the reduced outline every
   router marker lies at the maps' pin faces. The two tables' pin faces route
