@@ -67,6 +67,45 @@ foreach inst [$block getInsts] {
   puts [format "M5 track at %.3f um blocked beside the pins of %s" [expr {double($track) / $dbu}] [$inst getName]]
 }
 
+# SLIVERS ABOVE THE POOL ROW
+# A bank is 42 um high, no whole number of rows, so the first row above the pool row starts 0.108 um
+# above the banks' top edge. The router laid M1 and M3 wires into that sliver and left them within
+# spacing of the banks' obstruction (banks 11 and 12 of the base outline, which four mending rounds
+# moved but did not clear). M1 to M3 are blocked in the sliver of every macro that ends below a row,
+# up to the edge of that row's rail, so no wire or via lands between a macro and its first row.
+set rail_half [expr {[[$tech findLayer M1] getWidth] / 2}]
+set row_bottoms {}
+foreach row [$block getRows] {
+  lappend row_bottoms [[$row getBBox] yMin]
+}
+set row_bottoms [lsort -integer -unique $row_bottoms]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  set next_row ""
+  foreach y $row_bottoms {
+    if {$y >= [$macro yMax]} {
+      set next_row $y
+      break
+    }
+  }
+  if {$next_row eq ""} {
+    continue
+  }
+  set gap [expr {$next_row - [$macro yMax]}]
+  if {$gap <= $rail_half || $gap >= $row_height_dbu} {
+    continue
+  }
+  foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$macro xMin] [$macro yMax] \
+      [$macro xMax] [expr {$next_row - $rail_half}]
+  }
+  puts [format "M1 to M3 blocked in the %.3f um above %s" [expr {double($gap) / $dbu}] [$inst getName]]
+}
+
 # DETAILED ROUTE
 route_block 10_droute
 set violations [mend_routes 10_droute $mend_rounds]

@@ -119,6 +119,71 @@ route_block 11_eco
 # there, so the nets around every marker or open away from the maps are routed again.
 set violations [mend_routes 11_eco $mend_rounds]
 
+# CUTS OF ONE NET
+# A one-pitch jog puts two cuts of one net too close together (a V5 pair 24 nm apart at the east map's
+# face in r22, where the router went from the pin's track to the next one by M6). Each net with such a
+# marker is routed again with the metal above the cuts kept out around the marker, so that the jog
+# moves or goes; the keep-out is removed after the route.
+proc one_net_cut_markers {file_name} {
+  set markers {}
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set sources {}
+      continue
+    }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    set number {\s*([-0-9.]+)\s*}
+    if {![regexp "bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)" $line -> x0 y0 x1 y1 layer]} {
+      continue
+    }
+    set nets [lsort -unique [lsearch -all -inline -glob $sources net:*]]
+    if {$type ne "Cut Spacing" || [llength $nets] != 1 || [llength $sources] != [llength [lsearch -all -glob $sources net:*]]} {
+      continue
+    }
+    set net [$::block findNet [string range [lindex $nets 0] 4 end]]
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    lappend markers [list $net $layer $box]
+  }
+  close $file
+  return $markers
+}
+set cut_markers [one_net_cut_markers [file join $build 11_eco.drc.rpt]]
+if {[llength $cut_markers] > 0} {
+  set tech [[ord::get_db] getTech]
+  set keepouts {}
+  set rerouted {}
+  foreach marker $cut_markers {
+    lassign $marker net layer box
+    set above [[$tech findLayer $layer] getUpperLayer]
+    set grow [expr {2 * [$above getPitch]}]
+    lassign $box x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create $block $above [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+      [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    if {[$net getName] ni $rerouted && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+    puts [format "%s cut spacing of %s at %.3f %.3f um: %s kept out, net routed again" $layer [$net getName] \
+      [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [$above getName]]
+  }
+  route_block 11_eco
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  set violations [router_violations 11_eco]
+  set faults [wiring_faults]
+  puts "After routing [llength $rerouted] nets again around their cut markers: $violations router violations, $faults faults of wiring"
+  if {$faults > 0} {
+    set violations [mend_routes 11_eco $mend_rounds]
+  }
+}
+
 write_db [file join $build 11_eco.odb]
 
 # REPORTS
