@@ -72,8 +72,9 @@ foreach inst [$block getInsts] {
 # above the banks' top edge. The router laid M1 and M3 wires into that sliver and left them within
 # spacing of the banks' obstruction (banks 11 and 12 of the base outline, which four mending rounds
 # moved but did not clear). M1 to M3 are blocked in the sliver of every macro that ends below a row,
-# up to the edge of that row's rail, so no wire or via lands between a macro and its first row.
-set rail_half [expr {[[$tech findLayer M1] getWidth] / 2}]
+# so no wire or via lands between a macro and its first row. The blockage stops 36 nm short of the
+# row, clear of the rail and of the grid's 34 nm M3 pads on it, which the router marks as shorts.
+set rail_clearance [expr {round(0.036 * $dbu)}]
 set row_bottoms {}
 foreach row [$block getRows] {
   lappend row_bottoms [[$row getBBox] yMin]
@@ -96,12 +97,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set gap [expr {$next_row - [$macro yMax]}]
-  if {$gap <= $rail_half || $gap >= $row_height_dbu} {
+  if {$gap <= 2 * $rail_clearance || $gap >= $row_height_dbu} {
     continue
   }
   foreach layer {M1 M2 M3} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$macro xMin] [$macro yMax] \
-      [$macro xMax] [expr {$next_row - $rail_half}]
+      [$macro xMax] [expr {$next_row - $rail_clearance}]
   }
   puts [format "M1 to M3 blocked in the %.3f um above %s" [expr {double($gap) / $dbu}] [$inst getName]]
 }
