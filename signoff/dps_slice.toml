@@ -1,7 +1,7 @@
 include = "signoff/dps_slice.limits.toml"
 design = "design.json"
-# The constraint audit of the slow corner took over an hour at this size while two runs shared the machine.
-patience = 3
+# The constraint audit of the slow corner ran past 100 minutes alone at 94,000 cells (run r23).
+patience = 4
 
 [files]
 synth = "build/synth/dps_slice.v"
