@@ -44,6 +44,8 @@ r21    ba8163c   sign-off, audit   \-          \-          \-                \- 
 r22    725a80b   final, base       +58.3       0           +22.8 / +7.9      0 (149)   400    14,684
 r22    725a80b   final, reduced    +5.8        0           +23.0 / +7.5      0 (1277)  397    14,745
 r23    725a80b   sign-off, base    +69.3       0           +21.6 / +7.5      0 (149)   400    14,684
+r24    83a7824   final, base       +55.4       0           +22.8 / +7.8      0 (149)   397    14,686
+r24    83a7824   final, reduced    +11.9       0           +23.0 / +7.4      0 (1277)  397    14,745
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -51,8 +53,9 @@ it counts edges over their real capacity, with the edges that reach into the
 25% held back for detailed routing in brackets. DRC counts the markers left
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
-pixels, and ``base_routed.png`` is its final picture, likewise scaled. The base
-pictures come from run r16, the reduced outline's from r15.
+pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
+pictures, likewise scaled. The placed pictures come from run r22, the routed
+ones from r24.
 
 Records:
 
@@ -94,3 +97,5 @@ Records:
   outlines, the head table's pin face, and the reduced outline's frozen item.
 * ``r23_base_signoff.rst``: the whole sign-off of the base layout of r22,
   which had not ended at landing.
+* ``r24_bank_sliver.rst``: the sliver between the pool row and its first row
+  blocked, and both outlines routed with only the maps' markers left.
