@@ -326,26 +326,21 @@ ci:
 	test $$layout -eq 0 && test $$signoff -eq 0
 
 # SIGN-OFF
-# Every outline from a clean checkout to GDS and its views, then the whole sign-off of each, recorded in
-# runs/signoff.csv, and then the own checks. The base's sign-off runs beside the reduced outline's layout and
-# sign-off, since its constraint audit takes over two hours alone on one core at this size. A failed verdict or
-# check stops none of the others, and the target fails at the end if any failed. SIGNOFF OPEN exits 0, so it
-# counts as no failure.
+# Every outline from a clean checkout to GDS and its views, then the whole sign-off of each, one run at a time
+# and recorded in runs/signoff.csv, and then the own checks. Each run's own process holds about 8 GB and each of
+# its timing sessions up to 6 GB, and a run beside a second one and other work ran out of the machine's 48 GB.
+# A failed verdict or check stops none of the others, and the target fails at the end if any failed. SIGNOFF OPEN
+# exits 0, so it counts as no failure.
 OUTLINES := base shrink
 OWN_CHECKS ?= check-floorplan check-vt scan-sim x-sim check-cases
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 8
 
 signoff:
-	$(MAKE) --no-print-directory OUTLINE=base gds views
-	@mkdir -p build; failed=""; \
-	$(MAKE) --no-print-directory OUTLINE=base signoff-run > build/signoff-base.log 2>&1 & base_job=$$!; \
-	if $(MAKE) --no-print-directory OUTLINE=shrink gds views; then \
-	  $(MAKE) --no-print-directory OUTLINE=shrink signoff-run || failed="$$failed shrink:signoff"; \
-	else \
-	  failed="$$failed shrink:layout"; \
-	fi; \
-	wait $$base_job || failed="$$failed base:signoff"; \
-	cat build/signoff-base.log; \
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline gds views; done
+	@failed=""; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-run || failed="$$failed $$outline:signoff"; \
+	done; \
 	$(MAKE) --no-print-directory compare-pins || failed="$$failed compare-pins"; \
 	for outline in $(OUTLINES); do \
 	  for check in $(OWN_CHECKS); do \
