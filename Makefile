@@ -280,6 +280,30 @@ bench-misses:
 	done < $(BENCH_MISSES); \
 	exit $$failed
 
+# Cases of the bench's own assertions: runs on a bad input, each of which must fail with the assertion's message.
+# A line of the list holds the plusargs, a bar and the pattern that the failing line must match.
+BENCH_CASES := tests/cases/bench_cases.txt
+
+bench-cases:
+	@rm -rf $(BENCH_DIR)/cases && mkdir -p $(BENCH_DIR)/cases
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/cases/verilator \
+	  -o $(BENCH_TOP) $(SIM_FILES) $(call log_to,$(BENCH_DIR)/cases/verilate.log)
+	@failed=0; cases=0; \
+	while IFS='|' read -r args pattern; do \
+	  cases=$$((cases + 1)); \
+	  args=$$(echo $$args); pattern=$$(echo "$$pattern" | sed 's/^ *//'); \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  $(SIM) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/cases/$$name.sim.log 2>&1 || true; \
+	  $(BENCH_DIR)/cases/verilator/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/cases/$$name.verilator.log 2>&1 || true; \
+	  for log in $(BENCH_DIR)/cases/$$name.sim.log $(BENCH_DIR)/cases/$$name.verilator.log; do \
+	    if $(call bench_passed,$$log); then echo "FAIL case $$log: the run passed"; failed=1; \
+	    elif grep -Eq -- "^BENCH FAIL: .*$$pattern" $$log; then echo "PASS case $$log: $$(grep -Em 1 -- "^BENCH FAIL: .*$$pattern" $$log)"; \
+	    else echo "FAIL case $$log: not the failure expected"; grep -m 3 'BENCH FAIL' $$log; failed=1; fi; \
+	  done; \
+	done < $(BENCH_CASES); \
+	test $$cases -gt 0 || { echo "$(BENCH_CASES) names no case" >&2; exit 1; }; \
+	exit $$failed
+
 # MUTANT PROOFS
 # Filler mutants of sign-off's draw that change no output, proved by induction, with two mutants of the same logic
 # that must fail the same proofs (outside CI).
@@ -353,5 +377,6 @@ signoff-run:
 clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff build/cases
 
-.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses mutant-proofs \
+.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses bench-cases \
+  mutant-proofs \
   model ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-cases check-vt

@@ -589,6 +589,42 @@ module dps_tb;
     end
   end
 
+  // CODEWORD REGISTERS IN TRAFFIC
+  // CW_BYTES and CW_OVERHEAD may be written only while no descriptor is queued and no symbol is open. A write
+  // lands somewhere between its posting and its answer, so every edge of that span is judged.
+  int cw_scanned = 0;
+  int cw_writes[$];
+
+  function automatic int open_symbol_count();
+    int count;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++) count += model.open_symbols(c);
+    return count;
+  endfunction
+
+  always @(posedge clk) begin
+    int    id;
+    string name;
+    if (ops != null && checks_on) begin
+      while (cw_scanned < ops.write.size()) begin
+        if (ops.write[cw_scanned] && ops.size[cw_scanned] == 2 && (ops.addr[cw_scanned] == A_CW_BYTES || ops.addr[cw_scanned] == A_OVERHEAD))
+          cw_writes.push_back(cw_scanned);
+        cw_scanned++;
+      end
+      for (int i = cw_writes.size() - 1; i >= 0; i--) begin
+        id = cw_writes[i];
+        if (ops.done[id]) begin
+          cw_writes.delete(i);
+        end else if (model.incomplete != 0 || open_symbol_count() != 0) begin
+          name = (ops.addr[id] == A_CW_BYTES) ? "CW_BYTES" : "CW_OVERHEAD";
+          fail($sformatf("%s written while traffic is open: %0d packets queued, %0d symbols open",
+                         name, model.incomplete, open_symbol_count()));
+          cw_writes.delete(i);
+        end
+      end
+    end
+  end
+
   task automatic ahb_sync();
     while (ahb_seen < ops.write.size()) @(posedge hclk);
   endtask
@@ -1317,6 +1353,8 @@ module dps_tb;
     for (int n = 0; n < 80; n++) void'(send(900 + n % 2, 5, 100, 0));
     capacity(5, 50000, 0);
     wait_sent(500);
+    // +live_cw_bytes breaks the register rule here, as a case that must fail
+    if ($test$plusargs("live_cw_bytes")) ops.reg_write(A_CW_BYTES, 1000);
     drain(10000, 50000);
 
     // a factor of 0 is taken as 1
@@ -1475,14 +1513,18 @@ module dps_tb;
   // TEST: CORE RESET ALONE
   // An AHB write is in flight when rst_n falls. It must answer ERROR and must
   // not be performed after the reset, so the register reads its reset value.
+  // It goes to a SCHED row of the idle last channel, because the traffic
+  // around it forbids a change of CW_BYTES or CW_OVERHEAD.
   task automatic test_reset_core();
     int unsigned data;
     int          flight;
+    int          idle_row;
     int          after;
     realtime     reset_time;
     realtime     answer_time;
     int          widths[3];
     widths = '{3, 6, 12};
+    idle_row = 16 * (CHANNELS - 1) + 15;
     watchdog = 40000;
     for (int c = 0; c < 4; c++) ops.map_modem(400 + c, all_profiles(2 + c));
     ops.reg_write(A_OVERHEAD, 80);
@@ -1504,7 +1546,7 @@ module dps_tb;
       wait_cycles(700);
 
       // write in flight when the core reset starts
-      flight = ops.post(1, A_OVERHEAD, 2, 100, EXPECT_ANY, 0, 0);
+      flight = ops.post(1, A_SCHED + 4 * idle_row, 2, 32'h0020_0003, EXPECT_ANY, 0, 0);
       while (u_ahb.data_op != flight && !ops.done[flight]) @(posedge hclk);
       repeat (r + 1) @(posedge hclk);
       reset_time = $realtime;
@@ -1523,11 +1565,12 @@ module dps_tb;
       if (!ops.err[after] && !model.restart_seen) fail("write just after the core reset answered OKAY during the table pass");
       wait_restart();
       ops.reg_check(A_CW_BYTES);
-      reg_read(A_OVERHEAD, data);
+      reg_read(A_SCHED + 4 * idle_row, data);
+      ops.reg_check(A_OVERHEAD);
       ops.reg_check(A_CTRL);
       ahb_sync();
-      $display("reset_core: reset %0d of %0d edges, write in flight answered %s %0.1f ns after it, CW_OVERHEAD reads %0d",
-               r, widths[r], ops.err[flight] ? "ERROR" : "OKAY", answer_time - reset_time, data);
+      $display("reset_core: reset %0d of %0d edges, write in flight answered %s %0.1f ns after it, SCHED[%0d] reads %08h",
+               r, widths[r], ops.err[flight] ? "ERROR" : "OKAY", answer_time - reset_time, idle_row, data);
       wait_cycles(500);
     end
 
