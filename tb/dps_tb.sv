@@ -2003,6 +2003,88 @@ module dps_tb;
     rate_parked = 0;
   endtask
 
+  // TEST: PREFETCH AFTER A DRAIN
+  // A packet that waits with no pick makes the cutter fetch next packets for
+  // the hot queues, and each of these dequeues returns a credit. The credits
+  // back for a backlog with no capacity are counted in two states. In the
+  // first, picks are stopped in open codewords of three channels while two
+  // queues of every channel, with credit to spare, get packets, so the hot
+  // queues ask for more entries than the prefetch buffer has. In the second
+  // no symbol is open and one queue a channel gets packets. The buffer keeps
+  // a packet only until it becomes current, and with nothing picked the
+  // queue of the last pick plays no part, so each count must be the same
+  // after the reset and after a drain with another queue picked last.
+  function automatic int prefetch_profile(int c, int i);
+    return (3 * c + 5 * i) % 16;
+  endfunction
+
+  task automatic prefetch_backlog(input int queues, output longint returned);
+    longint start_count;
+    start_count = model.credits_returned;
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int i = 0; i < queues; i++) void'(send(2600 + prefetch_profile(c, i), c, 64, 0));
+    wait_sent(500);
+    wait_cycles(300);
+    returned = model.credits_returned - start_count;
+  endtask
+
+  task automatic prefetch_pressure(output longint returned);
+    longint base;
+    base = seg_count;
+    for (int k = 0; k < 40; k++)
+      for (int c = 0; c < 3; c++) void'(send(2600 + prefetch_profile(c, 2), c, 64, 0));
+    for (int c = 0; c < 3; c++) capacity(c, 1000000, 0);
+    while (seg_count < base + 12) @(posedge clk);
+    ops.reg_write(A_CTRL, 0);
+    ahb_sync();
+    wait_cycles(60);
+    prefetch_backlog(2, returned);
+    ops.reg_write(A_CTRL, 1);
+    ahb_sync();
+    drain(20000, 1000000);
+  endtask
+
+  // A symbol of 100 units takes 36 bytes of a 64-byte packet in a shortened
+  // codeword, which ends the symbol and leaves the rest waiting. With mark
+  // set, a single packet of channel 2 is picked after it, and its symbol end
+  // leaves profile 0 of channel 2 as the last pick instead.
+  task automatic prefetch_short(input bit mark);
+    void'(send(2600 + prefetch_profile(1, 0), 1, 64, 0));
+    wait_sent(100);
+    wait_cycles(20);
+    capacity(1, 100, 0);
+    while (model.open_symbols(1) != 0 || u_framer.pending(1) != 0) @(posedge clk);
+    if (mark) begin
+      void'(send(2600, 2, 64, 0));
+      capacity(2, 1000, 0);
+      while (model.channel_work(2) != 0 || model.open_symbols(2) != 0 || u_framer.pending(2) != 0) @(posedge clk);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic test_prefetch();
+    longint pressed[2];
+    longint idle[2];
+    watchdog = 40000;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 2; i++) ops.set_factor(c, prefetch_profile(c, i), 200, 16);
+    ahb_sync();
+    for (int r = 0; r < 2; r++) begin
+      prefetch_pressure(pressed[r]);
+      prefetch_short(r == 0);
+      prefetch_backlog(1, idle[r]);
+      drain(20000, 100000);
+      $display("prefetch: %0d credits back with picks stopped, %0d with no symbol open and queue %0d picked last",
+               pressed[r], idle[r], (r == 0) ? 32 : 16 + prefetch_profile(1, 0));
+    end
+    if (pressed[1] != pressed[0])
+      fail($sformatf("prefetch: %0d credits back with picks stopped after a drain, %0d after the reset", pressed[1], pressed[0]));
+    if (idle[1] != idle[0])
+      fail($sformatf("prefetch: %0d credits back with queue %0d picked last, %0d with queue 32", idle[1], 16 + prefetch_profile(1, 0), idle[0]));
+  endtask
+
   // RUN
   task automatic finish_run();
     model.finish(cycle);
@@ -2063,6 +2145,7 @@ module dps_tb;
         "random":       test_random();
         "rule1_credit": test_rule1_credit();
         "rate_queues":  test_rate_queues();
+        "prefetch":     test_prefetch();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
