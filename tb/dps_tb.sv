@@ -331,6 +331,7 @@ module dps_tb;
 
   always @(posedge clk) begin
     if (ops != null) ops.now = cycle;
+    if (ops != null && checks_on) cw_write_check();
     if (checks_on && cycle >= rst_fall + GRACE) begin
       monitor_edge();
     end else begin
@@ -602,28 +603,26 @@ module dps_tb;
     return count;
   endfunction
 
-  always @(posedge clk) begin
+  function automatic void cw_write_check();
     int    id;
     string name;
-    if (ops != null && checks_on) begin
-      while (cw_scanned < ops.write.size()) begin
-        if (ops.write[cw_scanned] && ops.size[cw_scanned] == 2 && (ops.addr[cw_scanned] == A_CW_BYTES || ops.addr[cw_scanned] == A_OVERHEAD))
-          cw_writes.push_back(cw_scanned);
-        cw_scanned++;
-      end
-      for (int i = cw_writes.size() - 1; i >= 0; i--) begin
-        id = cw_writes[i];
-        if (ops.done[id]) begin
-          cw_writes.delete(i);
-        end else if (model.incomplete != 0 || open_symbol_count() != 0) begin
-          name = (ops.addr[id] == A_CW_BYTES) ? "CW_BYTES" : "CW_OVERHEAD";
-          fail($sformatf("%s written while traffic is open: %0d packets queued, %0d symbols open",
-                         name, model.incomplete, open_symbol_count()));
-          cw_writes.delete(i);
-        end
+    while (cw_scanned < ops.write.size()) begin
+      if (ops.write[cw_scanned] && ops.size[cw_scanned] == 2 && (ops.addr[cw_scanned] == A_CW_BYTES || ops.addr[cw_scanned] == A_OVERHEAD))
+        cw_writes.push_back(cw_scanned);
+      cw_scanned++;
+    end
+    for (int i = cw_writes.size() - 1; i >= 0; i--) begin
+      id = cw_writes[i];
+      if (ops.done[id]) begin
+        cw_writes.delete(i);
+      end else if (model.incomplete != 0 || open_symbol_count() != 0) begin
+        name = (ops.addr[id] == A_CW_BYTES) ? "CW_BYTES" : "CW_OVERHEAD";
+        fail($sformatf("%s written while traffic is open: %0d packets queued, %0d symbols open",
+                       name, model.incomplete, open_symbol_count()));
+        cw_writes.delete(i);
       end
     end
-  end
+  endfunction
 
   task automatic ahb_sync();
     while (ahb_seen < ops.write.size()) @(posedge hclk);
