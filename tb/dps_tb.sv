@@ -2084,6 +2084,35 @@ module dps_tb;
       fail($sformatf("prefetch: %0d credits back with queue %0d picked last, %0d with queue 32", idle[1], 16 + prefetch_profile(1, 0), idle[0]));
   endtask
 
+  // TEST: TWO BUFFERED POOL WRITES
+  // A pool write waits in the write buffer while a read goes to the bank of
+  // its pair's held write, and only the oldest write of a pair may leave.
+  // The run makes buffered writes of pairs 0 and 1 leave on one edge, the
+  // younger from entry 0 on the second bus, and reads that one back. After a
+  // reset every queue's spare is its own slot, a direct take frees the slot
+  // that it was written to, and the enqueue three behind it takes that slot
+  // as its queue's next spare. A hot queue that holds a packet fetches a new
+  // one two edges after its pool write. So nine direct takes set the spares,
+  // and nine enqueues then write bank 0 of pair 0 on five edges, the first
+  // three and the fifth fetched, then bank 0 of pair 1, pair 0 and pair 1
+  // twice, the first and the last of these fetched. The packets are 200
+  // bytes long, so that bit 7 of each length is set.
+  task automatic test_pool_pairs();
+    int spares[9];
+    int writes[9];
+    spares = '{0, 16, 32, 48, 2, 18, 53, 69, 85};
+    writes = '{48, 2, 18, 64, 53, 69, 80, 34, 85};
+    watchdog = 20000;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    ahb_sync();
+    foreach (spares[i]) void'(send(2600 + spares[i] % 16, spares[i] / 16, 200, 0));
+    wait_sent(500);
+    wait_cycles(100);
+    foreach (writes[i]) void'(send(2600 + writes[i] % 16, writes[i] / 16, 200, 0));
+    wait_sent(500);
+    wait_cycles(100);
+  endtask
+
   // RUN
   task automatic finish_run();
     model.finish(cycle);
@@ -2145,6 +2174,7 @@ module dps_tb;
         "rule1_credit": test_rule1_credit();
         "rate_queues":  test_rate_queues();
         "prefetch":     test_prefetch();
+        "pool_pairs":   test_pool_pairs();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
