@@ -263,7 +263,8 @@ model``. Later work that changes the architecture is reviewed the same way.
        changes ``CW_BYTES`` and ``CW_OVERHEAD`` only while no descriptor is
        queued and no symbol is open. The slice does not guard a write at
        another time.
-     - to be added: a bench assertion that fails on a write of either
-       register while a descriptor is queued or a symbol is open (the
-       ``capacity`` run writes ``CW_BYTES`` after traffic and has not been
-       checked against the rule)
+     - a bench assertion in every run, which fails on a write of either
+       register while a packet is queued or a symbol is open at any edge
+       between its posting and its answer; the ``capacity`` run with
+       ``+live_cw_bytes`` writes ``CW_BYTES`` in traffic and must fail it
+       (``make bench-cases``, run record r24)

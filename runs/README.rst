@@ -44,6 +44,7 @@ r21    ba8163c   sign-off, audit   \-          \-          \-                \- 
 r22    725a80b   final, base       +58.3       0           +22.8 / +7.9      0 (149)   400    14,684
 r22    725a80b   final, reduced    +5.8        0           +23.0 / +7.5      0 (1277)  397    14,745
 r23    725a80b   sign-off, base    +69.3       0           +21.6 / +7.5      0 (149)   400    14,684
+r24    e94b722   bench, mutants    \-          \-          \-                \-        \-     \-
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -94,3 +95,5 @@ Records:
   outlines, the head table's pin face, and the reduced outline's frozen item.
 * ``r23_base_signoff.rst``: the whole sign-off of the base layout of r22,
   which had not ended at landing.
+* ``r24_mutant_tests.rst``: the tests that catch mutants 6, 20 and 21, why 3
+  survives, and the check of codeword register writes in traffic.
