@@ -109,13 +109,15 @@ either. The mutant therefore makes more decisions, not fewer, and a direct
 take's latency does not grow. The plan has a load take S1 while a direct
 take holds L1, but neither document bounds the wait at the ports. We tried
 a stream of one 64-byte descriptor an edge to the 80 queues of channels 0
-to 4 in turn, with three queues of channel 5 fed from the pool, and held it
-until the eight packets of queue 82 had left. Only 611 of the 1,444
-enqueues were direct takes, a probe saw no cycle in which a waiting load
-met a pick and an enqueue after two cycles, and the mutant sent the eight
-packets in the same 1,356 edges. Sixteen direct takes to channel 5 in the
-middle of the window of the rate loads at 2, 4 and 16 busy queues met no
-waiting load either, because those runs made only 1 to 10 loads in all.
+to 4 in turn (channel k mod 5, profile k/5 mod 16), with the feeder opening
+a symbol on every channel with work, while queues 80 and 81 of channel 5
+held 40 packets each and queue 82 held 30, which reach it from the pool.
+The stream ran until queue 82 was empty. Only 388 of the 1,227 enqueues
+were direct takes, a probe saw one cycle in which a waiting load met a pick
+and an enqueue after two cycles, and the mutant emptied queue 82 in the
+same 1,119 edges. Sixteen direct takes to channel 5 in the middle of the
+window of the rate loads at 2, 4 and 16 busy queues met no waiting load
+either, because those runs made only 1 to 10 loads in all.
 
 Runs
 ----
@@ -160,6 +162,15 @@ Found on the way
 
   That was on sign-off's flattened netlist with no mutant. On the RTL, and
   with the committed bench, the same plusargs give 1.0000.
+* The stream above, without channel 5, made 591 decisions in the 800 edges
+  from 200 to 1,000 after its start, with ``CW_BYTES`` at 1,800 and again
+  at 256, while each of the five channels had an open symbol and a packet
+  not yet sent on every edge. The offered 991 descriptors outran the 729
+  segments, so the queues did fill. The rate loads, which fill every busy
+  queue before capacity opens and then feed the emptiest, give 1.0000 at 16
+  busy queues. The stream is not in the bench, and we did not check it
+  against the rate loads' rule that every busy queue holds a packet, so it
+  stands here as a lead on the rate requirement, not as a listed miss.
 * Six busy queues of mixed packets give 0.9970 behind a load of five and
   0.9995 at the end of the sign-off list, so the mixed rate beyond four busy
   queues still fails (r19's probes gave 0.9930 at eight).
