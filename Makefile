@@ -280,7 +280,7 @@ bench-misses:
 	done < $(BENCH_MISSES); \
 	exit $$failed
 
-# Cases of the bench's own assertions: runs on a bad input, each of which must fail with the assertion's message.
+# Cases of the bench's own assertions, each a run on a bad input that must fail with the assertion's message.
 # A line of the list holds the plusargs, a bar and the pattern that the failing line must match.
 BENCH_CASES := tests/cases/bench_cases.txt
 
