@@ -46,6 +46,7 @@ r22    725a80b   final, reduced    +5.8        0           +23.0 / +7.5      0 (
 r23    725a80b   sign-off, base    +69.3       0           +21.6 / +7.5      0 (149)   400    14,684
 r24    83a7824   final, base       +55.4       0           +22.8 / +7.8      0 (149)   397    14,686
 r24    83a7824   final, reduced    +11.9       0           +23.0 / +7.4      0 (1277)  397    14,745
+r26    e94b722   bench, mutants    \-          \-          \-                \-        \-     \-
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -99,3 +100,5 @@ Records:
   which had not ended at landing.
 * ``r24_bank_sliver.rst``: the sliver between the pool row and its first row
   blocked, and both outlines routed with only the maps' markers left.
+* ``r26_mutant_tests.rst``: the tests that catch mutants 6, 20 and 21, why 3
+  survives, and the check of codeword register writes in traffic.

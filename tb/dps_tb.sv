@@ -331,6 +331,7 @@ module dps_tb;
 
   always @(posedge clk) begin
     if (ops != null) ops.now = cycle;
+    if (ops != null && checks_on) cw_write_check();
     if (checks_on && cycle >= rst_fall + GRACE) begin
       monitor_edge();
     end else begin
@@ -588,6 +589,40 @@ module dps_tb;
       ahb_seen++;
     end
   end
+
+  // CODEWORD REGISTERS IN TRAFFIC
+  // CW_BYTES and CW_OVERHEAD may be written only while no descriptor is queued and no symbol is open. A write
+  // lands somewhere between its posting and its answer, so every edge of that span is judged.
+  int cw_scanned = 0;
+  int cw_writes[$];
+
+  function automatic int open_symbol_count();
+    int count;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++) count += model.open_symbols(c);
+    return count;
+  endfunction
+
+  function automatic void cw_write_check();
+    int    id;
+    string name;
+    while (cw_scanned < ops.write.size()) begin
+      if (ops.write[cw_scanned] && ops.size[cw_scanned] == 2 && (ops.addr[cw_scanned] == A_CW_BYTES || ops.addr[cw_scanned] == A_OVERHEAD))
+        cw_writes.push_back(cw_scanned);
+      cw_scanned++;
+    end
+    for (int i = cw_writes.size() - 1; i >= 0; i--) begin
+      id = cw_writes[i];
+      if (ops.done[id]) begin
+        cw_writes.delete(i);
+      end else if (model.incomplete != 0 || open_symbol_count() != 0) begin
+        name = (ops.addr[id] == A_CW_BYTES) ? "CW_BYTES" : "CW_OVERHEAD";
+        fail($sformatf("%s written while traffic is open: %0d packets queued, %0d symbols open",
+                       name, model.incomplete, open_symbol_count()));
+        cw_writes.delete(i);
+      end
+    end
+  endfunction
 
   task automatic ahb_sync();
     while (ahb_seen < ops.write.size()) @(posedge hclk);
@@ -1317,6 +1352,8 @@ module dps_tb;
     for (int n = 0; n < 80; n++) void'(send(900 + n % 2, 5, 100, 0));
     capacity(5, 50000, 0);
     wait_sent(500);
+    // +live_cw_bytes breaks the register rule here, as a case that must fail
+    if ($test$plusargs("live_cw_bytes")) ops.reg_write(A_CW_BYTES, 1000);
     drain(10000, 50000);
 
     // a factor of 0 is taken as 1
@@ -1475,14 +1512,18 @@ module dps_tb;
   // TEST: CORE RESET ALONE
   // An AHB write is in flight when rst_n falls. It must answer ERROR and must
   // not be performed after the reset, so the register reads its reset value.
+  // It goes to a SCHED row of the idle last channel, because the traffic
+  // around it forbids a change of CW_BYTES or CW_OVERHEAD.
   task automatic test_reset_core();
     int unsigned data;
     int          flight;
+    int          idle_row;
     int          after;
     realtime     reset_time;
     realtime     answer_time;
     int          widths[3];
     widths = '{3, 6, 12};
+    idle_row = 16 * (CHANNELS - 1) + 15;
     watchdog = 40000;
     for (int c = 0; c < 4; c++) ops.map_modem(400 + c, all_profiles(2 + c));
     ops.reg_write(A_OVERHEAD, 80);
@@ -1504,7 +1545,7 @@ module dps_tb;
       wait_cycles(700);
 
       // write in flight when the core reset starts
-      flight = ops.post(1, A_OVERHEAD, 2, 100, EXPECT_ANY, 0, 0);
+      flight = ops.post(1, A_SCHED + 4 * idle_row, 2, 32'h0020_0003, EXPECT_ANY, 0, 0);
       while (u_ahb.data_op != flight && !ops.done[flight]) @(posedge hclk);
       repeat (r + 1) @(posedge hclk);
       reset_time = $realtime;
@@ -1523,11 +1564,12 @@ module dps_tb;
       if (!ops.err[after] && !model.restart_seen) fail("write just after the core reset answered OKAY during the table pass");
       wait_restart();
       ops.reg_check(A_CW_BYTES);
-      reg_read(A_OVERHEAD, data);
+      reg_read(A_SCHED + 4 * idle_row, data);
+      ops.reg_check(A_OVERHEAD);
       ops.reg_check(A_CTRL);
       ahb_sync();
-      $display("reset_core: reset %0d of %0d edges, write in flight answered %s %0.1f ns after it, CW_OVERHEAD reads %0d",
-               r, widths[r], ops.err[flight] ? "ERROR" : "OKAY", answer_time - reset_time, data);
+      $display("reset_core: reset %0d of %0d edges, write in flight answered %s %0.1f ns after it, SCHED[%0d] reads %08h",
+               r, widths[r], ops.err[flight] ? "ERROR" : "OKAY", answer_time - reset_time, idle_row, data);
       wait_cycles(500);
     end
 
@@ -1960,6 +2002,117 @@ module dps_tb;
     rate_parked = 0;
   endtask
 
+  // TEST: PREFETCH AFTER A DRAIN
+  // A packet that waits with no pick makes the cutter fetch next packets for
+  // the hot queues, and each of these dequeues returns a credit. The credits
+  // back for a backlog with no capacity are counted in two states. In the
+  // first, picks are stopped in open codewords of three channels while two
+  // queues of every channel, with credit to spare, get packets, so the hot
+  // queues ask for more entries than the prefetch buffer has. In the second
+  // no symbol is open and one queue a channel gets packets. The buffer keeps
+  // a packet only until it becomes current, and with nothing picked the
+  // queue of the last pick plays no part, so each count must be the same
+  // after the reset and after a drain with another queue picked last.
+  function automatic int prefetch_profile(int c, int i);
+    return (3 * c + 5 * i) % 16;
+  endfunction
+
+  task automatic prefetch_backlog(input int queues, output longint returned);
+    longint start_count;
+    start_count = model.credits_returned;
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int i = 0; i < queues; i++) void'(send(2600 + prefetch_profile(c, i), c, 64, 0));
+    wait_sent(500);
+    wait_cycles(300);
+    returned = model.credits_returned - start_count;
+  endtask
+
+  task automatic prefetch_pressure(output longint returned);
+    longint base;
+    base = seg_count;
+    for (int k = 0; k < 40; k++)
+      for (int c = 0; c < 3; c++) void'(send(2600 + prefetch_profile(c, 2), c, 64, 0));
+    for (int c = 0; c < 3; c++) capacity(c, 1000000, 0);
+    while (seg_count < base + 12) @(posedge clk);
+    ops.reg_write(A_CTRL, 0);
+    ahb_sync();
+    wait_cycles(60);
+    prefetch_backlog(2, returned);
+    ops.reg_write(A_CTRL, 1);
+    ahb_sync();
+    drain(20000, 1000000);
+  endtask
+
+  // A symbol of 100 units takes 36 bytes of a 64-byte packet in a shortened
+  // codeword, which ends the symbol and leaves the rest waiting. With mark
+  // set, a single packet of channel 2 is picked after it, and its symbol end
+  // leaves profile 0 of channel 2 as the last pick instead.
+  task automatic prefetch_short(input bit mark);
+    void'(send(2600 + prefetch_profile(1, 0), 1, 64, 0));
+    wait_sent(100);
+    wait_cycles(20);
+    capacity(1, 100, 0);
+    while (model.open_symbols(1) != 0 || u_framer.pending(1) != 0) @(posedge clk);
+    if (mark) begin
+      void'(send(2600, 2, 64, 0));
+      capacity(2, 1000, 0);
+      while (model.channel_work(2) != 0 || model.open_symbols(2) != 0 || u_framer.pending(2) != 0) @(posedge clk);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic test_prefetch();
+    longint pressed[2];
+    longint idle[2];
+    watchdog = 40000;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 2; i++) ops.set_factor(c, prefetch_profile(c, i), 200, 16);
+    ahb_sync();
+    for (int r = 0; r < 2; r++) begin
+      prefetch_pressure(pressed[r]);
+      prefetch_short(r == 0);
+      prefetch_backlog(1, idle[r]);
+      drain(20000, 100000);
+      $display("prefetch: %0d credits back with picks stopped, %0d with no symbol open and queue %0d picked last",
+               pressed[r], idle[r], (r == 0) ? 32 : 16 + prefetch_profile(1, 0));
+    end
+    if (pressed[1] != pressed[0])
+      fail($sformatf("prefetch: %0d credits back with picks stopped after a drain, %0d after the reset", pressed[1], pressed[0]));
+    if (idle[1] != idle[0])
+      fail($sformatf("prefetch: %0d credits back with queue %0d picked last, %0d with queue 32", idle[1], 16 + prefetch_profile(1, 0), idle[0]));
+  endtask
+
+  // TEST: TWO BUFFERED POOL WRITES
+  // A pool write waits in the write buffer while a read goes to the bank of
+  // its pair's held write, and only the oldest write of a pair may leave.
+  // The run makes buffered writes of pairs 0 and 1 leave on one edge, the
+  // younger from entry 0 on the second bus, and reads that one back. After a
+  // reset every queue's spare is its own slot, a direct take frees the slot
+  // that it was written to, and the enqueue three behind it takes that slot
+  // as its queue's next spare. A hot queue that holds a packet fetches a new
+  // one two edges after its pool write. So nine direct takes set the spares,
+  // and nine enqueues then write bank 0 of pair 0 on five edges, the first
+  // three and the fifth fetched, then bank 0 of pair 1, pair 0 and pair 1
+  // twice, the first and the last of these fetched. The packets are 200
+  // bytes long, so that bit 7 of each length is set.
+  task automatic test_pool_pairs();
+    int spares[9];
+    int writes[9];
+    spares = '{0, 16, 32, 48, 2, 18, 53, 69, 85};
+    writes = '{48, 2, 18, 64, 53, 69, 80, 34, 85};
+    watchdog = 20000;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    ahb_sync();
+    foreach (spares[i]) void'(send(2600 + spares[i] % 16, spares[i] / 16, 200, 0));
+    wait_sent(500);
+    wait_cycles(100);
+    foreach (writes[i]) void'(send(2600 + writes[i] % 16, writes[i] / 16, 200, 0));
+    wait_sent(500);
+    wait_cycles(100);
+  endtask
+
   // RUN
   task automatic finish_run();
     model.finish(cycle);
@@ -2020,6 +2173,8 @@ module dps_tb;
         "random":       test_random();
         "rule1_credit": test_rule1_credit();
         "rate_queues":  test_rate_queues();
+        "prefetch":     test_prefetch();
+        "pool_pairs":   test_pool_pairs();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
