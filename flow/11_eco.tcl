@@ -24,13 +24,33 @@ proc port_ends {} {
     -endpoint_path_count 1 -slack_max $::port_hold_margin]
 }
 
+# PORT BUFFERS
+# Every input port drives one buffer and nothing else. The reduced outline's setup repair, which swaps no pins,
+# removed the buffers of cap_data[0] to cap_data[2] and put none back (r25), so the ECO puts them back.
+proc unbuffered_inputs {} {
+  set nets {}
+  foreach port [all_inputs -no_clocks] {
+    set net [[$::block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
 router_violations 11_eco.routed
 set setup_ends [llength [failing_ends max]]
 set hold_ends [llength [failing_ends min]]
 set port_hold_ends [llength [port_ends]]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "Before the ECO: $setup_ends setup ends, $hold_ends hold ends, $port_hold_ends port ends within the margin and $limits limit violations"
-if {$setup_ends + $hold_ends + $port_hold_ends + $limits == 0} {
+set bare_inputs [llength [unbuffered_inputs]]
+puts "Before the ECO: $setup_ends setup ends, $hold_ends hold ends, $port_hold_ends port ends within the margin, $limits limit violations and $bare_inputs inputs without a buffer"
+if {$setup_ends + $hold_ends + $port_hold_ends + $limits + $bare_inputs == 0} {
   puts "Nothing to repair: the routed database passes on unchanged"
   write_db [file join $build 11_eco.odb]
   exit 0
@@ -80,6 +100,13 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   }
 }
 puts "Delay cells added by hand: $added"
+
+set index 0
+foreach net [unbuffered_inputs] {
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer_$index -net_name port_net_$index
+  puts "Buffer put back behind input [$net getName]"
+  incr index
+}
 
 # LEGALIZE
 # Cells that kept their master and place are locked, so the legalizer moves only what the ECO changed.

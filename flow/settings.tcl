@@ -133,9 +133,8 @@ set port_register_window 30          ;# ps either side of the mean arrival, at e
 # REPAIR
 set setup_margin 0                   ;# ps
 # The reduced outline keeps the base's logic, which sign-off holds frozen. Pin swaps and rebuilt cones in
-# its setup repair count as changed logic, so it sizes and buffers only. It also keeps every buffer, since
-# removing one took the input buffers off cap_data[0] to cap_data[2] and left those ports on logic (r25).
-set setup_repair_options [expr {$outline eq "shrink" ? "-skip_pin_swap -skip_buffer_removal" : ""}]
+# its setup repair count as changed logic, so it sizes and buffers only.
+set setup_repair_options [expr {$outline eq "shrink" ? "-skip_pin_swap" : ""}]
 set hold_margin 0                    ;# ps, after the tree
 # Just under 0, hold repair on routes mends only the ends that fail and pads none that pass narrowly.
 set hold_margin_routed -0.1          ;# ps
