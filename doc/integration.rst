@@ -251,10 +251,10 @@ SS model's. It was seen to fail on a LEF cut in half
 on the two models written in one session with both corners loaded
 (``tests/cases/two_corner_models.tcl``).
 
-The views of both outlines come from the layouts of run r22 (commit
-725a80b), and both pass their check. Those layouts still carry the router
-markers at the maps' pin faces, and the base carries the three other markers
-and the DRC marker of the section Known limits. The reduced outline's LEF and
+The views of both outlines come from the layouts of run r24 (commit
+83a7824), and both pass their check. Those layouts still carry the router
+markers at the maps' pin faces of the section Known limits. The reduced
+outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -287,19 +287,19 @@ The clock-to-output figures are at the tables' first slew and load. The
 ``hclk`` minimum period is that of the block's paths only and lies well below
 the 2.5 ns period.
 
-On the layouts of run r22 the models give these figures:
+On the layouts of run r24 the models give these figures:
 
 =========================================  ================  ================
 model (ps)                                 base              reduced
 =========================================  ================  ================
-``clk`` minimum period, SS / FF            1,052.7 / 713.0   1,105.2 / 752.4
-``hclk`` minimum period, SS / FF           661.6 / 389.4     703.4 / 397.9
-latest clock-to-output, SS / FF            805.4 / 475.4     920.3 / 567.5
+``clk`` minimum period, SS / FF            1,055.6 / 677.6   1,099.1 / 752.6
+``hclk`` minimum period, SS / FF           661.4 / 389.3     703.6 / 398.0
+latest clock-to-output, SS / FF            776.6 / 464.9     924.5 / 572.1
 =========================================  ================  ================
 
-The reduced outline's ``clk`` minimum period at SS, 1,105.2 ps, lies 6 ps
+The reduced outline's ``clk`` minimum period at SS, 1,099.1 ps, lies 12 ps
 inside the 1,111 ps period, since its repair keeps the frozen logic and only
-sizes and buffers (its setup slack at SS is +5.8 ps in the flow's final
+sizes and buffers (its setup slack at SS is +11.9 ps in the flow's final
 report).
 
 Known limits
@@ -312,10 +312,6 @@ Each limit below stands in the project's pending list with its figure.
   its obstruction. The router leaves 397 markers on M4 at the two maps' pin
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
-- The base layout also holds a V5 cut spacing marker at the east map's face
-  (395.41, 87.63 um), which the DRC deck reports as V5.S.1-2-3, and two metal
-  spacing markers between a wire and the top edge of bank 11 (M3) and bank 12
-  (M1) at y = 42.56 um.
 - Utilization is 48.4% of the base core outside the macros before placement,
   not the 44% planned, because the cutter's prefetch added 11% of cell area
   after the die area was fixed.

@@ -35,7 +35,7 @@ proc unbuffered_inputs {} {
       continue
     }
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
     lappend nets $net
