@@ -25,7 +25,7 @@ proc port_ends {} {
 }
 
 # PORT BUFFERS
-# Every input port drives one buffer and nothing else. The reduced outline's setup repair, which swaps no pins,
+# Every input port that is read drives one buffer and nothing else. The reduced outline's setup repair, which swaps no pins,
 # removed the buffers of cap_data[0] to cap_data[2] and put none back (r25), so the ECO puts them back.
 proc unbuffered_inputs {} {
   set nets {}
@@ -35,6 +35,9 @@ proc unbuffered_inputs {} {
       continue
     }
     set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
     if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
