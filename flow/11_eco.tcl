@@ -25,8 +25,8 @@ proc port_ends {} {
 }
 
 # PORT BUFFERS
-# Every input port that is read drives one buffer and nothing else. The reduced outline's setup repair, which swaps no pins,
-# removed the buffers of cap_data[0] to cap_data[2] and put none back (r25), so the ECO puts them back.
+# An input port that is read drives a buffer. The reduced outline's setup repair, which swaps no pins, removed
+# the buffers of cap_data[0] to cap_data[2] and put none back (r25), so the ECO puts one behind each such port.
 proc unbuffered_inputs {} {
   set nets {}
   foreach port [all_inputs -no_clocks] {
@@ -38,10 +38,15 @@ proc unbuffered_inputs {} {
     if {[llength $loads] == 0} {
       continue
     }
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      continue
+    set buffered 0
+    foreach load $loads {
+      if {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+        set buffered 1
+      }
     }
-    lappend nets $net
+    if {!$buffered} {
+      lappend nets $net
+    }
   }
   return $nets
 }
