@@ -174,8 +174,9 @@ Power
 ``VDD`` and ``VSS`` are M9 stripes 1.6 um wide, a pair every 21.6 um across the
 block, and the chip grid connects to them. Static IR drop is held within the
 specification's 3% per rail at SS, measured from those pins with each SRAM at
-1.5 mW. Sign-off of the base layout of run r22 reads 1.25% on ``VDD`` and
-1.23% on ``VSS``, so the block uses about 42% of that limit (an estimate,
+1.5 mW. Sign-off of the base layout of run r24 reads 1.25% on ``VDD`` and
+1.23% on ``VSS`` (run r25), and the reduced outline 1.52% and 1.23%, so the
+block uses about 42% of that limit, or 51% in the reduced outline (an estimate,
 since the SRAMs' power rests on their stated figure). The chip grid's own drop
 down to the pins adds to it, so it must fit in the chip's share of the supply
 tolerance. The 20 SRAMs draw most of the
@@ -251,10 +252,12 @@ SS model's. It was seen to fail on a LEF cut in half
 on the two models written in one session with both corners loaded
 (``tests/cases/two_corner_models.tcl``).
 
-The views of both outlines come from the layouts of run r24 (commit
-83a7824), and both pass their check. Those layouts still carry the router
-markers at the maps' pin faces of the section Known limits. The reduced
-outline's LEF and
+The base's views come from the layout of run r24 (commit 83a7824), which
+run r25 signed off as open on the maps' pin faces alone, and the reduced
+outline's from its layout of commit cd7a62f, with the port buffers of
+``cap_data[0]`` to ``cap_data[2]`` put back by the ECO. Both pass their
+check, and both layouts still carry the router markers at the maps' pin
+faces of the section Known limits. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -287,13 +290,13 @@ The clock-to-output figures are at the tables' first slew and load. The
 ``hclk`` minimum period is that of the block's paths only and lies well below
 the 2.5 ns period.
 
-On the layouts of run r24 the models give these figures:
+On those layouts the models give these figures:
 
 =========================================  ================  ================
 model (ps)                                 base              reduced
 =========================================  ================  ================
 ``clk`` minimum period, SS / FF            1,055.6 / 677.6   1,099.1 / 752.6
-``hclk`` minimum period, SS / FF           661.4 / 389.3     703.6 / 398.0
+``hclk`` minimum period, SS / FF           661.4 / 389.3     703.4 / 397.7
 latest clock-to-output, SS / FF            776.6 / 464.9     924.5 / 572.1
 =========================================  ================  ================
 
@@ -322,8 +325,9 @@ Each limit below stands in the project's pending list with its figure.
 - Software must change ``CW_BYTES`` and ``CW_OVERHEAD`` only while no
   descriptor is queued and no symbol is open (interface specification,
   section Registers).
-- The reduced outline's whole sign-off has not been run on the layouts of
-  r22.
+- The reduced outline's whole sign-off of run r25 failed its electrical
+  check on the three port buffers that the ECO now puts back. Its layout
+  with them has passed the frozen item, but has not had a whole run.
 - The SRAM macros have typical timing views only, and have no layout in the
   kit, so every figure that rests on them (paths through them, power, IR
   drop) is an estimate.

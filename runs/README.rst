@@ -46,6 +46,8 @@ r22    725a80b   final, reduced    +5.8        0           +23.0 / +7.5      0 (
 r23    725a80b   sign-off, base    +69.3       0           +21.6 / +7.5      0 (149)   400    14,684
 r24    83a7824   final, base       +55.4       0           +22.8 / +7.8      0 (149)   397    14,686
 r24    83a7824   final, reduced    +11.9       0           +23.0 / +7.4      0 (1277)  397    14,745
+r25    26d1f37   sign-off, base    +67.1       0           +21.4 / +7.5      0 (149)   397    14,686
+r25    cd7a62f   final, reduced    +11.9       0           +23.0 / +7.4      0 (1277)  397    14,746
 r26    e94b722   bench, mutants    \-          \-          \-                \-        \-     \-
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
@@ -57,6 +59,9 @@ and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
 pictures, likewise scaled. The placed pictures come from run r22, the routed
 ones from r24.
+
+``signoff.csv`` is written by ``signoff run --record`` (the base's row comes
+from run r25) and compared by sign-off's record check.
 
 Records:
 
@@ -100,5 +105,7 @@ Records:
   which had not ended at landing.
 * ``r24_bank_sliver.rst``: the sliver between the pool row and its first row
   blocked, and both outlines routed with only the maps' markers left.
+* ``r25_release_signoff.rst``: ``make signoff`` from a clean checkout, the
+  whole sign-off of both outlines, and the reduced outline's port buffers.
 * ``r26_mutant_tests.rst``: the tests that catch mutants 6, 20 and 21, why 3
   survives, and the check of codeword register writes in traffic.

@@ -19,33 +19,37 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 ## Targets and results
 
 Figures come from the runs named in the last column, and `runs/README.rst`
-gives each run's commit. The layouts of run r22 come from commit 725a80b: the
-RTL frozen again with the cutter's prefetch, the outline of 4:1, the routing
-fixes and the reduced outline laid out from the base's stitched netlist. The
-whole sign-off of the base layout of r22 is run r23, made with the
-configuration of commit 725a80b. The reduced outline of r22 has not had its
-whole sign-off run. The whole sign-off of the base (r23) had not ended at landing: its
-constraint audit was still running, so it gave no verdict and wrote no row
-to `runs/signoff.csv`. The block is not signed off.
+gives each run's commit. The layouts of run r24 come from commit 83a7824: the
+RTL frozen at 7ccce8d with the cutter's prefetch, the outline of 4:1, the
+routing fixes of r17 and r24, and the reduced outline laid out from the base's
+stitched netlist. Run r25 is `make signoff` from a clean checkout of commit
+26d1f37, whose layouts equal those of r24, with both whole sign-off runs made
+again in that checkout after the first pair ran out of memory.
+
+The whole sign-off of the base (r25) ends SIGNOFF OPEN: 27 checks pass, and
+routing stays open on the maps' pin-face markers alone, which stand in
+`signoff/pending`. The block is not signed off. The reduced outline's whole
+run of r25 failed its electrical check on three port buffers, which the flow
+now puts back; that outline has not had a whole run since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off (slack check of r23): +69.3 ps func, +6,436.8 ps scan_shift; reduced, the flow's final: +5.8 ps | r23, r22 |
-| hold at SS and FF | >= 0 | base, sign-off, both modes: +21.6 ps SS, +7.5 ps FF, +11.9 ps TT; reduced, the flow's final: +23.0 ps SS, +7.5 ps FF | r23, r22 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (slack check of r23, base) | r23 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained and exceptions pass on the base of r15 (r21) and in the early sign-off of the placed base of r22 (CI); on the base of r22 the audit had not ended at landing | r23 |
-| port registers from the mean arrival | within 30 ps | +17.6 ps (clk), -1.2 ps (hclk) at SS, the flow's report of the base of r22; sign-off's clocks check passed on r15 (13.5 ps, r21) and had not ended on r22 | r23 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +67.1 ps SS, +269.3 ps FF, +201.5 ps TT; scan_shift +6,435.0 ps SS; reduced, the flow's final +11.9 ps, and sign-off's slack check passed | r25, r24 |
+| hold at SS and FF | >= 0 | base, sign-off, both modes: +21.4 ps SS, +7.5 ps FF, +11.9 ps TT; reduced, the flow's final +23.0 ps SS, +7.4 ps FF, and sign-off's slack check passed | r25, r24 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (slack checks of r25, both outlines) | r25 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; the early sign-off of the placed base passes in CI | r25 |
+| port registers from the mean arrival | within 30 ps | port skew 15.4 ps, base (clocks check passed) | r25 |
 | enqueue rate | 1 per cycle | 1.0000 with one busy queue on each of five channels; 0.9885 in the burst after the drain with 16 (listed miss) | r19 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels and 64-byte packets, and with 1 to 4 and mixed packets; 0.8960 with 16 and mixed packets (listed miss) | r19 |
 | first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice | r19 |
-| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um | r22 |
-| utilization, base | 44% | 48.4% before placement, 50.6% placed, 53.3% final (listed) | r22 |
-| utilization, reduced | about 53% | 57.2% placed, 60.1% final | r22 |
-| middle band, reduced | <= about 60% | 57.6% placed | r22 |
-| SLVT share | <= 32% of cells | 19.9% base, 20.4% reduced | r22 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | 1.25% on VDD, 1.23% on VSS, base (sign-off) | r23 |
-| signal routing | M1 to M7 | M1 to M7 | r22 |
-| placed cells | about 50,000 (ceiling 100,000) | 77,564 synthesized; 94,234 final base, 95,676 reduced | r22 |
+| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um | r16, r24 |
+| utilization, base | 44% | 48.4% before placement, 53.4% final (listed) | r24 |
+| utilization, reduced | about 53% | 56.4% before placement, 60.1% final | r24 |
+| middle band, reduced | <= about 60% | 57.6% placed | r24 |
+| SLVT share | <= 32% of cells | 19.8% base, 20.4% reduced | r24 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.25% on VDD, 1.23% on VSS; reduced 1.52% and 1.23% (sign-off) | r25 |
+| signal routing | M1 to M7 | M1 to M7 | r24 |
+| placed cells | about 50,000 (ceiling 100,000) | 77,564 synthesized; 94,268 final base, 95,681 reduced | r24 |
 
 ## Status
 
@@ -64,10 +68,14 @@ Closed:
   decision per cycle on five busy channels with 1 to 16 busy queues a channel
   and 64-byte packets, and with 1 to 4 and mixed packets (r19).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator, one of them the rate loads. Coverage passes, and the
-  mutant check passes with 26 of 30 caught in the draw of all modules and 17
-  of 20 in the control draw (r20). The control draw's three survivors are
-  proved to change no output (`make mutant-proofs`).
+  four-state simulator, one of them the rate loads. Coverage passes. The
+  mutant check catches 29 of 30 in the draw of all modules and 17 of 20 in
+  the control draw (r26, `--only mutants` at commit e94b722), after the new
+  prefetch and pool pair tests; the whole runs of r25 ran the bench of
+  before, which catches 26 and 17. The control draw's three survivors are
+  proved to change no output (`make mutant-proofs`). Every run holds
+  software to the codeword register rule of review row P3, and `make
+  bench-cases` shows that assertion failing on a write in traffic.
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
@@ -80,59 +88,83 @@ Closed:
   two-corner models and unknowns after reset were seen to fail when they
   were written (run records r16, r09 to r15), and make does not run them
   yet.
-- Routing, DRC and LVS by class (r17, r22): no short and no open on either
-  outline, LVS passes on the base (r23), and on the reduced outline every
-  router marker lies at the maps' pin faces. The two tables' pin faces route
-  clean.
+- Routing by class (r17, r24): on both outlines every router marker lies at
+  the maps' pin faces, after the sliver between the pool row and its first
+  row was blocked. Sign-off's DRC and LVS pass on both outlines (r25).
+- `make signoff` from a clean checkout (r25) rebuilt synthesis and both
+  layouts equal to those of r24, and its views checks and every own check
+  passed.
 - The reduced outline starts from the base's stitched netlist. Its frozen
-  logic item passes (run of `--only frozen` on the layout of r22), its kept
-  pins match the base (`make compare-pins`: 318 pins kept, 98 south pins
+  logic item passes, its kept pins match the base (318 kept, 98 south pins
   moved up 7.020 um) and `make OUTLINE=shrink scan-sim` shifts all eight
-  chains of its netlist (r22).
-- The whole sign-off of the base layout of r22 (r23) passed lock, size,
-  placement, structure, design, bench, coverage, mutants, grid, crossings,
-  equiv, gatesim, lvs, macros, rtl, power, IR drop, electrical, parasitics,
-  slack and corners before landing.
+  chains of its netlist (r25).
+- The whole sign-off of the base layout of r24 (r25, SIGNOFF OPEN) passed
+  lock, size, placement, structure, design, grid, bench, crossings,
+  coverage, equiv, lvs, rtl, electrical, parasitics, slack, corners, macros,
+  power, gatesim, IR drop, drc, mutants, exceptions, constrained, clocks,
+  sdc and goals, and wrote its figures to `runs/signoff.csv`. Its constraint
+  audit took 2 hours 24 minutes.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure, or is listed here):
 
 - Routing: the 397 router markers at the maps' pin faces on each outline,
   where no legal M4 shape can reach a pin of a map turned R90 inside its
-  obstruction (design review row L1, run records r10 and r17). The base also
-  keeps three markers away from them: V5 cut spacing at the east map's face
-  and two metal spacing markers between a wire and a bank's top edge, in the
-  0.12 um between the banks and the first row above them (r22).
-- DRC: one V5.S.1-2-3 marker on the sampled windows of the base, at (395.41,
-  87.63) um beside the east map's pin face, where the router also leaves its
-  V5 cut spacing marker (r23).
-- The base's whole run (r23) had not finished clocks, sdc, constrained,
-  exceptions, goals and record at landing, and `runs/signoff.csv` has no row
-  for either outline yet. The constraint audit of the larger netlist ran
-  over 75 minutes alone.
+  obstruction (design review row L1, run records r10 and r17). Sign-off's
+  routing check counts them as 557 items on M4 (368 shorts, 151 spacing, 36
+  corner spacing, 2 end-of-line keep-outs) on each outline, and nothing else.
+- The reduced outline's whole run of r25 failed its electrical check:
+  `cap_data[0]` to `cap_data[2]` met logic with no buffer, because its setup
+  repair, which swaps no pins, had removed their port buffers. The ECO now
+  puts a buffer behind every read input without one (commit cd7a62f), and
+  the reduced outline laid out with it keeps 397 markers at the maps, +11.9
+  ps of setup and passes the frozen item; sign-off's electrical check of that layout had not ended at landing. Its whole run on that
+  layout has not been made, so `runs/signoff.csv` has no row for it. In the
+  whole run of r25 every other check that ended passed, routing aside
+  (the maps' pin faces alone); its constraint audit had not ended at landing.
 - The decision rate falls below one with mixed packets beyond four busy
   queues a channel: 0.8960 with 16 (`+test=rate_queues +queues=16
   +sizes=mixed`), and 0.9995 with four while a queue of the sixth channel
   holds packets without capacity. The workload at 16 busy queues a channel
   takes its burst after the drain at 0.9885 descriptors per edge. All three
   are run by `make bench-misses`, and sign-off's workload stays at one busy
-  queue a channel until they pass (r19, review row P1).
+  queue a channel until they pass (r19, review row P1). A probe for mutant
+  3 (r26) also saw 0.74 decisions per edge from a stream of one 64-byte
+  descriptor an edge spread over the 80 queues of five channels in turn.
+  It was not checked against the rate loads' rule that every busy queue
+  holds a packet, so it is a lead, not yet a listed miss.
 - Utilization: the base netlist fills 48.4% of the core outside the macros
   before placement, against the 44% fixed at the outline's freeze, because
   the prefetch added 11% of cell area to a die whose area was already fixed
   (r22).
-- The reduced outline has had no whole sign-off run on the layouts of r22.
-- Mutant survivors without a test that catches them (r20): 3 (a load
-  request's claim on stage S1, which on this RTL waits only behind direct
-  takes), 6 (a bit of the pool's second buffered write bus, never reached by
-  two ready buffered writes at once), 20 (a cutter prefetch entry never freed,
-  which no load that meets the rate misses) and 21 (which replacement fetches
-  are asked for). The draw of all modules passes with 26 of 30, its bar.
-- Review row P3 (a write of `CW_BYTES` or `CW_OVERHEAD` during traffic) is
-  settled by a rule in the interface specification, and no bench assertion
-  holds software to it yet.
+- Mutant 3 has no test that catches it (r26): a load's claim on stage S1,
+  which delays a load only behind three or more direct takes in a row and
+  costs no decision, and which neither document bounds at the ports. The
+  test of mutant 21 acts on queue 19 alone, where the mutated term lands in
+  the flattened netlist, and the pool pair test relies on the order in
+  which the queue manager reuses slots after a reset; nothing at the ports
+  shows that it still reaches its condition if that order changes.
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
+
+## Release
+
+No release is tagged yet. The release run is `make signoff` from a clean
+checkout (r25, commit 26d1f37). It rebuilt every result from committed files
+equal to those of r24, and the base's whole sign-off gives SIGNOFF OPEN with
+routing open at the maps' pin faces alone. Its reduced outline failed the
+electrical check, and its sign-off runs had to be made again by hand after
+the pair ran out of memory, so the run does not stand as a release. Version
+1.0 waits for one `make signoff` of the current head, with the runs one at a
+time as the target now makes them, in which the reduced outline passes
+electrical and neither outline fails anything beyond the listed pin-face
+markers.
+
+Until then the hand-off candidate is the base outline of r24 at commit
+26d1f37, whose views (`make views`) come from the layout that r25 signed
+off as OPEN, and the reduced outline of commit cd7a62f, whose views come
+from a layout with the port buffers put back. The integration notes list
+the pins, outlines, views and known limits for both.
 
 ## Building
 
@@ -149,11 +181,12 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make bench-misses` | the bench's listed misses in Verilator, each expected to fail until its fix |
+| `make bench-cases` | the bench's own assertions on bad inputs in both simulators, each expected to fail with its message |
 | `make mutant-proofs` | the proofs that three filler mutants of sign-off's draw change no output, and their two controls |
 | `make model` | the Murphi models of the handoff (outside CI) |
 | `make views` | the hand-off views of one outline in `build/OUTLINE/views` (GDS, abstract LEF, Liberty and SPEF at SS and FF, routed netlist, SDC by mode) and their check |
 | `make compare-pins` | the reduced outline's kept pins against the base, on both final DEFs |
 | `make check-cases` | every own check on its failing case in `tests/cases`, each expected to fail with its message |
-| `make signoff` | both outlines to GDS and their views, the whole sign-off of each with `--record`, then every own check; it fails at the end if any of them failed |
+| `make signoff` | both outlines to GDS and their views, the whole sign-off of each with `--record`, one at a time, then every own check; it fails at the end if any of them failed |
 
 A stage is redone when the content of its inputs changes, not their dates.
