@@ -327,7 +327,8 @@ Each limit below stands in the project's pending list with its figure.
   section Registers).
 - The reduced outline's whole sign-off of run r25 failed its electrical
   check on the three port buffers that the ECO now puts back. Its layout
-  with them has passed the frozen item, but has not had a whole run.
+  with them has passed the electrical check and the frozen item, but has not
+  had a whole run.
 - The SRAM macros have typical timing views only, and have no layout in the
   kit, so every figure that rests on them (paths through them, power, IR
   drop) is an estimate.

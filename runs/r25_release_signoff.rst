@@ -98,9 +98,18 @@ reduced outline gained exactly the three buffers::
 
 Its layout keeps 397 router markers at the maps, setup +11.9 ps and hold
 +23.0 / +7.4 ps at SS / FF in the flow's final report, 95,684 cells, and
-passes the frozen item (``--only frozen``, 100 s). Sign-off's electrical check of that layout had not ended at landing.
+passes sign-off's electrical check and frozen item at commit cd7a62f::
 
-The reduced outline's constraint audit had not ended at landing, so its run gave no verdict line and wrote no row to ``runs/signoff.csv``.
+    PASS  frozen       1 of 1 items passed, 100 s
+    PASS  electrical   13 of 13 items passed, 6301 s
+
+That run of ``--only electrical,frozen`` had one core beside the two whole
+runs, which is why electrical took 105 minutes.
+
+The reduced outline's constraint audit of ``func`` at SS ran 2 hours 25
+minutes, and that of ``scan_shift`` started only when it ended, since the run
+had three cores. The run had not ended at landing, so it gave no verdict
+line and wrote no row to ``runs/signoff.csv``.
 
 The raw results of the sampled DRC windows of the reduced outline (a run of
 ``--only drc,lvs`` that was stopped) held six M1.A.1 markers, each a V1 pad

@@ -117,8 +117,9 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   repair, which swaps no pins, had removed their port buffers. The ECO now
   puts a buffer behind every read input without one (commit cd7a62f), and
   the reduced outline laid out with it keeps 397 markers at the maps, +11.9
-  ps of setup and passes the frozen item; sign-off's electrical check of that layout had not ended at landing. Its whole run on that
-  layout has not been made, so `runs/signoff.csv` has no row for it. In the
+  ps of setup, and passes sign-off's electrical check (13 of 13) and frozen
+  item (`--only electrical,frozen`, r25). Its whole run on that layout has
+  not been made, so `runs/signoff.csv` has no row for it. In the
   whole run of r25 every other check that ended passed, routing aside
   (the maps' pin faces alone); its constraint audit had not ended at landing.
 - The decision rate falls below one with mixed packets beyond four busy
