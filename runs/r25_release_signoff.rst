@@ -108,8 +108,8 @@ runs, which is why electrical took 105 minutes.
 
 The reduced outline's constraint audit of ``func`` at SS ran 2 hours 25
 minutes, and that of ``scan_shift`` started only when it ended, since the run
-had three cores. The run had not ended at landing, so it gave no verdict
-line and wrote no row to ``runs/signoff.csv``.
+had three cores. The run was stopped at landing, before that audit ended,
+so it gave no verdict line and wrote no row to ``runs/signoff.csv``.
 
 The raw results of the sampled DRC windows of the reduced outline (a run of
 ``--only drc,lvs`` that was stopped) held six M1.A.1 markers, each a V1 pad

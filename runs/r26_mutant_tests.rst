@@ -170,7 +170,7 @@ Found on the way
   queue before capacity opens and then feed the emptiest, give 1.0000 at 16
   busy queues. The stream is not in the bench, and we did not check it
   against the rate loads' rule that every busy queue holds a packet, so it
-  stands here as a lead on the rate requirement, not as a listed miss.
+  stands here as an open finding on the rate requirement, not as a listed miss.
 * Six busy queues of mixed packets give 0.9970 behind a load of five and
   0.9995 at the end of the sign-off list, so the mixed rate beyond four busy
   queues still fails (r19's probes gave 0.9930 at eight).

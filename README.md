@@ -121,7 +121,8 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   item (`--only electrical,frozen`, r25). Its whole run on that layout has
   not been made, so `runs/signoff.csv` has no row for it. In the
   whole run of r25 every other check that ended passed, routing aside
-  (the maps' pin faces alone); its constraint audit had not ended at landing.
+  (the maps' pin faces alone); it was stopped at landing, in its constraint
+  audit of `scan_shift`.
 - The decision rate falls below one with mixed packets beyond four busy
   queues a channel: 0.8960 with 16 (`+test=rate_queues +queues=16
   +sizes=mixed`), and 0.9995 with four while a queue of the sixth channel
@@ -132,7 +133,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   3 (r26) also saw 0.74 decisions per edge from a stream of one 64-byte
   descriptor an edge spread over the 80 queues of five channels in turn.
   It was not checked against the rate loads' rule that every busy queue
-  holds a packet, so it is a lead, not yet a listed miss.
+  holds a packet, so it stands as an open finding, not yet a listed miss.
 - Utilization: the base netlist fills 48.4% of the core outside the macros
   before placement, against the 44% fixed at the outline's freeze, because
   the prefetch added 11% of cell area to a die whose area was already fixed
