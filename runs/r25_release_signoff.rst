@@ -111,6 +111,20 @@ minutes, and that of ``scan_shift`` started only when it ended, since the run
 had three cores. The run was stopped at landing, before that audit ended,
 so it gave no verdict line and wrote no row to ``runs/signoff.csv``.
 
+The slack check of the reduced outline's run (layout of r24) read these
+worst slacks:
+
+=======================  ===========  ===========  ===========
+worst slack (ps)         SS           FF           TT
+=======================  ===========  ===========  ===========
+func, setup              +23.3        +262.2       +194.8
+func, hold               +22.9        +7.2         +12.7
+scan_shift, setup        +6,418.4     +6,639.0     +6,560.6
+scan_shift, hold         +22.9        +7.2         +12.7
+=======================  ===========  ===========  ===========
+
+IR drop 1.52% on ``VDD`` and 1.23% on ``VSS``.
+
 The raw results of the sampled DRC windows of the reduced outline (a run of
 ``--only drc,lvs`` that was stopped) held six M1.A.1 markers, each a V1 pad
 cut off from its wire at a window's edge; the merged M1 shape there is

@@ -34,8 +34,8 @@ now puts back; that outline has not had a whole run since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +67.1 ps SS, +269.3 ps FF, +201.5 ps TT; scan_shift +6,435.0 ps SS; reduced, the flow's final +11.9 ps, and sign-off's slack check passed | r25, r24 |
-| hold at SS and FF | >= 0 | base, sign-off, both modes: +21.4 ps SS, +7.5 ps FF, +11.9 ps TT; reduced, the flow's final +23.0 ps SS, +7.4 ps FF, and sign-off's slack check passed | r25, r24 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +67.1 ps SS, +269.3 ps FF, +201.5 ps TT; scan_shift +6,435.0 ps SS; reduced (layout of r24), sign-off: func +23.3 ps SS, +262.2 ps FF, +194.8 ps TT, scan_shift +6,418.4 ps SS | r25 |
+| hold at SS and FF | >= 0 | base, sign-off, both modes: +21.4 ps SS, +7.5 ps FF, +11.9 ps TT; reduced, sign-off: +22.9 ps SS, +7.2 ps FF, +12.7 ps TT | r25 |
 | fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (slack checks of r25, both outlines) | r25 |
 | port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; the early sign-off of the placed base passes in CI | r25 |
 | port registers from the mean arrival | within 30 ps | port skew 15.4 ps, base (clocks check passed) | r25 |
