@@ -350,21 +350,30 @@ ci:
 	test $$layout -eq 0 && test $$signoff -eq 0
 
 # SIGN-OFF
-# Every outline from a clean checkout to GDS and its views, then the whole sign-off of each, one run at a time
-# and recorded in runs/signoff.csv, and then the own checks. Each run's own process holds about 8 GB and each of
-# its timing sessions up to 6 GB, and a run beside a second one and other work ran out of the machine's 48 GB.
-# A failed verdict or check stops none of the others, and the target fails at the end if any failed. SIGNOFF OPEN
-# exits 0, so it counts as no failure.
+# Every outline from a clean checkout to GDS and its views, the whole sign-off of each recorded in runs/signoff.csv,
+# and then the own checks. The base's whole run starts once its views are built; the reduced outline is laid out
+# beside it and its whole run follows, so that the two runs overlap by all but the reduced outline's layout. One run
+# alone takes about three hours, most of it in each mode's constraint audit, a single thread, so two in sequence
+# do not end within a working session. Each run's own process holds about 9 GB and each of its timing sessions
+# 5 to 6 GB; sign-off lets no more timing sessions run side by side than it estimates the machine to hold, and the
+# two runs at SIGNOFF_CORES each share its 15 cores. Each run's output goes to build/signoff-OUTLINE.log and is
+# printed at the end. A failed verdict or check stops none of the others, and the target fails at the end if any
+# failed. SIGNOFF OPEN exits 0, so it counts as no failure.
 OUTLINES := base shrink
 OWN_CHECKS ?= check-floorplan check-vt scan-sim x-sim check-cases
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 
 signoff:
-	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline gds views; done
+	$(MAKE) --no-print-directory OUTLINE=base gds views
 	@failed=""; \
-	for outline in $(OUTLINES); do \
-	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-run || failed="$$failed $$outline:signoff"; \
-	done; \
+	( date -u +"start %F %T UTC"; $(MAKE) --no-print-directory OUTLINE=base signoff-run; code=$$?; \
+	  date -u +"end %F %T UTC"; exit $$code ) > build/signoff-base.log 2>&1 & base_run=$$!; \
+	if $(MAKE) --no-print-directory OUTLINE=shrink gds views; then \
+	  ( date -u +"start %F %T UTC"; $(MAKE) --no-print-directory OUTLINE=shrink signoff-run; code=$$?; \
+	    date -u +"end %F %T UTC"; exit $$code ) > build/signoff-shrink.log 2>&1 || failed="$$failed shrink:signoff"; \
+	else failed="$$failed shrink:layout"; fi; \
+	wait $$base_run || failed="$$failed base:signoff"; \
+	for outline in $(OUTLINES); do echo "== sign-off of $$outline"; cat build/signoff-$$outline.log 2>/dev/null || true; done; \
 	$(MAKE) --no-print-directory compare-pins || failed="$$failed compare-pins"; \
 	for outline in $(OUTLINES); do \
 	  for check in $(OWN_CHECKS); do \
