@@ -351,17 +351,19 @@ ci:
 
 # SIGN-OFF
 # Every outline from a clean checkout to GDS and its views, the whole sign-off of each recorded in runs/signoff.csv,
-# and then the own checks. The base's whole run starts once its views are built; the reduced outline is laid out
-# beside it and its whole run follows, so that the two runs overlap by all but the reduced outline's layout. One run
-# alone takes about three hours, most of it in each mode's constraint audit, a single thread, so two in sequence
-# do not end within a working session. Each run's own process holds about 9 GB and each of its timing sessions
-# 5 to 6 GB; sign-off lets no more timing sessions run side by side than it estimates the machine to hold, and the
-# two runs at SIGNOFF_CORES each share its 15 cores. Each run's output goes to build/signoff-OUTLINE.log and is
+# and then the own checks. One run alone takes about three hours, most of it in each mode's constraint audit, a
+# single thread, so two in sequence do not end within a working session, and two side by side do not fit in the
+# machine's 47 GB: each run's own process holds about 9 GB and each of its timing sessions up to 6.5 GB. The base's
+# run starts once its views exist. The reduced outline is laid out beside it, and its run waits for 24 GB free and
+# then goes on under scripts/paced_run.py, which pauses its newest tool whenever less than 5 GB is free and resumes
+# one once 13 GB is, and which makes its processes the first that the kernel kills if memory runs out. A paused
+# tool's time counts against sign-off's time-outs. Each run's output goes to build/signoff-OUTLINE.log and is
 # printed at the end. A failed verdict or check stops none of the others, and the target fails at the end if any
 # failed. SIGNOFF OPEN exits 0, so it counts as no failure.
 OUTLINES := base shrink
 OWN_CHECKS ?= check-floorplan check-vt scan-sim x-sim check-cases
 SIGNOFF_CORES ?= 7
+PACED ?= python3 scripts/paced_run.py --start 24 --floor 5 --resume 13 --
 
 signoff:
 	$(MAKE) --no-print-directory OUTLINE=base gds views
@@ -369,7 +371,7 @@ signoff:
 	( date -u +"start %F %T UTC"; $(MAKE) --no-print-directory OUTLINE=base signoff-run; code=$$?; \
 	  date -u +"end %F %T UTC"; exit $$code ) > build/signoff-base.log 2>&1 & base_run=$$!; \
 	if $(MAKE) --no-print-directory OUTLINE=shrink gds views; then \
-	  ( date -u +"start %F %T UTC"; $(MAKE) --no-print-directory OUTLINE=shrink signoff-run; code=$$?; \
+	  ( date -u +"start %F %T UTC"; $(PACED) $(MAKE) --no-print-directory OUTLINE=shrink signoff-run; code=$$?; \
 	    date -u +"end %F %T UTC"; exit $$code ) > build/signoff-shrink.log 2>&1 || failed="$$failed shrink:signoff"; \
 	else failed="$$failed shrink:layout"; fi; \
 	wait $$base_run || failed="$$failed base:signoff"; \

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Run a command and hold its tools back while the machine runs short of memory."""
+
+import argparse
+import os
+import signal
+import subprocess
+import sys
+import time
+
+GIB = 2**30
+
+
+def available():
+    with open("/proc/meminfo") as meminfo:
+        for line in meminfo:
+            if line.startswith("MemAvailable:"):
+                return int(line.split()[1]) * 1024
+    raise SystemExit("paced_run: /proc/meminfo has no MemAvailable line")
+
+
+def descendants(pid):
+    found = []
+    try:
+        with open(f"/proc/{pid}/task/{pid}/children") as children:
+            kids = [int(kid) for kid in children.read().split()]
+    except OSError:
+        return found
+    for kid in kids:
+        found += [kid] + descendants(kid)
+    return found
+
+
+def stat(pid):
+    """(state, start time in ticks), or None once the process is gone."""
+    try:
+        with open(f"/proc/{pid}/stat") as file:
+            fields = file.read().rsplit(")", 1)[1].split()
+    except OSError:
+        return None
+    return fields[0], int(fields[19])
+
+
+def command_line(pid):
+    try:
+        with open(f"/proc/{pid}/cmdline") as file:
+            return file.read().replace("\0", " ")[:160]
+    except OSError:
+        return "?"
+
+
+def say(text):
+    print(time.strftime("%H:%M:%S paced_run: ") + text, file=sys.stderr, flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", type=float, default=0, help="GiB free before the command starts")
+    parser.add_argument("--floor", type=float, required=True, help="GiB free below which the newest tool is paused")
+    parser.add_argument("--resume", type=float, required=True, help="GiB free above which a paused tool goes on")
+    parser.add_argument("--settle", type=float, default=180, help="seconds between two resumes")
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if not command:
+        parser.error("no command")
+    if args.resume <= args.floor:
+        parser.error("--resume must lie above --floor")
+
+    # The kernel's out-of-memory killer takes this command's processes before any other run's.
+    with open("/proc/self/oom_score_adj", "w") as file:
+        file.write("1000")
+
+    # WAIT FOR ROOM
+    if available() < args.start * GIB:
+        say(f"waiting for {args.start:g} GiB free ({available() / GIB:.1f} now)")
+        while available() < args.start * GIB:
+            time.sleep(10)
+        say(f"{available() / GIB:.1f} GiB free, starting")
+
+    child = subprocess.Popen(command)
+    paused, last_resume, pauses = set(), 0.0, 0
+    try:
+        while child.poll() is None:
+            free = available()
+            tools = [pid for pid in descendants(child.pid) if stat(pid)]
+            running = [pid for pid in tools if stat(pid)[0] not in "Tt"]
+            paused = {pid for pid in paused if stat(pid)}
+
+            # PAUSE THE NEWEST TOOL
+            # A timing session grows for minutes after it starts, so the newest one is held first.
+            if free < args.floor * GIB and running:
+                newest = max(running, key=lambda pid: stat(pid)[1])
+                os.kill(newest, signal.SIGSTOP)
+                paused.add(newest)
+                pauses += 1
+                say(f"{free / GIB:.1f} GiB free, paused {newest} ({command_line(newest)})")
+
+            # RESUME THE OLDEST
+            elif paused and free > args.resume * GIB and time.monotonic() - last_resume > args.settle:
+                oldest = min(paused, key=lambda pid: stat(pid)[1])
+                os.kill(oldest, signal.SIGCONT)
+                paused.discard(oldest)
+                last_resume = time.monotonic()
+                say(f"{free / GIB:.1f} GiB free, resumed {oldest}")
+            time.sleep(10)
+    finally:
+        for pid in paused:
+            if stat(pid):
+                os.kill(pid, signal.SIGCONT)
+    say(f"command ended with {child.returncode} after {pauses} pauses")
+    return child.returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())
