@@ -354,12 +354,13 @@ ci:
 # and then the own checks. One run alone takes about three hours, most of it in each mode's constraint audit, a
 # single thread, so two in sequence do not end within a working session, and two side by side do not fit in the
 # machine's 47 GB: each run's own process holds about 9 GB and each of its timing sessions up to 6.5 GB. The base's
-# run starts once its views exist. The reduced outline is laid out beside it, and its run waits for 24 GB free and
-# then goes on under scripts/paced_run.py, which pauses its newest tool whenever less than 5 GB is free and resumes
-# one once 13 GB is, and which makes its processes the first that the kernel kills if memory runs out. A paused
-# tool's time counts against sign-off's time-outs. Each run's output goes to build/signoff-OUTLINE.log and is
-# printed at the end. A failed verdict or check stops none of the others, and the target fails at the end if any
-# failed. SIGNOFF OPEN exits 0, so it counts as no failure.
+# run starts once its views exist. The reduced outline is laid out beside it, and its run waits until 24 GB have
+# stayed free for 15 minutes, which the base's run gives once it has only its constraint audits left. It then goes
+# on under scripts/paced_run.py, which pauses its newest tool whenever less than 5 GB is free and resumes one once
+# 13 GB is, and which makes its processes the first that the kernel kills if memory runs out. A paused tool's time
+# counts against sign-off's time-outs. Each run's output goes to build/signoff-OUTLINE.log and is printed at the
+# end. A failed verdict or check stops none of the others, and the target fails at the end if any failed.
+# SIGNOFF OPEN exits 0, so it counts as no failure.
 OUTLINES := base shrink
 OWN_CHECKS ?= check-floorplan check-vt scan-sim x-sim check-cases
 SIGNOFF_CORES ?= 7

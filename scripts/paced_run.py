@@ -56,6 +56,7 @@ def say(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", type=float, default=0, help="GiB free before the command starts")
+    parser.add_argument("--hold", type=float, default=900, help="seconds that the start's room must last")
     parser.add_argument("--floor", type=float, required=True, help="GiB free below which the newest tool is paused")
     parser.add_argument("--resume", type=float, required=True, help="GiB free above which a paused tool goes on")
     parser.add_argument("--settle", type=float, default=180, help="seconds between two resumes")
@@ -72,11 +73,19 @@ def main():
         file.write("1000")
 
     # WAIT FOR ROOM
-    if available() < args.start * GIB:
-        say(f"waiting for {args.start:g} GiB free ({available() / GIB:.1f} now)")
-        while available() < args.start * GIB:
-            time.sleep(10)
-        say(f"{available() / GIB:.1f} GiB free, starting")
+    # A run beside starts and ends steps that take gigabytes within minutes, so the room must last.
+    since = None
+    while args.start:
+        free = available()
+        if free < args.start * GIB:
+            since = None
+        elif since is None:
+            since = time.monotonic()
+            say(f"{free / GIB:.1f} GiB free, starting if {args.start:g} GiB stay free for {args.hold:g} s")
+        elif time.monotonic() - since >= args.hold:
+            say(f"{free / GIB:.1f} GiB free, starting")
+            break
+        time.sleep(10)
 
     child = subprocess.Popen(command)
     paused, last_resume, pauses = set(), 0.0, 0
