@@ -20,14 +20,20 @@ def available():
 
 
 def descendants(pid):
-    found = []
-    try:
-        with open(f"/proc/{pid}/task/{pid}/children") as children:
-            kids = [int(kid) for kid in children.read().split()]
-    except OSError:
-        return found
-    for kid in kids:
-        found += [kid] + descendants(kid)
+    """Every process below pid. A tool started from a worker thread is a child of that thread, not of the process."""
+    parents = {}
+    for entry in os.listdir("/proc"):
+        if entry.isdigit():
+            try:
+                with open(f"/proc/{entry}/stat") as file:
+                    parents.setdefault(int(file.read().rsplit(")", 1)[1].split()[1]), []).append(int(entry))
+            except OSError:
+                continue
+    found, waiting = [], [pid]
+    while waiting:
+        kids = parents.get(waiting.pop(), [])
+        found += kids
+        waiting += kids
     return found
 
 
@@ -39,6 +45,14 @@ def stat(pid):
     except OSError:
         return None
     return fields[0], int(fields[19])
+
+
+def parent(pid):
+    try:
+        with open(f"/proc/{pid}/stat") as file:
+            return int(file.read().rsplit(")", 1)[1].split()[1])
+    except OSError:
+        return None
 
 
 def command_line(pid):
@@ -97,9 +111,12 @@ def main():
             paused = {pid for pid in paused if stat(pid)}
 
             # PAUSE THE NEWEST TOOL
-            # A timing session grows for minutes after it starts, so the newest one is held first.
+            # A timing session grows for minutes after it starts, so the newest one is held first, and the
+            # processes that wait on tools only when no tool is left to hold.
             if free < args.floor * GIB and running:
-                newest = max(running, key=lambda pid: stat(pid)[1])
+                holders = {parent(pid) for pid in tools}
+                leaves = [pid for pid in running if pid not in holders] or running
+                newest = max(leaves, key=lambda pid: stat(pid)[1])
                 os.kill(newest, signal.SIGSTOP)
                 paused.add(newest)
                 pauses += 1
