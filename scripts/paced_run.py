@@ -74,6 +74,7 @@ def main():
     parser.add_argument("--floor", type=float, required=True, help="GiB free below which the newest tool is paused")
     parser.add_argument("--resume", type=float, required=True, help="GiB free above which a paused tool goes on")
     parser.add_argument("--settle", type=float, default=180, help="seconds between two resumes")
+    parser.add_argument("--plenty", type=float, default=6, help="GiB above --resume at which a new tool starts at once")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -102,7 +103,7 @@ def main():
         time.sleep(10)
 
     child = subprocess.Popen(command)
-    paused, last_resume, pauses = set(), 0.0, 0
+    paused, seen, last_resume, pauses = set(), set(), 0.0, 0
     try:
         while child.poll() is None:
             free = available()
@@ -110,11 +111,26 @@ def main():
             running = [pid for pid in tools if stat(pid)[0] not in "Tt"]
             paused = {pid for pid in paused if stat(pid)}
 
+            # HOLD A NEW TOOL
+            # A tool held at its start takes little, and one held once grown keeps what it has taken.
+            holders = {parent(pid) for pid in tools}
+            for pid in [pid for pid in running if pid not in holders and pid not in seen]:
+                seen.add(pid)
+                if free >= (args.resume + args.plenty) * GIB:
+                    continue
+                if free >= args.resume * GIB and time.monotonic() - last_resume > args.settle:
+                    last_resume = time.monotonic()
+                    continue
+                os.kill(pid, signal.SIGSTOP)
+                paused.add(pid)
+                pauses += 1
+                say(f"{free / GIB:.1f} GiB free, held {pid} at its start ({command_line(pid)})")
+            running = [pid for pid in running if pid not in paused]
+
             # PAUSE THE NEWEST TOOL
             # A timing session grows for minutes after it starts, so the newest one is held first, and the
             # processes that wait on tools only when no tool is left to hold.
             if free < args.floor * GIB and running:
-                holders = {parent(pid) for pid in tools}
                 leaves = [pid for pid in running if pid not in holders] or running
                 newest = max(leaves, key=lambda pid: stat(pid)[1])
                 os.kill(newest, signal.SIGSTOP)
