@@ -103,6 +103,28 @@ Two cases use part of that margin or would exceed it:
 A handoff release holds E0 to E3 while it splices (section Handoff), and a
 descriptor in those stages is later by the length of the hold.
 
+A descriptor that arrives while its queue's only packet waits for its pick is
+written to the pool. If that packet is picked before the fetch returns, the
+descriptor's packet comes back as a load and gets its first cost through L1
+or S1 (section Queues). With six channels its latency is then at most 27
+edges, when its queue is the only one of its channel with packets, no other
+queue fetches, no segment is being sized, every other channel holds packets,
+and ``seg_ready`` and ``ncp_ready`` are high:
+
+====  =============================================================
+edge  work
+====  =============================================================
+5     pool write behind the waiting packet
+8     fetch requested, at the latest (edge 7, or 8 when the waiting
+      packet is picked on edge 6)
+14    the packet waits in the prefetch buffer as a load, six cycles
+      after the request
+18    S1, after at most three cycles of waiting
+20    first cost in the filler's context, through S2 and S3
+26    F1, after at most one turn of each other channel
+27    O1
+====  =============================================================
+
 Discarded descriptors (``chan`` at or above ``CHANNELS``, or ``len`` of 0)
 pass the pipeline as bubbles. They take no pool slot, and their credit is
 returned at E1.
@@ -209,6 +231,18 @@ side and the direct take selects between them last, because it comes from a
 lookup of the enqueued queue. An enqueue into a busy queue therefore leaves L1
 to the loads, and a load does not cost a pick while enqueues arrive every
 cycle.
+
+S1 is free only in a cycle without a pick, and a stream of direct takes beside
+five busy channels can keep both stages full for as long as the stream lasts.
+A load that has waited two cycles therefore claims S1 when a pick holds S1 and
+an enqueue arrives in its third cycle. The cutter drops ``cut_ready`` for that
+cycle, the filler makes no pick in it, and the load takes L1 or S1 in the
+next. A load waits at most three cycles and has its first cost worked out in
+the fourth, unless the rest of a sized packet waits beside it, which goes
+first. The claim costs one decision. Only a load behind three or more direct
+takes in a row, with a pick in every cycle, needs it. An enqueue into a busy
+queue in the third cycle also makes the claim, although it leaves L1 to the
+load in that cycle.
 
 Only hot queues prefetch. The filler marks as hot, for each channel, the queue
 of the open codeword and the two profiles that rule 2 would pick next, found
