@@ -51,7 +51,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +queues=1 +sizes=64",
-      "+test=latency",
+      "+test=latency,load_wait",
       "+test=handoff",
       "+test=reset_core",
       "+test=reset_fabric",

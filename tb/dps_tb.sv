@@ -899,6 +899,88 @@ module dps_tb;
     drain(20000, 1000000);
   endtask
 
+  // TEST: A LOAD BEHIND DIRECT TAKES
+  // A descriptor that reaches the pool behind its queue's only packet, when
+  // that packet is picked before the fetch returns, gets its first cost as a
+  // load. Here one long packet on each of channels 0 to 4 is cut into
+  // 128-byte codewords, which keeps a pick in every cycle without a pool read,
+  // and a stream of descriptors to empty queues of those channels makes a
+  // direct take on every edge. Queue 80 gets two packets, the second behind
+  // 0 to 3 descriptors of the stream, so its load waits while the stream
+  // runs. Only a load that claims stage S1 from the picks keeps that wait
+  // short.
+  task automatic test_load_wait();
+    localparam int LOAD_LATENCY = 27;
+    localparam int STREAM = 40;
+    int unsigned first_handle;
+    int unsigned load_handle;
+    int          busy;
+    int          n;
+    longint      start;
+    longint      base;
+    watchdog = 20000;
+    ops.reg_write(A_CW_BYTES, 128);
+    for (int p = 0; p < 16; p++) ops.map_modem(2700 + p, all_profiles(p));
+    ahb_sync();
+
+    // picks without pool reads
+    for (int c = 0; c < 5; c++) void'(send(2700, c, 16383, 0));
+    wait_sent(500);
+    wait_cycles(50);
+    for (int c = 0; c < 5; c++) capacity(c, 1000000, 0);
+    base = seg_count;
+    while (seg_count < base + 30) @(posedge clk);
+
+    for (int k = 0; k < 4; k++) begin
+      // every queue of the stream empty again
+      start = cycle;
+      do begin
+        @(posedge clk);
+        busy = model.q_count[80];
+        for (int i = 0; i < STREAM; i++) busy += model.q_count[16 * (i % 5) + 1 + i / 5];
+        if (cycle - start > 2000) begin
+          fail("load_wait: the stream's queues did not empty");
+          return;
+        end
+      end while (busy != 0);
+
+      lat_result.delete();
+      lat_taken.delete();
+      lat_watch.delete();
+      @(negedge clk);
+      first_handle = send(2700, 5, 64, 0);
+      if (model.open_symbols(5) == 0 && u_framer.pending(5) == 0) capacity(5, 1000000, 0);
+      n = 0;
+      repeat (k) begin
+        void'(send(2701 + n / 5, n % 5, 64, 0));
+        n++;
+      end
+      load_handle = send(2700, 5, 64, 0);
+      while (n < STREAM) begin
+        void'(send(2701 + n / 5, n % 5, 64, 0));
+        n++;
+      end
+      lat_watch[first_handle] = 1;
+      lat_watch[load_handle] = 1;
+      wait_sent(500);
+      wait_cycles(100);
+
+      // the conditions of the test, then the load's latency
+      if (!lat_taken.exists(first_handle) || last_desc_edge - lat_taken[first_handle] != STREAM + 1)
+        fail($sformatf("load_wait: the stream behind %0d descriptors was not taken on consecutive edges", k));
+      for (int c = 0; c < 5; c++)
+        if (model.q_count[16 * c] == 0) fail($sformatf("load_wait: the long packet of channel %0d ended before the stream did", c));
+      if (!lat_result.exists(load_handle)) begin
+        fail($sformatf("load_wait: no first segment for the packet behind %0d descriptors", k));
+      end else begin
+        $display("load_wait: second packet of queue 80 behind %0d descriptors took %0d edges", k, lat_result[load_handle]);
+        if (lat_result[load_handle] > LOAD_LATENCY)
+          fail($sformatf("load_wait: second packet of queue 80 behind %0d descriptors took %0d edges, above %0d",
+                         k, lat_result[load_handle], LOAD_LATENCY));
+      end
+    end
+  endtask
+
   // TEST: HANDOFF ORDER
   task automatic test_handoff();
     int unsigned data;
@@ -2161,6 +2243,7 @@ module dps_tb;
       case (tests[i])
         "workload":     test_workload();
         "latency":      test_latency();
+        "load_wait":    test_load_wait();
         "handoff":      test_handoff();
         "reset_core":   test_reset_core();
         "reset_fabric": test_reset_fabric();
