@@ -908,7 +908,8 @@ module dps_tb;
   // direct take on every edge. Queue 80 gets two packets, the second behind
   // 0 to 3 descriptors of the stream, so its load waits while the stream
   // runs. Only a load that claims stage S1 from the picks keeps that wait
-  // short.
+  // short. +seg_stall holds seg_ready low for 30 edges behind the first pair,
+  // as a case that must fail.
   task automatic test_load_wait();
     localparam int LOAD_LATENCY = 27;
     localparam int STREAM = 40;
@@ -962,6 +963,11 @@ module dps_tb;
       end
       lat_watch[first_handle] = 1;
       lat_watch[load_handle] = 1;
+      if (k == 0 && $test$plusargs("seg_stall")) begin
+        u_seg_ready.set(2, 0);
+        wait_cycles(30);
+        u_seg_ready.set(0, 100);
+      end
       wait_sent(500);
       wait_cycles(100);
 
