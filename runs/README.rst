@@ -49,6 +49,8 @@ r24    83a7824   final, reduced    +11.9       0           +23.0 / +7.4      0 (
 r25    26d1f37   sign-off, base    +67.1       0           +21.4 / +7.5      0 (149)   397    14,686
 r25    cd7a62f   final, reduced    +11.9       0           +23.0 / +7.4      0 (1277)  397    14,746
 r26    e94b722   bench, mutants    \-          \-          \-                \-        \-     \-
+r27    b422d84   sign-off, base    +67.1       0           +21.4 / +7.5      0 (149)   397    14,686
+r28    319c53d   bench, mutants    \-          \-          \-                \-        \-     \-
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -109,3 +111,7 @@ Records:
   whole sign-off of both outlines, and the reduced outline's port buffers.
 * ``r26_mutant_tests.rst``: the tests that catch mutants 6, 20 and 21, why 3
   survives, and the check of codeword register writes in traffic.
+* ``r27_release_run.rst``: ``make signoff`` from a clean checkout of b422d84:
+  the base's whole run and four attempts at the reduced outline's.
+* ``r28_mutant3.rst``: the load's claim on S1 bounded in the plan, and the
+  test at the ports that catches mutant 3.
