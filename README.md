@@ -24,13 +24,19 @@ RTL frozen at 7ccce8d with the cutter's prefetch, the outline of 4:1, the
 routing fixes of r17 and r24, and the reduced outline laid out from the base's
 stitched netlist. Run r25 is `make signoff` from a clean checkout of commit
 26d1f37, whose layouts equal those of r24, with both whole sign-off runs made
-again in that checkout after the first pair ran out of memory.
+again in that checkout after the first pair ran out of memory. Run r27 is
+`make signoff` from a clean checkout of commit b422d84: the same base layout
+(final DEF byte-equal to r24's), whose whole sign-off again ends SIGNOFF OPEN
+on the same figures. Run r29 is sign-off of the reduced outline's layout of
+commit cd7a62f (with its port buffers), rebuilt byte-equal at commit 6fa5d4b,
+with every check but the constraint audit (`--only`, so no verdict).
 
-The whole sign-off of the base (r25) ends SIGNOFF OPEN: 27 checks pass, and
-routing stays open on the maps' pin-face markers alone, which stand in
-`signoff/pending`. The block is not signed off. The reduced outline's whole
-run of r25 failed its electrical check on three port buffers, which the flow
-now puts back; that outline has not had a whole run since.
+The whole sign-off of the base (r25, and again r27) ends SIGNOFF OPEN: 27
+checks pass, and routing stays open on the maps' pin-face markers alone,
+which stand in `signoff/pending`. The block is not signed off. The reduced
+outline has had no complete whole run of its current layout: its constraint
+audit (clocks, sdc, constrained, exceptions) has not finished on it in any
+session, and `runs/signoff.csv` holds no row for it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -138,10 +144,13 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   before placement, against the 44% fixed at the outline's freeze, because
   the prefetch added 11% of cell area to a die whose area was already fixed
   (r22).
-- Mutant 3 has no test that catches it (r26): a load's claim on stage S1,
-  which delays a load only behind three or more direct takes in a row and
-  costs no decision, and which neither document bounds at the ports. The
-  test of mutant 21 acts on queue 19 alone, where the mutated term lands in
+- Mutant 3 now has a test at the ports (`load_wait` in the latency run,
+  r28): the plan bounds a load's wait for S1 to three cycles and the
+  latency of a packet that comes back from the pool behind its queue's
+  only packet to 27 edges; the mutant gives 49 to 52. The claim costs one
+  decision when a load waits behind three or more direct takes with five
+  busy channels, which the rate loads do not show (r28). The test of
+  mutant 21 acts on queue 19 alone, where the mutated term lands in
   the flattened netlist, and the pool pair test relies on the order in
   which the queue manager reuses slots after a reset; nothing at the ports
   shows that it still reaches its condition if that order changes.
@@ -151,22 +160,23 @@ Where sign-off itself could not serve the design, a row would start with
 
 ## Release
 
-No release is tagged yet. The release run is `make signoff` from a clean
-checkout (r25, commit 26d1f37). It rebuilt every result from committed files
-equal to those of r24, and the base's whole sign-off gives SIGNOFF OPEN with
-routing open at the maps' pin faces alone. Its reduced outline failed the
-electrical check, and its sign-off runs had to be made again by hand after
-the pair ran out of memory, so the run does not stand as a release. Version
-1.0 waits for one `make signoff` of the current head, with the runs one at a
-time as the target now makes them, in which the reduced outline passes
-electrical and neither outline fails anything beyond the listed pin-face
-markers.
+No release is tagged, and the block is not signed off. The release run is
+one `make signoff` from a clean checkout. Its last attempt (r27, commit
+b422d84) rebuilt synthesis and both layouts byte-equal to those of r24 and
+cd7a62f, passed the views checks, and gave the base's whole sign-off as
+SIGNOFF OPEN with routing open at the maps' pin faces alone. Its reduced
+outline's whole run did not end: beside the base's run it ran the machine
+out of memory, and under the memory pacer it waited for the base's audit
+and was stopped before its own audit ended. Two whole runs here take about
+3 hours 15 minutes each and do not fit side by side in 47 GB, so one
+`make signoff` takes about 6 hours 40 minutes.
 
-Until then the hand-off candidate is the base outline of r24 at commit
-26d1f37, whose views (`make views`) come from the layout that r25 signed
-off as OPEN, and the reduced outline of commit cd7a62f, whose views come
-from a layout with the port buffers put back. The integration notes list
-the pins, outlines, views and known limits for both.
+Version 1.0 waits for one `make signoff` whose reduced outline's whole run
+ends with no failure beyond the listed pin-face markers. Until then the
+hand-off candidate is commit 6fa5d4b: its base outline is the layout that
+r25 and r27 signed off as OPEN, and its reduced outline is the layout of
+cd7a62f, which r29 checked with every check but the constraint audit. The
+integration notes list the pins, outlines, views and known limits of both.
 
 ## Building
 
