@@ -51,6 +51,8 @@ r25    cd7a62f   final, reduced    +11.9       0           +23.0 / +7.4      0 (
 r26    e94b722   bench, mutants    \-          \-          \-                \-        \-     \-
 r27    b422d84   sign-off, base    +67.1       0           +21.4 / +7.5      0 (149)   397    14,686
 r28    319c53d   bench, mutants    \-          \-          \-                \-        \-     \-
+r29    6fa5d4b   sign-off, red.    +23.4       0           +22.9 / +7.2      0 (1277)  397    14,746
+                 (no audit)
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -115,3 +117,5 @@ Records:
   the base's whole run and four attempts at the reduced outline's.
 * ``r28_mutant3.rst``: the load's claim on S1 bounded in the plan, and the
   test at the ports that catches mutant 3.
+* ``r29_reduced_checks.rst``: the reduced outline's layout of cd7a62f through
+  every sign-off check but the constraint audit.

@@ -107,8 +107,10 @@ test takes about 0.4 s.
 Mutant check
 ------------
 
-Sign-off's mutant check with this bench runs in r29, on the reduced
-outline's configuration, whose bench and draw are the base's.
+Sign-off's mutant check with this bench (run r29, on the reduced outline's
+configuration, whose bench and draw are the base's) caught 30 of 30 in the
+draw of all modules and 17 of 20 in the control draw; mutant 3 no longer
+survives.
 
 Found on the way
 ----------------
