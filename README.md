@@ -41,7 +41,7 @@ session, and `runs/signoff.csv` holds no row for it.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +67.1 ps SS, +269.3 ps FF, +201.5 ps TT; scan_shift +6,435.0 ps SS; reduced (layout of r24), sign-off: func +23.3 ps SS, +262.2 ps FF, +194.8 ps TT, scan_shift +6,418.4 ps SS | r25 |
-| hold at SS and FF | >= 0 | base, sign-off, both modes: +21.4 ps SS, +7.5 ps FF, +11.9 ps TT; reduced, sign-off: +22.9 ps SS, +7.2 ps FF, +12.7 ps TT | r25 |
+| hold at SS and FF | >= 0 | base, sign-off, both modes: +21.4 ps SS, +7.5 ps FF, +11.9 ps TT; reduced (layout of cd7a62f), sign-off's slack check: +22.9 ps SS, +7.2 ps FF, +12.7 ps TT | r25, r29 |
 | fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (slack checks of r25, both outlines) | r25 |
 | port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; the early sign-off of the placed base passes in CI | r25 |
 | port registers from the mean arrival | within 30 ps | port skew 15.4 ps, base (clocks check passed) | r25 |
@@ -75,10 +75,9 @@ Closed:
   and 64-byte packets, and with 1 to 4 and mixed packets (r19).
 - The self-checking bench: twelve runs pass in Verilator and in the
   four-state simulator, one of them the rate loads. Coverage passes. The
-  mutant check catches 29 of 30 in the draw of all modules and 17 of 20 in
-  the control draw (r26, `--only mutants` at commit e94b722), after the new
-  prefetch and pool pair tests; the whole runs of r25 ran the bench of
-  before, which catches 26 and 17. The control draw's three survivors are
+  mutant check catches 30 of 30 in the draw of all modules and 17 of 20 in
+  the control draw (r29, bench of commit 319c53d with the `load_wait` test
+  of r28). The control draw's three survivors are
   proved to change no output (`make mutant-proofs`). Every run holds
   software to the codeword register rule of review row P3, and `make
   bench-cases` shows that assertion failing on a write in traffic.
@@ -124,8 +123,10 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   puts a buffer behind every read input without one (commit cd7a62f), and
   the reduced outline laid out with it keeps 397 markers at the maps, +11.9
   ps of setup, and passes sign-off's electrical check (13 of 13) and frozen
-  item (`--only electrical,frozen`, r25). Its whole run on that layout has
-  not been made, so `runs/signoff.csv` has no row for it. In the
+  item (`--only electrical,frozen`, r25). Run r29 took that layout through
+  every check but the constraint audit: 24 passed and routing failed only
+  on the maps' pin faces (SIGNOFF PARTIAL). Its whole run with the audit
+  has not been made, so `runs/signoff.csv` has no row for it. In the
   whole run of r25 every other check that ended passed, routing aside
   (the maps' pin faces alone); it was stopped at landing, in its constraint
   audit of `scan_shift`.
