@@ -391,6 +391,7 @@ module dps_cutter #(
   logic [QUEUES-1:0] hot_first;
   logic [QUEUES-1:0] hot_second;
   logic [QUEUES-1:0] urgent_fetch;
+  logic [CHANNELS-1:0] chan_alone; // at most one queue of the channel holds packets
   logic [QUEUES-1:0] replace_now;
   logic [QUEUES-1:0] s1_use;
   logic [QUEUES-1:0] deq_upper;
@@ -845,15 +846,25 @@ module dps_cutter #(
   assign reply_hit = queue_hit(hist_valid[DEQ_LATENCY-1], hist_queue[DEQ_LATENCY-1]);
   assign deq_busy = q_deq[QUEUES-1:0] & ~reply_hit;
 
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_alone
+    logic [15:0] held;
+    assign held = backlog[c*16 +: 16];
+    assign chan_alone[c] = (held & (held - 16'h1)) == 16'h0;
+  end
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_deq_cand
     assign need_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & ~q_cur[q];
     logic       used_more;
     logic       idle_more;
     // A pick that uses the next packet already covers its own segment, so it asks for a replacement only
     // for a following pick in its codeword, and not when the packet taken is known to outlast that pick. The
-    // flags still describe the picked segment in that cycle.
+    // flags still describe the picked segment in that cycle. A second next packet waits until the first has
+    // arrived and is known to fit a codeword, unless no other queue of the channel holds packets. A long first
+    // packet closes the codeword, and a second one fetched behind it would hold its entry until the channel
+    // comes back to the queue, which with sixteen busy queues filled the buffer.
     assign used_more = s1_use[q] & q_want[q][1] & ~q_long[q] & (q_own[q] == 2'h1);
-    assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])));
+    assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])))
+                       & (~q_own_nz[q] | chan_alone[q / 16] | (~q_deq[q] & ~resp_q_hit[q] & ~q_long[q]));
     assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & used_more;
     assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
     assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
