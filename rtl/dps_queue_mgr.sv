@@ -455,12 +455,15 @@ module dps_queue_mgr #(
     endcase
   end
 
+  // The group register with fewer slots is used first, so that it empties and is refilled while the other is
+  // still full. Taking from the same register each time left the other holding one slot, which was never
+  // refilled and could not cover the five cycles of the next refill.
   always_comb begin
     fifo_alloc = 1'b0;
     fresh_alloc = 1'b0;
     group_alloc = 1'b0;
     spill_alloc = 1'b0;
-    group_pick = group_empty[0];
+    group_pick = group_empty[0] || (!group_empty[1] && group_count[1] < group_count[0]);
     if (fifo_count != '0) begin
       alloc_slot = fifo[fifo_rd];
       fifo_alloc = alloc_take;
