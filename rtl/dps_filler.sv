@@ -679,7 +679,9 @@ module dps_filler #(
   // Each channel's open codeword and the two profiles that would open the next ones are marked hot, so
   // the cutter fetches their next packets first. The openers are found as rule 2 finds them, from the queues
   // with a packet instead of the eligible ones, which keeps the guess right while a cost is being worked out.
-  // Only the first opener is flagged as one, because the second has a whole codeword to fetch in.
+  // Only the first opener is flagged as one, because the second has a whole codeword to fetch in. When the
+  // first opener is the last queue with credit, the second is taken from every queue with a packet, because
+  // the credits are reloaded before that opening and rule 2 then goes on from the profile after the first.
   logic [CHANNELS-1:0][1:0][15:0] hot_next; // first opener, second opener and open codeword
   logic [CHANNELS-1:0][1:0][15:0] hot_r;
 
@@ -687,6 +689,7 @@ module dps_filler #(
     logic [15:0] held;
     logic [15:0] live;
     logic [15:0] mask;
+    logic [15:0] after_first;         // candidates for the second opener
     logic [15:0] first;
     logic [15:0] second;
     for (genvar p = 0; p < 16; p++) begin : g_live
@@ -695,7 +698,8 @@ module dps_filler #(
     assign held = backlog[c*16 +: 16];
     assign mask = (|(held & live)) ? (held & live) : held;
     assign first = rotate_first(mask, ch_upper[c]);
-    assign second = rotate_first(mask & ~first, ch_upper[c]);
+    assign after_first = ((|(held & live & ~first)) ? (held & live) : held) & ~first;
+    assign second = rotate_first(after_first, above(first));
     assign hot_next[c] = {first, second | (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0)};
   end
 
