@@ -247,7 +247,10 @@ load in that cycle.
 Only hot queues prefetch. The filler marks as hot, for each channel, the queue
 of the open codeword and the two profiles that rule 2 would pick next, found
 from the queues that hold a packet with the channel's credits and pointer, and
-flags the first of the two as the opener. For each queue the cutter keeps two
+flags the first of the two as the opener. When the first opener is the last
+queue of its channel with credit, the credits are reloaded before the next
+opening, so the second is taken from every queue with a packet, counting on
+from the profile after the first. For each queue the cutter keeps two
 flags from the last cost it worked out (the next segment ends its packet, and
 it does so without closing its codeword) and a third from the buffer (its
 first next packet is longer than a codeword). A fetch takes six cycles from
@@ -257,7 +260,11 @@ every five. The cutter asks for packets as follows:
 - A hot queue whose next segment ends its packet fetches one next packet.
 - A hot queue whose next segment ends its packet and leaves the codeword
   open, and the opener whenever its next segment ends its packet, fetch a
-  second one, so that the pick after it also finds its packet.
+  second one, so that the pick after it also finds its packet. The second
+  request waits until the first packet is in the buffer and is known to fit
+  in a codeword, unless no other queue of the channel holds packets. A long
+  first packet closes the codeword, and the queue then leaves the hot set
+  with its second packet still in the buffer.
 - A pick that uses a next packet counts it as gone from S1. It asks for a
   replacement a cycle after the pick only when its segment leaves the
   codeword open and the packet taken is not known to be long, because the
@@ -276,26 +283,15 @@ flag says only whether another entry of its queue comes first. In the steady
 state a busy channel holds one or two entries for its open queue, one or two
 for its opener and one for the second profile to open, so five busy channels
 need 15 to 25, and each entry whose packet has just become current stays until
-its promotion a cycle or two later. We take 24 entries. With 32 and the same rules the mixed load
-of sixteen busy queues gains (0.98 decisions per edge instead of 0.90), but
-the cells grow by about 420 um2, which we do not spend on the frozen die.
+its promotion a cycle or two later. We take 24 entries.
 
-The rate was measured in simulation of the RTL of commit 7ccce8d, with the
-bench's two-queue rate load (``rate_queues``) run at 1, 2, 3, 4 and 16 busy
-queues on each of five channels and enqueues running, over 2,000 edges:
-
-=================  ============  =====================
-busy queues        64-byte       mixed, 64 to 1,518 B
-=================  ============  =====================
-1, 2, 3 and 4      1.0000        1.0000
-16                 1.0000        0.9035
-=================  ============  =====================
-
-With sixteen busy queues and mixed sizes the buffer still fills with next
-packets of queues that have left the hot set, and the rate stays below one
-(0.90 to 0.93 over other windows and seeds). Over a sample of 400 edges about
-19 of the 24 entries held such packets, most of them behind a current packet
-longer than a codeword.
+Before the second request waited for its first packet, the buffer filled with
+second packets of queues that had left the hot set, and sixteen busy queues a
+channel with mixed sizes gave 0.90 decisions per edge. With the wait, the
+bench's rate load (``rate_queues``) gives one decision per edge, over 2,000
+edges with enqueues running, at 1, 2, 3, 4, 8, 12 and 16 busy queues on each
+of five channels, with 64-byte packets and with mixed sizes of 64 to 1,518
+bytes (run record r31).
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search.
@@ -313,8 +309,10 @@ A counter hands out the never-used slots 145 to 4,095 after the initialization
 pass. Freed slots go into a short free-slot FIFO that feeds the allocator
 directly. When enqueue and dequeue rates differ, the FIFO spills to a linked
 free list in the pool in groups. One free slot stores four free slot numbers
-and the link, so each refill read gives five slots and allocation keeps one a
-cycle.
+and the link, so each refill read gives five slots. Two group registers take
+the refills, and allocation uses the one with fewer slots first, so the other
+stays full while the emptied one waits about five cycles for its refill.
+Allocation therefore keeps one slot a cycle.
 
 The slice returns one credit for every slot that a dequeue frees and one for
 every discarded descriptor. After the initialization pass it sends the restart
@@ -783,3 +781,9 @@ cells and the filler from 17,130 to 19,569. Synthesis estimates that the clock
 is met with 7 ps to spare, on the path from the enqueue's queue number through
 the direct-take lookup and the S1 load choice to the sizer. Its layouts at 4:1
 are in run record r22.
+
+The rate fix of run record r31 (the second request's wait, the second opener
+after the last credit and the group register order) adds no flop. Synthesis
+gives 78,111 cells and 11,691 um2 of standard cells, 50 um2 more than run
+r22, and estimates 13 ps to spare on the path from the enqueue stage E5 to
+the sizer.
