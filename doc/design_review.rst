@@ -231,12 +231,12 @@ model``. Later work that changes the architecture is reviewed the same way.
        packet sizes. In about 6,000 edges of the run no buffer entry is free,
        and in about 4,400 a queue with no packet cannot fetch one.
      - high
-     - Open. The cutter must keep the rate at this load, for example by
-       marking no hot queue on a channel without an open symbol or by giving
-       back the entries of queues that left the hot set. The paragraph stands
-       until then, because it states the requirement's throughput.
-     - to be added: ``rate_queues`` with sixteen busy queues a channel and
-       mixed sizes, held to one decision per edge
+     - Closed. A hot queue fetches its second next packet only once the
+       first is in the buffer and fits a codeword, unless it is the only
+       queue of its channel with packets. The load now gives one decision
+       per edge (run record r31).
+     - ``rate_queues`` with sixteen busy queues a channel and mixed sizes
+       (load ``16m`` of the rate run), and the workload at sixteen
    * - P2
      - The rate table of the specification, section Queues, names
        ``rate_queues`` at 1, 2, 3, 4 and 16 busy queues with 64-byte and mixed

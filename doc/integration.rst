@@ -318,10 +318,6 @@ Each limit below stands in the project's pending list with its figure.
 - Utilization is 48.4% of the base core outside the macros before placement,
   not the 44% planned, because the cutter's prefetch added 11% of cell area
   after the die area was fixed.
-- The decision rate falls below one per cycle with mixed packet sizes and
-  more than four busy queues a channel (0.896 at sixteen), and with four and a
-  parked queue on the sixth channel (0.9995). The enqueue rate in the burst
-  after a drain at sixteen busy queues a channel is 0.9885.
 - Software must change ``CW_BYTES`` and ``CW_OVERHEAD`` only while no
   descriptor is queued and no symbol is open (interface specification,
   section Registers).

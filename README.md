@@ -29,7 +29,10 @@ again in that checkout after the first pair ran out of memory. Run r27 is
 (final DEF byte-equal to r24's), whose whole sign-off again ends SIGNOFF OPEN
 on the same figures. Run r29 is sign-off of the reduced outline's layout of
 commit cd7a62f (with its port buffers), rebuilt byte-equal at commit 6fa5d4b,
-with every check but the constraint audit (`--only`, so no verdict).
+with every check but the constraint audit (`--only`, so no verdict). The
+rate fix of r31 changes the cutter, filler and queue manager after these
+layouts, and its RTL has been synthesized and run on the bench and sign-off's
+bench and coverage checks only.
 
 The whole sign-off of the base (r25, and again r27) ends SIGNOFF OPEN: 27
 checks pass, and routing stays open on the maps' pin-face markers alone,
@@ -45,8 +48,8 @@ session, and `runs/signoff.csv` holds no row for it.
 | fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (slack checks of r25, both outlines) | r25 |
 | port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; the early sign-off of the placed base passes in CI | r25 |
 | port registers from the mean arrival | within 30 ps | port skew 15.4 ps, base (clocks check passed) | r25 |
-| enqueue rate | 1 per cycle | 1.0000 with one busy queue on each of five channels; 0.9885 in the burst after the drain with 16 (listed miss) | r19 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels and 64-byte packets, and with 1 to 4 and mixed packets; 0.8960 with 16 and mixed packets (listed miss) | r19 |
+| enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included | r31 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, 64-byte and mixed packets, with and without a parked queue | r31 |
 | first segment latency | <= 11 cycles | 10 with the other channels busy, 9 on a quiet slice | r19 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um | r16, r24 |
 | utilization, base | 44% | 48.4% before placement, 53.4% final (listed) | r24 |
@@ -130,21 +133,17 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   whole run of r25 every other check that ended passed, routing aside
   (the maps' pin faces alone); it was stopped at landing, in its constraint
   audit of `scan_shift`.
-- The decision rate falls below one with mixed packets beyond four busy
-  queues a channel: 0.8960 with 16 (`+test=rate_queues +queues=16
-  +sizes=mixed`), and 0.9995 with four while a queue of the sixth channel
-  holds packets without capacity. The workload at 16 busy queues a channel
-  takes its burst after the drain at 0.9885 descriptors per edge. All three
-  are run by `make bench-misses`, and sign-off's workload stays at one busy
-  queue a channel until they pass (r19, review row P1). A probe for mutant
-  3 (r26) also saw 0.74 decisions per edge from a stream of one 64-byte
+- The three rate loads that were listed misses pass since r31, and
+  sign-off's workload now runs 16 busy queues a channel. A probe for mutant
+  3 (r26) saw 0.74 decisions per edge from a stream of one 64-byte
   descriptor an edge spread over the 80 queues of five channels in turn.
   It was not checked against the rate loads' rule that every busy queue
-  holds a packet, so it stands as an open finding, not yet a listed miss.
+  holds a packet, nor run again on the RTL of r31, so it stands as an open
+  finding, not yet a listed miss.
 - Utilization: the base netlist fills 48.4% of the core outside the macros
   before placement, against the 44% fixed at the outline's freeze, because
   the prefetch added 11% of cell area to a die whose area was already fixed
-  (r22).
+  (r22). The rate fix adds 50 um2 more (r31).
 - Mutant 3 now has a test at the ports (`load_wait` in the latency run,
   r28): the plan bounds a load's wait for S1 to three cycles and the
   latency of a packet that comes back from the pool behind its queue's
