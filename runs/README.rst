@@ -53,6 +53,7 @@ r27    b422d84   sign-off, base    +67.1       0           +21.4 / +7.5      0 (
 r28    319c53d   bench, mutants    \-          \-          \-                \-        \-     \-
 r29    6fa5d4b   sign-off, red.    +23.4       0           +22.9 / +7.2      0 (1277)  397    14,746
                  (no audit)
+r31    004a4d6   bench, synthesis  \-          \-          \-                \-        \-     11,691
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -119,3 +120,5 @@ Records:
   test at the ports that catches mutant 3.
 * ``r29_reduced_checks.rst``: the reduced outline's layout of cd7a62f through
   every sign-off check but the constraint audit.
+* ``r31_rate_fix.rst``: one decision per cycle at sixteen busy queues, the
+  burst from the free list, and the three listed misses moved into the bench.
