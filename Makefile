@@ -350,33 +350,26 @@ ci:
 	test $$layout -eq 0 && test $$signoff -eq 0
 
 # SIGN-OFF
-# Every outline from a clean checkout to GDS and its views, the whole sign-off of each recorded in runs/signoff.csv,
-# and then the own checks. One run alone takes about three hours, most of it in each mode's constraint audit, a
-# single thread, so two in sequence do not end within a working session, and two side by side do not fit in the
-# machine's 47 GB: each run's own process holds about 9 GB and each of its timing sessions up to 6.5 GB. The base's
-# run starts once its views exist. The reduced outline is laid out beside it, and its run waits until 24 GB have
-# stayed free for 15 minutes, which the base's run gives once it has only its constraint audits left. It then goes
-# on under scripts/paced_run.py, which pauses its newest tool whenever less than 5 GB is free and resumes one once
-# 13 GB is, and which makes its processes the first that the kernel kills if memory runs out. A paused tool's time
-# counts against sign-off's time-outs. Each run's output goes to build/signoff-OUTLINE.log and is printed at the
-# end. A failed verdict or check stops none of the others, and the target fails at the end if any failed.
-# SIGNOFF OPEN exits 0, so it counts as no failure.
+# Both outlines to GDS and their views, then the whole sign-off of each with --record, one after the other, then
+# the own checks. Two whole runs side by side do not fit in the machine's 47 GB: each run's own process holds
+# about 9 GB and its timing sessions about 6 GB each. A run alone took 1 hour 26 minutes. Each run's output goes to
+# build/signoff-OUTLINE.log and is printed as it ends. A failed verdict or check stops none of the others, and the
+# target fails at the end if any failed. SIGNOFF OPEN exits 0, so it counts as no failure.
 OUTLINES := base shrink
 OWN_CHECKS ?= check-floorplan check-vt scan-sim x-sim check-cases
 SIGNOFF_CORES ?= 7
-PACED ?= python3 scripts/paced_run.py --start 24 --floor 5 --resume 13 --
 
 signoff:
-	$(MAKE) --no-print-directory OUTLINE=base gds views
 	@failed=""; \
-	( date -u +"start %F %T UTC"; $(MAKE) --no-print-directory OUTLINE=base signoff-run; code=$$?; \
-	  date -u +"end %F %T UTC"; exit $$code ) > build/signoff-base.log 2>&1 & base_run=$$!; \
-	if $(MAKE) --no-print-directory OUTLINE=shrink gds views; then \
-	  ( date -u +"start %F %T UTC"; $(PACED) $(MAKE) --no-print-directory OUTLINE=shrink signoff-run; code=$$?; \
-	    date -u +"end %F %T UTC"; exit $$code ) > build/signoff-shrink.log 2>&1 || failed="$$failed shrink:signoff"; \
-	else failed="$$failed shrink:layout"; fi; \
-	wait $$base_run || failed="$$failed base:signoff"; \
-	for outline in $(OUTLINES); do echo "== sign-off of $$outline"; cat build/signoff-$$outline.log 2>/dev/null || true; done; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline gds views || failed="$$failed $$outline:layout"; \
+	done; \
+	for outline in $(OUTLINES); do \
+	  case "$$failed" in *" $$outline:layout"*) continue;; esac; \
+	  ( date -u +"start %F %T UTC"; $(MAKE) --no-print-directory OUTLINE=$$outline signoff-run; code=$$?; \
+	    date -u +"end %F %T UTC"; exit $$code ) > build/signoff-$$outline.log 2>&1 || failed="$$failed $$outline:signoff"; \
+	  echo "== sign-off of $$outline"; cat build/signoff-$$outline.log; \
+	done; \
 	$(MAKE) --no-print-directory compare-pins || failed="$$failed compare-pins"; \
 	for outline in $(OUTLINES); do \
 	  for check in $(OWN_CHECKS); do \

@@ -199,6 +199,6 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make views` | the hand-off views of one outline in `build/OUTLINE/views` (GDS, abstract LEF, Liberty and SPEF at SS and FF, routed netlist, SDC by mode) and their check |
 | `make compare-pins` | the reduced outline's kept pins against the base, on both final DEFs |
 | `make check-cases` | every own check on its failing case in `tests/cases`, each expected to fail with its message |
-| `make signoff` | both outlines to GDS and their views, the whole sign-off of each with `--record` (the base's starts beside the reduced outline's layout, and the reduced outline's run follows under a memory pacer), then every own check; it fails at the end if any of them failed |
+| `make signoff` | both outlines to GDS and their views, the whole sign-off of each with `--record`, one after the other, then every own check; it fails at the end if any of them failed |
 
 A stage is redone when the content of its inputs changes, not their dates.
