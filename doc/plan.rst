@@ -314,13 +314,25 @@ the refills, and allocation uses the one with fewer slots first, so the other
 stays full while the emptied one waits about five cycles for its refill.
 Allocation therefore keeps one slot a cycle.
 
+Once the FIFO holds two slots, each further freed slot moves into a spill set
+of five. A full set moves into an empty group register, or else is written to
+the list in the first cycle in which the pool's write port has no enqueue
+write or splice copy, as long as both group registers hold slots or the FIFO
+holds two, so that E4 always finds a slot. While a full set waits, freed slots
+stay in the FIFO. When the FIFO reaches twelve with E4 busy, E3 holds one
+descriptor, which leaves the write port free two cycles later. A quiet slice
+therefore holds at most one slot in the FIFO and four in the spill set, and a
+stream that is taken on consecutive edges is held only after it has freed at
+least twelve slots more than it allocated. The bench's ``spill_wait`` load
+checks that a stream beside eleven fetches is never held (run record r33).
+
 The slice returns one credit for every slot that a dequeue frees and one for
 every discarded descriptor. After the initialization pass it sends the restart
 entry with 3,951 credits, the pool's 4,096 slots less the 145 spare slots of
 the queues, park lists and free list. ``desc_ready`` rises in the cycle after
 the restart entry. It also falls while no slot can be allocated, while all 16
-handoff slots are busy and the next descriptor needs one, and while a release
-is spliced.
+handoff slots are busy and the next descriptor needs one, while a release is
+spliced, and when E3 holds a descriptor for a waiting spill set.
 
 Handoff
 -------
