@@ -51,7 +51,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +queues=16 +sizes=both",
-      "+test=latency,load_wait",
+      "+test=latency,load_wait,spill_wait",
       "+test=handoff",
       "+test=reset_core",
       "+test=reset_fabric",

@@ -987,6 +987,74 @@ module dps_tb;
     end
   endtask
 
+  // TEST: A STREAM BESIDE POOL FETCHES
+  // Channel 5 holds a backlog in the pool and gets capacity for about eleven
+  // packets while a stream of descriptors to empty queues of channels 0 to 4
+  // is offered on every edge. The stream's direct takes free as many slots as
+  // they allocate, so only the fetches for channel 5 add free slots. With at
+  // most eleven of them a quiet slice never holds a descriptor for a spill,
+  // and the stream must be taken on consecutive edges. The rounds leave the
+  // spill set at a different count each time. +spill_units sets the capacity,
+  // and a large one must fail the bound on the fetches.
+  task automatic test_spill_wait();
+    localparam int STREAM = 60;
+    localparam int FETCHES = 11;
+    int     units;
+    int     refused;
+    int     fetched;
+    int     busy;
+    longint start;
+    longint credits0;
+    longint taken0;
+    longint first_take;
+    watchdog = 60000;
+    if (!$value$plusargs("spill_units=%d", units)) units = 950;
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int p = 0; p < 16; p++) ops.map_modem(2900 + p, all_profiles(p));
+    ahb_sync();
+
+    // backlog of channel 5
+    for (int k = 0; k < 16 * 7; k++) void'(send(2900 + k % 16, 5, 64, 0));
+    wait_sent(2000);
+    wait_cycles(100);
+
+    for (int k = 0; k < 6; k++) begin
+      @(negedge clk);
+      credits0 = model.credits_returned;
+      taken0 = desc_count;
+      for (int n = 0; n < STREAM; n++) void'(send(2901 + n / 5, n % 5, 64, 0));
+      while (desc_count == taken0) @(posedge clk);
+      first_take = cycle;
+      refused = 0;
+      while (u_mac.outstanding() != 0) begin
+        @(posedge clk);
+        if (cycle == first_take + 6) capacity(5, units, 0);
+        if (desc_valid && !desc_ready) refused++;
+      end
+
+      // the stream's queues and channel 5 quiet again
+      for (int c = 0; c < 5; c++) capacity(c, 100000, 0);
+      start = cycle;
+      do begin
+        @(posedge clk);
+        busy = model.open_symbols(5) + u_framer.pending(5);
+        for (int n = 0; n < STREAM; n++) busy += model.q_count[16 * (n % 5) + 1 + n / 5];
+        if (cycle - start > 3000) begin
+          fail("spill_wait: the stream's queues did not empty");
+          return;
+        end
+      end while (busy != 0);
+      wait_cycles(50);
+
+      fetched = int'(model.credits_returned - credits0) - int'(desc_count - taken0);
+      $display("spill_wait: round %0d, %0d slots fetched, %0d of %0d descriptors refused", k, fetched, refused, STREAM);
+      if (fetched > FETCHES)
+        fail($sformatf("spill_wait: round %0d fetched %0d packets from the pool, above %0d", k, fetched, FETCHES));
+      else if (refused > 0)
+        fail($sformatf("spill_wait: round %0d refused %0d descriptors with %0d slots fetched", k, refused, fetched));
+    end
+  endtask
+
   // TEST: HANDOFF ORDER
   task automatic test_handoff();
     int unsigned data;
@@ -2250,6 +2318,7 @@ module dps_tb;
         "workload":     test_workload();
         "latency":      test_latency();
         "load_wait":    test_load_wait();
+        "spill_wait":   test_spill_wait();
         "handoff":      test_handoff();
         "reset_core":   test_reset_core();
         "reset_fabric": test_reset_fabric();
