@@ -54,6 +54,7 @@ r28    319c53d   bench, mutants    \-          \-          \-                \- 
 r29    6fa5d4b   sign-off, red.    +23.4       0           +22.9 / +7.2      0 (1277)  397    14,746
                  (no audit)
 r31    004a4d6   bench, synthesis  \-          \-          \-                \-        \-     11,691
+r33    58a38b8   bench, mutants    \-          \-          \-                \-        \-     \-
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -122,3 +123,5 @@ Records:
   every sign-off check but the constraint audit.
 * ``r31_rate_fix.rst``: one decision per cycle at sixteen busy queues, the
   burst from the free list, and the three listed misses moved into the bench.
+* ``r33_mutant108.rst``: the spill set's write to the free list in the plan,
+  and the test at the ports that catches mutant 108 of the control draw.
