@@ -99,8 +99,10 @@ restart entry.
 
 The slice does not rely on the credits for its own safety. ``desc_ready`` also
 falls while no free slot can be allocated, while all 16 handoff slots are busy
-and the next descriptor needs one, and while a handoff release is being
-spliced.
+and the next descriptor needs one, while a handoff release is being spliced,
+and while the free-slot FIFO has filled behind a waiting spill
+set. The last can happen only after a stream has freed at least twelve slots
+more than it allocated.
 
 Segment commands
 ----------------
