@@ -187,6 +187,7 @@ module dps_tb;
   localparam int RATE_MIXED    = 1;
 
   bit rate_feed = 0;
+  bit rate_stream = 0;               // visit the busy queues in list order
   int rate_size = RATE_64;
   int rate_target = 0;
   int rate_busy[$];
@@ -222,7 +223,8 @@ module dps_tb;
       int least;
       best = -1;
       least = 0;
-      for (int k = 0; k < rate_busy.size(); k++) begin
+      if (rate_stream) best = rate_busy[rate_turn % rate_busy.size()];
+      else for (int k = 0; k < rate_busy.size(); k++) begin
         int q;
         q = rate_busy[(rate_turn + k) % rate_busy.size()];
         if (best < 0 || rate_pushed[q] - rate_done[q] < least) begin
@@ -553,6 +555,89 @@ module dps_tb;
       fail($sformatf("rate: on %0d of %0d edges a busy queue held no packet or a busy channel had no open symbol",
                      starved, cycle - c0));
     rate_feed = 0;
+    if (reset_after) begin
+      u_mac.q.flush();
+      feeder_on = 0;
+      u_framer.q.flush();
+      core_reset_pulse(4);
+      wait_restart();
+    end else begin
+      drain(100000, 1000000);
+    end
+    feeder_mask = 'hFF;
+  endtask
+
+  // A stream load on five channels: no backlog ahead, one descriptor offered
+  // per cycle to busy queue k mod 5N in turn (channel k mod 5, profile k/5 mod
+  // N), and a symbol opened on every channel with work. The rate counts only
+  // over a window in which at least five channels have an open symbol and a
+  // packet not yet sent on every edge. Edges on which every busy queue holds
+  // a packet are counted and shown, but not required.
+  task automatic rate_stream_load(input int queues, input int size, input int window, input bit reset_after,
+                                  output real decisions, output real enqueues, output int short_edges);
+    longint c0;
+    longint s0;
+    longint d0;
+    int     full_edges;
+    int     queued_edges;
+    ops.reg_write(A_CW_BYTES, 256);
+    for (int p = 0; p < 16; p++) ops.map_modem(100 + p, all_profiles(p));
+    ahb_sync();
+    rate_busy.delete();
+    for (int k = 0; k < RATE_CHANNELS * queues; k++) rate_busy.push_back(16 * (k % RATE_CHANNELS) + k / RATE_CHANNELS);
+    foreach (rate_pushed[q]) begin
+      rate_pushed[q] = 0;
+      rate_done[q] = 0;
+    end
+
+    // stream and capacity start together
+    rate_size = size;
+    rate_target = 0;
+    rate_turn = 0;
+    rate_stream = 1;
+    feeder_min = 1000000;
+    feeder_max = 1000000;
+    feeder_depth = 1;
+    feeder_mask = (1 << RATE_CHANNELS) - 1;
+    feeder_on = 1;
+    rate_feed = 1;
+    wait_cycles(200);
+
+    // measured window
+    c0 = cycle;
+    s0 = seg_count;
+    d0 = desc_count;
+    short_edges = 0;
+    full_edges = 0;
+    queued_edges = 0;
+    repeat (window) begin
+      int  ready_channels;
+      int  queued_channels;
+      bit  all_held;
+      @(posedge clk);
+      ready_channels = 0;
+      queued_channels = 0;
+      for (int c = 0; c < RATE_CHANNELS; c++) begin
+        bit queued;
+        queued = 0;
+        for (int p = 0; p < 16; p++) if (model.q_count[16 * c + p] > 0) queued = 1;
+        if (model.open_symbols(c) > 0 && model.channel_work(c) > 0) ready_channels++;
+        if (model.open_symbols(c) > 0 && queued) queued_channels++;
+      end
+      all_held = ready_channels == RATE_CHANNELS;
+      foreach (rate_busy[i]) if (model.q_count[rate_busy[i]] == 0) all_held = 0;
+      if (ready_channels < RATE_CHANNELS) short_edges++;
+      if (queued_channels == RATE_CHANNELS) queued_edges++;
+      if (all_held) full_edges++;
+    end
+    decisions = real'(seg_count - s0) / real'(cycle - c0);
+    enqueues = real'(desc_count - d0) / real'(cycle - c0);
+    $display("rate: stream over %s on each of five channels, %s packets: %0.4f decisions and %0.4f enqueues per edge over %0d edges",
+             busy_text(queues), rate_size_name(size), decisions, enqueues, cycle - c0);
+    $display("rate: five channels with an open symbol and a packet not yet sent on %0d of %0d edges, with a queued packet on %0d, every busy queue holding a packet on %0d",
+             cycle - c0 - short_edges, cycle - c0, queued_edges, full_edges);
+    rate_feed = 0;
+    rate_stream = 0;
     if (reset_after) begin
       u_mac.q.flush();
       feeder_on = 0;
@@ -2097,7 +2182,11 @@ module dps_tb;
     int    load_ready[$];
     real   decisions;
     real   enqueues;
+    string feed;
+    int    short_edges;
     watchdog = 400000;
+    if (!$value$plusargs("feed=%s", feed)) feed = "emptiest";
+    if (feed != "emptiest" && feed != "stream") fail($sformatf("rate_queues: unknown feed %s", feed));
     if (!$value$plusargs("queues=%s", queue_list)) queue_list = "2";
     if (!$value$plusargs("sizes=%s", size_list)) size_list = "64";
     if (!$value$plusargs("window=%d", window)) window = 2000;
@@ -2148,11 +2237,20 @@ module dps_tb;
       rate_parked = load_parked[i];
       if (load_ready[i] < 100) u_seg_ready.set(1, load_ready[i]);
       else u_seg_ready.set(0, 100);
-      rate_load(load_queues[i], load_sizes[i], window, $test$plusargs("reset"), decisions, enqueues);
+      if (feed == "stream") begin
+        rate_stream_load(load_queues[i], load_sizes[i], window, $test$plusargs("reset"), decisions, enqueues, short_edges);
+        if (short_edges > 0) begin
+          $display("rate: fewer than five channels with an open symbol and backlog on %0d edges, so the rate is not judged",
+                   short_edges);
+          continue;
+        end
+      end else begin
+        rate_load(load_queues[i], load_sizes[i], window, $test$plusargs("reset"), decisions, enqueues);
+      end
       if (load_ready[i] < 100) $display("rate: seg_ready high on %0d%% of the edges, so the rate is not judged", load_ready[i]);
       if (decisions < 1.0 && load_ready[i] == 100)
-        fail($sformatf("decision rate %0.4f below one per cycle with %s on each of five channels, %s packets%s",
-                       decisions, busy_text(load_queues[i]), rate_size_name(load_sizes[i]),
+        fail($sformatf("decision rate %0.4f below one per cycle with %s%s on each of five channels, %s packets%s",
+                       decisions, (feed == "stream") ? "a stream over " : "", busy_text(load_queues[i]), rate_size_name(load_sizes[i]),
                        (rate_parked > 0) ? $sformatf(", %0d parked", rate_parked) : ""));
     end
     rate_parked = 0;
