@@ -334,8 +334,9 @@ module dps_filler #(
 
   // CHANNEL CHOICE
   // The wish of each channel to be served is registered a cycle ahead, from the costs that arrive in
-  // this cycle and those that the cutter announces for the next; a pick of this cycle is not yet seen,
-  // which costs at most a skipped turn.
+  // this cycle and those that the cutter announces for the next, so a pick of this cycle is not yet seen.
+  // A channel staged ahead of the round robin is left out of the next choice when its turn goes ahead,
+  // because its only packet may have just been picked and a second turn would be skipped.
   logic [7:0]        want;
   logic [CHANNELS-1:0] want_r;
   logic [7:0]        want_next;
@@ -351,6 +352,8 @@ module dps_filler #(
   logic [QUEUES-1:0] soon;
   logic [7:0]        first_hit;
   logic [7:0]        served;
+  logic [7:0]        rushed;     // channel in the loop, staged ahead of the round robin
+  logic [7:0]        spent;
 
   assign soon = queue_hit(next_soon_valid, next_soon_queue) | queue_hit(load_soon_valid, load_soon_queue) | cost_write;
 
@@ -381,8 +384,9 @@ module dps_filler #(
     end
   end
 
-  assign want = 8'(want_r);
-  assign urgent = 8'(urgent_r);
+  assign spent = rushed & {8{go}};
+  assign want = 8'(want_r) & ~spent;
+  assign urgent = 8'(urgent_r) & ~spent;
 
   assign rr_pick = (|(want & rr_upper)) ? first_set8(want & rr_upper) : first_set8(want);
   assign urgent_want = urgent & want;
@@ -396,8 +400,10 @@ module dps_filler #(
     if (rst) begin
       l_valid <= 1'b0;
       rr_ptr <= '0;
+      rushed <= '0;
     end else begin
       l_valid <= next_valid;
+      rushed <= (|urgent_want) ? choose : 8'h0;
       if (next_valid & ~(|urgent_want)) begin
         rr_ptr <= next_chan + 3'd1;
       end
