@@ -2162,8 +2162,9 @@ module dps_tb;
   // in turn) with 64-byte or mixed packets (+sizes=64, mixed or both), over
   // +window= edges, with +parked= queues of the last channel holding packets
   // but no capacity. +loads= lists loads instead: each is a number of busy
-  // queues, followed by m for mixed packets, p for one parked queue and r
-  // for seg_ready on half the edges. The requirement is one decision per
+  // queues, followed by m for mixed packets, p for one parked queue, r
+  // for seg_ready on half the edges and s for the stream of +feed=stream,
+  // in that order. The requirement is one decision per
   // cycle at every such load. With +ready=P (or r) seg_ready is high on P
   // percent of the edges, and the rate is shown but not judged.
   task automatic test_rate_queues();
@@ -2180,6 +2181,7 @@ module dps_tb;
     int    load_sizes[$];
     int    load_parked[$];
     int    load_ready[$];
+    bit    load_stream[$];
     real   decisions;
     real   enqueues;
     string feed;
@@ -2201,6 +2203,11 @@ module dps_tb;
         load_parked.push_back(0);
         load_sizes.push_back(RATE_64);
         load_ready.push_back(ready);
+        load_stream.push_back(feed == "stream");
+        if (item.len() > 0 && item[item.len() - 1] == "s") begin
+          load_stream[i] = 1;
+          item = item.substr(0, item.len() - 2);
+        end
         if (item.len() > 0 && item[item.len() - 1] == "r") begin
           load_ready[i] = 50;
           item = item.substr(0, item.len() - 2);
@@ -2226,6 +2233,7 @@ module dps_tb;
           load_sizes.push_back(sizes[k]);
           load_parked.push_back(parked);
           load_ready.push_back(ready);
+          load_stream.push_back(feed == "stream");
         end
       end
     end
@@ -2237,7 +2245,7 @@ module dps_tb;
       rate_parked = load_parked[i];
       if (load_ready[i] < 100) u_seg_ready.set(1, load_ready[i]);
       else u_seg_ready.set(0, 100);
-      if (feed == "stream") begin
+      if (load_stream[i]) begin
         rate_stream_load(load_queues[i], load_sizes[i], window, $test$plusargs("reset"), decisions, enqueues, short_edges);
         if (short_edges > 0) begin
           $display("rate: fewer than five channels with an open symbol and backlog on %0d edges, so the rate is not judged",
@@ -2250,7 +2258,7 @@ module dps_tb;
       if (load_ready[i] < 100) $display("rate: seg_ready high on %0d%% of the edges, so the rate is not judged", load_ready[i]);
       if (decisions < 1.0 && load_ready[i] == 100)
         fail($sformatf("decision rate %0.4f below one per cycle with %s%s on each of five channels, %s packets%s",
-                       decisions, (feed == "stream") ? "a stream over " : "", busy_text(load_queues[i]), rate_size_name(load_sizes[i]),
+                       decisions, load_stream[i] ? "a stream over " : "", busy_text(load_queues[i]), rate_size_name(load_sizes[i]),
                        (rate_parked > 0) ? $sformatf(", %0d parked", rate_parked) : ""));
     end
     rate_parked = 0;
