@@ -155,6 +155,16 @@ section Scheduling. The loop evaluates them side by side:
 - an open codeword narrows the candidates to its own queue (rule 1),
 - the winner's remainder, the pointer and the credits are written back.
 
+The wish of each channel to be served and its first-packet flag are registered
+a cycle ahead, so the choice made in a cycle does not see that cycle's pick. A
+channel chosen ahead of the round robin usually has one packet, and choosing it
+again would give it a turn with nothing to pick. The choice therefore leaves
+out the channel in the loop when it was chosen ahead of the round robin and its
+turn is not held. The mask is a flop one-hot ANDed with the loop's go signal,
+so it adds one gate level in front of the channel's round-robin pick and keeps
+the pick of the queues out of the choice. A stream of first packets on two of
+five channels gave 0.55 decisions per edge without it.
+
 The written remainder is what the next cycle reads, so the same channel can be
 picked in two cycles running. When rule 1 fills a codeword or rule 3 opens a
 shortened one, the loop only captures the remainder. The cutter works out the
