@@ -126,4 +126,5 @@ Records:
 * ``r33_mutant108.rst``: the spill set's write to the free list in the plan,
   and the test at the ports that catches mutant 108 of the control draw.
 * ``r34_stream_rate.rst``: the stream of r26 as a rate load, 0.5500 decisions
-  per edge with 64-byte packets, and the skipped turns after a first packet.
+  per edge with 64-byte packets, the skipped turns after a first packet, and
+  the filler fix that brings the stream to one decision per edge.

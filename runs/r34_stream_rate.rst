@@ -144,3 +144,95 @@ Not run and still open
   seeing that cycle's pick there may cost timing.
 * Layout, synthesis, sign-off's mutant check and the whole sign-off were not
   run.
+
+Fix
+---
+
+The filler now keeps a one-hot register (``rushed``) of the channel that the
+choice staged ahead of the round robin. On the next edge, while that channel
+is in the loop and its turn goes ahead (``go``), its bit is cleared from both
+``want`` and ``urgent`` before the channel choice. A channel staged by the
+round robin is not masked, because ``rr_ptr`` has already moved past it. A
+held turn keeps the channel's priority as before. The mask adds one AND-OR
+gate on each of the eight ``want`` and ``urgent`` bits, fed by a flop and by
+``go``, ahead of the round-robin pick. ``go`` comes from the loop's input
+flops and ``cut_ready`` in a few gates, and nothing from the pick of the
+queues (fit, credits, winner) reaches the choice. The eligible flags and the
+cost staging are unchanged, and the reference model has no rule for the order
+of channels, so the testbench was not changed for the fix.
+
+``+loads=`` now takes the suffix ``s`` for a stream load, which lets the rate
+run of design.json take ``1s`` and ``16s`` without a thirteenth run. The old
+filler fails that run at the first stream load::
+
+    BENCH FAIL: cycle 60867: decision rate 0.7335 below one per cycle with a stream over 1 busy queue on each of five channels, 64-byte packets
+
+All figures are from Verilator, seed 1, 2,000-edge windows, before (commit
+838f2a2) and after the fix. ``+test=rate_queues +feed=stream +queues=N
++sizes=S`` for the stream, ``+test=rate_queues +queues=N +sizes=both`` for the
+rate loads, ``+test=workload +queues=16 +sizes=both`` and
+``+test=latency,load_wait,spill_wait``:
+
+=========================================  =========  =========
+load                                       before     after
+=========================================  =========  =========
+stream, 64-byte, 1 busy queue              0.7335     1.0000
+stream, 64-byte, 2 busy queues             0.5500     1.0000
+stream, 64-byte, 4 busy queues             0.5500     1.0000
+stream, 64-byte, 16 busy queues            0.5500     1.0000
+stream, mixed, 1, 2, 4 and 16              1.0000     1.0000
+rate loads, 1, 2, 3, 4, 8 and 16, both     1.0000     1.0000
+rate run of design.json, 14 loads          1.0000     1.0000
+workload, steady, drain and burst          1.0000     1.0000
+first-segment latency, worst (edges)       10         9
+load_wait, worst (edges, bound 27)         26         25
+spill_wait, most slots fetched a round     11         11
+=========================================  =========  =========
+
+Every enqueue rate stays at 1.0000. The stream over 16 busy queues still
+holds a packet in every busy queue on 0 of its 2,000 edges, as before, since
+that count is shown and not judged.
+
+``make bench THREADS=4`` passes all twelve runs in the four-state simulator and
+in Verilator, and the four-state simulator gives 1.0000 for both stream loads
+of the rate run as well.
+
+``signoff run signoff/dps_slice.toml --only bench,coverage,mutants --out build/so_check -j 4``::
+
+    PASS  bench        16 of 16 items passed, 55 s
+    PASS  coverage     3 of 3 items passed, 82 s
+    PASS  mutants      2 of 2 items passed, 422 s
+    figures: bench_enqueue_rate=1 bench_decision_rate=1 bench_cycles=19656 bench_first_segment_latency=9
+
+``rtl_simulation_s`` is 19.3 s against the 40 s of design.json, with 99.3% of
+lines and 98.9% of branches covered, as before. The draw of all modules
+catches 30 of 30 mutants and the control draw 17 of 20, and the survivors are
+92, 103 and 109, the three that were already known.
+
+``make bench-cases THREADS=4`` passes its six cases. ``make bench-misses
+THREADS=4`` passes with an empty list.
+
+``make synth THREADS=8`` gives 77,893 cells, 18,990 of them flops, and
+30,231.8 um2 with the macros (11,966 um2 of standard cells by the cell
+report), against 78,111 cells and 30,263.3 um2 at commit 004a4d6 (run r31).
+``u_filler`` has 20,152 cells and 3,023.2 um2 (20,172 and 3,021.0 in r31).
+Synthesis estimates that the clock is met with 2 ps to spare (13 ps in r31),
+on a path outside the filler::
+
+    Note: [FLOW-040] 77893 cells, 18990 of them registers, area 30231.8; the clock of 1111 ps is met with 2 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+    Note: [FLOW-046] the latest path runs from u_queue_mgr/e5_queue[3]$_DFF_P_/QN to u_cutter/sz_sat$_DFFE_PP_/D
+
+The worst slack by ideal clocks and fan-out wires, before any repair, is
+-571 ps.
+
+Not checked after the fix
+-------------------------
+
+* Synthesis was run once, after the fix, so the drop from 13 to 2 ps of
+  estimated margin is not split between the fix and the commits since r31. The
+  filler's own worst path was not reported.
+* We did not re-derive the 11,691 um2 of standard cells in r31. The cell
+  report's standard cells, less the three macros, give 11,966 um2 here.
+* No layout, equivalence check or whole sign-off was run.
+* The stream was run with seed 1 and ``CW_BYTES`` at 256 only, and the mixed
+  stream is not among sign-off's loads.
