@@ -55,6 +55,8 @@ r29    6fa5d4b   sign-off, red.    +23.4       0           +22.9 / +7.2      0 (
                  (no audit)
 r31    004a4d6   bench, synthesis  \-          \-          \-                \-        \-     11,691
 r33    58a38b8   bench, mutants    \-          \-          \-                \-        \-     \-
+r34    afd82cd   bench, mutants,   \-          \-          \-                \-        \-     11,966
+                 synthesis
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
