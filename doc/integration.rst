@@ -147,15 +147,15 @@ Two outlines
 ===========  ==============================  ===========================  =====================
 outline      die (um)                        core (um)                    utilization, placed
 ===========  ==============================  ===========================  =====================
-base         430.056 x 108.540 from y 0      428.976 x 107.460            50.6%
-reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            57.2%
+base         430.056 x 108.540 from y 0      428.976 x 107.460            51.2%
+reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            57.6%
 ===========  ==============================  ===========================  =====================
 
 The reduced outline gives up a strip of 7.02 um, 6% of the base die height
 rounded up to whole pairs of rows, along the whole south edge. The base die is
 fixed by the specification's die area goal (at most 46,682 um2) at an aspect
-of 4:1. The netlist of the RTL frozen with the cutter's prefetch fills 48.4%
-of it before placement, counted without taps, where the specification asks
+of 4:1. The netlist of the RTL frozen with the cutter's prefetch and the rate
+fix fills 48.6% of it before placement, counted without taps, where the specification asks
 for 44% at the outline's freeze. The die could not grow with the RTL, because
 its area is fixed. The reduced outline is laid out from the base's netlist
 after its scan stitch, so both outlines hold the same logic, scan flops and
@@ -174,9 +174,9 @@ Power
 ``VDD`` and ``VSS`` are M9 stripes 1.6 um wide, a pair every 21.6 um across the
 block, and the chip grid connects to them. Static IR drop is held within the
 specification's 3% per rail at SS, measured from those pins with each SRAM at
-1.5 mW. Sign-off of the base layout of run r24 reads 1.25% on ``VDD`` and
-1.23% on ``VSS`` (run r25), and the reduced outline 1.52% and 1.23%, so the
-block uses about 42% of that limit, or 51% in the reduced outline (an estimate,
+1.5 mW. Sign-off of the base layout reads 1.45% on ``VDD`` and 1.41% on
+``VSS`` (run r32), and the reduced outline 1.68% and 1.18%, so the
+block uses about 48% of that limit, or 56% in the reduced outline (an estimate,
 since the SRAMs' power rests on their stated figure). The chip grid's own drop
 down to the pins adds to it, so it must fit in the chip's share of the supply
 tolerance. The 20 SRAMs draw most of the
@@ -252,12 +252,13 @@ SS model's. It was seen to fail on a LEF cut in half
 on the two models written in one session with both corners loaded
 (``tests/cases/two_corner_models.tcl``).
 
-The base's views come from the layout of run r24 (commit 83a7824), which
-run r25 signed off as open on the maps' pin faces alone, and the reduced
-outline's from its layout of commit cd7a62f, with the port buffers of
-``cap_data[0]`` to ``cap_data[2]`` put back by the ECO. Both pass their
-check, and both layouts still carry the router markers at the maps' pin
-faces of the section Known limits. The reduced outline's LEF and
+Release 1.0 is commit a06c80f. Its views of both outlines come from the
+layouts that run r32 rebuilt from a clean checkout and signed off as open on
+the maps' pin faces alone. Both pass their check, and both layouts still
+carry the router markers at the maps' pin faces of the section Known limits.
+Commit afd82cd later changes the filler's channel choice (run record r34).
+``make views`` at that commit gives views of its own layouts, which pass the
+same check but have not had a whole sign-off. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -290,41 +291,49 @@ The clock-to-output figures are at the tables' first slew and load. The
 ``hclk`` minimum period is that of the block's paths only and lies well below
 the 2.5 ns period.
 
-On those layouts the models give these figures:
+On the layouts of release 1.0 the models give these figures:
 
 =========================================  ================  ================
 model (ps)                                 base              reduced
 =========================================  ================  ================
-``clk`` minimum period, SS / FF            1,055.6 / 677.6   1,099.1 / 752.6
-``hclk`` minimum period, SS / FF           661.4 / 389.3     703.4 / 397.7
-latest clock-to-output, SS / FF            776.6 / 464.9     924.5 / 572.1
+``clk`` minimum period, SS / FF            1,057.2 / 695.9   1,106.2 / 746.7
+``hclk`` minimum period, SS / FF           592.4 / 346.0     687.9 / 389.8
+latest clock-to-output, SS / FF            819.4 / 510.1     853.9 / 506.4
 =========================================  ================  ================
 
-The reduced outline's ``clk`` minimum period at SS, 1,099.1 ps, lies 12 ps
+The reduced outline's ``clk`` minimum period at SS, 1,106.2 ps, lies 4.8 ps
 inside the 1,111 ps period, since its repair keeps the frozen logic and only
-sizes and buffers (its setup slack at SS is +11.9 ps in the flow's final
+sizes and buffers (its setup slack at SS is +4.8 ps in the flow's final
 report).
 
 Known limits
 ------------
 
-Each limit below stands in the project's pending list with its figure.
+The first two limits below stand in the project's pending list with their
+figures.
 
 - The modem maps are turned R90 and MXR90 to lie along the north edge, and
   the kit's map abstract then leaves no legal M4 access to their pins inside
   its obstruction. The router leaves 397 markers on M4 at the two maps' pin
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
-- Utilization is 48.4% of the base core outside the macros before placement,
+- Utilization is 48.6% of the base core outside the macros before placement,
   not the 44% planned, because the cutter's prefetch added 11% of cell area
   after the die area was fixed.
+- In release 1.0 the decision rate falls to 0.55 decisions per edge under a
+  stream of one 64-byte descriptor an edge to the queues of five channels in
+  turn, with no backlog built ahead, because a channel served ahead of the
+  round robin for its first packet after idle skips its next turn. Loads with
+  backlog, and streams of mixed packets, give one decision per cycle. The
+  filler change of commit afd82cd gives one under the stream too.
 - Software must change ``CW_BYTES`` and ``CW_OVERHEAD`` only while no
   descriptor is queued and no symbol is open (interface specification,
   section Registers).
-- The reduced outline's whole sign-off of run r25 failed its electrical
-  check on the three port buffers that the ECO now puts back. Its layout
-  with them has passed the electrical check and the frozen item, but has not
-  had a whole run.
+- ``desc_ready`` can fall in a long stream of direct takes while
+  other channels fetch from the pool, once the stream has freed at least
+  twelve slots more than it allocated (interface specification, section
+  Credits). The MAC must hold the descriptor, as for any other low
+  ``desc_ready``.
 - The SRAM macros have typical timing views only, and have no layout in the
   kit, so every figure that rests on them (paths through them, power, IR
   drop) is an estimate.

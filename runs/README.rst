@@ -53,10 +53,17 @@ r27    b422d84   sign-off, base    +67.1       0           +21.4 / +7.5      0 (
 r28    319c53d   bench, mutants    \-          \-          \-                \-        \-     \-
 r29    6fa5d4b   sign-off, red.    +23.4       0           +22.9 / +7.2      0 (1277)  397    14,746
                  (no audit)
+r30    cffb257   sign-off, red.    +23.4       0           +22.9 / +7.2      0 (1277)  397    14,746
 r31    004a4d6   bench, synthesis  \-          \-          \-                \-        \-     11,691
+r32    a06c80f   final, base       +53.8       0           +24.6 / +6.5      0 (281)   397    14,880
+r32    a06c80f   final, reduced    +4.8        0           +22.4 / +6.6      0 (2340)  397    15,004
+r32    a06c80f   sign-off, base    +67.5       0           +24.2 / +4.1      0 (281)   397    14,880
+r32    a06c80f   sign-off, red.    +11.7       0           +22.9 / +6.2      0 (2340)  397    15,004
 r33    58a38b8   bench, mutants    \-          \-          \-                \-        \-     \-
 r34    afd82cd   bench, mutants,   \-          \-          \-                \-        \-     11,966
                  synthesis
+r35    736aba5   final, base       +46.2       0           +22.1 / +5.9      0 (437)   397    14,840
+r35    736aba5   final, reduced    -1.8        -4.6        +21.3 / +7.3      0 (1968)  397    15,038
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -65,11 +72,10 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. The placed pictures come from run r22, the routed
-ones from r24.
+pictures, likewise scaled. They come from the layouts of run r32.
 
-``signoff.csv`` is written by ``signoff run --record`` (the base's row comes
-from run r25) and compared by sign-off's record check.
+``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
+come from run r32) and compared by sign-off's record check.
 
 Records:
 
@@ -123,10 +129,16 @@ Records:
   test at the ports that catches mutant 3.
 * ``r29_reduced_checks.rst``: the reduced outline's layout of cd7a62f through
   every sign-off check but the constraint audit.
+* ``r30_reduced_signoff.rst``: the reduced outline's whole sign-off of
+  cffb257, alone, with its constraint audit.
 * ``r31_rate_fix.rst``: one decision per cycle at sixteen busy queues, the
   burst from the free list, and the three listed misses moved into the bench.
+* ``r32_release_run.rst``: ``make signoff`` from a clean checkout of a06c80f,
+  the rate fix laid out and both whole sign-offs one after the other.
 * ``r33_mutant108.rst``: the spill set's write to the free list in the plan,
   and the test at the ports that catches mutant 108 of the control draw.
 * ``r34_stream_rate.rst``: the stream of r26 as a rate load, 0.5500 decisions
   per edge with 64-byte packets, the skipped turns after a first packet, and
   the filler fix that brings the stream to one decision per edge.
+* ``r35_stream_fix_layouts.rst``: both outlines laid out from the filler fix
+  of r34, with the reduced outline 1.8 ps short at SS.
