@@ -91,7 +91,11 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $setup_margin_eco {*}$setup_repair_options
+# Setup repair resizes cells beside the late paths. On the reduced outline that left five pins past the slew
+# limit once the changed nets were routed (up to 345 ps against 320) while the estimate before routing showed
+# none, so the limits are repaired again after it with a fifth of each limit kept in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $hold_margin_eco
 
 # Ends that hold repair leaves get a delay cell in front of their pin, one round at a time. The pins

@@ -132,6 +132,10 @@ set port_register_window 30          ;# ps either side of the mean arrival, at e
 
 # REPAIR
 set setup_margin 0                   ;# ps
+# The ECO's hold cells and the routes that it makes again cost paths that it had just repaired up to 2 ps of
+# setup at SS (r35: +0.05 after its setup repair, -1.8 ps at the end), so its setup repair aims this far past zero
+# (r36: +3.1 ps after its repair, +0.5 ps at the end, on the reduced outline; sizing alone reaches no further).
+set setup_margin_eco 5               ;# ps
 # The reduced outline keeps the base's logic, which sign-off holds frozen. Pin swaps and rebuilt cones in
 # its setup repair count as changed logic, so it sizes and buffers only.
 set setup_repair_options [expr {$outline eq "shrink" ? "-skip_pin_swap" : ""}]
