@@ -64,6 +64,12 @@ r34    afd82cd   bench, mutants,   \-          \-          \-                \- 
                  synthesis
 r35    736aba5   final, base       +46.2       0           +22.1 / +5.9      0 (437)   397    14,840
 r35    736aba5   final, reduced    -1.8        -4.6        +21.3 / +7.3      0 (1968)  397    15,038
+r36    95a94f8   sign-off slack,   +2.5        0           +7.0 (FF)         0 (1968)  397    15,038
+                 reduced
+r36    604dd22   final, base       +46.3       0           +22.1 / +5.9      0 (437)   397    14,840
+r36    604dd22   final, reduced    +0.5        0           +21.3 / +7.2      0 (1968)  397    15,039
+r37    604dd22   bench (stream     \-          \-          \-                \-        \-     \-
+                 seeds)
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -142,3 +148,8 @@ Records:
   the filler fix that brings the stream to one decision per edge.
 * ``r35_stream_fix_layouts.rst``: both outlines laid out from the filler fix
   of r34, with the reduced outline 1.8 ps short at SS.
+* ``r36_reduced_setup.rst``: where the reduced outline lost its setup slack
+  in the ECO, two fixes tried, and the ECO's setup margin and second limit
+  repair kept.
+* ``r37_stream_seeds.rst``: the stream at seeds 1 to 40, 0.8000 decisions per
+  edge at four to seven of them, and the pattern in the trace.
