@@ -29,10 +29,16 @@ yet sent on each of the 2,000 edges, and every busy queue holds a packet, so
 the interface specification's condition for one decision per cycle holds on
 every edge. These runs miss the requirement.
 
-The four-state simulator draws its own random numbers, so a seed does not
-give the same run in both simulators: seed 3 over two busy queues gives
-1.0000 there. The runs at seeds 12, 15, 28 and 39 in the four-state
-simulator had not been read when this record was written.
+The four-state simulator draws its own random numbers. There the bench's
+``+seed=`` has no effect: seeds 1 to 19, 28 and 39 over two busy queues gave
+the same run, 3,178 cycles and 1.0000 decisions per edge, with the
+simulator's own seed at 1 as ``make bench`` sets it. With the simulator's
+seed at 2 (``+seed=3`` left as it was) the four-state run misses in the same
+way, ``BENCH FAIL: cycle 3914: decision rate 0.8000 below one per cycle with
+a stream over 2 busy queues on each of five channels, 64-byte packets``; at
+the simulator's seeds 3 and 28 it gives 1.0000. So the miss is seen in both
+simulators, and every four-state run of ``make bench`` draws the same
+numbers whatever ``+seed=`` it names.
 
 What the trace shows
 --------------------
