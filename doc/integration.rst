@@ -257,8 +257,9 @@ layouts that run r32 rebuilt from a clean checkout and signed off as open on
 the maps' pin faces alone. Both pass their check, and both layouts still
 carry the router markers at the maps' pin faces of the section Known limits.
 Commit afd82cd later changes the filler's channel choice (run record r34).
-``make views`` at that commit gives views of its own layouts, which pass the
-same check but have not had a whole sign-off. The reduced outline's LEF and
+The layouts of that change, with the ECO of commit 604dd22, pass the same
+view check, and their whole sign-off (run r38) fails DRC on one V0 marker in
+each outline, so they do not replace release 1.0. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -325,7 +326,9 @@ figures.
   turn, with no backlog built ahead, because a channel served ahead of the
   round robin for its first packet after idle skips its next turn. Loads with
   backlog, and streams of mixed packets, give one decision per cycle. The
-  filler change of commit afd82cd gives one under the stream too.
+  filler change of commit afd82cd gives one under the stream at most seeds,
+  but still 0.80 at about one seed in ten, where two channels fall behind
+  the stream (run record r37).
 - Software must change ``CW_BYTES`` and ``CW_OVERHEAD`` only while no
   descriptor is queued and no symbol is open (interface specification,
   section Registers).

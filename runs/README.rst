@@ -70,6 +70,12 @@ r36    604dd22   final, base       +46.3       0           +22.1 / +5.9      0 (
 r36    604dd22   final, reduced    +0.5        0           +21.3 / +7.2      0 (1968)  397    15,039
 r37    604dd22   bench (stream     \-          \-          \-                \-        \-     \-
                  seeds)
+r38    604dd22   sign-off, base    +53.2       0           +21.3 / +4.5      0 (437)   397    14,840
+r38    604dd22   sign-off, red.    +4.8        0           +20.6 / +7.0      0 (1968)  397    15,039
+r38    c7a295c   final, base,      +6.8        0           +23.0 / +7.9      \-        397    14,790
+                 M2 to M7
+r38    c7a295c   final, red.,      -66.7       -6,449      +21.3 / +8.0      \-        397    14,813
+                 M2 to M7
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -78,7 +84,7 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r32.
+pictures, likewise scaled. They come from the layouts of run r38.
 
 ``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
 come from run r32) and compared by sign-off's record check.
@@ -153,3 +159,5 @@ Records:
   repair kept.
 * ``r37_stream_seeds.rst``: the stream at seeds 1 to 40, 0.8000 decisions per
   edge at four to seven of them, and the pattern in the trace.
+* ``r38_release_run.rst``: ``make signoff`` of 604dd22, both outlines FAIL on
+  one V0 marker each, and signal routing on M2 to M7 tried against it.

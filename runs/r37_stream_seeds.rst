@@ -57,8 +57,55 @@ why those loads give 1.0000.
 
 At seed 28 each backlogged channel has a single busy queue, so the rule of
 r31 that holds a queue's second next packet back while another queue of the
-channel has packets does not apply there. The cause in the cutter is not yet
-found.
+channel has packets does not apply there.
+
+Cause
+-----
+
+The backlogged channel's next segment is ready in time: after channel 3's
+pick at edge 2182 (seed 3, two busy queues) its queue is eligible again at
+2186. The lost edges come from two rules.
+
+* The filler registers each channel's wish a cycle ahead (``want_r``). A
+  channel staged ahead of the round robin for its first packet is left out
+  of the next choice only while it is in the loop (``spent``, r34), so on
+  the following edge its stale wish is still taken. At 2186 the round robin
+  wraps past channels 3 and 4 to channel 1, which has nothing, and at 2187
+  the same happens with channel 2. Two edges in ten are lost.
+* With the filler rule alone the rate got worse at 24 of 40 seeds: the
+  cutter withholds a pick for a load that has waited two cycles whenever an
+  enqueue arrives, and when that enqueue goes to a queue that already holds
+  packets, L1 takes the load in the same cycle anyway, so the pick is lost.
+
+A change of both was tried on a side branch: the filler also leaves out,
+for one more choice, a channel staged ahead whose turn had at most one
+candidate queue, and the cutter withholds the pick at a load's second cycle
+only when the queue manager's E4 stage shows the next enqueue as a direct
+take (new ports from the queue manager), at the third cycle for any enqueue
+as before. It gave 1.0000 at seeds 1 to 40 over 1, 2, 4 and 16 busy queues
+with 64-byte and mixed packets in Verilator, and at the four-state
+simulator's seeds 1 to 10; every run of design.json passed in both
+simulators, sign-off's bench, coverage and mutant checks passed, with 29 of 30
+caught in the draw of all modules (survivor 30, an inverted
+``idle_more`` of the cutter) and 16 of 20 in the control draw (survivors
+92, 100, 103 and 109); the draws differ from the release's because the
+changed files have other lines. Those survivors have no test yet. Synthesis
+estimated the clock met by 19 ps with 79,260 cells. A review of that change
+found two faults, so it was not merged:
+
+* The E4 guess misses a queue that empties on the same edge, and a load
+  then waits four cycles for S1 (seed 11 of a mixed load test, edges 1934
+  to 1938), where the plan bounds the wait at three and the packet latency
+  behind it at 27 edges.
+* The filler's one-candidate test reads the loop's eligibility, which does
+  not yet show a cost written in the same cycle, so a single busy channel
+  whose second queue has just become eligible loses one turn (10 edges
+  instead of 9 for its second descriptor on a quiet slice).
+
+The review also found that a descriptor taken one edge behind another of its
+channel can exceed 11 edges on both the release and the changed RTL, and
+that the interface specification does not say whether a packet still in
+the enqueue pipeline counts as one that its channel's queue holds.
 
 Listed
 ------

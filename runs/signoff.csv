@@ -1,35 +1,35 @@
 name,figure,value
-dps_slice,bench_cycles,19655
+dps_slice,bench_cycles,19656
 dps_slice,bench_decision_rate,1
 dps_slice,bench_enqueue_rate,1
-dps_slice,bench_first_segment_latency,10
-dps_slice,cell_area_um2,14880.5
+dps_slice,bench_first_segment_latency,9
+dps_slice,cell_area_um2,14840.4
 dps_slice,core_area_um2,46097.8
 dps_slice,die_area_um2,46678.3
-dps_slice,excepted_endpoints,17168
+dps_slice,excepted_endpoints,17178
 dps_slice,exceptions,18
-dps_slice,hold_slack_ns,0.004123
+dps_slice,hold_slack_ns,0.00445
 dps_slice,max_delays_ns,13.611
 dps_slice,period_ns,1.111
-dps_slice,power_mw,105.649
-dps_slice,setup_slack_ns,0.067499
-dps_slice,synth_cells,78091
-dps_slice,timed_endpoints,80545
-dps_slice,wire_length_um,1.00127e+06
-dps_slice_shrink,bench_cycles,19655
+dps_slice,power_mw,105.227
+dps_slice,setup_slack_ns,0.053222
+dps_slice,synth_cells,77873
+dps_slice,timed_endpoints,80568
+dps_slice,wire_length_um,974391
+dps_slice_shrink,bench_cycles,19656
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1
-dps_slice_shrink,bench_first_segment_latency,10
-dps_slice_shrink,cell_area_um2,15004
+dps_slice_shrink,bench_first_segment_latency,9
+dps_slice_shrink,cell_area_um2,15038.9
 dps_slice_shrink,core_area_um2,43086.3
 dps_slice_shrink,die_area_um2,43659.3
-dps_slice_shrink,excepted_endpoints,17166
+dps_slice_shrink,excepted_endpoints,17178
 dps_slice_shrink,exceptions,18
-dps_slice_shrink,hold_slack_ns,0.006155
+dps_slice_shrink,hold_slack_ns,0.006991
 dps_slice_shrink,max_delays_ns,13.611
 dps_slice_shrink,period_ns,1.111
-dps_slice_shrink,power_mw,106.083
-dps_slice_shrink,setup_slack_ns,0.011671
-dps_slice_shrink,synth_cells,78091
-dps_slice_shrink,timed_endpoints,80544
-dps_slice_shrink,wire_length_um,1.10364e+06
+dps_slice_shrink,power_mw,106.893
+dps_slice_shrink,setup_slack_ns,0.00475
+dps_slice_shrink,synth_cells,77873
+dps_slice_shrink,timed_endpoints,80568
+dps_slice_shrink,wire_length_um,1.09226e+06
