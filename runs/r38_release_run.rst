@@ -39,8 +39,12 @@ DRC failed on one marker of a rule that stock blocks do not break::
 
 The marker lies on a V0 of ``u_filler._30801_`` (AO21x1), under an M1 wire
 that the router drew for net ``u_filler._14998_`` from 68.967 to 69.075 um
-at x 331.425 um, between two M1-M2 vias on that cell's pin. The wire widens
-the M1 at the cell's V0, which the kit's rule forbids. The router's own
+at x 331.425 um, between two M1-M2 vias on that cell's pin. The cell lies
+flipped at 331.344 um, so its pin A1 has a horizontal M1 arm from 331.362 to
+331.439 um at y 68.976 to 68.994 um, and the V0 sits under the arm's end.
+The router's vertical M1 wire, 18 nm wide at x 331.416 to 331.434 um,
+crosses the arm exactly there, so the merged M1 around the V0 turns a
+corner, which the kit's rule forbids. The router's own
 check does not know the kit's V0 rules. The same wire stands in the layout of
 commit 95a94f8 (before r36's ECO change), so it came with the netlist of the
 filler fix and not with the ECO. Routing failed only on the maps' pin-face
@@ -121,3 +125,6 @@ passed its sampled windows (97 of 484, the same draw), with no V0 marker.
 Routing on M2 to M7 would therefore clear this marker on the base, but it
 costs the reduced outline more than its setup slack, so the fix must keep
 M1 jogs away from the cells' V0 some other way.
+A fix that keeps the other routes must keep router M1 wires from crossing a
+pin's M1 arm across its length where the cell has a V0, which the cells'
+abstracts do not show.
