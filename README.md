@@ -161,6 +161,12 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   of `make bench` there draws the same numbers, whatever seed it names
   (r37).
 - The stream loads were run with `CW_BYTES` at 256 only.
+- A descriptor taken one edge behind another of its channel, with other
+  channels busy, can take more than 11 edges to its first segment (14 seen
+  in a directed run on both the release and the changed RTL of r37), and the
+  interface specification does not say whether a packet still in the
+  enqueue pipeline counts as one that its channel's queue holds. No bench
+  case covers it yet.
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
