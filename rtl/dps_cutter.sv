@@ -17,6 +17,8 @@ module dps_cutter #(
   input  logic [13:0]        enq_len,
   input  logic [31:0]        enq_handle,
   input  logic [5:0]         enq_tag,
+  input  logic               enq_soon_valid,
+  input  logic [6:0]         enq_soon_queue,
   input  logic               splice_valid,
   input  logic [6:0]         splice_queue,
   input  logic [12:0]        splice_count,
@@ -305,6 +307,8 @@ module dps_cutter #(
   logic [CHANNEL_CODES-1:0] chan_holds;
   logic              enq_empty;
   logic              direct;
+  logic              soon_empty;
+  logic              direct_soon;   // the enqueue of this cycle was seen as a direct take a cycle ahead
   logic              splice_on_enq;
   logic              enq_pool;
   logic              l1_load;
@@ -381,6 +385,8 @@ module dps_cutter #(
   logic [1:0]        re_age;
   logic [6:0]        load_entry_queue;
   logic [13:0]       load_entry_len;
+  logic              load_waited;
+  logic              load_overdue;
   logic              load_stall;
 
   // DEQUEUE
@@ -640,6 +646,20 @@ module dps_cutter #(
   assign enq_empty = ~q_cur[enq_queue] & ~q_pool_nz[enq_queue] & ~q_deq[enq_queue] & ~q_own_nz[enq_queue] & ~splice_on_enq;
   assign direct = enq_valid & enq_empty;
   assign enq_pool = enq_valid & ~enq_empty;
+
+  // DIRECT TAKE A CYCLE AHEAD
+  // The descriptor in the queue manager's E4 is next cycle's enqueue. The guess ignores splices and this cycle's
+  // enqueue, which can only turn a guessed direct take into a pool enqueue and cost the pick that the stall below
+  // withheld before. A queue that empties on this edge is missed, and the stall then comes a cycle later.
+  assign soon_empty = ~q_cur[enq_soon_queue] & ~q_pool_nz[enq_soon_queue] & ~q_deq[enq_soon_queue] & ~q_own_nz[enq_soon_queue];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      direct_soon <= 1'b0;
+    end else begin
+      direct_soon <= enq_soon_valid & soon_empty;
+    end
+  end
 
   // A load takes L1 in every cycle without a direct take. Both candidates are worked out side by side and
   // the direct take selects late, because it comes from a lookup of the enqueued queue.
@@ -1276,8 +1296,13 @@ module dps_cutter #(
   // PICK PERMISSION
   // Room is counted for every command that a pick already made may still queue. A load request that
   // has waited two cycles while stages S1 and L1 were busy gets S1 next cycle by withholding one pick.
+  // At two cycles the pick is withheld only when this cycle's enqueue was guessed to be a direct take, because
+  // an enqueue to a queue that holds packets leaves L1 to the load in this cycle and the pick would be lost for
+  // nothing. At three cycles any enqueue withholds it, which bounds the wait when the guess was wrong.
   assign seg_claim = seg_count + {2'h0, pick_valid} + {2'h0, rp_valid} + {2'h0, sz_busy};
-  assign load_stall = ((ld_valid & (ld_age >= 2'h2)) | (re_valid & (re_age >= 2'h2))) & (pick_valid | rp_valid) & enq_valid;
+  assign load_waited = (ld_valid & (ld_age >= 2'h2)) | (re_valid & (re_age >= 2'h2));
+  assign load_overdue = (ld_valid & (ld_age == 2'h3)) | (re_valid & (re_age == 2'h3));
+  assign load_stall = ((load_waited & direct_soon) | load_overdue) & (pick_valid | rp_valid) & enq_valid;
   assign cut_ready = (seg_claim < 3'(SEG_DEPTH)) & ~load_stall;
 
 endmodule

@@ -336,7 +336,9 @@ module dps_filler #(
   // The wish of each channel to be served is registered a cycle ahead, from the costs that arrive in
   // this cycle and those that the cutter announces for the next, so a pick of this cycle is not yet seen.
   // A channel staged ahead of the round robin is left out of the next choice when its turn goes ahead,
-  // because its only packet may have just been picked and a second turn would be skipped.
+  // because its only packet may have just been picked and a second turn would be skipped. With one candidate
+  // queue it is left out of the choice after that as well. That wish is a cycle old too and still shows the
+  // queue just picked, and since the pointer has not moved past the channel, a wrapping round robin stages it.
   logic [7:0]        want;
   logic [CHANNELS-1:0] want_r;
   logic [7:0]        want_next;
@@ -354,6 +356,8 @@ module dps_filler #(
   logic [7:0]        served;
   logic [7:0]        rushed;     // channel in the loop, staged ahead of the round robin
   logic [7:0]        spent;
+  logic [7:0]        spent_last; // rushed channel with one candidate whose turn went ahead in the cycle before
+  logic              single;     // the channel in the loop has one candidate queue at most
 
   assign soon = queue_hit(next_soon_valid, next_soon_queue) | queue_hit(load_soon_valid, load_soon_queue) | cost_write;
 
@@ -384,7 +388,8 @@ module dps_filler #(
     end
   end
 
-  assign spent = rushed & {8{go}};
+  assign spent = (rushed & {8{go}}) | spent_last;
+  assign single = l_cwo | ((l_elig & (l_elig - 16'h1)) == 16'h0);
   assign want = 8'(want_r) & ~spent;
   assign urgent = 8'(urgent_r) & ~spent;
 
@@ -401,9 +406,11 @@ module dps_filler #(
       l_valid <= 1'b0;
       rr_ptr <= '0;
       rushed <= '0;
+      spent_last <= '0;
     end else begin
       l_valid <= next_valid;
       rushed <= (|urgent_want) ? choose : 8'h0;
+      spent_last <= rushed & {8{go & single}};
       if (next_valid & ~(|urgent_want)) begin
         rr_ptr <= next_chan + 3'd1;
       end

@@ -35,6 +35,8 @@ module dps_queue_mgr #(
   output logic [13:0] enq_len,
   output logic [31:0] enq_handle,
   output logic [5:0]  enq_tag,
+  output logic        enq_soon_valid,
+  output logic [6:0]  enq_soon_queue,
   output logic        splice_valid,
   output logic [6:0]  splice_queue,
   output logic [12:0] splice_count,
@@ -336,6 +338,8 @@ module dps_queue_mgr #(
   assign enq_len = e5_len;
   assign enq_handle = e5_handle;
   assign enq_tag = e5_tag;
+  assign enq_soon_valid = e4_valid && !e4_park;
+  assign enq_soon_queue = e4_queue;
   assign cnt_enq = e5_valid;
 
   // HEADS

@@ -158,6 +158,8 @@ module dps_slice #(
   logic [13:0] enq_len;
   logic [31:0] enq_handle;
   logic [5:0]  enq_tag;
+  logic        enq_soon_valid;
+  logic [6:0]  enq_soon_queue;
   logic        splice_valid;
   logic [6:0]  splice_queue;
   logic [12:0] splice_count;
@@ -381,6 +383,8 @@ module dps_slice #(
     .enq_len         (enq_len),
     .enq_handle      (enq_handle),
     .enq_tag         (enq_tag),
+    .enq_soon_valid  (enq_soon_valid),
+    .enq_soon_queue  (enq_soon_queue),
     .splice_valid    (splice_valid),
     .splice_queue    (splice_queue),
     .splice_count    (splice_count),
@@ -441,6 +445,8 @@ module dps_slice #(
     .enq_len         (enq_len),
     .enq_handle      (enq_handle),
     .enq_tag         (enq_tag),
+    .enq_soon_valid  (enq_soon_valid),
+    .enq_soon_queue  (enq_soon_queue),
     .splice_valid    (splice_valid),
     .splice_queue    (splice_queue),
     .splice_count    (splice_count),
