@@ -307,6 +307,7 @@ module dps_cutter #(
   logic [CHANNEL_CODES-1:0] chan_holds;
   logic              enq_empty;
   logic              direct;
+  logic              soon_leaves;
   logic              soon_empty;
   logic              direct_soon;   // the enqueue of this cycle was seen as a direct take a cycle ahead
   logic              splice_on_enq;
@@ -650,8 +651,11 @@ module dps_cutter #(
   // DIRECT TAKE A CYCLE AHEAD
   // The descriptor in the queue manager's E4 is next cycle's enqueue. The guess ignores splices and this cycle's
   // enqueue, which can only turn a guessed direct take into a pool enqueue and cost the pick that the stall below
-  // withheld before. A queue that empties on this edge is missed, and the stall then comes a cycle later.
-  assign soon_empty = ~q_cur[enq_soon_queue] & ~q_pool_nz[enq_soon_queue] & ~q_deq[enq_soon_queue] & ~q_own_nz[enq_soon_queue];
+  // withheld before. A queue whose last packet leaves S2 on this edge counts as empty, or its direct take would
+  // hold L1 unseen and the load would wait a fourth cycle.
+  assign soon_leaves = s2_clears & (s2_queue == enq_soon_queue);
+  assign soon_empty = ~(q_cur[enq_soon_queue] & ~soon_leaves) & ~q_pool_nz[enq_soon_queue] & ~q_deq[enq_soon_queue]
+                      & ~q_own_nz[enq_soon_queue];
 
   always_ff @(posedge clk) begin
     if (rst) begin

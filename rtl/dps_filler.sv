@@ -336,9 +336,11 @@ module dps_filler #(
   // The wish of each channel to be served is registered a cycle ahead, from the costs that arrive in
   // this cycle and those that the cutter announces for the next, so a pick of this cycle is not yet seen.
   // A channel staged ahead of the round robin is left out of the next choice when its turn goes ahead,
-  // because its only packet may have just been picked and a second turn would be skipped. With one candidate
-  // queue it is left out of the choice after that as well. That wish is a cycle old too and still shows the
-  // queue just picked, and since the pointer has not moved past the channel, a wrapping round robin stages it.
+  // because its only packet may have just been picked and a second turn would be skipped. When no queue but the
+  // one picked is eligible or about to be, it is left out of the choice after that as well. That wish is a cycle
+  // old too and still shows the queue just picked, and since the pointer has not moved past the channel, a
+  // wrapping round robin stages it. The test reads the same eligibility as the wish and not the loop's, which
+  // misses a cost written in the loop cycle.
   logic [7:0]        want;
   logic [CHANNELS-1:0] want_r;
   logic [7:0]        want_next;
@@ -357,7 +359,9 @@ module dps_filler #(
   logic [7:0]        rushed;     // channel in the loop, staged ahead of the round robin
   logic [7:0]        spent;
   logic [7:0]        spent_last; // rushed channel with one candidate whose turn went ahead in the cycle before
-  logic              single;     // the channel in the loop has one candidate queue at most
+  logic              single;     // no queue of the channel in the loop but the one picked is ready
+  logic [15:0]       chan_ready [8];
+  logic [15:0]       loop_ready;
 
   assign soon = queue_hit(next_soon_valid, next_soon_queue) | queue_hit(load_soon_valid, load_soon_queue) | cost_write;
 
@@ -367,9 +371,11 @@ module dps_filler #(
       logic [15:0] ready;
       logic        due;
       assign ready = q_elig[c*16 +: 16] | soon[c*16 +: 16];
+      assign chan_ready[c] = ready;
       assign due = (ch_rem[c] < {8'h0, cfg_cw_overhead}) | ~chan_pending[c];
       assign want_next[c] = ch_open[c] & ~ch_ending[c] & (ch_cwo[c] ? ready[ch_cwp[c]] : ((|ready) | due));
     end else begin : g_unused
+      assign chan_ready[c] = 16'h0;
       assign want_next[c] = 1'b0;
     end
   end
@@ -388,8 +394,9 @@ module dps_filler #(
     end
   end
 
+  assign loop_ready = chan_ready[l_chan];
   assign spent = (rushed & {8{go}}) | spent_last;
-  assign single = l_cwo | ((l_elig & (l_elig - 16'h1)) == 16'h0);
+  assign single = l_cwo | ~(|(loop_ready & ~win));
   assign want = 8'(want_r) & ~spent;
   assign urgent = 8'(urgent_r) & ~spent;
 
