@@ -938,6 +938,34 @@ module dps_tb;
         fail($sformatf("latency: queue %0d took %0d edges on a quiet slice, expected %0d", q, lat_result[quiet_handle[q]], QUIET_LATENCY));
     end
 
+    // two queues of one channel on a quiet slice
+    // One edge behind the first, the second descriptor may take longer than the quiet latency and is held to the
+    // bound of 11. Two or more edges behind, it takes the quiet latency.
+    for (int gap = 1; gap <= 10; gap++) begin
+      int unsigned first;
+      int unsigned second;
+      int          chan;
+      int          bound;
+      chan = gap % CHANNELS;
+      bound = (gap == 1) ? 11 : QUIET_LATENCY;
+      lat_result.delete();
+      lat_taken.delete();
+      lat_watch.delete();
+      @(negedge clk);
+      first = u_mac.q.push_urgent(220 + gap, chan, 64, 0);
+      lat_watch[first] = 1;
+      capacity(chan, 5000, 0);
+      repeat (gap) @(negedge clk);
+      second = u_mac.q.push_urgent(220 + (gap + 5) % 16, chan, 64, 1);
+      lat_watch[second] = 1;
+      drain(3000, 5000);
+      if (!lat_result.exists(first) || !lat_result.exists(second))
+        fail($sformatf("latency: no first segment for a descriptor of the pair %0d edges apart", gap));
+      else if (lat_result[first] != QUIET_LATENCY || lat_result[second] > bound)
+        fail($sformatf("latency: descriptors %0d edges apart on one channel took %0d and %0d edges on a quiet slice",
+                       gap, lat_result[first], lat_result[second]));
+    end
+
     // saturate the others
     for (int n = 0; n < 40 * saturated; n++) void'(send(200 + n % saturated, n % saturated, 100, 0));
     while (u_mac.sent < 100) @(posedge clk);
