@@ -55,7 +55,7 @@
       "+test=handoff",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=backpressure +seed=3",
+      "+test=rate_queues,backpressure +loads=2s,16s +seed=3",
       "+test=slots_full",
       "+test=credits +seed=5",
       "+test=capacity,prefetch,pool_pairs +seed=7",
