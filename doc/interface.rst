@@ -238,7 +238,9 @@ queue held no further packet when its cost was worked out.
 The channel for each cycle is chosen one cycle ahead, by round robin among the
 channels with an open symbol that have an eligible queue next cycle or are due
 to end. A channel whose queues were all empty and whose first packet's cost has
-just become known is chosen ahead of the round robin.
+just become known is chosen ahead of the round robin. That channel is left out
+of the choice for the next cycle, and for the one after when none of its other
+queues is eligible by then, so it gets no turn with nothing to pick.
 
 The slice makes one decision per cycle whenever at least five channels have an
 open symbol and backlog. This holds however the backlog is spread over the

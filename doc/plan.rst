@@ -165,6 +165,14 @@ so it adds one gate level in front of the channel's round-robin pick and keeps
 the pick of the queues out of the choice. A stream of first packets on two of
 five channels gave 0.55 decisions per edge without it.
 
+The wish read by the choice after that is a cycle old as well, and it still
+shows the queue just picked. We leave the channel out of that choice too when
+none of its queues but the picked one is eligible or about to be, which is the
+test that forms the wish itself. The loop's own eligible flags would miss a
+cost written in the loop cycle and cost a single busy channel one turn. Without
+the second mask a stream of one 64-byte descriptor an edge left two channels a
+segment every ten edges, at 0.8000 decisions per edge.
+
 The written remainder is what the next cycle reads, so the same channel can be
 picked in two cycles running. When rule 1 fills a codeword or rule 3 opens a
 shortened one, the loop only captures the remainder. The cutter works out the
@@ -245,14 +253,21 @@ cycle.
 S1 is free only in a cycle without a pick, and a stream of direct takes beside
 five busy channels can keep both stages full for as long as the stream lasts.
 A load that has waited two cycles therefore claims S1 when a pick holds S1 and
-an enqueue arrives in its third cycle. The cutter drops ``cut_ready`` for that
-cycle, the filler makes no pick in it, and the load takes L1 or S1 in the
-next. A load waits at most three cycles and has its first cost worked out in
-the fourth, unless the rest of a sized packet waits beside it, which goes
-first. The claim costs one decision. Only a load behind three or more direct
-takes in a row, with a pick in every cycle, needs it. An enqueue into a busy
-queue in the third cycle also makes the claim, although it leaves L1 to the
-load in that cycle.
+the enqueue of its third cycle is a direct take. The cutter drops
+``cut_ready`` for that cycle, the filler makes no pick in it, and the load
+takes L1 or S1 in the next. A load waits at most three cycles and has its
+first cost worked out in the fourth, unless the rest of a sized packet waits
+beside it, which goes first. The claim costs one decision. Only a load behind
+three or more direct takes in a row, with a pick in every cycle, needs it.
+
+The cutter tells a direct take a cycle ahead from the descriptor in the queue
+manager's E4, whose queue it looks up in the same flags as the enqueue. A
+queue whose last packet leaves S2 on that edge counts as empty. An enqueue
+into a busy queue leaves L1 to the load and makes no claim, since the pick
+withheld for it would be lost. A splice or an enqueue of the same cycle can
+still turn a guessed direct take into a pool enqueue, and that claim then
+costs a decision for nothing. A load that has waited three cycles claims S1
+on any enqueue.
 
 Only hot queues prefetch. The filler marks as hot, for each channel, the queue
 of the open codeword and the two profiles that rule 2 would pick next, found
