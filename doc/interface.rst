@@ -267,6 +267,10 @@ no codeword of another profile open, ``seg_ready`` and ``ncp_ready`` are high,
 no handoff release is being spliced, and any other channels are busy. The
 design gives 9 on a quiet slice.
 
+A descriptor of the same channel taken in the four edges before is still in
+the enqueue pipeline and counts as a packet that its channel holds, so the
+channel is not idle, and the bound above does not apply to it.
+
 Handoff
 -------
 
