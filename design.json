@@ -58,7 +58,7 @@
       "+test=rate_queues,backpressure +loads=2s,16s +seed=3",
       "+test=slots_full",
       "+test=credits +seed=5",
-      "+test=capacity,prefetch,pool_pairs +seed=7",
+      "+test=capacity,prefetch,pool_pairs,prefetch_all +seed=7",
       "+test=interleave +seed=11",
       "+test=regs,rate_queues +loads=2,3,4,16,1p,16p,16r,1m,2m,3m,4m,3mp,16m,4mp,1s,16s +reset",
       "+test=random +seed=20"

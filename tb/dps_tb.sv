@@ -2374,6 +2374,36 @@ module dps_tb;
       fail($sformatf("prefetch: %0d credits back with queue %0d picked last, %0d with queue 32", idle[1], 16 + prefetch_profile(1, 0), idle[0]));
   endtask
 
+  // TEST: PREFETCH OF EVERY QUEUE
+  // With no symbol open, one queue of each channel gets four 64-byte packets.
+  // The first is a direct take, and the queue, its channel's only one with
+  // packets, is the opener, so it fetches two next packets and leaves the
+  // last in the pool. A round covers one profile on all six channels and
+  // counts the credits back: one for each direct take and one for each
+  // fetch. +prefetch_packets sets the packets a queue gets, and two must fail.
+  task automatic test_prefetch_all();
+    localparam int FETCHES = 2;
+    int     packets;
+    longint start_count;
+    longint returned;
+    watchdog = 60000;
+    if (!$value$plusargs("prefetch_packets=%d", packets)) packets = 4;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    ahb_sync();
+    for (int p = 0; p < 16; p++) begin
+      start_count = model.credits_returned;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int k = 0; k < packets; k++) void'(send(2600 + p, c, 64, 0));
+      wait_sent(500);
+      wait_cycles(100);
+      returned = model.credits_returned - start_count;
+      if (returned != CHANNELS * (1 + FETCHES))
+        fail($sformatf("prefetch_all: profile %0d of every channel gave %0d credits back with no symbol open, expected %0d",
+                       p, returned, CHANNELS * (1 + FETCHES)));
+      drain(20000, 100000);
+    end
+  endtask
+
   // TEST: TWO BUFFERED POOL WRITES
   // A pool write waits in the write buffer while a read goes to the bank of
   // its pair's held write, and only the oldest write of a pair may leave.
@@ -2467,6 +2497,7 @@ module dps_tb;
         "rate_queues":  test_rate_queues();
         "prefetch":     test_prefetch();
         "pool_pairs":   test_pool_pairs();
+        "prefetch_all": test_prefetch_all();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
