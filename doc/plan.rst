@@ -262,10 +262,11 @@ three or more direct takes in a row, with a pick in every cycle, needs it.
 
 The cutter tells a direct take a cycle ahead from the descriptor in the queue
 manager's E4, whose queue it looks up in the same flags as the enqueue. A
-queue whose last packet leaves S2 on that edge counts as empty, and one that
-the enqueue or a splice of the same cycle fills counts as busy. An enqueue
+queue whose last packet leaves S2 on that edge counts as empty. An enqueue
 into a busy queue leaves L1 to the load and makes no claim, since the pick
-withheld for it would be lost. A load that has waited three cycles claims S1
+withheld for it would be lost. A splice or an enqueue of the same cycle can
+still turn a guessed direct take into a pool enqueue, and that claim then
+costs a decision for nothing. A load that has waited three cycles claims S1
 on any enqueue.
 
 Only hot queues prefetch. The filler marks as hot, for each channel, the queue

@@ -309,7 +309,6 @@ module dps_cutter #(
   logic              direct;
   logic              soon_leaves;
   logic              soon_empty;
-  logic              soon_filled;   // this cycle's enqueue or a splice lands in that queue first
   logic              direct_soon;   // the enqueue of this cycle was seen as a direct take a cycle ahead
   logic              splice_on_enq;
   logic              enq_pool;
@@ -650,21 +649,19 @@ module dps_cutter #(
   assign enq_pool = enq_valid & ~enq_empty;
 
   // DIRECT TAKE A CYCLE AHEAD
-  // The descriptor in the queue manager's E4 is next cycle's enqueue. A queue whose last packet leaves S2 on this
-  // edge counts as empty, or its direct take would hold L1 unseen and the load would wait a fourth cycle. This
-  // cycle's enqueue and a splice into the same queue make it a pool enqueue, or the stall below would withhold a
-  // pick that L1 does not need.
+  // The descriptor in the queue manager's E4 is next cycle's enqueue. The guess ignores splices and this cycle's
+  // enqueue, which can only turn a guessed direct take into a pool enqueue and cost the pick that the stall below
+  // withheld before. A queue whose last packet leaves S2 on this edge counts as empty, or its direct take would
+  // hold L1 unseen and the load would wait a fourth cycle.
   assign soon_leaves = s2_clears & (s2_queue == enq_soon_queue);
   assign soon_empty = ~(q_cur[enq_soon_queue] & ~soon_leaves) & ~q_pool_nz[enq_soon_queue] & ~q_deq[enq_soon_queue]
                       & ~q_own_nz[enq_soon_queue];
-  assign soon_filled = (enq_valid & (enq_queue == enq_soon_queue)) | (splice_held & (splice_held_queue == enq_soon_queue))
-                       | (splice_valid & (splice_queue == enq_soon_queue));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       direct_soon <= 1'b0;
     end else begin
-      direct_soon <= enq_soon_valid & soon_empty & ~soon_filled;
+      direct_soon <= enq_soon_valid & soon_empty;
     end
   end
 
