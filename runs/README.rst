@@ -76,6 +76,12 @@ r38    c7a295c   final, base,      +6.8        0           +23.0 / +7.9      \- 
                  M2 to M7
 r38    c7a295c   final, red.,      -66.7       -6,449      +21.3 / +8.0      \-        397    14,813
                  M2 to M7
+r39    04ab9b9   final, base       +41.8       0           +22.2 / +5.9      0 (437)   397    14,840
+r39    04ab9b9   final, reduced    +1.0        0           +21.5 / +7.3      0 (1968)  397    15,039
+r39    e2da61c   final, base       +44.3       0           +20.2 / +7.8      \-        397    \-
+r39    e2da61c   final, reduced    +9.0        0           +21.0 / +6.9      \-        397    \-
+r39    cfefe0a   final, reduced    +21.1       0           +20.9 / +7.3      \-        397    15,161
+                 (1 slew miss)
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -161,3 +167,6 @@ Records:
   edge at four to seven of them, and the pattern in the trace.
 * ``r38_release_run.rst``: ``make signoff`` of 604dd22, both outlines FAIL on
   one V0 marker each, and signal routing on M2 to M7 tried against it.
+* ``r39_m1_crossings_stream_fix.rst``: the ECO step that routes M1 wires
+  across a pin again, the stream fix with its review faults mended, its
+  layouts, and the exact guess tried and taken back.
