@@ -259,7 +259,11 @@ carry the router markers at the maps' pin faces of the section Known limits.
 Commit afd82cd later changes the filler's channel choice (run record r34).
 The layouts of that change, with the ECO of commit 604dd22, pass the same
 view check, and their whole sign-off (run r38) fails DRC on one V0 marker in
-each outline, so they do not replace release 1.0. The reduced outline's LEF and
+each outline. The stream fix with the ECO's M1 crossing step (commit
+a3cf415, run r40) passes the view check on both outlines, and the base's
+whole sign-off is open on the maps' pin faces alone; the reduced outline's
+whole run is still to be made, so these views do not yet replace release
+1.0. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -328,7 +332,11 @@ figures.
   backlog, and streams of mixed packets, give one decision per cycle. The
   filler change of commit afd82cd gives one under the stream at most seeds,
   but still 0.80 at about one seed in ten, where two channels fall behind
-  the stream (run record r37).
+  the stream (run record r37). The stream fix of run record r39 gives one
+  decision per cycle under the stream at every seed tried.
+- A descriptor taken within four edges after another of its channel counts
+  as held, so the latency bound of 11 edges does not apply to it; with the
+  other channels busy it took up to 14 edges (run record r39).
 - Software must change ``CW_BYTES`` and ``CW_OVERHEAD`` only while no
   descriptor is queued and no symbol is open (interface specification,
   section Registers).

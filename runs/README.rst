@@ -82,6 +82,9 @@ r39    e2da61c   final, base       +44.3       0           +20.2 / +7.8      \- 
 r39    e2da61c   final, reduced    +9.0        0           +21.0 / +6.9      \-        397    \-
 r39    cfefe0a   final, reduced    +21.1       0           +20.9 / +7.3      \-        397    15,161
                  (1 slew miss)
+r40    a3cf415   final, base       +44.3       0           +20.2 / +7.8      \-        397    14,831
+r40    a3cf415   final, reduced    +9.0        0           +21.0 / +6.9      \-        397    15,046
+r40    a3cf415   sign-off, base    +59.3       0           +19.9 / +7.8      \-        397    14,831
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -90,10 +93,11 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r38.
+pictures, likewise scaled. They come from the layouts of run r40.
 
-``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
-come from run r32) and compared by sign-off's record check.
+``signoff.csv`` is written by ``signoff run --record`` (the base's rows come
+from run r40, the reduced outline's from run r38) and compared by sign-off's
+record check.
 
 Records:
 
@@ -170,3 +174,5 @@ Records:
 * ``r39_m1_crossings_stream_fix.rst``: the ECO step that routes M1 wires
   across a pin again, the stream fix with its review faults mended, its
   layouts, and the exact guess tried and taken back.
+* ``r40_release_run.rst``: ``make signoff`` of a3cf415, the base OPEN on the
+  maps' pin faces alone, and the reduced outline's parts of sign-off.

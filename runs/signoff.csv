@@ -3,19 +3,19 @@ dps_slice,bench_cycles,19656
 dps_slice,bench_decision_rate,1
 dps_slice,bench_enqueue_rate,1
 dps_slice,bench_first_segment_latency,9
-dps_slice,cell_area_um2,14840.4
+dps_slice,cell_area_um2,14831.2
 dps_slice,core_area_um2,46097.8
 dps_slice,die_area_um2,46678.3
-dps_slice,excepted_endpoints,17178
+dps_slice,excepted_endpoints,17192
 dps_slice,exceptions,18
-dps_slice,hold_slack_ns,0.00445
+dps_slice,hold_slack_ns,0.007757
 dps_slice,max_delays_ns,13.611
 dps_slice,period_ns,1.111
-dps_slice,power_mw,105.227
-dps_slice,setup_slack_ns,0.053222
-dps_slice,synth_cells,77873
-dps_slice,timed_endpoints,80568
-dps_slice,wire_length_um,974391
+dps_slice,power_mw,105.421
+dps_slice,setup_slack_ns,0.059326
+dps_slice,synth_cells,78370
+dps_slice,timed_endpoints,80596
+dps_slice,wire_length_um,980211
 dps_slice_shrink,bench_cycles,19656
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1

@@ -18,55 +18,64 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-Figures come from run r38, one `make signoff` from a clean checkout of
-commit 604dd22, unless the last column names another run;
-`runs/README.rst` gives each run's commit. Commit 604dd22 holds the filler
-fix of r34 (RTL commit afd82cd) and the ECO's setup margin of r36, and later
-commits change documents, the pending list and the listed bench misses only.
+Figures come from run r40, one `make signoff` from a clean checkout of
+commit a3cf415, unless the last column names another run;
+`runs/README.rst` gives each run's commit. Commit a3cf415 holds the stream
+fix of r39 (RTL commits 667c591 and 4022886) and the ECO's M1 crossing step
+(commit 04ab9b9), and later commits change documents and runs/ only.
 Release 1.0 (commit a06c80f, run r32) is still the release; see Release.
 
-The whole sign-off of each outline ends SIGNOFF FAIL in r38: DRC fails on
-one V0.M1.AUX.3 marker on each outline, where a router M1 wire widens a
-cell's M1 at its V0, and routing fails only on the router markers at the
-maps' pin faces. Both stand in `signoff/pending`. Every other check passes.
-The block is not signed off.
+The base's whole sign-off ends SIGNOFF OPEN in r40, with routing open at
+the maps' pin faces alone, the row that `signoff/pending` holds. Every other
+check passes, DRC and LVS among them. The reduced outline's whole run was
+stopped before its end for lack of time in the session; its timing,
+electrical and layout checks ran as parts of sign-off (`--only`) on the same
+layout, as the table says, and its DRC on the same layout in r39. There its
+electrical check fails: 40 scan-enable pins of the cutter's queue registers
+see 334 ps of slew at SS against the limit of 320 ps, which the flow's own
+report did not show. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +53.2 ps SS, +281.3 ps FF, +218.3 ps TT, scan_shift +6,460.6 ps SS; reduced: func +4.8 ps SS, +257.2 ps FF, +189.5 ps TT, scan_shift +6,367.8 ps SS | r38 |
-| hold at SS and FF | >= 0 | base, both modes: +21.3 ps SS, +4.5 ps FF, +13.5 ps TT; reduced: +20.6 ps SS, +7.0 ps FF, +11.4 ps TT | r38 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner, both outlines | r38 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r38 |
-| port registers from the mean arrival | within 30 ps | port skew 14.6 ps base, 16.3 ps reduced | r38 |
-| enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included | r31, r38 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead, 64-byte and mixed packets, with and without a parked queue, and under streams of mixed packets. A stream of one 64-byte descriptor an edge gives 1.0000 at most seeds and 0.8000 at 4 to 7 seeds of 40 (listed miss). Release 1.0: 0.5500 under that stream at seed 1 | r31, r34, r37 |
-| first segment latency | <= 11 cycles | 9 in sign-off's bench; 10 with the other channels busy and 9 on a quiet slice in release 1.0 | r32, r38 |
-| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16, r38 |
-| utilization, base | 44% | 48.5% before placement, 53.9% final (listed) | r38 |
-| utilization, reduced | about 53% | 56.6% before placement, 61.3% final | r38 |
-| middle band, reduced | <= about 60% | 59.7% placed | r38 |
-| SLVT share | <= 32% of cells | 21.5% base, 26.4% reduced | r38 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.24% on VDD, 1.18% on VSS; reduced 1.50% and 1.25% (sign-off) | r38 |
-| signal routing | M1 to M7 | M1 to M7 | r38 |
-| placed cells | about 50,000 (ceiling 100,000) | 77,873 synthesized; 96,826 final base, 99,460 reduced | r38 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +59.3 ps SS, +270.4 ps FF, +204.6 ps TT, scan_shift +6,460.9 ps SS; reduced: func +17.3 ps SS, +265.6 ps FF, +197.4 ps TT, scan_shift +6,386.0 ps SS (`--only slack,electrical`) | r40 |
+| hold at SS and FF | >= 0 | base, both modes: +19.9 ps SS, +7.8 ps FF, +12.1 ps TT; reduced: +20.3 ps SS, +6.9 ps FF, +11.9 ps TT | r40 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner, base; reduced as the rows above | r40 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline slack passes and the constraint audit was last run in r38 | r40 |
+| port registers from the mean arrival | within 30 ps | port skew 12.4 ps base | r40 |
+| enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r40 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 over 1 to 16 busy queues (200 runs). Release 1.0: 0.5500 under that stream at seed 1 | r31, r39, r40 |
+| first segment latency | <= 11 cycles | 9 in sign-off's bench and on a quiet slice; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy) | r39, r40 |
+| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16, r40 |
+| utilization, base | 44% | 48.8% before placement, 53.9% final (listed) | r40 |
+| utilization, reduced | about 53% | 57.2% before placement, 61.4% final | r40 |
+| middle band, reduced | <= about 60% | 57.6% placed | r40 |
+| SLVT share | <= 32% of cells | 21.1% base, 23.3% reduced | r40 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.31% on VSS; reduced 1.39% and 1.23% (sign-off) | r40 |
+| signal routing | M1 to M7 | M1 to M7 | r40 |
+| placed cells | about 50,000 (ceiling 100,000) | 78,390 synthesized; 96,620 final base, 97,002 reduced | r40 |
 
 ## Status
 
-The RTL is frozen again at commit afd82cd. Release 1.0 holds the rate fix of
+The RTL is frozen again at commit 4022886. Release 1.0 holds the rate fix of
 r31 (commit 004a4d6) in the cutter, the filler and the queue manager. Its
-reason is the three bench loads that missed one decision or enqueue per cycle and stood as listed
-misses: 16 busy queues a channel with mixed packets (0.8960 decisions per
-edge), four with a parked queue (0.9995) and the workload's burst after the
-drain (0.9885). A second next packet now waits for the first unless its queue
-is the channel's only one with packets, the second opener after the last
-credit comes from every queue with a packet, and allocation drains the
-emptier group register first. The fix adds 547 cells and 50 um2 in
-synthesis. The filler change of commit afd82cd followed, because a stream of
-one 64-byte descriptor an edge with no backlog built ahead gave 0.55
-decisions per edge (r34): a channel served ahead of the round robin for its
-first packet after idle is now left out of the next edge's choice, so it no
-longer skips a turn. A later change needs a reason from a report, a review
-or a failing test.
+reason is the three bench loads that missed one decision or enqueue per
+cycle and stood as listed misses: 16 busy queues a channel with mixed
+packets (0.8960 decisions per edge), four with a parked queue (0.9995) and
+the workload's burst after the drain (0.9885). A second next packet now
+waits for the first unless its queue is the channel's only one with
+packets, the second opener after the last credit comes from every queue
+with a packet, and allocation drains the emptier group register first. The
+fix adds 547 cells and 50 um2 in synthesis. Two changes for a stream of one
+64-byte descriptor an edge with no backlog built ahead followed. The filler
+change of commit afd82cd (r34) leaves a channel served ahead of the round
+robin for its first packet out of the next edge's choice, which took that
+stream from 0.55 decisions per edge to one at most seeds. The stream fix of
+commits 667c591 and 4022886 (r37, r39) removes the 0.80 left at four to seven
+seeds of 40: the filler also leaves such a channel out of the choice after
+that when its turn had one candidate, and the cutter withholds a pick for a
+load waiting its second cycle only when the queue manager's E4 shows the
+next enqueue as a direct take. It adds 517 cells in synthesis. A later
+change needs a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -76,18 +85,16 @@ Closed:
 - The RTL of every unit at CHANNELS = 6: one decision and one enqueue per
   cycle on five busy channels with 1 to 16 busy queues a channel, 64-byte and
   mixed packets, with a parked queue, under a stream with no backlog built
-  ahead at seed 1, and in the workload at 16 busy queues a channel, which
-  sign-off's bench runs (r31, r32, r34). The stream's misses at other seeds
-  are listed below.
+  ahead at seeds 1 to 40, and in the workload at 16 busy queues a channel,
+  which sign-off's bench runs (r31, r32, r39).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator. Coverage passes. With the `spill_wait` test of r33,
+  four-state simulator. Coverage passes. With the `prefetch_all` test of r39,
   sign-off's mutant check catches 30 of 30 in the draw of all modules and 17
-  of 20 in the control draw (`--only mutants` on commit 838f2a2, and again
-  with the filler fix and its stream loads, r34). The control
-  draw's three survivors are proved to change no output (`make
-  mutant-proofs`). Every run holds software to the codeword register rule of
-  review row P3, and `make bench-cases` shows that assertion and the new
-  fetch bound failing on bad inputs.
+  of 20 in the control draw. The control draw's three survivors are proved
+  to change no output (`make mutant-proofs`). Every run holds software to
+  the codeword register rule of review row P3, and `make bench-cases` shows
+  that assertion, the fetch bound and the prefetch count failing on bad
+  inputs. `make bench-misses` has no listed miss left.
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
@@ -101,72 +108,76 @@ Closed:
   were written (run records r16, r09 to r15), and make does not run them
   yet.
 - Routing by class (r17, r24): on both outlines every router marker lies at
-  the maps' pin faces. Sign-off's DRC and LVS pass on both outlines of
-  release 1.0 (r32). In r38 LVS passes on both and DRC fails as listed below.
+  the maps' pin faces. Sign-off's DRC and LVS pass on the base in
+  r40 and on both outlines of release 1.0 (r32); the reduced outline's DRC
+  passes on the layout of r39 and its LVS in r40.
+- The V0.M1.AUX.3 marker of r38: the ECO now routes again every M1 wire
+  that the router laid across a pin of its own net, with the wire's ends
+  kept out (r39), and sign-off's DRC windows hold no marker on either
+  outline.
 - The reduced outline starts from the base's stitched netlist. Its frozen
   logic item passes, and its kept pins match the base (318 kept, 98 south
   pins moved up 7.020 um).
-- `make signoff` from a clean checkout (r32) rebuilt synthesis and both
-  layouts and ran both whole sign-offs with `--record`, one after the other:
-  SIGNOFF OPEN on each outline with routing open at the maps' pin faces alone (27 checks passed on the base, 28 on the reduced outline, which also has the frozen item), and every own check passed, in 3 hours 18 minutes.
-  The same run of commit 604dd22 (r38) took 2 hours 57 minutes and ended
-  SIGNOFF FAIL on DRC alone besides that routing (26 and 27 passed), with
-  every own check passed.
-- The reduced outline's setup after the filler fix: the ECO's setup repair
-  now aims 5 ps past zero and the limits are repaired again after it, which
-  takes the flow's final report from -1.8 ps to +0.5 ps and sign-off to
-  +4.8 ps at SS (r36, r38).
+- `make signoff` from a clean checkout: r32 (release 1.0) gave SIGNOFF OPEN
+  on each outline with routing open at the maps' pin faces alone, r38 failed
+  DRC on one V0 marker each, and r40 (commit a3cf415) gave SIGNOFF OPEN on the base with
+  routing open at the maps' pin faces alone (27 checks passed), and every own
+  check passed on both outlines; the reduced outline's whole run was stopped
+  (r40).
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
+
+- Electrical, reduced outline (r40): sign-off finds 40 pins over the slew
+  limit at SS in both modes, worst 334 ps against 320 ps on the scan-enable
+  pins of `u_cutter.g_queue[57]` and `[58]` registers, while the flow's final
+  report counts none. The base passes. The cause (the scan-enable tree's
+  last stage on the lower outline, or the difference between the flow's and
+  sign-off's extraction) has not been read yet.
 
 - Routing: the 397 router markers at the maps' pin faces on each outline,
   where no legal M4 shape can reach a pin of a map turned R90 inside its
   obstruction (design review row L1, run records r10 and r17). Sign-off's
   routing check counts them as 557 items on M4 (368 shorts, 151 spacing, 36
   corner spacing, 2 end-of-line keep-outs) on each outline, and nothing else.
-- Utilization: the base netlist fills 48.5% of the core outside the macros
-  before placement (r38), against the 44% fixed at the outline's freeze, because
+- Utilization: the base netlist fills 48.8% of the core outside the macros
+  before placement (r40), against the 44% fixed at the outline's freeze, because
   the prefetch added 11% of cell area to a die whose area was already fixed
-  (r22), and the rate fix 50 um2 more (r31).
-- DRC on both outlines of commit 604dd22 (r38): one V0.M1.AUX.3 marker
-  each in sign-off's sampled windows, where a router M1 wire between two
-  M1-M2 vias on a cell's pin widens the M1 at the cell's V0. The router's
-  own check does not know the rule. Signal routing on M2 to M7 clears it on
-  the base but leaves the reduced outline 66.7 ps short of setup, so it was
-  dropped. Release 1.0 had no such marker in its windows.
-- The decision rate under a stream of one 64-byte descriptor an edge (r37):
-  the filler fix gives 1.0000 at seed 1, but 0.8000 at seeds 3, 15, 28 and 39
-  of 40 over 2 to 16 busy queues a channel (28 and 39 over one) in
-  Verilator, and in the four-state simulator at its own seed 2. Two channels
-  fall behind the stream and then take a segment every ten edges. `make
-  bench-misses` runs two of these loads, and both fail. Release 1.0 gives
-  0.5500 under that stream at seed 1. A change of the filler's and the
-  cutter's pick rules removes the miss at every seed tried, but breaks the
-  plan's bound of three cycles on a load's wait for S1 and can cost a
-  single busy channel one turn, so it is not merged (r37).
+  (r22), the rate fix 50 um2 more (r31) and the stream fix 70 um2 (r39).
+- The cutter's guess of a direct take a cycle ahead reads the queue flags
+  alone, so when the enqueue of the same cycle or a splice goes to the
+  queue that the guess names (a stream A, B, B to empty queues behind a
+  waiting load), the pick withheld for the load is lost while L1 takes the
+  load. An exact guess (commit cfefe0a) removed it in simulation, but its
+  reduced outline left a buffer of the ECO's limit repair 58 ps past the
+  slew limit, so it was taken back (r39). No bench test shows this loss.
+- A descriptor taken within four edges after another of its channel counts
+  as held, so the latency bound does not apply to it, and with the other
+  channels busy it took up to 14 edges (r39). The bench checks such pairs on
+  a quiet slice only.
 - The claim of S1 for a waiting load costs one decision when it waits behind
   three or more direct takes with five busy channels, which the rate loads do
-  not show (r28). The test of mutant 21 acts on queue 19 alone, where the
-  mutated term lands in the flattened netlist, and the pool pair test relies
-  on the order in which the queue manager reuses slots after a reset.
+  not show (r28), and the interface specification states no exception for
+  it. The load's fourth cycle of waiting that the stream fix's review found
+  in its first version has no test at the ports, because the load's latency
+  stays within the plan's bound. The test of mutant 21 acts on queue 19
+  alone, where the mutated term lands in the flattened netlist, and the pool
+  pair test relies on the order in which the queue manager reuses slots
+  after a reset.
 - The `spill_wait` test of r33 has little margin: four of its six rounds
   make exactly the eleven fetches it allows, and only round 4 catches mutant
   108, so a change of fetch timing or spill counts can fail it as a bad load
   or let the mutant pass unseen.
-- The worst hold at FF on the base is +4.5 ps, and the reduced outline's
-  setup at SS is +4.8 ps in sign-off and +0.5 ps in the flow's own report,
-  because its repair may only size and buffer (r36, r38). Both are met, with
-  little margin.
+- The worst hold at FF is +7.8 ps on the base, and the reduced outline's
+  setup at SS is +9.0 ps in the flow's own report, because its repair may
+  only size and buffer (r36, r40). Both are met, with little margin.
+- The ECO's limit repair works on estimated wires, and on the reduced
+  outline of the exact guess a buffer that it put in drove 41 um of routed
+  wire past the slew limit; a repair on the extracted wires did not settle
+  there (r39). The layouts of r40 meet every limit.
 - In the four-state simulator the bench's `+seed=` has no effect: every run
   of `make bench` there draws the same numbers, whatever seed it names
   (r37).
 - The stream loads were run with `CW_BYTES` at 256 only.
-- A descriptor taken one edge behind another of its channel, with other
-  channels busy, can take more than 11 edges to its first segment (14 seen
-  in a directed run on both the release and the changed RTL of r37), and the
-  interface specification does not say whether a packet still in the
-  enqueue pipeline counts as one that its channel's queue holds. No bench
-  case covers it yet.
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -189,15 +200,17 @@ faces on both outlines (design review row L1). Release 1.0 also misses the
 decision rate under the stream of r34, found after it.
 
 The filler fix (commit afd82cd) with the ECO of r36 went through the same
-run at commit 604dd22 (r38), from 00:30 to 03:27 UTC, and ended `make
-signoff: failed: base:signoff shrink:signoff`:
+run at commit 604dd22 (r38) and failed DRC on one V0.M1.AUX.3 marker on each
+outline. The stream fix with the ECO's M1 crossing step went through it at
+commit a3cf415 (r40), from 06:10 UTC. The base's run ended at 09:07:
 
-    SIGNOFF FAIL dps_slice (not signed off): 26 passed; failed: drc; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL dps_slice_shrink (not signed off): 27 passed; failed: drc; open: routing; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Each outline has one V0.M1.AUX.3 marker, so that commit is not a release.
-`runs/signoff.csv` holds both outlines' figures of r38. The integration
-notes give the pins, outlines, views and known limits of release 1.0.
+The reduced outline's whole run was stopped at its start, so commit a3cf415
+is a release candidate and not a release; its reduced outline needs one
+whole run with `--record`. `runs/signoff.csv` holds the base's figures of
+r40 and the reduced outline's of r38. The integration notes give the pins,
+outlines, views and known limits.
 
 ## Building
 
