@@ -190,7 +190,7 @@ router_violations 11_eco.routed
 set setup_ends [llength [failing_ends max]]
 set hold_ends [llength [failing_ends min]]
 set port_hold_ends [llength [port_ends]]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set limits [with_case_lifted {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]
 set bare_inputs [llength [unbuffered_inputs]]
 puts "Before the ECO: $setup_ends setup ends, $hold_ends hold ends, $port_hold_ends port ends within the margin, $limits limit violations and $bare_inputs inputs without a buffer"
 if {$setup_ends + $hold_ends + $port_hold_ends + $limits + $bare_inputs == 0} {
@@ -228,12 +228,12 @@ if {$repair} {
 
   # REPAIR
   global_route -start_incremental
-  repair_design
+  with_case_lifted {repair_design}
   repair_timing -setup -setup_margin $setup_margin_eco {*}$setup_repair_options
   # Setup repair resizes cells beside the late paths. On the reduced outline that left five pins past the slew
   # limit once the changed nets were routed (up to 345 ps against 320) while the estimate before routing showed
   # none, so the limits are repaired again after it with a fifth of each limit kept in hand.
-  repair_design -slew_margin 20 -cap_margin 20
+  with_case_lifted {repair_design -slew_margin 20 -cap_margin 20}
   repair_timing -hold -hold_margin $hold_margin_eco
 
   # Ends that hold repair leaves get a delay cell in front of their pin, one round at a time. The pins

@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs
 # Routability-driven placement spreads the dense units, so some weak drivers are left on long wires.
 # Setup is repaired here already, ahead of the tree, against the placed wires.
 estimate_parasitics -placement
-repair_design
+with_case_lifted {repair_design}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 detailed_placement
 check_placement

@@ -120,7 +120,7 @@ estimate_parasitics -placement
 report_clock_arrivals 8_cts.tree
 
 # REPAIR
-repair_design
+with_case_lifted {repair_design}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

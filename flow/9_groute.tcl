@@ -24,7 +24,7 @@ global_route -congestion_report_file [file join $build 9_groute.congestion.rpt] 
 estimate_parasitics -global_routing
 report_corner_slacks 9_groute.before_repair "clock tree propagated, wires estimated from global routes, before repair"
 global_route -start_incremental
-repair_design
+with_case_lifted {repair_design}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin_routed
 detailed_placement

@@ -57,3 +57,40 @@ proc scan_twin {master_name} {
   }
   return ""
 }
+
+# CASE ANALYSIS AND LIMITS
+# Both modes hold scan_en and test_mode constant by case analysis. The layout tool's timer gives a net that
+# case analysis holds constant no slew at all, so its limit repair and its counts pass over the scan-enable
+# and test-mode trees, which sign-off's electrical check times like any other net: on the reduced outline
+# of run r40 a BUFx2 drove 39 scan-enable pins to 334 ps against the 320 ps limit, and the flow counted
+# none. Limits are therefore repaired and counted with the constraints' case analysis lifted, and it is
+# put back at once. A constraints file without case analysis, or a line that does not parse, stops the stage.
+proc case_analysis_lines {} {
+  set lines {}
+  set file [open $::sdc_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_case_analysis\s} $line]} {
+      lappend lines [string trim $line]
+    }
+  }
+  close $file
+  if {[llength $lines] == 0} {
+    error "no set_case_analysis line in $::sdc_file"
+  }
+  return $lines
+}
+
+proc with_case_lifted {body} {
+  set lines [case_analysis_lines]
+  foreach line $lines {
+    if {![regsub {^set_case_analysis\s+(0|1|zero|one|rise|fall|rising|falling)\s+(\[get_ports [^]]+\])$} $line {unset_case_analysis \2} lift]} {
+      error "case analysis line not understood: $line"
+    }
+    uplevel #0 $lift
+  }
+  set code [catch {uplevel 1 $body} result options]
+  foreach line $lines {
+    uplevel #0 $line
+  }
+  return -options $options $result
+}

@@ -20,7 +20,10 @@ proc report_corner_slacks {stage note} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] [llength $hold_paths]]
   }
   # Neither the libraries nor the constraints limit fanout.
-  puts $report "limit violations: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+  # Counted with case analysis lifted, as sign-off times the constant test nets too.
+  with_case_lifted {
+    puts $report "limit violations: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+  }
   close $report
 
   report_checks -path_delay max -group_path_count 5 -format end > [file join $::build $stage.setup.rpt]
@@ -29,7 +32,9 @@ proc report_corner_slacks {stage note} {
   foreach corner [dict keys $::corners] {
     report_checks -path_delay min -corner $corner >> [file join $::build $stage.hold.rpt]
   }
-  report_check_types -max_slew -max_capacitance -violators > [file join $::build $stage.limits.rpt]
+  with_case_lifted {
+    report_check_types -max_slew -max_capacitance -violators > [file join $::build $stage.limits.rpt]
+  }
   puts [read [set file [open [file join $::build $stage.rpt]]]][close $file]
 }
 
