@@ -230,7 +230,12 @@ check-cases: views
 	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(TOP).lef $(CASES_DIR)/views/$(TOP).lef 'hwdata[3]'
 	python3 tests/cases/break_scan_chain.py $(BUILD)/final.v $(BUILD)/scan_chains.txt cut $(CASES_DIR)/scan_cut.v
 	python3 tests/cases/break_scan_chain.py $(BUILD)/final.v $(BUILD)/scan_chains.txt swap $(CASES_DIR)/scan_swap.v
+	grep -v set_case_analysis constraints/func.sdc > $(CASES_DIR)/no_case.sdc
+	sed 's/\[get_ports scan_en\]/scan_en/' constraints/func.sdc > $(CASES_DIR)/odd_case.sdc
+	for sdc in constraints/*.sdc; do tclsh tests/cases/case_lift.tcl flow/common.tcl $$sdc > $(CASES_DIR)/case_lift.log || exit 1; tail -n 1 $(CASES_DIR)/case_lift.log; done
 	@failed=0; \
+	$(call case_fails,no_case,tclsh tests/cases/case_lift.tcl flow/common.tcl $(CASES_DIR)/no_case.sdc,^case lift: FAIL,no set_case_analysis line in); \
+	$(call case_fails,odd_case,tclsh tests/cases/case_lift.tcl flow/common.tcl $(CASES_DIR)/odd_case.sdc,^case lift: FAIL,case analysis line not understood); \
 	$(call case_fails,moved_pin,python3 scripts/compare_pins.py build/base/final.def $(CASES_DIR)/moved_pin.def,$(MOVED_PIN_SAYS)); \
 	$(call case_fails,pin_in_strip,python3 scripts/compare_pins.py $(CASES_DIR)/pin_in_strip.def build/shrink/final.def,$(STRIP_PIN_SAYS)); \
 	$(call case_fails,moved_lef_pin,$(subst $(VIEWS),$(CASES_DIR)/views,$(CHECK_VIEWS)),$(MOVED_LEF_PIN_SAYS)); \
