@@ -47,6 +47,12 @@ PNR_ABSTRACT = BUILD=$(BUILD) OUTLINE=$(OUTLINE) \
 PNR_TIMING = BUILD=$(BUILD) OUTLINE=$(OUTLINE) SDC=$(VIEW_SDC) CORNER=$* \
   $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit $(FLOW)/13_timing.tcl $(call log_to,$(basename $@).log)
 
+# Both corners' timing models written in one session, which the views must avoid: the failing case of the view
+# check's fast-against-slow rule. The models land in BUILD as two_corner_ss.lib and two_corner_ff.lib.
+TWO_CORNER_MODELS = BUILD=$(BUILD) OUTLINE=$(OUTLINE) SDC=$(VIEW_SDC) \
+  $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit tests/cases/two_corner_models.tcl \
+  $(call log_to,$(SLOW_CASES_DIR)/two_corner_models.log)
+
 # A stage's netlist for the equivalence check, without the physical-only cells
 PNR_NETLIST = printf '%s\n' 'read_db $<' 'write_verilog -remove_cells {$(PHYSICAL_CELLS)} $@' \
   | $(LAYPNR) -no_init -no_splash -exit /dev/stdin $(call log_to,$(basename $@).netlist.log)
