@@ -230,10 +230,18 @@ check-cases: views
 	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(TOP).lef $(CASES_DIR)/views/$(TOP).lef 'hwdata[3]'
 	python3 tests/cases/break_scan_chain.py $(BUILD)/final.v $(BUILD)/scan_chains.txt cut $(CASES_DIR)/scan_cut.v
 	python3 tests/cases/break_scan_chain.py $(BUILD)/final.v $(BUILD)/scan_chains.txt swap $(CASES_DIR)/scan_swap.v
+	python3 tests/cases/stretch_outline.py build/base/7_place.def $(CASES_DIR)/stretched.def
+	mkdir -p $(CASES_DIR)/cut_views
+	for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $(CASES_DIR)/cut_views/; done
+	rm $(CASES_DIR)/cut_views/$(TOP)_ss.lib
+	python3 tests/cases/truncate_view.py $(VIEWS)/$(TOP)_ss.lib $(CASES_DIR)/cut_views/$(TOP)_ss.lib
 	grep -v set_case_analysis constraints/func.sdc > $(CASES_DIR)/no_case.sdc
 	sed 's/\[get_ports scan_en\]/scan_en/' constraints/func.sdc > $(CASES_DIR)/odd_case.sdc
 	for sdc in constraints/*.sdc; do tclsh tests/cases/case_lift.tcl flow/common.tcl $$sdc > $(CASES_DIR)/case_lift.log || exit 1; tail -n 1 $(CASES_DIR)/case_lift.log; done
 	@failed=0; \
+	$(call case_fails,stretched,python3 scripts/check_floorplan.py build/base base $(CASES_DIR)/stretched.def,^FAIL die area,^FAIL aspect: base core); \
+	$(call case_fails,slvt_heavy,python3 scripts/check_vt.py tests/cases/slvt_heavy.v 32,^FAIL SLVT share); \
+	$(call case_fails,cut_lib,$(subst $(VIEWS),$(CASES_DIR)/cut_views,$(CHECK_VIEWS)),^FAIL $(TOP)_ss.lib); \
 	$(call case_fails,no_case,tclsh tests/cases/case_lift.tcl flow/common.tcl $(CASES_DIR)/no_case.sdc,^case lift: FAIL,no set_case_analysis line in); \
 	$(call case_fails,odd_case,tclsh tests/cases/case_lift.tcl flow/common.tcl $(CASES_DIR)/odd_case.sdc,^case lift: FAIL,case analysis line not understood); \
 	$(call case_fails,moved_pin,python3 scripts/compare_pins.py build/base/final.def $(CASES_DIR)/moved_pin.def,$(MOVED_PIN_SAYS)); \
@@ -241,6 +249,23 @@ check-cases: views
 	$(call case_fails,moved_lef_pin,$(subst $(VIEWS),$(CASES_DIR)/views,$(CHECK_VIEWS)),$(MOVED_LEF_PIN_SAYS)); \
 	$(call case_fails,scan_cut,$(call scan_case,scan_cut),^chain 2: FAIL); \
 	$(call case_fails,scan_swap,$(call scan_case,scan_swap),^chain 3: FAIL,^chain 5: FAIL); \
+	exit $$failed
+
+# SLOW FAILING CASES
+# Two more cases that take long, outside check-cases: a final netlist whose seg_valid flop holds its start state
+# (the unknowns-after-reset simulation, about 20 minutes) and both corners' timing models written in one session
+# (the view check's fast-against-slow rule).
+SLOW_CASES_DIR := build/cases-slow/$(OUTLINE)
+check-cases-slow: CASES_DIR = $(SLOW_CASES_DIR)
+check-cases-slow: views $(VIEW_SDC)
+	rm -rf $(SLOW_CASES_DIR) && mkdir -p $(SLOW_CASES_DIR)/views
+	python3 tests/cases/cut_output_reset.py $(BUILD)/final.v seg_valid $(SLOW_CASES_DIR)/seg_valid_cut.v
+	$(TWO_CORNER_MODELS)
+	for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $(SLOW_CASES_DIR)/views/; done
+	for corner in ss ff; do ln -sfn $$(realpath $(BUILD)/two_corner_$$corner.lib) $(SLOW_CASES_DIR)/views/$(TOP)_$$corner.lib; done
+	@failed=0; \
+	$(call case_fails,two_corner,$(subst $(VIEWS),$(SLOW_CASES_DIR)/views,$(CHECK_VIEWS)),^FAIL corners: clk minimum period,^FAIL corners: hclk minimum period); \
+	$(call case_fails,seg_valid_cut,$(MAKE) --no-print-directory x-sim GATE_NETLIST=$(SLOW_CASES_DIR)/seg_valid_cut.v GATE_DIR=$(SLOW_CASES_DIR)/x_sim,seg_valid is unknown,^RESET X FAIL); \
 	exit $$failed
 
 # BENCH
@@ -391,5 +416,6 @@ clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff build/cases
 
 .PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses bench-cases \
+  check-cases-slow \
   mutant-proofs \
   model ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-cases check-vt
