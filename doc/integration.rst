@@ -260,10 +260,11 @@ Commit afd82cd later changes the filler's channel choice (run record r34).
 The layouts of that change, with the ECO of commit 604dd22, pass the same
 view check, and their whole sign-off (run r38) fails DRC on one V0 marker in
 each outline. The stream fix with the ECO's M1 crossing step (commit
-a3cf415, run r40) passes the view check on both outlines, and the base's
-whole sign-off is open on the maps' pin faces alone; the reduced outline's
-whole run is still to be made, so these views do not yet replace release
-1.0. The reduced outline's LEF and
+a3cf415, run r40) passes the view check on both outlines. With the limit
+repair under lifted case analysis (commit 51a25db), the layouts of run r41
+pass the view check on both outlines, and both outlines' whole sign-offs of
+commit d184131 are open on the maps' pin faces alone; commit d184131 is a
+release candidate, so these views do not yet replace release 1.0. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -322,7 +323,8 @@ figures.
   its obstruction. The router leaves 397 markers on M4 at the two maps' pin
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
-- Utilization is 48.6% of the base core outside the macros before placement,
+- Utilization is 48.8% of the base core outside the macros before placement
+  (run r41),
   not the 44% planned, because the cutter's prefetch added 11% of cell area
   after the die area was fixed.
 - In release 1.0 the decision rate falls to 0.55 decisions per edge under a

@@ -85,6 +85,10 @@ r39    cfefe0a   final, reduced    +21.1       0           +20.9 / +7.3      \- 
 r40    a3cf415   final, base       +44.3       0           +20.2 / +7.8      \-        397    14,831
 r40    a3cf415   final, reduced    +9.0        0           +21.0 / +6.9      \-        397    15,046
 r40    a3cf415   sign-off, base    +59.3       0           +19.9 / +7.8      \-        397    14,831
+r41    51a25db   final, base       +29.1       0           +23.0 / +7.6      0 (368)   397    14,856
+r41    51a25db   final, reduced    +15.2       0           +20.9 / +6.9      0 (1924)  397    14,987
+r41    d184131   sign-off, base    +47.6       0           +22.8 / +7.4      0 (368)   397    14,856
+r41    d184131   sign-off, red.    +25.4       0           +20.7 / +6.8      0 (1924)  397    14,987
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -93,11 +97,10 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r40.
+pictures, likewise scaled. They come from the layouts of run r41.
 
-``signoff.csv`` is written by ``signoff run --record`` (the base's rows come
-from run r40, the reduced outline's from run r38) and compared by sign-off's
-record check.
+``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
+come from run r41) and compared by sign-off's record check.
 
 Records:
 
@@ -176,3 +179,6 @@ Records:
   layouts, and the exact guess tried and taken back.
 * ``r40_release_run.rst``: ``make signoff`` of a3cf415, the base OPEN on the
   maps' pin faces alone, and the reduced outline's parts of sign-off.
+* ``r41_release_run.rst``: the layout timer's blind spot on constant nets
+  found and limits repaired with case analysis lifted, and ``make signoff``
+  of d184131, both outlines OPEN on the maps' pin faces alone.

@@ -18,41 +18,43 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-Figures come from run r40, one `make signoff` from a clean checkout of
-commit a3cf415, unless the last column names another run;
-`runs/README.rst` gives each run's commit. Commit a3cf415 holds the stream
-fix of r39 (RTL commits 667c591 and 4022886) and the ECO's M1 crossing step
-(commit 04ab9b9), and later commits change documents and runs/ only.
-Release 1.0 (commit a06c80f, run r32) is still the release; see Release.
+Figures come from run r41, one `make signoff` of commit d184131, whose
+layouts were built from an empty `build/` in a clean checkout of commit
+51a25db, unless the last column names another run; `runs/README.rst` gives
+each run's commit. Commit 51a25db holds the stream fix of r39 (RTL commits
+667c591 and 4022886), the ECO's M1 crossing step (commit 04ab9b9) and the
+limit repair with case analysis lifted (r41); d184131 changes the pending
+list and check cases only, and later commits change documents, runs/ and
+check cases only. Release 1.0 (commit a06c80f, run r32) is still the
+release; see Release.
 
-The base's whole sign-off ends SIGNOFF OPEN in r40, with routing open at
+Both outlines' whole sign-offs end SIGNOFF OPEN in r41, with routing open at
 the maps' pin faces alone, the row that `signoff/pending` holds. Every other
-check passes, DRC and LVS among them. The reduced outline's whole run was
-stopped before its end for lack of time in the session; its timing,
-electrical and layout checks ran as parts of sign-off (`--only`) on the same
-layout, as the table says, and its DRC on the same layout in r39. There its
-electrical check fails: 40 scan-enable pins of the cutter's queue registers
-see 334 ps of slew at SS against the limit of 320 ps, which the flow's own
-report did not show. The block is not signed off.
+check passes on both outlines, DRC, LVS and electrical among them. The
+reduced outline's electrical failure of r40 (40 scan-enable pins at 334 ps
+against 320 ps) is gone: the layout tool's timer gives a net that case
+analysis holds constant no slew, so the flow's limit repair passed over the
+scan-enable tree, and it now repairs and counts limits with case analysis
+lifted. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +59.3 ps SS, +270.4 ps FF, +204.6 ps TT, scan_shift +6,460.9 ps SS; reduced: func +17.3 ps SS, +265.6 ps FF, +197.4 ps TT, scan_shift +6,386.0 ps SS (`--only slack,electrical`) | r40 |
-| hold at SS and FF | >= 0 | base, both modes: +19.9 ps SS, +7.8 ps FF, +12.1 ps TT; reduced: +20.3 ps SS, +6.9 ps FF, +11.9 ps TT | r40 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner, base; reduced as the rows above | r40 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline slack passes and the constraint audit was last run in r38 | r40 |
-| port registers from the mean arrival | within 30 ps | port skew 12.4 ps base | r40 |
-| enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r40 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 over 1 to 16 busy queues (200 runs). Release 1.0: 0.5500 under that stream at seed 1 | r31, r39, r40 |
-| first segment latency | <= 11 cycles | 9 in sign-off's bench and on a quiet slice; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy) | r39, r40 |
-| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16, r40 |
-| utilization, base | 44% | 48.8% before placement, 53.9% final (listed) | r40 |
-| utilization, reduced | about 53% | 57.2% before placement, 61.4% final | r40 |
-| middle band, reduced | <= about 60% | 57.6% placed | r40 |
-| SLVT share | <= 32% of cells | 21.1% base, 23.3% reduced | r40 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.31% on VSS; reduced 1.39% and 1.23% (sign-off) | r40 |
-| signal routing | M1 to M7 | M1 to M7 | r40 |
-| placed cells | about 50,000 (ceiling 100,000) | 78,390 synthesized; 96,620 final base, 97,002 reduced | r40 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +47.6 ps SS, +267.8 ps FF, +204.2 ps TT, scan_shift +6,484.4 ps SS; reduced: func +25.4 ps SS, +246.8 ps FF, +171.1 ps TT, scan_shift +6,401.6 ps SS | r41 |
+| hold at SS and FF | >= 0 | base, both modes: +22.8 ps SS, +7.4 ps FF, +12.8 ps TT; reduced: +20.7 ps SS, +6.8 ps FF, +11.4 ps TT | r41 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner, both outlines | r41 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r41 |
+| port registers from the mean arrival | within 30 ps | port skew 11.5 ps base, 16.1 ps reduced (`clk`, SS) | r41 |
+| enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r41 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 over 1 to 16 busy queues (200 runs). Release 1.0: 0.5500 under that stream at seed 1 | r31, r39, r41 |
+| first segment latency | <= 11 cycles | 9 in sign-off's bench and on a quiet slice; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy) | r39, r41 |
+| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16, r41 |
+| utilization, base | 44% | 48.8% before placement, 54.0% final (listed) | r41 |
+| utilization, reduced | about 53% | 57.2% before placement, 61.1% final | r41 |
+| middle band, reduced | <= about 60% | 57.7% placed | r41 |
+| SLVT share | <= 32% of cells | 21.8% base, 21.6% reduced | r41 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.50% on VDD, 1.19% on VSS; reduced 1.25% and 1.25% (sign-off) | r41 |
+| signal routing | M1 to M7 | M1 to M7 | r41 |
+| placed cells | about 50,000 (ceiling 100,000) | 78,390 synthesized; 96,820 final base, 96,173 reduced | r41 |
 
 ## Status
 
@@ -102,15 +104,17 @@ Closed:
   proof, the early sign-off, and own checks for the floorplan and scan
   targets, kept pins, the SLVT share, a scan shift through every chain and
   unknowns after reset. `make check-cases` runs the kept-pin, view and scan
-  shift checks on their failing cases in `tests/cases`. The cases of the
-  floorplan check (`stretch_outline.py`), the SLVT share, a cut view, the
-  two-corner models and unknowns after reset were seen to fail when they
-  were written (run records r16, r09 to r15), and make does not run them
-  yet.
+  shift checks on their failing cases in `tests/cases`, and since run r41
+  also the floorplan check on a stretched outline, the SLVT share on an
+  SLVT-heavy netlist, the view check on a cut Liberty view and the flow's
+  case-analysis lift on constraints without case analysis and on a line it
+  cannot parse. `make check-cases-slow` runs the two-corner models and the
+  unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
+  its start state (about 20 minutes); both were seen to fail with their
+  message on the base layout of r41, and no `make signoff` runs them.
 - Routing by class (r17, r24): on both outlines every router marker lies at
-  the maps' pin faces. Sign-off's DRC and LVS pass on the base in
-  r40 and on both outlines of release 1.0 (r32); the reduced outline's DRC
-  passes on the layout of r39 and its LVS in r40.
+  the maps' pin faces. Sign-off's DRC and LVS pass on both outlines in
+  r41 and on both outlines of release 1.0 (r32).
 - The V0.M1.AUX.3 marker of r38: the ECO now routes again every M1 wire
   that the router laid across a pin of its own net, with the wire's ends
   kept out (r39), and sign-off's DRC windows hold no marker on either
@@ -120,19 +124,19 @@ Closed:
   pins moved up 7.020 um).
 - `make signoff` from a clean checkout: r32 (release 1.0) gave SIGNOFF OPEN
   on each outline with routing open at the maps' pin faces alone, r38 failed
-  DRC on one V0 marker each, and r40 (commit a3cf415) gave SIGNOFF OPEN on the base with
-  routing open at the maps' pin faces alone (27 checks passed), and every own
-  check passed on both outlines; the reduced outline's whole run was stopped
-  (r40).
+  DRC on one V0 marker each, r40 (commit a3cf415) gave SIGNOFF OPEN on the
+  base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
+  with routing open at the maps' pin faces alone (27 checks passed on the
+  base, 28 on the reduced outline) and ended `make signoff: both sign-off
+  runs without a failure, every own check passed`.
+- Electrical on the reduced outline (r41): the layout tool's timer gives
+  no slew to a net that case analysis holds constant, so the flow's limit
+  repair and counts passed over the scan-enable tree, which left 40 pins at
+  334 ps against 320 ps in r40. The flow now repairs and counts limits with
+  the constraints' case analysis lifted, and sign-off's electrical check
+  passes on both outlines (worst slew 248 ps base, 253 ps reduced).
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
-
-- Electrical, reduced outline (r40): sign-off finds 40 pins over the slew
-  limit at SS in both modes, worst 334 ps against 320 ps on the scan-enable
-  pins of `u_cutter.g_queue[57]` and `[58]` registers, while the flow's final
-  report counts none. The base passes. The cause (the scan-enable tree's
-  last stage on the lower outline, or the difference between the flow's and
-  sign-off's extraction) has not been read yet.
 
 - Routing: the 397 router markers at the maps' pin faces on each outline,
   where no legal M4 shape can reach a pin of a map turned R90 inside its
@@ -140,7 +144,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   routing check counts them as 557 items on M4 (368 shorts, 151 spacing, 36
   corner spacing, 2 end-of-line keep-outs) on each outline, and nothing else.
 - Utilization: the base netlist fills 48.8% of the core outside the macros
-  before placement (r40), against the 44% fixed at the outline's freeze, because
+  before placement (r41), against the 44% fixed at the outline's freeze, because
   the prefetch added 11% of cell area to a die whose area was already fixed
   (r22), the rate fix 50 um2 more (r31) and the stream fix 70 um2 (r39).
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
@@ -167,13 +171,14 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   make exactly the eleven fetches it allows, and only round 4 catches mutant
   108, so a change of fetch timing or spill counts can fail it as a bad load
   or let the mutant pass unseen.
-- The worst hold at FF is +7.8 ps on the base, and the reduced outline's
-  setup at SS is +9.0 ps in the flow's own report, because its repair may
-  only size and buffer (r36, r40). Both are met, with little margin.
+- The worst hold at FF is +7.4 ps on the base and +6.8 ps on the reduced
+  outline, and the reduced outline's setup at SS is +15.2 ps in the flow's
+  own report (+25.4 ps in sign-off), because its repair may only size and
+  buffer (r36, r41). Both are met, with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
-  there (r39). The layouts of r40 meet every limit.
+  there (r39). The layouts of r41 meet every limit.
 - In the four-state simulator the bench's `+seed=` has no effect: every run
   of `make bench` there draws the same numbers, whatever seed it names
   (r37).
@@ -202,15 +207,21 @@ decision rate under the stream of r34, found after it.
 The filler fix (commit afd82cd) with the ECO of r36 went through the same
 run at commit 604dd22 (r38) and failed DRC on one V0.M1.AUX.3 marker on each
 outline. The stream fix with the ECO's M1 crossing step went through it at
-commit a3cf415 (r40), from 06:10 UTC. The base's run ended at 09:07:
+commit a3cf415 (r40), where the base ended OPEN and the reduced outline's
+run was stopped. With the limit repair under lifted case analysis, commit
+d184131 went through it in r41 (layouts from 10:17 UTC in a clean checkout
+of 51a25db, `make signoff` from 10:50 to 14:26):
 
     SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dps_slice_shrink (not signed off): 28 passed; open: routing; not applicable: antenna, rebuilt, levels, faults, record
 
-The reduced outline's whole run was stopped at its start, so commit a3cf415
-is a release candidate and not a release; its reduced outline needs one
-whole run with `--record`. `runs/signoff.csv` holds the base's figures of
-r40 and the reduced outline's of r38. The integration notes give the pins,
-outlines, views and known limits.
+Commit d184131 is a release candidate, not a release: separate make runs in the
+same build folder during r41, given another thread count, laid the layouts
+out again beside the reduced outline's sign-off. The run record shows that
+the layouts signed off equal the relaid ones and that sign-off read its own
+export, but a release wants one `make signoff` with nothing else in its
+build folder. `runs/signoff.csv` holds both outlines' figures of r41. The
+integration notes give the pins, outlines, views and known limits.
 
 ## Building
 
@@ -233,6 +244,10 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make views` | the hand-off views of one outline in `build/OUTLINE/views` (GDS, abstract LEF, Liberty and SPEF at SS and FF, routed netlist, SDC by mode) and their check |
 | `make compare-pins` | the reduced outline's kept pins against the base, on both final DEFs |
 | `make check-cases` | every own check on its failing case in `tests/cases`, each expected to fail with its message |
+| `make check-cases-slow` | the two slow failing cases: both corners' models from one session, and a flop that holds its start state under the unknowns-after-reset simulation |
 | `make signoff` | both outlines to GDS and their views, the whole sign-off of each with `--record`, one after the other, then every own check; it fails at the end if any of them failed |
 
 A stage is redone when the content of its inputs changes, not their dates.
+Its command is one of those inputs, so `THREADS=` on the make command line
+lays out again every stage that it reaches, with the same result, since
+the layout stages set their own thread count.
