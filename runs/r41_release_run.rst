@@ -163,8 +163,17 @@ and both final DEFs differ from sign-off's exported DEFs only in the
 notation of macro halos and the order of six blockage lines. The own checks
 of ``make signoff`` ran on these layouts after the relay.
 
-``make check-cases-slow`` (commit 32d9e77) was not run as one target; its
-two cases were each run alone on the base layout during this run and
-failed with their messages (``FAIL corners: clk minimum period 1081.86365
-at ff, not 95% of 1081.86365 at ss or less``, and ``seg_valid is unknown``
-with ``RESET X FAIL`` after 22 minutes at four threads).
+``make OUTLINE=base check-cases-slow`` (commit 32d9e77) ran after the
+record, from 14:50:46 to 14:51:43 UTC, and both cases failed as expected::
+
+    PASS case two_corner: FAIL corners: clk minimum period 1081.86365 at ff, not 95% of 1081.86365 at ss or less
+    PASS case seg_valid_cut: cycle 284 after release: seg_valid is unknown
+
+The same ``seg_valid`` case run alone from 10:54 took 22 minutes, which fits
+the relay of synthesis and the base that it most likely made first.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit e1b53e4 with an empty ``HOME`` passed
+in 6 minutes (14:50:46 to 14:56:56 UTC).

@@ -110,8 +110,8 @@ Closed:
   case-analysis lift on constraints without case analysis and on a line it
   cannot parse. `make check-cases-slow` runs the two-corner models and the
   unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
-  its start state (about 20 minutes); both were seen to fail with their
-  message on the base layout of r41, and no `make signoff` runs them.
+  its start state; on the base layout of r41 it took a minute, and both
+  cases failed with their message. No `make signoff` runs it.
 - Routing by class (r17, r24): on both outlines every router marker lies at
   the maps' pin faces. Sign-off's DRC and LVS pass on both outlines in
   r41 and on both outlines of release 1.0 (r32).
