@@ -93,13 +93,16 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
-# rst_n is asynchronous and reaches only the clear pins of its synchronizer. Bound that wire to one clk period instead of timing it against a clock.
+# rst_n is asynchronous. It reaches the clear pins of its synchronizer and, through their clear-to-output arc, the
+# whole core reset tree: the synchronous reset of every clk flop and the reset gating of the core's ports. Bound all
+# of it to one clk period instead of timing it against a clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-# The synchronizer retimes the release of rst_n, so no hold check applies at its clear pins.
+# Assertion is asynchronous by design and the release is retimed by the synchronizer, whose own clocked paths keep
+# their checks, so no hold check applies from rst_n, at the clear pins or along the reset tree.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asynchronous and reaches only the clear pins of its synchronizer. Bound that wire to one hclk period.
+# hresetn is asynchronous and reaches the fabric reset tree the same way. Bound all of it to one hclk period.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
-# The synchronizer retimes the release of hresetn, so no hold check applies at its clear pins.
+# The synchronizer retimes the release of hresetn, so no hold check applies from hresetn either.
 set_false_path -hold -from [get_ports hresetn]
 
 # CROSSINGS BETWEEN CLK AND HCLK

@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 75 [get_clocks hclk]
 # MODE
 # Shift mode holds scan enable high, which also holds every SRAM enable low and every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode bypasses both reset synchronizers, so the tester drives the resets in step with the shift clocks.
+# Shift mode takes both resets around their synchronizers, and the tester holds them steady through a shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -52,7 +52,7 @@ reason = "each reset is asserted at once and released through its own dps_reset_
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["scan_shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets in step with the shift clocks"
+reason = "test_mode takes both resets around their synchronizers, and the tester holds them steady through a shift, so they are asynchronous to the shift clocks and bounded to one shift period"
 
 [[crossing]]
 scheme = "synchroniser"
