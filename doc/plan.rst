@@ -513,7 +513,7 @@ macro area                                 18,572 um2
 free area                                  27,526 um2
 standard-cell area with scan flops         12,100 um2
 utilization before placement               44.0%
-utilization limit                          47%
+utilization limit                          50%
 =========================================  ==================================
 
 The die adds a margin of 0.54 um (two rows) on every side, which keeps the
@@ -525,11 +525,11 @@ that keeps the die within the goal.
 
 The cell area counts every flop at its scan twin's area, because the swap
 comes after the floorplan. Utilization is the standard-cell area over the
-core area outside the macros. The limit of 47% comes from the reduced
-outline's middle band, whose density grows with the cell area. At 44.0%
-before placement it holds 55.4% after placement, so it reaches 60% at
-about 47.7%, and the limit is 47%. That leaves about 7% of cell area for
-later changes of the RTL.
+core area outside the macros. Its limit of 50% protects the reduced
+outline's middle band, which has its own limit of 60% after placement. The
+band held 55.4% with the base at 44.0% (run r16) and 57.7% with the base at
+48.8% (run r41). It grows about half a point for each point of utilization,
+so it would reach about 58% at the limit.
 
 The width is no longer set by the maps. The two maps lie turned at the two
 ends of the north edge, and the centre gap between their read ports takes the
@@ -664,7 +664,7 @@ item                           target
 die                            at most 46,682 um2 in both outlines, the
                                specification's goal
 aspect ratio                   3.8 to 4.2 for the base core
-utilization                    at most 47% in the base outline before
+utilization                    at most 50% in the base outline before
                                placement, above the base in the reduced one
 middle band                    at most 60% of its rows after placement, in
                                both outlines
