@@ -39,8 +39,9 @@ tables over the chip's own input slews and output loads.
 
 The AHB-Lite slave decodes a 16-bit address and takes only word accesses.
 Every access crosses into the core clock domain, so it completes with wait
-states, about four for a register access, and back-to-back accesses start
-about seven ``hclk`` cycles apart (estimates).
+states. In simulation a register access took five to seven and a map access
+seven to ten, so back-to-back register accesses start six to eight ``hclk``
+cycles apart (run r42).
 
 Clocks and budgets
 ------------------
@@ -91,13 +92,13 @@ time after ``rst_n`` rises                  event
 ==========================================  ====================================
 2 ``clk`` edges                             the core leaves reset
 about 130 ``clk`` cycles more               tables written, ``STATUS[0]`` set,
-                                            ``cap_ready`` high
-the next cycle                              restart entry on ``crd_data``
+                                            ``cap_ready`` high, restart entry on
+                                            ``crd_data``
 the cycle after the restart entry           ``desc_ready`` high
 ==========================================  ====================================
 
 While the core is in reset, and until its release has passed the synchronizer
-into ``hclk``, the front end answers every access to a core register or the map
+into ``hclk`` and the tables are written, the front end answers every access to a core register or the map
 with ERROR and does not perform it. An access in the first cycle after
 ``rst_n`` rises therefore gets ERROR. A fabric reset alone leaves the core
 scheduling with its last configuration.

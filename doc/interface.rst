@@ -112,7 +112,8 @@ bits        field       meaning
 ==========  ==========  =================================================
 31:0        handle      the packet's buffer handle
 45:32       offset      byte offset of the segment in its packet
-59:46       length      bytes in the segment, 0 only for a closing marker
+59:46       length      bytes in the segment, 0 only for a closing marker.
+                        A closing marker has first and last 0.
 62:60       chan        channel
 66:63       profile     profile
 72:67       tag         the packet's tag
@@ -280,33 +281,38 @@ pending change. A pending profile equal to the current one means no change.
 
 The change is taken by the first descriptor of that modem and channel that
 reaches the classifier after the write. The map's current profile becomes the
-new one, the pending change is cleared, and the descriptor and every later one
-of that modem and channel go to the new profile's queue. Their segment commands
-never come before the last segment of any earlier packet of that modem and
-channel on the old profile. To keep that order, a descriptor is parked in a
-handoff slot until the packets queued on the old profile ahead of it have all
-had their last segment picked, and the park list then joins the new queue.
+new one, ``MAP_PEND`` keeps the taken change's channel and profile, which now
+mean no change, and the descriptor and every later one of that modem and
+channel go to the new profile's queue. Their segment commands never come before
+the last segment of any earlier packet of that modem and channel on the old
+profile. To keep that order, a descriptor is parked in a handoff slot until the
+packets queued on the old profile ahead of it have all had their last segment
+picked, and the park list then joins the new queue.
 
 With all 16 slots busy, a descriptor that needs a new slot waits at the port. A
 second change for a modem and channel whose slot is still open waits in the map
-until the slot releases, and the first descriptor after that takes it.
+until the slot releases, and the first descriptor after that takes it. After
+a write of ``MAP_CUR`` while the modem's slot on a channel is open, later
+descriptors of that modem and channel are still parked for the slot's new
+profile until the slot releases, and after it they follow the written word.
 
 Registers
 ---------
 
 Registers are 32 bits wide and only word accesses (``hsize`` = 2) are taken.
 Other sizes give an ERROR response. Unlisted addresses read 0 and ignore
-writes. Every access crosses into the core domain, so it completes with wait
-states.
+writes. Bits outside the listed fields read 0 and ignore writes. Every access
+crosses into the core domain, so it completes with wait states.
 
 =============  ============  ====  =============================================
 address        name          type  fields
 =============  ============  ====  =============================================
 0x0000         CTRL          RW    [0] enable, reset 1. While 0, no segment is
-                                   picked; descriptors are still queued.
+                                   picked and no symbol ends. Descriptors are
+                                   still queued.
 0x0004         STATUS        RO    [0] tables written, [20:16] busy handoff slots
 0x0008         CW_BYTES      RW    [11:0] bytes in a codeword, reset 1800.
-                                   0 is taken as 1.
+                                   0 is taken as 1 and reads back as 0.
 0x000C         CW_OVERHEAD   RW    [11:0] cost units of a codeword's overhead,
                                    reset 64
 0x0010         DROPS         RO    [15:0] discarded descriptors, saturating
@@ -377,18 +383,18 @@ handoff slots, the scheduling state, the registers and the counters, and then
 writes the tables. Every queued descriptor, open symbol and pending segment is
 lost. The map keeps its contents. ``desc_ready`` and ``cap_ready`` are low and
 ``seg_valid``, ``ncp_valid`` and ``crd_valid`` are low from the reset until the
-tables are written, and the restart entry is then sent. An AHB access to a core
-register or the map during a core reset completes with an ERROR response. An
-access that was in flight when the core reset began also gets ERROR, and it may
-or may not have been performed. No access is performed twice. Accesses keep
-getting ERROR, and are not performed, until the end of the core reset has
-passed the synchronizer into the ``hclk`` domain and the tables are written.
+tables are written, and the restart entry is then sent. An AHB access during a
+core reset completes with an ERROR response. An access that was in flight when
+the core reset began also gets ERROR, and it may or may not have been
+performed. No access is performed twice. Accesses keep getting ERROR, and are
+not performed, until the end of the core reset has passed the synchronizer into
+the ``hclk`` domain and the tables are written.
 
 A fabric reset alone (``hresetn`` low, ``rst_n`` high) clears the AHB front
-end. The core keeps scheduling with its last configuration. An access in
-flight is finished by the core and its answer is dropped. ``hreadyout`` is high
-during the fabric reset and in the first cycle after it, and an access
-started in that cycle completes normally.
+end. The core keeps scheduling with its last configuration. An access in flight
+is performed at most once, and its answer is dropped. ``hreadyout`` is high
+during the fabric reset and in the first cycle after it, and an access started
+in that cycle completes normally.
 
 Scan
 ----

@@ -91,8 +91,9 @@ the descriptor (edge 0) to the edge that loads the O1 register with its first
 segment command (edge 9), which gives 9 on a quiet slice and leaves two cycles.
 Two cases use part of that margin or would exceed it:
 
-- A descriptor that takes a pending change is held one cycle in E3 (section
-  Handoff), so its latency is 10.
+- A descriptor that takes a pending change is held two cycles in E3 (section
+  Handoff), so its latency is 11 on a quiet slice and at most 11 with five
+  other channels busy.
 - With the other seven channels busy, plain round robin can serve the
   descriptor's channel up to seven cycles after its cost is known, which would
   give 16. A channel whose queues were all empty and whose first packet's cost
@@ -368,7 +369,7 @@ new profile back into the map word and asks the tracker for a slot. It compares
 each descriptor's modem number with the two younger stages and forwards a
 written-back word to them.
 
-The change-taking descriptor is held one cycle in E3, so that it reads the old
+The change-taking descriptor is held two cycles in E3, so that it reads the old
 queue's tail row with forwarding from E4 and E5. Its slot records the modem,
 channel, old and new profile, and that row's enqueue count as the mark. If the
 old queue's finished count already equals the mark, no slot is used.
@@ -447,16 +448,19 @@ held steady while a four-phase handshake passes through ``dps_sync``:
 
 A third synchronizer carries the core's reset state to ``hclk``. While it is
 asserted the front end answers every access to a core register or the map with
-ERROR itself, without raising ``req``. It stays asserted until two or three
-``hclk`` edges after the core's own reset releases, so an access in the first
-cycle after ``rst_n`` rises gets ERROR and is not performed. An access in
+ERROR itself, without raising ``req``. It stays asserted until the tables are
+written, about 130 ``clk`` cycles after the core's own reset releases, so an
+access in the first cycle after ``rst_n`` rises gets ERROR and is not
+performed. An access in
 flight when the core reset begins also gets ERROR. The core clears its half of
 the handshake in reset and afterwards takes a new request only once it has
 seen ``req`` low, so no access is performed twice. A fabric reset alone clears
-``req``, the core finishes the access in flight, and its answer is dropped.
+``req``, so an access in flight is performed at most once, and its answer is
+dropped.
 
-A register access completes after about four wait states, and back-to-back
-accesses start about seven ``hclk`` cycles apart (estimates). The bundles are
+In the bench a register access completes after five to seven wait states and
+a map access after seven to ten, so back-to-back register accesses start six
+to eight ``hclk`` cycles apart (run r42). The bundles are
 constrained to one ``clk`` period between the domains, and hold between the
 domains is not checked, because no bundle bit changes while the other side
 samples it.
