@@ -194,11 +194,16 @@ open codeword. The filler serves one channel a cycle.
 
 A queue is *eligible* when it holds a packet and the cost of its next segment
 is known. After a queue's segment is picked in cycle t, the queue is not
-eligible again before cycle t+4. A queue whose credit is 0 is masked, but when
-every eligible queue of the channel has credit 0, all 16 credits of the channel
-are reloaded from the weights (a weight of 0 is taken as 1) and the pick goes
-ahead in the same cycle. A pick under rule 2 or 3 opens a codeword, lowers the
-winner's credit by one (not below 0) and moves the pointer past it. A rule 1
+eligible again before cycle t+4. A queue whose credit is 0 is masked. In a
+cycle with a rule 2 or 3 pick, all 16 credits of the channel are reloaded from
+the weights (a weight of 0 is taken as 1) when no queue of the channel that
+holds a packet has credit left, and the pick is made among the eligible queues
+with the reloaded credits. A queue holds a packet while the cutter or the pool
+holds one of its packets. Credits are reloaded only in a cycle with a rule 2
+or 3 pick. An eligible queue with credit 0 therefore waits, and its channel's
+turn is skipped, while a queue of the channel that holds a packet but is not
+yet eligible has credit left. A pick under rule 2 or 3 opens a codeword, lowers
+the winner's credit by one (not below 0) and moves the pointer past it. A rule 1
 pick continues a codeword that its queue has already paid for and changes
 neither the credit nor the pointer. Weights therefore count codewords, the unit
 of symbol capacity, and a profile's share does not depend on how its packets

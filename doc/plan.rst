@@ -149,7 +149,8 @@ section Scheduling. The loop evaluates them side by side:
   in 16 parallel units,
 - the fit mask is the eligible mask, the credit mask and the compare results
   together, with the credit mask dropped (and all 16 credits reloaded from the
-  weights) when every eligible queue has credit 0,
+  weights) when no queue of the channel that holds a packet has credit (the
+  cutter's backlog flags, registered into the loop with the costs),
 - a rotating priority pick finds the first fit at or after the pointer (rule
   2) and the first eligible queue with credit (rule 3),
 - an open codeword narrows the candidates to its own queue (rule 1),

@@ -182,6 +182,7 @@ module dps_filler #(
   logic [20:0]       l_cost [16];
   logic [15:0]       l_close;
   logic [15:0]       l_elig;
+  logic [15:0]       l_held;     // queue holds a packet
   logic [7:0]        l_credit [16];
   logic [19:0]       l_rem;
   logic [15:0]       l_upper;
@@ -287,7 +288,8 @@ module dps_filler #(
     assign weight_now[p] = weight[{l_chan, 4'(p)}];
   end
 
-  assign credit_any = |(l_elig & credit_live);
+  // A queue that holds a packet keeps its credit while it waits for its next cost, so the reload waits for it too.
+  assign credit_any = |(l_held & credit_live);
   assign cand = l_elig & (credit_any ? credit_live : 16'hffff);
   assign cand_fit = cand & fit;
   assign win_fit = rotate_first(cand_fit, l_upper);
@@ -460,6 +462,7 @@ module dps_filler #(
         l_cost[p] <= q_cost[queue];
         l_close[p] <= q_close[queue];
       end
+      l_held[p] <= backlog[queue] | take_next | take_load | (same ? l_elig[p] : q_elig[queue]);
       if (take_next | take_load) begin
         l_elig[p] <= 1'b1;
       end else if (same) begin
