@@ -167,6 +167,11 @@ the order of its segment commands, and then exactly one end entry. The end
 entry's ``start`` is the capacity used, and every symbol has one, even a symbol
 with no codeword. The symbol number then advances.
 
+A codeword's entry is queued by the pick that closes the codeword, because a
+codeword that an earlier pick opened can still be filled by rule 1 (section
+Scheduling). Its ``short`` is 1 exactly when rule 3 opened the codeword or a
+rule 1 fill closed it. An end entry has ``short`` = 0.
+
 A capacity request for a channel whose symbol is still open waits in the port
 register with ``cap_ready`` low until that symbol ends, and holds up the
 requests behind it. A request whose ``chan`` is ``CHANNELS`` or more is taken

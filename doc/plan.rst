@@ -213,8 +213,11 @@ those turns. One decision a cycle at every spread of the backlog therefore
 rests on the cutter holding the next packet of every queue that its channel
 will turn to, before the turn (section Queues).
 
-Each pick can produce a codeword's NCP entry and, at a symbol end, the end
-entry as well. The NCP output at the east end holds a four-entry queue for
+Each pick that closes a codeword can produce the codeword's NCP entry and, at
+a symbol end, the end entry as well. The entry waits for the close because a
+rule 1 fill can still shorten a codeword that an earlier pick opened, so the
+filler keeps the start of each channel's open codeword (20 bits a channel) for
+it. The NCP output at the east end holds a four-entry queue for
 this, and the filler stops picking while the segment or NCP output cannot take
 a command.
 

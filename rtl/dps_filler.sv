@@ -164,6 +164,8 @@ module dps_filler #(
   logic [19:0]       ch_rem [CHANNEL_CODES];
   logic [19:0]       ch_cap [CHANNEL_CODES];
   logic [15:0]       ch_symbol [CHANNEL_CODES];
+  logic [19:0]       ch_start [CHANNEL_CODES]; // capacity used before the open codeword
+  logic [CHANNELS-1:0][19:0] start_kept;
   logic [CHANNEL_CODES-1:0] ch_credit_ok; // credits written since reset
   logic [15:0]       ch_upper [CHANNEL_CODES]; // profiles at or after the pointer
 
@@ -198,7 +200,7 @@ module dps_filler #(
   logic              pk_close;
   logic [19:0]       pk_avail;
   logic [15:0]       pk_symbol;
-  logic [19:0]       pk_start;      // capacity used before the pick
+  logic [19:0]       pk_start;      // capacity used before the pick's codeword
   logic              pk_end;
   logic              pk_gclk;
   logic              hold;
@@ -275,6 +277,7 @@ module dps_filler #(
   logic [7:0]        credit_next [16];
   logic [15:0]       credit_write;
   logic              ncp_room;
+  logic [19:0]       used;
 
   assign ncp_room = ncp_count <= 3'(NCP_DEPTH - 4);
   assign go = l_valid & l_live & cfg_enable & cut_ready & ncp_room & ~hold;
@@ -298,6 +301,7 @@ module dps_filler #(
   assign r1_elig = |(l_elig & cw_onehot);
   assign r1_fit = |(fit & cw_onehot);
   assign ovh_ok = l_rem >= {8'h0, cfg_cw_overhead};
+  assign used = ch_cap[l_chan] - l_rem;
 
   // Rules 1 to 5, first that applies; a sized pick waits while another is being sized.
   assign do_cont = go & l_cwo & r1_elig & r1_fit;
@@ -508,7 +512,7 @@ module dps_filler #(
     pk_close <= (do_cont | do_open) ? close_win : 1'b1;
     pk_avail <= do_fill ? l_rem : (l_rem - {8'h0, cfg_cw_overhead});
     pk_symbol <= ch_symbol[l_chan];
-    pk_start <= ch_cap[l_chan] - l_rem;
+    pk_start <= l_cwo ? ch_start[l_chan] : used;
   end
 
   assign pick_valid = pk_valid;
@@ -600,6 +604,7 @@ module dps_filler #(
     logic [3:0]  ptr_r;
     logic [19:0] rem_r;
     logic [19:0] cap_r;
+    logic [19:0] start_r;  // read only while a codeword is open, so not reset
     logic [15:0] symbol_r;
 
     dps_clock_gate u_chan_gate (
@@ -633,6 +638,7 @@ module dps_filler #(
         end
         if (loop_hit[c] & do_open) begin
           cwp_r <= win_index;
+          start_r <= used;
         end
         if (loop_hit[c] & credit_event) begin
           ptr_r <= win_index + 4'd1;
@@ -653,6 +659,8 @@ module dps_filler #(
     assign ch_cwp[c] = cwp_r;
     assign ch_rem[c] = rem_r;
     assign ch_cap[c] = cap_r;
+    assign start_kept[c] = start_r;
+    assign ch_start[c] = start_kept[c];
     assign ch_symbol[c] = symbol_r;
 
     // Credits start unknown after reset; the first credit pick of the channel reloads all of them.
@@ -693,6 +701,7 @@ module dps_filler #(
     assign ch_cwp[c] = ch_cwp[fold(c, CHANNELS)];
     assign ch_rem[c] = ch_rem[fold(c, CHANNELS)];
     assign ch_cap[c] = ch_cap[fold(c, CHANNELS)];
+    assign ch_start[c] = start_kept[fold(c, CHANNELS)];
     assign ch_symbol[c] = ch_symbol[fold(c, CHANNELS)];
     assign ch_credit_ok[c] = ch_credit_ok[fold(c, CHANNELS)];
     assign ch_upper[c] = ch_upper[fold(c, CHANNELS)];
@@ -808,8 +817,10 @@ module dps_filler #(
   logic [19:0]       sz_end_start;
 
   // Record layout: symbol, short, start, profile, end, chan.
-  assign pk_push = (pk_valid & pk_open & (pk_kind == KIND_WHOLE)) | pk_end;
-  assign pk_record = {pk_symbol, 1'b0, pk_start, pk_end ? 4'h0 : pk_profile, pk_end, pk_chan};
+  // A codeword's entry is queued by the pick that closes it, because only a rule 1 fill at its end tells that
+  // it was shortened.
+  assign pk_push = (pk_valid & pk_close & (pk_kind != KIND_SHORT)) | pk_end;
+  assign pk_record = {pk_symbol, pk_kind == KIND_FILL, pk_start, pk_end ? 4'h0 : pk_profile, pk_end, pk_chan};
 
   // A sized pick uses the whole remainder unless a shortened open codeword gets no byte.
   assign sz_codeword = (sz_kind == KIND_SHORT) & ~size_zero;
