@@ -234,7 +234,9 @@ In its cycle a channel is served by the first rule that applies:
    end entry, and the remainder is left unused.
 4. The remainder is below ``CW_OVERHEAD``, or no queue of the channel holds a
    packet or awaits a cost and no descriptor for the channel is in the enqueue
-   pipeline. The symbol ends.
+   pipeline. The symbol ends. A descriptor is in the pipeline from the edge
+   that takes it, so a descriptor taken on or before edge r+3, where edge r
+   takes the symbol's capacity request, keeps the symbol open.
 5. Otherwise the turn is skipped.
 
 Segment commands and NCP entries of one channel leave in the order of its

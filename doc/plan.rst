@@ -156,6 +156,15 @@ section Scheduling. The loop evaluates them side by side:
 - an open codeword narrows the candidates to its own queue (rule 1),
 - the winner's remainder, the pointer and the credits are written back.
 
+Rule 4 reads the channel's pending flag in the decision cycle. The flag takes
+E0 to E3 from the classifier's stage registers as they stand, and E4, E5, the
+handoff slots and the cutter's queues from registers one cycle old, which the
+stages before them cover. A descriptor taken on the edge before the decision
+therefore keeps the symbol open. The flag passes the channel decode of E0 to
+E3, two OR levels and the 8 to 1 channel select, and it joins the end
+decision after the compare units, so it has to arrive only before their
+results.
+
 The wish of each channel to be served and its first-packet flag are registered
 a cycle ahead, so the choice made in a cycle does not see that cycle's pick. A
 channel chosen ahead of the round robin usually has one packet, and choosing it

@@ -1241,11 +1241,11 @@ module dps_cutter #(
     if (rst) begin
       pending_r <= '0;
     end else begin
-      pending_r <= chan_holds[CHANNELS-1:0] | inflight_chan[CHANNELS-1:0] | chan_arriving;
+      pending_r <= chan_holds[CHANNELS-1:0] | chan_arriving;
     end
   end
 
-  assign chan_pending = 8'(pending_r);
+  assign chan_pending = 8'(pending_r | inflight_chan[CHANNELS-1:0]);
   assign backlog = 128'(q_cur[QUEUES-1:0] | q_pool_nz[QUEUES-1:0]);
 
   // SEGMENT COMMAND QUEUE

@@ -180,7 +180,6 @@ module dps_filler #(
   logic              l_valid;
   logic [2:0]        l_chan;
   logic              l_live;
-  logic              l_pending;
   logic [20:0]       l_cost [16];
   logic [15:0]       l_close;
   logic [15:0]       l_elig;
@@ -277,10 +276,15 @@ module dps_filler #(
   logic [7:0]        credit_next [16];
   logic [15:0]       credit_write;
   logic              ncp_room;
+  logic              loop_pending;
   logic [19:0]       used;
 
   assign ncp_room = ncp_count <= 3'(NCP_DEPTH - 4);
   assign go = l_valid & l_live & cfg_enable & cut_ready & ncp_room & ~hold;
+
+  // Rule 4 reads the channel's pending flag in the decision cycle and not from a loop register, because the
+  // flag shows a descriptor in E0 from the edge that takes it.
+  assign loop_pending = chan_pending[l_chan];
 
   for (genvar p = 0; p < 16; p++) begin : g_unit
     logic [21:0] diff;
@@ -308,7 +312,7 @@ module dps_filler #(
   assign do_fill = go & l_cwo & r1_elig & ~r1_fit & ~sz_busy;
   assign do_open = go & ~l_cwo & (|cand_fit);
   assign do_short = go & ~l_cwo & ~(|cand_fit) & (|cand) & ovh_ok & ~sz_busy;
-  assign do_end = go & ~l_cwo & ~(|cand_fit) & (~ovh_ok | (~(|cand) & ~l_pending));
+  assign do_end = go & ~l_cwo & ~(|cand_fit) & (~ovh_ok | (~(|cand) & ~loop_pending));
   assign picked = do_cont | do_fill | do_open | do_short;
   assign credit_event = do_open | do_short;
 
@@ -432,7 +436,6 @@ module dps_filler #(
 
   always_ff @(posedge clk) begin
     l_chan <= next_chan;
-    l_pending <= chan_pending[next_chan];
     if (same) begin
       l_live <= l_live & ~(do_end | do_fill | do_short);
       l_rem <= (do_cont | do_open) ? rem_next : l_rem;

@@ -779,7 +779,10 @@ module dps_queue_mgr #(
   end
 
   // CHANNELS IN FLIGHT
+  // E0 to E3 are passed on as they stand, so that a descriptor taken on the edge before a decision keeps its
+  // channel's symbol open. E4, E5 and the slots come from the register, which saw their descriptors a stage earlier.
   logic [7:0] back_chan;
+  logic [7:0] back_r;
 
   always_comb begin
     back_chan = front_chan | slot_chan;
@@ -793,10 +796,12 @@ module dps_queue_mgr #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      inflight_chan <= '0;
+      back_r <= '0;
     end else begin
-      inflight_chan <= back_chan;
+      back_r <= back_chan;
     end
   end
+
+  assign inflight_chan = back_r | front_chan;
 
 endmodule
