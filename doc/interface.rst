@@ -168,6 +168,11 @@ the order of its segment commands, and then exactly one end entry. The end
 entry's ``start`` is the capacity used, and every symbol has one, even a symbol
 with no codeword. The symbol number then advances.
 
+A codeword's entry is queued by the pick that closes the codeword, because a
+codeword that an earlier pick opened can still be filled by rule 1 (section
+Scheduling). Its ``short`` is 1 exactly when rule 3 opened the codeword or a
+rule 1 fill closed it. An end entry has ``short`` = 0.
+
 A capacity request for a channel whose symbol is still open waits in the port
 register with ``cap_ready`` low until that symbol ends, and holds up the
 requests behind it. A request whose ``chan`` is ``CHANNELS`` or more is taken
@@ -195,11 +200,16 @@ open codeword. The filler serves one channel a cycle.
 
 A queue is *eligible* when it holds a packet and the cost of its next segment
 is known. After a queue's segment is picked in cycle t, the queue is not
-eligible again before cycle t+4. A queue whose credit is 0 is masked, but when
-every eligible queue of the channel has credit 0, all 16 credits of the channel
-are reloaded from the weights (a weight of 0 is taken as 1) and the pick goes
-ahead in the same cycle. A pick under rule 2 or 3 opens a codeword, lowers the
-winner's credit by one (not below 0) and moves the pointer past it. A rule 1
+eligible again before cycle t+4. A queue whose credit is 0 is masked. In a
+cycle with a rule 2 or 3 pick, all 16 credits of the channel are reloaded from
+the weights (a weight of 0 is taken as 1) when no queue of the channel that
+holds a packet has credit left, and the pick is made among the eligible queues
+with the reloaded credits. A queue holds a packet while the cutter or the pool
+holds one of its packets. Credits are reloaded only in a cycle with a rule 2
+or 3 pick. An eligible queue with credit 0 therefore waits, and its channel's
+turn is skipped, while a queue of the channel that holds a packet but is not
+yet eligible has credit left. A pick under rule 2 or 3 opens a codeword, lowers
+the winner's credit by one (not below 0) and moves the pointer past it. A rule 1
 pick continues a codeword that its queue has already paid for and changes
 neither the credit nor the pointer. Weights therefore count codewords, the unit
 of symbol capacity, and a profile's share does not depend on how its packets
@@ -225,7 +235,9 @@ In its cycle a channel is served by the first rule that applies:
    end entry, and the remainder is left unused.
 4. The remainder is below ``CW_OVERHEAD``, or no queue of the channel holds a
    packet or awaits a cost and no descriptor for the channel is in the enqueue
-   pipeline. The symbol ends.
+   pipeline. The symbol ends. A descriptor is in the pipeline from the edge
+   that takes it, so a descriptor taken on or before edge r+3, where edge r
+   takes the symbol's capacity request, keeps the symbol open.
 5. Otherwise the turn is skipped.
 
 Segment commands and NCP entries of one channel leave in the order of its

@@ -150,11 +150,21 @@ section Scheduling. The loop evaluates them side by side:
   in 16 parallel units,
 - the fit mask is the eligible mask, the credit mask and the compare results
   together, with the credit mask dropped (and all 16 credits reloaded from the
-  weights) when every eligible queue has credit 0,
+  weights) when no queue of the channel that holds a packet has credit (the
+  cutter's backlog flags, registered into the loop with the costs),
 - a rotating priority pick finds the first fit at or after the pointer (rule
   2) and the first eligible queue with credit (rule 3),
 - an open codeword narrows the candidates to its own queue (rule 1),
 - the winner's remainder, the pointer and the credits are written back.
+
+Rule 4 reads the channel's pending flag in the decision cycle. The flag takes
+E0 to E3 from the classifier's stage registers as they stand, and E4, E5, the
+handoff slots and the cutter's queues from registers one cycle old, which the
+stages before them cover. A descriptor taken on the edge before the decision
+therefore keeps the symbol open. The flag passes the channel decode of E0 to
+E3, two OR levels and the 8 to 1 channel select, and it joins the end
+decision after the compare units, so it has to arrive only before their
+results.
 
 The wish of each channel to be served and its first-packet flag are registered
 a cycle ahead, so the choice made in a cycle does not see that cycle's pick. A
@@ -213,8 +223,11 @@ those turns. One decision a cycle at every spread of the backlog therefore
 rests on the cutter holding the next packet of every queue that its channel
 will turn to, before the turn (section Queues).
 
-Each pick can produce a codeword's NCP entry and, at a symbol end, the end
-entry as well. The NCP output at the east end holds a four-entry queue for
+Each pick that closes a codeword can produce the codeword's NCP entry and, at
+a symbol end, the end entry as well. The entry waits for the close because a
+rule 1 fill can still shorten a codeword that an earlier pick opened, so the
+filler keeps the start of each channel's open codeword (20 bits a channel) for
+it. The NCP output at the east end holds a four-entry queue for
 this, and the filler stops picking while the segment or NCP output cannot take
 a command.
 
