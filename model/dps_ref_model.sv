@@ -83,6 +83,9 @@ class dps_ref_model;
   bit          cw_open[CHAN_CODES];
   int          cw_prof[CHAN_CODES];
   int          cw_fill[CHAN_CODES];
+  int          cw_sym[CHAN_CODES];      // the open codeword's symbol, start and short flag so far
+  int          cw_start[CHAN_CODES];
+  bit          cw_short[CHAN_CODES];
   int          so_sym[CHAN_CODES][$];
   int          so_prof[CHAN_CODES][$];
   int          so_start[CHAN_CODES][$];
@@ -192,6 +195,9 @@ class dps_ref_model;
       cw_open[c] = 0;
       cw_prof[c] = 0;
       cw_fill[c] = 0;
+      cw_sym[c] = 0;
+      cw_start[c] = 0;
+      cw_short[c] = 0;
       so_sym[c].delete();
       so_prof[c].delete();
       so_start[c].delete();
@@ -289,6 +295,14 @@ class dps_ref_model;
     int p;
     if (!wrr_known[c]) return;
     reload = wrr_credit[c][w] == 0;
+    for (p = 0; p < 16; p++) begin
+      // a queue in mid-packet still held that packet when this pick was made
+      if (reload && p != w && q_inprog[c * 16 + p] >= 0 && wrr_credit[c][p] > 0) begin
+        fail($sformatf("channel %0d: credits reloaded for profile %0d while profile %0d held a packet and credit %0d (credits%s)",
+                       c, w, p, wrr_credit[c][p], credit_text(c)));
+        break;
+      end
+    end
     for (p = 0; p < 16; p++) begin
       if (p == w || !surely_eligible(c, p, t)) continue;
       if (reload && wrr_credit[c][p] > 0) begin
@@ -712,6 +726,7 @@ class dps_ref_model;
       s.last_pick = t;
       s.fill = 1;
       s.used = s.capacity;
+      if (cw_open[c]) codeword_closed(c, 1);
       cw_open[c] = 0;
       cw_fill[c] = 0;
       return;
@@ -777,13 +792,17 @@ class dps_ref_model;
     q_last_seg[q] = t;
 
     // NCP PAIRING
+    // A codeword's entry is short when rule 3 opens it or rule 1 fills it, so it is judged once the codeword closes.
     if (open) begin
       s.opens_seg++;
-      so_sym[c].push_back(sym);
-      so_prof[c].push_back(prof);
-      so_start[c].push_back(s.used);
-      so_short[c].push_back(fill);
-      match_opens(c);
+      cw_sym[c] = sym;
+      cw_start[c] = s.used;
+      cw_short[c] = 0;
+    end
+    if (open || cw_open[c]) begin
+      cw_short[c] |= fill;
+      cw_prof[c] = prof;
+      if (close) codeword_closed(c, 0);
     end
     s.used += int'(cst);
     if (fill) s.used = s.capacity;
@@ -884,6 +903,14 @@ class dps_ref_model;
         break;
       end
     end
+  endfunction
+
+  function void codeword_closed(int c, bit filled);
+    so_sym[c].push_back(cw_sym[c]);
+    so_prof[c].push_back(cw_prof[c]);
+    so_start[c].push_back(cw_start[c]);
+    so_short[c].push_back(cw_short[c] | filled);
+    match_opens(c);
   endfunction
 
   function void match_opens(int c);
@@ -1108,6 +1135,12 @@ class dps_ref_model;
         return;
       end
       if ((addr & 4) == 0) begin
+        // a pending profile equal to the old current one follows the write, so it still means no change
+        if (pend_written.exists(m) && pend_written[m]) begin
+          wc = int'(map_pend_word[m] & 7);
+          if (((map_pend_word[m] >> 4) & 15) == cur_profile(m, wc))
+            map_pend_word[m] = (map_pend_word[m] & 32'hFFFF_FF0F) | (((data >> (4 * wc)) & 15) << 4);
+        end
         map_cur[m] = data;
         cur_written[m] = 1;
         if (pend_written.exists(m) && pend_written[m] && !pend_consumed[m]) begin

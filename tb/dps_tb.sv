@@ -171,6 +171,11 @@ module dps_tb;
   bit           lat_watch[int unsigned];
   longint       lat_taken[int unsigned];
   longint       lat_result[int unsigned];
+  longint       last_cap_edge = 0;
+  bit           log_on = 0;              // keep the opening picks and NCP entries below
+  int           open_log[$];             // channel * 16 + profile of each codeword opened
+  logic [63:0]  ncp_log[$];
+  longint       ncp_log_edge[$];
 
   function automatic void fail(string msg);
     failures++;
@@ -297,6 +302,7 @@ module dps_tb;
     end
     if (cap_valid && cap_ready) begin
       cap_count++;
+      last_cap_edge = cycle;
       model.on_cap(cycle, cap_data);
     end
     if (seg_valid) begin
@@ -313,6 +319,11 @@ module dps_tb;
       $display("%0d desc m%0d ch%0d len %0d h %08h", cycle, desc_data[11:0], desc_data[14:12], desc_data[28:15], desc_data[60:29]);
     if (trace && cap_valid && cap_ready) $display("%0d cap ch%0d %0d", cycle, cap_data[2:0], cap_data[22:3]);
     if (trace && crd_valid) $display("%0d crd %04h", cycle, crd_data);
+    if (log_on && seg_valid && seg_ready && seg_data[75]) open_log.push_back(int'({seg_data[62:60], seg_data[66:63]}));
+    if (log_on && ncp_valid && ncp_ready) begin
+      ncp_log.push_back(ncp_data);
+      ncp_log_edge.push_back(cycle);
+    end
     if (seg_valid && seg_ready) begin
       seg_count++;
       if (seg_data[74]) rate_done[16 * seg_data[62:60] + seg_data[66:63]]++;
@@ -2433,6 +2444,398 @@ module dps_tb;
     wait_cycles(100);
   endtask
 
+  // TEST: DECISION RATE AT THE RESET CODEWORD SIZE
+  // Registers keep their reset values, so 1,800-byte codewords close in
+  // mid-packet. Channels 0 to 4 each get 700 packets spread at random over
+  // their 16 profiles, all queued before the first capacity request. The rate
+  // is measured over 2,400 edges, from 400 edges after capacity first came,
+  // and five channels must hold an open symbol and backlog on every one of
+  // them. The 64-byte load comes first, then half 64 bytes and half 65 to
+  // 3,000 (left out with +sizes=64).
+  task automatic rate_codeword_load(input bit mixed, output real decisions);
+    longint c0;
+    longint s0;
+    longint caps;
+    int     short_edges;
+    int     len;
+    for (int p = 0; p < 16; p++) ops.map_modem(100 + p, all_profiles(p));
+    ahb_sync();
+
+    // backlog with no capacity
+    for (int k = 0; k < 700 * RATE_CHANNELS; k++) begin
+      len = 64;
+      if (mixed && $urandom % 2 == 1) len = 65 + int'($urandom % 2936);
+      void'(send(100 + int'($urandom % 16), k % RATE_CHANNELS, len, 0));
+    end
+    wait_sent(20000);
+    wait_cycles(100);
+
+    // capacity renewed after every end entry
+    feeder_min = 1048575;
+    feeder_max = 1048575;
+    feeder_depth = 1;
+    feeder_mask = (1 << RATE_CHANNELS) - 1;
+    caps = cap_count;
+    feeder_on = 1;
+    while (cap_count == caps) @(posedge clk);
+    wait_cycles(400);
+
+    // measured window
+    c0 = cycle;
+    s0 = seg_count;
+    short_edges = 0;
+    repeat (2400) begin
+      @(posedge clk);
+      for (int c = 0; c < RATE_CHANNELS; c++) begin
+        if (model.open_symbols(c) == 0 || model.channel_work(c) == 0) begin
+          short_edges++;
+          break;
+        end
+      end
+    end
+    decisions = real'(seg_count - s0) / real'(cycle - c0);
+    $display("rate_codeword: 16 busy queues on each of five channels, %s packets, CW_BYTES 1800: %0.4f decisions per edge over %0d edges",
+             rate_size_name(mixed ? RATE_MIXED : RATE_64), decisions, cycle - c0);
+    if (short_edges > 0)
+      fail($sformatf("rate_codeword: on %0d of %0d edges fewer than five channels had an open symbol and backlog",
+                     short_edges, cycle - c0));
+    drain(60000, 1048575);
+    feeder_mask = 'hFF;
+  endtask
+
+  task automatic test_rate_codeword();
+    string size_list;
+    real   decisions;
+    watchdog = 150000;
+    if (!$value$plusargs("sizes=%s", size_list)) size_list = "both";
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1 && size_list == "64") break;
+      rate_codeword_load(k == 1, decisions);
+      if (decisions < 1.0)
+        fail($sformatf("rate_codeword: decision rate %0.4f below one per cycle with 16 busy queues on each of five channels, %s packets, CW_BYTES 1800",
+                       decisions, rate_size_name((k == 1) ? RATE_MIXED : RATE_64)));
+    end
+  endtask
+
+  // TEST: WEIGHTS ON ONE BUSY CHANNEL
+  // Only channel 0 has work, so the queue just picked is often not eligible
+  // at the next opening pick while it still holds credit. Profiles 2 and 9
+  // with weights 8 and 1 share 64-byte packets in 1,800-byte codewords, and
+  // the first 27 codewords must give profile 2 at least 22. Then one packet
+  // a codeword (CW_BYTES 64) over weights 255, 0 and 1, where the heavy
+  // profile must take at least 290 of a symbol's 300 codewords.
+  task automatic test_weights_one();
+    int count[16];
+    watchdog = 60000;
+
+    // weights 8 and 1
+    ops.set_factor(0, 2, 8, 16);
+    ops.set_factor(0, 9, 1, 16);
+    ops.map_modem(3000, all_profiles(2));
+    ops.map_modem(3001, all_profiles(9));
+    ahb_sync();
+    for (int k = 0; k < 1800; k++) void'(send(3000 + k % 2, 0, 64, 0));
+    wait_sent(10000);
+    wait_cycles(50);
+    open_log.delete();
+    log_on = 1;
+    capacity(0, 120000, 0);
+    while (open_log.size() < 27 && cycle - test_start < 30000) @(posedge clk);
+    log_on = 0;
+    foreach (count[p]) count[p] = 0;
+    for (int i = 0; i < 27 && i < open_log.size(); i++) count[open_log[i] & 15]++;
+    $display("weights_one: the first %0d codewords held %0d of profile 2 (weight 8) and %0d of profile 9 (weight 1)",
+             open_log.size(), count[2], count[9]);
+    if (open_log.size() < 27) fail($sformatf("weights_one: only %0d codewords opened on channel 0", open_log.size()));
+    else if (count[2] < 22)
+      fail($sformatf("weights_one: profile 2 of weight 8 opened %0d of the first 27 codewords against profile 9 of weight 1, expected at least 22",
+                     count[2]));
+    drain(20000, 120000);
+
+    // weights 255, 0 and 1, one packet a codeword
+    ops.reg_write(A_CW_BYTES, 64);
+    ops.set_factor(0, 4, 255, 16);
+    ops.set_factor(0, 5, 0, 16);
+    ops.set_factor(0, 6, 1, 16);
+    ops.map_modem(3002, all_profiles(4));
+    ops.map_modem(3003, all_profiles(5));
+    ops.map_modem(3004, all_profiles(6));
+    ahb_sync();
+    for (int k = 0; k < 1100; k++) void'(send(3002 + k % 3, 0, 64, 0));
+    wait_sent(10000);
+    wait_cycles(50);
+    open_log.delete();
+    log_on = 1;
+    capacity(0, 300 * (64 + 64), 0);
+    while (model.open_symbols(0) + u_framer.pending(0) != 0 && cycle - test_start < 40000) @(posedge clk);
+    log_on = 0;
+    foreach (count[p]) count[p] = 0;
+    foreach (open_log[i]) count[open_log[i] & 15]++;
+    $display("weights_one: a symbol of %0d codewords held %0d of profile 4 (weight 255), %0d of profile 5 (weight 0) and %0d of profile 6 (weight 1)",
+             open_log.size(), count[4], count[5], count[6]);
+    if (open_log.size() != 300) fail($sformatf("weights_one: %0d codewords in a symbol with room for 300", open_log.size()));
+    if (count[4] < 290)
+      fail($sformatf("weights_one: profile 4 of weight 255 opened %0d of 300 codewords against weights 0 and 1, expected at least 290",
+                     count[4]));
+    drain(20000, 40000);
+  endtask
+
+  // TEST: NCP ENTRY OF A CODEWORD THAT RULE 1 FILLS
+  // Codeword 1 takes 1,800 bytes of a 2,000-byte packet and closes full.
+  // Codeword 2 opens at start 1,864 with the last 200 bytes and stays open
+  // for the next packet, and rule 1 then fills it with 400 bytes of that
+  // packet, which ends the symbol at 2,528 units. The entry of codeword 2
+  // must be short.
+  task automatic test_ncp_short();
+    bit found;
+    watchdog = 20000;
+    ops.map_modem(3010, all_profiles(3));
+    ahb_sync();
+    void'(send(3010, 0, 2000, 0));
+    void'(send(3010, 0, 1000, 0));
+    wait_sent(200);
+    wait_cycles(40);
+    ncp_log.delete();
+    ncp_log_edge.delete();
+    log_on = 1;
+    capacity(0, 1800 + 64 + 200 + 64 + 400, 0);
+    while (model.open_symbols(0) + u_framer.pending(0) != 0 && cycle - test_start < 5000) @(posedge clk);
+    log_on = 0;
+    found = 0;
+    foreach (ncp_log[i]) begin
+      if (ncp_log[i][2:0] != 0) continue;
+      if (ncp_log[i][3]) begin
+        if (ncp_log[i][27:8] != 2528 || ncp_log[i][28])
+          fail($sformatf("ncp_short: end entry with start %0d and short %0d, expected 2528 and 0", ncp_log[i][27:8], ncp_log[i][28]));
+      end else if (ncp_log[i][27:8] == 1864) begin
+        found = 1;
+        $display("ncp_short: entry of the codeword at start 1864, profile %0d, short %0d", ncp_log[i][7:4], ncp_log[i][28]);
+        if (!ncp_log[i][28]) fail("ncp_short: the codeword at start 1864 that rule 1 fills has an NCP entry with short 0");
+      end
+    end
+    if (!found) fail("ncp_short: no NCP entry at start 1864 on channel 0");
+    drain(5000, 5000);
+  endtask
+
+  // TEST: RULE 4 WITH A DESCRIPTOR IN THE ENQUEUE PIPELINE
+  // On a quiet slice a capacity request for channel 0 is taken on edge r
+  // and a 64-byte descriptor for it on edge r+1, r+2 or r+3. The symbol must
+  // stay open, and the first segment command must come within 11 edges of
+  // the descriptor, with no end entry before it.
+  task automatic test_end_pipeline();
+    int unsigned handle;
+    longint      end_edge;
+    watchdog = 20000;
+    ops.map_modem(3020, all_profiles(5));
+    ahb_sync();
+    for (int gap = 1; gap <= 3; gap++) begin
+      wait_cycles(50);
+      lat_result.delete();
+      lat_taken.delete();
+      lat_watch.delete();
+      ncp_log.delete();
+      ncp_log_edge.delete();
+      log_on = 1;
+      @(negedge clk);
+      capacity(0, 5000, 0);
+      repeat (gap) @(negedge clk);
+      handle = u_mac.q.push_urgent(3020, 0, 64, gap);
+      lat_watch[handle] = 1;
+      wait_cycles(40);
+      log_on = 0;
+      end_edge = -1;
+      foreach (ncp_log[i]) if (ncp_log[i][2:0] == 0 && ncp_log[i][3] && end_edge < 0) end_edge = ncp_log_edge[i];
+      if (!lat_taken.exists(handle) || lat_taken[handle] - last_cap_edge != gap) begin
+        fail($sformatf("end_pipeline: descriptor not taken on edge r+%0d of the capacity request", gap));
+      end else if (!lat_result.exists(handle)) begin
+        fail($sformatf("end_pipeline: descriptor taken on edge r+%0d of the capacity request had no segment within 40 edges, and the end entry was taken on edge r+%0d",
+                       gap, end_edge - last_cap_edge));
+      end else begin
+        $display("end_pipeline: descriptor taken on edge r+%0d of the capacity request took %0d edges", gap, lat_result[handle]);
+        if (lat_result[handle] > 11)
+          fail($sformatf("end_pipeline: descriptor taken on edge r+%0d of the capacity request took %0d edges, above 11", gap, lat_result[handle]));
+        if (end_edge >= 0 && end_edge <= lat_taken[handle] + lat_result[handle])
+          fail($sformatf("end_pipeline: end entry before the first segment of a descriptor taken on edge r+%0d of the capacity request", gap));
+      end
+      drain(3000, 5000);
+    end
+  endtask
+
+  // TEST: MAP_CUR WRITES AROUND A PENDING CHANGE
+  // Modem 88 takes a change from profile 4 to 11 on channel 2, and MAP_CUR is
+  // then written back to profile 4 everywhere. Modem 89 has no change pending
+  // (MAP_PEND names channel 3 and its profile 4) when MAP_CUR is written to
+  // profile 11 everywhere. Neither write may make a change.
+  task automatic test_map_cur();
+    int unsigned handle;
+    int unsigned cur_word;
+    int unsigned pend_word;
+    int          busy;
+    int          modem;
+    int          chan;
+    int          expected;
+    watchdog = 30000;
+
+    // the change of modem 88 is taken
+    ops.map_modem(88, all_profiles(4));
+    ahb_sync();
+    ops.change(88, 2, 11);
+    ahb_sync();
+    handle = send(88, 2, 100, 0);
+    wait_sent(200);
+    capacity(2, 5000, 0);
+    drain(5000, 5000);
+    wait_slots_free(2000);
+    if (model.pkts[model.by_handle[handle]].profile != 11) fail("map_cur: modem 88 did not take its change to profile 11");
+
+    // modem 89 with MAP_PEND naming channel 3 and no change
+    ops.map_modem(89, all_profiles(4));
+    ops.change(89, 3, 4);
+    ahb_sync();
+
+    for (int k = 0; k < 2; k++) begin
+      modem = 88 + k;
+      chan = 2 + k;
+      expected = (k == 0) ? 4 : 11;
+      ops.reg_write(A_MAP + 8 * modem, all_profiles(expected));
+      ahb_sync();
+      wait_cycles(20);
+      handle = send(modem, chan, 100, 0);
+      wait_sent(200);
+      wait_cycles(30);
+      status_busy(busy);
+      if (busy != 0) fail($sformatf("map_cur: %0d handoff slots busy after a descriptor of modem %0d behind its MAP_CUR write", busy, modem));
+      capacity(chan, 5000, 0);
+      drain(5000, 5000);
+      wait_slots_free(2000);
+      reg_read(A_MAP + 8 * modem, cur_word);
+      reg_read(A_MAP + 8 * modem + 4, pend_word);
+      $display("map_cur: modem %0d after MAP_CUR of profile %0d: descriptor on profile %0d, MAP_CUR %08h, MAP_PEND %08h",
+               modem, expected, model.pkts[model.by_handle[handle]].profile, cur_word, pend_word);
+      if (model.pkts[model.by_handle[handle]].profile != expected)
+        fail($sformatf("map_cur: descriptor of modem %0d on channel %0d went to profile %0d after MAP_CUR was written with profile %0d",
+                       modem, chan, model.pkts[model.by_handle[handle]].profile, expected));
+      if (((cur_word >> (4 * chan)) & 15) != expected)
+        fail($sformatf("map_cur: MAP_CUR of modem %0d reads %08h after a write of profile %0d everywhere", modem, cur_word, expected));
+      if ((pend_word & 'hF7) != ((expected << 4) | chan))
+        fail($sformatf("map_cur: MAP_PEND of modem %0d reads %08h, expected %08h", modem, pend_word, (expected << 4) | chan));
+    end
+  endtask
+
+  // TEST: PORTS AT THE FIRST EDGE OF A RESET
+  // rst_n falls between two clk edges, at five phases, while desc_valid and
+  // cap_valid are high and the slice drives desc_ready, cap_ready, seg_valid,
+  // ncp_valid and crd_valid high. Held outputs keep seg_valid and ncp_valid
+  // high, discarded descriptors return credits and requests for channel 7 are
+  // dropped. Then hresetn falls in a wait state of a SCHED read, at four
+  // phases. Every edge with its reset low is judged, the first included.
+  bit     reset_watch = 0;
+  int     reset_phase = 0;
+  int     core_low_edges = 0;
+  int     fabric_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_watch && !rst_n) begin
+      string high;
+      high = "";
+      if (desc_ready !== 1'b0) high = {high, " desc_ready"};
+      if (cap_ready !== 1'b0) high = {high, " cap_ready"};
+      if (seg_valid !== 1'b0) high = {high, " seg_valid"};
+      if (ncp_valid !== 1'b0) high = {high, " ncp_valid"};
+      if (crd_valid !== 1'b0) high = {high, " crd_valid"};
+      if (high != "")
+        fail($sformatf("reset_edge: not low at clk edge %0d with rst_n low (fall at phase %0d of 10):%s", core_low_edges + 1, reset_phase, high));
+      core_low_edges++;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (reset_watch && !hresetn) begin
+      if (hreadyout !== 1'b1)
+        fail($sformatf("reset_edge: hreadyout low at hclk edge %0d with hresetn low (fall at phase %0d of 10)", fabric_low_edges + 1, reset_phase));
+      fabric_low_edges++;
+    end
+  end
+
+  task automatic test_reset_edge();
+    realtime period;
+    realtime hperiod;
+    bit      done;
+    int      id;
+    watchdog = 40000;
+    period = 2.0 * clk_half;
+    hperiod = 2.0 * HCLK_HALF;
+    ops.map_modem(3030, all_profiles(6));
+    ahb_sync();
+    reset_watch = 1;
+
+    for (int k = 0; k < 5; k++) begin
+      reset_phase = 2 * k + 1;
+
+      // held outputs, then descriptors, discards and dropped requests back to back
+      u_seg_ready.set(2, 0);
+      u_ncp_ready.set(2, 0);
+      void'(send(3030, 0, 3000, 0));
+      capacity(0, 100000, 0);
+      wait_sent(200);
+      wait_cycles(30);
+      for (int n = 0; n < 400; n++) begin
+        void'(send(3030, 1, (n % 2 == 0) ? 0 : 64, 0));
+        capacity(7, 100, 0);
+      end
+
+      // rst_n falls where all seven are high
+      done = 0;
+      for (int n = 0; n < 300 && !done; n++) begin
+        @(posedge clk);
+        #(period * reset_phase / 10.0);
+        if (desc_valid && desc_ready && cap_valid && cap_ready && seg_valid && ncp_valid && crd_valid) begin
+          rst_n = 0;
+          rst_fall = cycle;
+          model.core_reset(cycle);
+          core_low_edges = 0;
+          done = 1;
+        end
+      end
+      u_mac.q.flush();
+      u_framer.q.flush();
+      u_seg_ready.set(0, 100);
+      u_ncp_ready.set(0, 100);
+      if (!done) begin
+        fail("reset_edge: the five outputs and both valids were never high together");
+        core_reset_pulse(4);
+      end else begin
+        repeat (4) @(negedge clk);
+        rst_n = 1;
+        rst_rise = cycle;
+      end
+      wait_restart();
+      drain(20000, 100000);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      reset_phase = 2 * k + 2;
+      done = 0;
+      for (int tries = 0; tries < 20 && !done; tries++) begin
+        id = ops.post(0, A_SCHED + 4 * (16 + k), 2, 0, EXPECT_ANY, 0, 0);
+        while (!done && !ops.done[id]) begin
+          @(posedge hclk);
+          #(hperiod * reset_phase / 10.0);
+          if (u_ahb.data_op == id && !hreadyout && hresetn) begin
+            fabric_low_edges = 0;
+            u_ahb.fabric_reset(4);
+            done = 1;
+          end
+        end
+      end
+      if (!done) fail("reset_edge: no wait state of a SCHED read found");
+      while (!hresetn) @(posedge hclk);
+      ahb_sync();
+      wait_cycles(50);
+    end
+    reset_watch = 0;
+  endtask
+
   // RUN
   task automatic finish_run();
     model.finish(cycle);
@@ -2498,6 +2901,12 @@ module dps_tb;
         "prefetch":     test_prefetch();
         "pool_pairs":   test_pool_pairs();
         "prefetch_all": test_prefetch_all();
+        "rate_codeword": test_rate_codeword();
+        "weights_one":  test_weights_one();
+        "ncp_short":    test_ncp_short();
+        "end_pipeline": test_end_pipeline();
+        "map_cur":      test_map_cur();
+        "reset_edge":   test_reset_edge();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
