@@ -331,8 +331,11 @@ worked out again, so a change in traffic can cut a codeword past what its cost
 paid for.
 
 The map is SRAM and is not cleared by a reset. Software writes a modem's two
-words before the modem's first descriptor. A write of ``MAP_CUR`` keeps the
-pending change and a write of ``MAP_PEND`` keeps the current profiles.
+words before the modem's first descriptor. A write of ``MAP_PEND`` keeps the
+current profiles. A write of ``MAP_CUR`` keeps a pending change. Where the
+``MAP_PEND`` profile equals the old current profile of its channel (no change,
+as after a change is taken), the write sets it to the new one, so that the
+write never makes a change.
 
 Where requests meet
 -------------------

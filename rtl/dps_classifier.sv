@@ -121,6 +121,7 @@ module dps_classifier #(
   logic        reg_write_now;
   logic [38:0] reg_word;
   logic [38:0] reg_merged;
+  logic [3:0]  reg_pend_profile;  // pending profile after a MAP_CUR write
   logic        port_free;
   logic        write_now;
   logic [11:0] write_modem;
@@ -136,8 +137,20 @@ module dps_classifier #(
   assign port_free = !back_now && !reg_read_now && !reg_write_now;
   assign write_now = back_now || reg_write_now;
   assign write_modem = back_now ? e3_modem : map_modem;
-  assign reg_merged = map_pend ? {map_wdata[7:4], map_wdata[2:0], reg_word[31:0]} : {reg_word[38:32], map_wdata};
+  assign reg_merged = map_pend ? {map_wdata[7:4], map_wdata[2:0], reg_word[31:0]}
+                                : {reg_pend_profile, reg_word[34:32], map_wdata};
   assign write_word = back_now ? back_word : reg_merged;
+
+  // No change is pending while the pending profile equals the current one of its channel. A MAP_CUR write
+  // moves such a profile along with the channel's new one, so that the write never makes a change.
+  always_comb begin
+    reg_pend_profile = reg_word[38:35];
+    for (int c = 0; c < 8; c++) begin
+      if (reg_word[34:32] == 3'(c) && reg_word[38:35] == reg_word[4 * c +: 4]) begin
+        reg_pend_profile = map_wdata[4 * c +: 4];
+      end
+    end
+  end
 
   always_comb begin
     if (back_now) begin
