@@ -32,7 +32,10 @@ over the gap between the two modem map macros at the centre of the edge, and
 the south pins at the centre of the south edge. The east and west pins sit
 between 62.6 um and 74.0 um above the base outline's south edge, beside the
 middle band and clear of the strip that the reduced outline gives up. Every port is registered at the
-edge. On each valid/ready link the slice's ready comes from a register and
+edge. ``desc_ready``, ``cap_ready``, ``seg_valid``, ``ncp_valid`` and
+``crd_valid`` also pass an AND gate with the core reset, and ``hreadyout`` an
+OR gate with ``hresetn``, so ``hreadyout`` has a combinational path from
+``hresetn``. On each valid/ready link the slice's ready comes from a register and
 never depends on the valid input in the same cycle. The constraints assume a
 BUFx2 driving each input and 5 fF on each output. The Liberty views are
 tables over the chip's own input slews and output loads.

@@ -379,19 +379,20 @@ A core reset alone (``rst_n`` low, ``hresetn`` high) clears the queues, the
 handoff slots, the scheduling state, the registers and the counters, and then
 writes the tables. Every queued descriptor, open symbol and pending segment is
 lost. The map keeps its contents. ``desc_ready`` and ``cap_ready`` are low and
-``seg_valid``, ``ncp_valid`` and ``crd_valid`` are low from the reset until the
-tables are written, and the restart entry is then sent. An AHB access to a core
-register or the map during a core reset completes with an ERROR response. An
-access that was in flight when the core reset began also gets ERROR, and it may
-or may not have been performed. No access is performed twice. Accesses keep
-getting ERROR, and are not performed, until the end of the core reset has
-passed the synchronizer into the ``hclk`` domain and the tables are written.
+``seg_valid``, ``ncp_valid`` and ``crd_valid`` are low from the fall of
+``rst_n`` until the tables are written, and the restart entry is then sent. An
+AHB access to a core register or the map during a core reset completes with an
+ERROR response. An access that was in flight when the core reset began also
+gets ERROR, and it may or may not have been performed. No access is performed
+twice. Accesses keep getting ERROR, and are not performed, until the end of the
+core reset has passed the synchronizer into the ``hclk`` domain and the tables
+are written.
 
 A fabric reset alone (``hresetn`` low, ``rst_n`` high) clears the AHB front
 end. The core keeps scheduling with its last configuration. An access in
 flight is finished by the core and its answer is dropped. ``hreadyout`` is high
-during the fabric reset and in the first cycle after it, and an access
-started in that cycle completes normally.
+from the fall of ``hresetn`` to the end of the first cycle after it rises, and
+an access started in that cycle completes normally.
 
 Scan
 ----

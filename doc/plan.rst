@@ -52,9 +52,15 @@ cell wrappers         ``dps_clock_gate``, ``dps_sync`` (two stages),
                       ``dps_reset_sync``
 ====================  =========================================================
 
-Every port is registered at the edge with no logic in between. On a
-valid/ready link the ready output comes from a register and the valid input is
-taken into a skid register.
+Every port is registered at the edge, and six outputs also pass one gate.
+``desc_ready``, ``cap_ready``, ``seg_valid``, ``ncp_valid`` and ``crd_valid``
+are ANDed with the output of the core reset synchronizer, and ``hreadyout`` is
+ORed with the inverse of ``hresetn``, so that each is idle from the moment its
+reset asserts, including at the first edge. ``hreadyout`` takes the pin rather
+than the synchronizer output, because the front end takes a transfer in the
+first cycle after ``hresetn`` rises, while the synchronizer still holds the
+reset. On a valid/ready link the ready output comes from a register and the
+valid input is taken into a skid register.
 
 Pipeline and latency
 --------------------

@@ -72,6 +72,25 @@ module dps_slice #(
   assign rst = !core_rst_n;
   assign hrst = !fabric_rst_n;
 
+  // PORT GATING
+  // These port registers reset synchronously and would still be live at the first edge of a reset, so the
+  // core ports are gated with the core synchronizer's output, which clears at once. hreadyout is forced high
+  // by hresetn itself instead, because the front end takes a transfer in the first cycle after hresetn rises
+  // while its synchronizer still holds the reset, and the wait states of that transfer must reach the bus.
+  logic desc_ready_q;
+  logic crd_valid_q;
+  logic seg_valid_q;
+  logic cap_ready_q;
+  logic ncp_valid_q;
+  logic hreadyout_q;
+
+  assign desc_ready = desc_ready_q & core_rst_n;
+  assign crd_valid = crd_valid_q & core_rst_n;
+  assign seg_valid = seg_valid_q & core_rst_n;
+  assign cap_ready = cap_ready_q & core_rst_n;
+  assign ncp_valid = ncp_valid_q & core_rst_n;
+  assign hreadyout = hreadyout_q | !hresetn;
+
   // FABRIC TO CORE
   logic        req_level;
   logic        req_write;
@@ -221,7 +240,7 @@ module dps_slice #(
     .hprot         (hprot),
     .hwdata        (hwdata),
     .hready        (hready),
-    .hreadyout     (hreadyout),
+    .hreadyout     (hreadyout_q),
     .hresp         (hresp),
     .hrdata        (hrdata),
     .req_level     (req_level),
@@ -277,7 +296,7 @@ module dps_slice #(
     .rst          (rst),
     .scan_en      (scan_en),
     .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
+    .desc_ready   (desc_ready_q),
     .desc_data    (desc_data),
     .port_open    (port_open),
     .drop         (cnt_drop),
@@ -407,7 +426,7 @@ module dps_slice #(
     .pool_wr_data    (pool_wr_data),
     .pool_wr_room    (pool_wr_room),
     .pool_wr_ok      (pool_wr_ok),
-    .crd_valid       (crd_valid),
+    .crd_valid       (crd_valid_q),
     .crd_data        (crd_data),
     .init_done       (init_done),
     .port_open       (port_open),
@@ -491,7 +510,7 @@ module dps_slice #(
     .cut_ready       (cut_ready),
     .size_valid      (size_valid),
     .size_zero       (size_zero),
-    .seg_valid       (seg_valid),
+    .seg_valid       (seg_valid_q),
     .seg_ready       (seg_ready),
     .seg_data        (seg_data),
     .cnt_seg         (cnt_seg)
@@ -509,9 +528,9 @@ module dps_slice #(
     .cfg_weight      (cfg_weight),
     .init_done       (init_done),
     .cap_valid       (cap_valid),
-    .cap_ready       (cap_ready),
+    .cap_ready       (cap_ready_q),
     .cap_data        (cap_data),
-    .ncp_valid       (ncp_valid),
+    .ncp_valid       (ncp_valid_q),
     .ncp_ready       (ncp_ready),
     .ncp_data        (ncp_data),
     .next_cost_valid (next_cost_valid),
