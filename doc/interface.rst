@@ -349,8 +349,11 @@ worked out again, so a change in traffic can cut a codeword past what its cost
 paid for.
 
 The map is SRAM and is not cleared by a reset. Software writes a modem's two
-words before the modem's first descriptor. A write of ``MAP_CUR`` keeps the
-pending change and a write of ``MAP_PEND`` keeps the current profiles.
+words before the modem's first descriptor. A write of ``MAP_PEND`` keeps the
+current profiles. A write of ``MAP_CUR`` keeps a pending change. Where the
+``MAP_PEND`` profile equals the old current profile of its channel (no change,
+as after a change is taken), the write sets it to the new one, so that the
+write never makes a change.
 
 Where requests meet
 -------------------
@@ -394,19 +397,19 @@ A core reset alone (``rst_n`` low, ``hresetn`` high) clears the queues, the
 handoff slots, the scheduling state, the registers and the counters, and then
 writes the tables. Every queued descriptor, open symbol and pending segment is
 lost. The map keeps its contents. ``desc_ready`` and ``cap_ready`` are low and
-``seg_valid``, ``ncp_valid`` and ``crd_valid`` are low from the reset until the
-tables are written, and the restart entry is then sent. An AHB access during a
-core reset completes with an ERROR response. An access that was in flight when
-the core reset began also gets ERROR, and it may or may not have been
-performed. No access is performed twice. Accesses keep getting ERROR, and are
-not performed, until the end of the core reset has passed the synchronizer into
-the ``hclk`` domain and the tables are written.
+``seg_valid``, ``ncp_valid`` and ``crd_valid`` are low from the fall of
+``rst_n`` until the tables are written, and the restart entry is then sent. An
+AHB access during a core reset completes with an ERROR response. An access that
+was in flight when the core reset began also gets ERROR, and it may or may not
+have been performed. No access is performed twice. Accesses keep getting ERROR,
+and are not performed, until the end of the core reset has passed the
+synchronizer into the ``hclk`` domain and the tables are written.
 
 A fabric reset alone (``hresetn`` low, ``rst_n`` high) clears the AHB front
 end. The core keeps scheduling with its last configuration. An access in flight
 is performed at most once, and its answer is dropped. ``hreadyout`` is high
-during the fabric reset and in the first cycle after it, and an access started
-in that cycle completes normally.
+from the fall of ``hresetn`` to the end of the first cycle after it rises, and
+an access started in that cycle completes normally.
 
 Scan
 ----
