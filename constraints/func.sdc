@@ -100,9 +100,12 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # Assertion is asynchronous by design and the release is retimed by the synchronizer, whose own clocked paths keep
 # their checks, so no hold check applies from rst_n, at the clear pins or along the reset tree.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asynchronous and reaches the fabric reset tree the same way. Bound all of it to one hclk period.
+# hresetn is asynchronous and reaches the fabric reset tree the same way. It also forces hreadyout high through one
+# gate, so the bound covers that pin-to-pin path too. Bound all of it to one hclk period.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
-# The synchronizer retimes the release of hresetn, so no hold check applies from hresetn either.
+# The synchronizer retimes the release of hresetn, so no hold check applies from hresetn either. At hreadyout a hold
+# miss could only show the fall one edge early, to masters that the same bus reset clears, and the rise changes
+# nothing there, because the front end keeps hreadyout high through the first cycle after it.
 set_false_path -hold -from [get_ports hresetn]
 
 # CROSSINGS BETWEEN CLK AND HCLK

@@ -46,7 +46,7 @@ reason = "the base layout swaps in the scan flops after its floorplan and stitch
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through its own dps_reset_sync"
+reason = "each reset is asserted at once and released through its own dps_reset_sync, and hresetn also forces hreadyout high through one gate with no flop"
 
 [[crossing]]
 scheme = "other"
