@@ -156,7 +156,8 @@ bits        field       meaning
 3           end         1: the symbol ends here
 7:4         profile     the codeword's profile (0 in an end entry)
 27:8        start       cost units used in the symbol before this entry
-28          short       the codeword is shortened to fit the remainder
+28          short       the codeword is shortened to fit the remainder (0 in
+                        an end entry)
 31:29       \-          zero
 47:32       symbol      the channel's symbol number
 63:48       \-          zero
@@ -171,7 +172,7 @@ with no codeword. The symbol number then advances.
 A codeword's entry is queued by the pick that closes the codeword, because a
 codeword that an earlier pick opened can still be filled by rule 1 (section
 Scheduling). Its ``short`` is 1 exactly when rule 3 opened the codeword or a
-rule 1 fill closed it. An end entry has ``short`` = 0.
+rule 1 fill closed it.
 
 A capacity request for a channel whose symbol is still open waits in the port
 register with ``cap_ready`` low until that symbol ends, and holds up the
@@ -200,21 +201,24 @@ open codeword. The filler serves one channel a cycle.
 
 A queue is *eligible* when it holds a packet and the cost of its next segment
 is known. After a queue's segment is picked in cycle t, the queue is not
-eligible again before cycle t+4. A queue whose credit is 0 is masked. In a
-cycle with a rule 2 or 3 pick, all 16 credits of the channel are reloaded from
-the weights (a weight of 0 is taken as 1) when no queue of the channel that
-holds a packet has credit left, and the pick is made among the eligible queues
-with the reloaded credits. A queue holds a packet while the cutter or the pool
-holds one of its packets. Credits are reloaded only in a cycle with a rule 2
-or 3 pick. An eligible queue with credit 0 therefore waits, and its channel's
-turn is skipped, while a queue of the channel that holds a packet but is not
-yet eligible has credit left. A pick under rule 2 or 3 opens a codeword, lowers
-the winner's credit by one (not below 0) and moves the pointer past it. A rule 1
-pick continues a codeword that its queue has already paid for and changes
-neither the credit nor the pointer. Weights therefore count codewords, the unit
-of symbol capacity, and a profile's share does not depend on how its packets
-split into segments. Pointers and credits carry over from one symbol to the
-next.
+eligible again before cycle t+4. At the ports two segment commands of one queue
+can be three edges apart, because a pick whose head-table read is replayed
+leaves one cycle later. A queue whose credit is 0 is masked. In a cycle with a
+rule 2 or 3 pick, when no queue of the channel that holds a packet has credit
+left, all 16 credits of the channel are reloaded from the weights (a weight of
+0 is taken as 1) and the pick goes ahead with them. A queue holds a packet
+while the cutter or the pool holds one of its packets. Credits are reloaded
+only in a cycle with a rule 2 or 3 pick, so an eligible queue with credit 0
+waits, and its channel's turn is skipped, while a queue of the channel that
+holds a packet but is not yet eligible has credit left. A pick under rule 2 or
+3 opens a codeword, lowers the winner's credit by one (not below 0) and moves
+the pointer past it. A rule 1 pick continues a codeword that its queue has
+already paid for and changes neither the credit nor the pointer. Weights
+therefore count codewords, the unit of symbol capacity, and a profile's share
+does not depend on how its packets split into segments. Pointers and credits
+carry over from one symbol to the next. A core reset sets every pointer to
+profile 0 and every credit to 0, so a channel's first rule 2 or 3 pick reloads
+its credits from the weights.
 
 In its cycle a channel is served by the first rule that applies:
 
@@ -232,7 +236,8 @@ In its cycle a channel is served by the first rule that applies:
    codeword shortened to fit: its segment takes as many bytes as the remainder
    less ``CW_OVERHEAD`` pays for, the codeword takes the whole remainder, and
    the symbol ends. If that is no byte, nothing is sent for the pick but the
-   end entry, and the remainder is left unused.
+   end entry, and the remainder is left unused. A rule 3 pick that pays for
+   no byte still lowers the credit and moves the pointer.
 4. The remainder is below ``CW_OVERHEAD``, or no queue of the channel holds a
    packet or awaits a cost and no descriptor for the channel is in the enqueue
    pipeline. The symbol ends. A descriptor is in the pipeline from the edge
