@@ -277,25 +277,36 @@ queue of its channel with credit, the credits are reloaded before the next
 opening, so the second is taken from every queue with a packet, counting on
 from the profile after the first. For each queue the cutter keeps two
 flags from the last cost it worked out (the next segment ends its packet, and
-it does so without closing its codeword) and a third from the buffer (its
-first next packet is longer than a codeword). A fetch takes six cycles from
-the request to the buffer, and the open queue of a busy channel is picked
-every five. The cutter asks for packets as follows:
+it does so without closing its codeword) and a third that tells whether its
+first next packet may reach the end of its codeword. For each channel it keeps
+the room that the open codeword will have left after its queue's next
+segment. A fetch takes six cycles from the request to the buffer, and the open
+queue of a busy channel is picked every five. The cutter asks for packets as
+follows:
 
-- A hot queue whose next segment ends its packet fetches one next packet.
+- A hot queue whose next segment ends its packet fetches one next packet. A
+  queue with no packet asks again only after the answer to its last request,
+  because a second packet fetched then would be a next packet that no pick
+  has asked for.
 - A hot queue whose next segment ends its packet and leaves the codeword
   open, and the opener whenever its next segment ends its packet, fetch a
   second one, so that the pick after it also finds its packet. The second
-  request waits until the first packet is in the buffer and is known to fit
-  in a codeword, unless no other queue of the channel holds packets. A long
-  first packet closes the codeword, and the queue then leaves the hot set
-  with its second packet still in the buffer.
+  request waits until the first packet is in the buffer and is known to end
+  with room left in the codeword, unless no other queue of the channel holds
+  packets. The first packet of the open codeword's queue is compared with the
+  channel's room as it arrives, and that of another queue with a whole
+  codeword. After every pick the queue's first next packet is compared again,
+  a cycle after S2, with the room that S2 left.
 - A pick that uses a next packet counts it as gone from S1. It asks for a
   replacement a cycle after the pick only when its segment leaves the
-  codeword open and the packet taken is not known to be long, because the
-  flags still describe the picked segment until its S2 has run. A
-  replacement for the segment that closes a codeword would sit in the buffer
-  until the queue opens again.
+  codeword open and the packet behind it ends with room left. A packet still
+  on its way is taken to be as long as the one that S2 took last, because a
+  queue one packet behind asks at its pick, in the cycle that packet arrives.
+
+A next packet that its codeword does not reach stays in the buffer until its
+queue opens a codeword again, which with sixteen busy queues a channel takes
+thousands of cycles, so a queue fetches only the packets that its open
+codeword can reach.
 
 Requests go in this order: a replacement asked for by a pick, a hot queue with
 no packet in hand, any queue with no packet, then a second packet for a hot
@@ -310,13 +321,12 @@ for its opener and one for the second profile to open, so five busy channels
 need 15 to 25, and each entry whose packet has just become current stays until
 its promotion a cycle or two later. We take 24 entries.
 
-Before the second request waited for its first packet, the buffer filled with
-second packets of queues that had left the hot set, and sixteen busy queues a
-channel with mixed sizes gave 0.90 decisions per edge. With the wait, the
-bench's rate load (``rate_queues``) gives one decision per edge, over 2,000
-edges with enqueues running, at 1, 2, 3, 4, 8, 12 and 16 busy queues on each
-of five channels, with 64-byte packets and with mixed sizes of 64 to 1,518
-bytes (run record r31).
+The bench's rate load (``rate_queues``) gives one decision per edge, over
+2,000 edges with enqueues running, at 1, 2, 3, 4, 8, 12 and 16 busy queues on
+each of five channels, with 64-byte packets and with mixed sizes of 64 to
+1,518 bytes, at 256-byte codewords. At the reset size of 1,800 bytes, where
+codewords close in mid-packet, 4, 8 and 16 busy queues a channel of 64-byte
+packets also give one decision per edge.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search.

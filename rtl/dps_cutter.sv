@@ -201,13 +201,15 @@ module dps_cutter #(
   logic [QUEUE_CODES-1:0] q_pool_nz;
   logic [1:0]        q_want [QUEUE_CODES]; // next packets that the next two picks use
   logic [QUEUE_CODES-1:0] q_own_nz;
-  logic [QUEUE_CODES-1:0] q_long;   // the first next packet is known to need more than one codeword's bytes
+  logic [QUEUE_CODES-1:0] q_fills;  // the first next packet may reach the end of its codeword
   logic [11:0]       factor [QUEUE_CODES];
 
   // CHANNEL STATE
   logic [11:0]       ch_fill [CHANNEL_CODES]; // bytes in the channel's open codeword
   logic [CHANNEL_CODES-1:0] ch_cwo; // a codeword is open
   logic [3:0]        ch_cwp [CHANNEL_CODES]; // profile that holds it
+  logic [11:0]       ch_slack [CHANNEL_CODES]; // room left after the next segment of its queue
+  logic [11:0]       slack_built [CHANNELS];
 
   // PREFETCH BUFFER
   logic [1:0]        e_state [BUFFERS];
@@ -215,7 +217,6 @@ module dps_cutter #(
   logic [BUFFERS-1:0] e_behind;     // another entry of the queue comes first
   logic [BUFFERS-1:0] e_load;       // holds a queue's packet whose first cost is still to be worked out
   logic [BUFFERS-1:0] e_promoted;   // copied into the head table, released next cycle
-  logic [BUFFERS-1:0] e_long;       // the packet needs more than one codeword's bytes
   logic [13:0]       e_len [BUFFERS];
   logic [31:0]       e_handle [BUFFERS];
   logic [5:0]        e_tag [BUFFERS];
@@ -293,6 +294,10 @@ module dps_cutter #(
   logic              s2_next_open;
   logic              s2_clears;
   logic              s2_cont;
+  logic [11:0]       s2_slack;
+  logic              s2_alike_fills; // a packet as long as the one taken would reach the end of the codeword
+  logic              s2_after_known; // the packet behind the one taken is in the buffer or arriving
+  logic [13:0]       s2_after_len;
   logic [QUEUES-1:0] s2_hit;
 
   // STAGE S3
@@ -302,6 +307,9 @@ module dps_cutter #(
   logic [11:0]       s3_factor;
   logic              s3_open;
   logic              s3_close;
+  logic              s3_after;
+  logic [13:0]       s3_after_len;
+  logic              s3_fills;
 
   // STAGE L1 AND L2
   logic [CHANNEL_CODES-1:0] chan_holds;
@@ -328,6 +336,7 @@ module dps_cutter #(
   logic              ld_spliced;
   logic              ld_further;
   logic [14:0]       ld_cmp;
+  logic [11:0]       ld_slack;
   logic [14:0]       dt_cmp;
   logic [14:0]       l1_cmp;
   logic              l1_close;
@@ -418,9 +427,10 @@ module dps_cutter #(
   logic [QUEUES-1:0] reply_hit;     // response due next cycle
   logic [BUFFERS-1:0] resp_hit;
   logic              resp_need;
-  logic              resp_long;
   logic              resp_behind;
-  logic              after_long;
+  logic [2:0]        resp_chan;
+  logic              resp_open;
+  logic              resp_fills;
   logic [QUEUES-1:0] resp_q_hit;
 
   // HEAD TABLE WRITES
@@ -617,13 +627,29 @@ module dps_cutter #(
   assign s2_want = {s2_ends & ~s2_next_close, s2_ends};
   assign s2_next_open = (s2_load & ~s2_cont) | (~s2_load & s2_close);
   assign s2_clears = s2_valid & s2_from_next & ~s2_found;
+  assign s2_slack = (s2_src_ok & s2_want[1]) ? (s2_room - s2_src[11:0]) : 12'h0;
+  assign s2_alike_fills = {s2_src, 1'b0} > {3'h0, s2_room};
+
+  // PACKET BEHIND THE ONE TAKEN
+  always_comb begin
+    s2_after_known = deq_resp_valid & ~resp_need & (deq_resp_queue == s2_queue);
+    s2_after_len = s2_after_known ? deq_resp_len : 14'h0;
+    for (int e = 0; e < BUFFERS; e++) begin
+      if (s2_own_hit[e] & ~s2_next_hit[e] & (e_state[e] == ENTRY_NEXT)) begin
+        s2_after_known = 1'b1;
+        s2_after_len = s2_after_len | e_len[e];
+      end
+    end
+  end
 
   // STAGE S3: COST OF THE NEXT SEGMENT
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
+      s3_after <= 1'b0;
     end else begin
       s3_valid <= s2_valid & s2_src_ok;
+      s3_after <= s2_valid & ~s2_load & s2_found & (~s2_from_next | s2_after_known);
     end
   end
 
@@ -633,7 +659,11 @@ module dps_cutter #(
     s3_factor <= s2_factor;
     s3_open <= s2_next_open;
     s3_close <= s2_next_close;
+    s3_after_len <= s2_from_next ? s2_after_len : s2_next_len;
   end
+
+  // After every pick the first next packet is compared with the room that S2 left, once that is registered.
+  assign s3_fills = s3_after_len > {2'h0, ch_slack[s3_queue[6:4]]};
 
   assign next_cost_valid = s3_valid;
   assign next_cost_queue = s3_queue;
@@ -675,6 +705,7 @@ module dps_cutter #(
   assign ld_spliced = splice_held & (splice_held_queue == ld_queue_any);
   assign ld_further = q_pool_nz[ld_queue_any] | q_deq[ld_queue_any] | q_own_nz[ld_queue_any] | ld_spliced;
   assign ld_cmp = {1'b0, ld_src_any} - {3'h0, ld_room};
+  assign ld_slack = (ld_cmp[14] & ld_further) ? (ld_room - ld_src_any[11:0]) : 12'h0;
   assign dt_cmp = {1'b0, enq_len} - {3'h0, cfg_cw_bytes};
 
   assign l1_load = ~direct & (re_valid | ld_valid);
@@ -877,18 +908,20 @@ module dps_cutter #(
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_deq_cand
-    assign need_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & ~q_cur[q];
+    // A queue without a packet waits for its answer before asking again, because a second packet fetched
+    // then is a next packet that nothing asked for.
+    assign need_fetch[q] = q_pool_nz[q] & ~q_deq[q] & ~q_cur[q];
     logic       used_more;
     logic       idle_more;
     // A pick that uses the next packet already covers its own segment, so it asks for a replacement only
-    // for a following pick in its codeword, and not when the packet taken is known to outlast that pick. The
-    // flags still describe the picked segment in that cycle. A second next packet waits until the first has
-    // arrived and is known to fit a codeword, unless no other queue of the channel holds packets. A long first
-    // packet closes the codeword, and a second one fetched behind it would hold its entry until the channel
-    // comes back to the queue, which with sixteen busy queues filled the buffer.
-    assign used_more = s1_use[q] & q_want[q][1] & ~q_long[q] & (q_own[q] == 2'h1);
+    // for a following pick in its codeword, and not when the packet behind the one taken may reach the end of
+    // the codeword. The want flags still describe the picked segment in that cycle. A second next packet waits
+    // until the first has arrived and is known to end with room left, unless no other queue of the channel
+    // holds packets. A packet that the codeword does not reach holds its entry until the channel comes back to
+    // the queue, which with sixteen busy queues takes thousands of cycles.
+    assign used_more = s1_use[q] & q_want[q][1] & ~q_fills[q] & (q_own[q] == 2'h1);
     assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])))
-                       & (~q_own_nz[q] | chan_alone[q / 16] | (~q_deq[q] & ~resp_q_hit[q] & ~q_long[q]));
+                       & (~q_own_nz[q] | chan_alone[q / 16] | (~q_deq[q] & ~resp_q_hit[q] & ~q_fills[q]));
     assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & used_more;
     assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
     assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
@@ -944,16 +977,13 @@ module dps_cutter #(
   end
 
   assign resp_need = ~q_cur[deq_resp_queue] | (s2_clears & (s2_queue == deq_resp_queue));
-  assign resp_long = deq_resp_len > {2'h0, cfg_cw_bytes};
   assign resp_behind = |(resp_hit & e_behind);
 
-  // The entry left behind when S2 takes a queue's first next packet, or the packet arriving for it.
-  always_comb begin
-    after_long = deq_resp_valid & ~resp_need & resp_long & (deq_resp_queue == s2_queue);
-    for (int e = 0; e < BUFFERS; e++) begin
-      after_long = after_long | (s2_own_hit[e] & ~s2_next_hit[e] & (e_state[e] == ENTRY_NEXT) & e_long[e]);
-    end
-  end
+  // A first next packet of the open codeword's queue is compared with the room left after the queue's next
+  // segment, and that of another queue with a whole codeword.
+  assign resp_chan = deq_resp_queue[6:4];
+  assign resp_open = ch_cwo[resp_chan] & (ch_cwp[resp_chan] == deq_resp_queue[3:0]);
+  assign resp_fills = resp_open ? (deq_resp_len > {2'h0, ch_slack[resp_chan]}) : (deq_resp_len > {2'h0, cfg_cw_bytes});
 
   // HEAD TABLE WRITES
   for (genvar e = 0; e < BUFFERS; e++) begin : g_promote
@@ -1033,7 +1063,6 @@ module dps_cutter #(
         e_behind[e] <= 1'b0;
       end
       if (resp_hit[e]) begin
-        e_long[e] <= resp_long;
         e_len[e] <= deq_resp_len;
         e_handle[e] <= deq_resp_handle;
         e_tag[e] <= deq_resp_tag;
@@ -1131,17 +1160,22 @@ module dps_cutter #(
       end
     end
 
-    logic long_r;
+    // A packet behind the one that S2 takes counts as filling until S3 has compared it. One still on its way
+    // is taken to be as long as the one taken, because a queue one packet behind asks for the next at its
+    // pick, in the cycle that packet arrives.
+    logic fills_r;
     always_ff @(posedge clk) begin
       if (rst) begin
-        long_r <= 1'b0;
+        fills_r <= 1'b0;
       end else if (s2_hit[q] & s2_from_next & s2_found) begin
-        long_r <= after_long;
+        fills_r <= s2_after_known | s2_alike_fills;
+      end else if (s3_after & (s3_queue == 7'(q))) begin
+        fills_r <= s3_fills;
       end else if (resp_q_hit[q] & ~resp_need & ~resp_behind) begin
-        long_r <= resp_long;
+        fills_r <= resp_fills;
       end
     end
-    assign q_long[q] = long_r;
+    assign q_fills[q] = fills_r;
 
     assign own_up = issue_hit[q];
     assign own_down = (resp_q_hit[q] & resp_need) | (s2_hit[q] & s2_from_next & s2_found);
@@ -1186,7 +1220,7 @@ module dps_cutter #(
     assign q_deq[q] = q_deq[fold(q, QUEUES)];
     assign q_own[q] = q_own[fold(q, QUEUES)];
     assign q_own_nz[q] = q_own_nz[fold(q, QUEUES)];
-    assign q_long[q] = q_long[fold(q, QUEUES)];
+    assign q_fills[q] = q_fills[fold(q, QUEUES)];
     assign factor[q] = factor[fold(q, QUEUES)];
   end
 
@@ -1195,23 +1229,35 @@ module dps_cutter #(
     logic [11:0] fill_r;
     logic        open_r;
     logic [3:0]  profile_r;
+    logic [11:0] slack_r;
     always_ff @(posedge clk) begin
       if (rst) begin
         fill_r <= '0;
         open_r <= 1'b0;
         profile_r <= '0;
+        slack_r <= '0;
       end else if (s1_sized & (s1_chan == 3'(c))) begin
         fill_r <= '0;
         open_r <= 1'b0;
+        slack_r <= '0;
       end else if (s2_valid & ~s2_load & (s2_queue[6:4] == 3'(c))) begin
         fill_r <= s2_close ? 12'h0 : (cfg_cw_bytes - s2_room_after);
         open_r <= ~s2_close;
         profile_r <= s2_queue[3:0];
+        slack_r <= s2_slack;
+      end else if ((re_valid | ld_valid) & ld_cont & (ld_chan_any == 3'(c))) begin
+        slack_r <= ld_slack;
       end
     end
     assign ch_fill[c] = fill_r;
     assign ch_cwo[c] = open_r;
     assign ch_cwp[c] = profile_r;
+    assign slack_built[c] = slack_r;
+  end
+
+  // Read from a separate array, so that the entries past the last channel do not loop back on it.
+  for (genvar c = 0; c < CHANNEL_CODES; c++) begin : g_slack
+    assign ch_slack[c] = slack_built[fold(c, CHANNELS)];
   end
 
   for (genvar c = CHANNELS; c < CHANNEL_CODES; c++) begin : g_fill_fold
