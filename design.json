@@ -62,7 +62,7 @@
       "+test=interleave +seed=11",
       "+test=regs,rate_queues +loads=2,3,4,16,1p,16p,16r,1m,2m,3m,4m,3mp,16m,4mp,1s,16s +reset",
       "+test=random +seed=20",
-      "+test=rate_codeword",
+      "+test=rate_codeword +sizes=64",
       "+test=weights_one",
       "+test=ncp_short",
       "+test=end_pipeline",
