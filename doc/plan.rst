@@ -346,7 +346,12 @@ The bench's rate load (``rate_queues``) gives one decision per edge, over
 each of five channels, with 64-byte packets and with mixed sizes of 64 to
 1,518 bytes, at 256-byte codewords. At the reset size of 1,800 bytes, where
 codewords close in mid-packet, 4, 8 and 16 busy queues a channel of 64-byte
-packets also give one decision per edge.
+packets also give one decision per edge. Sixteen busy queues a channel with
+half the packets 65 to 3,000 bytes long give only 0.62 there (run r42),
+because 15 to 18 of the 24 entries then hold next packets of queues whose
+codeword is not open. Most come from a queue that asks the pool again in the
+cycle its replacement arrives, and the rest from replacements asked on the
+guessed length of a packet still on its way.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search.
