@@ -17,38 +17,33 @@ for match in instance.finditer(text):
             drivers[pins[pin]] = (match.group(1), match, pins)
 
 # BACK FROM THE PORT TO ITS FLOP
-# A port may pass one reset gate. Its other input is the reset, so follow the input whose chain of buffers and
-# inverters ends at the port's own flop.
-def chain(net):
-    steps = 0
+# A port may pass one reset gate among its buffers. The gate's other input is the reset, so follow the input
+# whose chain leads to the port's own flop.
+def chain(net, gates):
+    inversions = 0
     while net in drivers:
         cell, match, pins = drivers[net]
         if cell.startswith("SDFH"):
-            return match, steps
-        if not re.match(r"(BUF|HB|INV)", cell):
-            return None, steps
-        steps += cell.startswith("INV")
-        net = pins["A"]
-    return None, steps
+            return match, inversions, None
+        if re.match(r"(BUF|HB|INV)", cell):
+            inversions += cell.startswith("INV")
+            net = pins["A"]
+            continue
+        if gates == 0 or not re.match(r"(AND|OR|NAND|NOR)2", cell):
+            return None, 0, f"{port} is driven through {cell}, which is neither a buffer nor one reset gate"
+        found = []
+        for pin in ("A", "B"):
+            flop, steps, error = chain(pins[pin], gates - 1)
+            if flop is not None and port in flop.group(2):
+                found.append((flop, steps))
+        if len(found) != 1:
+            return None, 0, f"{port} is driven through {cell}, and not one of its inputs leads to the port's flop"
+        return found[0][0], inversions + found[0][1] + bool(re.match(r"N(AND|OR)", cell)), None
+    return None, 0, f"{net} has no driver"
 
-if port not in drivers:
-    sys.exit(f"{port} has no driver")
-cell, match, pins = drivers[port]
-inversions = 0
-if re.match(r"(AND|OR|NAND|NOR)2", cell):
-    found = []
-    for pin in ("A", "B"):
-        flop, steps = chain(pins[pin])
-        if flop is not None and port in flop.group(2):
-            found.append((flop, steps))
-    if len(found) != 1:
-        sys.exit(f"{port} is driven through {cell}, and not one of its inputs leads to the port's flop")
-    match, steps = found[0]
-    inversions = steps + bool(re.match(r"N(AND|OR)", cell))
-else:
-    match, inversions = chain(port)
-    if match is None:
-        sys.exit(f"{port} is driven through a cell that is neither a buffer nor a reset gate")
+match, inversions, error = chain(port, 1)
+if error:
+    sys.exit(error)
 if inversions % 2 != 1:
     sys.exit(f"{port} is not the inverse of its flop's QN")
 
