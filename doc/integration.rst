@@ -134,7 +134,9 @@ A capacity request opens one OFDM symbol on its channel. For that symbol the
 slice sends an NCP entry for every codeword that starts in it, in the order of
 the segment commands, and then exactly one end entry (``end`` = 1, profile 0,
 ``start`` = the capacity used). Every symbol gets an end entry, an empty one
-included, and a capacity of 0 gives the end entry at once. A channel with
+included, and a capacity of 0 gives the end entry at once. A codeword's entry
+leaves with the segment command that closes the codeword, so it can follow the
+codeword's first segments. A channel with
 nothing queued ends its symbol soon after the request, so the framer sees end
 entries at the rate at which it grants symbols on idle channels.
 
