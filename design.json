@@ -51,23 +51,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +queues=16 +sizes=both",
-      "+test=latency,load_wait,spill_wait",
-      "+test=handoff",
-      "+test=reset_core",
+      "+test=latency,load_wait,spill_wait,end_pipeline",
+      "+test=handoff,map_cur",
+      "+test=reset_core,reset_edge",
       "+test=reset_fabric",
       "+test=rate_queues,backpressure +loads=2s,16s +seed=3",
-      "+test=slots_full",
-      "+test=credits +seed=5",
+      "+test=slots_full,ncp_short",
+      "+test=credits,weights_one +seed=5",
       "+test=capacity,prefetch,pool_pairs,prefetch_all +seed=7",
-      "+test=interleave +seed=11",
+      "+test=interleave,rate_codeword +seed=11 +sizes=64",
       "+test=regs,rate_queues +loads=2,3,4,16,1p,16p,16r,1m,2m,3m,4m,3mp,16m,4mp,1s,16s +reset",
-      "+test=random +seed=20",
-      "+test=rate_codeword +sizes=64",
-      "+test=weights_one",
-      "+test=ncp_short",
-      "+test=end_pipeline",
-      "+test=map_cur",
-      "+test=reset_edge"
+      "+test=random +seed=20"
     ]
   },
   "spec": "doc/plan.rst",
