@@ -89,6 +89,8 @@ r41    51a25db   final, base       +29.1       0           +23.0 / +7.6      0 (
 r41    51a25db   final, reduced    +15.2       0           +20.9 / +6.9      0 (1924)  397    14,987
 r41    d184131   sign-off, base    +47.6       0           +22.8 / +7.4      0 (368)   397    14,856
 r41    d184131   sign-off, red.    +25.4       0           +20.7 / +6.8      0 (1924)  397    14,987
+r42    89c70a5   final, base       +24.1       0           +23.8 / +7.9      0 (238)   397    15,065
+r42    89c70a5   final, reduced    -57.3       -1,688      +22.1 / +6.9      0 (1365)  397    15,217
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -97,7 +99,7 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r41.
+pictures, likewise scaled. They come from the layouts of run r42.
 
 ``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
 come from run r41) and compared by sign-off's record check.
@@ -182,3 +184,5 @@ Records:
 * ``r41_release_run.rst``: the layout timer's blind spot on constant nets
   found and limits repaired with case analysis lifted, and ``make signoff``
   of d184131, both outlines OPEN on the maps' pin faces alone.
+* ``r42_design_faults.rst``: seven design faults mended and laid out once,
+  the reduced outline's setup miss, and make signoff of both outlines.

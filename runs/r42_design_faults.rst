@@ -1,0 +1,124 @@
+r42: design faults mended and laid out once, and make signoff of both outlines
+==============================================================================
+
+Seven faults found by simulation at the ports went into the RTL and the
+constraints in one change, which was synthesized and laid out once on both
+outlines and went through ``make signoff``.
+
+Faults and fixes
+----------------
+
+================================  ==========  ===========================================
+fault                             commit      fix
+================================  ==========  ===========================================
+decision rate with 16 busy        ce1245a     the cutter fetches only next packets that
+queues at 1,800-byte codewords                the open codeword can reach, from the room
+                                              each channel's codeword has left
+weights with one busy channel     2a324ea     credits reload only when no queue that
+                                              holds a packet has credit
+NCP short flag after a rule 1     442166a     a codeword's NCP entry is queued by the
+fill                                          pick that closes it, short set by a fill
+idle symbol ended with a          e77ccc3     rule 4 reads the enqueue pipeline as it
+descriptor in E0 to E3                        stands in the decision cycle
+MAP_CUR write makes a change      c43f0d3     a pending profile that means no change
+                                              follows the written profile
+ports live at the first edge of   6c25857     five core outputs ANDed with the core
+a reset                                       reset, hreadyout ORed with hresetn
+reset comments in the             8c89622,    one shift-mode reset protocol, and the
+constraints                       fc6ae6b     bounds cover the reset tree and the gate
+================================  ==========  ===========================================
+
+The cause of each is in its commit message. Each has a bench test (commit
+ee9efc4) that failed on the RTL of commit 58c47fa and passes now. Since
+commit c9beae9 they run inside the existing twelve runs, because sign-off's
+design check allows twelve. Their messages on that RTL were as below. For
+the weights and the map the reference model's check fired first and is
+given, and for the NCP flag the model fired first and the test's own
+message, which the four-state log shows after it, is given::
+
+    rate_codeword: decision rate 0.4592 below one per cycle with 16 busy queues on each of five channels, 64-byte packets, CW_BYTES 1800
+    channel 0: credits reloaded for profile 9 while profile 2 held a packet and credit 6 ...
+    ncp_short: the codeword at start 1864 that rule 1 fills has an NCP entry with short 0
+    end_pipeline: descriptor taken on edge r+1 of the capacity request had no segment within 40 edges, and the end entry was taken on edge r+6
+    packet 01000001 of modem 88 channel 2 on profile 11, the map gives 4
+    reset_edge: not low at clk edge 1 with rst_n low (fall at phase 1 of 10): desc_ready cap_ready seg_valid ncp_valid crd_valid
+
+With the fixes (``make bench``, Verilator and the four-state simulator):
+
+=======================================  ===============  ==============
+load                                     before           after
+=======================================  ===============  ==============
+16 queues, 64 bytes, CW_BYTES 1800       0.4592           1.0000
+16 queues, mixed, CW_BYTES 1800          0.5437           0.6175 (miss)
+first 27 codewords, weights 8 and 1      14 : 13          24 : 3
+300 codewords, weights 255, 0, 1         114, 103, 83     294, 3, 3
+NCP entry of codeword 2 (start 1,864)    short 0          short 1
+descriptor at r+1, r+2, r+3              next symbol      latency 9
+=======================================  ===============  ==============
+
+The mixed-size load at the reset codeword size stays a listed miss
+(``make bench-misses``, row ``rate_codeword`` of the pending list).
+Counters in a copy of the cutter showed 15 to 18 of the 24 prefetch entries
+holding next packets of queues whose codeword is not open. About 10 come
+from a queue that asks the pool again in the cycle its replacement arrives,
+and about 5 from replacements asked on the guessed length of a packet still
+on its way. Blocking the first raised the load to 0.74, but the
+``spill_wait`` test then counted 12 pool fetches in a round against its 11,
+and synthesis missed the clock by 163 ps, so it was not taken.
+
+The register access wait states in the plan and the integration notes were
+counted in a copy of the bench's AHB master on commit 58c47fa (runs ``regs``
+and ``random`` at seed 20): registers 5 to 7 wait states, the map 7 to 10.
+
+Synthesis and layout
+--------------------
+
+A clean checkout of commit 89c70a5 with an empty ``build/``: synthesis gave
+79,977 cells and 30,518.7 um2 with the macros (78,390 cells in r41).
+``make OUTLINE=base gds views`` ran from 00:56 to 01:21 UTC and
+``OUTLINE=shrink`` from 01:21 to 01:49, at 8 threads each.
+
+==========================  ================  ================
+flow's final report         base              reduced
+==========================  ================  ================
+utilization, placement      49.6% (limit 50)  58.8%, middle
+                                              band 59.2%
+setup, SS / FF (ps)         +24.1 / +168.5    -57.3 / +182.1
+failing setup ends, SS      0                 159
+hold, SS / FF (ps)          +23.8 / +7.9      +22.1 / +6.9
+limit violations            0                 1 slew, 1 cap
+router markers              397               397
+cells                       97,789            98,877
+cell area (um2)             15,065.0          15,217.2
+utilization, final          54.7%             62.1%
+==========================  ================  ================
+
+The reduced outline misses setup at SS. Its worst paths run from the
+filler's cost registers (``l_cost``) through the 16 compare-and-subtract
+units and the rule decision into the enables of the channels' clock gates
+(``u_filler.g_chan[0].u_chan_gate.u_icg/ENA``, -57.3 ps, and channels 5 and
+4) and into the channel remainders (``g_chan[3].rem_r``, -24.9 ps). A clock
+gate's clock arrives 213 ps after the root against 418 ps at the flops
+behind it, so its enable has about 200 ps less than a flop's D. The base
+meets the same paths with +24.1 ps. The reduced outline keeps the base's
+logic frozen, so its repair may only size and buffer, and the ECO's setup
+repair stopped at -60.9 ps with 8,462 um2 of room free. A trial of that
+repair with the price of area raised to 20 (``set_opt_config
+-area_per_period``) in a copy of the build gave the same -57.3 ps, so it
+was not taken. The fix needs a shorter decision path into the clock gate
+enables in the RTL and a new layout of both outlines, which this run did
+not make.
+
+The slew and capacitance violation is ``hold28453/Y`` (495 ps against 320,
+26.5 fF against 23.0): a delay cell that the ECO's hold repair put in after
+its last limit repair.
+
+make signoff
+------------
+
+A first ``make signoff`` of commit 54caf5b, from 02:10 UTC, was stopped at
+02:29 after sign-off's design check failed the base on the bench's run
+count (``bench/runs: 18 runs (at most 12)``). Commit c9beae9 runs the new
+tests inside the existing twelve runs, and ``make signoff`` of it started
+at 02:30 UTC in the same clean checkout. Every layout stage found its
+inputs unchanged.

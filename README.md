@@ -18,66 +18,59 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-Figures come from run r41, one `make signoff` of commit d184131, whose
-layouts were built from an empty `build/` in a clean checkout of commit
-51a25db, unless the last column names another run; `runs/README.rst` gives
-each run's commit. Commit 51a25db holds the stream fix of r39 (RTL commits
-667c591 and 4022886), the ECO's M1 crossing step (commit 04ab9b9) and the
-limit repair with case analysis lifted (r41); d184131 changes the pending
-list and check cases only, and later commits change documents, runs/ and
-check cases only. Release 1.0 (commit a06c80f, run r32) is still the
-release; see Release.
+Figures come from run r42 unless the last column names another run;
+`runs/README.rst` gives each run's commit. In r42 the layouts of commit
+89c70a5 were built from an empty `build/` in a clean checkout, and `make
+signoff` of commit c9beae9 ran on them. Commit 89c70a5 holds the fixes of
+seven design faults (RTL commits 2a324ea, 442166a, e77ccc3, c43f0d3, 6c25857
+and ce1245a, constraints 8c89622 and fc6ae6b). Commit c9beae9 changes the
+bench list, the pending list, documents and check cases only, and later
+commits change documents and runs/ only. Release 1.0 (commit a06c80f, run
+r32) is still the release; see Release.
 
-Both outlines' whole sign-offs end SIGNOFF OPEN in r41, with routing open at
-the maps' pin faces alone, the row that `signoff/pending` holds. Every other
-check passes on both outlines, DRC, LVS and electrical among them. The
-reduced outline's electrical failure of r40 (40 scan-enable pins at 334 ps
-against 320 ps) is gone: the layout tool's timer gives a net that case
-analysis holds constant no slew, so the flow's limit repair passed over the
-scan-enable tree, and it now repairs and counts limits with case analysis
-lifted. The block is not signed off.
+`make signoff` of commit c9beae9 started at 02:30 UTC, and its results are not yet recorded here. The flow's own reports on the r42 layouts show the base meeting setup and hold, and the reduced outline missing setup at SS by 57.3 ps on 159 ends of the filler's decision loop, with one slew and one capacitance violation on a delay cell of the ECO's hold repair (see Open). The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +47.6 ps SS, +267.8 ps FF, +204.2 ps TT, scan_shift +6,484.4 ps SS; reduced: func +25.4 ps SS, +246.8 ps FF, +171.1 ps TT, scan_shift +6,401.6 ps SS | r41 |
-| hold at SS and FF | >= 0 | base, both modes: +22.8 ps SS, +7.4 ps FF, +12.8 ps TT; reduced: +20.7 ps SS, +6.8 ps FF, +11.4 ps TT | r41 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner, both outlines | r41 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r41 |
-| port registers from the mean arrival | within 30 ps | port skew 11.5 ps base, 16.1 ps reduced (`clk`, SS) | r41 |
-| enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r41 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 over 1 to 16 busy queues (200 runs). Release 1.0: 0.5500 under that stream at seed 1 | r31, r39, r41 |
-| first segment latency | <= 11 cycles | 9 in sign-off's bench and on a quiet slice; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy) | r39, r41 |
-| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16, r41 |
-| utilization, base | 44% | 48.8% before placement, 54.0% final (listed) | r41 |
-| utilization, reduced | about 53% | 57.2% before placement, 61.1% final | r41 |
-| middle band, reduced | <= about 60% | 57.7% placed | r41 |
-| SLVT share | <= 32% of cells | 21.8% base, 21.6% reduced | r41 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.50% on VDD, 1.19% on VSS; reduced 1.25% and 1.25% (sign-off) | r41 |
-| signal routing | M1 to M7 | M1 to M7 | r41 |
-| placed cells | about 50,000 (ceiling 100,000) | 78,390 synthesized; 96,820 final base, 96,173 reduced | r41 |
+| core clock at SS | 900 MHz, setup slack >= 0 | flow's final report: base +24.1 ps SS, +168.5 ps FF; reduced -57.3 ps SS (159 ends), +182.1 ps FF | r42 |
+| hold at SS and FF | >= 0 | flow's final report: base +23.8 ps SS, +7.9 ps FF; reduced +22.1 ps SS, +6.9 ps FF | r42 |
+| fabric clock | 400 MHz, 75 ps uncertainty | met in the flow's reports on both outlines | r42 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | not yet recorded for r42 | r42 |
+| port registers from the mean arrival | within 30 ps | not yet recorded for r42 | r42 |
+| enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); at the reset codeword size of 1,800 bytes 1.0000 with 16 busy queues of 64-byte packets and 0.6175 with mixed sizes (listed miss) | r39, r42 |
+| first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
+| outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
+| utilization, base | 44% at the freeze, limit 50% | 49.6% before placement, 54.7% final (listed) | r42 |
+| utilization, reduced | about 53% | 58.8% placed, 62.1% final | r42 |
+| middle band, reduced | <= about 60% | 59.2% placed | r42 |
+| SLVT share | <= 32% of cells | not yet recorded for r42 | r42 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | not yet recorded for r42 | r42 |
+| signal routing | M1 to M7 | M1 to M7 | r42 |
+| placed cells | about 50,000 (ceiling 100,000) | 79,977 synthesized; 97,789 final base, 98,877 reduced | r42 |
 
 ## Status
 
-The RTL is frozen again at commit 4022886. Release 1.0 holds the rate fix of
-r31 (commit 004a4d6) in the cutter, the filler and the queue manager. Its
-reason is the three bench loads that missed one decision or enqueue per
-cycle and stood as listed misses: 16 busy queues a channel with mixed
-packets (0.8960 decisions per edge), four with a parked queue (0.9995) and
-the workload's burst after the drain (0.9885). A second next packet now
-waits for the first unless its queue is the channel's only one with
-packets, the second opener after the last credit comes from every queue
-with a packet, and allocation drains the emptier group register first. The
-fix adds 547 cells and 50 um2 in synthesis. Two changes for a stream of one
-64-byte descriptor an edge with no backlog built ahead followed. The filler
-change of commit afd82cd (r34) leaves a channel served ahead of the round
-robin for its first packet out of the next edge's choice, which took that
-stream from 0.55 decisions per edge to one at most seeds. The stream fix of
-commits 667c591 and 4022886 (r37, r39) removes the 0.80 left at four to seven
-seeds of 40: the filler also leaves such a channel out of the choice after
-that when its turn had one candidate, and the cutter withholds a pick for a
-load waiting its second cycle only when the queue manager's E4 shows the
-next enqueue as a direct take. It adds 517 cells in synthesis. A later
-change needs a reason from a report, a review or a failing test.
+The RTL changed in r42 for seven faults found by simulation at the ports.
+The cutter fetches only the next packets that a channel's open codeword
+can reach, which took 16 busy queues a channel of 64-byte packets at the
+reset codeword size from 0.46 decisions per edge to one. A channel's credits
+reload only when no queue that holds a packet has credit, so weights act on
+a single busy channel. A codeword's NCP entry is queued by the pick that
+closes it, so a rule 1 fill marks it short. Rule 4 reads the enqueue
+pipeline as it stands in the decision cycle, so a descriptor taken just
+after a capacity request keeps the idle symbol open. A `MAP_CUR` write
+moves a pending profile that means no change along with its channel. The
+five core handshake outputs are gated with the core reset and `hreadyout`
+is forced high by `hresetn`, so no port is live at the first edge of a
+reset. Each has a bench test that failed before its fix (r42). The fixes
+add about 210 um2 in synthesis, which takes the base to 49.6% before
+placement against the 50% limit and the reduced middle band to 59.2%
+against 60%.
+
+Earlier, release 1.0 took the rate fix of r31 (commit 004a4d6) and the
+stream fix of commits 667c591 and 4022886 (r37, r39) followed. A later change
+needs a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -86,17 +79,24 @@ Closed:
   and a reference model in the bench.
 - The RTL of every unit at CHANNELS = 6: one decision and one enqueue per
   cycle on five busy channels with 1 to 16 busy queues a channel, 64-byte and
-  mixed packets, with a parked queue, under a stream with no backlog built
-  ahead at seeds 1 to 40, and in the workload at 16 busy queues a channel,
-  which sign-off's bench runs (r31, r32, r39).
+  mixed packets at 256-byte codewords, with a parked queue, under a stream
+  with no backlog built ahead at seeds 1 to 40, in the workload at 16 busy
+  queues a channel, which sign-off's bench runs (r31, r32, r39), and with 16
+  busy queues of 64-byte packets at the reset codeword size (r42).
+- The seven design faults of r42: the rate with 16 busy queues of 64-byte
+  packets at 1,800-byte codewords, weights on one busy channel, the NCP
+  short flag after a rule 1 fill, an idle symbol ended with a descriptor in
+  the enqueue pipeline, a `MAP_CUR` write that made a change, ports live at
+  the first edge of a reset, and the reset comments in the constraints. Each
+  of the first six has a bench test (`rate_codeword`, `weights_one`,
+  `ncp_short`, `end_pipeline`, `map_cur`, `reset_edge`) that failed on the
+  RTL before its fix.
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator. Coverage passes. With the `prefetch_all` test of r39,
-  sign-off's mutant check catches 30 of 30 in the draw of all modules and 17
-  of 20 in the control draw. The control draw's three survivors are proved
-  to change no output (`make mutant-proofs`). Every run holds software to
-  the codeword register rule of review row P3, and `make bench-cases` shows
-  that assertion, the fetch bound and the prefetch count failing on bad
-  inputs. `make bench-misses` has no listed miss left.
+  four-state simulator, and coverage passed in the r42 sign-off's first checks; its mutant figures are not yet recorded. Every run holds software to the
+  codeword register rule of review row P3, and `make bench-cases` shows that
+  assertion, the fetch bound and the prefetch count failing on bad inputs.
+  `make bench-misses` holds one listed miss, the mixed-size rate at the reset
+  codeword size.
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
@@ -110,10 +110,11 @@ Closed:
   case-analysis lift on constraints without case analysis and on a line it
   cannot parse. `make check-cases-slow` runs the two-corner models and the
   unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
-  its start state; on the base layout of r41 it took a minute, and both
-  cases failed with their message. No `make signoff` runs it.
+  its start state; the second steps through the port's reset gate since
+  r42, and on the base layout of r42 the cut was made (the cut walked through the gate; the cases were not run again). No
+  `make signoff` runs it.
 - Routing by class (r17, r24): on both outlines every router marker lies at
-  the maps' pin faces. Sign-off's DRC and LVS pass on both outlines in
+  the maps' pin faces. Sign-off's DRC and LVS passed on both outlines in
   r41 and on both outlines of release 1.0 (r32).
 - The V0.M1.AUX.3 marker of r38: the ECO now routes again every M1 wire
   that the router laid across a pin of its own net, with the wire's ends
@@ -128,25 +129,66 @@ Closed:
   base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
   with routing open at the maps' pin faces alone (27 checks passed on the
   base, 28 on the reduced outline) and ended `make signoff: both sign-off
-  runs without a failure, every own check passed`.
+  runs without a failure, every own check passed`. r42 (commit c9beae9) started at 02:30 UTC; its results are not yet recorded.
 - Electrical on the reduced outline (r41): the layout tool's timer gives
   no slew to a net that case analysis holds constant, so the flow's limit
   repair and counts passed over the scan-enable tree, which left 40 pins at
   334 ps against 320 ps in r40. The flow now repairs and counts limits with
   the constraints' case analysis lifted, and sign-off's electrical check
-  passes on both outlines (worst slew 248 ps base, 253 ps reduced).
+  passed on both outlines in r41 (worst slew 248 ps base, 253 ps reduced).
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
+- Setup on the reduced outline: the flow's final report of r42 gives
+  -57.3 ps at SS on 159 ends (sign-off's figure not yet recorded). The worst paths run
+  from the filler's cost registers through the 16 compare-and-subtract units
+  and the rule decision into the channels' clock gate enables, whose clock
+  arrives about 200 ps before that of the flops behind them, and into the
+  channel remainders (-24.9 ps). The base meets the same paths with
+  +24.1 ps. The reduced outline keeps the base's frozen logic, so the ECO may
+  only size and buffer, and it stopped at -60.9 ps; a higher price for area
+  gave the same result. The fix needs a shorter decision path into the clock
+  gate enables in the RTL and a new layout of both outlines (r42).
+- Electrical on the reduced outline: one delay cell that the ECO's hold
+  repair put in after its last limit repair (`hold28453`) drives 26.5 fF at
+  495 ps, against 23.0 fF and 320 ps (flow's final report, r42).
+- Decision rate at the reset codeword size with mixed packet sizes: 16 busy
+  queues a channel with half the packets 65 to 3,000 bytes give 0.6175
+  decisions per edge (`make bench-misses`, r42), because 15 to 18 of the 24
+  prefetch entries hold next packets of queues whose codeword is not open.
+  About 10 come from a queue that asks the pool again in the cycle its
+  replacement arrives, and about 5 from replacements asked on the guessed
+  length of a packet still on its way. Blocking the first gave 0.74 but
+  broke the `spill_wait` fetch bound and the clock in synthesis. The second
+  symptom of the same starvation (a queue that is not hot holding a packet
+  without a cost for thousands of edges, seen with the handoff slots full and
+  both outputs held) was not reproduced after the fix, so it is not known to
+  be gone.
+- Weights: an eligible queue with credit 0 now waits, and its channel's turn
+  is skipped, while another queue of its channel holds a packet with credit
+  but no cost yet. The channel choice does not know this, so such a turn can
+  be lost with other channels busy; no rate load of the bench showed a loss.
+- The reference model predicts a `MAP_CUR` write while the modem's handoff
+  slot is open wrongly (it sends the parked descriptors to the written
+  profile, where the design keeps the slot's new profile, as the interface
+  specification states), and no bench test makes such a write. `hresp` is
+  not gated at the first edge of a fabric reset, so a reset that falls in
+  the first cycle of an ERROR response shows `hreadyout` and `hresp` high
+  at that edge.
 - Routing: the 397 router markers at the maps' pin faces on each outline,
   where no legal M4 shape can reach a pin of a map turned R90 inside its
   obstruction (design review row L1, run records r10 and r17). Sign-off's
   routing check counts them as 557 items on M4 (368 shorts, 151 spacing, 36
-  corner spacing, 2 end-of-line keep-outs) on each outline, and nothing else.
-- Utilization: the base netlist fills 48.8% of the core outside the macros
-  before placement (r41), against the 44% fixed at the outline's freeze, because
-  the prefetch added 11% of cell area to a die whose area was already fixed
-  (r22), the rate fix 50 um2 more (r31) and the stream fix 70 um2 (r39).
+  corner spacing, 2 end-of-line keep-outs) on each outline in r41
+  and 397 router markers again in the flow's final reports of r42. The pending list holds one row for each of these four rule
+  items on M4, so an open, a short or a marker on another layer or rule
+  fails the check.
+- Utilization: the base netlist fills 49.6% of the core outside the macros
+  before placement (r42), against the 44% fixed at the outline's freeze and
+  within the 50% limit that the floorplan holds, because the prefetch added
+  11% of cell area to a die whose area was already fixed (r22), the rate fix
+  50 um2 more (r31), the stream fix 70 um2 (r39) and the fixes of r42 about
+  210 um2.
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
   alone, so when the enqueue of the same cycle or a splice goes to the
   queue that the guess names (a stream A, B, B to empty queues behind a
@@ -171,18 +213,18 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   make exactly the eleven fetches it allows, and only round 4 catches mutant
   108, so a change of fetch timing or spill counts can fail it as a bad load
   or let the mutant pass unseen.
-- The worst hold at FF is +7.4 ps on the base and +6.8 ps on the reduced
-  outline, and the reduced outline's setup at SS is +15.2 ps in the flow's
-  own report (+25.4 ps in sign-off), because its repair may only size and
-  buffer (r36, r41). Both are met, with little margin.
+- The worst hold at FF is +7.9 ps on the base and +6.9 ps on the reduced
+  outline in the flow's final report (r42), met with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
-  there (r39). The layouts of r41 meet every limit.
+  there (r39).
 - In the four-state simulator the bench's `+seed=` has no effect: every run
   of `make bench` there draws the same numbers, whatever seed it names
   (r37).
 - The stream loads were run with `CW_BYTES` at 256 only.
+- The `hresetn` to `hreadyout` path is combinational (one OR gate), which
+  the interface and integration notes state.
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
