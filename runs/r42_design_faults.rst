@@ -97,7 +97,24 @@ The reduced outline misses setup at SS. Its worst paths run from the
 filler's cost registers (``l_cost``) through the 16 compare-and-subtract
 units and the rule decision into the enables of the channels' clock gates
 (``u_filler.g_chan[0].u_chan_gate.u_icg/ENA``, -57.3 ps, and channels 5 and
-4) and into the channel remainders (``g_chan[3].rem_r``, -24.9 ps). A clock
+4) and into the channel remainders (``g_chan[3].rem_r``, -24.9 ps). The
+layout tool's timer on the final database and SPEF counts the 159 failing
+ends as below. The 20-bit compare alone is a ripple of full adders of about
+500 ps (464 to 978 ps after the clock edge on the remainder path), because
+synthesis sizes an adder's form by its own estimate, which met the clock by
+18 ps.
+
+=============================================  =====
+failing ends at SS, reduced outline            count
+=============================================  =====
+``u_filler.g_chan[*].rem_r[*]``                79
+``u_filler.l_credit[*][*]``                    24
+``u_cutter.e_behind[*]`` (prefetch order)      24
+``u_filler.g_chan[*].ptr_r[*]``                17
+``u_filler.g_chan[*].u_chan_gate`` enables     5
+``u_filler.g_chan[*].cwo_r``                   4
+other filler loop registers, ``sz_sat``        6
+=============================================  ===== A clock
 gate's clock arrives 213 ps after the root against 418 ps at the flops
 behind it, so its enable has about 200 ps less than a flop's D. The base
 meets the same paths with +24.1 ps. The reduced outline keeps the base's
@@ -105,9 +122,9 @@ logic frozen, so its repair may only size and buffer, and the ECO's setup
 repair stopped at -60.9 ps with 8,462 um2 of room free. A trial of that
 repair with the price of area raised to 20 (``set_opt_config
 -area_per_period``) in a copy of the build gave the same -57.3 ps, so it
-was not taken. The fix needs a shorter decision path into the clock gate
-enables in the RTL and a new layout of both outlines, which this run did
-not make.
+was not taken. The fix needs a shorter filler loop (a compare built for
+its real wires, or less decision logic behind it) and the cutter's order
+flag path, then a new layout of both outlines, which this run did not make.
 
 The slew and capacitance violation is ``hold28453/Y`` (495 ps against 320,
 26.5 fF against 23.0): a delay cell that the ECO's hold repair put in after

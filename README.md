@@ -142,13 +142,14 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
 - Setup on the reduced outline: the flow's final report of r42 gives
   -57.3 ps at SS on 159 ends (sign-off's figure not yet recorded). The worst paths run
   from the filler's cost registers through the 16 compare-and-subtract units
-  and the rule decision into the channels' clock gate enables, whose clock
-  arrives about 200 ps before that of the flops behind them, and into the
-  channel remainders (-24.9 ps). The base meets the same paths with
-  +24.1 ps. The reduced outline keeps the base's frozen logic, so the ECO may
-  only size and buffer, and it stopped at -60.9 ps; a higher price for area
-  gave the same result. The fix needs a shorter decision path into the clock
-  gate enables in the RTL and a new layout of both outlines (r42).
+  (a 20-bit ripple of about 500 ps) and the rule decision into the channels'
+  clock gate enables, whose clock arrives about 200 ps before that of the
+  flops behind them, and into the channel remainders, credits and pointers
+  (-24.9 ps); 24 ends are the cutter's prefetch order flags. The base meets
+  the same paths with +24.1 ps. The reduced outline keeps the base's frozen
+  logic, so the ECO may only size and buffer, and it stopped at -60.9 ps; a
+  higher price for area gave the same result. The fix needs a shorter filler
+  loop and a new layout of both outlines (r42).
 - Electrical on the reduced outline: one delay cell that the ECO's hold
   repair put in after its last limit repair (`hold28453`) drives 26.5 fF at
   495 ps, against 23.0 fF and 320 ps (flow's final report, r42).
