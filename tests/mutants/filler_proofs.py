@@ -69,7 +69,7 @@ CREDIT_CHECK = '''
   end
 '''
 
-# REMAINDER OF CHANNEL 5 (mutant 101)
+# REMAINDER OF CHANNEL 5 (mutant 102)
 # rem5_m is the remainder of channel 5 as the mutant keeps it: on every edge of the channel's clock gate that is not
 # a reset it loads the capacity register, and a loop write then overrides it. The control instead never takes the
 # loop write. Wherever it differs from the
@@ -111,7 +111,7 @@ CASES = [
     ('108', CREDIT_CHECK, {'@MUTANT@': "credit_event & (~1'b0 | win[p])"}, True),
     ('92', CREDIT_CHECK, {'@MUTANT@': "credit_event & (~credit_any | ((p == 2) ? 1'b1 : win[p]))"}, True),
     ('credit_control', CREDIT_CHECK, {'@MUTANT@': "credit_event & (~credit_any | 1'b0)"}, False),
-    ('101', REMAINDER_CHECK, {'@CONDITION@': "1'b1", '@LOOP@': 'loop_hit[5]'}, True),
+    ('102', REMAINDER_CHECK, {'@CONDITION@': "1'b1", '@LOOP@': 'loop_hit[5]'}, True),
     ('remainder_control', REMAINDER_CHECK, {'@CONDITION@': 'open_hit[5]', '@LOOP@': "1'b0"}, False),
 ]
 
