@@ -54,7 +54,7 @@
       "+test=latency,load_wait,spill_wait,end_pipeline",
       "+test=handoff,map_cur",
       "+test=reset_core,reset_edge",
-      "+test=reset_fabric",
+      "+test=reset_fabric,prefetch_top",
       "+test=rate_queues,backpressure +loads=2s,16s +seed=3",
       "+test=slots_full,ncp_short",
       "+test=credits,weights_one +seed=5",

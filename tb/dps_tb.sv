@@ -2415,6 +2415,44 @@ module dps_tb;
     end
   endtask
 
+  // TEST: NEXT PACKETS IN THE TOP BUFFER ENTRIES
+  // With no symbol open, profiles 15 down to 6 of channel 1 get three 64-byte
+  // packets each. Each in turn is the channel's first opener and fetches its
+  // two next packets, so the ten queues fill entries 0 to 19. Queue 0 then
+  // gets three packets and fetches into entries 20 and 21. While the cutter
+  // idles, S2 keeps loading queue 0 from the empty load request and the last
+  // flag from the held pick fields, and no entry may treat that as a pick.
+  // One packet of queue 0 is drained first, so that those fields name queue 0.
+  // Every direct take and fetch gives a credit back, and the drain must then
+  // deliver each packet in order.
+  task automatic test_prefetch_top();
+    int     packets;
+    longint start_count;
+    longint returned;
+    watchdog = 20000;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    ahb_sync();
+    void'(send(2600, 0, 64, 0));
+    drain(5000, 100000);
+
+    start_count = model.credits_returned;
+    packets = 0;
+    for (int p = 15; p >= 6; p--) begin
+      for (int k = 0; k < 3; k++) void'(send(2600 + p, 1, 64, 0));
+      packets += 3;
+      wait_sent(500);
+      wait_cycles(60);
+    end
+    for (int k = 0; k < 3; k++) void'(send(2600, 0, 64, 0));
+    packets += 3;
+    wait_sent(500);
+    wait_cycles(200);
+    returned = model.credits_returned - start_count;
+    if (returned != packets)
+      fail($sformatf("prefetch_top: %0d credits back for %0d packets with no symbol open", returned, packets));
+    drain(20000, 100000);
+  endtask
+
   // TEST: TWO BUFFERED POOL WRITES
   // A pool write waits in the write buffer while a read goes to the bank of
   // its pair's held write, and only the oldest write of a pair may leave.
@@ -2901,6 +2939,7 @@ module dps_tb;
         "prefetch":     test_prefetch();
         "pool_pairs":   test_pool_pairs();
         "prefetch_all": test_prefetch_all();
+        "prefetch_top": test_prefetch_top();
         "rate_codeword": test_rate_codeword();
         "weights_one":  test_weights_one();
         "ncp_short":    test_ncp_short();
