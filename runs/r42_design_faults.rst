@@ -139,3 +139,53 @@ count (``bench/runs: 18 runs (at most 12)``). Commit c9beae9 runs the new
 tests inside the existing twelve runs, and ``make signoff`` of it started
 at 02:30 UTC in the same clean checkout. Every layout stage found its
 inputs unchanged.
+
+Base: ``signoff run signoff/dps_slice.toml -j 7 --record``, 02:30:30 to
+04:27:54 UTC (1 hour 57 minutes)::
+
+    SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing failed only on the four M4 items of the pending list (Short 368,
+Metal_Spacing 151, Corner_Spacing 36, Lef58EolKeepOut 2), the same counts
+as r41, and passed its other four items. DRC passed (258 rules on 97 of the
+die's 484 windows), LVS passed (0 shorts, 0 of 99,827 nets open), and
+electrical passed (0 pins over, worst slew 257 ps against 320).
+
+=======================  ===========  ===========  ===========
+worst slack (ps)         SS           FF           TT
+=======================  ===========  ===========  ===========
+func, setup              +31.3        +251.5       +175.0
+func, hold               +23.1        +7.1         +12.7
+scan_shift, setup        +6,386.0     +6,655.4     +6,564.5
+scan_shift, hold         +23.1        +7.1         +12.7
+=======================  ===========  ===========  ===========
+
+The worst functional setup path now starts at ``ncp_ready``
+(``u_filler.ncp_entry``), and the new path from ``hresetn`` to
+``hreadyout`` has +60.1 ps at SS. Port skew 7.8 ps on ``clk`` at SS (limit
+55.6), clock slew 28.8 ps at TT. IR drop 1.24% on ``VDD`` and 1.20% on
+``VSS``. Power 106.05 mW. Cell area 15,065 um2, wire length 1,031,700 um.
+Bench decision and enqueue rates 1, first-segment latency 9.
+
+Mutants: 30 of 30 in the draw of all modules, 16 of 20 in the control draw.
+Survivors 92 and 108 (credit write enables) and 102 (channel 5 remainder)
+are the ones ``make mutant-proofs`` proves to change no output (its labels
+now follow this draw). Survivor 99 (``s2_valid`` stuck at 1 in entry 20's
+S2 hit) does change outputs: in an idle cutter S2 still loads queue 0 and
+the last flag, and only ``s2_valid`` stops an entry from taking that as a
+pick. The ``prefetch_top`` test (commit 05d8b17, after this sign-off) fills
+entries 0 to 21 while the cutter idles, and fails with the mutant::
+
+    BENCH FAIL: cycle 4561: modem 2600 channel 0: packet 010004da started before packet 010004d9 finished
+
+``signoff run signoff/dps_slice.toml --only mutants -j 4`` on that commit
+(438 s, in its own output folder) caught 99, 17 of 20 in the control draw,
+with 92, 102 and 108 left. No whole sign-off has run with that test.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit c9beae9 with an empty ``HOME``
+passed from 02:32:18 to 02:40:48 UTC, at low priority beside the base's
+sign-off. The same in a clone of 54caf5b had failed sign-off's design check
+on the bench's 18 runs, which led to c9beae9.
