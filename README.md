@@ -28,15 +28,15 @@ bench list, the pending list, documents and check cases only, and later
 commits change documents and runs/ only. Release 1.0 (commit a06c80f, run
 r32) is still the release; see Release.
 
-`make signoff` of commit c9beae9 started at 02:30 UTC, and its results are not yet recorded here. The flow's own reports on the r42 layouts show the base meeting setup and hold, and the reduced outline missing setup at SS by 57.3 ps on 159 ends of the filler's decision loop, with one slew and one capacitance violation on a delay cell of the ECO's hold repair (see Open). The block is not signed off.
+The base outline's whole sign-off ends SIGNOFF OPEN in r42, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline misses setup at SS by 57.3 ps on 159 ends of the filler's decision loop in the flow's final report, and has one slew and one capacitance violation on a delay cell of the ECO's hold repair (see Open); its whole sign-off was still running when this was written. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | flow's final report: base +24.1 ps SS, +168.5 ps FF; reduced -57.3 ps SS (159 ends), +182.1 ps FF | r42 |
-| hold at SS and FF | >= 0 | flow's final report: base +23.8 ps SS, +7.9 ps FF; reduced +22.1 ps SS, +6.9 ps FF | r42 |
-| fabric clock | 400 MHz, 75 ps uncertainty | met in the flow's reports on both outlines | r42 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | not yet recorded for r42 | r42 |
-| port registers from the mean arrival | within 30 ps | not yet recorded for r42 | r42 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +31.3 ps SS, +251.5 ps FF, +175.0 ps TT, scan_shift +6,386.0 ps SS; reduced: flow's final report -57.3 ps SS (159 ends), +182.1 ps FF | r42 |
+| hold at SS and FF | >= 0 | base, both modes: +23.1 ps SS, +7.1 ps FF, +12.7 ps TT; reduced: flow's final report +22.1 ps SS, +6.9 ps FF | r42 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on the base; on the reduced outline not yet recorded | r42 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; reduced outline not yet recorded | r42 |
+| port registers from the mean arrival | within 30 ps | port skew 7.8 ps base (`clk`, SS); reduced not yet recorded | r42 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); at the reset codeword size of 1,800 bytes 1.0000 with 16 busy queues of 64-byte packets and 0.6175 with mixed sizes (listed miss) | r39, r42 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
@@ -45,7 +45,7 @@ r32) is still the release; see Release.
 | utilization, reduced | about 53% | 58.8% placed, 62.1% final | r42 |
 | middle band, reduced | <= about 60% | 59.2% placed | r42 |
 | SLVT share | <= 32% of cells | not yet recorded for r42 | r42 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | not yet recorded for r42 | r42 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.24% on VDD, 1.20% on VSS (sign-off); reduced not yet recorded | r42 |
 | signal routing | M1 to M7 | M1 to M7 | r42 |
 | placed cells | about 50,000 (ceiling 100,000) | 79,977 synthesized; 97,789 final base, 98,877 reduced | r42 |
 
@@ -92,7 +92,7 @@ Closed:
   `ncp_short`, `end_pipeline`, `map_cur`, `reset_edge`) that failed on the
   RTL before its fix.
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator, and coverage passed in the r42 sign-off's first checks; its mutant figures are not yet recorded. Every run holds software to the
+  four-state simulator, and coverage passes. In the base's sign-off of r42 the mutant check caught 30 of 30 in the draw of all modules and 16 of 20 in the control draw. Survivors 92, 108 and 102 are proved to change no output (`make mutant-proofs`), and the `prefetch_top` test added after that sign-off (commit 05d8b17) catches survivor 99, which gives 17 of 20 in sign-off's mutant check alone on that commit. Every run holds software to the
   codeword register rule of review row P3, and `make bench-cases` shows that
   assertion, the fetch bound and the prefetch count failing on bad inputs.
   `make bench-misses` holds one listed miss, the mixed-size rate at the reset
@@ -129,7 +129,7 @@ Closed:
   base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
   with routing open at the maps' pin faces alone (27 checks passed on the
   base, 28 on the reduced outline) and ended `make signoff: both sign-off
-  runs without a failure, every own check passed`. r42 (commit c9beae9) started at 02:30 UTC; its results are not yet recorded.
+  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's whole sign-off was still running.
 - Electrical on the reduced outline (r41): the layout tool's timer gives
   no slew to a net that case analysis holds constant, so the flow's limit
   repair and counts passed over the scan-enable tree, which left 40 pins at
@@ -140,7 +140,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
 - Setup on the reduced outline: the flow's final report of r42 gives
-  -57.3 ps at SS on 159 ends (sign-off's figure not yet recorded). The worst paths run
+  -57.3 ps at SS on 159 ends (the reduced outline's sign-off figure not yet recorded). The worst paths run
   from the filler's cost registers through the 16 compare-and-subtract units
   (a 20-bit ripple of about 500 ps) and the rule decision into the channels'
   clock gate enables, whose clock arrives about 200 ps before that of the
@@ -181,7 +181,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   obstruction (design review row L1, run records r10 and r17). Sign-off's
   routing check counts them as 557 items on M4 (368 shorts, 151 spacing, 36
   corner spacing, 2 end-of-line keep-outs) on each outline in r41
-  and 397 router markers again in the flow's final reports of r42. The pending list holds one row for each of these four rule
+  and again on the base in r42 (the reduced outline not yet recorded). The pending list holds one row for each of these four rule
   items on M4, so an open, a short or a marker on another layer or rule
   fails the check.
 - Utilization: the base netlist fills 49.6% of the core outside the macros
