@@ -91,6 +91,7 @@ r41    d184131   sign-off, base    +47.6       0           +22.8 / +7.4      0 (
 r41    d184131   sign-off, red.    +25.4       0           +20.7 / +6.8      0 (1924)  397    14,987
 r42    89c70a5   final, base       +24.1       0           +23.8 / +7.9      0 (238)   397    15,065
 r42    89c70a5   final, reduced    -57.3       -1,688      +22.1 / +6.9      0 (1365)  397    15,217
+r42    c9beae9   sign-off, base    +31.3       0           +23.1 / +7.1      0 (238)   397    15,065
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
