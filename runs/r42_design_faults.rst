@@ -189,3 +189,20 @@ CI
 passed from 02:32:18 to 02:40:48 UTC, at low priority beside the base's
 sign-off. The same in a clone of 54caf5b had failed sign-off's design check
 on the bench's 18 runs, which led to c9beae9.
+
+Slow check cases
+----------------
+
+``make OUTLINE=base check-cases-slow`` on a copy of the base layout, at
+04:40 UTC with commit d477bb7, gave::
+
+    PASS case two_corner: FAIL corners: clk minimum period 1075.66333 at ff, not 95% of 1075.66333 at ss or less
+    FAIL case seg_valid_cut: the check passed
+
+The cut fed the ``seg_valid`` flop from the port, which the new reset gate
+holds at 0 in reset, so the flop was cleared and the unknowns-after-reset
+simulation passed. The cut now feeds the flop from its own value ahead of
+the gate, and at 04:41 both cases failed as expected::
+
+    PASS case two_corner: FAIL corners: clk minimum period 1075.66333 at ff, not 95% of 1075.66333 at ss or less
+    PASS case seg_valid_cut: cycle 284 after release: seg_valid is unknown
