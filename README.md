@@ -110,9 +110,9 @@ Closed:
   case-analysis lift on constraints without case analysis and on a line it
   cannot parse. `make check-cases-slow` runs the two-corner models and the
   unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
-  its start state; the second steps through the port's reset gate since
-  r42, and on the base layout of r42 the cut was made (the cut feeds the flop ahead of the port's reset gate since r42, and on the base layout of r42 both cases failed with their message). No
-  `make signoff` runs it.
+  its start state, which since r42 is fed ahead of the port's reset gate.
+  On the base layout of r42 it took a minute, and both cases failed with
+  their message. No `make signoff` runs it.
 - Routing by class (r17, r24): on both outlines every router marker lies at
   the maps' pin faces. Sign-off's DRC and LVS passed on both outlines in
   r41 and on both outlines of release 1.0 (r32).
