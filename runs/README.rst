@@ -102,8 +102,8 @@ and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
 pictures, likewise scaled. They come from the layouts of run r42.
 
-``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
-come from run r41) and compared by sign-off's record check.
+``signoff.csv`` is written by ``signoff run --record`` (the base's rows
+come from run r42, the reduced outline's from run r41) and compared by sign-off's record check.
 
 Records:
 

@@ -206,3 +206,22 @@ the gate, and at 04:41 both cases failed as expected::
 
     PASS case two_corner: FAIL corners: clk minimum period 1075.66333 at ff, not 95% of 1075.66333 at ss or less
     PASS case seg_valid_cut: cycle 284 after release: seg_valid is unknown
+
+Reduced outline: ``signoff run signoff/dps_slice_shrink.toml -j 7
+--record`` from 04:28 UTC. When this record was written at 06:00 it had
+passed 21 checks (frozen logic, DRC with 258 rules, LVS, IR, mutants and
+the bench among them), had routing open on the same four M4 items with the
+same counts, and had failed two::
+
+    FAIL  slack        41 of 42 items passed, 1709 s
+            fail setup/func/SS: -0.063186 ns (at least 0), u_filler.l_cost[15][0]$_DFFE_PP_/QN to u_filler.g_chan[0].u_chan_gate.u_icg/ENA; 129 of 40502 endpoints miss, by 1.036 ns in all
+    FAIL  electrical   5 of 13 items passed, 1704 s
+            fail slew/func/SS: 1 pins over; worst hold28453/Y 0.487 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst hold28453/Y 25.94 fF (at most 23.04)
+
+Its checks of constraints, exceptions, clocks and SDC, which took until
+1 hour 57 minutes into the base's run, had not ended, so the run has no
+verdict line here and wrote no figures to ``runs/signoff.csv``, and ``make
+signoff`` did not reach its own checks (kept pins, floorplan, SLVT share,
+scan shift, unknowns after reset, check cases). The session ended with
+the run still going.

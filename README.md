@@ -28,15 +28,15 @@ bench list, the pending list, documents and check cases only, and later
 commits change documents and runs/ only. Release 1.0 (commit a06c80f, run
 r32) is still the release; see Release.
 
-The base outline's whole sign-off ends SIGNOFF OPEN in r42, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline misses setup at SS by 57.3 ps on 159 ends of the filler's decision loop in the flow's final report, and has one slew and one capacitance violation on a delay cell of the ECO's hold repair (see Open); its whole sign-off was still running when this was written. The block is not signed off.
+The base outline's whole sign-off ends SIGNOFF OPEN in r42, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline misses setup at SS by 57.3 ps on 159 ends of the filler's decision loop in the flow's final report, and has one slew and one capacitance violation on a delay cell of the ECO's hold repair (see Open); its whole sign-off had passed 21 checks, failed slack (-63.2 ps at SS, 129 endpoints) and electrical (that one pin, 487 ps and 25.9 fF), and had routing open on the same four M4 items when this was written at 06:00 UTC, with its timing checks of constraints, exceptions, clocks and SDC still running, so it has no verdict line here. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +31.3 ps SS, +251.5 ps FF, +175.0 ps TT, scan_shift +6,386.0 ps SS; reduced: flow's final report -57.3 ps SS (159 ends), +182.1 ps FF | r42 |
-| hold at SS and FF | >= 0 | base, both modes: +23.1 ps SS, +7.1 ps FF, +12.7 ps TT; reduced: flow's final report +22.1 ps SS, +6.9 ps FF | r42 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on the base; on the reduced outline not yet recorded | r42 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; reduced outline not yet recorded | r42 |
-| port registers from the mean arrival | within 30 ps | port skew 7.8 ps base (`clk`, SS); reduced not yet recorded | r42 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +31.3 ps SS, +251.5 ps FF, +175.0 ps TT, scan_shift +6,386.0 ps SS; reduced: sign-off func -63.2 ps SS (129 of 40,502 endpoints, 1.036 ns in all), the other modes and corners passed; flow's final report +182.1 ps FF | r42 |
+| hold at SS and FF | >= 0 | base, both modes: +23.1 ps SS, +7.1 ps FF, +12.7 ps TT; reduced: sign-off's slack check passed every hold item; flow's final report +22.1 ps SS, +6.9 ps FF | r42 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on the base; on the reduced outline sign-off's slack check passed every item but func setup at SS | r42 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline the sdc, constrained and exceptions checks had not ended | r42 |
+| port registers from the mean arrival | within 30 ps | port skew 7.8 ps base (`clk`, SS); reduced not recorded (its clocks check had not ended) | r42 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); at the reset codeword size of 1,800 bytes 1.0000 with 16 busy queues of 64-byte packets and 0.6175 with mixed sizes (listed miss) | r39, r42 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
@@ -44,8 +44,8 @@ The base outline's whole sign-off ends SIGNOFF OPEN in r42, with routing open on
 | utilization, base | 44% at the freeze, limit 50% | 49.6% before placement, 54.7% final (listed) | r42 |
 | utilization, reduced | about 53% | 58.8% placed, 62.1% final | r42 |
 | middle band, reduced | <= about 60% | 59.2% placed | r42 |
-| SLVT share | <= 32% of cells | not yet recorded for r42 | r42 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.24% on VDD, 1.20% on VSS (sign-off); reduced not yet recorded | r42 |
+| SLVT share | <= 32% of cells | not recorded for r42 (the own checks run after both sign-offs) | r42 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.24% on VDD, 1.20% on VSS (sign-off); reduced passes (figure not recorded) | r42 |
 | signal routing | M1 to M7 | M1 to M7 | r42 |
 | placed cells | about 50,000 (ceiling 100,000) | 79,977 synthesized; 97,789 final base, 98,877 reduced | r42 |
 
@@ -115,7 +115,8 @@ Closed:
   their message. No `make signoff` runs it.
 - Routing by class (r17, r24): on both outlines every router marker lies at
   the maps' pin faces. Sign-off's DRC and LVS passed on both outlines in
-  r41 and on both outlines of release 1.0 (r32).
+  r41 and on both outlines of release 1.0 (r32), and on the base in r42
+  and on the reduced outline in r42.
 - The V0.M1.AUX.3 marker of r38: the ECO now routes again every M1 wire
   that the router laid across a pin of its own net, with the wire's ends
   kept out (r39), and sign-off's DRC windows hold no marker on either
@@ -129,7 +130,7 @@ Closed:
   base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
   with routing open at the maps' pin faces alone (27 checks passed on the
   base, 28 on the reduced outline) and ended `make signoff: both sign-off
-  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's whole sign-off was still running.
+  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical (see Open) with 21 checks passed when this was written, before its last checks ended; `make signoff` had not reached its own checks.
 - Electrical on the reduced outline (r41): the layout tool's timer gives
   no slew to a net that case analysis holds constant, so the flow's limit
   repair and counts passed over the scan-enable tree, which left 40 pins at
@@ -140,7 +141,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
 - Setup on the reduced outline: the flow's final report of r42 gives
-  -57.3 ps at SS on 159 ends (the reduced outline's sign-off figure not yet recorded). The worst paths run
+  -57.3 ps at SS on 159 ends (sign-off: -63.2 ps on 129 endpoints). The worst paths run
   from the filler's cost registers through the 16 compare-and-subtract units
   (a 20-bit ripple of about 500 ps) and the rule decision into the channels'
   clock gate enables, whose clock arrives about 200 ps before that of the
@@ -181,7 +182,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   obstruction (design review row L1, run records r10 and r17). Sign-off's
   routing check counts them as 557 items on M4 (368 shorts, 151 spacing, 36
   corner spacing, 2 end-of-line keep-outs) on each outline in r41
-  and again on the base in r42 (the reduced outline not yet recorded). The pending list holds one row for each of these four rule
+  and again on the base in r42 (and on the reduced outline in r42, with the same four counts). The pending list holds one row for each of these four rule
   items on M4, so an open, a short or a marker on another layer or rule
   fails the check.
 - Utilization: the base netlist fills 49.6% of the core outside the macros
@@ -263,7 +264,19 @@ same build folder during r41, given another thread count, laid the layouts
 out again beside the reduced outline's sign-off. The run record shows that
 the layouts signed off equal the relaid ones and that sign-off read its own
 export, but a release wants one `make signoff` with nothing else in its
-build folder. `runs/signoff.csv` holds both outlines' figures of r41. The
+build folder.
+
+The design fault fixes went through the same run in r42 (layouts from
+00:56 UTC in a clean checkout of 89c70a5, `make signoff` of c9beae9 from
+02:30; the base's run ended at 04:27):
+
+    SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The reduced outline's run, from 04:28, had failed slack and electrical when
+this was written.
+
+Commit c9beae9 is not a release candidate, because the reduced outline
+misses setup. `runs/signoff.csv` holds the figures of r42 for the base; the reduced outline's rows are still those of r41, because its r42 run had not ended. The
 integration notes give the pins, outlines, views and known limits.
 
 ## Building
