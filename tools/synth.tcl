@@ -24,6 +24,12 @@ set_thread_count $::env(THREADS)
 read_rtl -top $top -parameter CHANNELS=$::env(CHANNELS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# PATH MARGINS
+# Synthesis sizes the filler's sixteen cost compares by its own wire estimate, which gave ripple carries of about
+# 500 ps that the reduced outline's longer wires took 57 ps past the clock (run record r42). Paths from the loop's
+# cost and remainder registers are built with 150 ps in hand, so their compares get a wider carry network.
+set_path_margin 150 -from [get_cells {u_filler/l_cost* u_filler/l_rem*}]
+
 synthesize -stages $out/stages
 report_results
 
