@@ -235,6 +235,10 @@ if {$repair} {
   # none, so the limits are repaired again after it with a fifth of each limit kept in hand.
   with_case_lifted {repair_design -slew_margin 20 -cap_margin 20}
   repair_timing -hold -hold_margin $hold_margin_eco
+  # Hold repair can put a delay cell in front of a load that it cannot drive within the limits (hold28453 on the
+  # reduced outline, 495 ps and 26.5 fF, run r42), so the limits are repaired once more, and the hold ends that
+  # this leaves get their delay cells below.
+  with_case_lifted {repair_design -slew_margin 20 -cap_margin 20}
 
   # Ends that hold repair leaves get a delay cell in front of their pin, one round at a time. The pins
   # are named before the first edit, which makes the timer's path objects stale.
