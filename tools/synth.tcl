@@ -25,10 +25,14 @@ read_rtl -top $top -parameter CHANNELS=$::env(CHANNELS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # PATH MARGINS
-# Synthesis sizes the filler's sixteen cost compares by its own wire estimate, which gave ripple carries of about
-# 500 ps that the reduced outline's longer wires took 57 ps past the clock (run record r42). Paths from the loop's
-# cost and remainder registers are built with 150 ps in hand, so their compares get a wider carry network.
+# Synthesis sizes logic by its own wire estimate, which the reduced outline's longer wires overrun (run records
+# r42 and r43). Two families are built with time in hand: the filler's sixteen cost compares, from the loop's
+# cost and remainder registers, which came out as ripple carries of about 500 ps and missed by 57 ps (r42), and
+# the cutter's fetch choice, from the entry states through the free count and the queue choice into the entries'
+# queue and order flags and the queues' entry counts, with the saturation flag of its segment divider, which
+# missed by up to 30 ps once the compares were mended (r43).
 set_path_margin 150 -from [get_cells {u_filler/l_cost* u_filler/l_rem*}]
+set_path_margin 40 -to [get_cells {u_cutter/e_behind* u_cutter/e_queue* u_cutter/g_queue*own_r* u_cutter/sz_sat*}]
 
 synthesize -stages $out/stages
 report_results
