@@ -862,3 +862,12 @@ after the last credit and the group register order) adds no flop. Synthesis
 gives 78,111 cells and 11,691 um2 of standard cells, 50 um2 more than run
 r22, and estimates 13 ps to spare on the path from the enqueue stage E5 to
 the sizer.
+
+The design fault fixes of run record r42 bring synthesis to 79,977 cells and
+30,518.7 um2 with the macros. Synthesis builds two families of paths with time
+in hand that only it reads (run record r43): 150 ps from the filler's cost and
+remainder registers, which gives the sixteen compares of the decision loop a
+wider carry network, and 40 ps into the cutter's entry queue and order flags,
+the queues' entry counts and the divider's saturation flag. It then gives
+80,656 cells and 30,573.1 um2 with the macros, and the base fills 49.8% of its
+core outside the macros before placement.

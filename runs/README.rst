@@ -92,6 +92,13 @@ r41    d184131   sign-off, red.    +25.4       0           +20.7 / +6.8      0 (
 r42    89c70a5   final, base       +24.1       0           +23.8 / +7.9      0 (238)   397    15,065
 r42    89c70a5   final, reduced    -57.3       -1,688      +22.1 / +6.9      0 (1365)  397    15,217
 r42    c9beae9   sign-off, base    +31.3       0           +23.1 / +7.1      0 (238)   397    15,065
+r43    344439b   droute, base      +9.0        0           \-                0 (2262)  1214   \-
+r43    344439b   droute, red.      -92.9       \-          \-                1 (2273)  1040   \-
+r43    1c95668   final, base       +15.3       0           +19.2 / +6.8      0 (675)   397    15,292
+r43    1c95668   final, reduced    +18.9       0           +21.8 / +6.3      0 (3146)  397    15,347
+r43    1c95668   sign-off, base    +16.6       0           +18.9 / +6.7      0 (675)   397    15,292
+r43    1c95668   sign-off, red.    +25.8       0           +21.8 / +5.7      0 (3146)  397    15,347
+                 (slack only)
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -100,10 +107,10 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r42.
+pictures, likewise scaled. They come from the layouts of run r43.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the base's rows
-come from run r42, the reduced outline's from run r41) and compared by sign-off's record check.
+come from run r43, the reduced outline's from run r41) and compared by sign-off's record check.
 
 Records:
 
@@ -187,3 +194,6 @@ Records:
   of d184131, both outlines OPEN on the maps' pin faces alone.
 * ``r42_design_faults.rst``: seven design faults mended and laid out once,
   the reduced outline's setup miss, and make signoff of both outlines.
+* ``r43_reduced_setup.rst``: the reduced outline's setup miss mended by path
+  margins in synthesis, the placement trials on the way, both outlines laid
+  out again and signed off.

@@ -3,19 +3,19 @@ dps_slice,bench_cycles,19656
 dps_slice,bench_decision_rate,1
 dps_slice,bench_enqueue_rate,1
 dps_slice,bench_first_segment_latency,9
-dps_slice,cell_area_um2,15065
+dps_slice,cell_area_um2,15291.7
 dps_slice,core_area_um2,46097.8
 dps_slice,die_area_um2,46678.3
 dps_slice,excepted_endpoints,17592
 dps_slice,exceptions,18
-dps_slice,hold_slack_ns,0.007144
+dps_slice,hold_slack_ns,0.006666
 dps_slice,max_delays_ns,13.611
 dps_slice,period_ns,1.111
-dps_slice,power_mw,106.048
-dps_slice,setup_slack_ns,0.031257
-dps_slice,synth_cells,79957
+dps_slice,power_mw,106.57
+dps_slice,setup_slack_ns,0.016626
+dps_slice,synth_cells,80636
 dps_slice,timed_endpoints,81388
-dps_slice,wire_length_um,1.03172e+06
+dps_slice,wire_length_um,999538
 dps_slice_shrink,bench_cycles,19656
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1

@@ -18,36 +18,36 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-Figures come from run r42 unless the last column names another run;
-`runs/README.rst` gives each run's commit. In r42 the layouts of commit
-89c70a5 were built from an empty `build/` in a clean checkout, and `make
-signoff` of commit c9beae9 ran on them. Commit 89c70a5 holds the fixes of
-seven design faults (RTL commits 2a324ea, 442166a, e77ccc3, c43f0d3, 6c25857
-and ce1245a, constraints 8c89622 and fc6ae6b). Commit c9beae9 changes the
-bench list, the pending list, documents and check cases only, and later
-commits change documents and runs/ only. Release 1.0 (commit a06c80f, run
-r32) is still the release; see Release.
+Figures come from run r43 unless the last column names another run;
+`runs/README.rst` gives each run's commit. In r43 both layouts of commit
+1c95668 were built from an empty `build/` in a clean checkout, and the
+base's whole sign-off and the reduced outline's slack and electrical checks
+ran on them in that checkout. Commit 1c95668 differs from the RTL,
+constraints and bench of r42 only by path margins that synthesis alone
+reads (commits 344439b and 1c95668) and one more limit repair in the ECO
+(commit 44910da); later commits change documents and runs/ only. Release
+1.0 (commit a06c80f, run r32) is still the release; see Release.
 
-The base outline's whole sign-off ends SIGNOFF OPEN in r42, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline misses setup at SS by 57.3 ps on 159 ends of the filler's decision loop in the flow's final report, and has one slew and one capacitance violation on a delay cell of the ECO's hold repair (see Open); its whole sign-off had passed 21 checks, failed slack (-63.2 ps at SS, 129 endpoints) and electrical (that one pin, 487 ps and 25.9 fF), and had routing open on the same four M4 items when this was written at 06:00 UTC, with its timing checks of constraints, exceptions, clocks and SDC still running, so it has no verdict line here. The block is not signed off.
+The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline now meets setup and the electrical limits: the flow's final report gives +18.9 ps at SS and no limit violation, and sign-off's slack and electrical checks pass (+25.8 ps at SS, worst slew 252 ps). Its whole sign-off had not ended when this was written (see Open). The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +31.3 ps SS, +251.5 ps FF, +175.0 ps TT, scan_shift +6,386.0 ps SS; reduced: sign-off func -63.2 ps SS (129 of 40,502 endpoints, 1.036 ns in all), the other modes and corners passed; flow's final report +182.1 ps FF | r42 |
-| hold at SS and FF | >= 0 | base, both modes: +23.1 ps SS, +7.1 ps FF, +12.7 ps TT; reduced: sign-off's slack check passed every hold item; flow's final report +22.1 ps SS, +6.9 ps FF | r42 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on the base; on the reduced outline sign-off's slack check passed every item but func setup at SS | r42 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline the sdc, constrained and exceptions checks had not ended | r42 |
-| port registers from the mean arrival | within 30 ps | port skew 7.8 ps base (`clk`, SS); reduced not recorded (its clocks check had not ended) | r42 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +16.6 ps SS, +141.2 ps FF, +96.4 ps TT, scan_shift +6,439.2 ps SS; reduced, sign-off's slack check: func +25.8 ps SS, +192.6 ps FF, +166.1 ps TT, scan_shift +6,404.0 ps SS | r43 |
+| hold at SS and FF | >= 0 | base, both modes: +18.9 ps SS, +6.7 ps FF, +10.9 ps TT; reduced: +21.8 ps SS, +5.7 ps FF, +11.6 ps TT | r43 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r43 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline slack passes and the others had not run | r43 |
+| port registers from the mean arrival | within 30 ps | port skew 10.9 ps base (`clk`, SS); reduced not recorded (its clocks check had not run) | r43 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); at the reset codeword size of 1,800 bytes 1.0000 with 16 busy queues of 64-byte packets and 0.6175 with mixed sizes (listed miss) | r39, r42 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
-| utilization, base | 44% at the freeze, limit 50% | 49.6% before placement, 54.7% final (listed) | r42 |
-| utilization, reduced | about 53% | 58.8% placed, 62.1% final | r42 |
-| middle band, reduced | <= about 60% | 59.2% placed | r42 |
-| SLVT share | <= 32% of cells | not recorded for r42 (the own checks run after both sign-offs) | r42 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.24% on VDD, 1.20% on VSS (sign-off); reduced passes (figure not recorded) | r42 |
-| signal routing | M1 to M7 | M1 to M7 | r42 |
-| placed cells | about 50,000 (ceiling 100,000) | 79,977 synthesized; 97,789 final base, 98,877 reduced | r42 |
+| utilization, base | 44% at the freeze, limit 50% | 49.8% before placement, 55.6% final (listed) | r43 |
+| utilization, reduced | about 53% | 59.2% placed, 62.6% final | r43 |
+| middle band, reduced | <= about 60% | 58.4% placed | r43 |
+| SLVT share | <= 32% of cells | not recorded for r43 (see Open) | r43 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.18% on VSS (sign-off); reduced not run | r43 |
+| signal routing | M1 to M7 | M1 to M7 | r43 |
+| placed cells | about 50,000 (ceiling 100,000) | 80,656 synthesized; 100,230 final base, 100,512 reduced, over the ceiling (listed) | r43 |
 
 ## Status
 
@@ -67,6 +67,17 @@ reset. Each has a bench test that failed before its fix (r42). The fixes
 add about 210 um2 in synthesis, which takes the base to 49.6% before
 placement against the 50% limit and the reduced middle band to 59.2%
 against 60%.
+
+In r43 the reduced outline's setup miss was mended in synthesis, not in the
+RTL. Synthesis now builds paths from the filler's cost and remainder
+registers with 150 ps in hand, which gives the sixteen compares of the
+decision loop a wider carry network, and paths into the ends of the
+cutter's fetch choice with 40 ps. With the filler's margin alone the global
+placer stopped making room for wires early and the reduced outline's
+routing grew (r43); with both margins the reduced outline routes to +26.2
+ps at SS before the ECO, and it came within 1.4 ps of setup at global route
+at both placer seeds tried. The ECO now repairs the limits once more after its hold
+repair, which mends the delay cell of r42 that was past them.
 
 Earlier, release 1.0 took the rate fix of r31 (commit 004a4d6) and the
 stream fix of commits 667c591 and 4022886 (r37, r39) followed. A later change
@@ -92,7 +103,7 @@ Closed:
   `ncp_short`, `end_pipeline`, `map_cur`, `reset_edge`) that failed on the
   RTL before its fix.
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator, and coverage passes. In the base's sign-off of r42 the mutant check caught 30 of 30 in the draw of all modules and 16 of 20 in the control draw. Survivors 92, 108 and 102 are proved to change no output (`make mutant-proofs`), and the `prefetch_top` test added after that sign-off (commit 05d8b17) catches survivor 99, which gives 17 of 20 in sign-off's mutant check alone on that commit. Every run holds software to the
+  four-state simulator, and coverage passes. In the base's sign-off of r43 the mutant check caught 30 of 30 in the draw of all modules and 17 of 20 in the control draw, the `prefetch_top` test (commit 05d8b17) catching 99. Survivors 92, 108 and 102 are proved to change no output (`make mutant-proofs`). Every run holds software to the
   codeword register rule of review row P3, and `make bench-cases` shows that
   assertion, the fetch bound and the prefetch count failing on bad inputs.
   `make bench-misses` holds one listed miss, the mixed-size rate at the reset
@@ -115,8 +126,8 @@ Closed:
   their message. No `make signoff` runs it.
 - Routing by class (r17, r24): on both outlines every router marker lies at
   the maps' pin faces. Sign-off's DRC and LVS passed on both outlines in
-  r41 and on both outlines of release 1.0 (r32), and on the base in r42
-  and on the reduced outline in r42.
+  r41 and on both outlines of release 1.0 (r32), on both outlines in r42,
+  and on the base in r43.
 - The V0.M1.AUX.3 marker of r38: the ECO now routes again every M1 wire
   that the router laid across a pin of its own net, with the wire's ends
   kept out (r39), and sign-off's DRC windows hold no marker on either
@@ -130,7 +141,7 @@ Closed:
   base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
   with routing open at the maps' pin faces alone (27 checks passed on the
   base, 28 on the reduced outline) and ended `make signoff: both sign-off
-  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical (see Open) with 21 checks passed when this was written, before its last checks ended; `make signoff` had not reached its own checks.
+  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical. r43 (commit 1c95668) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed); its sign-off runs and own checks ran as separate make targets, not as one `make signoff` (run record r43).
 - Electrical on the reduced outline (r41): the layout tool's timer gives
   no slew to a net that case analysis holds constant, so the flow's limit
   repair and counts passed over the scan-enable tree, which left 40 pins at
@@ -138,22 +149,29 @@ Closed:
   the constraints' case analysis lifted, and sign-off's electrical check
   passed on both outlines in r41 (worst slew 248 ps base, 253 ps reduced).
 
+- Setup and the electrical limits on the reduced outline (r43): the flow's
+  final report gives +18.9 ps at SS and no limit violation, and sign-off's
+  slack and electrical checks pass (+25.8 ps at SS, hold +5.7 ps at FF,
+  worst slew 251.9 ps). The misses of r42 came from the filler's compares
+  and a hold delay cell of the ECO; both are mended (commits 344439b,
+  1c95668 and 44910da).
+
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
-- Setup on the reduced outline: the flow's final report of r42 gives
-  -57.3 ps at SS on 159 ends (sign-off: -63.2 ps on 129 endpoints). The worst paths run
-  from the filler's cost registers through the 16 compare-and-subtract units
-  (a 20-bit ripple of about 500 ps) and the rule decision into the channels'
-  clock gate enables, whose clock arrives about 200 ps before that of the
-  flops behind them, and into the channel remainders, credits and pointers
-  (-24.9 ps); 24 ends are the cutter's prefetch order flags. The base meets
-  the same paths with +24.1 ps. The reduced outline keeps the base's frozen
-  logic, so the ECO may only size and buffer, and it stopped at -60.9 ps; a
-  higher price for area gave the same result. The fix needs a shorter filler
-  loop and a new layout of both outlines (r42).
-- Electrical on the reduced outline: one delay cell that the ECO's hold
-  repair put in after its last limit repair (`hold28453`) drives 26.5 fF at
-  495 ps, against 23.0 fF and 320 ps (flow's final report, r42).
+- The reduced outline's whole sign-off of r43: it started at 10:35 UTC,
+  alone, since two whole runs side by side ran the machine out of memory,
+  and had not ended when this was written; only its slack and electrical
+  checks have a result on these layouts (r43). Its DRC, LVS, routing, IR,
+  frozen-logic and constraint checks are therefore not yet read for r43.
+- Placement: the reduced outline's routing varies much with the placer's
+  start. With the r42 netlist its global route read -91.1 ps at seed 1 and
+  -146.8 ps at seed 2, and with the filler's margin alone -206.9 and -137.4
+  ps (r43). The committed netlist read -1.4 and +3.4 ps; a later change of
+  the netlist may land on a worse placement.
+- Cell count: both outlines end above the 100,000 cells that the plan takes
+  as the ceiling (100,230 and 100,512, r43); the ECO's hold repair adds
+  about 1,800 and 2,150 delay cells, most of them padding for ends that meet
+  hold narrowly.
 - Decision rate at the reset codeword size with mixed packet sizes: 16 busy
   queues a channel with half the packets 65 to 3,000 bytes give 0.6175
   decisions per edge (`make bench-misses`, r42), because 15 to 18 of the 24
@@ -182,15 +200,15 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   obstruction (design review row L1, run records r10 and r17). Sign-off's
   routing check counts them as 557 items on M4 (368 shorts, 151 spacing, 36
   corner spacing, 2 end-of-line keep-outs) on each outline in r41
-  and again on the base in r42 (and on the reduced outline in r42, with the same four counts). The pending list holds one row for each of these four rule
+  and again on both outlines in r42 and on the base in r43, with the same four counts. The pending list holds one row for each of these four rule
   items on M4, so an open, a short or a marker on another layer or rule
   fails the check.
-- Utilization: the base netlist fills 49.6% of the core outside the macros
-  before placement (r42), against the 44% fixed at the outline's freeze and
+- Utilization: the base netlist fills 49.8% of the core outside the macros
+  before placement (r43), against the 44% fixed at the outline's freeze and
   within the 50% limit that the floorplan holds, because the prefetch added
   11% of cell area to a die whose area was already fixed (r22), the rate fix
-  50 um2 more (r31), the stream fix 70 um2 (r39) and the fixes of r42 about
-  210 um2.
+  50 um2 more (r31), the stream fix 70 um2 (r39), the fixes of r42 about
+  210 um2 and the path margins of r43 about 55 um2.
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
   alone, so when the enqueue of the same cycle or a splice goes to the
   queue that the guess names (a stream A, B, B to empty queues behind a
@@ -215,8 +233,8 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   make exactly the eleven fetches it allows, and only round 4 catches mutant
   108, so a change of fetch timing or spill counts can fail it as a bad load
   or let the mutant pass unseen.
-- The worst hold at FF is +7.9 ps on the base and +6.9 ps on the reduced
-  outline in the flow's final report (r42), met with little margin.
+- The worst hold at FF is +6.7 ps on the base and +5.7 ps on the reduced
+  outline in sign-off (r43), met with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
@@ -268,16 +286,22 @@ build folder.
 
 The design fault fixes went through the same run in r42 (layouts from
 00:56 UTC in a clean checkout of 89c70a5, `make signoff` of c9beae9 from
-02:30; the base's run ended at 04:27):
+02:30); the base ended OPEN on the maps' pin faces alone, and the reduced
+outline failed slack and electrical.
+
+In r43 the layouts of commit 1c95668 were built from 07:59 UTC in a clean
+checkout, and the base's whole sign-off ran there from 08:23 to 10:32:
 
     SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The reduced outline's run, from 04:28, had failed slack and electrical when
-this was written.
+The reduced outline's slack and electrical checks passed in a run of their
+own, and its whole sign-off started at 10:35 (see Open).
 
-Commit c9beae9 is not a release candidate, because the reduced outline
-misses setup. `runs/signoff.csv` holds the figures of r42 for the base; the reduced outline's rows are still those of r41, because its r42 run had not ended. The
-integration notes give the pins, outlines, views and known limits.
+Commit 1c95668 is not a release candidate until the reduced outline's whole
+sign-off and the own checks have run on its layouts. `runs/signoff.csv`
+holds the figures of r43 for the base; the reduced outline's rows are still
+those of r41. The integration notes give the pins, outlines, views and known
+limits.
 
 ## Building
 
