@@ -270,7 +270,11 @@ a3cf415, run r40) passes the view check on both outlines. With the limit
 repair under lifted case analysis (commit 51a25db), the layouts of run r41
 pass the view check on both outlines, and both outlines' whole sign-offs of
 commit d184131 are open on the maps' pin faces alone; commit d184131 is a
-release candidate, so these views do not yet replace release 1.0. The reduced outline's LEF and
+release candidate, so these views do not yet replace release 1.0. The layouts of
+commit 1c95668 (run r43), whose synthesis builds the filler's compares and the
+cutter's fetch choice with time in hand, pass the view check on both outlines,
+with a ``clk`` minimum period at SS of 1,072.0 ps on the base and 1,092.1 ps on the
+reduced outline. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
