@@ -188,3 +188,18 @@ scan_shift, setup        +6,404.0     +6,613.1     +6,531.3
 Worst slew 251.9 ps, worst load 15.6 fF. The reduced outline's whole
 sign-off, ``make OUTLINE=shrink signoff-run`` with 7 cores, started alone at
 10:35:11 UTC.
+
+Own checks
+----------
+
+The own checks that ``make signoff`` runs after both sign-offs ran as make
+targets in the same checkout, from 10:59 to 11:02 UTC, beside the reduced
+outline's sign-off: ``make compare-pins`` (PASS kept pins), and for each
+outline ``check-floorplan``, ``check-vt``, ``scan-sim``, ``x-sim`` and
+``check-cases``, all of which exited 0. The base fills 49.79% of its core
+before placement and its middle band 55.4%, the reduced outline 58.18% and
+58.4%; the SLVT share is 24.6% on the base and 21.3% on the reduced outline;
+the scan shift passed every chain on both outlines (seven of 2,728 flops on
+``clk`` and one of 89 on ``hclk``), and the unknowns-after-reset simulation
+had the ports ready after 131 ``clk`` cycles on both. Each check case failed
+on its bad input with its message.

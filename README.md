@@ -44,7 +44,7 @@ The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on
 | utilization, base | 44% at the freeze, limit 50% | 49.8% before placement, 55.6% final (listed) | r43 |
 | utilization, reduced | about 53% | 59.2% placed, 62.6% final | r43 |
 | middle band, reduced | <= about 60% | 58.4% placed | r43 |
-| SLVT share | <= 32% of cells | not recorded for r43 (see Open) | r43 |
+| SLVT share | <= 32% of cells | 24.6% base, 21.3% reduced | r43 |
 | static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.18% on VSS (sign-off); reduced not run | r43 |
 | signal routing | M1 to M7 | M1 to M7 | r43 |
 | placed cells | about 50,000 (ceiling 100,000) | 80,656 synthesized; 100,230 final base, 100,512 reduced, over the ceiling (listed) | r43 |
@@ -297,8 +297,10 @@ checkout, and the base's whole sign-off ran there from 08:23 to 10:32:
 The reduced outline's slack and electrical checks passed in a run of their
 own, and its whole sign-off started at 10:35 (see Open).
 
-Commit 1c95668 is not a release candidate until the reduced outline's whole
-sign-off and the own checks have run on its layouts. `runs/signoff.csv`
+Every own check of `make signoff` (`make compare-pins`, and `check-floorplan`,
+`check-vt`, `scan-sim`, `x-sim` and `check-cases` for each outline) passed on
+these layouts from 10:59 to 11:02. Commit 1c95668 is not a release candidate
+until the reduced outline's whole sign-off has run on its layouts. `runs/signoff.csv`
 holds the figures of r43 for the base; the reduced outline's rows are still
 those of r41. The integration notes give the pins, outlines, views and known
 limits.
