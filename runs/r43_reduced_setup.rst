@@ -187,7 +187,13 @@ scan_shift, setup        +6,404.0     +6,613.1     +6,531.3
 
 Worst slew 251.9 ps, worst load 15.6 fF. The reduced outline's whole
 sign-off, ``make OUTLINE=shrink signoff-run`` with 7 cores, started alone at
-10:35:11 UTC.
+10:35:11 UTC. At 11:25 it had passed 23 checks (frozen logic, DRC, LVS,
+slack, electrical, IR, power, mutants and the bench among them), and
+routing was open on the four M4 items of the pending list with the base's
+counts (Short 368, Metal_Spacing 151, Corner_Spacing 36, Lef58EolKeepOut
+2). Its checks of constraints, exceptions, clocks and SDC, which took 1 hour
+32 minutes of the base's run after its mutants, were still running, so it
+had no verdict line and had written no figures to ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -203,3 +209,10 @@ the scan shift passed every chain on both outlines (seven of 2,728 flops on
 ``clk`` and one of 89 on ``hclk``), and the unknowns-after-reset simulation
 had the ports ready after 131 ``clk`` cycles on both. Each check case failed
 on its bad input with its message.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit efdee4e with an empty ``HOME``
+passed from 11:06:01 to 11:13:26 UTC, at low priority beside the reduced
+outline's sign-off.

@@ -28,15 +28,15 @@ reads (commits 344439b and 1c95668) and one more limit repair in the ECO
 (commit 44910da); later commits change documents and runs/ only. Release
 1.0 (commit a06c80f, run r32) is still the release; see Release.
 
-The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline now meets setup and the electrical limits: the flow's final report gives +18.9 ps at SS and no limit violation, and sign-off's slack and electrical checks pass (+25.8 ps at SS, worst slew 252 ps). Its whole sign-off had not ended when this was written (see Open). The block is not signed off.
+The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline now meets setup and the electrical limits: the flow's final report gives +18.9 ps at SS and no limit violation, and sign-off's slack and electrical checks pass (+25.8 ps at SS, worst slew 252 ps). Its whole sign-off had passed every check that had ended but routing, which is open on the same four pending M4 items, when this was written; its timing audit of the constraints was still running (see Open). The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +16.6 ps SS, +141.2 ps FF, +96.4 ps TT, scan_shift +6,439.2 ps SS; reduced, sign-off's slack check: func +25.8 ps SS, +192.6 ps FF, +166.1 ps TT, scan_shift +6,404.0 ps SS | r43 |
 | hold at SS and FF | >= 0 | base, both modes: +18.9 ps SS, +6.7 ps FF, +10.9 ps TT; reduced: +21.8 ps SS, +5.7 ps FF, +11.6 ps TT | r43 |
 | fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r43 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline slack passes and the others had not run | r43 |
-| port registers from the mean arrival | within 30 ps | port skew 10.9 ps base (`clk`, SS); reduced not recorded (its clocks check had not run) | r43 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline slack passes and the others had not ended | r43 |
+| port registers from the mean arrival | within 30 ps | port skew 10.9 ps base (`clk`, SS); reduced not recorded (its clocks check had not ended) | r43 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); at the reset codeword size of 1,800 bytes 1.0000 with 16 busy queues of 64-byte packets and 0.6175 with mixed sizes (listed miss) | r39, r42 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
@@ -45,7 +45,7 @@ The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on
 | utilization, reduced | about 53% | 59.2% placed, 62.6% final | r43 |
 | middle band, reduced | <= about 60% | 58.4% placed | r43 |
 | SLVT share | <= 32% of cells | 24.6% base, 21.3% reduced | r43 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.18% on VSS (sign-off); reduced not run | r43 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.18% on VSS (sign-off); reduced passes (figure not recorded) | r43 |
 | signal routing | M1 to M7 | M1 to M7 | r43 |
 | placed cells | about 50,000 (ceiling 100,000) | 80,656 synthesized; 100,230 final base, 100,512 reduced, over the ceiling (listed) | r43 |
 
@@ -160,9 +160,12 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
 
 - The reduced outline's whole sign-off of r43: it started at 10:35 UTC,
   alone, since two whole runs side by side ran the machine out of memory,
-  and had not ended when this was written; only its slack and electrical
-  checks have a result on these layouts (r43). Its DRC, LVS, routing, IR,
-  frozen-logic and constraint checks are therefore not yet read for r43.
+  and had no verdict line when this was written at 11:25. By then it had
+  passed 23 checks (frozen logic, bench, equivalence, LVS, macros, slack,
+  electrical, power, RTL, gate simulation, IR, DRC and mutants among them)
+  and had routing open on the four pending M4 items with the base's counts;
+  its checks of constraints, exceptions, clocks and SDC were still running,
+  so its port skew is not read (r43).
 - Placement: the reduced outline's routing varies much with the placer's
   start. With the r42 netlist its global route read -91.1 ps at seed 1 and
   -146.8 ps at seed 2, and with the filler's margin alone -206.9 and -137.4
@@ -297,7 +300,8 @@ checkout, and the base's whole sign-off ran there from 08:23 to 10:32:
 The reduced outline's slack and electrical checks passed in a run of their
 own, and its whole sign-off started at 10:35 (see Open).
 
-Every own check of `make signoff` (`make compare-pins`, and `check-floorplan`,
+`.ci/run`, which calls `make ci`, passed with an empty `HOME` in a clean
+clone of commit efdee4e from 11:06 to 11:13 (r43). Every own check of `make signoff` (`make compare-pins`, and `check-floorplan`,
 `check-vt`, `scan-sim`, `x-sim` and `check-cases` for each outline) passed on
 these layouts from 10:59 to 11:02. Commit 1c95668 is not a release candidate
 until the reduced outline's whole sign-off has run on its layouts. `runs/signoff.csv`
