@@ -22,10 +22,12 @@ Figures come from run r43 unless the last column names another run;
 `runs/README.rst` gives each run's commit. In r43 both layouts of commit
 1c95668 were built from an empty `build/` in a clean checkout, and the
 base's whole sign-off and the reduced outline's slack and electrical checks
-ran on them in that checkout. Commit 1c95668 differs from the RTL,
-constraints and bench of r42 only by path margins that synthesis alone
-reads (commits 344439b and 1c95668) and one more limit repair in the ECO
-(commit 44910da); later commits change documents and runs/ only. Release
+ran on them in that checkout. Commit 1c95668 keeps the RTL and
+constraints of r42; against commit c9beae9, whose sign-off r42 ran, it adds
+the `prefetch_top` bench test (05d8b17), the mended `seg_valid` check case
+(a2226e1), path margins that synthesis alone reads (344439b and 1c95668)
+and one more limit repair in the ECO (44910da). Later commits change
+documents and runs/ only. Release
 1.0 (commit a06c80f, run r32) is still the release; see Release.
 
 The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline now meets setup and the electrical limits: the flow's final report gives +18.9 ps at SS and no limit violation, and sign-off's slack and electrical checks pass (+25.8 ps at SS, worst slew 252 ps). Its whole sign-off had passed every check that had ended but routing, which is open on the same four pending M4 items, when this was written; its timing audit of the constraints was still running (see Open). The block is not signed off.
