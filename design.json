@@ -61,7 +61,8 @@
       "+test=capacity,prefetch,pool_pairs,prefetch_all +seed=7",
       "+test=interleave,rate_codeword +seed=11 +sizes=64",
       "+test=regs,rate_queues +loads=2,3,4,16,1p,16p,16r,1m,2m,3m,4m,3mp,16m,4mp,1s,16s +reset",
-      "+test=random +seed=20"
+      "+test=random +seed=20",
+      "+test=rate_reload +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

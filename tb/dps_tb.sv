@@ -2385,32 +2385,73 @@ module dps_tb;
       fail($sformatf("prefetch: %0d credits back with queue %0d picked last, %0d with queue 32", idle[1], 16 + prefetch_profile(1, 0), idle[0]));
   endtask
 
+  // Gives capacity to every channel with work until every packet is sent and
+  // every symbol has ended. Unlike drain, it does not wait for the credits.
+  task automatic send_held(input string name, input int limit);
+    longint start;
+    bit     busy;
+    start = cycle;
+    do begin
+      busy = u_framer.outstanding() != 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (model.channel_work(c) > 0 && model.open_symbols(c) == 0 && u_framer.pending(c) == 0) capacity(c, 100000, 0);
+        if (model.channel_work(c) > 0 || model.open_symbols(c) > 0) busy = 1;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: packets still unsent %0d edges after capacity came", name, limit));
+        return;
+      end
+      @(posedge clk);
+    end while (busy);
+    wait_cycles(50);
+  endtask
+
   // TEST: PREFETCH OF EVERY QUEUE
-  // With no symbol open, one queue of each channel gets four 64-byte packets.
-  // The first is a direct take, and the queue, its channel's only one with
-  // packets, is the opener, so it fetches two next packets and leaves the
-  // last in the pool. A round covers one profile on all six channels and
-  // counts the credits back: one for each direct take and one for each
-  // fetch. +prefetch_packets sets the packets a queue gets, and two must fail.
+  // With no symbol open, one queue of each channel gets four 64-byte packets
+  // and a discarded descriptor behind the second. The first packet is a
+  // direct take and current at once. The queue, its channel's only one with
+  // packets, is the opener and fetches next packets, which keep their slots.
+  // So each channel gives back two credits, the direct take's and the
+  // discard's, until capacity comes, and the other three by the time its
+  // packets are sent. A round covers one profile on all six channels, the
+  // first after the core reset and the others after a drain with the last
+  // round's queue picked last. +prefetch_packets and +prefetch_discards set
+  // the load against these fixed counts, so two packets or two discards must
+  // fail.
   task automatic test_prefetch_all();
-    localparam int FETCHES = 2;
+    localparam int PACKETS = 4;
+    localparam int DISCARDS = 1;
     int     packets;
+    int     discards;
     longint start_count;
+    longint held;
     longint returned;
     watchdog = 60000;
-    if (!$value$plusargs("prefetch_packets=%d", packets)) packets = 4;
+    if (!$value$plusargs("prefetch_packets=%d", packets)) packets = PACKETS;
+    if (!$value$plusargs("prefetch_discards=%d", discards)) discards = DISCARDS;
     for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
     ahb_sync();
     for (int p = 0; p < 16; p++) begin
+      // load with no symbol open
       start_count = model.credits_returned;
       for (int c = 0; c < CHANNELS; c++)
-        for (int k = 0; k < packets; k++) void'(send(2600 + p, c, 64, 0));
+        for (int k = 0; k < packets; k++) begin
+          void'(send(2600 + p, c, 64, 0));
+          if (k == 1) repeat (discards) void'(send(2600 + p, c, 0, 0));
+        end
       wait_sent(500);
       wait_cycles(100);
-      returned = model.credits_returned - start_count;
-      if (returned != CHANNELS * (1 + FETCHES))
+      held = model.credits_returned - start_count;
+      if (held != CHANNELS * (1 + DISCARDS))
         fail($sformatf("prefetch_all: profile %0d of every channel gave %0d credits back with no symbol open, expected %0d",
-                       p, returned, CHANNELS * (1 + FETCHES)));
+                       p, held, CHANNELS * (1 + DISCARDS)));
+
+      // capacity
+      send_held("prefetch_all", 5000);
+      returned = model.credits_returned - start_count - held;
+      if (returned != CHANNELS * (PACKETS - 1))
+        fail($sformatf("prefetch_all: profile %0d of every channel gave %0d credits back once its packets were sent, expected %0d",
+                       p, returned, CHANNELS * (PACKETS - 1)));
       drain(20000, 100000);
     end
   endtask
@@ -2423,33 +2464,46 @@ module dps_tb;
   // idles, S2 keeps loading queue 0 from the empty load request and the last
   // flag from the held pick fields, and no entry may treat that as a pick.
   // One packet of queue 0 is drained first, so that those fields name queue 0.
-  // Every direct take and fetch gives a credit back, and the drain must then
-  // deliver each packet in order.
+  // A next packet keeps its slot until it becomes current, so only the eleven
+  // direct takes give credits back before capacity comes, and the other 22
+  // by the time the packets are sent, which must leave in order. +top_queues
+  // sets the profiles of channel 1 and +top_packets the packets a queue gets
+  // against these fixed counts, so eleven queues or two packets must fail.
   task automatic test_prefetch_top();
+    localparam int QUEUES = 10;
+    localparam int PACKETS = 3;
+    int     queues;
     int     packets;
     longint start_count;
+    longint held;
     longint returned;
     watchdog = 20000;
+    if (!$value$plusargs("top_queues=%d", queues)) queues = QUEUES;
+    if (!$value$plusargs("top_packets=%d", packets)) packets = PACKETS;
     for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
     ahb_sync();
     void'(send(2600, 0, 64, 0));
     drain(5000, 100000);
 
+    // load with no symbol open
     start_count = model.credits_returned;
-    packets = 0;
-    for (int p = 15; p >= 6; p--) begin
-      for (int k = 0; k < 3; k++) void'(send(2600 + p, 1, 64, 0));
-      packets += 3;
+    for (int p = 15; p > 15 - queues; p--) begin
+      for (int k = 0; k < packets; k++) void'(send(2600 + p, 1, 64, 0));
       wait_sent(500);
       wait_cycles(60);
     end
-    for (int k = 0; k < 3; k++) void'(send(2600, 0, 64, 0));
-    packets += 3;
+    for (int k = 0; k < packets; k++) void'(send(2600, 0, 64, 0));
     wait_sent(500);
     wait_cycles(200);
-    returned = model.credits_returned - start_count;
-    if (returned != packets)
-      fail($sformatf("prefetch_top: %0d credits back for %0d packets with no symbol open", returned, packets));
+    held = model.credits_returned - start_count;
+    if (held != QUEUES + 1)
+      fail($sformatf("prefetch_top: %0d credits back with no symbol open, expected %0d for the direct takes", held, QUEUES + 1));
+
+    // capacity
+    send_held("prefetch_top", 5000);
+    returned = model.credits_returned - start_count - held;
+    if (returned != (QUEUES + 1) * (PACKETS - 1))
+      fail($sformatf("prefetch_top: %0d credits back once the packets were sent, expected %0d", returned, (QUEUES + 1) * (PACKETS - 1)));
     drain(20000, 100000);
   endtask
 
@@ -2553,6 +2607,262 @@ module dps_tb;
         fail($sformatf("rate_codeword: decision rate %0.4f below one per cycle with 16 busy queues on each of five channels, %s packets, CW_BYTES 1800",
                        decisions, rate_size_name((k == 1) ? RATE_MIXED : RATE_64)));
     end
+  endtask
+
+  // FED RATE LOADS
+  // Every 8 edges each of channels 0 to 4 is topped up to fed_target packets
+  // on its fed profiles, each descriptor to a random one of them. The count
+  // takes in descriptors still waiting at the port, so a port that falls
+  // behind shows as a thinner backlog in the slice rather than a deeper one.
+  int fed_profiles[RATE_CHANNELS][16];
+  int fed_queues = 0;                // leading entries of each row in use
+  bit fed_on = 0;
+  int fed_target = 0;
+  int fed_size = RATE_64;
+  int fed_pair_every = 0;            // edges between pairs for other profiles, 0 for none
+
+  function automatic int fed_length();
+    if (fed_size == RATE_64 || $urandom % 2 == 0) return 64;
+    return 65 + int'($urandom % 2936);
+  endfunction
+
+  function automatic void fed_push(int c);
+    int p;
+    p = fed_profiles[c][$urandom % fed_queues];
+    void'(send(p, c, fed_length(), 0));
+    rate_pushed[16 * c + p]++;
+  endfunction
+
+  function automatic int fed_backlog(int c);
+    int count;
+    count = 0;
+    for (int i = 0; i < fed_queues; i++)
+      count += rate_pushed[16 * c + fed_profiles[c][i]] - rate_done[16 * c + fed_profiles[c][i]];
+    return count;
+  endfunction
+
+  // packets held in the slice
+  function automatic int fed_held(int c);
+    int count;
+    count = 0;
+    for (int i = 0; i < fed_queues; i++) count += model.q_count[16 * c + fed_profiles[c][i]];
+    return count;
+  endfunction
+
+  function automatic bit is_fed_profile(int c, int p);
+    for (int i = 0; i < fed_queues; i++) if (fed_profiles[c][i] == p) return 1;
+    return 0;
+  endfunction
+
+  function automatic void fed_top_up();
+    int need[RATE_CHANNELS];
+    int left;
+    left = 0;
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      need[c] = fed_target - fed_backlog(c);
+      if (need[c] > 0) left += need[c];
+    end
+    while (left > 0) begin
+      for (int c = 0; c < RATE_CHANNELS; c++) begin
+        if (need[c] > 0) begin
+          fed_push(c);
+          need[c]--;
+          left--;
+        end
+      end
+    end
+  endfunction
+
+  // pairs go into the port queue ahead of the top-up
+  always @(posedge clk) begin
+    if (fed_pair_every > 0 && cycle % fed_pair_every == 0) begin
+      int c;
+      int p;
+      c = int'($urandom % RATE_CHANNELS);
+      do p = int'($urandom % 16); while (is_fed_profile(c, p));
+      repeat (2) void'(send(p, c, 64, 0));
+      rate_pushed[16 * c + p] += 2;
+    end
+    if (fed_on && cycle % 8 == 0) fed_top_up();
+  end
+
+  function automatic void fed_clear(input int queues);
+    fed_queues = queues;
+    for (int c = 0; c < RATE_CHANNELS; c++)
+      for (int i = 0; i < 16; i++) fed_profiles[c][i] = rate_profile(c, i);
+    foreach (rate_pushed[q]) begin
+      rate_pushed[q] = 0;
+      rate_done[q] = 0;
+    end
+  endfunction
+
+  // capacity, then warm-up
+  task automatic fed_capacity();
+    longint caps;
+    feeder_min = 1048575;
+    feeder_max = 1048575;
+    feeder_depth = 1;
+    feeder_mask = (1 << RATE_CHANNELS) - 1;
+    caps = cap_count;
+    feeder_on = 1;
+    while (cap_count == caps) @(posedge clk);
+    wait_cycles(400);
+  endtask
+
+  // decisions, thinnest backlog, ended symbols
+  task automatic fed_window(input int window, output real decisions, output int least, output int ended);
+    longint c0;
+    longint s0;
+    int     ends[RATE_CHANNELS];
+    c0 = cycle;
+    s0 = seg_count;
+    least = 1 << 30;
+    ended = 0;
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      ends[c] = model.ncp_sym[c];
+      if (model.open_symbols(c) == 0) ended++;
+    end
+
+    repeat (window) begin
+      @(posedge clk);
+      for (int c = 0; c < RATE_CHANNELS; c++) if (fed_held(c) < least) least = fed_held(c);
+    end
+
+    decisions = real'(seg_count - s0) / real'(cycle - c0);
+    for (int c = 0; c < RATE_CHANNELS; c++) ended += model.ncp_sym[c] - ends[c];
+  endtask
+
+  // The core reset also brings every register, pointer and credit back to its
+  // reset value, so no load sees the one before.
+  task automatic fed_stop();
+    fed_on = 0;
+    fed_pair_every = 0;
+    feeder_on = 0;
+    u_mac.q.flush();
+    u_framer.q.flush();
+    core_reset_pulse(4);
+    wait_restart();
+    feeder_mask = 'hFF;
+  endtask
+
+  // TEST: DECISION RATE AT THE RESET REGISTERS
+  // No register is written: codewords of 1,800 bytes, overhead 64, every
+  // weight 1 and factor 16. Modem p holds profile p on every channel. +loads=
+  // lists the loads, each a number of busy queues on each of channels 0 to 4,
+  // x64 for 64-byte packets or m for mixed ones (half 64 bytes, half 65 to
+  // 3,000), and f for a backlog fed at 200 a channel or a for 700 a channel
+  // filled ahead. The rate is counted over 8,000 edges, 2,400 filled ahead,
+  // and every channel must hold more than 190 packets and its symbol through
+  // the window. A core reset parts the loads. At one decision per edge a
+  // symbol of mixed packets lasts about 9,100 edges, so warm-up and window
+  // fit in the first one with only a few percent to spare.
+  function automatic bit reset_cw_load(input string item, output int queues, output int size, output bit ahead);
+    int    digits;
+    string kind;
+    digits = 0;
+    while (digits < item.len() && item[digits] >= "0" && item[digits] <= "9") digits++;
+    queues = (digits > 0) ? item.substr(0, digits - 1).atoi() : 0;
+    kind = (digits < item.len()) ? item.substr(digits, item.len() - 1) : "";
+    size = (kind == "mf" || kind == "ma") ? RATE_MIXED : RATE_64;
+    ahead = kind == "x64a" || kind == "ma";
+    return queues >= 1 && queues <= 16 && (kind == "x64f" || kind == "x64a" || kind == "mf" || kind == "ma");
+  endfunction
+
+  task automatic rate_reset_cw_load(input int queues, input int size, input bit ahead);
+    real   decisions;
+    int    least;
+    int    ended;
+    string load;
+    load = $sformatf("%s on each of five channels, %s packets, ", busy_text(queues), rate_size_name(size));
+    if (ahead) load = {load, "filled ahead"};
+    else load = {load, "fed"};
+
+    // modem p on profile p
+    for (int p = 0; p < 16; p++) ops.map_modem(p, all_profiles(p));
+    ahb_sync();
+    fed_clear(queues);
+    fed_size = size;
+
+    // backlog with no capacity
+    if (ahead) begin
+      for (int k = 0; k < 700 * RATE_CHANNELS; k++) fed_push(k % RATE_CHANNELS);
+    end else begin
+      fed_target = 200;
+      fed_top_up();
+      fed_on = 1;
+    end
+    wait_sent(20000);
+    wait_cycles(100);
+
+    // measured window
+    fed_capacity();
+    fed_window(ahead ? 2400 : 8000, decisions, least, ended);
+    $display("rate_reset_cw: %s: %0.4f decisions per edge, at least %0d packets queued a channel, %0d symbols ended",
+             load, decisions, least, ended);
+    if (least <= 190) fail($sformatf("rate_reset_cw: a channel held only %0d packets in the window with %s", least, load));
+    if (ended > 0) fail($sformatf("rate_reset_cw: %0d symbols ended or missing in the window with %s", ended, load));
+    if (decisions < 1.0) fail($sformatf("rate_reset_cw: decision rate %0.4f below one per cycle with %s", decisions, load));
+    fed_stop();
+  endtask
+
+  task automatic test_rate_reset_cw();
+    string load_list;
+    string items[$];
+    int    queues;
+    int    size;
+    bit    ahead;
+    if (!$value$plusargs("loads=%s", load_list)) load_list = "16x64f,16mf,16ma,3mf";
+    parse_names(load_list, items);
+    watchdog = 20000 * items.size();
+    u_seg_ready.set(0, 100);
+    u_ncp_ready.set(0, 100);
+    foreach (items[i]) begin
+      if (!reset_cw_load(items[i], queues, size, ahead)) fail($sformatf("rate_reset_cw: unknown load %s", items[i]));
+      else rate_reset_cw_load(queues, size, ahead);
+    end
+  endtask
+
+  // TEST: DECISION RATE AROUND CREDIT RELOADS
+  // One packet a codeword (CW_BYTES 64). On each of channels 0 to 4 profile
+  // P keeps weight 1 and a backlog of about 120 packets, and every other
+  // profile gets weight 4. Every 24 edges two packets go to another profile
+  // of one channel. That profile holds credit from the last reload, so while
+  // its packets wait for their costs, P at credit 0 is masked and the
+  // channel's turns are skipped. The other four channels must take them.
+  task automatic test_rate_reload();
+    real decisions;
+    int  least;
+    int  ended;
+    watchdog = 30000;
+    u_seg_ready.set(0, 100);
+    u_ncp_ready.set(0, 100);
+
+    // codewords, weights and map
+    ops.reg_write(A_CW_BYTES, 64);
+    for (int c = 0; c < RATE_CHANNELS; c++)
+      for (int p = 0; p < 16; p++) if (p != rate_profile(c, 0)) ops.set_factor(c, p, 4, 16);
+    for (int p = 0; p < 16; p++) ops.map_modem(p, all_profiles(p));
+    ahb_sync();
+    fed_clear(1);
+    fed_size = RATE_64;
+
+    // backlog with no capacity
+    fed_target = 120;
+    fed_top_up();
+    fed_on = 1;
+    wait_sent(5000);
+    wait_cycles(100);
+
+    // pairs and measured window
+    fed_pair_every = 24;
+    fed_capacity();
+    fed_window(8000, decisions, least, ended);
+    $display("rate_reload: one busy queue of weight 1 on each of five channels beside weight 4, a pair every 24 edges: %0.4f decisions per edge, at least %0d packets queued a channel, %0d symbols ended",
+             decisions, least, ended);
+    if (least <= fed_target / 2) fail($sformatf("rate_reload: a busy queue held only %0d packets in the window", least));
+    if (ended > 0) fail($sformatf("rate_reload: %0d symbols ended or missing in the window", ended));
+    if (decisions < 1.0) fail($sformatf("rate_reload: decision rate %0.4f below one per cycle", decisions));
+    fed_stop();
   endtask
 
   // TEST: WEIGHTS ON ONE BUSY CHANNEL
@@ -2942,6 +3252,8 @@ module dps_tb;
         "prefetch_top": test_prefetch_top();
         "rate_codeword": test_rate_codeword();
         "weights_one":  test_weights_one();
+        "rate_reset_cw": test_rate_reset_cw();
+        "rate_reload":  test_rate_reload();
         "ncp_short":    test_ncp_short();
         "end_pipeline": test_end_pipeline();
         "map_cur":      test_map_cur();
