@@ -203,14 +203,16 @@ A queue is *eligible* when it holds a packet and the cost of its next segment
 is known. After a queue's segment is picked in cycle t, the queue is not
 eligible again before cycle t+4. At the ports two segment commands of one queue
 can be three edges apart, because a pick whose head-table read is replayed
-leaves one cycle later. A queue whose credit is 0 is masked. In a cycle with a
-rule 2 or 3 pick, when no queue of the channel that holds a packet has credit
-left, all 16 credits of the channel are reloaded from the weights (a weight of
-0 is taken as 1) and the pick goes ahead with them. A queue holds a packet
-while the cutter or the pool holds one of its packets. Credits are reloaded
-only in a cycle with a rule 2 or 3 pick, so an eligible queue with credit 0
-waits, and its channel's turn is skipped, while a queue of the channel that
-holds a packet but is not yet eligible has credit left. A pick under rule 2 or
+leaves one cycle later. A queue whose credit is 0 is masked. A queue holds a
+packet while the cutter or the pool holds one of its packets. A queue is
+*active* in a cycle that serves its channel when it holds a packet and is
+eligible, was picked in one of the three cycles before, or was active in the
+cycle before, which served the same channel. In a cycle with a rule 2 or 3
+pick, when no active queue of the channel has credit left, all 16 credits of
+the channel are reloaded from the weights (a weight of 0 is taken as 1) and the
+pick goes ahead with them. While an active queue has credit left, an eligible
+queue with credit 0 waits, and its channel's turn is skipped when no other
+queue is a candidate. A pick under rule 2 or
 3 opens a codeword, lowers the winner's credit by one (not below 0) and moves
 the pointer past it. A rule 1 pick continues a codeword that its queue has
 already paid for and changes neither the credit nor the pointer. Weights

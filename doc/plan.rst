@@ -156,8 +156,11 @@ section Scheduling. The loop evaluates them side by side:
   in 16 parallel units,
 - the fit mask is the eligible mask, the credit mask and the compare results
   together, with the credit mask dropped (and all 16 credits reloaded from the
-  weights) when no queue of the channel that holds a packet has credit (the
-  cutter's backlog flags, registered into the loop with the costs),
+  weights) when no active queue of the channel has credit. The active mask is
+  registered into the loop with the costs, from the cutter's backlog flags,
+  the eligible flags, the two picks before the loop's own (the pick register
+  and one more stage) and, when the same channel stays in the loop, the mask
+  of the cycle before,
 - a rotating priority pick finds the first fit at or after the pointer (rule
   2) and the first eligible queue with credit (rule 3),
 - an open codeword narrows the candidates to its own queue (rule 1),

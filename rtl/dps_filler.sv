@@ -183,7 +183,7 @@ module dps_filler #(
   logic [20:0]       l_cost [16];
   logic [15:0]       l_close;
   logic [15:0]       l_elig;
-  logic [15:0]       l_held;     // queue holds a packet
+  logic [15:0]       l_active;   // queue holds up the credit reload
   logic [7:0]        l_credit [16];
   logic [19:0]       l_rem;
   logic [15:0]       l_upper;
@@ -203,6 +203,9 @@ module dps_filler #(
   logic              pk_end;
   logic              pk_gclk;
   logic              hold;
+  logic              pk_prev_valid; // pick register a cycle later
+  logic [2:0]        pk_prev_chan;
+  logic [3:0]        pk_prev_profile;
 
   // SIZED PICK
   logic              sz_busy;
@@ -295,8 +298,10 @@ module dps_filler #(
     assign weight_now[p] = weight[{l_chan, 4'(p)}];
   end
 
-  // A queue that holds a packet keeps its credit while it waits for its next cost, so the reload waits for it too.
-  assign credit_any = |(l_held & credit_live);
+  // Only active queues hold up the reload. A queue just picked has no cost before the fourth cycle, and a reload
+  // in between would let a light queue take a heavy one's turns. Waiting longer for a next packet from the pool
+  // would cost the channel its turn, so that is done only while the channel keeps the loop.
+  assign credit_any = |(l_active & credit_live);
   assign cand = l_elig & (credit_any ? credit_live : 16'hffff);
   assign cand_fit = cand & fit;
   assign win_fit = rotate_first(cand_fit, l_upper);
@@ -451,6 +456,15 @@ module dps_filler #(
     end
   end
 
+  // ACTIVE QUEUES
+  // A queue is active when it holds a packet and is eligible or was picked in one of the three cycles before, and
+  // stays active while it holds a packet and its channel stays in the loop. A pick of the loop in this cycle still
+  // shows in l_elig, so only the two picks before are compared.
+  logic [15:0]       recent;
+
+  assign recent = ((pk_valid & (pk_chan == next_chan)) ? (16'h1 << pk_profile) : 16'h0)
+                | ((pk_prev_valid & (pk_prev_chan == next_chan)) ? (16'h1 << pk_prev_profile) : 16'h0);
+
   for (genvar p = 0; p < 16; p++) begin : g_stage
     logic [6:0] queue;
     logic       take_next;
@@ -469,7 +483,8 @@ module dps_filler #(
         l_cost[p] <= q_cost[queue];
         l_close[p] <= q_close[queue];
       end
-      l_held[p] <= backlog[queue] | take_next | take_load | (same ? l_elig[p] : q_elig[queue]);
+      l_active[p] <= take_next | take_load | (same ? l_elig[p] : q_elig[queue])
+                     | (backlog[queue] & (recent[p] | (same & l_active[p])));
       if (take_next | take_load) begin
         l_elig[p] <= 1'b1;
       end else if (same) begin
@@ -496,6 +511,19 @@ module dps_filler #(
       pk_end <= do_end;
       hold <= do_open & (win_fit != win_any);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pk_prev_valid <= 1'b0;
+    end else begin
+      pk_prev_valid <= pk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pk_prev_chan <= pk_chan;
+    pk_prev_profile <= pk_profile;
   end
 
   // The fields change only with a decision. A mispredicted pick holds the loop for a cycle, so the cutter
