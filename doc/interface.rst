@@ -85,9 +85,13 @@ bits        field     meaning
 ==========  ========  =====================================================
 
 The MAC may send a descriptor only while it holds a credit, and every
-descriptor taken uses one. The slice returns one credit for every pool slot
-that a dequeue frees, and one for every discarded descriptor, so ``count`` is 1
-or 2 in an ordinary return.
+descriptor taken uses one. The slice returns one credit for every pool slot it
+frees and one for every discarded descriptor, so ``count`` is 1 or 2 in an
+ordinary return. A slot is freed when its packet becomes a queue's current
+packet, either at once for a descriptor that finds its queue empty or later
+from the pool. A packet fetched ahead of that keeps its slot, because it can go
+back to the head of its queue, so the credits for the packets a queue holds
+ahead of its current one come back only as they become current.
 
 After every core reset the slice writes its tables (about 130 cycles) and then
 sends one restart entry with ``count`` = 3,951. That is the pool's 4,096 slots

@@ -326,14 +326,28 @@ follows:
   on its way is taken to be as long as the one that S2 took last, because a
   queue one packet behind asks at its pick, in the cycle that packet arrives.
 
-A next packet that its codeword does not reach stays in the buffer until its
-queue opens a codeword again, which with sixteen busy queues a channel takes
-thousands of cycles, so a queue fetches only the packets that its open
-codeword can reach.
+A guess can still fetch a next packet that its codeword does not reach, and
+with sixteen busy queues a channel its queue opens a codeword again only
+thousands of cycles later. Such packets go back to the pool. A fetched packet
+keeps its pool slot until it becomes its queue's current packet, when S2 takes
+it or it arrives for a queue with none, and only then is the slot freed and
+its credit returned. While fewer than eight entries are free, the last next
+packet of a queue outside the hot set goes back to the head of its queue,
+whose head pointer moves back to the packet's slot. The list behind that slot
+is untouched, so nothing else changes. Each entry keeps its slot number (12
+bits), a flag that another entry of its queue follows it, and a hot flag that
+is refreshed three entries a cycle. The return borrows the pool count update
+of a fetch, so it goes only when no fetch was issued in the cycle before, and
+the returned queue fetches nothing in its cycle.
 
-Requests go in this order: a replacement asked for by a pick, a hot queue with
-no packet in hand, any queue with no packet, then a second packet for a hot
-queue. Prefetches other than replacements leave two entries free for queues
+A packet that arrives in the cycle in which S2 looks for it is taken by S2
+directly. Without this bypass it became a load and reached the filler two or
+three cycles later, which with 64-byte packets fed to sixteen busy queues a
+channel cost about one decision in 30 (run r44).
+
+Requests go in this order: a replacement asked for by a pick, the open
+codeword's queue with no packet in hand, another hot queue with no packet in
+hand, any queue with no packet, then a second packet for a hot queue. Prefetches other than replacements leave two entries free for queues
 with no packet, which keeps a channel whose open codeword waits for its
 queue's packet from blocking the others.
 
@@ -349,12 +363,15 @@ The bench's rate load (``rate_queues``) gives one decision per edge, over
 each of five channels, with 64-byte packets and with mixed sizes of 64 to
 1,518 bytes, at 256-byte codewords. At the reset size of 1,800 bytes, where
 codewords close in mid-packet, 4, 8 and 16 busy queues a channel of 64-byte
-packets also give one decision per edge. Sixteen busy queues a channel with
-half the packets 65 to 3,000 bytes long give only 0.62 there (run r42),
-because 15 to 18 of the 24 entries then hold next packets of queues whose
-codeword is not open. Most come from a queue that asks the pool again in the
-cycle its replacement arrives, and the rest from replacements asked on the
-guessed length of a packet still on its way.
+packets filled ahead also give one decision per edge. The loads of
+``rate_reset_cw`` keep five channels at about 200 queued descriptors (fed) or
+fill them with 700 each ahead, over 16 or 3 busy queues a channel, with
+64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 8 they
+give 0.9991 to 1.0000 decisions per edge with 64-byte packets fed, 0.9989 to
+0.9998 mixed and fed, 0.9967 to 1.0000 mixed and filled ahead, and 0.9995 to
+1.0000 with three busy queues of mixed packets (run r44). The edges still
+lost follow a next packet asked for late because the packet ahead of it,
+still on its way, was guessed to reach the end of the codeword.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search.
@@ -389,7 +406,7 @@ stream that is taken on consecutive edges is held only after it has freed at
 least twelve slots more than it allocated. The bench's ``spill_wait`` load
 checks that a stream beside eleven fetches is never held (run record r33).
 
-The slice returns one credit for every slot that a dequeue frees and one for
+The slice returns one credit for every slot that it frees and one for
 every discarded descriptor. After the initialization pass it sends the restart
 entry with 3,951 credits, the pool's 4,096 slots less the 145 spare slots of
 the queues, park lists and free list. ``desc_ready`` rises in the cycle after

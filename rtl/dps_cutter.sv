@@ -34,6 +34,14 @@ module dps_cutter #(
   input  logic [13:0]        deq_resp_len,
   input  logic [31:0]        deq_resp_handle,
   input  logic [5:0]         deq_resp_tag,
+  input  logic [11:0]        deq_resp_slot,
+  output logic               take_valid,
+  output logic [11:0]        take_slot,
+  output logic               load_take_valid,
+  output logic [11:0]        load_take_slot,
+  output logic               return_valid,
+  output logic [6:0]         return_queue,
+  output logic [11:0]        return_slot,
 
   // FINISHED PACKETS
   output logic               finish_valid,
@@ -220,6 +228,7 @@ module dps_cutter #(
   logic [13:0]       e_len [BUFFERS];
   logic [31:0]       e_handle [BUFFERS];
   logic [5:0]        e_tag [BUFFERS];
+  logic [11:0]       e_slot [BUFFERS];  // pool slot, freed once the packet is taken into use
 
   // HEAD TABLE PORTS
   logic              rf_rd_en;
@@ -279,6 +288,7 @@ module dps_cutter #(
   logic [BUFFERS-1:0] s2_cur_hit;
   logic [BUFFERS-1:0] s2_own_hit;
   logic              s2_found;
+  logic              s2_bypass;     // the next packet arrives from the pool in this cycle
   logic [13:0]       s2_next_len;
   logic              s2_from_next;
   logic              s2_src_ok;
@@ -402,6 +412,7 @@ module dps_cutter #(
   // DEQUEUE
   logic [QUEUES-1:0] need_fetch;
   logic [QUEUES-1:0] may_prefetch;
+  logic [QUEUES-1:0] deq_ranked;
   logic [QUEUES-1:0] deq_candidates;
   logic              room_hot;
   logic [QUEUES-1:0] hot_first;
@@ -432,6 +443,13 @@ module dps_cutter #(
   logic              resp_open;
   logic              resp_fills;
   logic [QUEUES-1:0] resp_q_hit;
+
+  // RETURNS TO THE POOL
+  logic [BUFFERS-1:0] drop_onehot;
+  logic              drop;
+  logic [6:0]        drop_queue;
+  logic [11:0]       drop_slot;
+  logic [QUEUES-1:0] drop_hit;
 
   // HEAD TABLE WRITES
   logic [BUFFERS-1:0] promote_cand;
@@ -603,10 +621,13 @@ module dps_cutter #(
     assign s2_own_hit[e] = ((e_state[e] == ENTRY_NEXT) | (e_state[e] == ENTRY_WAIT)) & (e_queue[e] == s2_queue);
   end
 
-  assign s2_found = |s2_next_hit;
+  // A packet that arrives in the cycle that S2 needs it is taken at once, rather than as a load a few cycles later.
+  assign s2_bypass = s2_valid & ~s2_load & s2_last & ~(|s2_next_hit) & deq_resp_valid & (deq_resp_queue == s2_queue)
+                     & ~resp_behind;
+  assign s2_found = (|s2_next_hit) | s2_bypass;
 
   always_comb begin
-    s2_next_len = '0;
+    s2_next_len = s2_bypass ? deq_resp_len : 14'h0;
     for (int e = 0; e < BUFFERS; e++) begin
       s2_next_len = s2_next_len | (s2_next_hit[e] ? e_len[e] : 14'h0);
     end
@@ -632,7 +653,7 @@ module dps_cutter #(
 
   // PACKET BEHIND THE ONE TAKEN
   always_comb begin
-    s2_after_known = deq_resp_valid & ~resp_need & (deq_resp_queue == s2_queue);
+    s2_after_known = deq_resp_valid & ~resp_need & ~s2_bypass & (deq_resp_queue == s2_queue);
     s2_after_len = s2_after_known ? deq_resp_len : 14'h0;
     for (int e = 0; e < BUFFERS; e++) begin
       if (s2_own_hit[e] & ~s2_next_hit[e] & (e_state[e] == ENTRY_NEXT)) begin
@@ -937,13 +958,18 @@ module dps_cutter #(
   end
 
   // Only hot queues prefetch, and only the packets that their next two picks can use. The replacement for
-  // a pick that continues its codeword comes first, because its next turn is five cycles away, then a hot
-  // queue with no packet in hand, any queue with no packet, and a second packet for a hot queue. Prefetches
-  // other than replacements leave two entries free for queues with no packet.
+  // a pick that continues its codeword comes first, because its next turn is five cycles away, then the open
+  // codeword's queue and any other hot queue with no packet in hand, any queue with no packet, and a second
+  // packet for a hot queue. Prefetches other than replacements leave two entries free for queues with no packet.
   assign room_hot = free_count >= (ENTRY_BITS + 1)'(3);
   assign hot_first = hot[QUEUES-1:0] & (need_fetch | (room_hot ? urgent_fetch : '0));
   assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch) : '0;
-  assign deq_candidates = (|(hot[QUEUES-1:0] & replace_now)) ? (hot[QUEUES-1:0] & replace_now) : (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
+  logic [QUEUES-1:0] open_first;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_open_first
+    assign open_first[c*16 +: 16] = hot_first[c*16 +: 16] & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
+  end
+  assign deq_ranked = (|(hot[QUEUES-1:0] & replace_now)) ? (hot[QUEUES-1:0] & replace_now) : (|open_first) ? open_first : (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
+  assign deq_candidates = deq_ranked & ~drop_hit;
   assign deq_onehot = (|(deq_candidates & deq_upper)) ? first_set_queue(deq_candidates & deq_upper) : first_set_queue(deq_candidates);
   assign deq_issue = (|deq_candidates) & (free_count != '0) & ~splice_held & ~rst;
   assign deq_choice = encode_queue(deq_onehot);
@@ -984,6 +1010,114 @@ module dps_cutter #(
   assign resp_chan = deq_resp_queue[6:4];
   assign resp_open = ch_cwo[resp_chan] & (ch_cwp[resp_chan] == deq_resp_queue[3:0]);
   assign resp_fills = resp_open ? (deq_resp_len > {2'h0, ch_slack[resp_chan]}) : (deq_resp_len > {2'h0, cfg_cw_bytes});
+
+  // RETURNS TO THE POOL
+  // While fewer than eight entries are free, a next packet of a queue outside the hot set goes back to the head of
+  // its queue. Its slot was never freed, so the list behind it is intact. Only the last entry of a queue goes back,
+  // so no fetch of the queue is under way, and its queue fetches nothing in that cycle. An entry learns of a fetch
+  // behind it a cycle late, in the cycle whose pool count update the fetch holds, when no return can go. The hot
+  // flags are refreshed three entries a cycle, and the entry chosen in one cycle goes back in the next if it still
+  // qualifies. The queue's head moves back an edge later, before a fetch issued after the return reads it.
+  localparam int SCAN_STEPS = BUFFERS / 3;
+
+  logic [BUFFERS-1:0] e_follow;     // another entry of the queue comes after it
+  logic [BUFFERS-1:0] e_cold;       // its queue was outside the hot set when last looked at
+  logic [BUFFERS-1:0] spare_entries;
+  logic [BUFFERS-1:0] spare_onehot;
+  logic [$clog2(SCAN_STEPS)-1:0] scan_step;
+  logic              spare_valid;
+  logic [ENTRY_BITS-1:0] spare_entry;
+  logic [6:0]        spare_queue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_step <= '0;
+    end else begin
+      scan_step <= (scan_step == $clog2(SCAN_STEPS)'(SCAN_STEPS - 1)) ? '0 : scan_step + 1'b1;
+    end
+  end
+
+  logic [2:0] scan_cold;
+
+  for (genvar k = 0; k < 3; k++) begin : g_scan
+    assign scan_cold[k] = ~hot[e_queue[k * SCAN_STEPS + 32'(scan_step)]];
+  end
+
+  for (genvar e = 0; e < BUFFERS; e++) begin : g_spare
+    logic follows;
+    assign follows = deq_req_valid & (e_state[e] != ENTRY_FREE) & (e_queue[e] == deq_req_queue)
+                     & (deq_req_entry != ENTRY_BITS'(e));
+    assign spare_entries[e] = (e_state[e] == ENTRY_NEXT) & e_cold[e] & (e_behind[e] | ~e_follow[e]) & ~drop_onehot[e];
+
+    always_ff @(posedge clk) begin
+      if (alloc_onehot[e]) begin
+        e_follow[e] <= 1'b0;
+        e_cold[e] <= 1'b0;
+      end else begin
+        if (follows) begin
+          e_follow[e] <= 1'b1;
+        end else if (drop & (drop_queue == e_queue[e])) begin
+          e_follow[e] <= 1'b0;
+        end
+        if (32'(scan_step) == e % SCAN_STEPS) begin
+          e_cold[e] <= scan_cold[e / SCAN_STEPS];
+        end
+      end
+    end
+  end
+
+  assign spare_onehot = first_set_entry(spare_entries);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= |spare_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spare_entry <= encode_entry(spare_onehot);
+    spare_queue <= e_queue[encode_entry(spare_onehot)];
+  end
+
+  assign drop = spare_valid & (free_count < (ENTRY_BITS + 1)'(8)) & ~deq_req_valid & ~splice_held
+                & (e_state[spare_entry] == ENTRY_NEXT) & (e_behind[spare_entry] | ~e_follow[spare_entry])
+                & ~(s2_valid & (s2_queue == spare_queue)) & ~(s1_pick & (s1_pick_queue == spare_queue))
+                & ~(pick_valid & (pick_queue == spare_queue)) & ~rst;
+  assign drop_onehot = drop ? (BUFFERS'(1) << spare_entry) : '0;
+  assign drop_queue = spare_queue;
+  assign drop_slot = e_slot[spare_entry];
+  assign drop_hit = queue_hit(drop, drop_queue);
+
+  // A packet is taken into use when S2 takes it as the next one, or when it arrives for a queue with none.
+  logic [11:0] s2_next_slot;
+
+  always_comb begin
+    s2_next_slot = '0;
+    for (int e = 0; e < BUFFERS; e++) begin
+      s2_next_slot = s2_next_slot | (s2_next_hit[e] ? e_slot[e] : 12'h0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_valid <= 1'b0;
+      load_take_valid <= 1'b0;
+      return_valid <= 1'b0;
+    end else begin
+      take_valid <= s2_valid & s2_from_next & s2_found;
+      load_take_valid <= deq_resp_valid & resp_need;
+      return_valid <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_slot <= s2_bypass ? deq_resp_slot : s2_next_slot;
+    load_take_slot <= deq_resp_slot;
+    return_queue <= drop_queue;
+    return_slot <= drop_slot;
+  end
 
   // HEAD TABLE WRITES
   for (genvar e = 0; e < BUFFERS; e++) begin : g_promote
@@ -1037,13 +1171,14 @@ module dps_cutter #(
         if (alloc_onehot[e]) begin
           e_state[e] <= ENTRY_WAIT;
         end else if (resp_hit[e]) begin
-          e_state[e] <= resp_need ? ENTRY_CUR : ENTRY_NEXT;
+          e_state[e] <= (resp_need | s2_bypass) ? ENTRY_CUR : ENTRY_NEXT;
           e_load[e] <= resp_need;
           e_promoted[e] <= 1'b0;
         end else if (s2_last_hit & s2_next_hit[e]) begin
           e_state[e] <= ENTRY_CUR;
           e_promoted[e] <= 1'b0;
-        end else if ((s2_last_hit & s2_cur_hit[e]) | ((e_state[e] == ENTRY_CUR) & e_promoted[e] & ~e_load[e])) begin
+        end else if ((s2_last_hit & s2_cur_hit[e]) | ((e_state[e] == ENTRY_CUR) & e_promoted[e] & ~e_load[e])
+                     | drop_onehot[e]) begin
           e_state[e] <= ENTRY_FREE;
         end
         if (ld_fill & load_pick[e]) begin
@@ -1066,6 +1201,7 @@ module dps_cutter #(
         e_len[e] <= deq_resp_len;
         e_handle[e] <= deq_resp_handle;
         e_tag[e] <= deq_resp_tag;
+        e_slot[e] <= deq_resp_slot;
       end
     end
   end
@@ -1073,9 +1209,9 @@ module dps_cutter #(
   // POOL COUNTS
   // Enqueues use one adder; dequeues and splices share the other, so deq issue pauses while a splice waits.
   assign splice_apply = splice_held & ~deq_req_valid;
-  assign dec_valid = deq_req_valid | splice_apply;
-  assign dec_queue = deq_req_valid ? deq_req_queue : splice_held_queue;
-  assign dec_delta = deq_req_valid ? 12'hfff : splice_held_count;
+  assign dec_valid = deq_req_valid | splice_apply | drop;
+  assign dec_queue = deq_req_valid ? deq_req_queue : (splice_apply ? splice_held_queue : drop_queue);
+  assign dec_delta = deq_req_valid ? 12'hfff : (splice_apply ? splice_held_count : 12'h001);
   // An enqueue and a dequeue of one queue cancel, and an enqueue joins a splice of its queue. The merge
   // comes late, so it only selects between two sums formed from registers.
   assign dec_merged = dec_valid & enq_pool & (dec_queue == enq_queue);
@@ -1178,7 +1314,7 @@ module dps_cutter #(
     assign q_fills[q] = fills_r;
 
     assign own_up = issue_hit[q];
-    assign own_down = (resp_q_hit[q] & resp_need) | (s2_hit[q] & s2_from_next & s2_found);
+    assign own_down = (resp_q_hit[q] & resp_need) | (s2_hit[q] & s2_from_next & s2_found) | drop_hit[q];
 
     always_ff @(posedge clk) begin
       if (rst) begin

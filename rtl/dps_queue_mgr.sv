@@ -50,6 +50,14 @@ module dps_queue_mgr #(
   output logic [13:0] deq_resp_len,
   output logic [31:0] deq_resp_handle,
   output logic [5:0]  deq_resp_tag,
+  output logic [11:0] deq_resp_slot,
+  input  logic        take_valid,
+  input  logic [11:0] take_slot,
+  input  logic        load_take_valid,
+  input  logic [11:0] load_take_slot,
+  input  logic        return_valid,
+  input  logic [6:0]  return_queue,
+  input  logic [11:0] return_slot,
 
   // POOL
   output logic        pool_rd_valid,
@@ -358,22 +366,29 @@ module dps_queue_mgr #(
   logic [6:0] read2_queue;
   logic [6:0] read3_queue;
   logic [6:0] read4_queue;
+  logic [11:0] read1_slot;
+  logic [11:0] read2_slot;
+  logic [11:0] read3_slot;
+  logic [11:0] read4_slot;
 
   // A dequeue moves its head to the next pointer three cycles after the request, a direct take to the spare
-  // behind the taken slot. They never meet on one queue. Each head has its own clock gate.
+  // behind the taken slot, and a returned packet moves it back to that packet's slot. No two of them meet on one
+  // queue. Each head has its own clock gate.
   for (genvar q = 0; q < 128; q++) begin : queue
     if (q < QUEUES) begin : used
       logic        gclk;
       logic        chase;
       logic        direct;
+      logic        back;
       logic [11:0] value;
 
       assign chase = read3_kind == READ_DEQ && read3_queue == 7'(q);
       assign direct = direct_valid && direct_queue == 7'(q);
+      assign back = return_valid && return_queue == 7'(q);
 
       dps_clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst || chase || direct),
+        .enable      (rst || chase || direct || back),
         .test_enable (scan_en),
         .gclk        (gclk)
       );
@@ -383,6 +398,8 @@ module dps_queue_mgr #(
           value <= 12'(q);
         end else if (chase) begin
           value <= pool_rd_next;
+        end else if (back) begin
+          value <= return_slot;
         end else begin
           value <= e6_next;
         end
@@ -403,6 +420,7 @@ module dps_queue_mgr #(
   logic                        fifo_spill;
   logic [11:0]                 spill_in;
   logic [1:0]                  fifo_pushes;
+  logic [11:0]                 push_slot [3];
   logic [1:0]                  fifo_pops;
 
   // FREE LIST IN THE POOL
@@ -503,9 +521,23 @@ module dps_queue_mgr #(
     end
   end
 
+  // A slot is freed when its packet is taken into use, not when it is fetched, since a fetched packet can still go
+  // back to the head of its queue.
+  always_comb begin
+    push_slot[0] = e6_spare;
+    push_slot[1] = e6_spare;
+    push_slot[2] = e6_spare;
+    if (take_valid) begin
+      push_slot[0] = take_slot;
+      push_slot[1] = load_take_valid ? load_take_slot : e6_spare;
+    end else if (load_take_valid) begin
+      push_slot[0] = load_take_slot;
+    end
+  end
+
   assign fifo_spill = fifo_count >= 5'(SPILL_LEVEL) && (!spill_full || spill_empty);
   assign spill_in = fifo_alloc ? fifo[fifo_rd + 4'd1] : fifo[fifo_rd];
-  assign fifo_pushes = 2'(deq_req_valid) + 2'(direct_valid);
+  assign fifo_pushes = 2'(take_valid) + 2'(load_take_valid) + 2'(direct_valid);
   assign fifo_pops = 2'(fifo_alloc) + 2'(fifo_spill);
 
   always_ff @(posedge clk) begin
@@ -518,11 +550,10 @@ module dps_queue_mgr #(
       fifo_wr <= fifo_wr + 4'(fifo_pushes);
       fifo_count <= fifo_count + 5'(fifo_pushes) - 5'(fifo_pops);
     end
-    if (deq_req_valid) begin
-      fifo[fifo_wr] <= head_slot;
-    end
-    if (direct_valid) begin
-      fifo[fifo_wr + 4'(deq_req_valid)] <= e6_spare;
+    for (int k = 0; k < 3; k++) begin
+      if (2'(k) < fifo_pushes) begin
+        fifo[fifo_wr + 4'(k)] <= push_slot[k];
+      end
     end
   end
 
@@ -656,6 +687,10 @@ module dps_queue_mgr #(
     read2_queue <= read1_queue;
     read3_queue <= read2_queue;
     read4_queue <= read3_queue;
+    read1_slot <= head_slot;
+    read2_slot <= read1_slot;
+    read3_slot <= read2_slot;
+    read4_slot <= read3_slot;
   end
 
   // DEQUEUE RESPONSES
@@ -665,6 +700,7 @@ module dps_queue_mgr #(
   assign deq_resp_len = pool_rd_data[51:38];
   assign deq_resp_handle = pool_rd_data[37:6];
   assign deq_resp_tag = pool_rd_data[5:0];
+  assign deq_resp_slot = read4_slot;
 
   // SPLICE
   // E4 and E5 are drained first. The target queue's row is read and rewritten to end in the park list's spare,
@@ -759,7 +795,7 @@ module dps_queue_mgr #(
   logic [1:0]  credit_send;
 
   always_comb begin
-    credit_total = credit_owed + 13'(deq_req_valid) + 13'(direct_valid) + 13'(drop);
+    credit_total = credit_owed + 13'(take_valid) + 13'(load_take_valid) + 13'(direct_valid) + 13'(drop);
     credit_send = credit_total >= 13'd2 ? 2'd2 : credit_total[1:0];
   end
 

@@ -192,6 +192,14 @@ module dps_slice #(
   logic [13:0] deq_resp_len;
   logic [31:0] deq_resp_handle;
   logic [5:0]  deq_resp_tag;
+  logic [11:0] deq_resp_slot;
+  logic        take_valid;
+  logic [11:0] take_slot;
+  logic        load_take_valid;
+  logic [11:0] load_take_slot;
+  logic        return_valid;
+  logic [6:0]  return_queue;
+  logic [11:0] return_slot;
   logic        finish_valid;
   logic [6:0]  finish_queue;
 
@@ -417,6 +425,14 @@ module dps_slice #(
     .deq_resp_len    (deq_resp_len),
     .deq_resp_handle (deq_resp_handle),
     .deq_resp_tag    (deq_resp_tag),
+    .deq_resp_slot   (deq_resp_slot),
+    .take_valid      (take_valid),
+    .take_slot       (take_slot),
+    .load_take_valid (load_take_valid),
+    .load_take_slot  (load_take_slot),
+    .return_valid    (return_valid),
+    .return_queue    (return_queue),
+    .return_slot     (return_slot),
     .pool_rd_valid   (pool_rd_valid),
     .pool_rd_slot    (pool_rd_slot),
     .pool_rd_next    (pool_rd_next),
@@ -479,6 +495,14 @@ module dps_slice #(
     .deq_resp_len    (deq_resp_len),
     .deq_resp_handle (deq_resp_handle),
     .deq_resp_tag    (deq_resp_tag),
+    .deq_resp_slot   (deq_resp_slot),
+    .take_valid      (take_valid),
+    .take_slot       (take_slot),
+    .load_take_valid (load_take_valid),
+    .load_take_slot  (load_take_slot),
+    .return_valid    (return_valid),
+    .return_queue    (return_queue),
+    .return_slot     (return_slot),
     .finish_valid    (finish_valid),
     .finish_queue    (finish_queue),
     .pick_valid      (pick_valid),
