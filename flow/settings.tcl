@@ -21,8 +21,9 @@ if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits_file] -> 
 close $limits_file
 set core_aspect 4.0                  ;# width over height of the base core
 set core_aspect_range {3.8 4.2}
-# The reduced middle band placed at 55.4% with the base at 44% (run r16) and at 57.7% with it at 48.8% (run r41).
-set utilization_limit 0.50           ;# base outline before placement, where that band would reach about 58%
+# The reduced middle band placed at 55.4% with the base at 44% (run r16), 57.7% at 48.8% (run r41) and 58.4% at
+# 49.8% (run r43), about half a point for each point of the base.
+set utilization_limit 0.53           ;# base outline before placement, where that band would reach about 60%
 set middle_band_limit 0.60           ;# placed cells over the middle band's rows, both outlines
 set shrink_fraction 0.06             ;# strip of the base die height given to the codeword builder
 set die_margin 0.54
