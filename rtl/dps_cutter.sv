@@ -938,8 +938,7 @@ module dps_cutter #(
     // for a following pick in its codeword, and not when the packet behind the one taken may reach the end of
     // the codeword. The want flags still describe the picked segment in that cycle. A second next packet waits
     // until the first has arrived and is known to end with room left, unless no other queue of the channel
-    // holds packets. A packet that the codeword does not reach holds its entry until the channel comes back to
-    // the queue, which with sixteen busy queues takes thousands of cycles.
+    // holds packets. A packet that the codeword does not reach goes back to the pool once the buffer runs short.
     assign used_more = s1_use[q] & q_want[q][1] & ~q_fills[q] & (q_own[q] == 2'h1);
     assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])))
                        & (~q_own_nz[q] | chan_alone[q / 16] | (~q_deq[q] & ~resp_q_hit[q] & ~q_fills[q]));
