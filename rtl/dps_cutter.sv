@@ -450,6 +450,7 @@ module dps_cutter #(
   logic [6:0]        drop_queue;
   logic [11:0]       drop_slot;
   logic [QUEUES-1:0] drop_hit;
+  logic [QUEUES-1:0] spare_hit;     // queue of the entry that may go back, kept from fetching
 
   // HEAD TABLE WRITES
   logic [BUFFERS-1:0] promote_cand;
@@ -968,7 +969,7 @@ module dps_cutter #(
     assign open_first[c*16 +: 16] = hot_first[c*16 +: 16] & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
   end
   assign deq_ranked = (|(hot[QUEUES-1:0] & replace_now)) ? (hot[QUEUES-1:0] & replace_now) : (|open_first) ? open_first : (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
-  assign deq_candidates = deq_ranked & ~drop_hit;
+  assign deq_candidates = deq_ranked & ~spare_hit;
   assign deq_onehot = (|(deq_candidates & deq_upper)) ? first_set_queue(deq_candidates & deq_upper) : first_set_queue(deq_candidates);
   assign deq_issue = (|deq_candidates) & (free_count != '0) & ~splice_held & ~rst;
   assign deq_choice = encode_queue(deq_onehot);
@@ -1013,11 +1014,12 @@ module dps_cutter #(
   // RETURNS TO THE POOL
   // While fewer than eight entries are free, a next packet of a queue outside the hot set goes back to the head of
   // its queue. Its slot was never freed, so the list behind it is intact. Only the last entry of a queue goes back,
-  // so no fetch of the queue is under way, and its queue fetches nothing in that cycle. An entry learns of a fetch
-  // behind it a cycle late, in the cycle whose pool count update the fetch holds, when no return can go. The hot
-  // flags are refreshed three entries a cycle, and the entry chosen in one cycle goes back in the next if it still
-  // qualifies. The queue's head moves back an edge later, before a fetch issued after the return reads it.
-  localparam int SCAN_STEPS = BUFFERS / 3;
+  // so no fetch of the queue is under way, and the queue of the entry chosen fetches nothing meanwhile. An entry
+  // learns of a fetch behind it a cycle late, in the cycle whose pool count update the fetch holds, when no return
+  // can go. The hot flags are refreshed three entries a cycle. The entry chosen in one cycle goes back in the next
+  // if it still qualifies and no direct take goes with it, since the two share the queue manager's head write. The
+  // head moves back an edge later, before a fetch issued after the return reads it.
+  localparam int SCAN_STEPS = (BUFFERS + 2) / 3;
 
   logic [BUFFERS-1:0] e_follow;     // another entry of the queue comes after it
   logic [BUFFERS-1:0] e_cold;       // its queue was outside the hot set when last looked at
@@ -1039,7 +1041,7 @@ module dps_cutter #(
   logic [2:0] scan_cold;
 
   for (genvar k = 0; k < 3; k++) begin : g_scan
-    assign scan_cold[k] = ~hot[e_queue[k * SCAN_STEPS + 32'(scan_step)]];
+    assign scan_cold[k] = ~hot[e_queue[fold(k * SCAN_STEPS + 32'(scan_step), BUFFERS)]];
   end
 
   for (genvar e = 0; e < BUFFERS; e++) begin : g_spare
@@ -1080,7 +1082,7 @@ module dps_cutter #(
     spare_queue <= e_queue[encode_entry(spare_onehot)];
   end
 
-  assign drop = spare_valid & (free_count < (ENTRY_BITS + 1)'(8)) & ~deq_req_valid & ~splice_held
+  assign drop = spare_valid & (free_count < (ENTRY_BITS + 1)'(8)) & ~deq_req_valid & ~splice_held & ~direct
                 & (e_state[spare_entry] == ENTRY_NEXT) & (e_behind[spare_entry] | ~e_follow[spare_entry])
                 & ~(s2_valid & (s2_queue == spare_queue)) & ~(s1_pick & (s1_pick_queue == spare_queue))
                 & ~(pick_valid & (pick_queue == spare_queue)) & ~rst;
@@ -1088,6 +1090,7 @@ module dps_cutter #(
   assign drop_queue = spare_queue;
   assign drop_slot = e_slot[spare_entry];
   assign drop_hit = queue_hit(drop, drop_queue);
+  assign spare_hit = queue_hit(spare_valid, spare_queue);
 
   // A packet is taken into use when S2 takes it as the next one, or when it arrives for a queue with none.
   logic [11:0] s2_next_slot;

@@ -373,7 +373,12 @@ module dps_queue_mgr #(
 
   // A dequeue moves its head to the next pointer three cycles after the request, a direct take to the spare
   // behind the taken slot, and a returned packet moves it back to that packet's slot. No two of them meet on one
-  // queue. Each head has its own clock gate.
+  // queue, and the cutter sends no return in the cycle of a direct take, so those two share one bus. Each head
+  // has its own clock gate.
+  logic [11:0] moved_head;
+
+  assign moved_head = return_valid ? return_slot : e6_next;
+
   for (genvar q = 0; q < 128; q++) begin : queue
     if (q < QUEUES) begin : used
       logic        gclk;
@@ -398,10 +403,8 @@ module dps_queue_mgr #(
           value <= 12'(q);
         end else if (chase) begin
           value <= pool_rd_next;
-        end else if (back) begin
-          value <= return_slot;
         end else begin
-          value <= e6_next;
+          value <= moved_head;
         end
       end
 
