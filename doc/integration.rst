@@ -115,6 +115,8 @@ Credits
 The credit link has no ready. The MAC takes an entry in every cycle in which
 ``crd_valid`` is high. An ordinary entry (``restart`` = 0) returns 1 or 2
 credits, one for each pool slot freed and one for each discarded descriptor.
+A slot is freed when its packet becomes its queue's current packet, so the
+credits of up to 24 packets fetched ahead come back later than their fetch.
 The restart entry (``restart`` = 1) carries 3,951, the pool's 4,096 slots less
 the 145 spare slots, and the MAC replaces its count with it, because every
 descriptor it had sent was lost with the core reset. A descriptor that the MAC
@@ -333,10 +335,11 @@ figures.
   its obstruction. The router leaves 397 markers on M4 at the two maps' pin
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
-- Utilization is 48.8% of the base core outside the macros before placement
-  (run r41),
-  not the 44% planned, because the cutter's prefetch added 11% of cell area
-  after the die area was fixed.
+- Utilization is 49.8% of the base core outside the macros before placement
+  in the layouts of run r43, and 52.0% with the RTL of run r44, not the 44%
+  planned, because the cutter's prefetch and its later fixes added cell area
+  after the die area was fixed. The RTL of run r44 has no layout that routes,
+  so it has no views; the views named here are those of commit 1c95668.
 - In release 1.0 the decision rate falls to 0.55 decisions per edge under a
   stream of one 64-byte descriptor an edge to the queues of five channels in
   turn, with no backlog built ahead, because a channel served ahead of the

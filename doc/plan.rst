@@ -367,8 +367,8 @@ packets filled ahead also give one decision per edge. The loads of
 ``rate_reset_cw`` keep five channels at about 200 queued descriptors (fed) or
 fill them with 700 each ahead, over 16 or 3 busy queues a channel, with
 64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 8 they
-give 0.9991 to 1.0000 decisions per edge with 64-byte packets fed, 0.9989 to
-0.9998 mixed and fed, 0.9967 to 1.0000 mixed and filled ahead, and 0.9995 to
+give 0.9992 to 1.0000 decisions per edge with 64-byte packets fed, 0.9985 to
+0.9999 mixed and fed, 0.9967 to 1.0000 mixed and filled ahead, and 0.9994 to
 1.0000 with three busy queues of mixed packets (run r44). The edges still
 lost follow a next packet asked for late because the packet ahead of it,
 still on its way, was guessed to reach the end of the codeword.
@@ -891,3 +891,15 @@ wider carry network, and 40 ps into the cutter's entry queue and order flags,
 the queues' entry counts and the divider's saturation flag. It then gives
 80,656 cells and 30,573.1 um2 with the macros, and the base fills 49.8% of its
 core outside the macros before placement.
+
+The returns to the pool and the credit reload rule of run record r44 bring
+synthesis to 85,257 cells and 31,150.8 um2 with the macros, of which the
+cutter has 5,160 um2 against 4,671 and the queue manager 1,586 against
+1,563. The base then fills 52.0% of its core outside the macros before
+placement, and the reduced outline's middle band placed at 62.5%, over its
+limit of 60%. Neither outline routed at that size: global routing ended
+with 11,013 tracks over capacity on the reduced outline, and on the base its
+first pass left 6,409 with setup 30.7 ps short, most of them at the mouths of
+the centre gap beside the maps' pin faces, where the cutter's cells crowd
+(run record r44). The die is fixed by its area
+goal, so the next layout needs about 500 um2 less logic.

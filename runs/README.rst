@@ -99,6 +99,13 @@ r43    1c95668   final, reduced    +18.9       0           +21.8 / +6.3      0 (
 r43    1c95668   sign-off, base    +16.6       0           +18.9 / +6.7      0 (675)   397    15,292
 r43    1c95668   sign-off, red.    +25.8       0           +21.8 / +5.7      0 (3146)  397    15,347
                  (slack only)
+r44    ac28a2a   bench             \-          \-          \-                \-        \-     \-
+r44    c2416da   global route,     -55.9       \-          \-                (1415)    \-     \-
+                 base (stopped)
+r44    08e01e8   global route,     -30.7       -581        +16.7 / +5.1      (6409)    \-     14,943
+                 base (stopped)
+r44    08e01e8   global route,     \-          \-          \-                (11013)   \-     15,003
+                 reduced (failed)
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -197,3 +204,6 @@ Records:
 * ``r43_reduced_setup.rst``: the reduced outline's setup miss mended by path
   margins in synthesis, the placement trials on the way, both outlines laid
   out again and signed off.
+* ``r44_rate_faults.rst``: fetched packets that go back to the pool, the
+  credit reload rule, the rates at the reset codeword size, and layouts that
+  did not route at 52% utilization.

@@ -18,7 +18,15 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-Figures come from run r43 unless the last column names another run;
+The RTL at the head of this branch is that of run r44, which mends the
+decision rate at the reset codeword size and around credit reloads. It has
+not been laid out through routing: its netlist fills 52.0% of the base core
+outside the macros, and global routing did not close on either outline
+(r44). The layout and sign-off figures below therefore come from the RTL of
+commit 1c95668, before those changes, and the rate figures from the RTL of
+r44.
+
+Layout figures come from run r43 unless the last column names another run;
 `runs/README.rst` gives each run's commit. In r43 both layouts of commit
 1c95668 were built from an empty `build/` in a clean checkout, and the
 base's whole sign-off and the reduced outline's slack and electrical checks
@@ -30,7 +38,7 @@ and one more limit repair in the ECO (44910da). Later commits change
 documents and runs/ only. Release
 1.0 (commit a06c80f, run r32) is still the release; see Release.
 
-The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline now meets setup and the electrical limits: the flow's final report gives +18.9 ps at SS and no limit violation, and sign-off's slack and electrical checks pass (+25.8 ps at SS, worst slew 252 ps). Its whole sign-off had passed every check that had ended but routing, which is open on the same four pending M4 items, when this was written; its timing audit of the constraints was still running (see Open). The block is not signed off.
+The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline now meets setup and the electrical limits: the flow's final report gives +18.9 ps at SS and no limit violation, and sign-off's slack and electrical checks pass (+25.8 ps at SS, worst slew 252 ps). Its whole sign-off passed every check that ended but routing, which is open on the same four pending M4 items, and gave no verdict, because the machine stopped during its audit of the constraints (see Open). The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,18 +48,35 @@ The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on
 | port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline slack passes and the others had not ended | r43 |
 | port registers from the mean arrival | within 30 ps | port skew 10.9 ps base (`clk`, SS); reduced not recorded (its clocks check had not ended) | r43 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); at the reset codeword size of 1,800 bytes 1.0000 with 16 busy queues of 64-byte packets and 0.6175 with mixed sizes (listed miss) | r39, r42 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 4); at the reset codeword size of 1,800 bytes, seeds 1 to 8, 0.9992 to 1.0000 with 16 busy queues of 64-byte packets fed, 0.9985 to 0.9999 mixed and fed, 0.9967 to 1.0000 mixed and filled ahead, 0.9994 to 1.0000 with 3 busy queues of mixed packets (listed misses) | r39, r44 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
-| utilization, base | 44% at the freeze, limit 50% | 49.8% before placement, 55.6% final (listed) | r43 |
+| utilization, base | 44% at the freeze, flow limit 53% (50% before r44) | 49.8% before placement, 55.6% final (listed); 52.0% with the RTL of r44 | r43, r44 |
 | utilization, reduced | about 53% | 59.2% placed, 62.6% final | r43 |
-| middle band, reduced | <= about 60% | 58.4% placed | r43 |
+| middle band, reduced | <= about 60% | 58.4% placed; 62.5% with the RTL of r44, which did not route | r43, r44 |
 | SLVT share | <= 32% of cells | 24.6% base, 21.3% reduced | r43 |
 | static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.18% on VSS (sign-off); reduced passes (figure not recorded) | r43 |
 | signal routing | M1 to M7 | M1 to M7 | r43 |
 | placed cells | about 50,000 (ceiling 100,000) | 80,656 synthesized; 100,230 final base, 100,512 reduced, over the ceiling (listed) | r43 |
 
 ## Status
+
+The RTL changed in r44 for two faults of the decision rate, found by
+simulation at the ports. At the reset codeword size the open codeword's
+queue often waited for its next packet, because next packets fetched on a
+guess that no codeword reached filled the prefetch buffer for thousands of
+cycles. A fetched packet now keeps its pool slot until it becomes current,
+and a next packet of a queue outside the hot set goes back to the head of
+its queue when the buffer runs short, so the fetch rules can ask early. S2
+also takes a packet that arrives in its cycle, and the open codeword's queue
+fetches first. Sixteen busy queues a channel of mixed packets rose from 0.60
+to 0.67 decisions per edge to 0.997 to 1.000, still short of one. The credit
+reload rule now counts only active queues, so a queue whose packet is still
+in the pool no longer costs its channel's turn (`rate_reload` from 0.984 to
+1.0000), and the weights on one busy channel stay as before. Credits for
+fetched packets now come back when they become current. These changes add
+about 580 um2 in synthesis, which takes the base to 52.0% of its core, and
+neither outline routed at that size (r44).
 
 The RTL changed in r42 for seven faults found by simulation at the ports.
 The cutter fetches only the next packets that a channel's open codeword
@@ -104,12 +129,16 @@ Closed:
   of the first six has a bench test (`rate_codeword`, `weights_one`,
   `ncp_short`, `end_pipeline`, `map_cur`, `reset_edge`) that failed on the
   RTL before its fix.
-- The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator, and coverage passes. In the base's sign-off of r43 the mutant check caught 30 of 30 in the draw of all modules and 17 of 20 in the control draw, the `prefetch_top` test (commit 05d8b17) catching 99. Survivors 92, 108 and 102 are proved to change no output (`make mutant-proofs`). Every run holds software to the
+- The credit reload rule (r44): `rate_reload` gives 1.0000 decisions per
+  edge at seeds 1 to 4 (0.984 before), and `weights_one` still gives 24 and
+  3 of 27 codewords and 294, 3 and 3 of 300.
+- The self-checking bench: thirteen runs pass in Verilator and in the
+  four-state simulator on the RTL of r44, and coverage passed on that of r43. In the base's sign-off of r43 the mutant check caught 30 of 30 in the draw of all modules and 17 of 20 in the control draw, the `prefetch_top` test (commit 05d8b17) catching 99. Survivors 92, 108 and 102 are proved to change no output (`make mutant-proofs`). Every run holds software to the
   codeword register rule of review row P3, and `make bench-cases` shows that
-  assertion, the fetch bound and the prefetch count failing on bad inputs.
-  `make bench-misses` holds one listed miss, the mixed-size rate at the reset
-  codeword size.
+  assertion, the fetch bound and the prefetch credit counts failing on bad
+  inputs. `make bench-misses` holds three listed misses, the rate at the
+  reset codeword size (r44). The mutant figures are of the RTL of r43; sign-off's mutant
+  check has not run on that of r44.
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
@@ -160,14 +189,24 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
-- The reduced outline's whole sign-off of r43: it started at 10:35 UTC,
-  alone, since two whole runs side by side ran the machine out of memory,
-  and had no verdict line when this was written at 11:25. By then it had
-  passed 23 checks (frozen logic, bench, equivalence, LVS, macros, slack,
-  electrical, power, RTL, gate simulation, IR, DRC and mutants among them)
-  and had routing open on the four pending M4 items with the base's counts;
-  its checks of constraints, exceptions, clocks and SDC were still running,
-  so its port skew is not read (r43).
+- Layout of the RTL of r44: its synthesis gives 85,257 cells and 31,150.8
+  um2 with the macros (30,573.1 in r43), the base fills 52.0% of its core
+  outside the macros and the reduced outline's middle band 62.5%. Global
+  routing ended with 11,013 tracks over capacity on the reduced outline and
+  left 6,409 after its first pass on the base, at -30.7 ps, most at the
+  mouths of the centre gap beside the maps' pin faces, where the cutter's
+  cells crowd. The die is fixed by its area goal, so the next layout needs
+  about 500 um2 less logic or another arrangement of the centre gap. Until
+  then no layout, sign-off or own layout check covers the RTL at the head of
+  this branch (r44).
+- The reduced outline's whole sign-off of r43 never gave a verdict: it
+  started at 10:35 UTC, alone, since two whole runs side by side ran the
+  machine out of memory, and the machine stopped during its checks of
+  constraints, exceptions, clocks and SDC. It had passed 23 checks (frozen
+  logic, bench, equivalence, LVS, macros, slack, electrical, power, RTL, gate
+  simulation, IR, DRC and mutants among them) and had routing open on the
+  four pending M4 items with the base's counts, so its port skew is not read
+  (r43).
 - Placement: the reduced outline's routing varies much with the placer's
   start. With the r42 netlist its global route read -91.1 ps at seed 1 and
   -146.8 ps at seed 2, and with the filler's margin alone -206.9 and -137.4
@@ -177,22 +216,26 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   as the ceiling (100,230 and 100,512, r43); the ECO's hold repair adds
   about 1,800 and 2,150 delay cells, most of them padding for ends that meet
   hold narrowly.
-- Decision rate at the reset codeword size with mixed packet sizes: 16 busy
-  queues a channel with half the packets 65 to 3,000 bytes give 0.6175
-  decisions per edge (`make bench-misses`, r42), because 15 to 18 of the 24
-  prefetch entries hold next packets of queues whose codeword is not open.
-  About 10 come from a queue that asks the pool again in the cycle its
-  replacement arrives, and about 5 from replacements asked on the guessed
-  length of a packet still on its way. Blocking the first gave 0.74 but
-  broke the `spill_wait` fetch bound and the clock in synthesis. The second
-  symptom of the same starvation (a queue that is not hot holding a packet
-  without a cost for thousands of edges, seen with the handoff slots full and
-  both outputs held) was not reproduced after the fix, so it is not known to
-  be gone.
-- Weights: an eligible queue with credit 0 now waits, and its channel's turn
-  is skipped, while another queue of its channel holds a packet with credit
-  but no cost yet. The channel choice does not know this, so such a turn can
-  be lost with other channels busy; no rate load of the bench showed a loss.
+- Decision rate at the reset codeword size: over seeds 1 to 8 the loads of
+  `rate_reset_cw` give 0.9967 to 1.0000 decisions per edge and
+  `rate_codeword` with mixed sizes 0.9975 (`make bench-misses`, r44),
+  against one per cycle. About one edge in 1,000 is lost after a next packet
+  asked for late, because the packet ahead of it, still on its way from the
+  pool, was guessed to reach the end of its codeword. The starvation seen
+  once before r44 with the handoff slots full and both outputs held has not
+  been reproduced, so it is not known to be gone.
+- Weights with several busy channels: a queue counts toward the credit
+  reload only while it is eligible, was picked in one of the three cycles
+  before, or stays active with its channel in the loop. With two to five
+  busy channels and one packet a codeword, a load outside the bench on the
+  cutter before r44 gave 220, 40 and 40 codewords for weights 255, 0 and 1
+  (296, 2 and 2 before), because the light queues take every codeword that
+  the heavy queue's fetches leave. No bench test holds weights with more
+  than one busy channel.
+- Credits: a fetched packet returns its credit only when it becomes current,
+  so up to 24 credits are held back while the prefetch buffer is full. The
+  bench checks the counts with no symbol open and after the packets are
+  sent, not the timing of each credit during a drain.
 - The reference model predicts a `MAP_CUR` write while the modem's handoff
   slot is open wrongly (it sends the parked descriptors to the written
   profile, where the design keeps the slot's new profile, as the interface
@@ -208,12 +251,14 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   and again on both outlines in r42 and on the base in r43, with the same four counts. The pending list holds one row for each of these four rule
   items on M4, so an open, a short or a marker on another layer or rule
   fails the check.
-- Utilization: the base netlist fills 49.8% of the core outside the macros
-  before placement (r43), against the 44% fixed at the outline's freeze and
-  within the 50% limit that the floorplan holds, because the prefetch added
-  11% of cell area to a die whose area was already fixed (r22), the rate fix
-  50 um2 more (r31), the stream fix 70 um2 (r39), the fixes of r42 about
-  210 um2 and the path margins of r43 about 55 um2.
+- Utilization: the base netlist fills 52.0% of the core outside the macros
+  before placement with the RTL of r44 (49.8% in r43), against the 44% fixed
+  at the outline's freeze, because the prefetch added 11% of cell area to a
+  die whose area was already fixed (r22), the rate fix 50 um2 more (r31),
+  the stream fix 70 um2 (r39), the fixes of r42 about 210 um2, the path
+  margins of r43 about 55 um2 and the changes of r44 about 580 um2. The
+  floorplan's limit moved from 50% to 53% in r44 so that the flow reaches
+  placement; the reduced middle band then exceeds its 60%.
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
   alone, so when the enqueue of the same cycle or a splice goes to the
   queue that the guess names (a stream A, B, B to empty queues behind a
@@ -235,9 +280,12 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   pair test relies on the order in which the queue manager reuses slots
   after a reset.
 - The `spill_wait` test of r33 has little margin: four of its six rounds
-  make exactly the eleven fetches it allows, and only round 4 catches mutant
+  made exactly the eleven fetches it allows, and only round 4 caught mutant
   108, so a change of fetch timing or spill counts can fail it as a bad load
-  or let the mutant pass unseen.
+  or let the mutant pass unseen. It counts fetches by their credits, which
+  since r44 come back only as packets become current; its failing case now
+  fails in round 2 rather than round 0, and it has not been read again
+  against mutant 108.
 - The worst hold at FF is +6.7 ps on the base and +5.7 ps on the reduced
   outline in sign-off (r43), met with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
