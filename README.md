@@ -24,7 +24,7 @@ not been laid out through routing: its netlist fills 52.0% of the base core
 outside the macros, and global routing did not close on either outline
 (r44). The layout and sign-off figures below therefore come from the RTL of
 commit 1c95668, before those changes, and the rate figures from the RTL of
-r44.
+r44 at commit 08e01e8; later commits change documents only.
 
 Layout figures come from run r43 unless the last column names another run;
 `runs/README.rst` gives each run's commit. In r43 both layouts of commit
