@@ -958,15 +958,15 @@ module dps_cutter #(
   end
 
   // Only hot queues prefetch, and only the packets that their next two picks can use. The replacement for
-  // a pick that continues its codeword comes first, because its next turn is five cycles away, then the open
-  // codeword's queue and any other hot queue with no packet in hand, any queue with no packet, and a second
+  // a pick that continues its codeword comes first, because its next turn is five cycles away, then any packet
+  // for the open codeword's queue, a hot queue with no packet in hand, any queue with no packet, and a second
   // packet for a hot queue. Prefetches other than replacements leave two entries free for queues with no packet.
   assign room_hot = free_count >= (ENTRY_BITS + 1)'(3);
   assign hot_first = hot[QUEUES-1:0] & (need_fetch | (room_hot ? urgent_fetch : '0));
   assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch) : '0;
   logic [QUEUES-1:0] open_first;
   for (genvar c = 0; c < CHANNELS; c++) begin : g_open_first
-    assign open_first[c*16 +: 16] = hot_first[c*16 +: 16] & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
+    assign open_first[c*16 +: 16] = (hot_first[c*16 +: 16] | hot_second[c*16 +: 16]) & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
   end
   assign deq_ranked = (|(hot[QUEUES-1:0] & replace_now)) ? (hot[QUEUES-1:0] & replace_now) : (|open_first) ? open_first : (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
   assign deq_candidates = deq_ranked & ~spare_hit;
@@ -1025,10 +1025,15 @@ module dps_cutter #(
   logic [BUFFERS-1:0] e_cold;       // its queue was outside the hot set when last looked at
   logic [BUFFERS-1:0] spare_entries;
   logic [BUFFERS-1:0] spare_onehot;
+  logic [BUFFERS-1:0] spare_entry;  // one-hot
   logic [$clog2(SCAN_STEPS)-1:0] scan_step;
+  logic [BUFFERS-1:0] scan_now;
+  logic [6:0]        scan_queue [3];
+  logic [2:0]        scan_cold;
   logic              spare_valid;
-  logic [ENTRY_BITS-1:0] spare_entry;
   logic [6:0]        spare_queue;
+  logic [6:0]        spare_next_queue;
+  logic              spare_still;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1038,10 +1043,18 @@ module dps_cutter #(
     end
   end
 
-  logic [2:0] scan_cold;
-
-  for (genvar k = 0; k < 3; k++) begin : g_scan
-    assign scan_cold[k] = ~hot[e_queue[fold(k * SCAN_STEPS + 32'(scan_step), BUFFERS)]];
+  // Entries are read through one-hot selects, as elsewhere, so that each stays a register of its own.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      scan_queue[k] = '0;
+    end
+    for (int e = 0; e < BUFFERS; e++) begin
+      scan_now[e] = 32'(scan_step) == e % SCAN_STEPS;
+      scan_queue[e / SCAN_STEPS] = scan_queue[e / SCAN_STEPS] | (scan_now[e] ? e_queue[e] : 7'h0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      scan_cold[k] = ~hot[scan_queue[k]];
+    end
   end
 
   for (genvar e = 0; e < BUFFERS; e++) begin : g_spare
@@ -1051,7 +1064,7 @@ module dps_cutter #(
     assign spare_entries[e] = (e_state[e] == ENTRY_NEXT) & e_cold[e] & (e_behind[e] | ~e_follow[e]) & ~drop_onehot[e];
 
     always_ff @(posedge clk) begin
-      if (alloc_onehot[e]) begin
+      if (rst | alloc_onehot[e]) begin
         e_follow[e] <= 1'b0;
         e_cold[e] <= 1'b0;
       end else begin
@@ -1060,7 +1073,7 @@ module dps_cutter #(
         end else if (drop & (drop_queue == e_queue[e])) begin
           e_follow[e] <= 1'b0;
         end
-        if (32'(scan_step) == e % SCAN_STEPS) begin
+        if (scan_now[e]) begin
           e_cold[e] <= scan_cold[e / SCAN_STEPS];
         end
       end
@@ -1072,23 +1085,38 @@ module dps_cutter #(
   always_ff @(posedge clk) begin
     if (rst) begin
       spare_valid <= 1'b0;
+      spare_entry <= '0;
     end else begin
       spare_valid <= |spare_onehot;
+      spare_entry <= spare_onehot;
+    end
+  end
+
+  always_comb begin
+    spare_still = 1'b0;
+    drop_slot = '0;
+    for (int e = 0; e < BUFFERS; e++) begin
+      spare_still = spare_still | (spare_entry[e] & (e_state[e] == ENTRY_NEXT) & (e_behind[e] | ~e_follow[e]));
+      drop_slot = drop_slot | (spare_entry[e] ? e_slot[e] : 12'h0);
+    end
+  end
+
+  always_comb begin
+    spare_next_queue = '0;
+    for (int e = 0; e < BUFFERS; e++) begin
+      spare_next_queue = spare_next_queue | (spare_onehot[e] ? e_queue[e] : 7'h0);
     end
   end
 
   always_ff @(posedge clk) begin
-    spare_entry <= encode_entry(spare_onehot);
-    spare_queue <= e_queue[encode_entry(spare_onehot)];
+    spare_queue <= spare_next_queue;
   end
 
   assign drop = spare_valid & (free_count < (ENTRY_BITS + 1)'(8)) & ~deq_req_valid & ~splice_held & ~direct
-                & (e_state[spare_entry] == ENTRY_NEXT) & (e_behind[spare_entry] | ~e_follow[spare_entry])
-                & ~(s2_valid & (s2_queue == spare_queue)) & ~(s1_pick & (s1_pick_queue == spare_queue))
+                & spare_still & ~(s2_valid & (s2_queue == spare_queue)) & ~(s1_pick & (s1_pick_queue == spare_queue))
                 & ~(pick_valid & (pick_queue == spare_queue)) & ~rst;
-  assign drop_onehot = drop ? (BUFFERS'(1) << spare_entry) : '0;
+  assign drop_onehot = drop ? spare_entry : '0;
   assign drop_queue = spare_queue;
-  assign drop_slot = e_slot[spare_entry];
   assign drop_hit = queue_hit(drop, drop_queue);
   assign spare_hit = queue_hit(spare_valid, spare_queue);
 
