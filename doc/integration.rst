@@ -336,7 +336,7 @@ figures.
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
 - Utilization is 49.8% of the base core outside the macros before placement
-  in the layouts of run r43, and 52.0% with the RTL of run r44, not the 44%
+  in the layouts of run r43, and 51.7% with the RTL of run r44, not the 44%
   planned, because the cutter's prefetch and its later fixes added cell area
   after the die area was fixed. The RTL of run r44 has no layout that routes,
   so it has no views; the views named here are those of commit 1c95668.

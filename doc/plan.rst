@@ -345,9 +345,9 @@ directly. Without this bypass it became a load and reached the filler two or
 three cycles later, which with 64-byte packets fed to sixteen busy queues a
 channel cost about one decision in 30 (run r44).
 
-Requests go in this order: a replacement asked for by a pick, the open
-codeword's queue with no packet in hand, another hot queue with no packet in
-hand, any queue with no packet, then a second packet for a hot queue. Prefetches other than replacements leave two entries free for queues
+Requests go in this order: a replacement asked for by a pick, any packet for
+the open codeword's queue, a hot queue with no packet in hand, any queue with
+no packet, then a second packet for a hot queue. Prefetches other than replacements leave two entries free for queues
 with no packet, which keeps a channel whose open codeword waits for its
 queue's packet from blocking the others.
 
@@ -367,11 +367,11 @@ packets filled ahead also give one decision per edge. The loads of
 ``rate_reset_cw`` keep five channels at about 200 queued descriptors (fed) or
 fill them with 700 each ahead, over 16 or 3 busy queues a channel, with
 64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 8 they
-give 0.9992 to 1.0000 decisions per edge with 64-byte packets fed, 0.9985 to
-0.9999 mixed and fed, 0.9967 to 1.0000 mixed and filled ahead, and 0.9994 to
-1.0000 with three busy queues of mixed packets (run r44). The edges still
-lost follow a next packet asked for late because the packet ahead of it,
-still on its way, was guessed to reach the end of the codeword.
+give one decision per edge at four of the eight seeds with 64-byte packets
+fed and with mixed packets fed, at seven with mixed packets filled ahead and
+at six with three busy queues, and 0.9992 at the worst (run r44). The edges
+still lost follow a next packet asked for late, mostly because the packet
+ahead of it, still on its way, was guessed to reach the end of the codeword.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search.
@@ -893,11 +893,11 @@ the queues' entry counts and the divider's saturation flag. It then gives
 core outside the macros before placement.
 
 The returns to the pool and the credit reload rule of run record r44 bring
-synthesis to 85,257 cells and 31,150.8 um2 with the macros, of which the
-cutter has 5,160 um2 against 4,671 and the queue manager 1,586 against
-1,563. The base then fills 52.0% of its core outside the macros before
-placement, and the reduced outline's middle band placed at 62.5%, over its
-limit of 60%. Neither outline routed at that size: global routing ended
+synthesis to 84,613 cells and 31,070.7 um2 with the macros, of which the
+cutter has 5,126 um2 against 4,671 and the queue manager 1,581 against
+1,563. The base then fills 51.7% of its core outside the macros before
+placement. At 52.0% (commit 08e01e8) the reduced outline's middle band
+placed at 62.5%, over its limit of 60%. Neither outline routed at that size: global routing ended
 with 11,013 tracks over capacity on the reduced outline, and on the base its
 first pass left 6,409 with setup 30.7 ps short, most of them at the mouths of
 the centre gap beside the maps' pin faces, where the cutter's cells crowd
