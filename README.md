@@ -131,7 +131,7 @@ Closed:
   `ncp_short`, `end_pipeline`, `map_cur`, `reset_edge`) that failed on the
   RTL before its fix.
 - The credit reload rule (r44): `rate_reload` gives 1.0000 decisions per
-  edge at seeds 1 to 4 (0.984 before), and `weights_one` still gives 24 and
+  edge at seeds 1 to 5 (0.984 before), and `weights_one` still gives 24 and
   3 of 27 codewords and 294, 3 and 3 of 300.
 - The self-checking bench: twelve runs pass in Verilator and in the
   four-state simulator on the RTL of r44, among them the rate loads at the
