@@ -106,6 +106,11 @@ r44    08e01e8   global route,     -30.7       -581        +16.7 / +5.1      (64
                  base (stopped)
 r44    08e01e8   global route,     \-          \-          \-                (11013)   \-     15,003
                  reduced (failed)
+r44    25577c8   global route,     -19.1       -699        +6.7 / -0.0       0 (3887)  \-     15,060
+                 reduced
+r44    25577c8   detailed route,   +8.7        0           +12.8 / +2.9      0 (1011)  397    15,018
+                 base
+r44    25577c8   final, base       +9.7        0           +20.4 / +7.3      0 (1011)  397    15,979
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on

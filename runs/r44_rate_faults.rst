@@ -6,7 +6,9 @@ At the reset codeword size of 1,800 bytes the open codeword's queue often
 waited for its next packet, and a channel whose queue held a packet still in
 the pool lost its turn to the credit reload rule. This run mends both in the
 RTL, measures them on two new bench tests and tries to lay the result out.
-The layout did not route, so nothing of this run is signed off.
+The first layouts did not route; those of the final netlist reached detailed
+routing on the base and global routing on the reduced outline, and nothing
+of this run is signed off.
 
 Changes
 -------
@@ -132,10 +134,11 @@ the placed netlist ran out of its budget at 2,534 s, where it had taken about
 a minute before: the return logic read the entry arrays at a register's
 index, so the reference took them as memories and no longer paired their
 registers one to one. The entries are now read through one-hot selects, and
-the proof is EQUIVALENT again in under five minutes. Its mutant check left
-survivors 0 and 20 in the new return logic (a bit of an entry's queue into
-the follower flag, and a constant of an entry's state write) beside the
-known 21, 92, 96, 99, 102 and 108; no test for them was written.
+the proof is EQUIVALENT again in under five minutes. In the second CI
+run, on commit b180625, everything passed, and the mutant check left
+survivor 0 in the new return logic (bit 1 of an entry's queue inverted in the
+compare that sets its follower flag) beside 21, 92, 102 and 109, the known
+ones (109 is the former 108); no test for survivor 0 was written.
 
 With all of this the final netlist has 84,613 cells and 31,070.7 um2 with
 the macros (the cutter 5,125.8 um2), 51.7% of the base core outside the
@@ -144,7 +147,31 @@ synthesis without the cutter's path margin of r43 gave 31,124.7 against
 31,150.8 um2 on an earlier netlist, so that margin is not where the area
 went.
 
-Not run: detailed routing, the ECO, the views, sign-off and the own checks
-of ``make signoff`` on this RTL. The bench (every run of design.json in both
-simulators), ``make bench-cases`` and ``make mutant-proofs`` pass on it, and
-``make bench-misses`` fails on its three listed misses.
+The final netlist (commit 25577c8) was laid out again in the session's
+build folder, not a clean checkout:
+
+=====================================  ===============  ===============
+stage                                  base             reduced
+=====================================  ===============  ===============
+placement, SS, ideal clocks            -1.5 ps          -15.7 ps
+middle band density                    55.4%            60.3%
+global route, overflow                 0 (1,011)        0 (3,887)
+global route, SS / hold FF             -4.2 / +4.2 ps   -19.1 / -0.0 ps
+detailed route, SS / hold SS, FF       +8.7 / +12.8,    see below
+                                       +2.9 ps
+detailed route, router markers         397              see below
+final, SS / hold SS, FF                +9.7 / +20.4,    not reached
+                                       +7.3 ps
+final cells, utilization               104,823, 58.0%   not reached
+=====================================  ===============  ===============
+
+Overflow counts edges short of real tracks, with those that reach into the
+25% held back in brackets, as in the runs table. The base's detailed route
+left the 397 markers at the maps' pin faces and no slew or capacitance
+violation.
+
+Not run on this RTL: sign-off, the views and the own checks of ``make
+signoff``, and no layout was built from a clean checkout. The bench (every
+run of design.json in both simulators), ``make bench-cases`` and ``make
+mutant-proofs`` pass on it, ``make bench-misses`` fails on its six listed
+misses, and ``.ci/run`` passed on commit b180625.

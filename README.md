@@ -19,12 +19,14 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 ## Targets and results
 
 The RTL at the head of this branch is that of run r44, which mends the
-decision rate at the reset codeword size and around credit reloads. It has
-not been laid out through routing: its netlist fills 51.7% of the base core
-outside the macros, and global routing did not close on either outline
-(r44). The layout and sign-off figures below therefore come from the RTL of
-commit 1c95668, before those changes, and the rate figures from the RTL of
-r44 at commit 25577c8; later commits change documents only.
+decision rate at the reset codeword size and around credit reloads. Its
+netlist fills 51.7% of the base core outside the macros. Laid out once in
+the session's build folder, the base reached its final stage at +9.7 ps
+setup at SS with the 397 markers at the maps' pin faces, and the reduced
+outline global routing at -19.1 ps; neither has been signed off (r44). The
+layout and sign-off figures of the table below therefore still come from
+the RTL of commit 1c95668, before those changes, and the rate figures from
+the RTL of r44 at commit 25577c8; later commits change documents only.
 
 Layout figures come from run r43 unless the last column names another run;
 `runs/README.rst` gives each run's commit. In r43 both layouts of commit
@@ -193,8 +195,16 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
 
 - Layout of the RTL of r44: its synthesis gives 84,613 cells and 31,070.7
   um2 with the macros (30,573.1 in r43), and the base fills 51.7% of its core
-  outside the macros. On the netlist of commit 08e01e8 (52.0%) the reduced
-  outline's middle band placed at 62.5%. Global
+  outside the macros. One layout in the session's build folder (not a clean
+  checkout) took the base to its final stage: +9.7 ps setup at SS, hold
+  +20.4 ps at SS and +7.3 ps at FF, no slew or capacitance violation, the 397
+  markers at the maps' pin faces, 104,823 cells and 58.0% utilization. The
+  reduced outline's global route reached no edge short of real tracks, with
+  3,887 into the reserve (r43: 3,146), at -19.1 ps, and its middle band
+  placed at 60.3%, just over its 60%. Its detailed route had not ended when
+  this was written, and neither outline has been through sign-off, the views
+  or the own layout checks. On the netlist of commit 08e01e8 (52.0%) the
+  reduced outline's middle band placed at 62.5%. Global
   routing ended with 11,013 tracks over capacity on the reduced outline and
   left 6,409 after its first pass on the base, at -30.7 ps, most at the
   mouths of the centre gap beside the maps' pin faces, where the cutter's
@@ -216,7 +226,8 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   ps (r43). The committed netlist read -1.4 and +3.4 ps; a later change of
   the netlist may land on a worse placement.
 - Cell count: both outlines end above the 100,000 cells that the plan takes
-  as the ceiling (100,230 and 100,512, r43); the ECO's hold repair adds
+  as the ceiling (100,230 and 100,512, r43, and 104,823 on the base with the
+  RTL of r44); the ECO's hold repair adds
   about 1,800 and 2,150 delay cells, most of them padding for ends that meet
   hold narrowly.
 - Decision rate at the reset codeword size: over seeds 1 to 8 the loads of
@@ -236,6 +247,10 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   (296, 2 and 2 before), because the light queues take every codeword that
   the heavy queue's fetches leave. No bench test holds weights with more
   than one busy channel.
+- Mutant survivor 0 of CI's draw on the RTL of r44 (bit 1 of an entry's
+  queue inverted where its follower flag is set) lies in the return logic
+  and has no test yet; the survivors 92, 102 and 109 (the former 108) of the
+  control draw are those that `make mutant-proofs` proves harmless (r44).
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
