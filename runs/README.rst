@@ -111,6 +111,8 @@ r44    25577c8   global route,     -19.1       -699        +6.7 / -0.0       0 (
 r44    25577c8   detailed route,   +8.7        0           +12.8 / +2.9      0 (1011)  397    15,018
                  base
 r44    25577c8   final, base       +9.7        0           +20.4 / +7.3      0 (1011)  397    15,979
+r44    25577c8   detailed route,   -0.7        -1.8        +9.9 / -2.5       0 (3887)  397    \-
+                 reduced
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on

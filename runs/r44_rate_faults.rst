@@ -157,9 +157,9 @@ placement, SS, ideal clocks            -1.5 ps          -15.7 ps
 middle band density                    55.4%            60.3%
 global route, overflow                 0 (1,011)        0 (3,887)
 global route, SS / hold FF             -4.2 / +4.2 ps   -19.1 / -0.0 ps
-detailed route, SS / hold SS, FF       +8.7 / +12.8,    see below
-                                       +2.9 ps
-detailed route, router markers         397              see below
+detailed route, SS / hold SS, FF       +8.7 / +12.8,    -0.7 / +9.9,
+                                       +2.9 ps          -2.5 ps
+detailed route, router markers         397              397, 1 slew
 final, SS / hold SS, FF                +9.7 / +20.4,    not reached
                                        +7.3 ps
 final cells, utilization               104,823, 58.0%   not reached
@@ -169,6 +169,10 @@ Overflow counts edges short of real tracks, with those that reach into the
 25% held back in brackets, as in the runs table. The base's detailed route
 left the 397 markers at the maps' pin faces and no slew or capacitance
 violation.
+
+The reduced outline's ECO and a run of sign-off's slack and electrical
+checks on the base's final layout (``--only slack,electrical``, started at
+20:45 UTC) had not ended when this record was written.
 
 Not run on this RTL: sign-off, the views and the own checks of ``make
 signoff``, and no layout was built from a clean checkout. The bench (every

@@ -23,7 +23,8 @@ decision rate at the reset codeword size and around credit reloads. Its
 netlist fills 51.7% of the base core outside the macros. Laid out once in
 the session's build folder, the base reached its final stage at +9.7 ps
 setup at SS with the 397 markers at the maps' pin faces, and the reduced
-outline global routing at -19.1 ps; neither has been signed off (r44). The
+outline detailed routing at -0.7 ps, its ECO still running; neither has
+been signed off (r44). The
 layout and sign-off figures of the table below therefore still come from
 the RTL of commit 1c95668, before those changes, and the rate figures from
 the RTL of r44 at commit 25577c8; later commits change documents only.
@@ -201,9 +202,12 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   markers at the maps' pin faces, 104,823 cells and 58.0% utilization. The
   reduced outline's global route reached no edge short of real tracks, with
   3,887 into the reserve (r43: 3,146), at -19.1 ps, and its middle band
-  placed at 60.3%, just over its 60%. Its detailed route had not ended when
-  this was written, and neither outline has been through sign-off, the views
-  or the own layout checks. On the netlist of commit 08e01e8 (52.0%) the
+  placed at 60.3%, just over its 60%. Its detailed route left the same 397
+  markers at -0.7 ps at SS, -2.5 ps hold at FF and one slew violation, which
+  its ECO was repairing when this was written. A run of sign-off's slack and
+  electrical checks on the base's final layout had given no result by then.
+  Neither outline has been through sign-off, the views or the own layout
+  checks. On the netlist of commit 08e01e8 (52.0%) the
   reduced outline's middle band placed at 62.5%. Global
   routing ended with 11,013 tracks over capacity on the reduced outline and
   left 6,409 after its first pass on the base, at -30.7 ps, most at the
