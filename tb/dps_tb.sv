@@ -2928,6 +2928,123 @@ module dps_tb;
     drain(20000, 40000);
   endtask
 
+  // TEST: WEIGHTS ON FIVE BUSY CHANNELS
+  // The weights of test_weights_one with channels 0 to 4 all busy, the
+  // slice's ordinary load, and one 64-byte packet a codeword (CW_BYTES 64).
+  // Profiles 2 and 9 with weights 8 and 1 get alternate packets, and on every
+  // channel profile 2 must take at least 22 of the first 27 codewords. Then
+  // weights 255, 0 and 1 on profiles 4, 5 and 6, with packets sent in the
+  // order 5, 4, 6, 4, so that arrival order alone would give 2 to 1 to 1. On
+  // every channel the symbol must hold 300 codewords and profile 4 at least
+  // 290 of them.
+  task automatic test_weights_five();
+    int     count[RATE_CHANNELS][16];
+    int     first[RATE_CHANNELS][16];
+    int     opened[RATE_CHANNELS];
+    int     order[4];
+    int     channel;
+    longint start;
+    string  line;
+    watchdog = 100000;
+
+    // weights 8 and 1
+    ops.reg_write(A_CW_BYTES, 64);
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      ops.set_factor(c, 2, 8, 16);
+      ops.set_factor(c, 9, 1, 16);
+    end
+    ops.map_modem(3020, all_profiles(2));
+    ops.map_modem(3021, all_profiles(9));
+    ahb_sync();
+    for (int k = 0; k < 700; k++)
+      for (int c = 0; c < RATE_CHANNELS; c++) void'(send(3020 + k % 2, c, 64, 0));
+    wait_sent(20000);
+    wait_cycles(50);
+
+    open_log.delete();
+    log_on = 1;
+    for (int c = 0; c < RATE_CHANNELS; c++) capacity(c, 30000, 0);
+    start = cycle;
+    while (weights_five_open() && cycle - start < 20000) @(posedge clk);
+    log_on = 0;
+
+    foreach (count[c, p]) begin
+      count[c][p] = 0;
+      first[c][p] = 0;
+    end
+    foreach (opened[c]) opened[c] = 0;
+    foreach (open_log[i]) begin
+      channel = open_log[i] >> 4;
+      if (channel >= RATE_CHANNELS) continue;
+      if (opened[channel] < 27) first[channel][open_log[i] & 15]++;
+      opened[channel]++;
+      count[channel][open_log[i] & 15]++;
+    end
+    line = "";
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      if (c > 0) line = {line, ";"};
+      line = {line, $sformatf(" ch%0d %0d to %0d of the first 27, %0d to %0d of %0d", c, first[c][2], first[c][9], count[c][2], count[c][9], opened[c])};
+    end
+    $display("weights_five: profile 2 (weight 8) to profile 9 (weight 1) codewords:%s", line);
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      if (opened[c] < 27) fail($sformatf("weights_five: only %0d codewords opened on channel %0d", opened[c], c));
+      else if (first[c][2] < 22)
+        fail($sformatf("weights_five: profile 2 of weight 8 opened %0d of the first 27 codewords of channel %0d against profile 9 of weight 1, expected at least 22",
+                       first[c][2], c));
+    end
+    drain(30000, 120000);
+
+    // weights 255, 0 and 1
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      ops.set_factor(c, 4, 255, 16);
+      ops.set_factor(c, 5, 0, 16);
+      ops.set_factor(c, 6, 1, 16);
+    end
+    ops.map_modem(3022, all_profiles(4));
+    ops.map_modem(3023, all_profiles(5));
+    ops.map_modem(3024, all_profiles(6));
+    ahb_sync();
+    order = '{3023, 3022, 3024, 3022};
+    for (int k = 0; k < 600; k++)
+      for (int c = 0; c < RATE_CHANNELS; c++) void'(send(order[k % 4], c, 64, 0));
+    wait_sent(20000);
+    wait_cycles(50);
+
+    open_log.delete();
+    log_on = 1;
+    for (int c = 0; c < RATE_CHANNELS; c++) capacity(c, 300 * (64 + 64), 0);
+    start = cycle;
+    while (weights_five_open() && cycle - start < 20000) @(posedge clk);
+    log_on = 0;
+
+    foreach (count[c, p]) count[c][p] = 0;
+    foreach (opened[c]) opened[c] = 0;
+    foreach (open_log[i]) begin
+      channel = open_log[i] >> 4;
+      if (channel >= RATE_CHANNELS) continue;
+      opened[channel]++;
+      count[channel][open_log[i] & 15]++;
+    end
+    line = "";
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      if (c > 0) line = {line, ";"};
+      line = {line, $sformatf(" ch%0d %0d, %0d and %0d of %0d", c, count[c][4], count[c][5], count[c][6], opened[c])};
+    end
+    $display("weights_five: profiles 4, 5 and 6 (weights 255, 0 and 1) codewords:%s", line);
+    for (int c = 0; c < RATE_CHANNELS; c++) begin
+      if (opened[c] != 300) fail($sformatf("weights_five: %0d codewords in the symbol of channel %0d with room for 300", opened[c], c));
+      if (count[c][4] < 290)
+        fail($sformatf("weights_five: profile 4 of weight 255 opened %0d of 300 codewords of channel %0d against weights 0 and 1, expected at least 290",
+                       count[c][4], c));
+    end
+    drain(30000, 40000);
+  endtask
+
+  function automatic bit weights_five_open();
+    for (int c = 0; c < RATE_CHANNELS; c++) if (model.open_symbols(c) + u_framer.pending(c) != 0) return 1;
+    return 0;
+  endfunction
+
   // TEST: NCP ENTRY OF A CODEWORD THAT RULE 1 FILLS
   // Codeword 1 takes 1,800 bytes of a 2,000-byte packet and closes full.
   // Codeword 2 opens at start 1,864 with the last 200 bytes and stays open
@@ -3252,6 +3369,7 @@ module dps_tb;
         "prefetch_top": test_prefetch_top();
         "rate_codeword": test_rate_codeword();
         "weights_one":  test_weights_one();
+        "weights_five": test_weights_five();
         "rate_reset_cw": test_rate_reset_cw();
         "rate_reload":  test_rate_reload();
         "ncp_short":    test_ncp_short();
