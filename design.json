@@ -57,7 +57,7 @@
       "+test=reset_fabric,prefetch_top",
       "+test=rate_queues,backpressure +loads=2s,16s +seed=3",
       "+test=slots_full,ncp_short,rate_reset_cw +loads=16x64f,16mf,16ma,3mf +seed=2",
-      "+test=credits,weights_one,rate_reload +seed=5",
+      "+test=credits,weights_one,rate_reload,weights_five +seed=5",
       "+test=capacity,prefetch,pool_pairs,prefetch_all +seed=7",
       "+test=interleave,rate_codeword +seed=11 +sizes=both",
       "+test=regs,rate_queues +loads=2,3,4,16,1p,16p,16r,1m,2m,3m,4m,3mp,16m,4mp,1s,16s +reset",

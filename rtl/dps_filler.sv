@@ -183,7 +183,9 @@ module dps_filler #(
   logic [20:0]       l_cost [16];
   logic [15:0]       l_close;
   logic [15:0]       l_elig;
-  logic [15:0]       l_active;   // queue holds up the credit reload
+  logic [15:0]       l_held;     // queue holds a packet
+  logic              l_same;     // channel kept from the cycle before
+  logic              l_waits;    // channel's wish saw a queue holding a packet with credit
   logic [7:0]        l_credit [16];
   logic [19:0]       l_rem;
   logic [15:0]       l_upper;
@@ -203,9 +205,6 @@ module dps_filler #(
   logic              pk_end;
   logic              pk_gclk;
   logic              hold;
-  logic              pk_prev_valid; // pick register a cycle later
-  logic [2:0]        pk_prev_chan;
-  logic [3:0]        pk_prev_profile;
 
   // SIZED PICK
   logic              sz_busy;
@@ -298,10 +297,11 @@ module dps_filler #(
     assign weight_now[p] = weight[{l_chan, 4'(p)}];
   end
 
-  // Only active queues hold up the reload. A queue just picked has no cost before the fourth cycle, and a reload
-  // in between would let a light queue take a heavy one's turns. Waiting longer for a next packet from the pool
-  // would cost the channel its turn, so that is done only while the channel keeps the loop.
-  assign credit_any = |(l_active & credit_live);
+  // A queue that holds a packet keeps its credit while it waits for its next cost, so the reload waits for it too.
+  // The channel choice passes over a channel in that state, so its turn goes to another channel. A channel new to
+  // the loop takes that state from its wish, because a packet that arrived since would mask the queue it was chosen
+  // for.
+  assign credit_any = l_same ? |(l_held & credit_live) : (l_waits | (|(l_elig & credit_live)));
   assign cand = l_elig & (credit_any ? credit_live : 16'hffff);
   assign cand_fit = cand & fit;
   assign win_fit = rotate_first(cand_fit, l_upper);
@@ -350,6 +350,11 @@ module dps_filler #(
   // CHANNEL CHOICE
   // The wish of each channel to be served is registered a cycle ahead, from the costs that arrive in
   // this cycle and those that the cutter announces for the next, so a pick of this cycle is not yet seen.
+  // Without an open codeword a channel wishes only for a turn that can pick, or end its symbol: while a queue of it
+  // that holds a packet has credit, only its eligible queues with credit count, so a turn that the reload rule
+  // would skip goes to another channel. The wish of the channel in the loop is formed as after its pick, because
+  // its state and eligibility do not yet show it. Nor does that channel keep the loop for the next cycle when the
+  // pick may leave its codeword open, since the codeword's queue is then not eligible.
   // A channel staged ahead of the round robin is left out of the next choice when its turn goes ahead,
   // because its only packet may have just been picked and a second turn would be skipped. When no queue but the
   // one picked is eligible or about to be, it is left out of the choice after that as well. That wish is a cycle
@@ -357,6 +362,7 @@ module dps_filler #(
   // wrapping round robin stages it. The test reads the same eligibility as the wish and not the loop's, which
   // misses a cost written in the loop cycle.
   logic [7:0]        want;
+  logic [7:0]        waits_want;
   logic [CHANNELS-1:0] want_r;
   logic [7:0]        want_next;
   logic [7:0]        rr_upper;
@@ -376,21 +382,47 @@ module dps_filler #(
   logic [7:0]        spent_last; // rushed channel with one candidate whose turn went ahead in the cycle before
   logic              single;     // no queue of the channel in the loop but the one picked is ready
   logic [15:0]       chan_ready [8];
+  logic [15:0]       chan_live [CHANNELS]; // queues with credit left
+  logic [7:0]        waits_next;
+  logic [7:0]        taking;     // channel picking in the loop
+  logic [15:0]       taken;      // queue picked in the loop
+  logic              stays_open; // pick of the loop may leave a codeword open
+  logic [CHANNELS-1:0] waits_r;
   logic [15:0]       loop_ready;
 
   assign soon = queue_hit(next_soon_valid, next_soon_queue) | queue_hit(load_soon_valid, load_soon_queue) | cost_write;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_live
+    for (genvar p = 0; p < 16; p++) begin : g_queue
+      assign chan_live[c][p] = ch_credit_ok[c] & (|q_credit[c*16+p]);
+    end
+  end
+
+  assign taken = spec_valid ? (l_cwo ? cw_onehot : win_any) : 16'h0;
+  assign taking = spec_valid ? (8'h1 << l_chan) : 8'h0;
 
   for (genvar c = 0; c < 8; c++) begin : g_want
     assign rr_upper[c] = 4'(c) >= {1'b0, rr_ptr};
     if (c < CHANNELS) begin : g_used
       logic [15:0] ready;
+      logic [15:0] ready_after;  // without the queue that the loop picks
+      logic [15:0] held;
+      logic [15:0] usable;
+      logic [15:0] open_after;   // queue of the open codeword after the loop's pick
       logic        due;
       assign ready = q_elig[c*16 +: 16] | soon[c*16 +: 16];
       assign chan_ready[c] = ready;
+      assign ready_after = taking[c] ? ((q_elig[c*16 +: 16] & ~taken) | soon[c*16 +: 16]) : ready;
+      assign held = backlog[c*16 +: 16] | ready;
+      assign waits_next[c] = |(held & chan_live[c]);
+      assign usable = waits_next[c] ? chan_live[c] : 16'hffff;
+      assign open_after = taking[c] ? (taken & ~l_close) : (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
       assign due = (ch_rem[c] < {8'h0, cfg_cw_overhead}) | ~chan_pending[c];
-      assign want_next[c] = ch_open[c] & ~ch_ending[c] & (ch_cwo[c] ? ready[ch_cwp[c]] : ((|ready) | due));
+      assign want_next[c] = ch_open[c] & ~ch_ending[c]
+                            & ((|open_after) ? (|(ready_after & open_after)) : ((|(ready_after & usable)) | due));
     end else begin : g_unused
       assign chan_ready[c] = 16'h0;
+      assign waits_next[c] = 1'b0;
       assign want_next[c] = 1'b0;
     end
   end
@@ -402,9 +434,11 @@ module dps_filler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       want_r <= '0;
+      waits_r <= '0;
       urgent_r <= '0;
     end else begin
       want_r <= want_next[CHANNELS-1:0];
+      waits_r <= waits_next[CHANNELS-1:0];
       urgent_r <= (urgent_r | first_hit[CHANNELS-1:0]) & ~served[CHANNELS-1:0];
     end
   end
@@ -412,7 +446,9 @@ module dps_filler #(
   assign loop_ready = chan_ready[l_chan];
   assign spent = (rushed & {8{go}}) | spent_last;
   assign single = l_cwo | ~(|(loop_ready & ~win));
-  assign want = 8'(want_r) & ~spent;
+  assign stays_open = go & (l_cwo ? ~(|(l_close & cw_onehot)) : (|(l_elig & ~l_close)));
+  assign want = 8'(want_r) & ~spent & ~(stays_open ? (8'h1 << l_chan) : 8'h0);
+  assign waits_want = 8'(waits_r);
   assign urgent = 8'(urgent_r) & ~spent;
 
   assign rr_pick = (|(want & rr_upper)) ? first_set8(want & rr_upper) : first_set8(want);
@@ -441,6 +477,8 @@ module dps_filler #(
 
   always_ff @(posedge clk) begin
     l_chan <= next_chan;
+    l_same <= same;
+    l_waits <= waits_want[next_chan];
     if (same) begin
       l_live <= l_live & ~(do_end | do_fill | do_short);
       l_rem <= (do_cont | do_open) ? rem_next : l_rem;
@@ -456,15 +494,7 @@ module dps_filler #(
     end
   end
 
-  // ACTIVE QUEUES
-  // A queue is active when it holds a packet and is eligible or was picked in one of the three cycles before, and
-  // stays active while it holds a packet and its channel stays in the loop. A pick of the loop in this cycle still
-  // shows in l_elig, so only the two picks before are compared.
-  logic [15:0]       recent;
-
-  assign recent = ((pk_valid & (pk_chan == next_chan)) ? (16'h1 << pk_profile) : 16'h0)
-                | ((pk_prev_valid & (pk_prev_chan == next_chan)) ? (16'h1 << pk_prev_profile) : 16'h0);
-
+  // STAGED QUEUE STATE
   for (genvar p = 0; p < 16; p++) begin : g_stage
     logic [6:0] queue;
     logic       take_next;
@@ -483,8 +513,7 @@ module dps_filler #(
         l_cost[p] <= q_cost[queue];
         l_close[p] <= q_close[queue];
       end
-      l_active[p] <= take_next | take_load | (same ? l_elig[p] : q_elig[queue])
-                     | (backlog[queue] & (recent[p] | (same & l_active[p])));
+      l_held[p] <= backlog[queue] | take_next | take_load | (same ? l_elig[p] : q_elig[queue]);
       if (take_next | take_load) begin
         l_elig[p] <= 1'b1;
       end else if (same) begin
@@ -511,19 +540,6 @@ module dps_filler #(
       pk_end <= do_end;
       hold <= do_open & (win_fit != win_any);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pk_prev_valid <= 1'b0;
-    end else begin
-      pk_prev_valid <= pk_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pk_prev_chan <= pk_chan;
-    pk_prev_profile <= pk_profile;
   end
 
   // The fields change only with a decision. A mispredicted pick holds the loop for a cycle, so the cutter
@@ -755,9 +771,7 @@ module dps_filler #(
     logic [15:0] after_first;         // candidates for the second opener
     logic [15:0] first;
     logic [15:0] second;
-    for (genvar p = 0; p < 16; p++) begin : g_live
-      assign live[p] = ch_credit_ok[c] & (|q_credit[c*16+p]);
-    end
+    assign live = chan_live[c];
     assign held = backlog[c*16 +: 16];
     assign mask = (|(held & live)) ? (held & live) : held;
     assign first = rotate_first(mask, ch_upper[c]);
