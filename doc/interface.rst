@@ -208,16 +208,13 @@ is known. After a queue's segment is picked in cycle t, the queue is not
 eligible again before cycle t+4. At the ports two segment commands of one queue
 can be three edges apart, because a pick whose head-table read is replayed
 leaves one cycle later. A queue whose credit is 0 is masked. A queue holds a
-packet while the cutter or the pool holds one of its packets. A queue is
-*active* in a cycle that serves its channel when it holds a packet and is
-eligible, was picked in one of the three cycles before, or was active in the
-cycle before, which served the same channel. In a cycle with a rule 2 or 3
-pick, when no active queue of the channel has credit left, all 16 credits of
-the channel are reloaded from the weights (a weight of 0 is taken as 1) and the
-pick goes ahead with them. While an active queue has credit left, an eligible
-queue with credit 0 waits, and its channel's turn is skipped when no other
-queue is a candidate. A pick under rule 2 or
-3 opens a codeword, lowers the winner's credit by one (not below 0) and moves
+packet while the cutter or the pool holds one of its packets. In a cycle with
+a rule 2 or 3 pick, when no queue of the channel that holds a packet has credit
+left, all 16 credits of the channel are reloaded from the weights (a weight of
+0 is taken as 1) and the pick goes ahead with them. While a queue that holds a
+packet has credit left, an eligible queue with credit 0 waits. The channel
+choice below then passes the channel over, so the wait costs no cycle while
+another channel has a candidate. A pick under rule 2 or 3 opens a codeword, lowers the winner's credit by one (not below 0) and moves
 the pointer past it. A rule 1 pick continues a codeword that its queue has
 already paid for and changes neither the credit nor the pointer. Weights
 therefore count codewords, the unit of symbol capacity, and a profile's share
@@ -260,11 +257,18 @@ when the codeword becomes full, or when it is its packet's last segment and its
 queue held no further packet when its cost was worked out.
 
 The channel for each cycle is chosen one cycle ahead, by round robin among the
-channels with an open symbol that have an eligible queue next cycle or are due
-to end. A channel whose queues were all empty and whose first packet's cost has
-just become known is chosen ahead of the round robin. That channel is left out
-of the choice for the next cycle, and for the one after when none of its other
-queues is eligible by then, so it gets no turn with nothing to pick.
+channels with an open symbol that have a candidate next cycle or are due to
+end. A candidate is the open codeword's queue when it is eligible, and
+otherwise an eligible queue, which must have credit while a queue of the
+channel that holds a packet has credit. The channel being served is counted as
+after its pick, and it is not chosen for the next cycle when that pick may
+leave its codeword open. A channel taken into the loop decides on the reload
+from the queues that held a packet when it was chosen, so a packet that arrives
+in between does not mask the queue it was chosen for. A channel whose queues
+were all empty and whose first packet's cost has just become known is chosen
+ahead of the round robin. That channel is left out of the choice for the next
+cycle, and for the one after when none of its other queues is eligible by
+then, so it gets no turn with nothing to pick.
 
 The slice makes one decision per cycle whenever at least five channels have an
 open symbol and backlog. This holds however the backlog is spread over the
@@ -275,7 +279,7 @@ every load, so a codeword is never split to keep the rate.
 Fewer channels can give less. While a codeword is open, rule 1 makes its queue
 the only candidate of its channel, and that queue is not eligible again before
 t+4. A channel whose codewords hold several segments of one queue therefore
-makes at most one decision every four cycles, and four such channels would
+makes at most one decision every four cycles while a codeword is open, and four such channels would
 need every pick exactly four cycles after the last, which a queue that fetches
 at most one packet from the pool every four cycles cannot follow with
 single-segment packets.

@@ -147,8 +147,11 @@ and an eligible flag. Costs, flags and credits are flops beside the filler,
 and no SRAM read lies inside the loop.
 
 The channel is chosen one cycle ahead by round robin among the channels with an
-open symbol that have an eligible queue in the next cycle or are due to end,
-with a first packet after idle ahead of the round robin. In its cycle the
+open symbol that have a candidate in the next cycle or are due to end, with a
+first packet after idle ahead of the round robin. The wish of each channel
+applies the credit mask as the loop will, so a channel whose eligible queues
+wait for the credit of a queue still working out its cost is passed over, and
+the wish of the channel in the loop is formed as after its pick. In its cycle the
 chosen channel is served by rules 1 to 5 of the interface specification,
 section Scheduling. The loop evaluates them side by side:
 
@@ -156,11 +159,11 @@ section Scheduling. The loop evaluates them side by side:
   in 16 parallel units,
 - the fit mask is the eligible mask, the credit mask and the compare results
   together, with the credit mask dropped (and all 16 credits reloaded from the
-  weights) when no active queue of the channel has credit. The active mask is
-  registered into the loop with the costs, from the cutter's backlog flags,
-  the eligible flags, the two picks before the loop's own (the pick register
-  and one more stage) and, when the same channel stays in the loop, the mask
-  of the cycle before,
+  weights) when no queue of the channel that holds a packet has credit. A
+  channel new to the loop takes that test from its channel choice, registered
+  with the wish. A channel kept in the loop reads it from a held mask, which
+  is registered with the costs from the cutter's backlog flags and the
+  eligible flags,
 - a rotating priority pick finds the first fit at or after the pointer (rule
   2) and the first eligible queue with credit (rule 3),
 - an open codeword narrows the candidates to its own queue (rule 1),
