@@ -574,7 +574,7 @@ macro area                                 18,572 um2
 free area                                  27,526 um2
 standard-cell area with scan flops         12,100 um2
 utilization before placement               44.0%
-utilization limit                          50%
+utilization limit                          50% (the flow holds 53%)
 =========================================  ==================================
 
 The die adds a margin of 0.54 um (two rows) on every side, which keeps the
@@ -591,6 +591,13 @@ outline's middle band, which has its own limit of 60% after placement. The
 band held 55.4% with the base at 44.0% (run r16) and 57.7% with the base at
 48.8% (run r41). It grows about half a point for each point of utilization,
 so it would reach about 58% at the limit.
+
+The limit of 50% is not met, and the floorplan stage and the floorplan check
+hold 53% instead. This is a listed miss. The netlist fills 51.8% of the base
+core before placement (run r45), because the cutter's prefetch and the later
+rate and weight mends added cells after the die was fixed. The cost falls on
+the reduced middle band, which placed at 62.0% with that netlist (run r45),
+over its own limit.
 
 The width is no longer set by the maps. The two maps lie turned at the two
 ends of the north edge, and the centre gap between their read ports takes the
@@ -726,7 +733,8 @@ die                            at most 46,682 um2 in both outlines, the
                                specification's goal
 aspect ratio                   3.8 to 4.2 for the base core
 utilization                    at most 50% in the base outline before
-                               placement, above the base in the reduced one
+                               placement (the check holds 53%, a listed
+                               miss), above the base in the reduced one
 middle band                    at most 60% of its rows after placement, in
                                both outlines
 halos                          on pin faces only, 0.54 um on the maps, banks
