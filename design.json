@@ -54,7 +54,7 @@
       "+test=latency,load_wait,spill_wait,end_pipeline",
       "+test=handoff,map_cur",
       "+test=reset_core,reset_edge",
-      "+test=reset_fabric,prefetch_top",
+      "+test=reset_fabric,prefetch_top,prefetch_cold,prefetch_room",
       "+test=rate_queues,backpressure +loads=2s,16s +seed=3",
       "+test=slots_full,ncp_short,rate_reset_cw +loads=16x64f,16mf,16ma,3mf +seed=2",
       "+test=credits,weights_one,rate_reload,weights_five +seed=5",

@@ -2457,18 +2457,20 @@ module dps_tb;
   endtask
 
   // TEST: NEXT PACKETS IN THE TOP BUFFER ENTRIES
-  // With no symbol open, profiles 15 down to 6 of channel 1 get three 64-byte
-  // packets each. Each in turn is the channel's first opener and fetches its
-  // two next packets, so the ten queues fill entries 0 to 19. Queue 0 then
-  // gets three packets and fetches into entries 20 and 21. While the cutter
-  // idles, S2 keeps loading queue 0 from the empty load request and the last
-  // flag from the held pick fields, and no entry may treat that as a pick.
-  // One packet of queue 0 is drained first, so that those fields name queue 0.
-  // A next packet keeps its slot until it becomes current, so only the eleven
-  // direct takes give credits back before capacity comes, and the other 22
-  // by the time the packets are sent, which must leave in order. +top_queues
-  // sets the profiles of channel 1 and +top_packets the packets a queue gets
-  // against these fixed counts, so eleven queues or two packets must fail.
+  // With no symbol open, profile 15 and then profile 14 of channels 1 to 5
+  // get three 64-byte packets each. Each queue is its channel's first opener
+  // when its packets come and fetches its two next packets, and it stays hot
+  // as the second opener, so none goes back to the pool and the ten queues
+  // fill entries 0 to 19. Queue 0 then gets three packets and fetches into
+  // entries 20 and 21. While the cutter idles, S2 keeps loading queue 0 from
+  // the empty load request and the last flag from the held pick fields, and
+  // no entry may treat that as a pick. One packet of queue 0 is drained
+  // first, so that those fields name queue 0. A next packet keeps its slot
+  // until it becomes current, so only the eleven direct takes give credits
+  // back before capacity comes, and the other 22 by the time the packets are
+  // sent, which must leave in order. +top_queues sets the queues of channels
+  // 1 to 5 and +top_packets the packets a queue gets against these fixed
+  // counts, so eleven queues or two packets must fail.
   task automatic test_prefetch_top();
     localparam int QUEUES = 10;
     localparam int PACKETS = 3;
@@ -2487,8 +2489,8 @@ module dps_tb;
 
     // load with no symbol open
     start_count = model.credits_returned;
-    for (int p = 15; p > 15 - queues; p--) begin
-      for (int k = 0; k < packets; k++) void'(send(2600 + p, 1, 64, 0));
+    for (int i = 0; i < queues; i++) begin
+      for (int k = 0; k < packets; k++) void'(send(2600 + 15 - i / 5, 1 + i % 5, 64, 0));
       wait_sent(500);
       wait_cycles(60);
     end
@@ -2504,6 +2506,104 @@ module dps_tb;
     returned = model.credits_returned - start_count - held;
     if (returned != (QUEUES + 1) * (PACKETS - 1))
       fail($sformatf("prefetch_top: %0d credits back once the packets were sent, expected %0d", returned, (QUEUES + 1) * (PACKETS - 1)));
+    drain(20000, 100000);
+  endtask
+
+  // TEST: NEXT PACKETS THAT GO BACK TO THE POOL
+  // With no symbol open, profiles 15 down to 6 of channel 1 get three 64-byte
+  // packets each, one queue at a time. Each in turn is the channel's first
+  // opener and fetches its two next packets, and the queue two profiles up
+  // drops out of the hot set. Profile 15 of channels 0 and 2 then does the
+  // same. While fewer than eight entries are free, a cold queue gives back
+  // the packet behind first and then the one ahead of it, and a cold queue
+  // whose profile differs in bit 1 holds both of its own meanwhile. No packet
+  // may go back while the one that follows it stays, or the head of its
+  // queue would skip a packet or fetch one twice. The twelve direct takes
+  // give their credits back before capacity comes, and the other 24 by the
+  // time the packets are sent, which must leave in order.
+  task automatic test_prefetch_cold();
+    localparam int QUEUES = 10;
+    localparam int OPENERS = 2;
+    localparam int PACKETS = 3;
+    longint start_count;
+    longint held;
+    longint returned;
+    watchdog = 20000;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    ahb_sync();
+
+    // load with no symbol open
+    start_count = model.credits_returned;
+    for (int i = 0; i < QUEUES + OPENERS; i++) begin
+      for (int k = 0; k < PACKETS; k++)
+        if (i < QUEUES) void'(send(2615 - i, 1, 64, 0));
+        else void'(send(2615, 2 * (i - QUEUES), 64, 0));
+      wait_sent(500);
+      wait_cycles(60);
+    end
+    wait_cycles(200);
+    held = model.credits_returned - start_count;
+    if (held != QUEUES + OPENERS)
+      fail($sformatf("prefetch_cold: %0d credits back with no symbol open, expected %0d for the direct takes", held, QUEUES + OPENERS));
+
+    // capacity
+    send_held("prefetch_cold", 5000);
+    returned = model.credits_returned - start_count - held;
+    if (returned != (QUEUES + OPENERS) * (PACKETS - 1))
+      fail($sformatf("prefetch_cold: %0d credits back once the packets were sent, expected %0d", returned,
+                     (QUEUES + OPENERS) * (PACKETS - 1)));
+    drain(20000, 100000);
+  endtask
+
+  // TEST: ROOM FOR THE OPENER
+  // With no symbol open, profiles 15 and 14 of channels 1 to 5 get three
+  // 64-byte packets each, and their next packets fill entries 0 to 19 of the
+  // prefetch buffer, all of hot queues. Profile 15 of channel 0 then gets two
+  // packets, whose next one takes entry 20, and profile 1 three, whose next
+  // one takes entry 21 and leaves the two entries kept free. Profile 0 then
+  // gets three, so profile 15 leaves the hot set. With fewer than eight
+  // entries free its next packet goes back to the pool, its only one, and
+  // profile 0, now the opener, fetches its own into the freed entry. Capacity
+  // then comes for channel 0 alone. Queue 0 opens the codeword and, holding
+  // its next packet, is picked again four edges later, the soonest that rule
+  // 1 allows.
+  task automatic test_prefetch_room();
+    localparam int GAP = 4;
+    longint edges[$];
+    longint start;
+    watchdog = 20000;
+    for (int p = 0; p < 16; p++) ops.map_modem(2600 + p, all_profiles(p));
+    ahb_sync();
+
+    // hot queues in entries 0 to 19
+    for (int i = 0; i < 10; i++) begin
+      for (int k = 0; k < 3; k++) void'(send(2600 + 15 - i / 5, 1 + i % 5, 64, 0));
+      wait_sent(500);
+      wait_cycles(60);
+    end
+
+    // profiles 15, 1 and 0 of channel 0
+    for (int k = 0; k < 2; k++) void'(send(2615, 0, 64, 0));
+    wait_sent(500);
+    wait_cycles(60);
+    for (int k = 0; k < 3; k++) void'(send(2601, 0, 64, 0));
+    wait_sent(500);
+    wait_cycles(60);
+    for (int k = 0; k < 3; k++) void'(send(2600, 0, 64, 0));
+    wait_sent(500);
+    wait_cycles(100);
+
+    // capacity for channel 0
+    capacity(0, 100000, 0);
+    start = cycle;
+    while (edges.size() < 2 && cycle - start < 2000) begin
+      @(posedge clk);
+      if (seg_valid && seg_ready && seg_data[62:60] == 0 && seg_data[66:63] == 0) edges.push_back(cycle);
+    end
+    if (edges.size() < 2) fail("prefetch_room: queue 0 sent fewer than two segments");
+    else if (edges[1] - edges[0] > GAP)
+      fail($sformatf("prefetch_room: second segment of queue 0 left %0d edges after its first, above %0d", edges[1] - edges[0], GAP));
+    send_held("prefetch_room", 5000);
     drain(20000, 100000);
   endtask
 
@@ -3367,6 +3467,8 @@ module dps_tb;
         "pool_pairs":   test_pool_pairs();
         "prefetch_all": test_prefetch_all();
         "prefetch_top": test_prefetch_top();
+        "prefetch_cold": test_prefetch_cold();
+        "prefetch_room": test_prefetch_room();
         "rate_codeword": test_rate_codeword();
         "weights_one":  test_weights_one();
         "weights_five": test_weights_five();
