@@ -155,16 +155,17 @@ Two outlines
 ===========  ==============================  ===========================  =====================
 outline      die (um)                        core (um)                    utilization, placed
 ===========  ==============================  ===========================  =====================
-base         430.056 x 108.540 from y 0      428.976 x 107.460            51.2%
-reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            57.6%
+base         430.056 x 108.540 from y 0      428.976 x 107.460            53.8%
+reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            60.6%
 ===========  ==============================  ===========================  =====================
 
 The reduced outline gives up a strip of 7.02 um, 6% of the base die height
 rounded up to whole pairs of rows, along the whole south edge. The base die is
 fixed by the specification's die area goal (at most 46,682 um2) at an aspect
 of 4:1. The netlist of the RTL frozen with the cutter's prefetch and the rate
-fix fills 48.6% of it before placement, counted without taps, where the specification asks
-for 44% at the outline's freeze. The die could not grow with the RTL, because
+fix, and of its later fixes, fills 51.8% of it before placement, counted without taps
+(run r45), where the specification asks for 44% at the outline's freeze. The placed
+figures of the table are those of run r45. The die could not grow with the RTL, because
 its area is fixed. The reduced outline is laid out from the base's netlist
 after its scan stitch, so both outlines hold the same logic, scan flops and
 chains. Both outlines share the base outline's coordinates in the layout database, so the reduced
@@ -335,11 +336,11 @@ figures.
   its obstruction. The router leaves 397 markers on M4 at the two maps' pin
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
-- Utilization is 49.8% of the base core outside the macros before placement
-  in the layouts of run r43, and 51.7% with the RTL of run r44, not the 44%
-  planned, because the cutter's prefetch and its later fixes added cell area
-  after the die area was fixed. The RTL of run r44 has no layout that routes,
-  so it has no views; the views named here are those of commit 1c95668.
+- Utilization is 51.8% of the base core outside the macros before placement
+  in the layouts of run r45, not the 44% planned, because the cutter's
+  prefetch and its later fixes added cell area after the die area was fixed.
+  The reduced outline's middle band places at 62.0%, over the 60% that the
+  plan sets for it.
 - In release 1.0 the decision rate falls to 0.55 decisions per edge under a
   stream of one 64-byte descriptor an edge to the queues of five channels in
   turn, with no backlog built ahead, because a channel served ahead of the

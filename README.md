@@ -18,30 +18,16 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-The RTL at the head of this branch is that of run r44, which mends the
-decision rate at the reset codeword size and around credit reloads. Its
-netlist fills 51.7% of the base core outside the macros. Laid out once in
-the session's build folder, the base reached its final stage at +9.7 ps
-setup at SS with the 397 markers at the maps' pin faces, and the reduced
-outline detailed routing at -0.7 ps, its ECO still running; neither has
-been signed off (r44). The
-layout and sign-off figures of the table below therefore still come from
-the RTL of commit 1c95668, before those changes, and the rate figures from
-the RTL of r44 at commit 25577c8; later commits change documents only.
+The RTL at the head of this branch is that of run r45 (commit d63bf05),
+which keeps the weights with five busy channels and closes more of the
+decision rate at the reset codeword size. Both outlines of it were laid out
+once from an empty `build/` in a clean checkout, and the figures of the
+table below come from those layouts and their sign-off (r45) unless the
+last column names another run; `runs/README.rst` gives each run's commit.
+Later commits change documents and runs/ only. Release 1.0 (commit a06c80f,
+run r32) is still the release; see Release.
 
-Layout figures come from run r43 unless the last column names another run;
-`runs/README.rst` gives each run's commit. In r43 both layouts of commit
-1c95668 were built from an empty `build/` in a clean checkout, and the
-base's whole sign-off and the reduced outline's slack and electrical checks
-ran on them in that checkout. Commit 1c95668 keeps the RTL and
-constraints of r42; against commit c9beae9, whose sign-off r42 ran, it adds
-the `prefetch_top` bench test (05d8b17), the mended `seg_valid` check case
-(a2226e1), path margins that synthesis alone reads (344439b and 1c95668)
-and one more limit repair in the ECO (44910da). Later commits change
-documents and runs/ only. Release
-1.0 (commit a06c80f, run r32) is still the release; see Release.
-
-The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on the four M4 items at the maps' pin faces that `signoff/pending` holds, and every other check passing, DRC, LVS, slack and electrical among them. The reduced outline now meets setup and the electrical limits: the flow's final report gives +18.9 ps at SS and no limit violation, and sign-off's slack and electrical checks pass (+25.8 ps at SS, worst slew 252 ps). Its whole sign-off passed every check that ended but routing, which is open on the same four pending M4 items, and gave no verdict, because the machine stopped during its audit of the constraints (see Open). The block is not signed off.
+SIGNOFF_SUMMARY
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,23 +50,27 @@ The base outline's whole sign-off ends SIGNOFF OPEN in r43, with routing open on
 
 ## Status
 
-The RTL changed in r44 for two faults of the decision rate, found by
-simulation at the ports. At the reset codeword size the open codeword's
-queue often waited for its next packet, because next packets fetched on a
-guess that no codeword reached filled the prefetch buffer for thousands of
-cycles. A fetched packet now keeps its pool slot until it becomes current,
-and a next packet of a queue outside the hot set goes back to the head of
-its queue when the buffer runs short, so the fetch rules can ask early. S2
-also takes a packet that arrives in its cycle, and the open codeword's queue
-fetches ahead of the other queues. Sixteen busy queues a channel of mixed
-packets rose from 0.60 to 0.67 decisions per edge to 0.9992 to 1.0000,
-still short of one at some seeds. The credit
-reload rule now counts only active queues, so a queue whose packet is still
-in the pool no longer costs its channel's turn (`rate_reload` from 0.984 to
-1.0000), and the weights on one busy channel stay as before. Credits for
-fetched packets now come back when they become current. These changes add
-about 500 um2 in synthesis, which takes the base to 51.7% of its core, and
-neither outline routed at 52.0%, on the netlist of commit 08e01e8 (r44).
+The RTL changed in r45 for the weights with several busy channels, found by
+simulation at the ports. A channel's credits reload only when no queue of it
+that holds a packet has credit left, so a heavy queue waiting for its next
+cost keeps its turns, and the channel choice applies the same credit mask,
+so a channel whose eligible queues wait for that credit is passed over and
+another channel takes the cycle. Weights 255, 0 and 1 on five busy channels
+give 294, 3 and 3 of 300 codewords on each (151, 75 and 74 before), and the
+credit load of `rate_reload` still gives one decision per edge. The wish of
+the channel being served is now formed as after its pick, which took the
+loads at the reset codeword size to one decision per edge at 25 of 32 load
+and seed pairs (21 before).
+
+The RTL changed in r44 for two faults of the decision rate. A fetched packet
+keeps its pool slot until it becomes current, a next packet of a queue
+outside the hot set goes back to the head of its queue when the prefetch
+buffer runs short, S2 takes a packet that arrives in its cycle, and the open
+codeword's queue fetches ahead of the other queues. Sixteen busy queues a
+channel of mixed packets at the reset codeword size rose from 0.60 to 0.67
+decisions per edge to 0.9996 to 1.0000. Credits for fetched packets come back
+when they become current. These changes added about 500 um2 in synthesis,
+which takes the base to 51.8% of its core before placement.
 
 The RTL changed in r42 for seven faults found by simulation at the ports.
 The cutter fetches only the next packets that a channel's open codeword
@@ -133,17 +123,21 @@ Closed:
   of the first six has a bench test (`rate_codeword`, `weights_one`,
   `ncp_short`, `end_pipeline`, `map_cur`, `reset_edge`) that failed on the
   RTL before its fix.
-- The credit reload rule (r44): `rate_reload` gives 1.0000 decisions per
-  edge at seeds 1 to 5 (0.984 before), and `weights_one` still gives 24 and
-  3 of 27 codewords and 294, 3 and 3 of 300.
+- Weights and the credit reload (r45): `weights_five` gives 24 to 3 of the
+  first 27 codewords and 294, 3 and 3 of 300 on each of five busy channels
+  (18 to 9 and 151, 75 and 74 before), `weights_one` still gives 24 to 3 and
+  294, 3 and 3 on one, and `rate_reload` gives 1.0000 decisions per edge at
+  seeds 1 to 5.
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator on the RTL of r44, among them the rate loads at the
-  reset codeword size at one seed, and coverage passed on that of r43. In the base's sign-off of r43 the mutant check caught 30 of 30 in the draw of all modules and 17 of 20 in the control draw, the `prefetch_top` test (commit 05d8b17) catching 99. Survivors 92, 108 and 102 are proved to change no output (`make mutant-proofs`). Every run holds software to the
-  codeword register rule of review row P3, and `make bench-cases` shows that
-  assertion, the fetch bound and the prefetch credit counts failing on bad
-  inputs. `make bench-misses` holds six listed misses, the rate at the
-  reset codeword size at other seeds (r44). The mutant figures are of the RTL of r43; sign-off's mutant
-  check has not run on that of r44.
+  four-state simulator on the RTL of r45, among them the rate loads at the
+  reset codeword size at one seed. In CI's sign-off run on commit 97259bb
+  coverage passed and the mutant check passed with survivors 0, 21, 92, 99,
+  102, 104 and 109; 92, 102 and 109 are proved to change no output (`make
+  mutant-proofs`). Every run holds software to the codeword register rule
+  of review row P3, and `make bench-cases` shows that assertion, the fetch
+  bound and the prefetch credit counts failing on bad inputs. `make
+  bench-misses` holds eight listed misses, the rate at the reset codeword
+  size at other seeds (r45).
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
@@ -194,36 +188,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
-- Layout of the RTL of r44: its synthesis gives 84,613 cells and 31,070.7
-  um2 with the macros (30,573.1 in r43), and the base fills 51.7% of its core
-  outside the macros. One layout in the session's build folder (not a clean
-  checkout) took the base to its final stage: +9.7 ps setup at SS, hold
-  +20.4 ps at SS and +7.3 ps at FF, no slew or capacitance violation, the 397
-  markers at the maps' pin faces, 104,823 cells and 58.0% utilization. The
-  reduced outline's global route reached no edge short of real tracks, with
-  3,887 into the reserve (r43: 3,146), at -19.1 ps, and its middle band
-  placed at 60.3%, just over its 60%. Its detailed route left the same 397
-  markers at -0.7 ps at SS, -2.5 ps hold at FF and one slew violation, which
-  its ECO was repairing when this was written. A run of sign-off's slack and
-  electrical checks on the base's final layout had given no result by then.
-  Neither outline has been through sign-off, the views or the own layout
-  checks. On the netlist of commit 08e01e8 (52.0%) the
-  reduced outline's middle band placed at 62.5%. Global
-  routing ended with 11,013 tracks over capacity on the reduced outline and
-  left 6,409 after its first pass on the base, at -30.7 ps, most at the
-  mouths of the centre gap beside the maps' pin faces, where the cutter's
-  cells crowd. The die is fixed by its area goal, so the next layout needs
-  about 500 um2 less logic or another arrangement of the centre gap. Until
-  then no layout, sign-off or own layout check covers the RTL at the head of
-  this branch (r44).
-- The reduced outline's whole sign-off of r43 never gave a verdict: it
-  started at 10:35 UTC, alone, since two whole runs side by side ran the
-  machine out of memory, and the machine stopped during its checks of
-  constraints, exceptions, clocks and SDC. It had passed 23 checks (frozen
-  logic, bench, equivalence, LVS, macros, slack, electrical, power, RTL, gate
-  simulation, IR, DRC and mutants among them) and had routing open on the
-  four pending M4 items with the base's counts, so its port skew is not read
-  (r43).
+OPEN_LAYOUT_ITEM
 - Placement: the reduced outline's routing varies much with the placer's
   start. With the r42 netlist its global route read -91.1 ps at seed 1 and
   -146.8 ps at seed 2, and with the filler's margin alone -206.9 and -137.4
@@ -235,26 +200,20 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   about 1,800 and 2,150 delay cells, most of them padding for ends that meet
   hold narrowly.
 - Decision rate at the reset codeword size: over seeds 1 to 8 the loads of
-  `rate_reset_cw` give one decision per edge at 21 of 32 load and seed pairs
-  and 0.9992 to 0.9999 at the others (`make bench-misses`, r44), against one
-  per cycle. Those edges, one to eight in 8,000, follow a next packet asked
-  for late, mostly because the packet ahead of it, still on its way from the
-  pool, was guessed to reach the end of its codeword. The bench runs the
-  loads at a seed that passes; the misses hold the seeds that do not. The starvation seen
-  once before r44 with the handoff slots full and both outputs held has not
-  been reproduced, so it is not known to be gone.
-- Weights with several busy channels: a queue counts toward the credit
-  reload only while it is eligible, was picked in one of the three cycles
-  before, or stays active with its channel in the loop. With two to five
-  busy channels and one packet a codeword, a load outside the bench on the
-  cutter before r44 gave 220, 40 and 40 codewords for weights 255, 0 and 1
-  (296, 2 and 2 before), because the light queues take every codeword that
-  the heavy queue's fetches leave. No bench test holds weights with more
-  than one busy channel.
-- Mutant survivor 0 of CI's draw on the RTL of r44 (bit 1 of an entry's
-  queue inverted where its follower flag is set) lies in the return logic
-  and has no test yet; the survivors 92, 102 and 109 (the former 108) of the
-  control draw are those that `make mutant-proofs` proves harmless (r44).
+  `rate_reset_cw` give one decision per edge at 25 of 32 load and seed pairs
+  and 0.9996 to 0.9999 at the others (`make bench-misses`, r45), against one
+  per cycle. In each of those edges, one to three in 8,000, at most two
+  channels had a candidate: the others' open codewords waited for a next
+  packet that the cutter delivered more than four cycles after the pick.
+  The bench runs the loads at a seed that passes; the misses hold the seeds
+  that do not. The starvation seen once before r44 with the handoff slots
+  full and both outputs held has not been reproduced, so it is not known to
+  be gone.
+- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower
+  flag is read), 99 (entry 20's `s2_valid` stuck at 1 in `s2_last_hit`) and
+  104 (entry 20's `follows` compare inverted) of CI's draw on the RTL of r45
+  have no test yet, and 21 is caught only on queue 19 (see below); 92, 102
+  and 109 are those that `make mutant-proofs` proves harmless (r45).
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
@@ -274,14 +233,14 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   and again on both outlines in r42 and on the base in r43, with the same four counts. The pending list holds one row for each of these four rule
   items on M4, so an open, a short or a marker on another layer or rule
   fails the check.
-- Utilization: the base netlist fills 51.7% of the core outside the macros
-  before placement with the RTL of r44 (49.8% in r43), against the 44% fixed
-  at the outline's freeze, because the prefetch added 11% of cell area to a
-  die whose area was already fixed (r22), the rate fix 50 um2 more (r31),
-  the stream fix 70 um2 (r39), the fixes of r42 about 210 um2, the path
-  margins of r43 about 55 um2 and the changes of r44 about 500 um2. The
-  floorplan's limit moved from 50% to 53% in r44 so that the flow reaches
-  placement; the reduced middle band then exceeds its 60%.
+- Utilization: the base netlist fills 51.8% of the core outside the macros
+  before placement (r45), against the 44% fixed at the outline's freeze,
+  because the prefetch added 11% of cell area to a die whose area was
+  already fixed (r22), and the later fixes about 900 um2 more. The plan's
+  limit of 50% is not met: the floorplan stage and check hold 53%, and the
+  reduced outline's middle band placed at 62.0% against its 60%, so that
+  outline's floorplan check fails on the band (`utilization_limit` and
+  `middle_band` in `signoff/pending`).
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
   alone, so when the enqueue of the same cycle or a splice goes to the
   queue that the guess names (a stream A, B, B to empty queues behind a
