@@ -113,7 +113,17 @@ r44    25577c8   detailed route,   +8.7        0           +12.8 / +2.9      0 (
 r44    25577c8   final, base       +9.7        0           +20.4 / +7.3      0 (1011)  397    15,979
 r44    25577c8   detailed route,   -0.7        -1.8        +9.9 / -2.5       0 (3887)  397    \-
                  reduced
-=====  ========  ================  ==========  ==========  ================  ========  =====  =========
+r45    d63bf05   global route,     +14.0       0           +3.7 / -0.0       0 (78)    \-     \-
+                 base
+r45    d63bf05   global route,     +7.2        0           +10.4 / -0.0      0 (840)   \-     \-
+                 reduced
+r45    d63bf05   detailed route,   +30.5       0           -1.9 / -4.6       0 (78)    397    \-
+                 base
+r45    d63bf05   detailed route,   +20.6       0           +7.2 / -3.1       0 (840)   397    \-
+                 reduced
+r45    d63bf05   final, base       +30.0       0           +22.9 / +5.4      0 (78)    397    15,798
+r45    d63bf05   final, reduced    +21.2       0           +22.0 / +6.1      0 (840)   397    15,768
+SIGNOFF_ROWS=====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
 it counts edges over their real capacity, with the edges that reach into the
@@ -121,7 +131,7 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r43.
+pictures, likewise scaled. They come from the layouts of run r45.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the base's rows
 come from run r43, the reduced outline's from run r41) and compared by sign-off's record check.
@@ -214,3 +224,6 @@ Records:
 * ``r44_rate_faults.rst``: fetched packets that go back to the pool, the
   credit reload rule, the rates at the reset codeword size, and layouts that
   did not route at 52% utilization.
+* ``r45_weights_five.rst``: the reload rule and channel choice that keep the
+  weights with five busy channels, the utilization limit stated as a miss,
+  both outlines laid out from a clean checkout and signed off.

@@ -123,9 +123,9 @@ global route           +14.0 ps, 0 (78)      +7.2 ps, 0 (840)
 detailed route         +30.5 ps, 397         +20.6 ps, 397
                        markers, hold -4.6    markers, hold -3.1
                        ps FF                 ps FF
-final                  +30.0 ps, hold +22.9  FINAL_SHRINK
-                       / +5.4 ps, 0 limits,
-                       104,065 cells, 57.4%
+final                  +30.0 ps, hold +22.9  +21.2 ps, hold +22.0
+                       / +5.4 ps, 0 limits,  / +6.1 ps, 0 limits,
+                       104,065 cells, 57.4%  102,956 cells, 64.3%
 =====================  ====================  ====================
 
 Overflow counts gcell edges over their real capacity, with the edges that
