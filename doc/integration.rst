@@ -277,7 +277,11 @@ release candidate, so these views do not yet replace release 1.0. The layouts of
 commit 1c95668 (run r43), whose synthesis builds the filler's compares and the
 cutter's fetch choice with time in hand, pass the view check on both outlines,
 with a ``clk`` minimum period at SS of 1,072.0 ps on the base and 1,092.1 ps on the
-reduced outline. The reduced outline's LEF and
+reduced outline. The layouts of commit d63bf05 (run r45), which changes the
+filler's reload rule and channel choice, pass the view check on both outlines,
+with a ``clk`` minimum period at SS of 1,081.0 ps on the base and 1,089.8 ps on
+the reduced outline, and these are the views of the RTL at the head of the
+branch. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 

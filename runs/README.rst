@@ -123,7 +123,9 @@ r45    d63bf05   detailed route,   +20.6       0           +7.2 / -3.1       0 (
                  reduced
 r45    d63bf05   final, base       +30.0       0           +22.9 / +5.4      0 (78)    397    15,798
 r45    d63bf05   final, reduced    +21.2       0           +22.0 / +6.1      0 (840)   397    15,768
-SIGNOFF_ROWS=====  ========  ================  ==========  ==========  ================  ========  =====  =========
+r45    a384a20   sign-off, base    +35.5       0           +22.6 / +2.5      0 (78)    397    15,798
+r45    a384a20   sign-off, red.    +29.8       0           +22.7 / +6.5      0 (840)   397    15,768
+=====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
 it counts edges over their real capacity, with the edges that reach into the
@@ -133,8 +135,8 @@ and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
 pictures, likewise scaled. They come from the layouts of run r45.
 
-``signoff.csv`` is written by ``signoff run --record`` (the base's rows
-come from run r43, the reduced outline's from run r41) and compared by sign-off's record check.
+``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
+come from run r45) and compared by sign-off's record check.
 
 Records:
 

@@ -135,4 +135,39 @@ are the 397 at the maps' pin faces (design review row L1).
 Sign-off
 --------
 
-SIGNOFF_TEXT
+Sign-off ran on each outline in the same checkout at commit a384a20 (bench
+tests and documents added to d63bf05), ``make OUTLINE=... signoff-run``, one
+after the other. A first base run stopped with errors of the power and IR
+checks when the disk filled (``cannot write PCH file: No space left on
+device``); space was freed and the run started again, and only the second
+counts::
+
+    SIGNOFF OPEN dps_slice (not signed off): 26 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dps_slice_shrink (not signed off): 27 passed; open: routing; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Routing is open on the four pending M4 items at the maps' pin faces (368
+shorts, 151 spacing, 36 corner spacing, 2 end-of-line) on each outline. The
+lock check has no locked limits beside that checkout; ``signoff lock`` in the
+project's own checkout gave LOCK PASS.
+
+==========================  ====================  ====================
+item                        base                  reduced
+==========================  ====================  ====================
+setup, func SS / FF / TT    +35.5 / +262.7 /      +29.8 / +263.1 /
+                            +193.7 ps             +190.6 ps
+hold, SS / FF / TT          +22.6 / +2.5 /        +22.7 / +6.5 /
+                            +12.5 ps              +12.9 ps
+worst slew                  272 ps                260 ps
+IR drop VDD / VSS           1.25% / 1.18%         1.35% / 1.19%
+port skew, clk SS           17.0 ps               15.6 ps
+==========================  ====================  ====================
+
+The base's worst hold at FF ends in the head table's write data, a path
+through an SRAM whose timing view is typical only. The mutant check left
+survivors 0, 21, 92, 102 and 109 on both outlines; the new tests of commit
+654562c catch 99 and 104. Own checks on these layouts: ``compare-pins``
+(318 kept pins, 98 south pins moved up 7.020 um), ``check-vt`` (SLVT 20.7%
+and 21.2%), ``scan-sim``, ``x-sim`` and ``check-cases`` passed on both
+outlines, ``check-floorplan`` passed on the base and failed on the reduced
+outline's middle band alone (62.0% against 60%, listed). No single ``make
+signoff`` ran, and ``.ci/run`` was not run again after commit 97259bb.

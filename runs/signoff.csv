@@ -1,35 +1,35 @@
 name,figure,value
-dps_slice,bench_cycles,19656
+dps_slice,bench_cycles,19624
 dps_slice,bench_decision_rate,1
 dps_slice,bench_enqueue_rate,1
 dps_slice,bench_first_segment_latency,9
-dps_slice,cell_area_um2,15291.7
+dps_slice,cell_area_um2,15798.4
 dps_slice,core_area_um2,46097.8
 dps_slice,die_area_um2,46678.3
-dps_slice,excepted_endpoints,17592
+dps_slice,excepted_endpoints,17778
 dps_slice,exceptions,18
-dps_slice,hold_slack_ns,0.006666
+dps_slice,hold_slack_ns,0.00254
 dps_slice,max_delays_ns,13.611
 dps_slice,period_ns,1.111
-dps_slice,power_mw,106.57
-dps_slice,setup_slack_ns,0.016626
-dps_slice,synth_cells,80636
-dps_slice,timed_endpoints,81388
-dps_slice,wire_length_um,999538
-dps_slice_shrink,bench_cycles,19656
+dps_slice,power_mw,106.529
+dps_slice,setup_slack_ns,0.035472
+dps_slice,synth_cells,84660
+dps_slice,timed_endpoints,83281
+dps_slice,wire_length_um,1.02197e+06
+dps_slice_shrink,bench_cycles,19624
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1
 dps_slice_shrink,bench_first_segment_latency,9
-dps_slice_shrink,cell_area_um2,14986.8
+dps_slice_shrink,cell_area_um2,15768.4
 dps_slice_shrink,core_area_um2,43086.3
 dps_slice_shrink,die_area_um2,43659.3
-dps_slice_shrink,excepted_endpoints,17192
+dps_slice_shrink,excepted_endpoints,17776
 dps_slice_shrink,exceptions,18
-dps_slice_shrink,hold_slack_ns,0.006786
+dps_slice_shrink,hold_slack_ns,0.00647
 dps_slice_shrink,max_delays_ns,13.611
 dps_slice_shrink,period_ns,1.111
-dps_slice_shrink,power_mw,106.308
-dps_slice_shrink,setup_slack_ns,0.025413
-dps_slice_shrink,synth_cells,78370
-dps_slice_shrink,timed_endpoints,80596
-dps_slice_shrink,wire_length_um,1.04981e+06
+dps_slice_shrink,power_mw,106.461
+dps_slice_shrink,setup_slack_ns,0.029763
+dps_slice_shrink,synth_cells,84660
+dps_slice_shrink,timed_endpoints,83280
+dps_slice_shrink,wire_length_um,1.07175e+06

@@ -27,26 +27,33 @@ last column names another run; `runs/README.rst` gives each run's commit.
 Later commits change documents and runs/ only. Release 1.0 (commit a06c80f,
 run r32) is still the release; see Release.
 
-SIGNOFF_SUMMARY
+The whole sign-off of each outline ends SIGNOFF OPEN in r45, with routing
+open on the four M4 items at the maps' pin faces that `signoff/pending`
+holds and every other check passing, DRC, LVS, slack, electrical,
+equivalence, bench, coverage and mutants among them. The block is not
+signed off. Utilization and the reduced outline's middle band remain listed
+misses, as does the decision rate at the reset codeword size at some seeds
+(see Open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +16.6 ps SS, +141.2 ps FF, +96.4 ps TT, scan_shift +6,439.2 ps SS; reduced, sign-off's slack check: func +25.8 ps SS, +192.6 ps FF, +166.1 ps TT, scan_shift +6,404.0 ps SS | r43 |
-| hold at SS and FF | >= 0 | base, both modes: +18.9 ps SS, +6.7 ps FF, +10.9 ps TT; reduced: +21.8 ps SS, +5.7 ps FF, +11.6 ps TT | r43 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r43 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base; on the reduced outline slack passes and the others had not ended | r43 |
-| port registers from the mean arrival | within 30 ps | port skew 10.9 ps base (`clk`, SS); reduced not recorded (its clocks check had not ended) | r43 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +35.5 ps SS, +262.7 ps FF, +193.7 ps TT, scan_shift +6,426.3 ps SS; reduced: reduced, sign-off: func +29.8 ps SS, +263.1 ps FF, +190.6 ps TT, scan_shift +6,401.3 ps SS | r45 |
+| hold at SS and FF | >= 0 | base, both modes: +22.6 ps SS, +2.5 ps FF (into the head table's write data, an SRAM path whose timing is typical only), +12.5 ps TT; reduced: +22.7 ps SS, +6.5 ps FF, +12.9 ps TT | r45 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r45 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r45 |
+| port registers from the mean arrival | within 30 ps | port skew 17.0 ps base (`clk`, SS); 15.6 ps reduced | r45 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5); at the reset codeword size of 1,800 bytes over seeds 1 to 8, 1.0000 at 4 seeds with 16 busy queues of 64-byte packets fed (worst 0.9994), at 4 mixed and fed (0.9995), at 7 mixed and filled ahead (0.9992) and at 6 with 3 busy queues of mixed packets (0.9998) (listed misses) | r39, r44 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5); at the reset codeword size of 1,800 bytes over seeds 1 to 8 of the four loads, 1.0000 at 25 of 32 load and seed pairs and 0.9996 to 0.9999 at the others (listed misses) | r39, r45 |
+| weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
-| utilization, base | 44% at the freeze, flow limit 53% (50% before r44) | 49.8% before placement, 55.6% final (listed); 51.7% with the RTL of r44 | r43, r44 |
-| utilization, reduced | about 53% | 59.2% placed, 62.6% final | r43 |
-| middle band, reduced | <= about 60% | 58.4% placed; 62.5% with the RTL of r44, which did not route | r43, r44 |
-| SLVT share | <= 32% of cells | 24.6% base, 21.3% reduced | r43 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.39% on VDD, 1.18% on VSS (sign-off); reduced passes (figure not recorded) | r43 |
-| signal routing | M1 to M7 | M1 to M7 | r43 |
-| placed cells | about 50,000 (ceiling 100,000) | 80,656 synthesized; 100,230 final base, 100,512 reduced, over the ceiling (listed) | r43 |
+| utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 51.8% before placement, 53.8% placed, 57.4% final (listed) | r45 |
+| utilization, reduced | about 53% | 60.2% before placement, 60.6% placed, 64.3% final | r45 |
+| middle band, reduced | <= 60% | 62.0% placed (listed; the reduced outline's floorplan check fails on it) | r45 |
+| SLVT share | <= 32% of cells | 20.7% base, 21.2% reduced | r45 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.25% on VDD, 1.18% on VSS (sign-off); reduced 1.35% on VDD, 1.19% on VSS | r45 |
+| signal routing | M1 to M7 | M1 to M7 | r45 |
+| placed cells | about 50,000 (ceiling 100,000) | 84,680 synthesized; 104,065 final base, 102,956 reduced, over the ceiling (listed) | r45 |
 
 ## Status
 
@@ -171,7 +178,7 @@ Closed:
   base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
   with routing open at the maps' pin faces alone (27 checks passed on the
   base, 28 on the reduced outline) and ended `make signoff: both sign-off
-  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical. r43 (commit 1c95668) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed); its sign-off runs and own checks ran as separate make targets, not as one `make signoff` (run record r43).
+  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical. r43 (commit 1c95668) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed); its sign-off runs and own checks ran as separate make targets, not as one `make signoff` (run record r43). r45 (commit a384a20, the RTL of d63bf05) gave SIGNOFF OPEN on both outlines with routing open on the four pending M4 items alone (26 checks passed on the base, 27 on the reduced outline, lock not applicable in that checkout), as separate make targets (run record r45).
 - Electrical on the reduced outline (r41): the layout tool's timer gives
   no slew to a net that case analysis holds constant, so the flow's limit
   repair and counts passed over the scan-enable tree, which left 40 pins at
@@ -179,26 +186,24 @@ Closed:
   the constraints' case analysis lifted, and sign-off's electrical check
   passed on both outlines in r41 (worst slew 248 ps base, 253 ps reduced).
 
-- Setup and the electrical limits on the reduced outline (r43): the flow's
-  final report gives +18.9 ps at SS and no limit violation, and sign-off's
-  slack and electrical checks pass (+25.8 ps at SS, hold +5.7 ps at FF,
-  worst slew 251.9 ps). The misses of r42 came from the filler's compares
-  and a hold delay cell of the ECO; both are mended (commits 344439b,
-  1c95668 and 44910da).
+- Setup and the electrical limits on both outlines (r45): sign-off gives
+  +35.5 ps on the base and +29.8 ps on the reduced outline at SS, hold at
+  least +2.5 ps and +6.5 ps at FF, worst slew 272 ps and 260 ps against 320
+  ps.
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
-OPEN_LAYOUT_ITEM
 - Placement: the reduced outline's routing varies much with the placer's
   start. With the r42 netlist its global route read -91.1 ps at seed 1 and
   -146.8 ps at seed 2, and with the filler's margin alone -206.9 and -137.4
   ps (r43). The committed netlist read -1.4 and +3.4 ps; a later change of
   the netlist may land on a worse placement.
 - Cell count: both outlines end above the 100,000 cells that the plan takes
-  as the ceiling (100,230 and 100,512, r43, and 104,823 on the base with the
-  RTL of r44); the ECO's hold repair adds
-  about 1,800 and 2,150 delay cells, most of them padding for ends that meet
-  hold narrowly.
+  as the ceiling (104,065 on the base and 102,956 on the reduced outline,
+  r45). Synthesis gives 84,680; hold repair at clock tree synthesis adds
+  about 4,000 delay cells and the ECO's hold repair 3,406 on the base and
+  1,600 on the reduced outline, most of them padding for ends that meet hold
+  narrowly.
 - Decision rate at the reset codeword size: over seeds 1 to 8 the loads of
   `rate_reset_cw` give one decision per edge at 25 of 32 load and seed pairs
   and 0.9996 to 0.9999 at the others (`make bench-misses`, r45), against one
@@ -268,8 +273,9 @@ OPEN_LAYOUT_ITEM
   since r44 come back only as packets become current; its failing case now
   fails in round 2 rather than round 0, and it has not been read again
   against mutant 108.
-- The worst hold at FF is +6.7 ps on the base and +5.7 ps on the reduced
-  outline in sign-off (r43), met with little margin.
+- The worst hold at FF is +2.5 ps on the base (into the head table's write
+  data, an SRAM whose timing view is typical only) and +6.5 ps on the
+  reduced outline in sign-off (r45), met with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
@@ -324,22 +330,36 @@ The design fault fixes went through the same run in r42 (layouts from
 02:30); the base ended OPEN on the maps' pin faces alone, and the reduced
 outline failed slack and electrical.
 
-In r43 the layouts of commit 1c95668 were built from 07:59 UTC in a clean
-checkout, and the base's whole sign-off ran there from 08:23 to 10:32:
+In r43 the layouts of commit 1c95668 were built in a clean checkout, and the
+base's whole sign-off ended OPEN on the four pending M4 items alone; the
+reduced outline's whole sign-off gave no verdict.
 
-    SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+In r45 the layouts of commit d63bf05 were built from 22:27 UTC in a clean
+checkout under `/var/cache`, and the whole sign-off of each outline ran
+there as separate make targets (`make OUTLINE=... signoff-run`), one after
+the other, on commit a384a20, which adds bench tests and documents to
+d63bf05. A first base run
+was stopped when the disk filled and is not counted. The base ran from
+23:19 to 01:20 UTC:
 
-The reduced outline's slack and electrical checks passed in a run of their
-own, and its whole sign-off started at 10:35 (see Open).
+    SIGNOFF OPEN dps_slice (not signed off): 26 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The reduced outline ran from 01:20 to 03:28 UTC:
+
+    SIGNOFF OPEN dps_slice_shrink (not signed off): 27 passed; open: routing; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in that checkout, which has no locked
+limits beside it; `signoff lock` in the project's own checkout gave LOCK
+PASS. Every own check of `make signoff` passed on these layouts but one:
+`make compare-pins` (318 kept pins, 98 south pins moved up 7.020 um) and
+`check-vt`, `scan-sim`, `x-sim` and `check-cases` on both outlines, and
+`check-floorplan` on the base, passed; `check-floorplan` on the reduced
+outline failed on its middle band alone (62.0% against 60%, listed).
 `.ci/run`, which calls `make ci`, passed with an empty `HOME` in a clean
-clone of commit efdee4e from 11:06 to 11:13 (r43). Every own check of `make signoff` (`make compare-pins`, and `check-floorplan`,
-`check-vt`, `scan-sim`, `x-sim` and `check-cases` for each outline) passed on
-these layouts from 10:59 to 11:02. Commit 1c95668 is not a release candidate
-until the reduced outline's whole sign-off has run on its layouts. `runs/signoff.csv`
-holds the figures of r43 for the base; the reduced outline's rows are still
-those of r41. The integration notes give the pins, outlines, views and known
-limits.
+clone of commit 97259bb (r45). No single `make signoff` has run on these
+layouts, so commit a384a20 is not a release candidate. `runs/signoff.csv`
+holds the figures of r45. The integration notes give the pins, outlines,
+views and known limits.
 
 ## Building
 
