@@ -935,15 +935,22 @@ module dps_cutter #(
     assign need_fetch[q] = q_pool_nz[q] & ~q_deq[q] & ~q_cur[q];
     logic       used_more;
     logic       idle_more;
+    logic       fills_now;
     // A pick that uses the next packet already covers its own segment, so it asks for a replacement only
     // for a following pick in its codeword, and not when the packet behind the one taken may reach the end of
-    // the codeword. The want flags still describe the picked segment in that cycle. A second next packet waits
-    // until the first has arrived and is known to end with room left, unless no other queue of the channel
-    // holds packets. A packet that the codeword does not reach goes back to the pool once the buffer runs short.
-    assign used_more = s1_use[q] & q_want[q][1] & ~q_fills[q] & (q_own[q] == 2'h1);
+    // the codeword. That packet's answer, when it arrives in the pick's cycle, decides in place of the guess
+    // that it is as long as the one taken. The want flags still describe the picked segment in that cycle. A
+    // second next packet waits until the first has arrived and is known to end with room left, unless no other
+    // queue of the channel holds packets. A packet that the codeword does not reach goes back to the pool once
+    // the buffer runs short.
+    assign fills_now = (resp_q_hit[q] & ~resp_need & ~resp_behind) ? resp_fills : q_fills[q];
+    assign used_more = s1_use[q] & q_want[q][1] & ~fills_now & (q_own[q] == 2'h1);
     assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])))
                        & (~q_own_nz[q] | chan_alone[q / 16] | (~q_deq[q] & ~resp_q_hit[q] & ~q_fills[q]));
-    assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & used_more;
+    // A pick that takes the queue's only packet while the next pick needs another asks for it at once, at the
+    // rank of a replacement, because that pick is one turn away.
+    assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
+                            & (used_more | (s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
     assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
     assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
                              & (used_more | (~s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
@@ -961,9 +968,16 @@ module dps_cutter #(
   // a pick that continues its codeword comes first, because its next turn is five cycles away, then any packet
   // for the open codeword's queue, a hot queue with no packet in hand, any queue with no packet, and a second
   // packet for a hot queue. Prefetches other than replacements leave two entries free for queues with no packet.
+  // A second packet is fetched ahead only on a channel where at most one queue holds packets. With more, the
+  // hot set moves on before such packets are used, and the entries they hold are missed by the open codewords.
+  logic [QUEUES-1:0] alone_mask;
+  for (genvar q = 0; q < QUEUES; q++) begin : g_alone_mask
+    assign alone_mask[q] = chan_alone[q / 16];
+  end
+
   assign room_hot = free_count >= (ENTRY_BITS + 1)'(3);
   assign hot_first = hot[QUEUES-1:0] & (need_fetch | (room_hot ? urgent_fetch : '0));
-  assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch) : '0;
+  assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch & alone_mask) : '0;
   logic [QUEUES-1:0] open_first;
   for (genvar c = 0; c < CHANNELS; c++) begin : g_open_first
     assign open_first[c*16 +: 16] = (hot_first[c*16 +: 16] | hot_second[c*16 +: 16]) & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);

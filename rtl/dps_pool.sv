@@ -106,6 +106,7 @@ module dps_pool (
   logic [DEPTH-1:0] buf_second;
   logic             new_first;
   logic             new_second;
+  logic             new_goes;       // offered write takes a bus
 
   // Only the oldest write of each pair may go, so writes to one bank stay in order.
   always_comb begin
@@ -151,6 +152,7 @@ module dps_pool (
     end
     new_first = new_ready && buf_ready == '0;
     new_second = new_ready && !new_first && (buf_ready & ~buf_first) == '0;
+    new_goes = new_first || new_second;
   end
 
   // ISSUE BUSES
@@ -235,12 +237,12 @@ module dps_pool (
     for (int i = 0; i < DEPTH; i++) begin
       if (rst) begin
         buf_valid[i] <= 1'b0;
-      end else if (wr_valid && !new_ready && buf_free_pick[i]) begin
+      end else if (wr_valid && !new_goes && buf_free_pick[i]) begin
         buf_valid[i] <= 1'b1;
       end else if (buf_first[i] || buf_second[i]) begin
         buf_valid[i] <= 1'b0;
       end
-      if (wr_valid && !new_ready && buf_free_pick[i]) begin
+      if (wr_valid && !new_goes && buf_free_pick[i]) begin
         for (int j = 0; j < DEPTH; j++) begin
           buf_older[i][j] <= 1'b0;
           if (j != i) begin
@@ -300,7 +302,7 @@ module dps_pool (
         end
       end
     end
-    new_leaves = !wr_valid || new_ready;
+    new_leaves = !wr_valid || new_goes;
   end
 
   assign wr_room = buf_count <= 3'd1 || (buf_count == 3'd2 && (buf_one_ready || new_leaves))
