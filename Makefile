@@ -295,19 +295,29 @@ bench:
 
 # Listed misses of the bench: runs that fail on the current RTL and stand in signoff/pending, one plusargs entry a
 # line. They stay out of design.json, because sign-off's bench and mutant checks need a bench that passes.
+# bench-rate runs the decision rate at the reset registers over seeds 1 to 8 of each load, one load a line, which
+# is too long for sign-off's bench and mutant runs.
 BENCH_MISSES := tests/cases/bench_misses.txt
+BENCH_RATE := tests/cases/bench_rate.txt
 
-bench-misses:
-	@rm -rf $(BENCH_DIR)/misses && mkdir -p $(BENCH_DIR)/misses
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/misses/verilator \
-	  -o $(BENCH_TOP) $(SIM_FILES) $(call log_to,$(BENCH_DIR)/misses/verilate.log)
-	@failed=0; \
+bench-misses: LIST := $(BENCH_MISSES)
+bench-misses: LIST_DIR := $(BENCH_DIR)/misses
+bench-rate: LIST := $(BENCH_RATE)
+bench-rate: LIST_DIR := $(BENCH_DIR)/rate
+
+bench-misses bench-rate:
+	@rm -rf $(LIST_DIR) && mkdir -p $(LIST_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(LIST_DIR)/verilator \
+	  -o $(BENCH_TOP) $(SIM_FILES) $(call log_to,$(LIST_DIR)/verilate.log)
+	@failed=0; runs=0; \
 	while read -r args; do \
+	  runs=$$((runs + 1)); \
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
-	  log=$(BENCH_DIR)/misses/$$name.verilator.log; \
-	  $(BENCH_DIR)/misses/verilator/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  log=$(LIST_DIR)/$$name.verilator.log; \
+	  $(LIST_DIR)/verilator/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
 	  if $(call bench_passed,$$log); then echo "PASS $$log"; else echo "FAIL $$log"; grep -m 1 'BENCH FAIL' $$log; failed=1; fi; \
-	done < $(BENCH_MISSES); \
+	done < $(LIST); \
+	test $$runs -gt 0 || { echo "$(LIST) names no runs" >&2; exit 1; }; \
 	exit $$failed
 
 # Cases of the bench's own assertions, each a run on a bad input that must fail with the assertion's message.
@@ -333,6 +343,24 @@ bench-cases:
 	done < $(BENCH_CASES); \
 	test $$cases -gt 0 || { echo "$(BENCH_CASES) names no case" >&2; exit 1; }; \
 	exit $$failed
+
+# POOL BENCH
+# The descriptor pool alone under random reads and writes, against a reference memory. POOL_RTL names the pool
+# module to build and POOL_SEED the seed of the run.
+POOL_RTL ?= rtl/dps_pool.sv
+POOL_SEED ?= 1
+POOL_FILES = $(POOL_RTL) rtl/dps_sram_256x64.sv rtl/dps_clock_gate.sv model/sram/fakeram_256x64.v \
+  model/cells/ICGx1_ASAP7_75t_L.v tests/cases/pool_tb.sv
+
+pool-check:
+	@test -f $(POOL_RTL) || { echo "no pool module at $(POOL_RTL)" >&2; exit 1; }
+	@rm -rf $(BENCH_DIR)/pool && mkdir -p $(BENCH_DIR)/pool
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module pool_tb -Mdir $(BENCH_DIR)/pool/verilator \
+	  -o pool_tb $(POOL_FILES) $(call log_to,$(BENCH_DIR)/pool/verilate.log)
+	@log=$(BENCH_DIR)/pool/seed$(POOL_SEED).verilator.log; \
+	$(BENCH_DIR)/pool/verilator/pool_tb +seed=$(POOL_SEED) > $$log 2>&1 || true; \
+	grep -v '^- ' $$log | tail -n 2; \
+	if $(call bench_passed,$$log); then echo "PASS $$log"; else echo "FAIL $$log"; grep -m 1 'BENCH FAIL' $$log; exit 1; fi
 
 # MUTANT PROOFS
 # Filler mutants of sign-off's draw that change no output, proved by induction, with two mutants of the same logic
@@ -415,7 +443,7 @@ signoff-run:
 clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff build/cases
 
-.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses bench-cases \
-  check-cases-slow \
+.PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses bench-rate bench-cases \
+  check-cases-slow pool-check \
   mutant-proofs \
   model ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-cases check-vt
