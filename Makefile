@@ -362,6 +362,20 @@ pool-check:
 	grep -v '^- ' $$log | tail -n 2; \
 	if $(call bench_passed,$$log); then echo "PASS $$log"; else echo "FAIL $$log"; grep -m 1 'BENCH FAIL' $$log; exit 1; fi
 
+# The pool bench must fail on the module with its lost write put back: an offered write that finds both buses
+# taken is then neither issued nor kept.
+POOL_CASE_DIR := build/cases/pool
+
+pool-case:
+	@rm -rf $(POOL_CASE_DIR) && mkdir -p $(POOL_CASE_DIR)
+	sed 's/wr_valid \&\& !new_goes \&\& buf_free_pick/wr_valid \&\& !new_ready \&\& buf_free_pick/' rtl/dps_pool.sv > $(POOL_CASE_DIR)/dps_pool.sv
+	@test $$(diff rtl/dps_pool.sv $(POOL_CASE_DIR)/dps_pool.sv | grep -c '^>') -eq 2 || { echo "pool-case: the lost write was not put back" >&2; exit 1; }
+	@if $(MAKE) --no-print-directory pool-check POOL_RTL=$(POOL_CASE_DIR)/dps_pool.sv BENCH_DIR=$(POOL_CASE_DIR) > $(POOL_CASE_DIR)/run.log 2>&1; then \
+	  echo "FAIL pool-case: the bench passed the module with the lost write"; exit 1; \
+	elif grep -Eq '^BENCH FAIL: [0-9]+ checks failed' $(POOL_CASE_DIR)/pool/seed$(POOL_SEED).verilator.log; then \
+	  echo "PASS pool-case: $$(grep -m 1 'slot .* read at cycle' $(POOL_CASE_DIR)/pool/seed$(POOL_SEED).verilator.log)"; \
+	else echo "FAIL pool-case: no failed check in the run"; tail -n 5 $(POOL_CASE_DIR)/run.log; exit 1; fi
+
 # MUTANT PROOFS
 # Filler mutants of sign-off's draw that change no output, proved by induction, with two mutants of the same logic
 # that must fail the same proofs (outside CI).
@@ -391,7 +405,7 @@ endif
 # The sign-off checks of the RTL and bench run beside the layout checks, and any failure fails the whole. Mutants and
 # coverage are in from the first landing whose bench passes.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
-CI_LAYOUT := equiv early check-floorplan
+CI_LAYOUT := equiv early check-floorplan pool-check pool-case
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
@@ -444,6 +458,6 @@ clean:
 	rm -rf $(SYNTH_DIR) build/base build/shrink $(BENCH_DIR) build/signoff build/cases
 
 .PHONY: synth floorplan place gplace $(STAGES) cts route eco final gds views check-views equiv early bench bench-misses bench-rate bench-cases \
-  check-cases-slow pool-check \
+  check-cases-slow pool-check pool-case \
   mutant-proofs \
   model ci ci-signoff ci-layout signoff signoff-run clean check-floorplan compare-pins check-cases check-vt
