@@ -314,15 +314,11 @@ follows:
   queue with no packet asks again only after the answer to its last request,
   because a second packet fetched then would be a next packet that no pick
   has asked for.
-- On a channel where at most one queue holds packets, a hot queue whose next
-  segment ends its packet and leaves the codeword open, and the opener
-  whenever its next segment ends its packet, fetch a second one ahead, so
-  that the pick after it also finds its packet. With more busy queues such
-  packets were mostly not used before the hot set moved on, and the entries
-  they held were missed by the open codewords, so there the second packet
-  comes only as the replacement that a pick asks for. The second request
-  waits until the first packet is in the buffer and is known to end with
-  room left in the codeword, unless no other queue of the channel holds
+- A hot queue whose next segment ends its packet and leaves the codeword
+  open, and the opener whenever its next segment ends its packet, fetch a
+  second one, so that the pick after it also finds its packet. The second
+  request waits until the first packet is in the buffer and is known to end
+  with room left in the codeword, unless no other queue of the channel holds
   packets. The first packet of the open codeword's queue is compared with the
   channel's room as it arrives, and that of another queue with a whole
   codeword. After every pick the queue's first next packet is compared again,
@@ -332,11 +328,6 @@ follows:
   codeword open and the packet behind it ends with room left. A packet still
   on its way is taken to be as long as the one that S2 took last, because a
   queue one packet behind asks at its pick, in the cycle that packet arrives.
-  When the answer arrives in the pick's cycle, its length decides instead.
-- A pick that takes its queue's only packet, while the queue's next pick
-  needs another, asks for that packet at once, at the rank of a replacement.
-  Otherwise a codeword just opened waited behind the replacements of the
-  other channels and lost its second turn.
 
 A guess can still fetch a next packet that its codeword does not reach, and
 with sixteen busy queues a channel its queue opens a codeword again only
@@ -359,8 +350,7 @@ channel cost about one decision in 30 (run r44).
 
 Requests go in this order: a replacement asked for by a pick, any packet for
 the open codeword's queue, a hot queue with no packet in hand, any queue with
-no packet, then a second packet for a hot queue on a channel with one busy
-queue. Prefetches other than replacements leave two entries free for queues
+no packet, then a second packet for a hot queue. Prefetches other than replacements leave two entries free for queues
 with no packet, which keeps a channel whose open codeword waits for its
 queue's packet from blocking the others.
 
@@ -380,12 +370,12 @@ packets filled ahead also give one decision per edge. The loads of
 ``rate_reset_cw`` keep five channels at about 200 queued descriptors (fed) or
 fill them with 700 each ahead, over 16 or 3 busy queues a channel, with
 64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 8
-every load gives one decision per edge (``make bench-rate``), and over seeds
-1 to 128 511 of the 512 load and seed pairs do (run r46). The pair left,
-sixteen busy queues of 64-byte packets fed at seed 38, gives 0.9998. Its two
-lost edges come as two channels' open queues wait at once for their last
-pooled packet, still on its way. With 64-byte packets the load needs a pool
-read for 27 of every 28 decisions, so the pool's one read a cycle is 96%
+(``make bench-rate``) they give one decision per edge at 25 of the 32 load
+and seed pairs, and over seeds 1 to 128 at 376 of 512, with 0.9946 at the
+worst (run r46). The edges still lost follow a next packet asked for late,
+mostly because the packet ahead of it, still on its way, was guessed to
+reach the end of the codeword. With 64-byte packets the load needs a pool
+read for 27 of every 28 decisions, so the pool's one read a cycle is 97%
 busy and a late fetch is seldom made up.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
