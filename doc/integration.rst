@@ -155,8 +155,8 @@ Two outlines
 ===========  ==============================  ===========================  =====================
 outline      die (um)                        core (um)                    utilization, placed
 ===========  ==============================  ===========================  =====================
-base         430.056 x 108.540 from y 0      428.976 x 107.460            53.8%
-reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            60.6%
+base         430.056 x 108.540 from y 0      428.976 x 107.460            54.2%
+reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            60.8%
 ===========  ==============================  ===========================  =====================
 
 The reduced outline gives up a strip of 7.02 um, 6% of the base die height
@@ -164,8 +164,8 @@ rounded up to whole pairs of rows, along the whole south edge. The base die is
 fixed by the specification's die area goal (at most 46,682 um2) at an aspect
 of 4:1. The netlist of the RTL frozen with the cutter's prefetch and the rate
 fix, and of its later fixes, fills 51.8% of it before placement, counted without taps
-(run r45), where the specification asks for 44% at the outline's freeze. The placed
-figures of the table are those of run r45. The die could not grow with the RTL, because
+(runs r45 and r46), where the specification asks for 44% at the outline's freeze. The placed
+figures of the table are those of run r46. The die could not grow with the RTL, because
 its area is fixed. The reduced outline is laid out from the base's netlist
 after its scan stitch, so both outlines hold the same logic, scan flops and
 chains. Both outlines share the base outline's coordinates in the layout database, so the reduced
@@ -280,8 +280,10 @@ with a ``clk`` minimum period at SS of 1,072.0 ps on the base and 1,092.1 ps on 
 reduced outline. The layouts of commit d63bf05 (run r45), which changes the
 filler's reload rule and channel choice, pass the view check on both outlines,
 with a ``clk`` minimum period at SS of 1,081.0 ps on the base and 1,089.8 ps on
-the reduced outline, and these are the views of the RTL at the head of the
-branch. The reduced outline's LEF and
+the reduced outline. The layouts of commit e85b3b9 (run r46), which mends the
+pool's write buffer, pass the view check on both outlines, with a ``clk``
+minimum period at SS of 1,097.4 ps on the base and 1,095.2 ps on the reduced
+outline, and these are the views of the RTL at the head of the branch. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -332,7 +334,7 @@ report).
 Known limits
 ------------
 
-The first two limits below stand in the project's pending list with their
+The first three limits below stand in the project's pending list with their
 figures.
 
 - The modem maps are turned R90 and MXR90 to lie along the north edge, and
@@ -341,10 +343,16 @@ figures.
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
 - Utilization is 51.8% of the base core outside the macros before placement
-  in the layouts of run r45, not the 44% planned, because the cutter's
-  prefetch and its later fixes added cell area after the die area was fixed.
-  The reduced outline's middle band places at 62.0%, over the 60% that the
-  plan sets for it.
+  in the layouts of runs r45 and r46, not the 44% planned, because the
+  cutter's prefetch and its later fixes added cell area after the die area
+  was fixed. The reduced outline's middle band places at 62.4% (run r46),
+  over the 60% that the plan sets for it.
+- At the reset codeword size of 1,800 bytes, with five channels busy, the
+  slice makes one decision per cycle at most spreads of the backlog but not
+  at all: over 512 load and seed pairs of the bench, 376 give one per edge
+  and the worst gives 0.9946 (run r46). A lost edge follows a next packet
+  that the cutter fetched late. At 256-byte codewords every load of the
+  bench gives one decision per cycle.
 - In release 1.0 the decision rate falls to 0.55 decisions per edge under a
   stream of one 64-byte descriptor an edge to the queues of five channels in
   turn, with no backlog built ahead, because a channel served ahead of the

@@ -598,10 +598,10 @@ so it would reach about 58% at the limit.
 
 The limit of 50% is not met, and the floorplan stage and the floorplan check
 hold 53% instead. This is a listed miss. The netlist fills 51.8% of the base
-core before placement (run r45), because the cutter's prefetch and the later
-rate and weight mends added cells after the die was fixed. The cost falls on
-the reduced middle band, which placed at 62.0% with that netlist (run r45),
-over its own limit.
+core before placement (runs r45 and r46), because the cutter's prefetch and
+the later rate and weight mends added cells after the die was fixed. The
+cost falls on the reduced middle band, which placed at 62.4% with that
+netlist (run r46), over its own limit.
 
 The width is no longer set by the maps. The two maps lie turned at the two
 ends of the north edge, and the centre gap between their read ports takes the
@@ -918,3 +918,8 @@ first pass left 6,409 with setup 30.7 ps short, most of them at the mouths of
 the centre gap beside the maps' pin faces, where the cutter's cells crowd
 (run record r44). The die is fixed by its area
 goal, so the next layout needs about 500 um2 less logic.
+
+The reload rule of run record r45 gives 84,680 cells in synthesis, and the
+pool's write-buffer fix of run record r46 84,825 and 31,089.1 um2 with the macros,
+and the base fills 51.8% of its core before placement. Both outlines route,
+the reduced one with its middle band at 62.4% (run record r46).
