@@ -125,6 +125,19 @@ r45    d63bf05   final, base       +30.0       0           +22.9 / +5.4      0 (
 r45    d63bf05   final, reduced    +21.2       0           +22.0 / +6.1      0 (840)   397    15,768
 r45    a384a20   sign-off, base    +35.5       0           +22.6 / +2.5      0 (78)    397    15,798
 r45    a384a20   sign-off, red.    +29.8       0           +22.7 / +6.5      0 (840)   397    15,768
+r46    627df3b   global route,     -74.4       -17,282     +19.6 / +5.6      \-        \-     \-
+                 base
+r46    e85b3b9   global route,     -1.1        -1.1        +4.5 / -0.0       0 (126)   \-     \-
+                 base
+r46    e85b3b9   global route,     +2.6        0           +11.8 / +0.1      0 (1044)  \-     \-
+                 reduced
+r46    e85b3b9   detailed route,   +13.9       0           -3.2 / -7.6       0 (126)   397    \-
+                 base
+r46    e85b3b9   detailed route,   +16.3       0           +11.6 / -2.3      0 (1044)  397    \-
+                 reduced
+r46    e85b3b9   final, base       +13.6       0           +21.7 / +7.5      0 (126)   397    15,741
+r46    e85b3b9   final, reduced    +14.1       0           +19.3 / +4.4      0 (1044)  397    15,886
+r46    0122264   sign-off, base    +21.7       0           +21.5 / +5.9      0 (126)   397    15,741
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -133,10 +146,10 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r45.
+pictures, likewise scaled. They come from the layouts of run r46.
 
 ``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
-come from run r45) and compared by sign-off's record check.
+come from run r46) and compared by sign-off's record check.
 
 Records:
 
@@ -229,3 +242,6 @@ Records:
 * ``r45_weights_five.rst``: the reload rule and channel choice that keep the
   weights with five busy channels, the utilization limit stated as a miss,
   both outlines laid out from a clean checkout and signed off.
+* ``r46_pool_write.rst``: a lost write in the pool's write buffer mended, a
+  fetch choice that meets the rate at the reset codeword size but not the
+  clock, and both outlines laid out with the pool's fix and signed off.

@@ -3,19 +3,19 @@ dps_slice,bench_cycles,19624
 dps_slice,bench_decision_rate,1
 dps_slice,bench_enqueue_rate,1
 dps_slice,bench_first_segment_latency,9
-dps_slice,cell_area_um2,15798.4
+dps_slice,cell_area_um2,15740.5
 dps_slice,core_area_um2,46097.8
 dps_slice,die_area_um2,46678.3
-dps_slice,excepted_endpoints,17778
+dps_slice,excepted_endpoints,17776
 dps_slice,exceptions,18
-dps_slice,hold_slack_ns,0.00254
+dps_slice,hold_slack_ns,0.005945
 dps_slice,max_delays_ns,13.611
 dps_slice,period_ns,1.111
-dps_slice,power_mw,106.529
-dps_slice,setup_slack_ns,0.035472
-dps_slice,synth_cells,84660
-dps_slice,timed_endpoints,83281
-dps_slice,wire_length_um,1.02197e+06
+dps_slice,power_mw,107
+dps_slice,setup_slack_ns,0.021688
+dps_slice,synth_cells,84805
+dps_slice,timed_endpoints,83280
+dps_slice,wire_length_um,1.06981e+06
 dps_slice_shrink,bench_cycles,19624
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1

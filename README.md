@@ -18,44 +18,64 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-The RTL at the head of this branch is that of run r45 (commit d63bf05),
-which keeps the weights with five busy channels and closes more of the
-decision rate at the reset codeword size. Both outlines of it were laid out
+The RTL at the head of this branch is that of run r46 (commit e85b3b9): the
+RTL of run r45 (commit d63bf05) with the descriptor pool's write buffer
+mended, so that no offered write is lost. Both outlines of it were laid out
 once from an empty `build/` in a clean checkout, and the figures of the
-table below come from those layouts and their sign-off (r45) unless the
+table below come from those layouts and their sign-off (r46) unless the
 last column names another run; `runs/README.rst` gives each run's commit.
-Later commits change documents and runs/ only. Release 1.0 (commit a06c80f,
-run r32) is still the release; see Release.
+A fetch choice that closes nearly all of the decision rate at the reset
+codeword size (commits 627df3b and 00eb156) missed setup at global route
+and is not in this RTL (see Open). Release 1.0 (commit a06c80f, run r32) is
+still the release; see Release.
 
-The whole sign-off of each outline ends SIGNOFF OPEN in r45, with routing
-open on the four M4 items at the maps' pin faces that `signoff/pending`
-holds and every other check passing, DRC, LVS, slack, electrical,
-equivalence, bench, coverage and mutants among them. The block is not
-signed off. Utilization and the reduced outline's middle band remain listed
-misses, as does the decision rate at the reset codeword size at some seeds
-(see Open).
+The base's whole sign-off ends SIGNOFF OPEN in r46, with routing open on
+the four M4 items at the maps' pin faces that `signoff/pending` holds and
+every other check passing, DRC, LVS, slack, electrical, equivalence, bench,
+coverage and mutants among them. The reduced outline's whole sign-off was
+still running at this landing (see Release); its flow figures are given
+below. The block is not signed off. Utilization, the reduced outline's
+middle band and the decision rate at the reset codeword size at some seeds
+remain listed misses (see Open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +35.5 ps SS, +262.7 ps FF, +193.7 ps TT, scan_shift +6,426.3 ps SS; reduced: reduced, sign-off: func +29.8 ps SS, +263.1 ps FF, +190.6 ps TT, scan_shift +6,401.3 ps SS | r45 |
-| hold at SS and FF | >= 0 | base, both modes: +22.6 ps SS, +2.5 ps FF (into the head table's write data, an SRAM path whose timing is typical only), +12.5 ps TT; reduced: +22.7 ps SS, +6.5 ps FF, +12.9 ps TT | r45 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r45 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r45 |
-| port registers from the mean arrival | within 30 ps | port skew 17.0 ps base (`clk`, SS); 15.6 ps reduced | r45 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +21.7 ps SS, +176.6 ps FF, +146.1 ps TT, scan_shift +6,185.3 ps SS; reduced, flow's final report: +14.1 ps SS, +160.0 ps FF (its sign-off is under way, see Release) | r46 |
+| hold at SS and FF | >= 0 | base, both modes: +21.5 ps SS, +5.9 ps FF (into a pool bank's write data, an SRAM path whose timing is typical only), +11.9 ps TT; reduced, flow's final report: +19.3 ps SS, +4.4 ps FF | r46 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (sign-off's slack check, base) | r46 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass (base) | r46 |
+| port registers from the mean arrival | within 30 ps | port skew 17.0 ps base (`clk`, SS) | r46 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5); at the reset codeword size of 1,800 bytes over seeds 1 to 8 of the four loads, 1.0000 at 25 of 32 load and seed pairs and 0.9996 to 0.9999 at the others (listed misses) | r39, r45 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5); at the reset codeword size of 1,800 bytes over seeds 1 to 8 of the four loads, 1.0000 at 25 of 32 load and seed pairs and 0.9996 to 0.9999 at the others (listed misses), and over seeds 1 to 128 at 376 of 512 (worst 0.9946) | r39, r45, r46 |
 | weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
-| utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 51.8% before placement, 53.8% placed, 57.4% final (listed) | r45 |
-| utilization, reduced | about 53% | 60.2% before placement, 60.6% placed, 64.3% final | r45 |
-| middle band, reduced | <= 60% | 62.0% placed (listed; the reduced outline's floorplan check fails on it) | r45 |
-| SLVT share | <= 32% of cells | 20.7% base, 21.2% reduced | r45 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.25% on VDD, 1.18% on VSS (sign-off); reduced 1.35% on VDD, 1.19% on VSS | r45 |
-| signal routing | M1 to M7 | M1 to M7 | r45 |
-| placed cells | about 50,000 (ceiling 100,000) | 84,680 synthesized; 104,065 final base, 102,956 reduced, over the ceiling (listed) | r45 |
+| utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 51.8% before placement, 54.2% placed, 57.2% final (listed) | r46 |
+| utilization, reduced | about 53% | 60.3% before placement, 60.8% placed, 64.8% final | r46 |
+| middle band, reduced | <= 60% | 62.4% placed (listed; the reduced outline's floorplan check fails on it) | r46 |
+| SLVT share | <= 32% of cells | 22.9% base, 22.1% reduced | r46 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.38% on VDD, 1.52% on VSS (sign-off) | r46 |
+| signal routing | M1 to M7 | M1 to M7 | r46 |
+| placed cells | about 50,000 (ceiling 100,000) | 84,825 synthesized; 104,090 final base, 104,551 reduced, over the ceiling (listed) | r46 |
 
 ## Status
+
+The RTL changed in r46 for a lost write in the descriptor pool. While two
+older buffered writes took both of the buffer's issue buses, a newly offered
+write that was ready to go was neither issued nor kept, and a later dequeue
+of that slot returned the descriptor written before. It showed at the ports
+only with a faster fetch choice, at one seed of the 64-byte load, and the
+pool's own bench (`make pool-check`) shows it on the old pool at every seed.
+The buffer now keeps every offered write that takes no bus.
+
+The faster fetch choice of r46 (commits 627df3b and 00eb156) asks for a
+replacement from the answer that arrives in the pick's cycle, lets a pick
+that takes its queue's only packet ask for the next at once, and fetches
+second packets ahead only on channels with one busy queue. It gives one
+decision per edge at 511 of 512 load and seed pairs of the reset-codeword
+loads (376 of 512 with the cutter of r45), but the fetch choice then sets
+the clock: both outlines missed setup at global route, the reduced outline
+by 80 ps and more. The layouts of r46 therefore carry the cutter of r45.
 
 The RTL changed in r45 for the weights with several busy channels, found by
 simulation at the ports. A channel's credits reload only when no queue of it
@@ -136,15 +156,20 @@ Closed:
   294, 3 and 3 on one, and `rate_reload` gives 1.0000 decisions per edge at
   seeds 1 to 5.
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator on the RTL of r45, among them the rate loads at the
-  reset codeword size at one seed. In CI's sign-off run on commit 97259bb
-  coverage passed and the mutant check passed with survivors 0, 21, 92, 99,
-  102, 104 and 109; 92, 102 and 109 are proved to change no output (`make
+  four-state simulator on the RTL of r46, among them the rate loads at the
+  reset codeword size at one seed. In CI's sign-off run on commit 0122264
+  coverage passed and the mutant check passed with survivors 0, 21, 92, 102
+  and 109; 92, 102 and 109 are proved to change no output (`make
   mutant-proofs`). Every run holds software to the codeword register rule
   of review row P3, and `make bench-cases` shows that assertion, the fetch
   bound and the prefetch credit counts failing on bad inputs. `make
   bench-misses` holds eight listed misses, the rate at the reset codeword
-  size at other seeds (r45).
+  size at other seeds (r46).
+- The pool's lost write (r46): `make pool-check` drives the pool alone
+  against a reference memory (154,067 writes, 90,741 of them read back and
+  compared at seed 1) and passes on the RTL of r46; `make pool-case` puts
+  the fault back and requires the bench to fail on it, which it does at
+  every seed from 1 to 30. Both run in CI.
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
 - Constraints for `func` and `scan_shift`, the flow from synthesis through
@@ -178,7 +203,7 @@ Closed:
   base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
   with routing open at the maps' pin faces alone (27 checks passed on the
   base, 28 on the reduced outline) and ended `make signoff: both sign-off
-  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical. r43 (commit 1c95668) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed); its sign-off runs and own checks ran as separate make targets, not as one `make signoff` (run record r43). r45 (commit a384a20, the RTL of d63bf05) gave SIGNOFF OPEN on both outlines with routing open on the four pending M4 items alone (26 checks passed on the base, 27 on the reduced outline, lock not applicable in that checkout), as separate make targets (run record r45).
+  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical. r43 (commit 1c95668) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed); its sign-off runs and own checks ran as separate make targets, not as one `make signoff` (run record r43). r45 (commit a384a20, the RTL of d63bf05) gave SIGNOFF OPEN on both outlines with routing open on the four pending M4 items alone (26 checks passed on the base, 27 on the reduced outline, lock not applicable in that checkout), as separate make targets (run record r45). r46 (commit 0122264, the RTL of e85b3b9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (26 checks passed), as a separate make target (run record r46).
 - Electrical on the reduced outline (r41): the layout tool's timer gives
   no slew to a net that case analysis holds constant, so the flow's limit
   repair and counts passed over the scan-enable tree, which left 40 pins at
@@ -186,10 +211,9 @@ Closed:
   the constraints' case analysis lifted, and sign-off's electrical check
   passed on both outlines in r41 (worst slew 248 ps base, 253 ps reduced).
 
-- Setup and the electrical limits on both outlines (r45): sign-off gives
-  +35.5 ps on the base and +29.8 ps on the reduced outline at SS, hold at
-  least +2.5 ps and +6.5 ps at FF, worst slew 272 ps and 260 ps against 320
-  ps.
+- Setup and the electrical limits (r46): sign-off gives +21.7 ps on the
+  base at SS, hold at least +5.9 ps at FF, worst slew 264 ps against 320
+  ps. In r45 both outlines passed (+35.5 and +29.8 ps).
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
@@ -199,26 +223,31 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   ps (r43). The committed netlist read -1.4 and +3.4 ps; a later change of
   the netlist may land on a worse placement.
 - Cell count: both outlines end above the 100,000 cells that the plan takes
-  as the ceiling (104,065 on the base and 102,956 on the reduced outline,
-  r45). Synthesis gives 84,680; hold repair at clock tree synthesis adds
-  about 4,000 delay cells and the ECO's hold repair 3,406 on the base and
-  1,600 on the reduced outline, most of them padding for ends that meet hold
+  as the ceiling (104,090 on the base and 104,551 on the reduced outline,
+  r46). Synthesis gives 84,825; hold repair at clock tree synthesis adds
+  about 4,000 delay cells and the ECO's hold repair 2,608 on the base and
+  1,983 on the reduced outline (r46), most of them padding for ends that meet hold
   narrowly.
 - Decision rate at the reset codeword size: over seeds 1 to 8 the loads of
   `rate_reset_cw` give one decision per edge at 25 of 32 load and seed pairs
-  and 0.9996 to 0.9999 at the others (`make bench-misses`, r45), against one
-  per cycle. In each of those edges, one to three in 8,000, at most two
-  channels had a candidate: the others' open codewords waited for a next
-  packet that the cutter delivered more than four cycles after the pick.
-  The bench runs the loads at a seed that passes; the misses hold the seeds
-  that do not. The starvation seen once before r44 with the handoff slots
-  full and both outputs held has not been reproduced, so it is not known to
-  be gone.
+  and 0.9996 to 0.9999 at the others (`make bench-misses`, `make
+  bench-rate`), and over seeds 1 to 128 at 376 of 512, 0.9946 at the worst
+  (r46), against one per cycle. In each edge lost a channel's open codeword
+  waited for a next packet that the cutter asked for late. The fetch choice
+  of commits 627df3b and 00eb156 meets 511 of the 512 pairs (the one left,
+  64-byte packets at seed 38, gives 0.9998), but it missed setup at global
+  route on both outlines (r46) and needs a pipeline stage of its own before
+  it can be laid out. With 64-byte packets the pool's one read a cycle is
+  97% busy at this load. The bench runs the loads at a seed that passes; the
+  misses hold the seeds that do not. The starvation seen once before r44
+  with the handoff slots full and both outputs held has not been
+  reproduced, so it is not known to be gone.
 - Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower
-  flag is read), 99 (entry 20's `s2_valid` stuck at 1 in `s2_last_hit`) and
-  104 (entry 20's `follows` compare inverted) of CI's draw on the RTL of r45
-  have no test yet, and 21 is caught only on queue 19 (see below); 92, 102
-  and 109 are those that `make mutant-proofs` proves harmless (r45).
+  flag is read) and 21 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1
+  in `s1_use`) of sign-off's draw on the RTL of r46 have no test that
+  catches them in that draw; the test of 21 acts on queue 19 alone (see
+  below). 92, 102 and 109 are those that `make mutant-proofs` proves
+  harmless (r46).
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
@@ -239,11 +268,11 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   items on M4, so an open, a short or a marker on another layer or rule
   fails the check.
 - Utilization: the base netlist fills 51.8% of the core outside the macros
-  before placement (r45), against the 44% fixed at the outline's freeze,
+  before placement (r45, r46), against the 44% fixed at the outline's freeze,
   because the prefetch added 11% of cell area to a die whose area was
   already fixed (r22), and the later fixes about 900 um2 more. The plan's
   limit of 50% is not met: the floorplan stage and check hold 53%, and the
-  reduced outline's middle band placed at 62.0% against its 60%, so that
+  reduced outline's middle band placed at 62.4% against its 60% (r46), so that
   outline's floorplan check fails on the band (`utilization_limit` and
   `middle_band` in `signoff/pending`).
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
@@ -273,9 +302,10 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   since r44 come back only as packets become current; its failing case now
   fails in round 2 rather than round 0, and it has not been read again
   against mutant 108.
-- The worst hold at FF is +2.5 ps on the base (into the head table's write
-  data, an SRAM whose timing view is typical only) and +6.5 ps on the
-  reduced outline in sign-off (r45), met with little margin.
+- The worst hold at FF is +5.9 ps on the base in sign-off (into a pool
+  bank's write data, an SRAM whose timing view is typical only) and +4.4 ps
+  on the reduced outline in the flow's final report (r46), met with little
+  margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
@@ -350,16 +380,29 @@ The reduced outline ran from 01:20 to 03:28 UTC:
 
 The lock check is not applicable in that checkout, which has no locked
 limits beside it; `signoff lock` in the project's own checkout gave LOCK
-PASS. Every own check of `make signoff` passed on these layouts but one:
-`make compare-pins` (318 kept pins, 98 south pins moved up 7.020 um) and
-`check-vt`, `scan-sim`, `x-sim` and `check-cases` on both outlines, and
-`check-floorplan` on the base, passed; `check-floorplan` on the reduced
-outline failed on its middle band alone (62.0% against 60%, listed).
-`.ci/run`, which calls `make ci`, passed with an empty `HOME` in a clean
-clone of commit 97259bb (r45). No single `make signoff` has run on these
-layouts, so commit a384a20 is not a release candidate. `runs/signoff.csv`
-holds the figures of r45. The integration notes give the pins, outlines,
-views and known limits.
+PASS.
+
+In r46 the layouts of commit e85b3b9 were built from 06:04 UTC in a clean
+checkout under `/var/cache`, and the whole sign-off of each outline ran
+there as separate make targets on commit 0122264, which adds documents to
+e85b3b9. The base ran from 06:13 to 08:07 UTC:
+
+    SIGNOFF OPEN dps_slice (not signed off): 26 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The reduced outline's whole sign-off began at 08:09 UTC, after the base's,
+since two runs side by side do not fit in memory (two attempts beside the
+base were stopped when free memory fell under 4 GB). It was still running
+at this landing.
+
+Own checks on these layouts: `make compare-pins` (318 kept pins, 98 south
+pins moved up 7.020 um), and `check-vt`, `scan-sim`, `x-sim` and
+`check-cases` on both outlines, and `check-floorplan` on the base, passed;
+`check-floorplan` on the reduced outline failed on its middle band alone
+(62.4% against 60%, listed). `.ci/run`, which calls `make ci`, passed with
+an empty `HOME` in a clean clone of commit 0122264. No single `make
+signoff` has run on these layouts, so commit 0122264 is not a release
+candidate. `runs/signoff.csv` holds the figures of r46 for the base and of r45 for the reduced outline. The
+integration notes give the pins, outlines, views and known limits.
 
 ## Building
 
@@ -372,10 +415,13 @@ package. `build/` holds every result and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, synthesis and layout through placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design and bench checks, synthesis and layout through placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, the floorplan check, the pool bench and its failing case |
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make bench-misses` | the bench's listed misses in Verilator, each expected to fail until its fix |
+| `make bench-rate` | the decision rate at the reset registers over seeds 1 to 8 of each load, one load a run, in Verilator (fails at the listed misses) |
+| `make pool-check` | the descriptor pool alone under random reads and writes against a reference memory (`POOL_RTL`, `POOL_SEED`) |
+| `make pool-case` | the pool bench on the pool with its lost write put back, which must fail |
 | `make bench-cases` | the bench's own assertions on bad inputs in both simulators, each expected to fail with its message |
 | `make mutant-proofs` | the proofs that three filler mutants of sign-off's draw change no output, and their two controls |
 | `make model` | the Murphi models of the handoff (outside CI) |
