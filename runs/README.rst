@@ -138,6 +138,7 @@ r46    e85b3b9   detailed route,   +16.3       0           +11.6 / -2.3      0 (
 r46    e85b3b9   final, base       +13.6       0           +21.7 / +7.5      0 (126)   397    15,741
 r46    e85b3b9   final, reduced    +14.1       0           +19.3 / +4.4      0 (1044)  397    15,886
 r46    0122264   sign-off, base    +21.7       0           +21.5 / +5.9      0 (126)   397    15,741
+r46    0122264   sign-off, red.    +19.8       0           +19.4 / +6.5      0 (1044)  397    15,886
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on

@@ -189,9 +189,15 @@ report:
 
 Two attempts to run the reduced outline's sign-off beside the base's were
 stopped by a memory watch when free memory fell under 4 GB (06:48 and
-07:05). Its whole run began at 08:09 UTC, alone.
+07:05). Its whole run went from 08:09 to 09:56 UTC, alone::
 
-Its verdict was not in at the landing of this record.
+    SIGNOFF OPEN dps_slice_shrink (not signed off): 27 passed; open: routing; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Routing is open on the same four M4 items. Setup func +19.8 ps SS (into a
+queue's entry count, the fetch choice), +122.8 ps TT, +162.7 ps FF,
+scan_shift +6,292.6 ps SS; hold +19.4 ps SS, +6.5 ps FF (the head table's
+write data); worst slew 260.4 ps; IR 1.25% on VDD, 1.18% on VSS; port skew
+15.7 ps; mutant survivors as on the base.
 
 Not done
 --------

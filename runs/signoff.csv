@@ -20,16 +20,16 @@ dps_slice_shrink,bench_cycles,19624
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1
 dps_slice_shrink,bench_first_segment_latency,9
-dps_slice_shrink,cell_area_um2,15768.4
+dps_slice_shrink,cell_area_um2,15885.5
 dps_slice_shrink,core_area_um2,43086.3
 dps_slice_shrink,die_area_um2,43659.3
 dps_slice_shrink,excepted_endpoints,17776
 dps_slice_shrink,exceptions,18
-dps_slice_shrink,hold_slack_ns,0.00647
+dps_slice_shrink,hold_slack_ns,0.006544
 dps_slice_shrink,max_delays_ns,13.611
 dps_slice_shrink,period_ns,1.111
-dps_slice_shrink,power_mw,106.461
-dps_slice_shrink,setup_slack_ns,0.029763
-dps_slice_shrink,synth_cells,84660
+dps_slice_shrink,power_mw,107.103
+dps_slice_shrink,setup_slack_ns,0.019823
+dps_slice_shrink,synth_cells,84805
 dps_slice_shrink,timed_endpoints,83280
-dps_slice_shrink,wire_length_um,1.07175e+06
+dps_slice_shrink,wire_length_um,1.09567e+06

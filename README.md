@@ -29,22 +29,21 @@ codeword size (commits 627df3b and 00eb156) missed setup at global route
 and is not in this RTL (see Open). Release 1.0 (commit a06c80f, run r32) is
 still the release; see Release.
 
-The base's whole sign-off ends SIGNOFF OPEN in r46, with routing open on
-the four M4 items at the maps' pin faces that `signoff/pending` holds and
-every other check passing, DRC, LVS, slack, electrical, equivalence, bench,
-coverage and mutants among them. The reduced outline's whole sign-off was
-still running at this landing (see Release); its flow figures are given
-below. The block is not signed off. Utilization, the reduced outline's
+The whole sign-off of each outline ends SIGNOFF OPEN in r46, with routing
+open on the four M4 items at the maps' pin faces that `signoff/pending`
+holds and every other check passing, DRC, LVS, slack, electrical,
+equivalence, bench, coverage and mutants among them. The block is not
+signed off. Utilization, the reduced outline's
 middle band and the decision rate at the reset codeword size at some seeds
 remain listed misses (see Open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +21.7 ps SS, +176.6 ps FF, +146.1 ps TT, scan_shift +6,185.3 ps SS; reduced, flow's final report: +14.1 ps SS, +160.0 ps FF (its sign-off is under way, see Release) | r46 |
-| hold at SS and FF | >= 0 | base, both modes: +21.5 ps SS, +5.9 ps FF (into a pool bank's write data, an SRAM path whose timing is typical only), +11.9 ps TT; reduced, flow's final report: +19.3 ps SS, +4.4 ps FF | r46 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner (sign-off's slack check, base) | r46 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass (base) | r46 |
-| port registers from the mean arrival | within 30 ps | port skew 17.0 ps base (`clk`, SS) | r46 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +21.7 ps SS, +176.6 ps FF, +146.1 ps TT, scan_shift +6,185.3 ps SS; reduced, sign-off: func +19.8 ps SS, +162.7 ps FF, +122.8 ps TT, scan_shift +6,292.6 ps SS | r46 |
+| hold at SS and FF | >= 0 | base, both modes: +21.5 ps SS, +5.9 ps FF (into a pool bank's write data, an SRAM path whose timing is typical only), +11.9 ps TT; reduced: +19.4 ps SS, +6.5 ps FF (into the head table's write data), +11.8 ps TT | r46 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r46 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r46 |
+| port registers from the mean arrival | within 30 ps | port skew 17.0 ps base (`clk`, SS); 15.7 ps reduced | r46 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5); at the reset codeword size of 1,800 bytes over seeds 1 to 8 of the four loads, 1.0000 at 25 of 32 load and seed pairs and 0.9996 to 0.9999 at the others (listed misses), and over seeds 1 to 128 at 376 of 512 (worst 0.9946) | r39, r45, r46 |
 | weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45 |
@@ -54,7 +53,7 @@ remain listed misses (see Open).
 | utilization, reduced | about 53% | 60.3% before placement, 60.8% placed, 64.8% final | r46 |
 | middle band, reduced | <= 60% | 62.4% placed (listed; the reduced outline's floorplan check fails on it) | r46 |
 | SLVT share | <= 32% of cells | 22.9% base, 22.1% reduced | r46 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.38% on VDD, 1.52% on VSS (sign-off) | r46 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.38% on VDD, 1.52% on VSS (sign-off); reduced 1.25% on VDD, 1.18% on VSS | r46 |
 | signal routing | M1 to M7 | M1 to M7 | r46 |
 | placed cells | about 50,000 (ceiling 100,000) | 84,825 synthesized; 104,090 final base, 104,551 reduced, over the ceiling (listed) | r46 |
 
@@ -203,7 +202,7 @@ Closed:
   base alone, and r41 (commit d184131) gave SIGNOFF OPEN on both outlines
   with routing open at the maps' pin faces alone (27 checks passed on the
   base, 28 on the reduced outline) and ended `make signoff: both sign-off
-  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical. r43 (commit 1c95668) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed); its sign-off runs and own checks ran as separate make targets, not as one `make signoff` (run record r43). r45 (commit a384a20, the RTL of d63bf05) gave SIGNOFF OPEN on both outlines with routing open on the four pending M4 items alone (26 checks passed on the base, 27 on the reduced outline, lock not applicable in that checkout), as separate make targets (run record r45). r46 (commit 0122264, the RTL of e85b3b9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (26 checks passed), as a separate make target (run record r46).
+  runs without a failure, every own check passed`. r42 (commit c9beae9) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed), and the reduced outline's run failed slack and electrical. r43 (commit 1c95668) gave SIGNOFF OPEN on the base with routing open on the four pending M4 items alone (27 checks passed); its sign-off runs and own checks ran as separate make targets, not as one `make signoff` (run record r43). r45 (commit a384a20, the RTL of d63bf05) gave SIGNOFF OPEN on both outlines with routing open on the four pending M4 items alone (26 checks passed on the base, 27 on the reduced outline, lock not applicable in that checkout), as separate make targets (run record r45). r46 (commit 0122264, the RTL of e85b3b9) gave SIGNOFF OPEN on both outlines with routing open on the four pending M4 items alone (26 checks passed on the base, 27 on the reduced outline), as separate make targets (run record r46).
 - Electrical on the reduced outline (r41): the layout tool's timer gives
   no slew to a net that case analysis holds constant, so the flow's limit
   repair and counts passed over the scan-enable tree, which left 40 pins at
@@ -211,9 +210,10 @@ Closed:
   the constraints' case analysis lifted, and sign-off's electrical check
   passed on both outlines in r41 (worst slew 248 ps base, 253 ps reduced).
 
-- Setup and the electrical limits (r46): sign-off gives +21.7 ps on the
-  base at SS, hold at least +5.9 ps at FF, worst slew 264 ps against 320
-  ps. In r45 both outlines passed (+35.5 and +29.8 ps).
+- Setup and the electrical limits on both outlines (r46): sign-off gives
+  +21.7 ps on the base and +19.8 ps on the reduced outline at SS, hold at
+  least +5.9 ps and +6.5 ps at FF, worst slew 264 ps and 260 ps against 320
+  ps.
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
@@ -303,9 +303,9 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   fails in round 2 rather than round 0, and it has not been read again
   against mutant 108.
 - The worst hold at FF is +5.9 ps on the base in sign-off (into a pool
-  bank's write data, an SRAM whose timing view is typical only) and +4.4 ps
-  on the reduced outline in the flow's final report (r46), met with little
-  margin.
+  bank's write data, an SRAM whose timing view is typical only) and +6.5 ps
+  on the reduced outline (the head table's write data), both in sign-off
+  (r46), met with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
@@ -389,10 +389,11 @@ e85b3b9. The base ran from 06:13 to 08:07 UTC:
 
     SIGNOFF OPEN dps_slice (not signed off): 26 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The reduced outline's whole sign-off began at 08:09 UTC, after the base's,
-since two runs side by side do not fit in memory (two attempts beside the
-base were stopped when free memory fell under 4 GB). It was still running
-at this landing.
+The reduced outline ran from 08:09 to 09:56 UTC, after the base's, since
+two runs side by side do not fit in memory (two attempts beside the base
+were stopped when free memory fell under 4 GB):
+
+    SIGNOFF OPEN dps_slice_shrink (not signed off): 27 passed; open: routing; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 Own checks on these layouts: `make compare-pins` (318 kept pins, 98 south
 pins moved up 7.020 um), and `check-vt`, `scan-sim`, `x-sim` and
@@ -401,7 +402,7 @@ pins moved up 7.020 um), and `check-vt`, `scan-sim`, `x-sim` and
 (62.4% against 60%, listed). `.ci/run`, which calls `make ci`, passed with
 an empty `HOME` in a clean clone of commit 0122264. No single `make
 signoff` has run on these layouts, so commit 0122264 is not a release
-candidate. `runs/signoff.csv` holds the figures of r46 for the base and of r45 for the reduced outline. The
+candidate. `runs/signoff.csv` holds the figures of r46 for both outlines. The
 integration notes give the pins, outlines, views and known limits.
 
 ## Building
