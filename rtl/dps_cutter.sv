@@ -32,6 +32,7 @@ module dps_cutter #(
   input  logic               deq_resp_valid,
   input  logic [6:0]         deq_resp_queue,
   input  logic [13:0]        deq_resp_len,
+  input  logic [13:0]        deq_soon_len,
   input  logic [31:0]        deq_resp_handle,
   input  logic [5:0]         deq_resp_tag,
   input  logic [11:0]        deq_resp_slot,
@@ -222,6 +223,7 @@ module dps_cutter #(
   // PREFETCH BUFFER
   logic [1:0]        e_state [BUFFERS];
   logic [6:0]        e_queue [BUFFERS];
+  logic [6:0]        e_queue_now [BUFFERS]; // with the queue of the entry written on this edge
   logic [BUFFERS-1:0] e_behind;     // another entry of the queue comes first
   logic [BUFFERS-1:0] e_load;       // holds a queue's packet whose first cost is still to be worked out
   logic [BUFFERS-1:0] e_promoted;   // copied into the head table, released next cycle
@@ -412,8 +414,6 @@ module dps_cutter #(
   // DEQUEUE
   logic [QUEUES-1:0] need_fetch;
   logic [QUEUES-1:0] may_prefetch;
-  logic [QUEUES-1:0] deq_ranked;
-  logic [QUEUES-1:0] deq_candidates;
   logic              room_hot;
   logic [QUEUES-1:0] hot_first;
   logic [QUEUES-1:0] hot_second;
@@ -429,7 +429,6 @@ module dps_cutter #(
   logic [BUFFERS-1:0] free_entries;
   logic [BUFFERS-1:0] alloc_onehot;
   logic [ENTRY_BITS:0] free_count;
-  logic              alloc_behind;
   logic [DEQ_LATENCY-1:1] hist_valid;
   logic [6:0]        hist_queue [DEQ_LATENCY-1:1];
   logic [ENTRY_BITS-1:0] deq_req_entry;
@@ -442,6 +441,9 @@ module dps_cutter #(
   logic [2:0]        resp_chan;
   logic              resp_open;
   logic              resp_fills;
+  logic              soon_fills;    // resp_fills of this cycle's response, worked out a cycle ahead
+  logic              soon_known;    // that response is its queue's first next packet
+  logic [6:0]        soon_known_queue;
   logic [QUEUES-1:0] resp_q_hit;
 
   // RETURNS TO THE POOL
@@ -619,7 +621,7 @@ module dps_cutter #(
   for (genvar e = 0; e < BUFFERS; e++) begin : g_s2_hit
     assign s2_next_hit[e] = (e_state[e] == ENTRY_NEXT) & ~e_behind[e] & (e_queue[e] == s2_queue);
     assign s2_cur_hit[e] = (e_state[e] == ENTRY_CUR) & (e_queue[e] == s2_queue);
-    assign s2_own_hit[e] = ((e_state[e] == ENTRY_NEXT) | (e_state[e] == ENTRY_WAIT)) & (e_queue[e] == s2_queue);
+    assign s2_own_hit[e] = ((e_state[e] == ENTRY_NEXT) | (e_state[e] == ENTRY_WAIT)) & (e_queue_now[e] == s2_queue);
   end
 
   // A packet that arrives in the cycle that S2 needs it is taken at once, rather than as a load a few cycles later.
@@ -935,15 +937,22 @@ module dps_cutter #(
     assign need_fetch[q] = q_pool_nz[q] & ~q_deq[q] & ~q_cur[q];
     logic       used_more;
     logic       idle_more;
+    logic       fills_now;
     // A pick that uses the next packet already covers its own segment, so it asks for a replacement only
     // for a following pick in its codeword, and not when the packet behind the one taken may reach the end of
-    // the codeword. The want flags still describe the picked segment in that cycle. A second next packet waits
-    // until the first has arrived and is known to end with room left, unless no other queue of the channel
-    // holds packets. A packet that the codeword does not reach goes back to the pool once the buffer runs short.
-    assign used_more = s1_use[q] & q_want[q][1] & ~q_fills[q] & (q_own[q] == 2'h1);
+    // the codeword. That packet's answer, when it arrives in the pick's cycle, decides in place of the guess
+    // that it is as long as the one taken. The want flags still describe the picked segment in that cycle. A
+    // second next packet waits until the first has arrived and is known to end with room left, unless no other
+    // queue of the channel holds packets. A packet that the codeword does not reach goes back to the pool once
+    // the buffer runs short.
+    assign fills_now = (soon_known & (soon_known_queue == 7'(q))) ? soon_fills : q_fills[q];
+    assign used_more = s1_use[q] & q_want[q][1] & ~fills_now & (q_own[q] == 2'h1);
     assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])))
                        & (~q_own_nz[q] | chan_alone[q / 16] | (~q_deq[q] & ~resp_q_hit[q] & ~q_fills[q]));
-    assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & used_more;
+    // A pick that takes the queue's only packet while the next pick needs another asks for it at once, at the
+    // rank of a replacement, because that pick is one turn away.
+    assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
+                            & (used_more | (s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
     assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
     assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
                              & (used_more | (~s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
@@ -961,23 +970,51 @@ module dps_cutter #(
   // a pick that continues its codeword comes first, because its next turn is five cycles away, then any packet
   // for the open codeword's queue, a hot queue with no packet in hand, any queue with no packet, and a second
   // packet for a hot queue. Prefetches other than replacements leave two entries free for queues with no packet.
+  // A second packet is fetched ahead only for the open codeword's queue, or on a channel where at most one queue
+  // holds packets. Elsewhere the hot set moves on before such packets are used, and the entries they hold are
+  // missed by the open codewords.
+  logic [QUEUES-1:0] alone_mask;
+  for (genvar q = 0; q < QUEUES; q++) begin : g_alone_mask
+    assign alone_mask[q] = chan_alone[q / 16];
+  end
+
   assign room_hot = free_count >= (ENTRY_BITS + 1)'(3);
   assign hot_first = hot[QUEUES-1:0] & (need_fetch | (room_hot ? urgent_fetch : '0));
-  assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch) : '0;
+  assign hot_second = room_hot ? (hot[QUEUES-1:0] & may_prefetch & alone_mask) : '0;
   logic [QUEUES-1:0] open_first;
   for (genvar c = 0; c < CHANNELS; c++) begin : g_open_first
-    assign open_first[c*16 +: 16] = (hot_first[c*16 +: 16] | hot_second[c*16 +: 16]) & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
+    assign open_first[c*16 +: 16] = (hot_first[c*16 +: 16] | (room_hot ? (hot[c*16 +: 16] & may_prefetch[c*16 +: 16]) : 16'h0)) & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
   end
-  assign deq_ranked = (|(hot[QUEUES-1:0] & replace_now)) ? (hot[QUEUES-1:0] & replace_now) : (|open_first) ? open_first : (|hot_first) ? hot_first : (|need_fetch) ? need_fetch : hot_second;
-  assign deq_candidates = deq_ranked & ~spare_hit;
-  assign deq_onehot = (|(deq_candidates & deq_upper)) ? first_set_queue(deq_candidates & deq_upper) : first_set_queue(deq_candidates);
-  assign deq_issue = (|deq_candidates) & (free_count != '0) & ~splice_held & ~rst;
+  // Each rank takes its round-robin choice on its own, side by side, and the first rank with a candidate
+  // selects among the choices, so that the rank's test does not lie in front of the round robin.
+  localparam int RANKS = 5;
+  logic [QUEUES-1:0] rank_cand [RANKS];
+  logic [QUEUES-1:0] rank_onehot [RANKS];
+  logic [RANKS-1:0]  rank_any;
+  logic [RANKS-1:0]  rank_take;
+  assign rank_cand[0] = hot[QUEUES-1:0] & replace_now & ~spare_hit;
+  assign rank_cand[1] = open_first & ~spare_hit;
+  assign rank_cand[2] = hot_first & ~spare_hit;
+  assign rank_cand[3] = need_fetch & ~spare_hit;
+  assign rank_cand[4] = hot_second & ~spare_hit;
+  for (genvar k = 0; k < RANKS; k++) begin : g_rank
+    assign rank_any[k] = |rank_cand[k];
+    assign rank_onehot[k] = (|(rank_cand[k] & deq_upper)) ? first_set_queue(rank_cand[k] & deq_upper) : first_set_queue(rank_cand[k]);
+    if (k == 0) begin : g_first
+      assign rank_take[k] = rank_any[k];
+    end else begin : g_later
+      assign rank_take[k] = rank_any[k] & ~(|rank_any[k-1:0]);
+    end
+  end
+  always_comb begin
+    deq_onehot = '0;
+    for (int k = 0; k < RANKS; k++) begin
+      deq_onehot = deq_onehot | (rank_take[k] ? rank_onehot[k] : '0);
+    end
+  end
+  assign deq_issue = (|rank_any) & (free_count != '0) & ~splice_held & ~rst;
   assign deq_choice = encode_queue(deq_onehot);
   assign alloc_onehot = deq_issue ? first_set_entry(free_entries) : '0;
-  // A queue asks again in the cycle its last answer arrives, so an entry leaving the queue's count in
-  // this cycle, by S2 or by that answer, is not ahead of the new one.
-  assign alloc_behind = (|(deq_onehot & q_own_nz[QUEUES-1:0])) & ~(s2_from_next & s2_found & (|(deq_onehot & s2_hit)))
-                        & ~(resp_need & (|(deq_onehot & resp_q_hit)));
 
   // The pointer holds the last queue served and starts on the top one, so that queue 0 comes first.
   always_ff @(posedge clk) begin
@@ -994,7 +1031,7 @@ module dps_cutter #(
 
   always_ff @(posedge clk) begin
     deq_req_queue <= deq_choice;
-    deq_req_entry <= encode_entry(alloc_onehot);
+    deq_req_entry <= encode_entry(first_set_entry(free_entries));
   end
 
   // DEQUEUE RESPONSES
@@ -1010,6 +1047,28 @@ module dps_cutter #(
   assign resp_chan = deq_resp_queue[6:4];
   assign resp_open = ch_cwo[resp_chan] & (ch_cwp[resp_chan] == deq_resp_queue[3:0]);
   assign resp_fills = resp_open ? (deq_resp_len > {2'h0, ch_slack[resp_chan]}) : (deq_resp_len > {2'h0, cfg_cw_bytes});
+
+  // The same comparison a cycle ahead, from the length that the pool gives beside the next pointer, for the fetch
+  // choice in the response's cycle. The room, the queue's current packet and the entry's order are then a cycle
+  // old, which only steers a fetch.
+  logic [6:0] soon_queue;
+  logic [2:0] soon_chan;
+  logic       soon_open;
+  logic       soon_first;
+  assign soon_queue = hist_queue[DEQ_LATENCY-1];
+  assign soon_chan = soon_queue[6:4];
+  assign soon_open = ch_cwo[soon_chan] & (ch_cwp[soon_chan] == soon_queue[3:0]);
+  assign soon_first = hist_valid[DEQ_LATENCY-1] & q_cur[soon_queue] & ~(|(e_behind & (BUFFERS'(1) << hist_entry[DEQ_LATENCY-1])));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      soon_known <= 1'b0;
+    end else begin
+      soon_known <= soon_first;
+    end
+    soon_known_queue <= soon_queue;
+    soon_fills <= soon_open ? (deq_soon_len > {2'h0, ch_slack[soon_chan]}) : (deq_soon_len > {2'h0, cfg_cw_bytes});
+  end
 
   // RETURNS TO THE POOL
   // While fewer than eight entries are free, a next packet of a queue outside the hot set goes back to the head of
@@ -1050,7 +1109,7 @@ module dps_cutter #(
     end
     for (int e = 0; e < BUFFERS; e++) begin
       scan_now[e] = 32'(scan_step) == e % SCAN_STEPS;
-      scan_queue[e / SCAN_STEPS] = scan_queue[e / SCAN_STEPS] | (scan_now[e] ? e_queue[e] : 7'h0);
+      scan_queue[e / SCAN_STEPS] = scan_queue[e / SCAN_STEPS] | (scan_now[e] ? e_queue_now[e] : 7'h0);
     end
     for (int k = 0; k < 3; k++) begin
       scan_cold[k] = ~hot[scan_queue[k]];
@@ -1220,11 +1279,24 @@ module dps_cutter #(
       end
     end
 
+    // The queue and order flag of a new entry are written an edge after the entry, from the request registers,
+    // which keeps the long choice of the fetch off the entries. In that first cycle the queue is read from the
+    // request, and the order flag is read by no check. The queue's entry count then holds the new entry, and
+    // the entry is behind another when the count is two: an entry that left the queue in the choice's cycle,
+    // by S2 or by its answer, has already left the count. No entry of a queue being fetched goes back.
+    logic written;
+    logic behind_clear;
+    assign written = deq_req_valid & (deq_req_entry == ENTRY_BITS'(e));
+    assign e_queue_now[e] = written ? deq_req_queue : e_queue[e];
+    assign behind_clear = (s2_last_hit & s2_found & s2_own_hit[e]) | (deq_resp_valid & resp_need & (e_queue_now[e] == deq_resp_queue));
+
     always_ff @(posedge clk) begin
-      if (alloc_onehot[e]) begin
-        e_queue[e] <= deq_choice;
-        e_behind[e] <= alloc_behind;
-      end else if ((s2_last_hit & s2_found & s2_own_hit[e]) | (deq_resp_valid & resp_need & (e_queue[e] == deq_resp_queue))) begin
+      if (written) begin
+        e_queue[e] <= deq_req_queue;
+      end
+      if (written) begin
+        e_behind[e] <= q_own[deq_req_queue][1] & ~behind_clear;
+      end else if (behind_clear) begin
         e_behind[e] <= 1'b0;
       end
       if (resp_hit[e]) begin
@@ -1316,13 +1388,18 @@ module dps_cutter #(
       .gclk        (pool_gclk)
     );
 
+    // Whether the count is above zero is kept in a register of its own, as the fetch choice reads it first.
+    logic pool_nz_r;
     always_ff @(posedge pool_gclk) begin
       if (rst) begin
         pool_r <= '0;
+        pool_nz_r <= 1'b0;
       end else if (inc_hit[q]) begin
         pool_r <= inc_value;
+        pool_nz_r <= inc_value != 12'h0;
       end else begin
         pool_r <= dec_value;
+        pool_nz_r <= dec_value != 12'h0;
       end
     end
 
@@ -1369,7 +1446,7 @@ module dps_cutter #(
     assign q_rem[q] = rem_r;
     assign q_want[q] = want_r;
     assign q_pool[q] = pool_r;
-    assign q_pool_nz[q] = pool_r != 12'h0;
+    assign q_pool_nz[q] = pool_nz_r;
     assign q_cur[q] = cur_r;
     assign q_deq[q] = deq_r;
     assign q_own[q] = own_r;

@@ -8,6 +8,7 @@ module dps_pool (
   input  logic        rd_valid,
   input  logic [11:0] rd_slot,
   output logic [11:0] rd_next,      // next pointer, three cycles after the request
+  output logic [13:0] rd_len,       // length field, three cycles after the request
   output logic [63:0] rd_data,      // whole slot, four cycles after the request
 
   // WRITE PORT
@@ -425,6 +426,7 @@ module dps_pool (
 
   // NEXT POINTER
   assign rd_next = found3_hit ? found3_data[63:52] : pair_out[read3_pair][63:52];
+  assign rd_len = found3_hit ? found3_data[51:38] : pair_out[read3_pair][51:38];
 
   // MUX TREE
   logic        west_gclk;

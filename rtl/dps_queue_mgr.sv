@@ -48,6 +48,7 @@ module dps_queue_mgr #(
   output logic        deq_resp_valid,
   output logic [6:0]  deq_resp_queue,
   output logic [13:0] deq_resp_len,
+  output logic [13:0] deq_soon_len,  // length of the response due next cycle
   output logic [31:0] deq_resp_handle,
   output logic [5:0]  deq_resp_tag,
   output logic [11:0] deq_resp_slot,
@@ -63,6 +64,7 @@ module dps_queue_mgr #(
   output logic        pool_rd_valid,
   output logic [11:0] pool_rd_slot,
   input  logic [11:0] pool_rd_next,
+  input  logic [13:0] pool_rd_len,
   input  logic [63:0] pool_rd_data,
   output logic        pool_wr_valid,
   output logic [11:0] pool_wr_slot,
@@ -701,6 +703,7 @@ module dps_queue_mgr #(
   assign deq_resp_valid = read4_kind == READ_DEQ;
   assign deq_resp_queue = read4_queue;
   assign deq_resp_len = pool_rd_data[51:38];
+  assign deq_soon_len = pool_rd_len;
   assign deq_resp_handle = pool_rd_data[37:6];
   assign deq_resp_tag = pool_rd_data[5:0];
   assign deq_resp_slot = read4_slot;

@@ -164,6 +164,7 @@ module dps_slice #(
   logic        pool_rd_valid;
   logic [11:0] pool_rd_slot;
   logic [11:0] pool_rd_next;
+  logic [13:0] pool_rd_len;
   logic [63:0] pool_rd_data;
   logic        pool_wr_valid;
   logic [11:0] pool_wr_slot;
@@ -190,6 +191,7 @@ module dps_slice #(
   logic        deq_resp_valid;
   logic [6:0]  deq_resp_queue;
   logic [13:0] deq_resp_len;
+  logic [13:0] deq_soon_len;
   logic [31:0] deq_resp_handle;
   logic [5:0]  deq_resp_tag;
   logic [11:0] deq_resp_slot;
@@ -423,6 +425,7 @@ module dps_slice #(
     .deq_resp_valid  (deq_resp_valid),
     .deq_resp_queue  (deq_resp_queue),
     .deq_resp_len    (deq_resp_len),
+    .deq_soon_len    (deq_soon_len),
     .deq_resp_handle (deq_resp_handle),
     .deq_resp_tag    (deq_resp_tag),
     .deq_resp_slot   (deq_resp_slot),
@@ -436,6 +439,7 @@ module dps_slice #(
     .pool_rd_valid   (pool_rd_valid),
     .pool_rd_slot    (pool_rd_slot),
     .pool_rd_next    (pool_rd_next),
+    .pool_rd_len     (pool_rd_len),
     .pool_rd_data    (pool_rd_data),
     .pool_wr_valid   (pool_wr_valid),
     .pool_wr_slot    (pool_wr_slot),
@@ -457,6 +461,7 @@ module dps_slice #(
     .rd_valid (pool_rd_valid),
     .rd_slot  (pool_rd_slot),
     .rd_next  (pool_rd_next),
+    .rd_len   (pool_rd_len),
     .rd_data  (pool_rd_data),
     .wr_valid (pool_wr_valid),
     .wr_slot  (pool_wr_slot),
@@ -493,6 +498,7 @@ module dps_slice #(
     .deq_resp_valid  (deq_resp_valid),
     .deq_resp_queue  (deq_resp_queue),
     .deq_resp_len    (deq_resp_len),
+    .deq_soon_len    (deq_soon_len),
     .deq_resp_handle (deq_resp_handle),
     .deq_resp_tag    (deq_resp_tag),
     .deq_resp_slot   (deq_resp_slot),
