@@ -295,10 +295,12 @@ bench:
 
 # Listed misses of the bench: runs that fail on the current RTL and stand in signoff/pending, one plusargs entry a
 # line. They stay out of design.json, because sign-off's bench and mutant checks need a bench that passes.
-# bench-rate runs the decision rate at the reset registers over seeds 1 to 8 of each load, one load a line, which
-# is too long for sign-off's bench and mutant runs.
+# bench-rate runs the decision rate at the reset registers: each of the four loads over seeds 1 to 32, one load and
+# seed a line, too long for sign-off's bench and mutant runs. Both lists run under both simulators, since each draws
+# its own packets from a seed, RATE_JOBS lines at a time; a line fails when either run fails.
 BENCH_MISSES := tests/cases/bench_misses.txt
 BENCH_RATE := tests/cases/bench_rate.txt
+RATE_JOBS ?= 4
 
 bench-misses: LIST := $(BENCH_MISSES)
 bench-misses: LIST_DIR := $(BENCH_DIR)/misses
@@ -309,15 +311,25 @@ bench-misses bench-rate:
 	@rm -rf $(LIST_DIR) && mkdir -p $(LIST_DIR)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(LIST_DIR)/verilator \
 	  -o $(BENCH_TOP) $(SIM_FILES) $(call log_to,$(LIST_DIR)/verilate.log)
+	@test -s $(LIST) || { echo "$(LIST) names no runs" >&2; exit 1; }
+	@jobs=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  ( $(SIM) $$args +period_ns=$(PERIOD_NS) > $(LIST_DIR)/$$name.sim.log 2>&1 || true; \
+	    $(LIST_DIR)/verilator/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $(LIST_DIR)/$$name.verilator.log 2>&1 || true ) & \
+	  jobs=$$((jobs + 1)); \
+	  if [ $$jobs -ge $(RATE_JOBS) ]; then wait -n; jobs=$$((jobs - 1)); fi; \
+	done < $(LIST); \
+	wait
 	@failed=0; runs=0; \
 	while read -r args; do \
-	  runs=$$((runs + 1)); \
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
-	  log=$(LIST_DIR)/$$name.verilator.log; \
-	  $(LIST_DIR)/verilator/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
-	  if $(call bench_passed,$$log); then echo "PASS $$log"; else echo "FAIL $$log"; grep -m 1 'BENCH FAIL' $$log; failed=1; fi; \
+	  for log in $(LIST_DIR)/$$name.sim.log $(LIST_DIR)/$$name.verilator.log; do \
+	    runs=$$((runs + 1)); \
+	    if $(call bench_passed,$$log); then echo "PASS $$log"; else echo "FAIL $$log"; grep -m 1 'BENCH FAIL' $$log || true; failed=1; fi; \
+	  done; \
 	done < $(LIST); \
-	test $$runs -gt 0 || { echo "$(LIST) names no runs" >&2; exit 1; }; \
+	echo "$@: $$runs runs"; \
 	exit $$failed
 
 # Cases of the bench's own assertions, each a run on a bad input that must fail with the assertion's message.
