@@ -15,18 +15,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-# On the reduced outline the gcells beside the west end of the east map, below it, where the cutter's wires
-# cross towards the east, held most of the edges in the held-back share, and the detailed router left
-# shorts there that no mending round removed (run r47). There more is held back, so that global routes
-# pass around the spot.
-set routing_region_adjustments {shrink {259.0 58.0 272.0 72.0} {M2 M3 M4 M5 M6 M7} 0.45}
-foreach {outlines region layers adjustment} $routing_region_adjustments {
-  if {$outline in $outlines} {
-    foreach layer $layers {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-    }
-  }
-}
 global_route -congestion_report_file [file join $build 9_groute.congestion.rpt] -verbose
 
 # ANTENNAS
