@@ -155,17 +155,17 @@ Two outlines
 ===========  ==============================  ===========================  =====================
 outline      die (um)                        core (um)                    utilization, placed
 ===========  ==============================  ===========================  =====================
-base         430.056 x 108.540 from y 0      428.976 x 107.460            54.2%
-reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            60.8%
+base         430.056 x 108.540 from y 0      428.976 x 107.460            55.1%
+reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            62.2%
 ===========  ==============================  ===========================  =====================
 
 The reduced outline gives up a strip of 7.02 um, 6% of the base die height
 rounded up to whole pairs of rows, along the whole south edge. The base die is
 fixed by the specification's die area goal (at most 46,682 um2) at an aspect
-of 4:1. The netlist of the RTL frozen with the cutter's prefetch and the rate
-fix, and of its later fixes, fills 51.8% of it before placement, counted without taps
-(runs r45 and r46), where the specification asks for 44% at the outline's freeze. The placed
-figures of the table are those of run r46. The die could not grow with the RTL, because
+of 4:1. The netlist of the RTL at the head of the branch fills 52.6% of it
+before placement, counted without taps (run r47), where the specification asks
+for 44% at the outline's freeze. The placed figures of the table are those of
+run r47. The die could not grow with the RTL, because
 its area is fixed. The reduced outline is laid out from the base's netlist
 after its scan stitch, so both outlines hold the same logic, scan flops and
 chains. Both outlines share the base outline's coordinates in the layout database, so the reduced
@@ -263,27 +263,14 @@ on the two models written in one session with both corners loaded
 
 Release 1.0 is commit a06c80f. Its views of both outlines come from the
 layouts that run r32 rebuilt from a clean checkout and signed off as open on
-the maps' pin faces alone. Both pass their check, and both layouts still
-carry the router markers at the maps' pin faces of the section Known limits.
-Commit afd82cd later changes the filler's channel choice (run record r34).
-The layouts of that change, with the ECO of commit 604dd22, pass the same
-view check, and their whole sign-off (run r38) fails DRC on one V0 marker in
-each outline. The stream fix with the ECO's M1 crossing step (commit
-a3cf415, run r40) passes the view check on both outlines. With the limit
-repair under lifted case analysis (commit 51a25db), the layouts of run r41
-pass the view check on both outlines, and both outlines' whole sign-offs of
-commit d184131 are open on the maps' pin faces alone; commit d184131 is a
-release candidate, so these views do not yet replace release 1.0. The layouts of
-commit 1c95668 (run r43), whose synthesis builds the filler's compares and the
-cutter's fetch choice with time in hand, pass the view check on both outlines,
-with a ``clk`` minimum period at SS of 1,072.0 ps on the base and 1,092.1 ps on the
-reduced outline. The layouts of commit d63bf05 (run r45), which changes the
-filler's reload rule and channel choice, pass the view check on both outlines,
-with a ``clk`` minimum period at SS of 1,081.0 ps on the base and 1,089.8 ps on
-the reduced outline. The layouts of commit e85b3b9 (run r46), which mends the
-pool's write buffer, pass the view check on both outlines, with a ``clk``
-minimum period at SS of 1,097.4 ps on the base and 1,095.2 ps on the reduced
-outline, and these are the views of the RTL at the head of the branch. The reduced outline's LEF and
+the maps' pin faces alone; both pass their check. The views of the RTL at the
+head of the branch come from the layouts of commit 92f9c25 (run r47), which
+pass the view check on both outlines, with a ``clk`` minimum period at SS of
+1,055.1 ps on the base and 1,099.8 ps on the reduced outline. They are not a
+release: the block is not signed off, the reduced outline's layout holds
+four shorts (section Known limits), and no single ``make signoff`` has run
+on them. Both carry the router markers at the maps' pin faces of the section
+Known limits. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -342,17 +329,28 @@ figures.
   its obstruction. The router leaves 397 markers on M4 at the two maps' pin
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
-- Utilization is 51.8% of the base core outside the macros before placement
-  in the layouts of runs r45 and r46, not the 44% planned, because the
-  cutter's prefetch and its later fixes added cell area after the die area
-  was fixed. The reduced outline's middle band places at 62.4% (run r46),
-  over the 60% that the plan sets for it.
+- The reduced outline's layout of run r47 holds four shorts (three on M6,
+  one on M4) and ten other router markers (cut spacing on V3 and V6,
+  end-of-line rules on M4 and M6, a corner spacing on M4) beside the west end of the east map, at x
+  262 to 271 um and y 63 to 90 um, where the cutter's wires crowd. Its
+  sign-off fails routing and LVS on them. The base outline's layout has no
+  such marker. The reduced outline's views must not be used until that
+  layout is routed again without them.
+- Utilization is 52.6% of the base core outside the macros before placement
+  (run r47), not the 44% planned, because the cutter's prefetch and its later
+  fixes added cell area after the die area was fixed. The reduced outline's
+  middle band places at 62.8% (run r47), over the 60% that the plan sets for
+  it.
 - At the reset codeword size of 1,800 bytes, with five channels busy, the
-  slice makes one decision per cycle at most spreads of the backlog but not
-  at all: over 512 load and seed pairs of the bench, 376 give one per edge
-  and the worst gives 0.9946 (run r46). A lost edge follows a next packet
-  that the cutter fetched late. At 256-byte codewords every load of the
-  bench gives one decision per cycle.
+  slice makes one decision per cycle at nearly every spread of the backlog
+  but not at all: of the bench's 512 load and seed pairs, all give one per
+  edge in Verilator and 493 in the four-state simulator, which draws other
+  packets from the same seeds; the others lose one to three edges of 8,000,
+  0.9996 at the worst (run r47). A lost edge comes when one channel has just
+  opened a codeword on a queue with one packet in hand while another
+  channel's open queue waits for the cost of its queue's last packet in the
+  pool. At 256-byte codewords every load of the bench gives one decision per
+  cycle.
 - In release 1.0 the decision rate falls to 0.55 decisions per edge under a
   stream of one 64-byte descriptor an edge to the queues of five channels in
   turn, with no backlog built ahead, because a channel served ahead of the

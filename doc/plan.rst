@@ -319,15 +319,24 @@ follows:
   second one, so that the pick after it also finds its packet. The second
   request waits until the first packet is in the buffer and is known to end
   with room left in the codeword, unless no other queue of the channel holds
-  packets. The first packet of the open codeword's queue is compared with the
+  packets. Such a second packet is fetched only for the open codeword's queue,
+  or on a channel where at most one queue holds packets: with more, the hot
+  set moves on before it is used, and the entries it holds are missed by the
+  open codewords. The first packet of the open codeword's queue is compared with the
   channel's room as it arrives, and that of another queue with a whole
   codeword. After every pick the queue's first next packet is compared again,
   a cycle after S2, with the room that S2 left.
 - A pick that uses a next packet counts it as gone from S1. It asks for a
   replacement a cycle after the pick only when its segment leaves the
-  codeword open and the packet behind it ends with room left. A packet still
-  on its way is taken to be as long as the one that S2 took last, because a
-  queue one packet behind asks at its pick, in the cycle that packet arrives.
+  codeword open and the packet behind it ends with room left. When the answer for that
+  packet arrives in the pick's cycle, its own length decides: the queue
+  manager passes on the length field that the pool reads beside the next
+  pointer, a cycle before the answer, and the cutter compares it with the
+  room a cycle ahead. A packet still on its way otherwise is taken to be as
+  long as the one that S2 took last.
+- A pick that takes its queue's only packet, while the next pick of the
+  codeword needs another, asks for it at the rank of a replacement, since
+  that pick is one turn away.
 
 A guess can still fetch a next packet that its codeword does not reach, and
 with sixteen busy queues a channel its queue opens a codeword again only
@@ -352,7 +361,12 @@ Requests go in this order: a replacement asked for by a pick, any packet for
 the open codeword's queue, a hot queue with no packet in hand, any queue with
 no packet, then a second packet for a hot queue. Prefetches other than replacements leave two entries free for queues
 with no packet, which keeps a channel whose open codeword waits for its
-queue's packet from blocking the others.
+queue's packet from blocking the others. Each of the five ranks takes its
+round-robin choice on its own, and the first rank that has a candidate
+selects among the five results, so that the rank test does not stand in
+front of the round robin. A new entry's queue and order flag are written an
+edge after the entry, from the request registers; the order flag is then
+read from the queue's entry count, which by that edge holds the new entry.
 
 The buffer holds at most two entries a queue, because each entry's order
 flag says only whether another entry of its queue comes first. In the steady
@@ -369,14 +383,17 @@ codewords close in mid-packet, 4, 8 and 16 busy queues a channel of 64-byte
 packets filled ahead also give one decision per edge. The loads of
 ``rate_reset_cw`` keep five channels at about 200 queued descriptors (fed) or
 fill them with 700 each ahead, over 16 or 3 busy queues a channel, with
-64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 8
-(``make bench-rate``) they give one decision per edge at 25 of the 32 load
-and seed pairs, and over seeds 1 to 128 at 376 of 512, with 0.9946 at the
-worst (run r46). The edges still lost follow a next packet asked for late,
-mostly because the packet ahead of it, still on its way, was guessed to
-reach the end of the codeword. With 64-byte packets the load needs a pool
-read for 27 of every 28 decisions, so the pool's one read a cycle is 97%
-busy and a late fetch is seldom made up.
+64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 128
+they give one decision per edge at all 512 load and seed pairs in Verilator
+and at 493 in the four-state simulator, which draws other packets from the
+same seeds; the others lose one to three edges of 8,000, 0.9996 at the worst
+(run r47). In such an edge one channel has just opened a codeword on a queue
+with one packet in hand, and its replacement, asked for at the pick, is
+eligible eight cycles later, while another channel's open queue waits for
+the cost of its queue's last packet in the pool. With 64-byte packets the
+load needs a pool read for 27 of every 28 decisions, so the pool's one read
+a cycle is about 97% busy and a late fetch is seldom made up; fetching
+ahead for every opener costs more reads than it saves (run r47).
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search. Two writes a cycle
@@ -597,11 +614,11 @@ band held 55.4% with the base at 44.0% (run r16) and 57.7% with the base at
 so it would reach about 58% at the limit.
 
 The limit of 50% is not met, and the floorplan stage and the floorplan check
-hold 53% instead. This is a listed miss. The netlist fills 51.8% of the base
-core before placement (runs r45 and r46), because the cutter's prefetch and
-the later rate and weight mends added cells after the die was fixed. The
-cost falls on the reduced middle band, which placed at 62.4% with that
-netlist (run r46), over its own limit.
+hold 53% instead. This is a listed miss. The netlist fills 52.6% of the base
+core before placement (run r47), because the cutter's prefetch and the later
+rate and weight mends added cells after the die was fixed. The cost falls on
+the reduced middle band, which placed at 62.8% with that netlist (run r47),
+over its own limit.
 
 The width is no longer set by the maps. The two maps lie turned at the two
 ends of the north edge, and the centre gap between their read ports takes the
@@ -907,19 +924,13 @@ the queues' entry counts and the divider's saturation flag. It then gives
 80,656 cells and 30,573.1 um2 with the macros, and the base fills 49.8% of its
 core outside the macros before placement.
 
-The returns to the pool and the credit reload rule of run record r44 bring
-synthesis to 84,613 cells and 31,070.7 um2 with the macros, of which the
-cutter has 5,126 um2 against 4,671 and the queue manager 1,581 against
-1,563. The base then fills 51.7% of its core outside the macros before
-placement. At 52.0% (commit 08e01e8) the reduced outline's middle band
-placed at 62.5%, over its limit of 60%. Neither outline routed at that size: global routing ended
-with 11,013 tracks over capacity on the reduced outline, and on the base its
-first pass left 6,409 with setup 30.7 ps short, most of them at the mouths of
-the centre gap beside the maps' pin faces, where the cutter's cells crowd
-(run record r44). The die is fixed by its area
-goal, so the next layout needs about 500 um2 less logic.
-
-The reload rule of run record r45 gives 84,680 cells in synthesis, and the
-pool's write-buffer fix of run record r46 84,825 and 31,089.1 um2 with the macros,
-and the base fills 51.8% of its core before placement. Both outlines route,
-the reduced one with its middle band at 62.4% (run record r46).
+The RTL at the head of the branch (commit 92f9c25, run record r47) gives
+87,213 cells and 31,312.2 um2 with the macros in synthesis, of which the
+cutter has 37,630 cells and 5,407.6 um2. The base fills 52.6% of its core
+outside the macros before placement. The base routes with the markers at
+the maps' pin faces alone. The reduced outline places its middle band at
+62.8% and is left with four shorts and ten other router markers at the
+east mouth of the centre gap, beside the east map's west end, where the
+cutter's cells crowd, as they did when the base filled 52.0% (run record
+r44). The die is fixed by its area goal, so the logic has to shrink before
+the reduced outline routes cleanly at this size.
