@@ -139,6 +139,22 @@ r46    e85b3b9   final, base       +13.6       0           +21.7 / +7.5      0 (
 r46    e85b3b9   final, reduced    +14.1       0           +19.3 / +4.4      0 (1044)  397    15,886
 r46    0122264   sign-off, base    +21.7       0           +21.5 / +5.9      0 (126)   397    15,741
 r46    0122264   sign-off, red.    +19.8       0           +19.4 / +6.5      0 (1044)  397    15,886
+r47    92f9c25   global route,     +24.8       0           +15.8 / +1.1      0 (1089)  \-     \-
+                 base
+r47    92f9c25   global route,     +1.6        0           +5.5 / -0.0       0 (4328)  \-     \-
+                 reduced
+r47    92f9c25   detailed route,   +47.7       0           +17.2 / +2.5      0 (1089)  397    \-
+                 base
+r47    92f9c25   detailed route,   -0.5        -0.5        +7.9 / +1.1       0 (4328)  410    \-
+                 reduced
+r47    92f9c25   final, base       +53.8       0           +23.6 / +7.5      0 (1089)  397    15,891
+r47    92f9c25   final, reduced    +11.2       0           +23.7 / +7.2      0 (4328)  411    16,081
+r47    92f9c25   sign-off, base    +61.7       0           +23.6 / +7.1      0 (1089)  397    15,891
+r47    92f9c25   sign-off, red.    +23.6       0           +23.0 / +6.9      0 (4328)  411    16,081
+r47    8ecca63   global route,     +3.1        0           +6.4 / -0.1       0 (5724)  \-     \-
+                 reduced
+r47    8ecca63   detailed route,   -37.6       -37.6       +11.5 / +2.2      0 (5724)  404    \-
+                 reduced
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -147,10 +163,10 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. They come from the layouts of run r46.
+pictures, likewise scaled. They come from the layouts of run r47.
 
 ``signoff.csv`` is written by ``signoff run --record`` (both outlines' rows
-come from run r46) and compared by sign-off's record check.
+come from run r47) and compared by sign-off's record check.
 
 Records:
 
@@ -246,3 +262,7 @@ Records:
 * ``r46_pool_write.rst``: a lost write in the pool's write buffer mended, a
   fetch choice that meets the rate at the reset codeword size but not the
   clock, and both outlines laid out with the pool's fix and signed off.
+* ``r47_fetch_choice.rst``: the fast fetch choice restructured to meet the
+  clock and laid out, the rate at the reset codeword size over 512 pairs in
+  both simulators, 14 router markers left on the reduced outline, and both
+  outlines signed off.

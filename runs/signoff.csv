@@ -3,33 +3,33 @@ dps_slice,bench_cycles,19624
 dps_slice,bench_decision_rate,1
 dps_slice,bench_enqueue_rate,1
 dps_slice,bench_first_segment_latency,9
-dps_slice,cell_area_um2,15740.5
+dps_slice,cell_area_um2,15890.8
 dps_slice,core_area_um2,46097.8
 dps_slice,die_area_um2,46678.3
-dps_slice,excepted_endpoints,17776
+dps_slice,excepted_endpoints,17576
 dps_slice,exceptions,18
-dps_slice,hold_slack_ns,0.005945
+dps_slice,hold_slack_ns,0.007074
 dps_slice,max_delays_ns,13.611
 dps_slice,period_ns,1.111
-dps_slice,power_mw,107
-dps_slice,setup_slack_ns,0.021688
-dps_slice,synth_cells,84805
-dps_slice,timed_endpoints,83280
-dps_slice,wire_length_um,1.06981e+06
+dps_slice,power_mw,106.855
+dps_slice,setup_slack_ns,0.061733
+dps_slice,synth_cells,87193
+dps_slice,timed_endpoints,83700
+dps_slice,wire_length_um,1.08952e+06
 dps_slice_shrink,bench_cycles,19624
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1
 dps_slice_shrink,bench_first_segment_latency,9
-dps_slice_shrink,cell_area_um2,15885.5
+dps_slice_shrink,cell_area_um2,16080.9
 dps_slice_shrink,core_area_um2,43086.3
 dps_slice_shrink,die_area_um2,43659.3
-dps_slice_shrink,excepted_endpoints,17776
+dps_slice_shrink,excepted_endpoints,17576
 dps_slice_shrink,exceptions,18
-dps_slice_shrink,hold_slack_ns,0.006544
+dps_slice_shrink,hold_slack_ns,0.00685
 dps_slice_shrink,max_delays_ns,13.611
 dps_slice_shrink,period_ns,1.111
-dps_slice_shrink,power_mw,107.103
-dps_slice_shrink,setup_slack_ns,0.019823
-dps_slice_shrink,synth_cells,84805
-dps_slice_shrink,timed_endpoints,83280
-dps_slice_shrink,wire_length_um,1.09567e+06
+dps_slice_shrink,power_mw,106.895
+dps_slice_shrink,setup_slack_ns,0.023574
+dps_slice_shrink,synth_cells,87193
+dps_slice_shrink,timed_endpoints,83700
+dps_slice_shrink,wire_length_um,1.12786e+06
