@@ -169,7 +169,8 @@ result, did not clear the 14 markers: keeping each marker's metal out around
 it while the nets around it were routed again raised them to 81 and then
 855; six more mending rounds went 5, 10, 11 and 10; and a global route
 again of the 3,620 nets through the spot with its capacity halved left
-11,218 markers. None is in the flow.
+11,218 markers. None is in the flow; tidied copies of the three scripts
+stay in ``eco/``, outside the build and CI.
 
 Own checks: check-vt (SLVT 17.8% base, 18.5% reduced), scan-sim and x-sim
 pass on both outlines; check-floorplan passes on the base (52.63% before

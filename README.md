@@ -128,11 +128,14 @@ Closed:
   unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
   its start state; no `make signoff` runs it, and it was not run in r47.
 - The ECO is the flow's own scripted stage (`flow/11_eco.tcl`), which every
-  layout runs. No hand ECO, metal patch or script outside the flow exists,
-  so none is kept aside.
-- Routing by class (r17, r24): on both outlines every router marker lies at
-  the maps' pin faces, and the ECO routes again every M1 wire that the
-  router laid across a pin of its own net (r39).
+  layout runs; no hand ECO or metal patch is in any layout. The three ECO
+  trials of r47 on the reduced outline's routed database, which did not
+  remove its markers, stay in `eco/` outside the build and CI; they run at
+  commit 92f9c25 (see `eco/README.rst`).
+- Routing by class (r17, r24): on the base every router marker lies at the
+  maps' pin faces (on the reduced outline of r47, 14 do not; see Open), and
+  the ECO routes again every M1 wire that the router laid across a pin of
+  its own net (r39).
 - The reduced outline starts from the base's stitched netlist. Its frozen
   logic item passes, and its kept pins match the base (318 kept, 98 south
   pins moved up 7.020 um).
@@ -154,8 +157,9 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   FAIL), so that layout is not usable as it stands. The ECO's mending rounds
   moved their count between 5 and 41 without clearing it, and holding back
   more of the global routing capacity at the spot (commit 8ecca63, reverted
-  in b27a6a1) moved the markers just above it rather than removing them.
-  No pending row covers them.
+  in b27a6a1) moved the markers just above it rather than removing them;
+  three ECO trials on its routed database (`eco/`) made them no fewer. No
+  pending row covers them.
 - Decision rate at the reset codeword size: one edge of 8,000 is lost at
   seeds 17 and 21 of 16 busy queues of 64-byte packets in the four-state
   simulator (`make bench-misses`, and within `make bench-rate`); over seeds
