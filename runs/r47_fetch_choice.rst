@@ -242,8 +242,8 @@ reduced outline's middle band alone. ``make check-cases`` passes on both
 outlines (ten cases each fail their check with the message they are made
 for).
 
-``.ci/run`` passed with an empty ``HOME`` in a clean clone of commit 96516e5
-in 8 minutes. On that commit ``make bench-rate`` fails at the two runs that
+``.ci/run`` passed with an empty ``HOME`` in clean clones of commits 96516e5
+(8 minutes), 6f153dd (8 minutes) and c68bfb4 (9 minutes). On that commit ``make bench-rate`` fails at the two runs that
 ``make bench-misses`` lists (16 busy queues of 64-byte packets at seeds 17
 and 21, one edge of 8,000 each in the four-state simulator) and at no other
 of its 256 runs, ``make bench-misses`` fails on both in that simulator, and

@@ -291,7 +291,7 @@ south pins moved up 7.020 um), and `check-vt`, `scan-sim` and `x-sim` on
 both outlines, and `check-floorplan` on the base, passed; `check-floorplan`
 on the reduced outline failed on its middle band alone (62.8% against 60%,
 listed); `check-cases` passed on both. `.ci/run`, which calls `make ci`, passed with
-an empty `HOME` in a clean clone of commit 96516e5. No single
+an empty `HOME` in clean clones of commits 96516e5, 6f153dd and c68bfb4. No single
 `make signoff` has run on these layouts, so commit 92f9c25 is not a release
 candidate. `runs/signoff.csv` holds the figures of r47 for both outlines.
 The integration notes give the pins, outlines, views and known limits.
