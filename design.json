@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload +queues=16 +sizes=both",
       "+test=latency,load_wait,spill_wait,end_pipeline",
-      "+test=handoff,map_cur",
+      "+test=handoff,map_cur,map_cur_mixed",
       "+test=reset_core,reset_edge",
       "+test=reset_fabric,prefetch_top,prefetch_cold,prefetch_room",
       "+test=rate_queues,backpressure +loads=2s,16s +seed=3",

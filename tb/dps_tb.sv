@@ -731,6 +731,14 @@ module dps_tb;
     data = ops.rdata[id];
   endtask
 
+  // Reads without the model's compare, for a test that judges the word itself
+  task automatic plain_read(input int addr, output int unsigned data);
+    int id;
+    id = ops.post(0, addr, 2, 0, EXPECT_OK, 0, 1);
+    while (ahb_seen <= id) @(posedge hclk);
+    data = ops.rdata[id];
+  endtask
+
   function automatic void check_read(input int addr, input int unsigned data);
     int unsigned expect_value;
     int unsigned mask;
@@ -3287,6 +3295,105 @@ module dps_tb;
     end
   endtask
 
+  // TEST: MAP_CUR WRITES WITH A PROFILE PER CHANNEL
+  // Modems 90 to 92 hold a different profile on most channels, and MAP_PEND
+  // names a channel whose pending profile another channel holds as well.
+  // Modem 90 has a change on channel 1 to profile 9 pending while channel 4
+  // holds 9, and modem 92 one on channel 3 to 6 while channel 0 holds 6.
+  // Modem 90's MAP_CUR write moves channel 1 to profile 0 and channel 4 to
+  // 12, and modem 92's keeps channel 3 and moves channel 0 to 10. Each
+  // change stays pending and the next descriptor takes it. Modem 91 has no
+  // change pending on channel 2 at profile 5, which channel 5 holds too.
+  // Its write gives channel 2 profile 7 and channel 5 profile 13, so
+  // MAP_PEND follows to 7. Its next descriptor must queue on profile 7,
+  // behind a packet of modem 93, without a handoff slot. A slot opened there
+  // would stay busy until that packet is picked, so STATUS would show it.
+  task automatic test_map_cur_mixed();
+    int          modems[3];
+    int          pend_channels[3];
+    int          pend_profiles[3];
+    bit          changes[3];
+    int unsigned old_words[3];
+    int unsigned new_words[3];
+    int unsigned handles[3];
+    int unsigned cur_word;
+    int unsigned pend_word;
+    int unsigned expected_cur;
+    int          expected_profile;
+    int          profile;
+    int          busy;
+    watchdog = 20000;
+    modems = '{90, 92, 91};
+    pend_channels = '{1, 3, 2};
+    pend_profiles = '{9, 6, 5};
+    changes = '{1, 1, 0};
+    old_words = '{32'hFEA9_8632, 32'hC0B2_84D6, 32'hD25B_0541};
+    new_words = '{32'h7E1C_8305, 32'hC942_81DA, 32'h93DB_0746};
+
+    // map words and MAP_PEND
+    foreach (modems[i]) begin
+      ops.map_modem(modems[i], old_words[i]);
+      ops.change(modems[i], pend_channels[i], pend_profiles[i]);
+    end
+    ops.map_modem(93, all_profiles(7));
+    ahb_sync();
+
+    // MAP_CUR writes
+    foreach (modems[i]) ops.reg_write(A_MAP + 8 * modems[i], new_words[i]);
+    ahb_sync();
+    wait_cycles(20);
+
+    // MAP_PEND before any descriptor
+    foreach (modems[i]) begin
+      plain_read(A_MAP + 8 * modems[i] + 4, pend_word);
+      expected_profile = changes[i] ? pend_profiles[i] : int'((new_words[i] >> (4 * pend_channels[i])) & 15);
+      if (pend_word != ((expected_profile << 4) | pend_channels[i]))
+        fail($sformatf("map_cur_mixed: MAP_PEND of modem %0d reads %08h after MAP_CUR %08h, expected %08h",
+                       modems[i], pend_word, new_words[i], (expected_profile << 4) | pend_channels[i]));
+    end
+
+    // modem 91 behind modem 93 on channel 2, no capacity yet
+    void'(send(93, pend_channels[2], 100, 0));
+    handles[2] = send(modems[2], pend_channels[2], 100, 0);
+    wait_sent(200);
+    wait_cycles(30);
+    status_busy(busy);
+    if (busy != 0)
+      fail($sformatf("map_cur_mixed: %0d handoff slots busy after a descriptor of modem %0d with no change pending", busy, modems[2]));
+
+    // the pending changes are taken
+    handles[0] = send(modems[0], pend_channels[0], 100, 0);
+    handles[1] = send(modems[1], pend_channels[1], 100, 0);
+    wait_sent(200);
+    foreach (pend_channels[i]) capacity(pend_channels[i], 5000, 0);
+    drain(5000, 5000);
+    wait_slots_free(2000);
+
+    // profiles taken and words left
+    foreach (modems[i]) begin
+      if (changes[i]) begin
+        expected_profile = pend_profiles[i];
+        expected_cur = (new_words[i] & ~(32'hF << (4 * pend_channels[i]))) | (pend_profiles[i] << (4 * pend_channels[i]));
+      end else begin
+        expected_profile = int'((new_words[i] >> (4 * pend_channels[i])) & 15);
+        expected_cur = new_words[i];
+      end
+      profile = model.by_handle.exists(handles[i]) ? model.pkts[model.by_handle[handles[i]]].profile : -1;
+      plain_read(A_MAP + 8 * modems[i], cur_word);
+      plain_read(A_MAP + 8 * modems[i] + 4, pend_word);
+      $display("map_cur_mixed: modem %0d channel %0d: descriptor on profile %0d, MAP_CUR %08h, MAP_PEND %08h",
+               modems[i], pend_channels[i], profile, cur_word, pend_word);
+      if (profile != expected_profile)
+        fail($sformatf("map_cur_mixed: descriptor of modem %0d on channel %0d went to profile %0d, expected %0d",
+                       modems[i], pend_channels[i], profile, expected_profile));
+      if (cur_word != expected_cur)
+        fail($sformatf("map_cur_mixed: MAP_CUR of modem %0d reads %08h, expected %08h", modems[i], cur_word, expected_cur));
+      if (pend_word != ((expected_profile << 4) | pend_channels[i]))
+        fail($sformatf("map_cur_mixed: MAP_PEND of modem %0d reads %08h, expected %08h",
+                       modems[i], pend_word, (expected_profile << 4) | pend_channels[i]));
+    end
+  endtask
+
   // TEST: PORTS AT THE FIRST EDGE OF A RESET
   // rst_n falls between two clk edges, at five phases, while desc_valid and
   // cap_valid are high and the slice drives desc_ready, cap_ready, seg_valid,
@@ -3477,6 +3584,7 @@ module dps_tb;
         "ncp_short":    test_ncp_short();
         "end_pipeline": test_end_pipeline();
         "map_cur":      test_map_cur();
+        "map_cur_mixed": test_map_cur_mixed();
         "reset_edge":   test_reset_edge();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
