@@ -88,6 +88,36 @@ foreach inst [$block getInsts] {
 }
 puts "Rail ends cut back at macro corners: $cut_ends"
 
+# STRAPS AT THE MOUTH OF THE CENTRE GAP
+# In the reduced outline the horizontal wires from the cutter and the north end of the centre gap to the east peak
+# just east of the east map's west end, where the map leaves only M6 above its rows. The M5 strap pair there, with
+# a via stack to the rails on every row, held the router's last shorts and spacing markers (run r47). The reduced
+# outline leaves out the M5 straps and their vias in the middle band within this reach of the map's end.
+set mouth_strap_reach 3.0            ;# um
+if {$outline eq "shrink"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $map_master && [regexp {u_map1[./]u_mem$} [$inst getName]]} {
+      set map_box [$inst getBBox]
+    }
+  }
+  set reach_left [$map_box xMin]
+  set reach_right [expr {$reach_left + round($mouth_strap_reach * $dbu)}]
+  set band_bottom [expr {[[$block getCoreArea] yMin] + round($south_band * $dbu)}]
+  set left_out 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] >= $reach_left && [$box xMax] <= $reach_right && [$box yMin] >= $band_bottom
+            && [$box yMax] <= [$map_box yMin]} {
+          odb::dbSBox_destroy $box
+          incr left_out
+        }
+      }
+    }
+  }
+  puts "Strap shapes and vias left out at the mouth of the centre gap: $left_out"
+}
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
