@@ -264,13 +264,12 @@ on the two models written in one session with both corners loaded
 Release 1.0 is commit a06c80f. Its views of both outlines come from the
 layouts that run r32 rebuilt from a clean checkout and signed off as open on
 the maps' pin faces alone; both pass their check. The views of the RTL at the
-head of the branch come from the layouts of commit 92f9c25 (run r47), which
-pass the view check on both outlines, with a ``clk`` minimum period at SS of
-1,055.1 ps on the base and 1,099.8 ps on the reduced outline. They are not a
-release: the block is not signed off, the reduced outline's layout holds
-four shorts (section Known limits), and no single ``make signoff`` has run
-on them. Both carry the router markers at the maps' pin faces of the section
-Known limits. The reduced outline's LEF and
+head of the branch come from the base layout of commit 92f9c25 (run r47) and
+the reduced layout of commit c0128eb (run r48), which pass the view check,
+with a ``clk`` minimum period at SS of 1,055.1 ps on the base and 1,087.8 ps
+on the reduced outline. They are not a release, because the block is not
+signed off. Both carry the router markers at the maps' pin faces of the
+section Known limits. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
 
@@ -329,17 +328,10 @@ figures.
   its obstruction. The router leaves 397 markers on M4 at the two maps' pin
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
-- The reduced outline's layout of run r47 holds four shorts (three on M6,
-  one on M4) and ten other router markers (cut spacing on V3 and V6,
-  end-of-line rules on M4 and M6, a corner spacing on M4) beside the west end of the east map, at x
-  262 to 271 um and y 63 to 90 um, where the cutter's wires crowd. Its
-  sign-off fails routing and LVS on them. The base outline's layout has no
-  such marker. The reduced outline's views must not be used until that
-  layout is routed again without them.
 - Utilization is 52.6% of the base core outside the macros before placement
   (run r47), not the 44% planned, because the cutter's prefetch and its later
   fixes added cell area after the die area was fixed. The reduced outline's
-  middle band places at 62.8% (run r47), over the 60% that the plan sets for
+  middle band places at 62.6% (run r48), over the 60% that the plan sets for
   it.
 - At the reset codeword size of 1,800 bytes, with five channels busy, the
   slice makes one decision per cycle at nearly every spread of the backlog

@@ -799,6 +799,16 @@ earlier offset of 0.513 um a pair lay on the face of the 4:1 base, and its via
 stacks into the maps' M4 stripes took 136 router markers on M5 beside the
 pins (run r16).
 
+The reduced outline leaves out the M5 strap pair that lies within 3 um east
+of the east map's west end, in the middle band only, so the straps beside
+it stand 10.8 um apart there. The horizontal wires to the east crowd most at
+that spot, because the cutter and the north end of the centre gap lie west
+of it, the filler lies east, and the map leaves only M6 above its rows. With
+the pair in place, its via stacks to the rails took M3 and M4 room on every
+row there, and the router left four shorts and ten other markers on it
+(run r47). Without it the reduced outline routes with the maps' pin-face
+markers alone (run r48).
+
 The limit is the specification's 3% per rail at SS, 18.9 mV of 0.63 V. The
 drop is set by the pool row, whose 16 banks and two tables draw most of the
 current (run record r12), and the outline of 4:1 keeps the row's length, its
@@ -929,8 +939,11 @@ The RTL at the head of the branch (commit 92f9c25, run record r47) gives
 cutter has 37,630 cells and 5,407.6 um2. The base fills 52.6% of its core
 outside the macros before placement. The base routes with the markers at
 the maps' pin faces alone. The reduced outline places its middle band at
-62.8% and is left with four shorts and ten other router markers at the
-east mouth of the centre gap, beside the east map's west end, where the
-cutter's cells crowd, as they did when the base filled 52.0% (run record
-r44). The die is fixed by its area goal, so the logic has to shrink before
-the reduced outline routes cleanly at this size.
+62.6% (run record r48). With the whole power grid it was left with four
+shorts and ten other router markers at the east mouth of the centre gap,
+beside the east map's west end, where the cutter's wires crowd (run record
+r47). Without the M5 strap pair at that spot (section Power grid) it routes
+with the markers at the maps' pin faces alone (run record r48). Its global
+route still uses the held-back share on 4,780 gcell edges, 1,935 of them
+between x = 260 and 270 um, so that outline has little room left for more
+logic.

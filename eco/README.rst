@@ -5,7 +5,9 @@ Scripts tried by hand on the reduced outline's routed database of commit
 92f9c25, to remove the 14 router markers that its ECO left beside the west
 end of the east map (run record r47). None of them is part of the flow, of
 ``make`` or of CI, and none removed the markers, so the layout does not use
-them. They run at commit 92f9c25 or later, as long as ``flow/11_eco.tcl``
+them. Since commit c0128eb the reduced outline's power grid leaves out
+the M5 strap pair on which those markers lay, and its layout ends without
+them (run record r48). They run at commit 92f9c25 or later, as long as ``flow/11_eco.tcl``
 holds the procedures that ``common_trial.tcl`` reads from it, on a copy of a
 reduced outline's ``11_eco.odb``::
 

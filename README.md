@@ -18,43 +18,49 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-The RTL at the head of this branch is that of run r47 (commit 92f9c25). Both
-outlines of it were laid out once from an empty `build/` in a clean
-checkout, and the figures of the table below come from those layouts and
-their sign-off (r47) unless the last column names another run;
+The RTL at the head of this branch is that of run r47 (commit 92f9c25). Its
+base layout is that of r47, laid out from an empty `build/` in a clean
+checkout; the layout stages of later commits find their inputs unchanged on
+the base. The reduced outline was laid out again in r48 (commit c0128eb),
+whose power grid leaves out one M5 strap pair beside the east map's west
+end. The figures of the table below come from those layouts and from their
+sign-off in r48 unless the last column names another run;
 `runs/README.rst` gives each run's commit. Release 1.0 (commit a06c80f, run
 r32) is still the release; see Release.
 
-The whole sign-off of the base ends SIGNOFF OPEN in r47, with routing open
+The whole sign-off of the base ends SIGNOFF OPEN in r48, with routing open
 on the four M4 items at the maps' pin faces that `signoff/pending` holds
 and every other check passing, DRC, LVS, slack, electrical, equivalence,
-bench, coverage and mutants among them. That of the reduced outline ends
-SIGNOFF FAIL: the router left four shorts and ten other markers at one
-crowded spot beside the west end of the east map, which fail its routing
-and LVS checks; every other check passes. The block is not signed off.
-The reduced outline's shorts, the decision rate at the reset codeword size
-at some seeds, utilization, the reduced outline's middle band and the cell
-count remain open (see Open).
+bench, coverage and mutants among them. The reduced outline's whole
+sign-off of r48 had not ended at landing: its routing check, run alone, is
+open on the same four pending items (the four shorts and ten other markers
+of r47 are gone), and its LVS, slack, electrical, equivalence, frozen
+logic and grid checks pass; its bench, mutant, gate simulation, DRC, IR,
+power, constraint audit and record checks had not reported, so it has no
+verdict.
+The decision rate at the reset codeword size at some seeds, utilization,
+the reduced outline's middle band and the cell count remain open (see
+Open), so the block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +61.7 ps SS, +168.9 ps FF, +130.6 ps TT, scan_shift +6,227.8 ps SS; reduced, sign-off: func +23.6 ps SS, +171.3 ps FF, +134.3 ps TT, scan_shift +6,410.3 ps SS | r47 |
-| hold at SS and FF | >= 0 | base, both modes: +23.6 ps SS, +7.1 ps FF (the AHB write flag into a scan input of the write-data register), +12.4 ps TT; reduced: +23.0 ps SS, +6.9 ps FF (an AHB settle flag into a scan input of the address register), +12.6 ps TT | r47 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r47 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r47 |
-| port registers from the mean arrival | within 30 ps | port skew 14.0 ps base (`clk`, SS); 13.3 ps reduced | r47 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +61.7 ps SS, +168.9 ps FF, +130.6 ps TT, scan_shift +6,227.8 ps SS; reduced, sign-off: func +57.1 ps SS, +166.6 ps FF, +127.4 ps TT, scan_shift +6,465.0 ps SS | r48 |
+| hold at SS and FF | >= 0 | base, both modes: +23.6 ps SS, +7.1 ps FF (the AHB write flag into a scan input of the write-data register), +12.4 ps TT; reduced: +21.4 ps SS, +6.6 ps FF (a credit register of the filler into the next one's scan input), +12.0 ps TT | r48 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r48 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base (r48) and on the reduced outline of r47; on the reduced layout of r48 slack passes and the constraint audit had not ended | r47, r48 |
+| port registers from the mean arrival | within 30 ps | port skew 14.0 ps base (`clk`, SS, r48); 13.3 ps on the reduced layout of r47, not yet reported for that of r48 | r47, r48 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5, r47); at the reset codeword size of 1,800 bytes over seeds 1 to 128 of the four loads, 1.0000 at all 512 load and seed pairs in Verilator and at 493 of 512 in the four-state simulator, 0.9996 at the worst (listed misses) | r39, r47 |
 | weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45, r47 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
 | utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 52.6% before placement, 55.1% placed, 57.7% final (listed) | r47 |
-| utilization, reduced | about 53% | 61.4% before placement, 62.2% placed, 65.6% final | r47 |
-| middle band, reduced | <= 60% | 62.8% placed (listed; the reduced outline's floorplan check fails on it) | r47 |
-| SLVT share | <= 32% of cells | 17.8% base, 18.5% reduced | r47 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.47% on VDD, 1.29% on VSS (sign-off); reduced 1.30% on VDD, 1.19% on VSS | r47 |
-| signal routing | M1 to M7, no short | M1 to M7; the reduced outline holds four shorts (listed) | r47 |
-| placed cells | about 50,000 (ceiling 100,000) | 87,213 synthesized; 105,035 final base, 106,632 reduced, over the ceiling (listed) | r47 |
+| utilization, reduced | about 53% | 61.4% before placement, 62.1% placed, 65.5% final | r48 |
+| middle band, reduced | <= 60% | 62.6% placed (listed; the reduced outline's floorplan check fails on it) | r48 |
+| SLVT share | <= 32% of cells | 17.8% base (r47), 18.9% reduced | r48 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.47% (sign-off, r48; 1.47% on VDD and 1.29% on VSS in r47); reduced 1.30% on VDD, 1.19% on VSS on the layout of r47, not yet reported for that of r48, whose grid lacks one strap pair | r47, r48 |
+| signal routing | M1 to M7, no short | M1 to M7; no short in the wire trace on either outline (sign-off); the router's M4 markers at the maps' pin faces are listed | r48 |
+| placed cells | about 50,000 (ceiling 100,000) | 87,213 synthesized; 105,035 final base (r47), 105,422 reduced, over the ceiling (listed) | r48 |
 
 ## Status
 
@@ -70,6 +76,15 @@ outlines. Over seeds 1 to 128 of the four loads of `rate_reset_cw`, one
 decision per edge holds at all 512 load and seed pairs in Verilator and at
 493 of 512 in the four-state simulator (0.9996 at the worst); the misses
 that remain are listed (see Open).
+
+In r48 the reduced outline's power grid leaves out the M5 strap pair within
+3 um east of the east map's west end, in the middle band. The horizontal
+wires to the east crowd most there, and the router had left four shorts and
+ten other markers on that pair's via stacks (r47). The reduced outline now
+ends with the 397 markers at the maps' pin faces alone, as the base does.
+The bench's `map_cur_mixed` writes MAP_CUR with a profile per channel, which
+shows whether MAP_PEND follows the right channel; `map_cur` wrote one
+profile to all channels and could not.
 
 Synthesis builds paths from the filler's cost and remainder registers with
 150 ps in hand, which gives the sixteen compares of the decision loop a
@@ -103,7 +118,9 @@ Closed:
   decisions per edge at seeds 1 to 5 in both simulators (r47).
 - The self-checking bench: twelve runs pass in Verilator and in the
   four-state simulator on the RTL of r47, among them the rate loads at the
-  reset codeword size at seed 2. In the base's sign-off run of r47 coverage passed and the mutant check passed with survivors 0, 21, 22, 92, 99, 102, 105 and 110; 92, 102 and 110 are proved to change no output (`make mutant-proofs`, which passed on the RTL of r47). Every run holds software
+  reset codeword size at seed 2. `map_cur_mixed` (r48) fails in both
+  simulators on a copy of the RTL whose pending-profile rule takes the
+  channel number OR the profile match, which every earlier run passed. In the base's sign-off runs of r47 and r48 coverage passed and the mutant check passed with survivors 0, 21, 22, 92, 99, 102, 105 and 110; 92, 102 and 110 are proved to change no output (`make mutant-proofs`, which passed on the RTL of r47). Every run holds software
   to the codeword register rule of review row P3, and `make bench-cases`
   shows that assertion, the fetch bound and the prefetch credit counts
   failing on bad inputs. `make bench-rate` runs the four loads at the reset
@@ -132,34 +149,27 @@ Closed:
   trials of r47 on the reduced outline's routed database, which did not
   remove its markers, stay in `eco/` outside the build and CI; they run at
   commit 92f9c25 (see `eco/README.rst`).
-- Routing by class (r17, r24): on the base every router marker lies at the
-  maps' pin faces (on the reduced outline of r47, 14 do not; see Open), and
-  the ECO routes again every M1 wire that the router laid across a pin of
-  its own net (r39).
+- Routing by class (r17, r24): on both outlines every router marker lies at
+  the maps' pin faces (the reduced outline since r48), and the ECO routes
+  again every M1 wire that the router laid across a pin of its own net
+  (r39).
+- The reduced outline's shorts of r47: its power grid leaves out the M5
+  strap pair at the east mouth of the centre gap, and its layout of r48
+  ends with 397 markers, all at the maps' pin faces. Trials that did not
+  help (blockages in and beside the mouth's column, placement on the
+  router's congestion) are in the run record r48.
 - The reduced outline starts from the base's stitched netlist. Its frozen
   logic item passes, and its kept pins match the base (318 kept, 98 south
   pins moved up 7.020 um).
-- Sign-off of the base layout of r47 (commit 92f9c25): SIGNOFF OPEN with
-  routing open on the four pending M4 items alone, as a separate make
-  target (see Release).
-- Setup, hold and the electrical limits on both outlines (r47): sign-off gives setup
-  +61.7 ps on the base and +23.6 ps on the reduced outline at SS, hold at
-  least +7.1 ps and +6.9 ps at FF, worst slew 272 ps and 280 ps against 320
-  ps.
+- Sign-off of the base layout in r48 (commit c0128eb): SIGNOFF OPEN with
+  routing open on the four pending M4 items alone (see Release).
+- Setup, hold and the electrical limits on both outlines (r48): sign-off gives setup
+  +61.7 ps on the base and +57.1 ps on the reduced outline at SS, hold at
+  least +7.1 ps and +6.6 ps at FF, worst slew 272 ps (r47) and 256 ps
+  against 320 ps.
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
-- The reduced outline's routing (r47): the router left four shorts (three
-  on M6, one on M4), three cut spacings on V3 and V6, six end-of-line
-  markers on M4 and M6 and one corner spacing on M4 beside the west end of
-  the east map (x 262 to 271 um, y 63 to 90 um), where the gcells already used the held-back share at
-  global route. Sign-off's routing and LVS checks fail on them (SIGNOFF
-  FAIL), so that layout is not usable as it stands. The ECO's mending rounds
-  moved their count between 5 and 41 without clearing it, and holding back
-  more of the global routing capacity at the spot (commit 8ecca63, reverted
-  in b27a6a1) moved the markers just above it rather than removing them;
-  three ECO trials on its routed database (`eco/`) made them no fewer. No
-  pending row covers them.
 - Decision rate at the reset codeword size: one edge of 8,000 is lost at
   seeds 17 and 21 of 16 busy queues of 64-byte packets in the four-state
   simulator (`make bench-misses`, and within `make bench-rate`); over seeds
@@ -178,13 +188,16 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   start and with small changes of the netlist. In r46 the fetch choice of
   00eb156 read -204.6 ps at global route on it, and a variant of r47 without
   the open queue's second packet -30.6 ps, both on the pool's write issue;
-  the netlist of r47 read +1.6 ps.
+  the netlist of r47 read +1.6 ps, and +2.3 ps with the grid of r48. Its
+  global route still uses the held-back share on 4,780 gcell edges, 1,935
+  of them beside the east map's west end (r48), so more logic would likely
+  bring back markers there.
 - Cell count: both outlines end above the 100,000 cells that the plan takes
-  as the ceiling (105,035 on the base and 106,632 on the reduced outline,
-  r47). Synthesis gives 87,213; hold repair at clock tree synthesis and the
+  as the ceiling (105,035 on the base, r47, and 105,422 on the reduced
+  outline, r48). Synthesis gives 87,213; hold repair at clock tree synthesis and the
   ECO's hold repair add the rest, most of them padding for ends that meet
   hold narrowly.
-- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 22 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`), 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of sign-off's draw on the RTL of r47 have no test that catches them in that draw; 105 reads the request's entry number, which since r47 names the first free entry whether or not a request goes. The test of 22 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r47).
+- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 22 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`), 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of sign-off's draw on the RTL of r47 (the same in the base's sign-off of r48 and in CI on c0128eb) have no test that catches them in that draw; 105 reads the request's entry number, which since r47 names the first free entry whether or not a request goes. The test of 22 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r47).
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
@@ -208,7 +221,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   because the prefetch added 11% of cell area to a die whose area was
   already fixed (r22), and the later fixes about 1,100 um2 more. The plan's
   limit of 50% is not met: the floorplan stage and check hold 53%, and the
-  reduced outline's middle band placed at 62.8% against its 60% (r47), so
+  reduced outline's middle band placed at 62.6% against its 60% (r48), so
   that outline's floorplan check fails on the band (`utilization_limit` and
   `middle_band` in `signoff/pending`).
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
@@ -237,7 +250,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   or let the mutant pass unseen. It counts fetches by their credits, which
   since r44 come back only as packets become current, and it has not been
   read again against mutant 108.
-- The worst hold at FF is +7.1 ps on the base (the AHB write flag into a scan input of the write-data register) and +6.9 ps on the reduced outline (an AHB settle flag into a scan input of the address register), both in sign-off (r47), met with little margin.
+- The worst hold at FF is +7.1 ps on the base (the AHB write flag into a scan input of the write-data register) and +6.6 ps on the reduced outline (a credit register of the filler into the next one's scan input), both in sign-off (r48), met with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
@@ -245,8 +258,13 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
 - The stream loads were run with `CW_BYTES` at 256 only.
 - The `hresetn` to `hreadyout` path is combinational (one OR gate), which
   the interface and integration notes state.
-- No single `make signoff` has run since r41: the sign-off runs and own
-  checks of r47 ran as separate make targets.
+- The reduced outline's whole sign-off of r48 had not ended at landing (see
+  Targets and results), so its bench, mutant, gate simulation, DRC, IR,
+  power, constraint audit and record checks are unreported on its layout of
+  r48. The base's constraint audit took about 2 hours in r48, while other
+  runs shared the machine.
+- No single `make signoff` has run to its end since r41: the one started in
+  r48 was stopped after the base's run had begun (see Release).
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -271,30 +289,33 @@ both outlines on the maps' pin faces alone, but its layouts were laid out
 again in the same build folder during that run, so it is a release
 candidate, not a release.
 
-In r47 the layouts of commit 92f9c25 were built from 00:36 UTC in a clean
-checkout under `/var/cache` (the base to its scan stitch, then both
-outlines side by side), and the whole sign-off of each outline ran there as
-separate make targets (`make OUTLINE=... signoff-run`), one after the
-other. The base ran from 00:54 to 02:13 UTC:
+In r48 the reduced outline of commit c0128eb was laid out in a scratch
+checkout and copied into the project's build folder, where `make OUTLINE=...
+gds views` found every stage of both outlines unchanged (the base's layout
+is that of r47, built in a clean checkout). `make signoff` was started at
+05:59 UTC. The base's whole sign-off ran from 06:01 UTC and took 2 hours 50
+minutes, most of it in the constraint audit, while CI and the reduced
+outline's run shared the machine:
 
-    SIGNOFF OPEN dps_slice (not signed off): 26 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The reduced outline ran from 02:15 to 03:24 UTC, after the base's, since
-two runs side by side do not fit in memory:
-
-    SIGNOFF FAIL dps_slice_shrink (not signed off): 26 passed; failed: routing, lvs; not applicable: lock, antenna, rebuilt, levels, faults, record
-
-The lock check is not applicable in that checkout, which has no locked
-limits beside it; `signoff lock` in the project's own checkout gives LOCK
-PASS. Own checks on these layouts: `make compare-pins` (318 kept pins, 98
-south pins moved up 7.020 um), and `check-vt`, `scan-sim` and `x-sim` on
-both outlines, and `check-floorplan` on the base, passed; `check-floorplan`
-on the reduced outline failed on its middle band alone (62.8% against 60%,
-listed); `check-cases` passed on both. `.ci/run`, which calls `make ci`, passed with
-an empty `HOME` in clean clones of commits 96516e5, 6f153dd and c68bfb4. No single
-`make signoff` has run on these layouts, so commit 92f9c25 is not a release
-candidate. `runs/signoff.csv` holds the figures of r47 for both outlines.
-The integration notes give the pins, outlines, views and known limits.
+So that the reduced outline's run could end sooner, `make signoff` was
+stopped at 08:14 UTC during the base's audit (that run went on to the
+verdict above), and the reduced outline's whole sign-off was started alone
+with three jobs, `make OUTLINE=shrink SIGNOFF_CORES=3 signoff-run`. It had
+not ended at landing; its routing check, run alone with `--only routing
+--out`, gave `OPEN routing 4 of 8 items passed` on the four pending M4
+items, and its lock, size, design, structure, frozen, equivalence,
+crossings, LVS, placement, grid, electrical, parasitics, slack and corners
+checks had passed. Own checks on these layouts, as separate make targets:
+`make compare-pins` (318 kept pins, 98 south pins moved up 7.020 um), and
+`check-vt`, `scan-sim`, `x-sim` and `check-cases` on both outlines, and
+`check-floorplan` on the base, passed; `check-floorplan` on the reduced
+outline failed on its middle band alone (62.6% against 60%, listed).
+`.ci/run`, which calls `make ci`, passed with an empty `HOME` in a clean
+clone of commit c0128eb. These layouts are not a release candidate.
+`runs/signoff.csv` holds the base's figures of r48 and the reduced
+outline's of r47. The integration notes give the pins, outlines, views and known limits.
 
 ## Building
 
