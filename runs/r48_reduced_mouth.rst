@@ -169,6 +169,9 @@ had passed, among others::
     PASS  placement, grid, electrical, parasitics
     PASS  slack        42 of 42 items passed, 3304 s
     PASS  corners      11 of 11 items passed, 3305 s
+    PASS  rtl          7 of 7 items passed, 4295 s
+    PASS  power        4 of 4 items passed, 4597 s
+    PASS  macros       15 of 15 items passed, 5553 s
 
 The routing check alone, from 08:43 to 09:18 UTC::
 
@@ -186,8 +189,9 @@ LVS, which failed on the three shorted groups in r47, passes. Setup func
 scan_shift +6,465.0 ps SS; hold +21.4 ps SS, +12.0 ps TT, +6.6 ps FF (a
 credit register of the filler into the next one's scan input); worst slew
 256.4 ps against 320 ps. Its bench, coverage, mutant, gate simulation, DRC,
-IR, power, routing, constraint audit and record checks had not ended at
-landing, so the reduced outline has no verdict from this run.
+IR, routing, constraint audit and record checks had not ended when the run
+was stopped at landing (09:50 UTC), so the reduced outline has no verdict
+from this run.
 
 Own checks on these layouts, run as separate targets from 05:50 UTC:
 ``check-vt`` (17.8% base, 18.9% reduced), ``scan-sim``, ``x-sim`` and

@@ -35,9 +35,9 @@ bench, coverage and mutants among them. The reduced outline's whole
 sign-off of r48 had not ended at landing: its routing check, run alone, is
 open on the same four pending items (the four shorts and ten other markers
 of r47 are gone), and its LVS, slack, electrical, equivalence, frozen
-logic and grid checks pass; its bench, mutant, gate simulation, DRC, IR,
-power, constraint audit and record checks had not reported, so it has no
-verdict.
+logic, RTL, macro, power and grid checks pass; its bench, mutant, gate
+simulation, DRC, IR, constraint audit and record checks had not reported,
+so it has no verdict.
 The decision rate at the reset codeword size at some seeds, utilization,
 the reduced outline's middle band and the cell count remain open (see
 Open), so the block is not signed off.
@@ -260,8 +260,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   the interface and integration notes state.
 - The reduced outline's whole sign-off of r48 had not ended at landing (see
   Targets and results), so its bench, mutant, gate simulation, DRC, IR,
-  power, constraint audit and record checks are unreported on its layout of
-  r48. The base's constraint audit took about 2 hours in r48, while other
+  constraint audit and record checks are unreported on its layout of r48. The base's constraint audit took about 2 hours in r48, while other
   runs shared the machine.
 - No single `make signoff` has run to its end since r41: the one started in
   r48 was stopped after the base's run had begun (see Release).
@@ -306,8 +305,8 @@ with three jobs, `make OUTLINE=shrink SIGNOFF_CORES=3 signoff-run`. It had
 not ended at landing; its routing check, run alone with `--only routing
 --out`, gave `OPEN routing 4 of 8 items passed` on the four pending M4
 items, and its lock, size, design, structure, frozen, equivalence,
-crossings, LVS, placement, grid, electrical, parasitics, slack and corners
-checks had passed. Own checks on these layouts, as separate make targets:
+crossings, LVS, placement, grid, electrical, parasitics, slack, corners,
+RTL, power and macros checks had passed when it was stopped at landing. Own checks on these layouts, as separate make targets:
 `make compare-pins` (318 kept pins, 98 south pins moved up 7.020 um), and
 `check-vt`, `scan-sim`, `x-sim` and `check-cases` on both outlines, and
 `check-floorplan` on the base, passed; `check-floorplan` on the reduced
