@@ -267,7 +267,9 @@ the maps' pin faces alone; both pass their check. The views of the RTL at the
 head of the branch come from the base layout of commit 92f9c25 (run r47) and
 the reduced layout of commit c0128eb (run r48), which pass the view check,
 with a ``clk`` minimum period at SS of 1,055.1 ps on the base and 1,087.8 ps
-on the reduced outline. They are not a release, because the block is not
+on the reduced outline. Run r49 made both layouts again from an empty
+build folder with the same figures, and sign-off found each open on the
+maps' pin faces alone. They are not a release, because the block is not
 signed off. Both carry the router markers at the maps' pin faces of the
 section Known limits. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as

@@ -161,8 +161,12 @@ r48    c0128eb   detailed route,   +20.9       0           +4.0 / -0.1       0 (
                  reduced
 r48    c0128eb   final, reduced    +23.2       0           +21.6 / +6.7      0 (4780)  397    16,052
 r48    c0128eb   sign-off, base    +61.7       0           +23.6 / +7.1      0 (1089)  397    15,891
-r48    c0128eb   sign-off, red.    +57.1       0           +21.4 / +6.6      0 (4780)  397    16,052
+r48    c0128eb   sign-off, red.    +32.8       0           +21.4 / +6.6      0 (4780)  397    16,052
                  (not ended)
+r49    d42676a   final, base       +53.8       0           +23.6 / +7.5      0 (1089)  397    15,891
+r49    d42676a   final, reduced    +23.2       0           +21.6 / +6.7      0 (4780)  397    16,052
+r49    d42676a   sign-off, base    +61.7       0           +23.6 / +7.1      0 (1089)  397    15,891
+r49    d42676a   sign-off, red.    +32.8       0           +21.4 / +6.6      0 (4780)  397    16,052
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -175,9 +179,7 @@ pictures, likewise scaled. The base's come from the layouts of run r47 and
 the reduced outline's from run r48.
 
 ``signoff.csv`` is written by ``signoff run --record`` and compared by
-sign-off's record check. The base's rows are those of run r48, the same as
-in r47, and the reduced outline's come from run r47, since its run of r48
-had not ended at landing.
+sign-off's record check. Its rows are those of the two runs of r49.
 
 Records:
 
@@ -279,5 +281,7 @@ Records:
   outlines signed off.
 * ``r48_reduced_mouth.rst``: the reduced outline's shorts beside the east
   map's west end removed by leaving out one M5 strap pair there, the
-  ``map_cur_mixed`` test, and both outlines signed off by one ``make
-  signoff``.
+  ``map_cur_mixed`` test, the base's sign-off, and the reduced outline's
+  routing check run alone.
+* ``r49_signoff_run.rst``: both outlines laid out again from an empty build
+  folder and one ``make signoff`` to its end.

@@ -6,8 +6,8 @@ four shorts and ten other router markers at one spot beside the west end of
 the east map (run r47). A bench fault of the classifier's pending-profile
 rule, which passed every bench run, showed a gap in the MAP_CUR test. This
 run removes the markers with a change of the reduced outline's power grid,
-adds the test, lays the reduced outline out again and signs off both
-outlines. The RTL and the base layout are those of run r47.
+adds the test, lays the reduced outline out again and runs sign-off on
+both outlines (the reduced outline's whole run did not end). The RTL and the base layout are those of run r47.
 
 Changes
 -------
@@ -185,13 +185,15 @@ keep-outs). In r47 this check failed on the 14 markers beside the east
 map.
 
 LVS, which failed on the three shorted groups in r47, passes. Setup func
-+57.1 ps SS (``hresetn`` to ``hreadyout``), +127.4 ps TT, +166.6 ps FF,
-scan_shift +6,465.0 ps SS; hold +21.4 ps SS, +12.0 ps TT, +6.6 ps FF (a
++32.8 ps SS (a cutter entry state into the dequeue pointer; +57.1 ps from
+``hresetn`` to ``hreadyout``), +127.4 ps TT, +166.6 ps FF, scan_shift
++6,447.4 ps SS (the setup figures as the same layout's sign-off in run r49
+gives them); hold +21.4 ps SS, +12.0 ps TT, +6.6 ps FF (a
 credit register of the filler into the next one's scan input); worst slew
 256.4 ps against 320 ps. Its bench, coverage, mutant, gate simulation, DRC,
 IR, routing, constraint audit and record checks had not ended when the run
 was stopped at landing (09:50 UTC), so the reduced outline has no verdict
-from this run.
+from this run; run r49 gives the verdict of the same layout.
 
 Own checks on these layouts, run as separate targets from 05:50 UTC:
 ``check-vt`` (17.8% base, 18.9% reduced), ``scan-sim``, ``x-sim`` and

@@ -20,16 +20,16 @@ dps_slice_shrink,bench_cycles,19624
 dps_slice_shrink,bench_decision_rate,1
 dps_slice_shrink,bench_enqueue_rate,1
 dps_slice_shrink,bench_first_segment_latency,9
-dps_slice_shrink,cell_area_um2,16080.9
+dps_slice_shrink,cell_area_um2,16052
 dps_slice_shrink,core_area_um2,43086.3
 dps_slice_shrink,die_area_um2,43659.3
 dps_slice_shrink,excepted_endpoints,17576
 dps_slice_shrink,exceptions,18
-dps_slice_shrink,hold_slack_ns,0.00685
+dps_slice_shrink,hold_slack_ns,0.006559
 dps_slice_shrink,max_delays_ns,13.611
 dps_slice_shrink,period_ns,1.111
-dps_slice_shrink,power_mw,106.895
-dps_slice_shrink,setup_slack_ns,0.023574
+dps_slice_shrink,power_mw,106.879
+dps_slice_shrink,setup_slack_ns,0.032848
 dps_slice_shrink,synth_cells,87193
 dps_slice_shrink,timed_endpoints,83700
-dps_slice_shrink,wire_length_um,1.12786e+06
+dps_slice_shrink,wire_length_um,1.13092e+06

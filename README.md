@@ -18,37 +18,35 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-The RTL at the head of this branch is that of run r47 (commit 92f9c25). Its
-base layout is that of r47, laid out from an empty `build/` in a clean
-checkout; the layout stages of later commits find their inputs unchanged on
-the base. The reduced outline was laid out again in r48 (commit c0128eb),
-whose power grid leaves out one M5 strap pair beside the east map's west
-end. The figures of the table below come from those layouts and from their
-sign-off in r48 unless the last column names another run;
+The RTL at the head of this branch is that of run r47 (commit 92f9c25),
+and the flow that of r48 (commit c0128eb), whose power grid leaves out one
+M5 strap pair beside the east map's west end on the reduced outline. In
+r49 both outlines of commit d42676a were laid out from an empty `build/` in
+a new checkout, giving the same layouts as r47 (base) and r48 (reduced), and
+one `make signoff` ran to its end on them. The figures of the table below
+come from that run unless the last column names another;
 `runs/README.rst` gives each run's commit. Release 1.0 (commit a06c80f, run
 r32) is still the release; see Release.
 
-The whole sign-off of the base ends SIGNOFF OPEN in r48, with routing open
-on the four M4 items at the maps' pin faces that `signoff/pending` holds
-and every other check passing, DRC, LVS, slack, electrical, equivalence,
-bench, coverage and mutants among them. The reduced outline's whole
-sign-off of r48 had not ended at landing: its routing check, run alone, is
-open on the same four pending items (the four shorts and ten other markers
-of r47 are gone), and its LVS, slack, electrical, equivalence, frozen
-logic, RTL, macro, power and grid checks pass; its bench, mutant, gate
-simulation, DRC, IR, constraint audit and record checks had not reported,
-so it has no verdict.
+The whole sign-off of both outlines ends SIGNOFF OPEN in r49, with routing
+open on the four M4 items at the maps' pin faces that `signoff/pending`
+holds and every other check passing, DRC, LVS, slack, electrical,
+equivalence, bench, coverage, mutants and the constraint audit among them.
+The reduced outline's routing and LVS checks, which failed in r47 on four
+shorts and ten other markers beside the east map, pass but for those four
+pending items. `make signoff` itself fails, on the reduced outline's
+floorplan check alone (its middle band, listed).
 The decision rate at the reset codeword size at some seeds, utilization,
 the reduced outline's middle band and the cell count remain open (see
 Open), so the block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +61.7 ps SS, +168.9 ps FF, +130.6 ps TT, scan_shift +6,227.8 ps SS; reduced, sign-off: func +57.1 ps SS, +166.6 ps FF, +127.4 ps TT, scan_shift +6,465.0 ps SS | r48 |
-| hold at SS and FF | >= 0 | base, both modes: +23.6 ps SS, +7.1 ps FF (the AHB write flag into a scan input of the write-data register), +12.4 ps TT; reduced: +21.4 ps SS, +6.6 ps FF (a credit register of the filler into the next one's scan input), +12.0 ps TT | r48 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r48 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on the base (r48) and on the reduced outline of r47; on the reduced layout of r48 slack passes and the constraint audit had not ended | r47, r48 |
-| port registers from the mean arrival | within 30 ps | port skew 14.0 ps base (`clk`, SS, r48); 13.3 ps on the reduced layout of r47, not yet reported for that of r48 | r47, r48 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +61.7 ps SS, +168.9 ps FF, +130.6 ps TT, scan_shift +6,227.8 ps SS; reduced, sign-off: func +32.8 ps SS, +166.6 ps FF, +127.4 ps TT, scan_shift +6,447.4 ps SS | r49 |
+| hold at SS and FF | >= 0 | base, both modes: +23.6 ps SS, +7.1 ps FF (the AHB write flag into a scan input of the write-data register), +12.4 ps TT; reduced: +21.4 ps SS, +6.6 ps FF (a credit register of the filler into the next one's scan input), +12.0 ps TT | r49 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r49 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r49 |
+| port registers from the mean arrival | within 30 ps | port skew 14.0 ps base, 13.4 ps reduced (`clk`, SS) | r49 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5, r47); at the reset codeword size of 1,800 bytes over seeds 1 to 128 of the four loads, 1.0000 at all 512 load and seed pairs in Verilator and at 493 of 512 in the four-state simulator, 0.9996 at the worst (listed misses) | r39, r47 |
 | weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45, r47 |
@@ -58,8 +56,8 @@ Open), so the block is not signed off.
 | utilization, reduced | about 53% | 61.4% before placement, 62.1% placed, 65.5% final | r48 |
 | middle band, reduced | <= 60% | 62.6% placed (listed; the reduced outline's floorplan check fails on it) | r48 |
 | SLVT share | <= 32% of cells | 17.8% base (r47), 18.9% reduced | r48 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.47% (sign-off, r48; 1.47% on VDD and 1.29% on VSS in r47); reduced 1.30% on VDD, 1.19% on VSS on the layout of r47, not yet reported for that of r48, whose grid lacks one strap pair | r47, r48 |
-| signal routing | M1 to M7, no short | M1 to M7; no short in the wire trace on either outline (sign-off); the router's M4 markers at the maps' pin faces are listed | r48 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.47% on VDD, 1.29% on VSS; reduced 1.57% on VDD, 1.28% on VSS (sign-off) | r49 |
+| signal routing | M1 to M7, no short | M1 to M7; no short and no open in the wire trace on either outline, and LVS passes on both (sign-off); the router's M4 markers at the maps' pin faces are listed | r49 |
 | placed cells | about 50,000 (ceiling 100,000) | 87,213 synthesized; 105,035 final base (r47), 105,422 reduced, over the ceiling (listed) | r48 |
 
 ## Status
@@ -120,7 +118,7 @@ Closed:
   four-state simulator on the RTL of r47, among them the rate loads at the
   reset codeword size at seed 2. `map_cur_mixed` (r48) fails in both
   simulators on a copy of the RTL whose pending-profile rule takes the
-  channel number OR the profile match, which every earlier run passed. In the base's sign-off runs of r47 and r48 coverage passed and the mutant check passed with survivors 0, 21, 22, 92, 99, 102, 105 and 110; 92, 102 and 110 are proved to change no output (`make mutant-proofs`, which passed on the RTL of r47). Every run holds software
+  channel number OR the profile match, which every earlier run passed. In the sign-off runs of both outlines in r49 coverage passed and the mutant check passed with survivors 0, 21, 22, 92, 99, 102, 105 and 110 (as in r47 and r48); 92, 102 and 110 are proved to change no output (`make mutant-proofs`, which passed on the RTL of r47). Every run holds software
   to the codeword register rule of review row P3, and `make bench-cases`
   shows that assertion, the fetch bound and the prefetch credit counts
   failing on bad inputs. `make bench-rate` runs the four loads at the reset
@@ -161,12 +159,13 @@ Closed:
 - The reduced outline starts from the base's stitched netlist. Its frozen
   logic item passes, and its kept pins match the base (318 kept, 98 south
   pins moved up 7.020 um).
-- Sign-off of the base layout in r48 (commit c0128eb): SIGNOFF OPEN with
-  routing open on the four pending M4 items alone (see Release).
-- Setup, hold and the electrical limits on both outlines (r48): sign-off gives setup
-  +61.7 ps on the base and +57.1 ps on the reduced outline at SS, hold at
-  least +7.1 ps and +6.6 ps at FF, worst slew 272 ps (r47) and 256 ps
-  against 320 ps.
+- Sign-off of both outlines in r49 (commit d42676a, one `make signoff`):
+  SIGNOFF OPEN on each, with routing open on the four pending M4 items
+  alone (see Release).
+- Setup, hold and the electrical limits on both outlines (r49): sign-off
+  gives setup +61.7 ps on the base and +32.8 ps on the reduced outline at
+  SS, hold at least +7.1 ps and +6.6 ps at FF, worst slew 271.6 ps and
+  256.4 ps against 320 ps.
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
@@ -197,7 +196,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   outline, r48). Synthesis gives 87,213; hold repair at clock tree synthesis and the
   ECO's hold repair add the rest, most of them padding for ends that meet
   hold narrowly.
-- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 22 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`), 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of sign-off's draw on the RTL of r47 (the same in the base's sign-off of r48 and in CI on c0128eb) have no test that catches them in that draw; 105 reads the request's entry number, which since r47 names the first free entry whether or not a request goes. The test of 22 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r47).
+- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 22 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`), 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of sign-off's draw on the RTL of r47 (the same in both outlines' sign-off of r49 and in CI on c0128eb) have no test that catches them in that draw; 105 reads the request's entry number, which since r47 names the first free entry whether or not a request goes. The test of 22 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r47).
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
@@ -250,7 +249,7 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   or let the mutant pass unseen. It counts fetches by their credits, which
   since r44 come back only as packets become current, and it has not been
   read again against mutant 108.
-- The worst hold at FF is +7.1 ps on the base (the AHB write flag into a scan input of the write-data register) and +6.6 ps on the reduced outline (a credit register of the filler into the next one's scan input), both in sign-off (r48), met with little margin.
+- The worst hold at FF is +7.1 ps on the base (the AHB write flag into a scan input of the write-data register) and +6.6 ps on the reduced outline (a credit register of the filler into the next one's scan input), both in sign-off (r49), met with little margin.
 - The ECO's limit repair works on estimated wires, and on the reduced
   outline of the exact guess a buffer that it put in drove 41 um of routed
   wire past the slew limit; a repair on the extracted wires did not settle
@@ -258,12 +257,12 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
 - The stream loads were run with `CW_BYTES` at 256 only.
 - The `hresetn` to `hreadyout` path is combinational (one OR gate), which
   the interface and integration notes state.
-- The reduced outline's whole sign-off of r48 had not ended at landing (see
-  Targets and results), so its bench, mutant, gate simulation, DRC, IR,
-  constraint audit and record checks are unreported on its layout of r48. The base's constraint audit took about 2 hours in r48, while other
-  runs shared the machine.
-- No single `make signoff` has run to its end since r41: the one started in
-  r48 was stopped after the base's run had begun (see Release).
+- Sign-off's RTL check passes on both outlines but is not a full proof
+  there: 3,904 (base) and 3,913 (reduced) of 61,132 compare points rest on
+  20,000 random cycles, the cutter's dequeue pointer among them (r49). Its
+  equivalence check passes without such a note.
+- `make signoff` ends failed, on the reduced outline's floorplan check
+  alone (its middle band, above), in r49.
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -288,33 +287,25 @@ both outlines on the maps' pin faces alone, but its layouts were laid out
 again in the same build folder during that run, so it is a release
 candidate, not a release.
 
-In r48 the reduced outline of commit c0128eb was laid out in a scratch
-checkout and copied into the project's build folder, where `make OUTLINE=...
-gds views` found every stage of both outlines unchanged (the base's layout
-is that of r47, built in a clean checkout). `make signoff` was started at
-05:59 UTC. The base's whole sign-off ran from 06:01 UTC and took 2 hours 50
-minutes, most of it in the constraint audit, while CI and the reduced
-outline's run shared the machine:
+In r49 commit d42676a was checked out anew with an empty `build/`. `make
+synth`, then `make OUTLINE=base gds views` and `make OUTLINE=shrink gds
+views` side by side, laid both outlines out again, with every flow figure
+equal to those of r47 (base) and r48 (reduced). `make signoff` then ran
+from 10:32 to 12:49 UTC with nothing else heavy on the machine: it found
+every layout stage unchanged, passed both view checks, and ran the whole
+sign-off of the base (73 minutes) and of the reduced outline (58 minutes):
 
     SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dps_slice_shrink (not signed off): 28 passed; open: routing; not applicable: antenna, rebuilt, levels, faults, record
 
-So that the reduced outline's run could end sooner, `make signoff` was
-stopped at 08:14 UTC during the base's audit (that run went on to the
-verdict above), and the reduced outline's whole sign-off was started alone
-with three jobs, `make OUTLINE=shrink SIGNOFF_CORES=3 signoff-run`. It had
-not ended at landing; its routing check, run alone with `--only routing
---out`, gave `OPEN routing 4 of 8 items passed` on the four pending M4
-items, and its lock, size, design, structure, frozen, equivalence,
-crossings, LVS, placement, grid, electrical, parasitics, slack, corners,
-RTL, power and macros checks had passed when it was stopped at landing. Own checks on these layouts, as separate make targets:
-`make compare-pins` (318 kept pins, 98 south pins moved up 7.020 um), and
-`check-vt`, `scan-sim`, `x-sim` and `check-cases` on both outlines, and
-`check-floorplan` on the base, passed; `check-floorplan` on the reduced
-outline failed on its middle band alone (62.6% against 60%, listed).
-`.ci/run`, which calls `make ci`, passed with an empty `HOME` in a clean
-clone of commit c0128eb. These layouts are not a release candidate.
-`runs/signoff.csv` holds the base's figures of r48 and the reduced
-outline's of r47. The integration notes give the pins, outlines, views and known limits.
+Routing is open on both on the four pending M4 items alone. Of the own
+checks that followed, `compare-pins` and, on both outlines, `check-vt`,
+`scan-sim`, `x-sim` and `check-cases`, and `check-floorplan` on the base,
+passed; `check-floorplan` on the reduced outline failed on its middle band
+alone (62.6% against 60%, listed), so the target ended `make signoff:
+failed: shrink:check-floorplan`. These layouts are therefore not a release
+candidate. `runs/signoff.csv` is the record of these two runs.
+The integration notes give the pins, outlines, views and known limits.
 
 ## Building
 
