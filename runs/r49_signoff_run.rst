@@ -107,5 +107,13 @@ Open list.
 What this run did not do
 ------------------------
 
-No layout or RTL was changed. ``check-cases-slow`` is not part of ``make
-signoff``; see the README for whether it was run on these layouts.
+No layout or RTL was changed. ``check-cases-slow``, which ``make signoff``
+does not run, was run after it on both outlines (12:54 to 12:59 UTC) and
+passed: the two models written in one session fail the view check's
+corners rule (``clk`` minimum period 1,055.1 ps at FF against 1,055.1 ps at
+SS on the base, 1,087.8 against 1,087.8 on the reduced outline), and the
+netlist whose ``seg_valid`` flop holds its start state fails the
+unknowns-after-reset simulation (``cycle 284 after release: seg_valid is
+unknown``). ``.ci/run`` passed with an empty ``HOME`` in a clean clone of
+commit 39950fe, which adds this record's first version and documents to
+d42676a, in 9 minutes.

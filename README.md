@@ -141,7 +141,8 @@ Closed:
   case-analysis lift on constraints without case analysis and on a line it
   cannot parse. `make check-cases-slow` runs the two-corner models and the
   unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
-  its start state; no `make signoff` runs it, and it was not run in r47.
+  its start state; no `make signoff` runs it, and it passed on both
+  outlines' layouts in r49.
 - The ECO is the flow's own scripted stage (`flow/11_eco.tcl`), which every
   layout runs; no hand ECO or metal patch is in any layout. The three ECO
   trials of r47 on the reduced outline's routed database, which did not
@@ -305,6 +306,9 @@ passed; `check-floorplan` on the reduced outline failed on its middle band
 alone (62.6% against 60%, listed), so the target ended `make signoff:
 failed: shrink:check-floorplan`. These layouts are therefore not a release
 candidate. `runs/signoff.csv` is the record of these two runs.
+`make check-cases-slow` passed on both outlines afterwards. `.ci/run`,
+which calls `make ci`, passed with an empty `HOME` in a clean clone of
+commit 39950fe (9 minutes), which adds documents only to d42676a.
 The integration notes give the pins, outlines, views and known limits.
 
 ## Building
