@@ -32,11 +32,13 @@ The whole sign-off of both outlines ends SIGNOFF OPEN in r49, with routing
 open on the four M4 items at the maps' pin faces that `signoff/pending`
 holds and every other check passing, DRC, LVS, slack, electrical,
 equivalence, bench, coverage, mutants and the constraint audit among them.
-The reduced outline's routing and LVS checks, which failed in r47 on four
-shorts and ten other markers beside the east map, pass but for those four
-pending items. `make signoff` itself fails, on the reduced outline's
-floorplan check alone (its middle band, listed).
-The decision rate at the reset codeword size at some seeds, utilization,
+The reduced outline's LVS, which failed in r47 on four shorts beside the
+east map, passes, and its routing check, which failed there on those shorts
+and ten other markers, is open on the four pending items alone. `make
+signoff` itself fails, on the reduced outline's floorplan check alone (its
+middle band, listed).
+Routing at the maps' pin faces, the decision rate at the reset codeword
+size at some seeds, utilization,
 the reduced outline's middle band and the cell count remain open (see
 Open), so the block is not signed off.
 
