@@ -102,16 +102,15 @@ Closed:
   cycle on five busy channels with 1 to 16 busy queues a channel, 64-byte and
   mixed packets at 256-byte codewords, with a parked queue, under a stream
   with no backlog built ahead at seeds 1 to 40, in the workload at 16 busy
-  queues a channel, which sign-off's bench runs (r31, r32, r39), and with 16
-  busy queues of 64-byte packets at the reset codeword size (r42).
-- The seven design faults of r42: the rate with 16 busy queues of 64-byte
-  packets at 1,800-byte codewords, weights on one busy channel, the NCP
-  short flag after a rule 1 fill, an idle symbol ended with a descriptor in
-  the enqueue pipeline, a `MAP_CUR` write that made a change, ports live at
-  the first edge of a reset, and the reset comments in the constraints. Each
-  of the first six has a bench test (`rate_codeword`, `weights_one`,
-  `ncp_short`, `end_pipeline`, `map_cur`, `reset_edge`) that failed on the
-  RTL before its fix.
+  queues a channel, which sign-off's bench runs (r31, r32, r39).
+- Six design faults of r42: weights on one busy channel, the NCP short flag
+  after a rule 1 fill, an idle symbol ended with a descriptor in the enqueue
+  pipeline, a `MAP_CUR` write that made a change, ports live at the first
+  edge of a reset, and the reset comments in the constraints. Each of the
+  first five has a bench test (`weights_one`, `ncp_short`, `end_pipeline`,
+  `map_cur`, `reset_edge`) that failed on the RTL before its fix. The
+  seventh fault of r42, the rate at 1,800-byte codewords (bench test
+  `rate_codeword`), is open (see Open).
 - Weights and the credit reload: `weights_five` gives 24 to 3 of the first
   27 codewords and 294, 3 and 3 of 300 on each of five busy channels,
   `weights_one` 24 to 3 and 294, 3 and 3 on one, and `rate_reload` 1.0000
