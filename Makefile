@@ -295,20 +295,25 @@ bench:
 
 # Listed misses of the bench: runs that fail on the current RTL and stand in signoff/pending, one plusargs entry a
 # line. They stay out of design.json, because sign-off's bench and mutant checks need a bench that passes.
-# bench-rate runs the decision rate at the reset registers: each of the four loads over seeds 1 to 32, one load and
-# seed a line, too long for sign-off's bench and mutant runs. Both lists run under both simulators, since each draws
-# its own packets from a seed, RATE_JOBS lines at a time; a line fails when either run fails.
+# bench-rate runs the decision rate at the reset registers: each load of RATE_LOADS over each seed of RATE_SEEDS,
+# one load and seed a run, too long for sign-off's bench and mutant runs. Its list is written from the two into the
+# build folder. Both lists run under both simulators, since each draws its own packets from a seed, RATE_JOBS lines
+# at a time; a line fails when either run fails, so any load and seed pair that loses an edge in either fails.
 BENCH_MISSES := tests/cases/bench_misses.txt
-BENCH_RATE := tests/cases/bench_rate.txt
-RATE_JOBS ?= 4
+RATE_LOADS ?= 16x64f 16mf 16ma 3mf
+RATE_SEEDS ?= $(shell seq 1 256)
+RATE_JOBS ?= 8
 
 bench-misses: LIST := $(BENCH_MISSES)
 bench-misses: LIST_DIR := $(BENCH_DIR)/misses
-bench-rate: LIST := $(BENCH_RATE)
+bench-rate: LIST := $(BENCH_DIR)/rate/list.txt
 bench-rate: LIST_DIR := $(BENCH_DIR)/rate
 
 bench-misses bench-rate:
 	@rm -rf $(LIST_DIR) && mkdir -p $(LIST_DIR)
+	@if [ $@ = bench-rate ]; then \
+	  for load in $(RATE_LOADS); do for seed in $(RATE_SEEDS); do \
+	    echo "+test=rate_reset_cw +loads=$$load +seed=$$seed"; done; done > $(LIST); fi
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(LIST_DIR)/verilator \
 	  -o $(BENCH_TOP) $(SIM_FILES) $(call log_to,$(LIST_DIR)/verilate.log)
 	@test -s $(LIST) || { echo "$(LIST) names no runs" >&2; exit 1; }

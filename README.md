@@ -327,7 +327,7 @@ package. `build/` holds every result and may be a link to a cache folder.
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make bench-misses` | the bench's listed misses under both simulators, each expected to fail until its fix |
-| `make bench-rate` | the decision rate at the reset registers over seeds 1 to 32 of each of the four loads, one load and seed a run, under both simulators (`RATE_JOBS` at a time; fails at the listed misses) |
+| `make bench-rate` | the decision rate at the reset registers over seeds 1 to 256 of each of the four loads (`RATE_LOADS`, `RATE_SEEDS`), one load and seed a run, under both simulators (`RATE_JOBS` at a time); a pair fails when either simulator loses an edge |
 | `make pool-check` | the descriptor pool alone under random reads and writes against a reference memory (`POOL_RTL`, `POOL_SEED`) |
 | `make pool-case` | the pool bench on the pool with its lost write put back, which must fail |
 | `make bench-cases` | the bench's own assertions on bad inputs in both simulators, each expected to fail with its message |
