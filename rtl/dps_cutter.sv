@@ -307,7 +307,6 @@ module dps_cutter #(
   logic              s2_clears;
   logic              s2_cont;
   logic [11:0]       s2_slack;
-  logic              s2_alike_fills; // a packet as long as the one taken would reach the end of the codeword
   logic              s2_after_known; // the packet behind the one taken is in the buffer or arriving
   logic [13:0]       s2_after_len;
   logic [QUEUES-1:0] s2_hit;
@@ -418,6 +417,7 @@ module dps_cutter #(
   logic [QUEUES-1:0] hot_first;
   logic [QUEUES-1:0] hot_second;
   logic [QUEUES-1:0] urgent_fetch;
+  logic [QUEUES-1:0] closing_fetch;
   logic [CHANNELS-1:0] chan_alone; // at most one queue of the channel holds packets
   logic [QUEUES-1:0] replace_now;
   logic [QUEUES-1:0] s1_use;
@@ -652,7 +652,6 @@ module dps_cutter #(
   assign s2_next_open = (s2_load & ~s2_cont) | (~s2_load & s2_close);
   assign s2_clears = s2_valid & s2_from_next & ~s2_found;
   assign s2_slack = (s2_src_ok & s2_want[1]) ? (s2_room - s2_src[11:0]) : 12'h0;
-  assign s2_alike_fills = {s2_src, 1'b0} > {3'h0, s2_room};
 
   // PACKET BEHIND THE ONE TAKEN
   always_comb begin
@@ -941,10 +940,10 @@ module dps_cutter #(
     // A pick that uses the next packet already covers its own segment, so it asks for a replacement only
     // for a following pick in its codeword, and not when the packet behind the one taken may reach the end of
     // the codeword. That packet's answer, when it arrives in the pick's cycle, decides in place of the guess
-    // that it is as long as the one taken. The want flags still describe the picked segment in that cycle. A
-    // second next packet waits until the first has arrived and is known to end with room left, unless no other
-    // queue of the channel holds packets. A packet that the codeword does not reach goes back to the pool once
-    // the buffer runs short.
+    // that it leaves room. The want flags still describe the picked segment in that cycle. A second next packet
+    // waits until the first has arrived and is known to end with room left, unless no other queue of the
+    // channel holds packets. A packet that the codeword does not reach goes back to the pool once the buffer
+    // runs short.
     assign fills_now = (soon_known & (soon_known_queue == 7'(q))) ? soon_fills : q_fills[q];
     assign used_more = s1_use[q] & q_want[q][1] & ~fills_now & (q_own[q] == 2'h1);
     assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])))
@@ -954,8 +953,11 @@ module dps_cutter #(
     assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
                             & (used_more | (s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
     assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
+    // A queue whose next segment closes its codeword needs its next packet only at its next opening, so it
+    // fetches one at the rank of queues with no packet rather than beside the openers that keep theirs open.
     assign urgent_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
-                             & (used_more | (~s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
+                             & (used_more | (~s1_use[q] & q_want[q][1] & ~q_own_nz[q]));
+    assign closing_fetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own_nz[q] & ~s1_use[q] & q_want[q][0];
     assign deq_upper[q] = (3'(q / 16) > deq_pointer[6:4]) | ((3'(q / 16) == deq_pointer[6:4]) & (4'(q % 16) > deq_pointer[3:0]));
   end
 
@@ -968,11 +970,11 @@ module dps_cutter #(
 
   // Only hot queues prefetch, and only the packets that their next two picks can use. The replacement for
   // a pick that continues its codeword comes first, because its next turn is five cycles away, then any packet
-  // for the open codeword's queue, a hot queue with no packet in hand, any queue with no packet, and a second
-  // packet for a hot queue. Prefetches other than replacements leave two entries free for queues with no packet.
-  // A second packet is fetched ahead only for the open codeword's queue, or on a channel where at most one queue
-  // holds packets. Elsewhere the hot set moves on before such packets are used, and the entries they hold are
-  // missed by the open codewords.
+  // for the open codeword's queue, a hot queue with no packet in hand, any queue with no packet or a hot one
+  // whose next segment closes its codeword, and a second packet for a hot queue. Prefetches other than
+  // replacements leave two entries free for queues with no packet. A second packet is fetched ahead only for
+  // the open codeword's queue, or on a channel where at most one queue holds packets. Elsewhere the hot set
+  // moves on before such packets are used, and the entries they hold are missed by the open codewords.
   logic [QUEUES-1:0] alone_mask;
   for (genvar q = 0; q < QUEUES; q++) begin : g_alone_mask
     assign alone_mask[q] = chan_alone[q / 16];
@@ -995,7 +997,7 @@ module dps_cutter #(
   assign rank_cand[0] = hot[QUEUES-1:0] & replace_now & ~spare_hit;
   assign rank_cand[1] = open_first & ~spare_hit;
   assign rank_cand[2] = hot_first & ~spare_hit;
-  assign rank_cand[3] = need_fetch & ~spare_hit;
+  assign rank_cand[3] = (need_fetch | (room_hot ? (hot[QUEUES-1:0] & closing_fetch) : '0)) & ~spare_hit;
   assign rank_cand[4] = hot_second & ~spare_hit;
   for (genvar k = 0; k < RANKS; k++) begin : g_rank
     assign rank_any[k] = |rank_cand[k];
@@ -1404,14 +1406,15 @@ module dps_cutter #(
     end
 
     // A packet behind the one that S2 takes counts as filling until S3 has compared it. One still on its way
-    // is taken to be as long as the one taken, because a queue one packet behind asks for the next at its
-    // pick, in the cycle that packet arrives.
+    // counts as leaving room, so the pick asks for the packet after it. A wrong guess that it fills would ask a
+    // turn late and leave the open queue a packet behind for the rest of its codeword, while a wrong guess the
+    // other way only leaves an entry to go back to the pool.
     logic fills_r;
     always_ff @(posedge clk) begin
       if (rst) begin
         fills_r <= 1'b0;
       end else if (s2_hit[q] & s2_from_next & s2_found) begin
-        fills_r <= s2_after_known | s2_alike_fills;
+        fills_r <= s2_after_known;
       end else if (s3_after & (s3_queue == 7'(q))) begin
         fills_r <= s3_fills;
       end else if (resp_q_hit[q] & ~resp_need & ~resp_behind) begin

@@ -761,7 +761,11 @@ module dps_filler #(
   // Only the first opener is flagged as one, because the second has a whole codeword to fetch in. When the
   // first opener is the last queue with credit, the second is taken from every queue with a packet, because
   // the credits are reloaded before that opening and rule 2 then goes on from the profile after the first.
-  logic [CHANNELS-1:0][1:0][15:0] hot_next; // first opener, second opener and open codeword
+  // The first later opener whose next segment leaves its codeword open is marked as well. A run of openers
+  // whose codewords close on their first segment, such as queues refilled by a direct take after running dry,
+  // moves the openers on every turn, and the queue after the run would otherwise become hot only two turns
+  // before its opening, too late to fetch its next packet. Only a queue with a known cost counts as closing.
+  logic [CHANNELS-1:0][1:0][15:0] hot_next; // first opener; later openers and open codeword
   logic [CHANNELS-1:0][1:0][15:0] hot_r;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_hot
@@ -771,13 +775,17 @@ module dps_filler #(
     logic [15:0] after_first;         // candidates for the second opener
     logic [15:0] first;
     logic [15:0] second;
+    logic [15:0] single;              // next segment opens and closes its codeword
+    logic [15:0] lasting;             // first later opener whose codeword stays open
     assign live = chan_live[c];
     assign held = backlog[c*16 +: 16];
     assign mask = (|(held & live)) ? (held & live) : held;
     assign first = rotate_first(mask, ch_upper[c]);
     assign after_first = ((|(held & live & ~first)) ? (held & live) : held) & ~first;
     assign second = rotate_first(after_first, above(first));
-    assign hot_next[c] = {first, second | (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0)};
+    assign single = q_close[c*16 +: 16] & q_elig[c*16 +: 16];
+    assign lasting = rotate_first(after_first & ~single, above(first));
+    assign hot_next[c] = {first, second | lasting | (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0)};
   end
 
   always_ff @(posedge clk) begin
