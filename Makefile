@@ -64,7 +64,7 @@ $(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl $(LIBERTY) FORCE
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before it. Scripts in flow/ that carry no stage number are shared by all.
-STAGES := 2_floorplan 3_scan_swap 4_pdn 5_gplace 6_scan_stitch 7_place 8_cts 9_groute 10_droute 11_eco 12_final
+STAGES := 2_floorplan 3_scan_swap 4_pdn 5_gplace 6_scan_stitch 7_place 8_cts 9_groute 10_droute 11_eco 11_limits 12_final
 FLOW_SHARED := $(filter-out $(wildcard $(FLOW)/[0-9]*.tcl),$(wildcard $(FLOW)/*.tcl)) tools/layout_options.tcl \
   signoff/dps_slice.limits.toml
 

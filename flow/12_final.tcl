@@ -1,4 +1,4 @@
-set previous_stage 11_eco
+set previous_stage 11_limits
 set corners {slow SS fast FF}
 source [file join [file dirname [info script]] common.tcl]
 source [file join $root flow reports.tcl]
