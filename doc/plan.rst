@@ -301,8 +301,12 @@ from the queues that hold a packet with the channel's credits and pointer, and
 flags the first of the two as the opener. When the first opener is the last
 queue of its channel with credit, the credits are reloaded before the next
 opening, so the second is taken from every queue with a packet, counting on
-from the profile after the first. For each queue the cutter keeps two
-flags from the last cost it worked out (the next segment ends its packet, and
+from the profile after the first. The first later opener whose next segment
+leaves its codeword open is hot as well. A queue that ran dry and was refilled
+by a direct take opens a codeword that closes on its first segment, so a run
+of such queues moves the openers on every turn, and the queue after the run
+would otherwise become hot only two turns before its opening. For each queue
+the cutter keeps two flags from the last cost it worked out (the next segment ends its packet, and
 it does so without closing its codeword) and a third that tells whether its
 first next packet may reach the end of its codeword. For each channel it keeps
 the room that the open codeword will have left after its queue's next
@@ -332,8 +336,10 @@ follows:
   packet arrives in the pick's cycle, its own length decides: the queue
   manager passes on the length field that the pool reads beside the next
   pointer, a cycle before the answer, and the cutter compares it with the
-  room a cycle ahead. A packet still on its way otherwise is taken to be as
-  long as the one that S2 took last.
+  room a cycle ahead. A packet still on its way otherwise counts as leaving
+  room. A guess that it fills would ask a turn late and, with mixed sizes,
+  leave the open queue a packet behind for the rest of its codeword, while a
+  packet fetched on a wrong guess the other way only goes back to the pool.
 - A pick that takes its queue's only packet, while the next pick of the
   codeword needs another, asks for it at the rank of a replacement, since
   that pick is one turn away.
@@ -359,9 +365,12 @@ channel cost about one decision in 30 (run r44).
 
 Requests go in this order: a replacement asked for by a pick, any packet for
 the open codeword's queue, a hot queue with no packet in hand, any queue with
-no packet, then a second packet for a hot queue. Prefetches other than replacements leave two entries free for queues
-with no packet, which keeps a channel whose open codeword waits for its
-queue's packet from blocking the others. Each of the five ranks takes its
+no packet or a hot queue whose next segment closes its codeword, then a second
+packet for a hot queue. A queue whose codeword closes on its next segment
+needs its next packet only at its next opening, so it leaves the reads to the
+openers whose codewords stay open. Prefetches other than replacements leave
+two entries free for queues with no packet, which keeps a channel whose open
+codeword waits for its queue's packet from blocking the others. Each of the five ranks takes its
 round-robin choice on its own, and the first rank that has a candidate
 selects among the five results, so that the rank test does not stand in
 front of the round robin. A new entry's queue and order flag are written an
@@ -383,17 +392,15 @@ codewords close in mid-packet, 4, 8 and 16 busy queues a channel of 64-byte
 packets filled ahead also give one decision per edge. The loads of
 ``rate_reset_cw`` keep five channels at about 200 queued descriptors (fed) or
 fill them with 700 each ahead, over 16 or 3 busy queues a channel, with
-64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 128
-they give one decision per edge at all 512 load and seed pairs in Verilator
-and at 493 in the four-state simulator, which draws other packets from the
-same seeds; the others lose one to three edges of 8,000, 0.9996 at the worst
-(run r47). In such an edge one channel has just opened a codeword on a queue
-with one packet in hand, and its replacement, asked for at the pick, is
-eligible eight cycles later, while another channel's open queue waits for
-the cost of its queue's last packet in the pool. With 64-byte packets the
-load needs a pool read for 27 of every 28 decisions, so the pool's one read
-a cycle is about 97% busy and a late fetch is seldom made up; fetching
-ahead for every opener costs more reads than it saves (run r47).
+64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 256
+they give one decision per edge at 1,016 of the 1,024 load and seed pairs in
+both simulators, which draw other packets from the same seeds. The other
+eight lose one edge of 8,000 each (run r50). Five of them have 64-byte
+packets, and at the one read with a monitor two channels' open queues had
+run dry in the pool, so their last packets came late through the load path.
+At two of the mixed ones a channel's symbol also ends inside the window. With 64-byte packets
+the load needs a pool read for 27 of every 28 decisions, so the pool's one
+read a cycle is about 97% busy and a late fetch is seldom made up.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search. Two writes a cycle
@@ -614,11 +621,11 @@ band held 55.4% with the base at 44.0% (run r16) and 57.7% with the base at
 so it would reach about 58% at the limit.
 
 The limit of 50% is not met, and the floorplan stage and the floorplan check
-hold 53% instead. This is a listed miss. The netlist fills 52.6% of the base
-core before placement (run r47), because the cutter's prefetch and the later
+hold 53% instead. This is a listed miss. The netlist fills 52.8% of the base
+core before placement (run r50), because the cutter's prefetch and the later
 rate and weight mends added cells after the die was fixed. The cost falls on
-the reduced middle band, which placed at 62.8% with that netlist (run r47),
-over its own limit.
+the reduced middle band, which placed at 62.6% in run r48 and at 58.9% in
+run r50, against its own limit of 60%.
 
 The width is no longer set by the maps. The two maps lie turned at the two
 ends of the north edge, and the centre gap between their read ports takes the
@@ -934,16 +941,13 @@ the queues' entry counts and the divider's saturation flag. It then gives
 80,656 cells and 30,573.1 um2 with the macros, and the base fills 49.8% of its
 core outside the macros before placement.
 
-The RTL at the head of the branch (commit 92f9c25, run record r47) gives
-87,213 cells and 31,312.2 um2 with the macros in synthesis, of which the
-cutter has 37,630 cells and 5,407.6 um2. The base fills 52.6% of its core
-outside the macros before placement. The base routes with the markers at
-the maps' pin faces alone. The reduced outline places its middle band at
-62.6% (run record r48). With the whole power grid it was left with four
-shorts and ten other router markers at the east mouth of the centre gap,
-beside the east map's west end, where the cutter's wires crowd (run record
-r47). Without the M5 strap pair at that spot (section Power grid) it routes
-with the markers at the maps' pin faces alone (run record r48). Its global
-route still uses the held-back share on 4,780 gcell edges, 1,935 of them
-between x = 260 and 270 um, so that outline has little room left for more
-logic.
+The RTL at the head of the branch (commit c977771, run record r50) gives
+87,480 cells and 31,367.6 um2 with the macros in synthesis, of which the
+cutter has 37,774 cells and 5,427.5 um2. The base fills 52.8% of its core
+outside the macros before placement. Both outlines route with the markers
+at the maps' pin faces alone, the reduced one without the M5 strap pair
+beside the east map's west end (section Power grid, run record r48). The
+reduced outline places its middle band at 58.9%, and its global route uses
+the held-back share on 2,901 gcell edges, most along the south edge under
+the pool, where the ECO's route took two nets far round (run record r50).
+That outline has little room left for more logic.

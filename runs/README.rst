@@ -167,6 +167,10 @@ r49    d42676a   final, base       +53.8       0           +23.6 / +7.5      0 (
 r49    d42676a   final, reduced    +23.2       0           +21.6 / +6.7      0 (4780)  397    16,052
 r49    d42676a   sign-off, base    +61.7       0           +23.6 / +7.1      0 (1089)  397    15,891
 r49    d42676a   sign-off, red.    +32.8       0           +21.4 / +6.6      0 (4780)  397    16,052
+r50    c977771   final, base       +49.5       0           +25.5 / +7.8      0 (449)   397    16,151
+r50    c7652f3   final, reduced    +3.5        0           +23.5 / +5.7      0 (2901)  397    16,257
+r50    c977771   sign-off, base    +55.7       0           +25.1 / +4.3      0 (449)   397    16,151
+r50    c7652f3   sign-off, red.    +29.6       0           +23.2 / +5.4      0 (2901)  397    16,257
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -175,11 +179,10 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. The base's come from the layouts of run r47 and
-the reduced outline's from run r48.
+pictures, likewise scaled. All four come from the layouts of run r50.
 
 ``signoff.csv`` is written by ``signoff run --record`` and compared by
-sign-off's record check. Its rows are those of the two runs of r49.
+sign-off's record check. Its rows are those of the two runs of r50.
 
 Records:
 
@@ -285,3 +288,7 @@ Records:
   routing check run alone.
 * ``r49_signoff_run.rst``: both outlines laid out again from an empty build
   folder and one ``make signoff`` to its end.
+* ``r50_rate_openers.rst``: the rate at the reset codeword size over 1,024
+  load and seed pairs, openers after a run of one-segment codewords and the
+  guess for a packet on its way mended, a limit repair on the routed wires,
+  and both outlines laid out and signed off.

@@ -18,64 +18,57 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-The RTL at the head of this branch is that of run r47 (commit 92f9c25),
-and the flow that of r48 (commit c0128eb), whose power grid leaves out one
-M5 strap pair beside the east map's west end on the reduced outline. In
-r49 both outlines of commit d42676a were laid out from an empty `build/` in
-a new checkout, giving the same layouts as r47 (base) and r48 (reduced), and
-one `make signoff` ran to its end on them. The figures of the table below
-come from that run unless the last column names another;
+The RTL at the head of this branch is that of run r50 (commit c977771), and
+the flow that of r50 (commit c7652f3), which adds a limit repair on the
+routed wires after the ECO. In r50 both outlines were laid out from that RTL
+and the whole sign-off ran on each, the base's on its layout of c977771,
+which the flow of c7652f3 makes again byte for byte. The figures of the
+table below come from that run unless the last column names another;
 `runs/README.rst` gives each run's commit. Release 1.0 (commit a06c80f, run
 r32) is still the release; see Release.
 
-The whole sign-off of both outlines ends SIGNOFF OPEN in r49, with routing
+The whole sign-off of both outlines ends SIGNOFF OPEN in r50, with routing
 open on the four M4 items at the maps' pin faces that `signoff/pending`
 holds and every other check passing, DRC, LVS, slack, electrical,
 equivalence, bench, coverage, mutants and the constraint audit among them.
-The reduced outline's LVS, which failed in r47 on four shorts beside the
-east map, passes, and its routing check, which failed there on those shorts
-and ten other markers, is open on the four pending items alone. `make
-signoff` itself fails, on the reduced outline's floorplan check alone (its
-middle band, listed).
-Routing at the maps' pin faces, the decision rate at the reset codeword
-size at some seeds, utilization,
-the reduced outline's middle band and the cell count remain open (see
-Open), so the block is not signed off.
+The own checks passed on both outlines, the reduced outline's floorplan
+check among them. Routing at the maps' pin faces, the decision rate at the
+reset codeword size at 8 of 1,024 load and seed pairs, utilization and the
+cell count remain open (see Open), so the block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +61.7 ps SS, +168.9 ps FF, +130.6 ps TT, scan_shift +6,227.8 ps SS; reduced, sign-off: func +32.8 ps SS, +166.6 ps FF, +127.4 ps TT, scan_shift +6,447.4 ps SS | r49 |
-| hold at SS and FF | >= 0 | base, both modes: +23.6 ps SS, +7.1 ps FF (the AHB write flag into a scan input of the write-data register), +12.4 ps TT; reduced: +21.4 ps SS, +6.6 ps FF (a credit register of the filler into the next one's scan input), +12.0 ps TT | r49 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r49 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r49 |
-| port registers from the mean arrival | within 30 ps | port skew 14.0 ps base, 13.4 ps reduced (`clk`, SS) | r49 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +55.7 ps SS, +150.8 ps FF, +117.8 ps TT, scan_shift +6,361.3 ps SS; reduced, sign-off: func +29.6 ps SS (`hresetn` to `hreadyout`; registers +30.5 ps), +148.0 ps FF, +105.6 ps TT, scan_shift +6,344.1 ps SS | r50 |
+| hold at SS and FF | >= 0 | base, both modes: +25.1 ps SS, +4.3 ps FF (pool write data into a bank's data input), +14.2 ps TT; reduced: +23.2 ps SS, +5.4 ps FF (a handoff slot's modem register into another's scan input), +11.9 ps TT | r50 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r50 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r50 |
+| port registers from the mean arrival | within 30 ps | port skew 14.6 ps base, 12.1 ps reduced (`clk`, SS) | r50 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5, r47); at the reset codeword size of 1,800 bytes over seeds 1 to 128 of the four loads, 1.0000 at all 512 load and seed pairs in Verilator and at 493 of 512 in the four-state simulator, 0.9996 at the worst (listed misses) | r39, r47 |
-| weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45, r47 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5, r50); at the reset codeword size of 1,800 bytes over seeds 1 to 256 of the four loads, 1.0000 at 1,016 of 1,024 load and seed pairs in both simulators and 0.9999 (one edge of 8,000) at the other 8 (listed misses) | r39, r50 |
+| weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45, r50 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
-| utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 52.6% before placement, 55.1% placed, 57.7% final (listed) | r47 |
-| utilization, reduced | about 53% | 61.4% before placement, 62.1% placed, 65.5% final | r48 |
-| middle band, reduced | <= 60% | 62.6% placed (listed; the reduced outline's floorplan check fails on it) | r48 |
-| SLVT share | <= 32% of cells | 17.8% base (r47), 18.9% reduced | r48 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.47% on VDD, 1.29% on VSS; reduced 1.57% on VDD, 1.28% on VSS (sign-off) | r49 |
-| signal routing | M1 to M7, no short | M1 to M7; no short and no open in the wire trace on either outline, and LVS passes on both (sign-off); the router's M4 markers at the maps' pin faces are listed | r49 |
-| placed cells | about 50,000 (ceiling 100,000) | 87,213 synthesized; 105,035 final base (r47), 105,422 reduced, over the ceiling (listed) | r48 |
+| utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 52.8% before placement, 55.4% placed, 58.7% final (listed) | r50 |
+| utilization, reduced | about 53% | 61.7% before placement, 62.5% placed, 66.3% final | r50 |
+| middle band, reduced | <= 60% | 58.9% placed | r50 |
+| SLVT share | <= 32% of cells | 20.9% base, 18.7% reduced | r50 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.57% on VDD, 1.27% on VSS; reduced 1.49% on VDD, 1.32% on VSS (sign-off) | r50 |
+| signal routing | M1 to M7, no short | M1 to M7; no short and no open in the wire trace on either outline, and LVS passes on both (sign-off); the router's M4 markers at the maps' pin faces are listed | r50 |
+| placed cells | about 50,000 (ceiling 100,000) | 87,480 synthesized; 107,715 final base, 108,929 reduced, over the ceiling (listed) | r50 |
 
 ## Status
 
-The RTL changed in r47 for the decision rate at the reset codeword size.
-The cutter's fetch choice asks for a replacement from the answer that
-arrives in the pick's cycle (its length comes from the pool a cycle ahead),
-lets a pick that takes its queue's only packet ask for the next at once,
-and fetches second packets ahead only for the open codeword's queue or on
-channels with one busy queue. Each of its five ranks runs its round robin
-side by side, and the new entry's order flag is read from the queue's entry
-count an edge later, which keeps the choice within the clock on both
-outlines. Over seeds 1 to 128 of the four loads of `rate_reset_cw`, one
-decision per edge holds at all 512 load and seed pairs in Verilator and at
-493 of 512 in the four-state simulator (0.9996 at the worst); the misses
-that remain are listed (see Open).
+The RTL changed in r50 for the decision rate at the reset codeword size.
+The filler's hot set also marks the first later opener whose next segment
+keeps its codeword open, so that the queue that opens a long codeword after
+a run of one-segment codewords has fetched its next packet in time. In the
+cutter a hot queue whose next segment closes its codeword fetches at the
+rank of queues with no packet, and a packet still on its way counts as
+leaving room, so that the pick asks for the packet after it. The flow
+gained a stage after the ECO, `11_limits`, which repairs slew and
+capacitance on the ECO's extracted wires where a limit still fails. On the
+reduced outline of r50 it resized one cell and added two buffers on two nets
+that the ECO's route had taken far round a crowded spot.
 
 In r48 the reduced outline's power grid leaves out the M5 strap pair within
 3 um east of the east map's west end, in the middle band. The horizontal
@@ -114,20 +107,20 @@ Closed:
 - Weights and the credit reload: `weights_five` gives 24 to 3 of the first
   27 codewords and 294, 3 and 3 of 300 on each of five busy channels,
   `weights_one` 24 to 3 and 294, 3 and 3 on one, and `rate_reload` 1.0000
-  decisions per edge at seeds 1 to 5 in both simulators (r47).
+  decisions per edge, each at seeds 1 to 5 in both simulators (r50).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator on the RTL of r47, among them the rate loads at the
+  four-state simulator on the RTL of r50, among them the rate loads at the
   reset codeword size at seed 2. `map_cur_mixed` (r48) fails in both
   simulators on a copy of the RTL whose pending-profile rule takes the
-  channel number OR the profile match, which every earlier run passed. In the sign-off runs of both outlines in r49 coverage passed and the mutant check passed with survivors 0, 21, 22, 92, 99, 102, 105 and 110 (as in r47 and r48); 92, 102 and 110 are proved to change no output (`make mutant-proofs`, which passed on the RTL of r47). Every run holds software
+  channel number OR the profile match, which every earlier run passed. In the sign-off runs of both outlines in r50 coverage passed and the mutant check passed with survivors 0, 21, 22, 28, 92, 99, 102, 105 and 110; 92, 102 and 110 are proved to change no output (`make mutant-proofs`, which passed on the RTL of r50). Every run holds software
   to the codeword register rule of review row P3, and `make bench-cases`
   shows that assertion, the fetch bound and the prefetch credit counts
   failing on bad inputs. `make bench-rate` runs the four loads at the reset
-  codeword size over seeds 1 to 32 under both simulators (256 runs); it
-  failed 28 of 128 runs of seeds 1 to 16 on the RTL of r46 and fails the two
-  listed misses of `make bench-misses` on that of r47.
+  codeword size over seeds 1 to 256 under both simulators (2,048 runs); it
+  fails 41 of its 1,024 load and seed pairs on the RTL of r47 and the 8
+  listed misses of `make bench-misses` on that of r50.
 - The pool's lost write (r46): `make pool-check` drives the pool alone
-  against a reference memory and passes on the RTL of r47; `make pool-case`
+  against a reference memory and passes on the RTL of r50; `make pool-case`
   puts the fault back and requires the bench to fail on it. Both run in CI.
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
@@ -143,9 +136,10 @@ Closed:
   cannot parse. `make check-cases-slow` runs the two-corner models and the
   unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
   its start state; no `make signoff` runs it, and it passed on both
-  outlines' layouts in r49.
-- The ECO is the flow's own scripted stage (`flow/11_eco.tcl`), which every
-  layout runs; no hand ECO or metal patch is in any layout. The three ECO
+  outlines' layouts in r50.
+- The ECO and the limit repair after it are the flow's own scripted stages
+  (`flow/11_eco.tcl`, `flow/11_limits.tcl`), which every layout runs; no
+  hand ECO or metal patch is in any layout. The three ECO
   trials of r47 on the reduced outline's routed database, which did not
   remove its markers, stay in `eco/` outside the build and CI; they run at
   commit 92f9c25 (see `eco/README.rst`).
@@ -161,44 +155,38 @@ Closed:
 - The reduced outline starts from the base's stitched netlist. Its frozen
   logic item passes, and its kept pins match the base (318 kept, 98 south
   pins moved up 7.020 um).
-- Sign-off of both outlines in r49 (commit d42676a, one `make signoff`):
-  SIGNOFF OPEN on each, with routing open on the four pending M4 items
-  alone (see Release).
-- Setup, hold and the electrical limits on both outlines (r49): sign-off
-  gives setup +61.7 ps on the base and +32.8 ps on the reduced outline at
-  SS, hold at least +7.1 ps and +6.6 ps at FF, worst slew 271.6 ps and
-  256.4 ps against 320 ps.
+- Sign-off of both outlines in r50 (RTL c977771): SIGNOFF OPEN on each,
+  with routing open on the four pending M4 items alone (see Release).
+- Setup, hold and the electrical limits on both outlines (r50): sign-off
+  gives setup +55.7 ps on the base and +29.6 ps on the reduced outline at
+  SS, hold at least +4.3 ps and +5.4 ps at FF, worst slew 268.7 ps and
+  283.4 ps against 320 ps.
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
-- Decision rate at the reset codeword size: one edge of 8,000 is lost at
-  seeds 17 and 21 of 16 busy queues of 64-byte packets in the four-state
-  simulator (`make bench-misses`, and within `make bench-rate`); over seeds
-  1 to 128 of the four loads 19 of 512 load and seed pairs lose one to three
-  edges there (14 of the 64-byte load, 3 of the mixed fed load, 2 of three
-  busy queues), 0.9996 at the worst, and none in Verilator (r47). In each
-  edge lost one channel had just opened a codeword on a queue with one
-  packet in hand, while another channel's open queue waited for the cost of
-  its queue's last pooled packet. With 64-byte packets the pool's one read
-  a cycle is about 97% busy at this load, and fetching ahead for every
-  opener moved the losses between the simulators rather than removing them
-  (r47). The starvation seen once before r44 with the handoff slots full
-  and both outputs held has not been reproduced, so it is not known to be
-  gone.
+- Decision rate at the reset codeword size: over seeds 1 to 256 of the four
+  loads of `rate_reset_cw` (`make bench-rate`), 8 of 1,024 load and seed
+  pairs lose one edge of 8,000 (r50). Five are of 16 busy queues of 64-byte
+  packets in the four-state simulator. At seed 36, the one of them read with
+  a monitor, two channels' open queues had run dry in the pool and their
+  last packets came late through the load path. Three are of the mixed fed
+  load (one in the four-state simulator, two in Verilator), and at two of
+  them a channel's symbol also ends inside the window. `make bench-misses` runs the eight. The starvation seen once
+  before r44 with the handoff slots full and both outputs held has not been
+  reproduced, so it is not known to be gone.
 - Placement: the reduced outline's routing varies much with the placer's
-  start and with small changes of the netlist. In r46 the fetch choice of
-  00eb156 read -204.6 ps at global route on it, and a variant of r47 without
-  the open queue's second packet -30.6 ps, both on the pool's write issue;
-  the netlist of r47 read +1.6 ps, and +2.3 ps with the grid of r48. Its
-  global route still uses the held-back share on 4,780 gcell edges, 1,935
-  of them beside the east map's west end (r48), so more logic would likely
-  bring back markers there.
+  start and with small changes of the netlist, and its pool write issue is
+  the path that fails first. With the netlist of r50 it read -77.8 ps at
+  global route and -55.9 ps after detailed routing, which the ECO repaired
+  to +3.8 ps. Its global route uses the held-back share on 2,901 gcell
+  edges, most along the south edge under the pool (r50), so more logic
+  would likely cost setup or markers there.
 - Cell count: both outlines end above the 100,000 cells that the plan takes
-  as the ceiling (105,035 on the base, r47, and 105,422 on the reduced
-  outline, r48). Synthesis gives 87,213; hold repair at clock tree synthesis and the
+  as the ceiling (107,715 on the base and 108,929 on the reduced outline,
+  r50). Synthesis gives 87,480; hold repair at clock tree synthesis and the
   ECO's hold repair add the rest, most of them padding for ends that meet
   hold narrowly.
-- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 22 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`), 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of sign-off's draw on the RTL of r47 (the same in both outlines' sign-off of r49 and in CI on c0128eb) have no test that catches them in that draw; 105 reads the request's entry number, which since r47 names the first free entry whether or not a request goes. The test of 22 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r47).
+- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 22 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`), 28 (bit 9 of `bits & upper` inverted in channel 3's choice of the later opener, `g_hot[3].lasting`), 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of sign-off's draw on the RTL of r50 (the same in both outlines' sign-off and in CI on 6658859) have no test that catches them in that draw. 28 changes only which queue of channel 3 is hot, so it shows at most as a lost edge under a load that no bench run holds. 105 reads the request's entry number, which names the first free entry whether or not a request goes. The test of 22 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r50).
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
@@ -217,14 +205,15 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   corner spacing, 2 end-of-line keep-outs) on each outline. The pending
   list holds one row for each of these four rule items on M4, so an open, a
   short or a marker on another layer or rule fails the check.
-- Utilization: the base netlist fills 52.6% of the core outside the macros
-  before placement (r47), against the 44% fixed at the outline's freeze,
+- Utilization: the base netlist fills 52.8% of the core outside the macros
+  before placement (r50), against the 44% fixed at the outline's freeze,
   because the prefetch added 11% of cell area to a die whose area was
-  already fixed (r22), and the later fixes about 1,100 um2 more. The plan's
-  limit of 50% is not met: the floorplan stage and check hold 53%, and the
-  reduced outline's middle band placed at 62.6% against its 60% (r48), so
-  that outline's floorplan check fails on the band (`utilization_limit` and
-  `middle_band` in `signoff/pending`).
+  already fixed (r22), and the later fixes about 1,150 um2 more. The plan's
+  limit of 50% is not met, and the floorplan stage and check hold 53%
+  (`utilization` and `utilization_limit` in `signoff/pending`). The reduced
+  outline's middle band placed at 58.9% in r50, within its 60%, where it
+  placed at 62.6% in r48 from a netlist of about 270 fewer cells, so the band has little
+  margin.
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
   alone, so when the enqueue of the same cycle or a splice goes to the
   queue that the guess names (a stream A, B, B to empty queues behind a
@@ -251,20 +240,24 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   or let the mutant pass unseen. It counts fetches by their credits, which
   since r44 come back only as packets become current, and it has not been
   read again against mutant 108.
-- The worst hold at FF is +7.1 ps on the base (the AHB write flag into a scan input of the write-data register) and +6.6 ps on the reduced outline (a credit register of the filler into the next one's scan input), both in sign-off (r49), met with little margin.
-- The ECO's limit repair works on estimated wires, and on the reduced
-  outline of the exact guess a buffer that it put in drove 41 um of routed
-  wire past the slew limit; a repair on the extracted wires did not settle
-  there (r39).
+- The worst hold at FF is +4.3 ps on the base (the pool's pair write data into bank 1's data input, a path that sign-off times with the macro's typical view only) and +5.4 ps on the reduced outline (a handoff slot's modem register into another slot's scan input), both in sign-off (r50), met with little margin.
+- The ECO's limit repair works on estimated wires, and its route can take a
+  changed net far round a crowded spot. The stage `11_limits` repairs the
+  limits again on the extracted wires, but its first route of the changed
+  nets left 9,784 markers on nets that it never touched on the reduced
+  outline of r50, which its mending rounds then routed again with nearly
+  every net before they settled at the 397 map markers. A layout whose
+  mending does not settle would end with markers away from the maps.
 - The stream loads were run with `CW_BYTES` at 256 only.
 - The `hresetn` to `hreadyout` path is combinational (one OR gate), which
   the interface and integration notes state.
 - Sign-off's RTL check passes on both outlines but is not a full proof
-  there: 3,904 (base) and 3,913 (reduced) of 61,132 compare points rest on
-  20,000 random cycles, the cutter's dequeue pointer among them (r49). Its
+  there: 3,958 (base) and 3,922 (reduced) of 61,132 compare points rest on
+  20,000 random cycles, the cutter's dequeue pointer among them (r50). Its
   equivalence check passes without such a note.
-- `make signoff` ends failed, on the reduced outline's floorplan check
-  alone (its middle band, above), in r49.
+- `make signoff` did not run as one target in r50. Its parts ran one after
+  the other in the build folder that held the layouts of r49, so no layout
+  of r50 was made from an empty build folder (see Release).
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -289,27 +282,28 @@ both outlines on the maps' pin faces alone, but its layouts were laid out
 again in the same build folder during that run, so it is a release
 candidate, not a release.
 
-In r49 commit d42676a was checked out anew with an empty `build/`. `make
-synth`, then `make OUTLINE=base gds views` and `make OUTLINE=shrink gds
-views` side by side, laid both outlines out again, with every flow figure
-equal to those of r47 (base) and r48 (reduced). `make signoff` then ran
-from 10:32 to 12:49 UTC with nothing else heavy on the machine: it found
-every layout stage unchanged, passed both view checks, and ran the whole
-sign-off of the base (73 minutes) and of the reduced outline (58 minutes):
+In r50 both outlines were laid out from the RTL of c977771 side by side in
+the session's build folder, which held the layouts of r49, so only the
+stages whose inputs changed ran again. The reduced outline then took the
+new limit repair stage of c7652f3. The whole sign-off of the base ran from
+16:31 to 17:27 UTC and that of the reduced outline from 17:27 to 18:19 UTC,
+one after the other:
 
     SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN dps_slice_shrink (not signed off): 28 passed; open: routing; not applicable: antenna, rebuilt, levels, faults, record
 
-Routing is open on both on the four pending M4 items alone. Of the own
-checks that followed, `compare-pins` and, on both outlines, `check-vt`,
-`scan-sim`, `x-sim` and `check-cases`, and `check-floorplan` on the base,
-passed; `check-floorplan` on the reduced outline failed on its middle band
-alone (62.6% against 60%, listed), so the target ended `make signoff:
-failed: shrink:check-floorplan`. These layouts are therefore not a release
-candidate. `runs/signoff.csv` is the record of these two runs.
-`make check-cases-slow` passed on both outlines afterwards. `.ci/run`,
-which calls `make ci`, passed with an empty `HOME` in a clean clone of
-commit 39950fe (9 minutes), which adds documents only to d42676a.
+Routing is open on both on the four pending M4 items alone, with 0 shorts
+and 0 open nets in the wire trace, and LVS passes on both. The base was laid
+out again with the flow of c7652f3 after its sign-off and gave the same
+`final.def`, `final.gds` and `final.v` byte for byte. `compare-pins` and, on
+both outlines, `check-floorplan`, `check-vt`, `scan-sim`, `x-sim`,
+`check-cases` and `check-cases-slow` passed. `make signoff` itself was not
+run as one target, and no layout of r50 was made from an empty build
+folder, so these layouts are not a release candidate. `runs/signoff.csv` is
+the record of the two sign-off runs. `.ci/run`, which calls `make ci`,
+passed with an empty `HOME` in a clean clone of commit 6658859 (8 minutes),
+which holds the RTL, flow and bench of r50; later commits change documents
+only.
 The integration notes give the pins, outlines, views and known limits.
 
 ## Building
