@@ -235,5 +235,6 @@ What this run did not do
   as listed misses.
 - The fetch changes in the table above were tried in scratch copies of the
   tree with a debug monitor in the bench, and none is kept.
-- ``.ci/run`` passed with an empty ``HOME`` in a clean clone of commit
-  6658859 in 8 minutes. The commits after it change documents only.
+- ``.ci/run`` passed with an empty ``HOME`` in clean clones of commit
+  6658859 (8 minutes) and of commit cfead48 (5 minutes), which adds this
+  record's first version, the documents and the sign-off record.

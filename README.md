@@ -301,9 +301,9 @@ both outlines, `check-floorplan`, `check-vt`, `scan-sim`, `x-sim`,
 run as one target, and no layout of r50 was made from an empty build
 folder, so these layouts are not a release candidate. `runs/signoff.csv` is
 the record of the two sign-off runs. `.ci/run`, which calls `make ci`,
-passed with an empty `HOME` in a clean clone of commit 6658859 (8 minutes),
-which holds the RTL, flow and bench of r50; later commits change documents
-only.
+passed with an empty `HOME` in clean clones of commit 6658859, which holds
+the RTL, flow and bench of r50 (8 minutes), and of commit cfead48, which
+adds this run's documents and sign-off record (5 minutes).
 The integration notes give the pins, outlines, views and known limits.
 
 ## Building
