@@ -328,6 +328,7 @@ module dps_cutter #(
   logic              direct;
   logic              soon_leaves;
   logic              soon_empty;
+  logic              direct_next;   // next cycle's enqueue is guessed to be a direct take
   logic              direct_soon;   // the enqueue of this cycle was seen as a direct take a cycle ahead
   logic              splice_on_enq;
   logic              enq_pool;
@@ -409,6 +410,8 @@ module dps_cutter #(
   logic              load_waited;
   logic              load_overdue;
   logic              load_stall;
+  logic              ld_stays;
+  logic              re_stays;
 
   // DEQUEUE
   logic [QUEUES-1:0] need_fetch;
@@ -420,6 +423,11 @@ module dps_cutter #(
   logic [QUEUES-1:0] closing_fetch;
   logic [CHANNELS-1:0] chan_alone; // at most one queue of the channel holds packets
   logic [QUEUES-1:0] replace_now;
+  logic [QUEUES-1:0] replace_wish;  // the pick needs a replacement, whether or not it can go now
+  logic              owed_valid;    // the replacement of last cycle's pick did not go in that cycle
+  logic [6:0]        owed_queue;
+  logic [QUEUES-1:0] owed_now;
+  logic [QUEUES-1:0] own_full;      // the queue holds two entries
   logic [QUEUES-1:0] s1_use;
   logic [QUEUES-1:0] deq_upper;
   logic [QUEUES-1:0] deq_onehot;
@@ -704,17 +712,19 @@ module dps_cutter #(
   // DIRECT TAKE A CYCLE AHEAD
   // The descriptor in the queue manager's E4 is next cycle's enqueue. The guess ignores splices and this cycle's
   // enqueue, which can only turn a guessed direct take into a pool enqueue and cost the pick that the stall below
-  // withheld before. A queue whose last packet leaves S2 on this edge counts as empty, or its direct take would
+  // withholds. A queue whose last packet leaves S2 on this edge counts as empty, or its direct take would
   // hold L1 unseen and the load would wait a fourth cycle.
   assign soon_leaves = s2_clears & (s2_queue == enq_soon_queue);
   assign soon_empty = ~(q_cur[enq_soon_queue] & ~soon_leaves) & ~q_pool_nz[enq_soon_queue] & ~q_deq[enq_soon_queue]
                       & ~q_own_nz[enq_soon_queue];
 
+  assign direct_next = enq_soon_valid & soon_empty;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       direct_soon <= 1'b0;
     end else begin
-      direct_soon <= enq_soon_valid & soon_empty;
+      direct_soon <= direct_next;
     end
   end
 
@@ -949,9 +959,11 @@ module dps_cutter #(
     assign idle_more = ~s1_use[q] & (q_want[q][1] | (q_want[q][0] & (opener[q] | ~q_own_nz[q])))
                        & (~q_own_nz[q] | chan_alone[q / 16] | (~q_deq[q] & ~resp_q_hit[q] & ~q_fills[q]));
     // A pick that takes the queue's only packet while the next pick needs another asks for it at once, at the
-    // rank of a replacement, because that pick is one turn away.
-    assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1]
-                            & (used_more | (s1_use[q] & q_want[q][0] & ~q_own_nz[q]));
+    // rank of a replacement, because that pick is one turn away. When it cannot, it asks in the next cycle.
+    assign replace_wish[q] = used_more | (s1_use[q] & q_want[q][0] & ~q_own_nz[q]);
+    assign replace_now[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & replace_wish[q];
+    assign own_full[q] = q_own[q][1];
+    assign owed_now[q] = owed_valid & (owed_queue == 7'(q)) & q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1];
     assign may_prefetch[q] = q_pool_nz[q] & ~deq_busy[q] & q_cur[q] & ~q_own[q][1] & (used_more | idle_more);
     // A queue whose next segment closes its codeword needs its next packet only at its next opening, so it
     // fetches one at the rank of queues with no packet rather than beside the openers that keep theirs open.
@@ -969,7 +981,8 @@ module dps_cutter #(
   end
 
   // Only hot queues prefetch, and only the packets that their next two picks can use. The replacement for
-  // a pick that continues its codeword comes first, because its next turn is five cycles away, then any packet
+  // a pick that continues its codeword comes first, because its next turn is five cycles away, and among those
+  // the one of the pick a cycle earlier, then any packet
   // for the open codeword's queue, a hot queue with no packet in hand, any queue with no packet or a hot one
   // whose next segment closes its codeword, and a second packet for a hot queue. Prefetches other than
   // replacements leave two entries free for queues with no packet. A second packet is fetched ahead only for
@@ -988,20 +1001,43 @@ module dps_cutter #(
     assign open_first[c*16 +: 16] = (hot_first[c*16 +: 16] | (room_hot ? (hot[c*16 +: 16] & may_prefetch[c*16 +: 16]) : 16'h0)) & (ch_cwo[c] ? (16'h1 << ch_cwp[c]) : 16'h0);
   end
   // Each rank takes its round-robin choice on its own, side by side, and the first rank with a candidate
-  // selects among the choices, so that the rank's test does not lie in front of the round robin.
-  localparam int RANKS = 5;
+  // selects among the choices, so that the rank's test does not lie in front of the round robin. The owed
+  // replacement and the pick's own are one queue at most each and need no round robin.
+  // A replacement answered a cycle after its pick still reaches S2 in time for the queue's next turn, and one
+  // answered two cycles after does not. So a replacement that did not go in its pick's cycle, because the read
+  // went to an earlier one or the queue's next packet reached the pool only after the pick, goes in the next
+  // cycle ahead of that cycle's own replacement, which still has the cycle to spare. A later one would miss the
+  // turn anyway, so the queue then asks at the ranks below. Only the pick's queue wishes for a replacement, so
+  // one queue at most is owed, and it is kept as a queue number.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_valid <= 1'b0;
+    end else begin
+      owed_valid <= |(replace_wish & ~deq_busy & ~own_full & ~(deq_issue ? deq_onehot : '0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owed_queue <= pick_queue;
+  end
+  localparam int RANKS = 6;
   logic [QUEUES-1:0] rank_cand [RANKS];
   logic [QUEUES-1:0] rank_onehot [RANKS];
   logic [RANKS-1:0]  rank_any;
   logic [RANKS-1:0]  rank_take;
-  assign rank_cand[0] = hot[QUEUES-1:0] & replace_now & ~spare_hit;
-  assign rank_cand[1] = open_first & ~spare_hit;
-  assign rank_cand[2] = hot_first & ~spare_hit;
-  assign rank_cand[3] = (need_fetch | (room_hot ? (hot[QUEUES-1:0] & closing_fetch) : '0)) & ~spare_hit;
-  assign rank_cand[4] = hot_second & ~spare_hit;
+  assign rank_cand[0] = hot[QUEUES-1:0] & owed_now & ~spare_hit;
+  assign rank_cand[1] = hot[QUEUES-1:0] & replace_now & ~spare_hit;
+  assign rank_cand[2] = open_first & ~spare_hit;
+  assign rank_cand[3] = hot_first & ~spare_hit;
+  assign rank_cand[4] = (need_fetch | (room_hot ? (hot[QUEUES-1:0] & closing_fetch) : '0)) & ~spare_hit;
+  assign rank_cand[5] = hot_second & ~spare_hit;
   for (genvar k = 0; k < RANKS; k++) begin : g_rank
     assign rank_any[k] = |rank_cand[k];
-    assign rank_onehot[k] = (|(rank_cand[k] & deq_upper)) ? first_set_queue(rank_cand[k] & deq_upper) : first_set_queue(rank_cand[k]);
+    if (k <= 1) begin : g_one
+      assign rank_onehot[k] = rank_cand[k];
+    end else begin : g_robin
+      assign rank_onehot[k] = (|(rank_cand[k] & deq_upper)) ? first_set_queue(rank_cand[k] & deq_upper) : first_set_queue(rank_cand[k]);
+    end
     if (k == 0) begin : g_first
       assign rank_take[k] = rank_any[k];
     end else begin : g_later
@@ -1591,14 +1627,17 @@ module dps_cutter #(
 
   // PICK PERMISSION
   // Room is counted for every command that a pick already made may still queue. A load request that
-  // has waited two cycles while stages S1 and L1 were busy gets S1 next cycle by withholding one pick.
-  // At two cycles the pick is withheld only when this cycle's enqueue was guessed to be a direct take, because
-  // an enqueue to a queue that holds packets leaves L1 to the load in this cycle and the pick would be lost for
-  // nothing. At three cycles any enqueue withholds it, which bounds the wait when the guess was wrong.
+  // has waited two cycles while stages S1 and L1 were busy, and that L1 is not seen to take in this cycle, gets
+  // S1 next cycle by withholding one pick. At two cycles the pick is withheld only when next cycle's enqueue is
+  // guessed to be a direct take, because an enqueue to a queue that holds packets leaves L1 to the load then and
+  // the pick would be lost for nothing. That guess can only be wrong the other way. At three cycles the pick
+  // is withheld whatever the enqueue, which bounds the wait of a load that another load keeps from L1.
   assign seg_claim = seg_count + {2'h0, pick_valid} + {2'h0, rp_valid} + {2'h0, sz_busy};
-  assign load_waited = (ld_valid & (ld_age >= 2'h2)) | (re_valid & (re_age >= 2'h2));
-  assign load_overdue = (ld_valid & (ld_age == 2'h3)) | (re_valid & (re_age == 2'h3));
-  assign load_stall = ((load_waited & direct_soon) | load_overdue) & (pick_valid | rp_valid) & enq_valid;
+  assign ld_stays = ld_valid & (direct_soon | re_valid);
+  assign re_stays = re_valid & direct_soon;
+  assign load_waited = (ld_stays & (ld_age >= 2'h2)) | (re_stays & (re_age >= 2'h2));
+  assign load_overdue = (ld_stays & (ld_age == 2'h3)) | (re_stays & (re_age == 2'h3));
+  assign load_stall = ((load_waited & direct_next) | load_overdue) & (pick_valid | rp_valid);
   assign cut_ready = (seg_claim < 3'(SEG_DEPTH)) & ~load_stall;
 
 endmodule
