@@ -1003,8 +1003,8 @@ module dps_cutter #(
   // Each rank takes its round-robin choice on its own, side by side, and the first rank with a candidate
   // selects among the choices, so that the rank's test does not lie in front of the round robin. The owed
   // replacement and the pick's own are one queue at most each and need no round robin.
-  // A replacement answered a cycle after its pick still reaches S2 in time for the queue's next turn, and one
-  // answered two cycles after does not. So a replacement that did not go in its pick's cycle, because the read
+  // A replacement asked for a cycle after its pick still reaches S2 in time for a turn five cycles on, and one
+  // asked for two cycles after does not. So a replacement that did not go in its pick's cycle, because the read
   // went to an earlier one or the queue's next packet reached the pool only after the pick, goes in the next
   // cycle ahead of that cycle's own replacement, which still has the cycle to spare. A later one would miss the
   // turn anyway, so the queue then asks at the ranks below. Only the pick's queue wishes for a replacement, so
