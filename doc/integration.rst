@@ -155,17 +155,17 @@ Two outlines
 ===========  ==============================  ===========================  =====================
 outline      die (um)                        core (um)                    utilization, placed
 ===========  ==============================  ===========================  =====================
-base         430.056 x 108.540 from y 0      428.976 x 107.460            55.4%
-reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            62.5%
+base         430.056 x 108.540 from y 0      428.976 x 107.460            55.5%
+reduced      430.056 x 101.520 from y 7.020  428.976 x 100.440            63.2%
 ===========  ==============================  ===========================  =====================
 
 The reduced outline gives up a strip of 7.02 um, 6% of the base die height
 rounded up to whole pairs of rows, along the whole south edge. The base die is
 fixed by the specification's die area goal (at most 46,682 um2) at an aspect
 of 4:1. The netlist of the RTL at the head of the branch fills 52.8% of it
-before placement, counted without taps (run r50), where the specification asks
+before placement, counted without taps (run r51), where the specification asks
 for 44% at the outline's freeze. The placed figures of the table are those of
-run r50. The die could not grow with the RTL, because
+run r51. The die could not grow with the RTL, because
 its area is fixed. The reduced outline is laid out from the base's netlist
 after its scan stitch, so both outlines hold the same logic, scan flops and
 chains. Both outlines share the base outline's coordinates in the layout database, so the reduced
@@ -264,11 +264,11 @@ on the two models written in one session with both corners loaded
 Release 1.0 is commit a06c80f. Its views of both outlines come from the
 layouts that run r32 rebuilt from a clean checkout and signed off as open on
 the maps' pin faces alone; both pass their check. The views of the RTL at the
-head of the branch come from the layouts of run r50, the base from commit
-c977771 and the reduced outline from commit c7652f3, which pass the view
-check, with a ``clk`` minimum period at SS of 1,061.5 ps on the base and
-1,107.5 ps on the reduced outline. Sign-off found each open on the maps'
-pin faces alone. They are not a release, because the block is not signed
+head of the branch come from the layouts of run r51, both from commit
+a6a2be0 with the flow of c7652f3, which pass the view check, with a ``clk``
+minimum period at SS of 1,083.8 ps on the base and 1,102.8 ps on the reduced
+outline. Sign-off failed each on its mutant check and found routing open
+on the maps' pin faces alone. They are not a release, because the block is not signed
 off. Both carry the router markers at the maps' pin faces of the
 section Known limits. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
@@ -330,18 +330,17 @@ figures.
   faces on each outline, while every map net is connected. The chip's own
   checks will find them at those faces.
 - Utilization is 52.8% of the base core outside the macros before placement
-  (run r50), not the 44% planned, because the cutter's prefetch and its later
+  (run r51), not the 44% planned, because the cutter's prefetch and its later
   fixes added cell area after the die area was fixed. The reduced outline's
-  middle band places at 58.9% (run r50), close to the 60% that the plan sets
-  for it.
+  middle band places at 61.6% (run r51), over the 60% that the plan sets for
+  it; that layout routes and meets timing.
 - At the reset codeword size of 1,800 bytes, with five channels busy, the
-  slice makes one decision per cycle at nearly every spread of the backlog
-  but not at all: of the bench's 1,024 load and seed pairs, 1,016 give one
-  per edge in both simulators and the other 8 lose one edge of 8,000 (run
-  r50). In the one such edge of 64-byte packets read in detail, two
-  channels' open queues had run dry in the pool and their next packets
-  arrived through the load path. At 256-byte
-  codewords every load of the bench gives one decision per cycle.
+  slice makes one decision per cycle at 1,021 of the bench's 1,024 load and
+  seed pairs in both simulators (run r51). At the other three, all with
+  mixed packets, a channel's symbol ends inside the window of 8,000 edges,
+  and they lose one or two edges near that end; the rate at a symbol's end
+  is not shown. At 256-byte codewords every load of the bench gives one
+  decision per cycle.
 - In release 1.0 the decision rate falls to 0.55 decisions per edge under a
   stream of one 64-byte descriptor an edge to the queues of five channels in
   turn, with no backlog built ahead, because a channel served ahead of the

@@ -393,14 +393,17 @@ packets filled ahead also give one decision per edge. The loads of
 ``rate_reset_cw`` keep five channels at about 200 queued descriptors (fed) or
 fill them with 700 each ahead, over 16 or 3 busy queues a channel, with
 64-byte packets or half of them 65 to 3,000 bytes long. Over seeds 1 to 256
-they give one decision per edge at 1,016 of the 1,024 load and seed pairs in
-both simulators, which draw other packets from the same seeds. The other
-eight lose one edge of 8,000 each (run r50). Five of them have 64-byte
-packets, and at the one read with a monitor two channels' open queues had
-run dry in the pool, so their last packets came late through the load path.
-At two of the mixed ones a channel's symbol also ends inside the window. With 64-byte packets
-the load needs a pool read for 27 of every 28 decisions, so the pool's one
-read a cycle is about 97% busy and a late fetch is seldom made up.
+they give one decision per edge at 1,021 of the 1,024 load and seed pairs in
+both simulators, which draw other packets from the same seeds (run r51). At
+the other three, all of the mixed fed load, a channel's symbol ends inside
+the window, which the load is meant not to hold, and the bench fails them
+on that before it judges the rate; they lose one or two edges of 8,000. With
+64-byte packets the load needs a pool read for 27 of every 28 decisions, so
+the pool's one read a cycle is about 97% busy and a late fetch is seldom
+made up. A replacement whose pick could not ask for it, because the read
+went to another replacement or the queue's next packet reached the pool only
+after the pick, therefore asks first in the next cycle, the last one whose
+answer still reaches the queue's next turn.
 
 A pool read always wins its bank. A write that meets a read on its bank waits
 in a four-entry write buffer, which reads also search. Two writes a cycle
@@ -622,10 +625,11 @@ so it would reach about 58% at the limit.
 
 The limit of 50% is not met, and the floorplan stage and the floorplan check
 hold 53% instead. This is a listed miss. The netlist fills 52.8% of the base
-core before placement (run r50), because the cutter's prefetch and the later
+core before placement (run r51), because the cutter's prefetch and the later
 rate and weight mends added cells after the die was fixed. The cost falls on
-the reduced middle band, which placed at 62.6% in run r48 and at 58.9% in
-run r50, against its own limit of 60%.
+the reduced middle band, which placed at 62.6% in run r48, 58.9% in run r50
+and 61.6% in run r51, against its own limit of 60%. That is a listed miss as
+well.
 
 The width is no longer set by the maps. The two maps lie turned at the two
 ends of the north edge, and the centre gap between their read ports takes the
@@ -941,13 +945,13 @@ the queues' entry counts and the divider's saturation flag. It then gives
 80,656 cells and 30,573.1 um2 with the macros, and the base fills 49.8% of its
 core outside the macros before placement.
 
-The RTL at the head of the branch (commit c977771, run record r50) gives
-87,480 cells and 31,367.6 um2 with the macros in synthesis, of which the
-cutter has 37,774 cells and 5,427.5 um2. The base fills 52.8% of its core
+The RTL at the head of the branch (commit a6a2be0, run record r51) gives
+87,089 cells and 31,363.0 um2 with the macros in synthesis, of which the
+cutter has 37,008 cells and 5,367.5 um2. The base fills 52.8% of its core
 outside the macros before placement. Both outlines route with the markers
 at the maps' pin faces alone, the reduced one without the M5 strap pair
 beside the east map's west end (section Power grid, run record r48). The
-reduced outline places its middle band at 58.9%, and its global route uses
-the held-back share on 2,901 gcell edges, most along the south edge under
-the pool, where the ECO's route took two nets far round (run record r50).
-That outline has little room left for more logic.
+reduced outline places its middle band at 61.6%, over its 60%, and its
+global route uses the held-back share on 3,869 gcell edges; of the
+congestion report's 3,536 entries, 2,307 lie in the south band under the
+pool (run record r51). That outline has little room left for more logic.

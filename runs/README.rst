@@ -171,6 +171,10 @@ r50    c977771   final, base       +49.5       0           +25.5 / +7.8      0 (
 r50    c7652f3   final, reduced    +3.5        0           +23.5 / +5.7      0 (2901)  397    16,257
 r50    c977771   sign-off, base    +55.7       0           +25.1 / +4.3      0 (449)   397    16,151
 r50    c7652f3   sign-off, red.    +29.6       0           +23.2 / +5.4      0 (2901)  397    16,257
+r51    a6a2be0   final, base       +27.2       0           +21.5 / +7.5      0 (481)   397    16,185
+r51    a6a2be0   final, reduced    +8.2        0           +20.7 / +6.4      0 (3869)  397    16,212
+r51    a6a2be0   sign-off, base    +41.7       0           +20.4 / +6.9      0 (481)   397    16,185
+r51    a6a2be0   sign-off, red.    +16.5       0           +19.6 / +5.7      0 (3869)  397    16,212
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -179,10 +183,10 @@ it counts edges over their real capacity, with the edges that reach into the
 by the detailed router. The placed pictures ``base_placed.png``
 and ``shrink_placed.png`` are the flow's own placement pictures scaled to 900
 pixels, and ``base_routed.png`` and ``shrink_routed.png`` are their final
-pictures, likewise scaled. All four come from the layouts of run r50.
+pictures, likewise scaled. All four come from the layouts of run r51.
 
 ``signoff.csv`` is written by ``signoff run --record`` and compared by
-sign-off's record check. Its rows are those of the two runs of r50.
+sign-off's record check. Its rows are those of the two runs of r51.
 
 Records:
 
@@ -292,3 +296,7 @@ Records:
   load and seed pairs, openers after a run of one-segment codewords and the
   guess for a packet on its way mended, a limit repair on the routed wires,
   and both outlines laid out and signed off.
+* ``r51_owed_replacement.rst``: a replacement that misses its pick's cycle
+  asks first in the next, a load withholds a pick only when L1 stays taken,
+  the rate at the reset codeword size outside symbol ends, both outlines
+  laid out and signed off, and the mutant check's new survivor.

@@ -18,57 +18,59 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 ## Targets and results
 
-The RTL at the head of this branch is that of run r50 (commit c977771), and
-the flow that of r50 (commit c7652f3), which adds a limit repair on the
-routed wires after the ECO. In r50 both outlines were laid out from that RTL
-and the whole sign-off ran on each, the base's on its layout of c977771,
-which the flow of c7652f3 makes again byte for byte. The figures of the
-table below come from that run unless the last column names another;
+The RTL at the head of this branch is that of run r51 (commit a6a2be0, whose
+comment on the owed replacement commit 4a370a6 corrects, with the same
+netlist), and the flow that of r50 (commit c7652f3). In r51 both outlines were laid out
+from that RTL and the whole sign-off ran on each. The figures of the table
+below come from that run unless the last column names another;
 `runs/README.rst` gives each run's commit. Release 1.0 (commit a06c80f, run
 r32) is still the release; see Release.
 
-The whole sign-off of both outlines ends SIGNOFF OPEN in r50, with routing
-open on the four M4 items at the maps' pin faces that `signoff/pending`
-holds and every other check passing, DRC, LVS, slack, electrical,
-equivalence, bench, coverage, mutants and the constraint audit among them.
-The own checks passed on both outlines, the reduced outline's floorplan
-check among them. Routing at the maps' pin faces, the decision rate at the
-reset codeword size at 8 of 1,024 load and seed pairs, utilization and the
+The whole sign-off of both outlines ends SIGNOFF FAIL in r51: the mutant
+check catches 25 of its 30 mutants over all modules, one fewer than it
+needs, because a new mutant of the cutter's replacement wish survives
+(see Open). Routing is open on the four M4 items at the maps' pin faces that
+`signoff/pending` holds, and every other check passes, DRC, LVS, slack,
+electrical, equivalence, bench, coverage and the constraint audit among
+them. The own checks pass on both outlines except the reduced outline's
+floorplan check, whose middle band places at 61.6% against 60%. The mutant
+check, routing at the maps' pin faces, the decision rate at the reset
+codeword size (four listed misses), the middle band, utilization and the
 cell count remain open (see Open), so the block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +55.7 ps SS, +150.8 ps FF, +117.8 ps TT, scan_shift +6,361.3 ps SS; reduced, sign-off: func +29.6 ps SS (`hresetn` to `hreadyout`; registers +30.5 ps), +148.0 ps FF, +105.6 ps TT, scan_shift +6,344.1 ps SS | r50 |
-| hold at SS and FF | >= 0 | base, both modes: +25.1 ps SS, +4.3 ps FF (pool write data into a bank's data input), +14.2 ps TT; reduced: +23.2 ps SS, +5.4 ps FF (a handoff slot's modem register into another's scan input), +11.9 ps TT | r50 |
-| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r50 |
-| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r50 |
-| port registers from the mean arrival | within 30 ps | port skew 14.6 ps base, 12.1 ps reduced (`clk`, SS) | r50 |
+| core clock at SS | 900 MHz, setup slack >= 0 | base, sign-off: func +41.7 ps SS (a queue manager E5 register into the cutter's divider; `hresetn` to `hreadyout` +84.1 ps), +181.0 ps FF, +146.9 ps TT, scan_shift +6,158.2 ps SS; reduced, sign-off: func +16.5 ps SS (between two of the filler's loop credit registers; `hresetn` to `hreadyout` +22.2 ps), +147.7 ps FF, +102.8 ps TT, scan_shift +6,352.4 ps SS | r51 |
+| hold at SS and FF | >= 0 | base, both modes: +20.4 ps SS, +6.9 ps FF (a filler credit register into another channel's scan input), +11.2 ps TT; reduced: +19.6 ps SS, +5.7 ps FF, +11.5 ps TT | r51 |
+| fabric clock | 400 MHz, 75 ps uncertainty | setup and hold met in every mode and corner on both outlines (sign-off's slack check) | r51 |
+| port budgets | north 400/450 ps, south 500 ps, east 550/600 ps, AHB 1.1 ns | sdc, constrained, exceptions and slack pass on both outlines | r51 |
+| port registers from the mean arrival | within 30 ps | port skew 10.8 ps base, 10.0 ps reduced (`clk`, SS) | r51 |
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
-| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5, r50); at the reset codeword size of 1,800 bytes over seeds 1 to 256 of the four loads, 1.0000 at 1,016 of 1,024 load and seed pairs in both simulators and 0.9999 (one edge of 8,000) at the other 8 (listed misses) | r39, r50 |
-| weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45, r50 |
+| decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5, r51); at the reset codeword size of 1,800 bytes over seeds 1 to 256 of the four loads, 1.0000 at 1,021 of 1,024 load and seed pairs in both simulators; the other 3 have a symbol ending inside the window (0.9999, 0.9998, 0.9999), and sign-off's rate run at seed 28 gives 0.9999 with 64-byte packets in Verilator (listed misses) | r39, r51 |
+| weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45, r51 |
 | first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
-| utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 52.8% before placement, 55.4% placed, 58.7% final (listed) | r50 |
-| utilization, reduced | about 53% | 61.7% before placement, 62.5% placed, 66.3% final | r50 |
-| middle band, reduced | <= 60% | 58.9% placed | r50 |
-| SLVT share | <= 32% of cells | 20.9% base, 18.7% reduced | r50 |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.57% on VDD, 1.27% on VSS; reduced 1.49% on VDD, 1.32% on VSS (sign-off) | r50 |
-| signal routing | M1 to M7, no short | M1 to M7; no short and no open in the wire trace on either outline, and LVS passes on both (sign-off); the router's M4 markers at the maps' pin faces are listed | r50 |
-| placed cells | about 50,000 (ceiling 100,000) | 87,480 synthesized; 107,715 final base, 108,929 reduced, over the ceiling (listed) | r50 |
+| utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 52.8% before placement, 55.5% placed, 58.8% final (listed) | r51 |
+| utilization, reduced | about 53% | 62.0% before placement, 63.2% placed, 66.1% final | r51 |
+| middle band, reduced | <= 60% | 61.6% placed (listed) | r51 |
+| SLVT share | <= 32% of cells | 21.4% base, 19.3% reduced | r51 |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | base 1.25% on VDD, 1.32% on VSS; reduced 1.29% on VDD, 1.18% on VSS (sign-off) | r51 |
+| signal routing | M1 to M7, no short | M1 to M7; no short and no open in the wire trace on either outline, and LVS passes on both (sign-off); the router's M4 markers at the maps' pin faces are listed | r51 |
+| placed cells | about 50,000 (ceiling 100,000) | 87,089 synthesized; 108,271 final base, 108,180 reduced, over the ceiling (listed) | r51 |
 
 ## Status
 
-The RTL changed in r50 for the decision rate at the reset codeword size.
-The filler's hot set also marks the first later opener whose next segment
-keeps its codeword open, so that the queue that opens a long codeword after
-a run of one-segment codewords has fetched its next packet in time. In the
-cutter a hot queue whose next segment closes its codeword fetches at the
-rank of queues with no packet, and a packet still on its way counts as
-leaving room, so that the pick asks for the packet after it. The flow
-gained a stage after the ECO, `11_limits`, which repairs slew and
-capacitance on the ECO's extracted wires where a limit still fails. On the
-reduced outline of r50 it resized one cell and added two buffers on two nets
-that the ECO's route had taken far round a crowded spot.
+The RTL changed in r51 for the decision rate at the reset codeword size.
+A replacement that its pick could not ask for, because the read went to
+another replacement or the queue's next packet reached the pool only after
+the pick, now asks first in the next cycle, ahead of that cycle's own
+replacement; the owed queue is kept as one queue number. A load that has
+waited two cycles withholds a pick only when the next cycle's enqueue is
+guessed to be a direct take too, and no longer in a cycle in which L1 is
+seen to take it. In r50 the filler's hot set came to mark the first later
+opener whose next segment keeps its codeword open, and the flow gained the
+stage `11_limits`, which repairs slew and capacitance on the ECO's
+extracted wires; on the base of r51 it added one buffer.
 
 In r48 the reduced outline's power grid leaves out the M5 strap pair within
 3 um east of the east map's west end, in the middle band. The horizontal
@@ -107,20 +109,23 @@ Closed:
 - Weights and the credit reload: `weights_five` gives 24 to 3 of the first
   27 codewords and 294, 3 and 3 of 300 on each of five busy channels,
   `weights_one` 24 to 3 and 294, 3 and 3 on one, and `rate_reload` 1.0000
-  decisions per edge, each at seeds 1 to 5 in both simulators (r50).
+  decisions per edge, each at seeds 1 to 5 in both simulators (r51).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator on the RTL of r50, among them the rate loads at the
+  four-state simulator on the RTL of r51, among them the rate loads at the
   reset codeword size at seed 2. `map_cur_mixed` (r48) fails in both
   simulators on a copy of the RTL whose pending-profile rule takes the
-  channel number OR the profile match, which every earlier run passed. In the sign-off runs of both outlines in r50 coverage passed and the mutant check passed with survivors 0, 21, 22, 28, 92, 99, 102, 105 and 110; 92, 102 and 110 are proved to change no output (`make mutant-proofs`, which passed on the RTL of r50). Every run holds software
+  channel number OR the profile match, which every earlier run passed. In
+  the sign-off runs of both outlines in r51 coverage passed (99.4% of lines
+  and 98.9% of branches on the base); the mutant check did not (see Open).
+  `make mutant-proofs` passed on the RTL of r51. Every run holds software
   to the codeword register rule of review row P3, and `make bench-cases`
   shows that assertion, the fetch bound and the prefetch credit counts
   failing on bad inputs. `make bench-rate` runs the four loads at the reset
   codeword size over seeds 1 to 256 under both simulators (2,048 runs); it
-  fails 41 of its 1,024 load and seed pairs on the RTL of r47 and the 8
-  listed misses of `make bench-misses` on that of r50.
+  fails 41 of its 1,024 load and seed pairs on the RTL of r47, 8 on that of
+  r50 and 3 on that of r51, which are listed misses of `make bench-misses`.
 - The pool's lost write (r46): `make pool-check` drives the pool alone
-  against a reference memory and passes on the RTL of r50; `make pool-case`
+  against a reference memory and passes on the RTL of r51; `make pool-case`
   puts the fault back and requires the bench to fail on it. Both run in CI.
 - The outline at 4:1: core 428.976 x 107.460 um (3.99:1), die 46,678 um2
   within the goal of 46,682 um2 (r16), and the reduced outline 7.02 um lower.
@@ -155,38 +160,52 @@ Closed:
 - The reduced outline starts from the base's stitched netlist. Its frozen
   logic item passes, and its kept pins match the base (318 kept, 98 south
   pins moved up 7.020 um).
-- Sign-off of both outlines in r50 (RTL c977771): SIGNOFF OPEN on each,
-  with routing open on the four pending M4 items alone (see Release).
-- Setup, hold and the electrical limits on both outlines (r50): sign-off
-  gives setup +55.7 ps on the base and +29.6 ps on the reduced outline at
-  SS, hold at least +4.3 ps and +5.4 ps at FF, worst slew 268.7 ps and
-  283.4 ps against 320 ps.
+- Setup, hold and the electrical limits on both outlines (r51): sign-off
+  gives setup +41.7 ps on the base and +16.5 ps on the reduced outline at
+  SS, hold at least +6.9 ps and +5.7 ps at FF, worst slew 255.4 ps and
+  247.7 ps against 320 ps.
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
+- Sign-off's mutant check fails on both outlines in r51: 25 of the 30
+  mutants drawn over all modules are caught, where it needs 26. The new
+  survivor 22 is the term of the cutter's replacement wish for a pick that
+  takes its queue's only packet, stuck at 0. In the netlist that the check
+  mutates it acts on queue 77 alone (channel 4, profile 13), where it keeps
+  that queue from asking for a replacement at its pick or in the cycle
+  after. Over seeds 1 to 420 of sign-off's rate run (slots_full, ncp_short
+  and the four rate_reset_cw loads) a copy of the RTL with the term stuck
+  at 0 for queue 77 lost an edge at seed 28 alone, where the design loses
+  one too, so no seed of that run tells it from the design. The control draw passes at
+  75% (15 of 20).
 - Decision rate at the reset codeword size: over seeds 1 to 256 of the four
-  loads of `rate_reset_cw` (`make bench-rate`), 8 of 1,024 load and seed
-  pairs lose one edge of 8,000 (r50). Five are of 16 busy queues of 64-byte
-  packets in the four-state simulator. At seed 36, the one of them read with
-  a monitor, two channels' open queues had run dry in the pool and their
-  last packets came late through the load path. Three are of the mixed fed
-  load (one in the four-state simulator, two in Verilator), and at two of
-  them a channel's symbol also ends inside the window. `make bench-misses` runs the eight. The starvation seen once
-  before r44 with the handoff slots full and both outputs held has not been
-  reproduced, so it is not known to be gone.
+  loads of `rate_reset_cw` (`make bench-rate`), 3 of 1,024 load and seed
+  pairs fail (r51), all of the mixed fed load: seed 32 in Verilator, 201 and
+  226 in the four-state simulator. At each a channel's symbol ends inside
+  the window, which the load is meant not to hold, so the bench fails them
+  before it judges the rate (0.9999, 0.9998 and 0.9999 decisions per edge).
+  At 201 the edge lost inside the window was an open whose queue, chosen a
+  cycle ahead, did not fit the symbol's remainder, so the loop held a cycle;
+  at 32 and 226 the filler picked at every edge and the window holds one
+  segment fewer than edges, and which pick gave no segment was not read.
+  Sign-off's rate run at seed 28 loses one edge of the 64-byte fed load in
+  Verilator: two channels' replacements went a cycle after their picks,
+  which meets a turn five cycles on but not the four-cycle turn they got
+  while a third channel sat out. `make bench-misses` runs the four. The
+  starvation seen once before r44 with the handoff slots full and both
+  outputs held has not been reproduced, so it is not known to be gone.
 - Placement: the reduced outline's routing varies much with the placer's
-  start and with small changes of the netlist, and its pool write issue is
-  the path that fails first. With the netlist of r50 it read -77.8 ps at
-  global route and -55.9 ps after detailed routing, which the ECO repaired
-  to +3.8 ps. Its global route uses the held-back share on 2,901 gcell
-  edges, most along the south edge under the pool (r50), so more logic
-  would likely cost setup or markers there.
+  start and with small changes of the netlist. With the netlist of r51 it
+  read -4.6 ps at global route and -9.3 ps after detailed routing, which
+  the ECO repaired to +8.2 ps. Its global route uses the held-back share on
+  3,869 gcell edges, most of them in the south band under the pool (r51),
+  so more logic would likely cost setup or markers there.
 - Cell count: both outlines end above the 100,000 cells that the plan takes
-  as the ceiling (107,715 on the base and 108,929 on the reduced outline,
-  r50). Synthesis gives 87,480; hold repair at clock tree synthesis and the
+  as the ceiling (108,271 on the base and 108,180 on the reduced outline,
+  r51). Synthesis gives 87,089; hold repair at clock tree synthesis and the
   ECO's hold repair add the rest, most of them padding for ends that meet
   hold narrowly.
-- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 22 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`), 28 (bit 9 of `bits & upper` inverted in channel 3's choice of the later opener, `g_hot[3].lasting`), 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of sign-off's draw on the RTL of r50 (the same in both outlines' sign-off and in CI on 6658859) have no test that catches them in that draw. 28 changes only which queue of channel 3 is hot, so it shows at most as a lost edge under a load that no bench run holds. 105 reads the request's entry number, which names the first free entry whether or not a request goes. The test of 22 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r50).
+- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 23 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`) and 29 (bit 9 of `bits & upper` inverted in channel 3's choice of the later opener, `g_hot[3].lasting`) of the draw over all modules, and 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of the control draw, on the RTL of r51 (the same in both outlines' sign-off), have no test that catches them, beside 22 above. The draw of r51 numbers as in r50 up to 21; 23 and 29 are r50's 22 and 28. 29 changes only which queue of channel 3 is hot, so it shows at most as a lost edge under a load that no bench run holds. 105 reads the request's entry number, which names the first free entry whether or not a request goes. The test of 23 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r51).
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
@@ -206,14 +225,18 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   list holds one row for each of these four rule items on M4, so an open, a
   short or a marker on another layer or rule fails the check.
 - Utilization: the base netlist fills 52.8% of the core outside the macros
-  before placement (r50), against the 44% fixed at the outline's freeze,
+  before placement (r51), against the 44% fixed at the outline's freeze,
   because the prefetch added 11% of cell area to a die whose area was
   already fixed (r22), and the later fixes about 1,150 um2 more. The plan's
   limit of 50% is not met, and the floorplan stage and check hold 53%
   (`utilization` and `utilization_limit` in `signoff/pending`). The reduced
-  outline's middle band placed at 58.9% in r50, within its 60%, where it
-  placed at 62.6% in r48 from a netlist of about 270 fewer cells, so the band has little
-  margin.
+  outline's middle band placed at 61.6% in r51, over its 60%
+  (`middle_band` in `signoff/pending`), where it placed at 58.9% in r50 from
+  a netlist of 391 more cells and at 62.6% in r48; its floorplan check
+  fails on this item alone. An earlier form of the r51 change that
+  synthesized 240 um2 larger filled 53.7% and was refused by the floorplan
+  stage, so the
+  design has about 50 um2 of cell area left under the held 53%.
 - The cutter's guess of a direct take a cycle ahead reads the queue flags
   alone, so when the enqueue of the same cycle or a splice goes to the
   queue that the guess names (a stream A, B, B to empty queues behind a
@@ -226,12 +249,12 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   channels busy it took up to 14 edges (r39). The bench checks such pairs on
   a quiet slice only.
 - The claim of S1 for a waiting load costs one decision when it waits behind
-  three or more direct takes with five busy channels, which the rate loads do
-  not show (r28), and the interface specification states no exception for
+  four or more direct takes in a row with five busy channels (three before
+  r51), which the rate loads do not show (r28, r51), and the interface specification states no exception for
   it. The load's fourth cycle of waiting that the stream fix's review found
   in its first version has no test at the ports, because the load's latency
   stays within the plan's bound. The test of the `s1_use` mutant (22 in the
-  draw of r47) acts on queue 19 alone, where the mutated term lands in the flattened netlist, and the pool
+  draw of r47, 23 in that of r51) acts on queue 19 alone, where the mutated term lands in the flattened netlist, and the pool
   pair test relies on the order in which the queue manager reuses slots
   after a reset.
 - The `spill_wait` test of r33 has little margin: four of its six rounds
@@ -240,24 +263,25 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   or let the mutant pass unseen. It counts fetches by their credits, which
   since r44 come back only as packets become current, and it has not been
   read again against mutant 108.
-- The worst hold at FF is +4.3 ps on the base (the pool's pair write data into bank 1's data input, a path that sign-off times with the macro's typical view only) and +5.4 ps on the reduced outline (a handoff slot's modem register into another slot's scan input), both in sign-off (r50), met with little margin.
+- The worst hold at FF is +6.9 ps on the base (a filler credit register into another channel's scan input) and +5.7 ps on the reduced outline (an AHB write data register into another's scan input), both in sign-off (r51), met with little margin.
 - The ECO's limit repair works on estimated wires, and its route can take a
   changed net far round a crowded spot. The stage `11_limits` repairs the
-  limits again on the extracted wires, but its first route of the changed
-  nets left 9,784 markers on nets that it never touched on the reduced
-  outline of r50, which its mending rounds then routed again with nearly
-  every net before they settled at the 397 map markers. A layout whose
-  mending does not settle would end with markers away from the maps.
+  limits again on the extracted wires, but its first route of a changed net
+  leaves thousands of markers on nets that it never touched (9,784 on the
+  reduced outline of r50, 9,792 on the base of r51), which its mending
+  rounds then route again with nearly every net before they settle at the
+  397 map markers. A layout whose mending does not settle would end with
+  markers away from the maps.
 - The stream loads were run with `CW_BYTES` at 256 only.
 - The `hresetn` to `hreadyout` path is combinational (one OR gate), which
   the interface and integration notes state.
 - Sign-off's RTL check passes on both outlines but is not a full proof
-  there: 3,958 (base) and 3,922 (reduced) of 61,132 compare points rest on
-  20,000 random cycles, the cutter's dequeue pointer among them (r50). Its
+  there: 3,903 (base) and 3,955 (reduced) of 61,156 compare points rest
+  on 20,000 random cycles, the cutter's dequeue pointer among them (r51). Its
   equivalence check passes without such a note.
-- `make signoff` did not run as one target in r50. Its parts ran one after
-  the other in the build folder that held the layouts of r49, so no layout
-  of r50 was made from an empty build folder (see Release).
+- `make signoff` did not run as one target in r51. Its parts ran one after
+  the other in the build folder that held the layouts of r50, so no layout
+  of r51 was made from an empty build folder (see Release).
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -282,28 +306,25 @@ both outlines on the maps' pin faces alone, but its layouts were laid out
 again in the same build folder during that run, so it is a release
 candidate, not a release.
 
-In r50 both outlines were laid out from the RTL of c977771 side by side in
-the session's build folder, which held the layouts of r49, so only the
-stages whose inputs changed ran again. The reduced outline then took the
-new limit repair stage of c7652f3. The whole sign-off of the base ran from
-16:31 to 17:27 UTC and that of the reduced outline from 17:27 to 18:19 UTC,
-one after the other:
+In r51 both outlines were laid out from the RTL of a6a2be0 side by side in
+the session's build folder, which held the layouts of r50, so only the
+stages whose inputs changed ran again. The whole sign-off of the base ran
+from 20:02 to 20:49 UTC and that of the reduced outline from 21:12 to 22:07
+UTC, one after the other, and the base's once more from 22:09 to 23:00 UTC
+to write its rows of the record, with the same verdict and figures:
 
-    SIGNOFF OPEN dps_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN dps_slice_shrink (not signed off): 28 passed; open: routing; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dps_slice (not signed off): 26 passed; failed: mutants; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dps_slice_shrink (not signed off): 27 passed; failed: mutants; open: routing; not applicable: antenna, rebuilt, levels, faults, record
 
-Routing is open on both on the four pending M4 items alone, with 0 shorts
-and 0 open nets in the wire trace, and LVS passes on both. The base was laid
-out again with the flow of c7652f3 after its sign-off and gave the same
-`final.def`, `final.gds` and `final.v` byte for byte. `compare-pins` and, on
-both outlines, `check-floorplan`, `check-vt`, `scan-sim`, `x-sim`,
-`check-cases` and `check-cases-slow` passed. `make signoff` itself was not
-run as one target, and no layout of r50 was made from an empty build
-folder, so these layouts are not a release candidate. `runs/signoff.csv` is
-the record of the two sign-off runs. `.ci/run`, which calls `make ci`,
-passed with an empty `HOME` in clean clones of commit 6658859, which holds
-the RTL, flow and bench of r50 (8 minutes), and of commit cfead48, which
-adds this run's documents and sign-off record (5 minutes).
+Both fail on the mutant check alone (25 of 30 caught, 26 needed), and
+routing is open on both on the four pending M4 items, with 0 shorts and 0
+open nets in the wire trace; LVS passes on both. `compare-pins` and, on
+both outlines, `check-vt`, `scan-sim`, `x-sim`, `check-cases` and
+`check-cases-slow` passed, and `check-floorplan` passed on the base and
+failed on the reduced outline's middle band alone (61.6%). `make signoff`
+itself was not run as one target, and no layout of r51 was made from an
+empty build folder, so these layouts are not a release candidate.
+`runs/signoff.csv` is the record of the two sign-off runs. @CI_TEXT@
 The integration notes give the pins, outlines, views and known limits.
 
 ## Building
