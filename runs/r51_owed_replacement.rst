@@ -259,7 +259,9 @@ stage's command back.
 What this run did not do
 ------------------------
 
-- No test catches mutant 22, so sign-off fails on its mutant check.
+- No test catches mutant 22, so sign-off fails on its mutant check, and so
+  does ``.ci/run`` (clean clone of commit 03c49d6, empty ``HOME``, 5
+  minutes), whose layout part passed.
 - The three mixed pairs of ``make bench-rate`` fail on a symbol end inside
   the window, and sign-off's rate run at seed 28 loses an edge of 64-byte
   packets in Verilator; these four are the listed misses. Seeds 1 to 120 of

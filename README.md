@@ -178,6 +178,9 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   at 0 for queue 77 lost an edge at seed 28 alone, where the design loses
   one too, so no seed of that run tells it from the design. The control draw passes at
   75% (15 of 20).
+- CI fails: `.ci/run` runs sign-off's lock, design, bench, coverage and
+  mutant checks, and the mutant check fails as above (clean clone of commit
+  03c49d6, r51); the rest of what it runs passes.
 - Decision rate at the reset codeword size: over seeds 1 to 256 of the four
   loads of `rate_reset_cw` (`make bench-rate`), 3 of 1,024 load and seed
   pairs fail (r51), all of the mixed fed load: seed 32 in Verilator, 201 and
@@ -324,7 +327,12 @@ both outlines, `check-vt`, `scan-sim`, `x-sim`, `check-cases` and
 failed on the reduced outline's middle band alone (61.6%). `make signoff`
 itself was not run as one target, and no layout of r51 was made from an
 empty build folder, so these layouts are not a release candidate.
-`runs/signoff.csv` is the record of the two sign-off runs. @CI_TEXT@
+`runs/signoff.csv` is the record of the two sign-off runs. `.ci/run`,
+which calls `make ci`, fails with an empty `HOME` in a clean clone of commit
+03c49d6, which holds the RTL, bench, documents and record of r51 (5
+minutes): its layout part (the equivalence proof, the early sign-off, the
+floorplan check, the pool bench and its failing case) passes, and its
+sign-off part ends SIGNOFF FAIL on the mutant check, as the whole runs do.
 The integration notes give the pins, outlines, views and known limits.
 
 ## Building
