@@ -141,7 +141,7 @@ Closed:
   cannot parse. `make check-cases-slow` runs the two-corner models and the
   unknowns-after-reset simulation on a netlist whose `seg_valid` flop holds
   its start state; no `make signoff` runs it, and it passed on both
-  outlines' layouts in r50.
+  outlines' layouts in r51.
 - The ECO and the limit repair after it are the flow's own scripted stages
   (`flow/11_eco.tcl`, `flow/11_limits.tcl`), which every layout runs; no
   hand ECO or metal patch is in any layout. The three ECO
