@@ -51,7 +51,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +queues=16 +sizes=both",
-      "+test=latency,load_wait,spill_wait,end_pipeline",
+      "+test=latency,latency_behind,load_wait,spill_wait,end_pipeline",
       "+test=handoff,map_cur,map_cur_mixed",
       "+test=reset_core,reset_edge",
       "+test=reset_fabric,prefetch_top,prefetch_cold,prefetch_room",

@@ -1031,6 +1031,54 @@ module dps_tb;
     drain(20000, 1000000);
   endtask
 
+  // TEST: LATENCY BEHIND THE QUEUE'S ONLY PACKET
+  // On a quiet slice every queue in turn gets a 64-byte descriptor, with
+  // capacity for its channel on the same edge, and a second 64-byte one 1 to
+  // 4 edges later, before the first has left. The codeword stays open after
+  // the first packet, so the second is its next segment. It reaches the pool
+  // about when the first is picked, and the cutter fetches it as the pick's
+  // replacement, in the pick's cycle or, when it reaches the pool a cycle
+  // late, in the next one. Either way it leaves 17 edges after it was taken,
+  // at every spacing and on every queue; one edge more means that the fetch
+  // waited. The bound is the slice's own figure on this path, not a limit of
+  // the specification: the 11 cycles of the interface specification hold for
+  // an idle channel, and this channel holds a packet. +behind_units= sets the
+  // capacity that comes with the first descriptor (5,000 units by default),
+  // so 70 units, which end the symbol with the first packet, must fail.
+  task automatic test_latency_behind();
+    localparam int BEHIND_LATENCY = 17;
+    int units;
+    watchdog = 40000;
+    if (!$value$plusargs("behind_units=%d", units)) units = 5000;
+    for (int p = 0; p < 16; p++) ops.map_modem(220 + p, all_profiles(p));
+    ahb_sync();
+    for (int q = 0; q < 16 * CHANNELS; q++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        int unsigned first;
+        int unsigned second;
+        lat_result.delete();
+        lat_taken.delete();
+        lat_watch.delete();
+        @(negedge clk);
+        first = u_mac.q.push_urgent(220 + q % 16, q / 16, 64, 0);
+        lat_watch[first] = 1;
+        capacity(q / 16, units, 0);
+        repeat (gap) @(negedge clk);
+        second = u_mac.q.push_urgent(220 + q % 16, q / 16, 64, 1);
+        lat_watch[second] = 1;
+        drain(3000, 5000);
+        if (!lat_result.exists(first) || !lat_result.exists(second))
+          fail($sformatf("latency_behind: queue %0d: no first segment for a descriptor of the pair %0d edges apart", q, gap));
+        else if (lat_taken[second] - lat_taken[first] != gap)
+          fail($sformatf("latency_behind: queue %0d: descriptors taken %0d edges apart, sent %0d apart", q,
+                         lat_taken[second] - lat_taken[first], gap));
+        else if (lat_result[second] > BEHIND_LATENCY)
+          fail($sformatf("latency_behind: queue %0d: a descriptor %0d edges behind the queue's only packet took %0d edges, above %0d",
+                         q, gap, lat_result[second], BEHIND_LATENCY));
+      end
+    end
+  endtask
+
   // TEST: A LOAD BEHIND DIRECT TAKES
   // A descriptor that reaches the pool behind its queue's only packet, when
   // that packet is picked before the fetch returns, gets its first cost as a
@@ -2464,13 +2512,15 @@ module dps_tb;
     end
   endtask
 
-  // TEST: NEXT PACKETS IN THE TOP BUFFER ENTRIES
+  // TEST: NEXT PACKETS OF QUEUE 0 WHILE THE CUTTER IDLES
   // With no symbol open, profile 15 and then profile 14 of channels 1 to 5
-  // get three 64-byte packets each. Each queue is its channel's first opener
-  // when its packets come and fetches its two next packets, and it stays hot
-  // as the second opener, so none goes back to the pool and the ten queues
-  // fill entries 0 to 19. Queue 0 then gets three packets and fetches into
-  // entries 20 and 21. While the cutter idles, S2 keeps loading queue 0 from
+  // get three 64-byte packets each. Profile 15, its channel's only queue with
+  // packets when they come, fetches its two next packets. Profile 14 then
+  // becomes the first opener and fetches one, since a second next packet is
+  // fetched ahead only where one queue of the channel holds packets, and
+  // profile 15 stays hot as the second opener. So none goes back to the pool
+  // and the ten queues fill entries 0 to 14. Queue 0 then gets three packets
+  // and fetches into entries 15 and 16. While the cutter idles, S2 keeps loading queue 0 from
   // the empty load request and the last flag from the held pick fields, and
   // no entry may treat that as a pick. One packet of queue 0 is drained
   // first, so that those fields name queue 0. A next packet keeps its slot
@@ -2565,16 +2615,18 @@ module dps_tb;
 
   // TEST: ROOM FOR THE OPENER
   // With no symbol open, profiles 15 and 14 of channels 1 to 5 get three
-  // 64-byte packets each, and their next packets fill entries 0 to 19 of the
-  // prefetch buffer, all of hot queues. Profile 15 of channel 0 then gets two
-  // packets, whose next one takes entry 20, and profile 1 three, whose next
-  // one takes entry 21 and leaves the two entries kept free. Profile 0 then
-  // gets three, so profile 15 leaves the hot set. With fewer than eight
-  // entries free its next packet goes back to the pool, its only one, and
-  // profile 0, now the opener, fetches its own into the freed entry. Capacity
-  // then comes for channel 0 alone. Queue 0 opens the codeword and, holding
-  // its next packet, is picked again four edges later, the soonest that rule
-  // 1 allows.
+  // 64-byte packets each, and their next packets fill entries 0 to 14 of the
+  // prefetch buffer, all of hot queues, as in prefetch_top. Profile 15 of
+  // channel 0 then gets two packets, whose next one takes entry 15, and
+  // profile 1 three, whose next one takes entry 16 and leaves seven entries
+  // free. Profile 0 then gets three, so profile 15 leaves the hot set, and
+  // with fewer than eight entries free its next packet goes back to the
+  // pool, its only one. Profile 0, now the opener, fetches its own into
+  // entry 17. Capacity then comes for channel 0 alone. Queue 0 opens the
+  // codeword and, holding its next packet, is picked again four edges later,
+  // the soonest that rule 1 allows. The buffer does not run down to the two
+  // entries kept free here, so the opener's fetch never waits for the packet
+  // that goes back.
   task automatic test_prefetch_room();
     localparam int GAP = 4;
     longint edges[$];
@@ -3556,6 +3608,7 @@ module dps_tb;
       case (tests[i])
         "workload":     test_workload();
         "latency":      test_latency();
+        "latency_behind": test_latency_behind();
         "load_wait":    test_load_wait();
         "spill_wait":   test_spill_wait();
         "handoff":      test_handoff();
