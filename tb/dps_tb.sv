@@ -1035,12 +1035,14 @@ module dps_tb;
   // On a quiet slice every queue in turn gets a 64-byte descriptor, with
   // capacity for its channel on the same edge, and a second 64-byte one 1 to
   // 4 edges later, before the first has left. The codeword stays open after
-  // the first packet, so the second is its next segment. It reaches the pool
-  // about when the first is picked, and the cutter fetches it as the pick's
-  // replacement, in the pick's cycle or, when it reaches the pool a cycle
-  // late, in the next one. Either way it leaves 17 edges after it was taken,
-  // at every spacing and on every queue; one edge more means that the fetch
-  // waited. The bound is the slice's own figure on this path, not a limit of
+  // the first packet, so the second is its next segment. At the four
+  // spacings (as read on queue 77) it reaches the pool a cycle before the
+  // first is picked, in the pick's cycle, a cycle after and two after, and
+  // the cutter fetches it as a next packet ahead of the pick, as the pick's
+  // replacement, as the replacement that the pick still owes, and as the
+  // fetch of a queue with no packet. Each way it leaves 17 edges after it
+  // was taken, on every queue; one edge more means that its fetch waited a
+  // cycle. The bound is the slice's own figure on this path, not a limit of
   // the specification: the 11 cycles of the interface specification hold for
   // an idle channel, and this channel holds a packet. +behind_units= sets the
   // capacity that comes with the first descriptor (5,000 units by default),
