@@ -265,11 +265,12 @@ Release 1.0 is commit a06c80f. Its views of both outlines come from the
 layouts that run r32 rebuilt from a clean checkout and signed off as open on
 the maps' pin faces alone; both pass their check. The views of the RTL at the
 head of the branch come from the layouts of run r51, both from commit
-a6a2be0 with the flow of c7652f3, which pass the view check, with a ``clk``
-minimum period at SS of 1,083.8 ps on the base and 1,102.8 ps on the reduced
-outline. Sign-off failed each on its mutant check and found routing open
-on the maps' pin faces alone. They are not a release, because the block is not signed
-off. Both carry the router markers at the maps' pin faces of the
+a6a2be0 with the flow of c7652f3, which run r52 made again the same from an
+empty build folder. They pass the view check, with a ``clk`` minimum period
+at SS of 1,083.8 ps on the base and 1,102.8 ps on the reduced outline.
+Sign-off (run r52) found routing open on the maps' pin faces alone on each
+and passed every other check. They are not a release, because the block is
+not signed off. Both carry the router markers at the maps' pin faces of the
 section Known limits. The reduced outline's LEF and
 GDS are moved down by the height of its strip, 7.02 um, to start at 0 0, as
 the section Two outlines says.
@@ -352,7 +353,9 @@ figures.
   decision per cycle under the stream at every seed tried.
 - A descriptor taken within four edges after another of its channel counts
   as held, so the latency bound of 11 edges does not apply to it; with the
-  other channels busy it took up to 14 edges (run record r39).
+  other channels busy it took up to 14 edges (run record r39). One taken one
+  to four edges behind its queue's only packet leaves 17 edges after it was
+  taken on a quiet slice (run r52).
 - Software must change ``CW_BYTES`` and ``CW_OVERHEAD`` only while no
   descriptor is queued and no symbol is open (interface specification,
   section Registers).

@@ -132,6 +132,13 @@ edge  work
 27    O1
 ====  =============================================================
 
+On a quiet slice, a descriptor taken one to four edges behind its queue's
+only packet, in a codeword that stays open, is fetched without waiting: by
+the cycle in which it reaches the pool, as a next packet ahead of the pick,
+as the pick's replacement, as the replacement that the pick still owes, or
+as the fetch of a queue with no packet. It leaves 17 edges after it was
+taken (run r52).
+
 Discarded descriptors (``chan`` at or above ``CHANNELS``, or ``len`` of 0)
 pass the pipeline as bubbles. They take no pool slot, and their credit is
 returned at E1.

@@ -175,6 +175,9 @@ r51    a6a2be0   final, base       +27.2       0           +21.5 / +7.5      0 (
 r51    a6a2be0   final, reduced    +8.2        0           +20.7 / +6.4      0 (3869)  397    16,212
 r51    a6a2be0   sign-off, base    +41.7       0           +20.4 / +6.9      0 (481)   397    16,185
 r51    a6a2be0   sign-off, red.    +16.5       0           +19.6 / +5.7      0 (3869)  397    16,212
+r52    07cef0b   bench, mutants    \-          \-          \-                \-        \-     \-
+r52    07cef0b   sign-off, base    +41.7       0           +20.4 / +6.9      0 (481)   397    16,185
+r52    07cef0b   sign-off, red.    +16.5       0           +19.6 / +5.7      0 (3869)  397    16,212
 =====  ========  ================  ==========  ==========  ================  ========  =====  =========
 
 Overflow counts gcell edges over capacity after global routing; from r10 on
@@ -300,3 +303,6 @@ Records:
   asks first in the next, a load withholds a pick only when L1 stays taken,
   the rate at the reset codeword size outside symbol ends, both outlines
   laid out and signed off, and the mutant check's new survivor.
+* ``r52_replace_wish_test.rst``: the test ``latency_behind`` for the
+  replacement wish's survivor, the prefetch tests' fill read, and one
+  ``make signoff`` from an empty build folder.

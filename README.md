@@ -20,23 +20,27 @@ The specification is in `doc/` (`plan.rst` with the floorplan and clocking,
 
 The RTL at the head of this branch is that of run r51 (commit a6a2be0, whose
 comment on the owed replacement commit 4a370a6 corrects, with the same
-netlist), and the flow that of r50 (commit c7652f3). In r51 both outlines were laid out
-from that RTL and the whole sign-off ran on each. The figures of the table
-below come from that run unless the last column names another;
-`runs/README.rst` gives each run's commit. Release 1.0 (commit a06c80f, run
-r32) is still the release; see Release.
+netlist), the flow that of r50 (commit c7652f3), and the bench that of r52
+(commit 07cef0b, whose test comment d70601d corrects). In r52 one `make
+signoff` ran from a clean clone of 07cef0b with an empty build folder. It
+laid both outlines out again, with the same DEF, netlist, database and views
+as in r51 and the same GDS but for its timestamps, and ran the whole
+sign-off on each, which gave the same figures as in r51. The figures of the
+table below come from the layouts of r51 unless the last column names
+another run; `runs/README.rst` gives each run's commit. Release 1.0 (commit
+a06c80f, run r32) is still the release; see Release.
 
-The whole sign-off of both outlines ends SIGNOFF FAIL in r51: the mutant
-check catches 25 of its 30 mutants over all modules, one fewer than it
-needs, because a new mutant of the cutter's replacement wish survives
-(see Open). Routing is open on the four M4 items at the maps' pin faces that
-`signoff/pending` holds, and every other check passes, DRC, LVS, slack,
-electrical, equivalence, bench, coverage and the constraint audit among
-them. The own checks pass on both outlines except the reduced outline's
-floorplan check, whose middle band places at 61.6% against 60%. The mutant
-check, routing at the maps' pin faces, the decision rate at the reset
-codeword size (four listed misses), the middle band, utilization and the
-cell count remain open (see Open), so the block is not signed off.
+The whole sign-off of both outlines ends SIGNOFF OPEN in r52. Routing is
+open on the four M4 items at the maps' pin faces that `signoff/pending`
+holds, and every other check passes, the mutant check (26 of 30), DRC, LVS,
+slack, electrical, equivalence, bench, coverage and the constraint audit
+among them. The lock item did not apply there, since the clean clone had no
+lock folder beside it; `signoff run --only lock` passes on both
+configurations in the working tree. The own checks pass on both outlines
+except the reduced outline's floorplan check, whose middle band places at
+61.6% against 60%. Routing at the maps' pin faces, the decision rate at the
+reset codeword size (four listed misses), the middle band, utilization and
+the cell count remain open (see Open), so the block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,7 +52,7 @@ cell count remain open (see Open), so the block is not signed off.
 | enqueue rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels, the burst after the drain included, and under every stream run | r31, r39, r42 |
 | decision rate | 1 per cycle | 1.0000 with 1 to 16 busy queues on each of five channels filled ahead at 256-byte codewords, 64-byte and mixed packets, with and without a parked queue, and under a stream of one descriptor an edge at seeds 1 to 40 (r39); 1.0000 around credit reloads (`rate_reload`, seeds 1 to 5, r51); at the reset codeword size of 1,800 bytes over seeds 1 to 256 of the four loads, 1.0000 at 1,021 of 1,024 load and seed pairs in both simulators; the other 3 have a symbol ending inside the window (0.9999, 0.9998, 0.9999), and sign-off's rate run at seed 28 gives 0.9999 with 64-byte packets in Verilator (listed misses) | r39, r51 |
 | weights | weighted round-robin by codewords | 24 to 3 of the first 27 codewords for weights 8 and 1, and 294, 3 and 3 of 300 for weights 255, 0 and 1, on one busy channel and on each of five | r45, r51 |
-| first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39) | r39, r42 |
+| first segment latency | <= 11 cycles | 9 on a quiet slice, including a descriptor taken one to three edges after its symbol's capacity request, and 11 for one that takes a pending change; a descriptor within four edges of another of its channel counts as held (up to 14 edges with the other channels busy, r39), and one taken one to four edges behind its queue's only packet leaves after 17 on a quiet slice (r52) | r39, r42, r52 |
 | outline | about 4:1, die at most 46,682 um2 | core 428.976 x 107.460 um, 3.99:1, die 46,678 um2; reduced core 428.976 x 100.440 um, 4.27:1 | r16 |
 | utilization, base | 44% at the freeze; 50% in the plan, 53% held by the flow | 52.8% before placement, 55.5% placed, 58.8% final (listed) | r51 |
 | utilization, reduced | about 53% | 62.0% before placement, 63.2% placed, 66.1% final | r51 |
@@ -59,6 +63,13 @@ cell count remain open (see Open), so the block is not signed off.
 | placed cells | about 50,000 (ceiling 100,000) | 87,089 synthesized; 108,271 final base, 108,180 reduced, over the ceiling (listed) | r51 |
 
 ## Status
+
+The bench changed in r52. Its new test `latency_behind` gives each of the
+96 queues in turn, on a quiet slice, a descriptor and a second one 1 to 4
+edges later, and holds the second to the 17 edges that the slice takes
+when its fetch waits for nothing. It catches mutant 22 of sign-off's draw,
+the replacement wish for a pick that takes its queue's only packet stuck at
+0, which survived in r51; with it the mutant check passes (26 of 30).
 
 The RTL changed in r51 for the decision rate at the reset codeword size.
 A replacement that its pick could not ask for, because the read went to
@@ -111,16 +122,20 @@ Closed:
   `weights_one` 24 to 3 and 294, 3 and 3 on one, and `rate_reload` 1.0000
   decisions per edge, each at seeds 1 to 5 in both simulators (r51).
 - The self-checking bench: twelve runs pass in Verilator and in the
-  four-state simulator on the RTL of r51, among them the rate loads at the
-  reset codeword size at seed 2. `map_cur_mixed` (r48) fails in both
-  simulators on a copy of the RTL whose pending-profile rule takes the
-  channel number OR the profile match, which every earlier run passed. In
-  the sign-off runs of both outlines in r51 coverage passed (99.4% of lines
-  and 98.9% of branches on the base); the mutant check did not (see Open).
-  `make mutant-proofs` passed on the RTL of r51. Every run holds software
-  to the codeword register rule of review row P3, and `make bench-cases`
-  shows that assertion, the fetch bound and the prefetch credit counts
-  failing on bad inputs. `make bench-rate` runs the four loads at the reset
+  four-state simulator on the RTL of r51 with the bench of r52, among them
+  the rate loads at the reset codeword size at seed 2. `map_cur_mixed`
+  (r48) fails in both simulators on a copy of the RTL whose pending-profile
+  rule takes the channel number OR the profile match, which every earlier
+  run passed, and `latency_behind` (r52) on a copy whose replacement wish
+  for a pick that takes its queue's only packet is stuck at 0 for queue 77.
+  In the sign-off runs of both outlines in r52 coverage passed (99.4% of
+  lines and 98.9% of branches on the base) and so did the mutant check: 26
+  of the 30 mutants drawn over all modules and 15 of the 20 of control
+  logic are caught. `make mutant-proofs` passed on the RTL of r51. Every
+  run holds software to the codeword register rule of review row P3, and
+  `make bench-cases` shows that assertion, the fetch bound, the prefetch
+  credit counts and the latency behind a queue's only packet failing on bad
+  inputs. `make bench-rate` runs the four loads at the reset
   codeword size over seeds 1 to 256 under both simulators (2,048 runs); it
   fails 41 of its 1,024 load and seed pairs on the RTL of r47, 8 on that of
   r50 and 3 on that of r51, which are listed misses of `make bench-misses`.
@@ -167,20 +182,6 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, or is listed here):
 
-- Sign-off's mutant check fails on both outlines in r51: 25 of the 30
-  mutants drawn over all modules are caught, where it needs 26. The new
-  survivor 22 is the term of the cutter's replacement wish for a pick that
-  takes its queue's only packet, stuck at 0. In the netlist that the check
-  mutates it acts on queue 77 alone (channel 4, profile 13), where it keeps
-  that queue from asking for a replacement at its pick or in the cycle
-  after. Over seeds 1 to 420 of sign-off's rate run (slots_full, ncp_short
-  and the four rate_reset_cw loads) a copy of the RTL with the term stuck
-  at 0 for queue 77 lost an edge at seed 28 alone, where the design loses
-  one too, so no seed of that run tells it from the design. The control draw passes at
-  75% (15 of 20).
-- CI fails: `.ci/run` runs sign-off's lock, design, bench, coverage and
-  mutant checks, and the mutant check fails as above (clean clone of commit
-  03c49d6, r51); the rest of what it runs passes.
 - Decision rate at the reset codeword size: over seeds 1 to 256 of the four
   loads of `rate_reset_cw` (`make bench-rate`), 3 of 1,024 load and seed
   pairs fail (r51), all of the mixed fed load: seed 32 in Verilator, 201 and
@@ -190,7 +191,9 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   At 201 the edge lost inside the window was an open whose queue, chosen a
   cycle ahead, did not fit the symbol's remainder, so the loop held a cycle;
   at 32 and 226 the filler picked at every edge and the window holds one
-  segment fewer than edges, and which pick gave no segment was not read.
+  segment fewer than edges. At 32 (read in r52) no segment left at channel
+  1's turn, with five symbols open, seven edges before that channel's
+  symbol ended with a 6-byte short codeword; 226 was not read.
   Sign-off's rate run at seed 28 loses one edge of the 64-byte fed load in
   Verilator: two channels' replacements went a cycle after their picks,
   which meets a turn five cycles on but not the four-cycle turn they got
@@ -208,7 +211,17 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   r51). Synthesis gives 87,089; hold repair at clock tree synthesis and the
   ECO's hold repair add the rest, most of them padding for ends that meet
   hold narrowly.
-- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 23 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`) and 29 (bit 9 of `bits & upper` inverted in channel 3's choice of the later opener, `g_hot[3].lasting`) of the draw over all modules, and 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of the control draw, on the RTL of r51 (the same in both outlines' sign-off), have no test that catches them, beside 22 above. The draw of r51 numbers as in r50 up to 21; 23 and 29 are r50's 22 and 28. 29 changes only which queue of channel 3 is hot, so it shows at most as a lost edge under a load that no bench run holds. 105 reads the request's entry number, which names the first free entry whether or not a request goes. The test of 23 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r51).
+- Mutant survivors 0 (bit 1 of an entry's queue inverted where its follower flag is read), 21 (a constant bit of the entry state write inverted), 23 (`pick_valid & (pick_kind == KIND_WHOLE)` stuck at 1 in `s1_use`) and 29 (bit 9 of `bits & upper` inverted in channel 3's choice of the later opener, `g_hot[3].lasting`) of the draw over all modules, and 99 (`s2_valid` stuck at 1 where entry 20's last-hit flag is formed) and 105 (`deq_req_entry != ENTRY_BITS'(e)` inverted where entry 20's follower flag is set) of the control draw, on the RTL of r51 (the same in both outlines' sign-off of r52), have no test that catches them, and the check passes with no mutant to spare (26 of 30, 26 needed). The draw of r51 numbers as in r50 up to 21; 23 and 29 are r50's 22 and 28. 29 changes only which queue of channel 3 is hot, so it shows at most as a lost edge under a load that no bench run holds. 105 reads the request's entry number, which names the first free entry whether or not a request goes. The test of 23 acts on queue 19 alone (see below). 92, 102 and 110 are those that `make mutant-proofs` proves harmless (r51).
+- `latency_behind` holds its second descriptor to 17 edges, the slice's own
+  figure on that path, not a limit of the specification, and it catches
+  mutant 22 at queue 77 and spacing 2 alone, where the mutated term lands
+  in the flattened netlist. The fill of `prefetch_top` and `prefetch_room`
+  reaches entries 0 to 14 of the prefetch buffer (read in r52), not the
+  entries 0 to 19 that their comments named until r52: the second hot queue
+  of a channel fetches one next packet, not two. So `prefetch_top` does not
+  reach entries 17 to 23, where control survivors 99 and 105 sit, and
+  `prefetch_room`'s opener has room without the packet that goes back;
+  their checks are unchanged.
 - Credits: a fetched packet returns its credit only when it becomes current,
   so up to 24 credits are held back while the prefetch buffer is full. The
   bench checks the counts with no symbol open and after the packets are
@@ -282,9 +295,9 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   there: 3,903 (base) and 3,955 (reduced) of 61,156 compare points rest
   on 20,000 random cycles, the cutter's dequeue pointer among them (r51). Its
   equivalence check passes without such a note.
-- `make signoff` did not run as one target in r51. Its parts ran one after
-  the other in the build folder that held the layouts of r50, so no layout
-  of r51 was made from an empty build folder (see Release).
+- `make signoff` ends failed in r52, on the reduced outline's floorplan
+  check alone (the middle band above), so the layouts of r52 are not a
+  release candidate (see Release).
 
 Where sign-off itself could not serve the design, a row would start with
 `tool:`; there is none.
@@ -309,30 +322,35 @@ both outlines on the maps' pin faces alone, but its layouts were laid out
 again in the same build folder during that run, so it is a release
 candidate, not a release.
 
-In r51 both outlines were laid out from the RTL of a6a2be0 side by side in
-the session's build folder, which held the layouts of r50, so only the
-stages whose inputs changed ran again. The whole sign-off of the base ran
-from 20:02 to 20:49 UTC and that of the reduced outline from 21:12 to 22:07
-UTC, one after the other, and the base's once more from 22:09 to 23:00 UTC
-to write its rows of the record, with the same verdict and figures:
+In r52 one `make signoff` ran from 23:51 to 01:55 UTC in a clean clone of
+commit 07cef0b whose `build/` was a link to an empty folder. It rebuilt
+synthesis and both layouts to GDS and views by 00:17 UTC, with the same
+final DEF, netlist, database and views as in r51 and the same GDS but for
+its timestamps, ran the whole sign-off of the base (00:17 to 01:02 UTC) and
+of the reduced outline (01:02 to 01:51 UTC) with `--record`, and then every
+own check:
 
-    SIGNOFF FAIL dps_slice (not signed off): 26 passed; failed: mutants; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL dps_slice_shrink (not signed off): 27 passed; failed: mutants; open: routing; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dps_slice (not signed off): 26 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dps_slice_shrink (not signed off): 27 passed; open: routing; not applicable: lock, antenna, rebuilt, levels, faults, record
+    make signoff: failed: shrink:check-floorplan
 
-Both fail on the mutant check alone (25 of 30 caught, 26 needed), and
-routing is open on both on the four pending M4 items, with 0 shorts and 0
-open nets in the wire trace; LVS passes on both. `compare-pins` and, on
-both outlines, `check-vt`, `scan-sim`, `x-sim`, `check-cases` and
-`check-cases-slow` passed, and `check-floorplan` passed on the base and
-failed on the reduced outline's middle band alone (61.6%). `make signoff`
-itself was not run as one target, and no layout of r51 was made from an
-empty build folder, so these layouts are not a release candidate.
-`runs/signoff.csv` is the record of the two sign-off runs. `.ci/run`,
-which calls `make ci`, fails with an empty `HOME` in a clean clone of commit
-03c49d6, which holds the RTL, bench, documents and record of r51 (5
-minutes): its layout part (the equivalence proof, the early sign-off, the
-floorplan check, the pool bench and its failing case) passes, and its
-sign-off part ends SIGNOFF FAIL on the mutant check, as the whole runs do.
+Routing is open on both on the four pending M4 items, with 0 shorts and 0
+open nets in the wire trace; LVS passes on both, and every figure equals
+that of r51, so `runs/signoff.csv` kept its rows. The lock item did not
+apply, since the clone had no lock folder beside it; `signoff run --only
+lock` passed on both configurations in the working tree, whose lock files
+are those of 07cef0b. `compare-pins` and, on both outlines, `check-vt`,
+`scan-sim`, `x-sim` and `check-cases` passed, and `check-floorplan` passed
+on the base and failed on the reduced outline's middle band alone (61.6%),
+so `make signoff` failed at its end and these layouts are not a release
+candidate. `check-cases-slow`, which `make signoff` does not run, passed on
+the same layouts in r51. `.ci/run`, which calls `make ci`, passes with an
+empty `HOME` in a clean clone of commit 07cef0b (5 minutes): its layout
+part (the equivalence proof, the early sign-off, the floorplan check, the
+pool bench and its failing case) passes, and its sign-off part passes the
+design, bench, coverage and mutant checks, the lock not applying in that
+clone.
+
 The integration notes give the pins, outlines, views and known limits.
 
 ## Building
@@ -346,7 +364,7 @@ package. `build/` holds every result and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, synthesis and layout through placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, the floorplan check, the pool bench and its failing case |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis and layout through placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, the floorplan check, the pool bench and its failing case |
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow by stage; `OUTLINE=shrink` lays out the reduced outline |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make bench-misses` | the bench's listed misses under both simulators, each expected to fail until its fix |
