@@ -340,7 +340,10 @@ figures.
   seed pairs in both simulators (run r51). At the other three, all with
   mixed packets, a channel's symbol ends inside the window of 8,000 edges,
   and they lose one or two edges near that end; the rate at a symbol's end
-  is not shown. At 256-byte codewords every load of the bench gives one
+  is not shown. At the one read in detail (run r52), the lost edge is that
+  of a codeword shortened to the symbol's remainder: its command leaves
+  once the divider has sized it, seven edges after its pick, so the output
+  cycle of the pick stays empty. At 256-byte codewords every load of the bench gives one
   decision per cycle.
 - In release 1.0 the decision rate falls to 0.55 decisions per edge under a
   stream of one 64-byte descriptor an edge to the queues of five channels in

@@ -82,11 +82,20 @@ A rate miss read
 ----------------
 
 ``rate_reset_cw`` with 16 busy queues of mixed fed packets at seed 32
-(Verilator, a listed miss) was run with a check of each window edge: no
-segment left at edge 10,374 with all five symbols open, at channel 1's
-turn. Channel 1 sent its next segment at 10,381, a 6-byte short codeword
-that ended its symbol, the one symbol end inside the window (10,380 to
-10,382). The filler's pick signal was high at every edge of the window.
+(Verilator, a listed miss) was run with a check of each window edge and a
+monitor of the filler (debug copies of the bench, not committed): no
+segment left at edge 10,374, with all five symbols open, at channel 1's
+turn. The filler picked on every edge of the window. At that turn channel
+1 had 70 units of remainder and no open codeword, and every queue's cost
+was above it, so rule 3 opened a codeword shortened to the 6 bytes that
+the remainder less ``CW_OVERHEAD`` paid for. The divider sized it, and its
+command left at 10,381, ahead of the command of that edge's pick, which
+left a cycle late, at 10,382 (the trace was read to 10,382). Channel 1's
+end entry followed, the one symbol end inside the window, on which the
+bench fails the load. This is the shortened command taking the first free
+output cycle that the plan describes (section The decision loop): the
+loop decided on every edge, and the command stream lost the edge of the
+shortened pick. Seeds 201 and 226 (four-state) were not read in this run.
 
 One make signoff
 ----------------

@@ -191,9 +191,14 @@ Open (each stands in `signoff/pending` with its figure, or is listed here):
   At 201 the edge lost inside the window was an open whose queue, chosen a
   cycle ahead, did not fit the symbol's remainder, so the loop held a cycle;
   at 32 and 226 the filler picked at every edge and the window holds one
-  segment fewer than edges. At 32 (read in r52) no segment left at channel
-  1's turn, with five symbols open, seven edges before that channel's
-  symbol ended with a 6-byte short codeword; 226 was not read.
+  segment fewer than edges. At 32 (Verilator, read in r52) the filler's
+  pick at channel 1's turn, with five symbols open, opened a codeword
+  shortened to the 6 bytes that the symbol's remainder paid for (rule 3).
+  The divider sized it, and its command left seven edges later, ahead of
+  the command of that edge's pick, so that turn's output cycle stayed empty
+  and the next command left a cycle late, as the plan's decision loop
+  section says of shortened commands; the symbol's end then fell inside the
+  window. 226 was not read.
   Sign-off's rate run at seed 28 loses one edge of the 64-byte fed load in
   Verilator: two channels' replacements went a cycle after their picks,
   which meets a turn five cycles on but not the four-cycle turn they got
